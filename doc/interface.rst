@@ -44,9 +44,14 @@ Beat packing
 ------------
 
 Every stream beat carries two horizontally adjacent pixels of one line: the
-left pixel (even ``x``) in bits 9:0 and the right pixel in bits 25:16. Bits
-15:10 and 31:26 are ignored at the inputs and driven 0 at the output. A line
+left pixel (even ``x``) in bits 9:0 and the right pixel in bits 25:16. A line
 is 128 beats, left to right, and a stripe is ``H`` lines, top to bottom.
+
+The first beat of a stripe (the beat with ``tuser``) carries the stripe tag
+in bits 15:10: the stripe's number modulo 64, which the source gives the same
+stripe on both inputs and increments by one from stripe to stripe. Bits 15:10
+of every other input beat and bits 31:26 of every input beat are ignored. The
+output drives bits 15:10 and 31:26 as 0.
 
 ``tuser`` is high on the first beat of a stripe and ``tlast`` on the last
 beat of each line (beat 127). The input framing is taken from the beat count
@@ -56,11 +61,21 @@ Stream behaviour
 ----------------
 
 The engine is idle after reset, with both inputs ready. In the idle state
-an input drops any beat without ``tuser`` and sets its framing error bit. A
-beat with ``tuser`` on either input is taken as the first beat of a stripe,
-and the bank of settings in use is fixed in that cycle. Each input then
-takes the stripe's ``128 * H`` beats, the first of which must carry
-``tuser``. During a stripe, a ``tuser`` on any beat but the first, or a
+an input drops any beat without ``tuser`` and sets its framing error bit. An
+input that offers a beat with ``tuser`` is held (``tready`` low) until the
+other input offers one too. When the two stripe tags are equal, both beats
+are taken in the same cycle as the first beats of a stripe, and the bank of
+settings in use is fixed in that cycle. When they differ, the input that is
+behind (the other tag minus its own, modulo 64, is 1 to 32) drops its beat
+and sets the stripe tag error bit, and the other input stays held. The input
+that dropped its beat then drops the rest of that stripe by the idle rule,
+until its next beat with ``tuser``, so the two inputs meet again at the first
+stripe that both still have. Each input then takes the stripe's ``128 * H``
+beats, the first of which carries ``tuser``.
+
+Stripe tags pair the inputs again after anything that leaves them in
+different stripes, a core reset alone in particular. A source must therefore
+be able to offer the rest of one stream while the other is held. During a stripe, a ``tuser`` on any beat but the first, or a
 ``tlast`` on any beat but the last of a line or its absence there, sets the
 input's framing error bit; the beat is still taken as counted.
 
@@ -104,6 +119,7 @@ bit   access meaning
 1     RO     a commit is in flight (the value that ``COMMIT`` reads)
 8     W1C    mono framing error, sticky
 9     W1C    color framing error, sticky
+10    W1C    stripe tag error (an input dropped a stripe start), sticky
 ===== ====== ==============================================================
 
 Bit 0, ``LATENCY`` and ``STRIPES`` show the last status copy that the core
@@ -128,6 +144,12 @@ stripes, and a whole stripe is processed with one set. Commits issued while
 a stripe runs all land in the free bank; the last one before the next
 stripe start wins.
 
+The bank that is not in use is always free for a commit, because a stripe
+starts only after the previous stripe's last fused beat has left (Stream
+behaviour). No unit reads the older bank after that, so a commit made while
+the last lines of a stripe are still in the search, warp, filter or egress
+cannot reach the settings of that stripe.
+
 Where requests meet
 -------------------
 
@@ -147,10 +169,21 @@ Where requests meet
 Resets
 ------
 
-``core_rst_n`` alone. The streams stop at once: ``mono_tready``,
-``color_tready`` and ``fused_tvalid`` fall while the reset pin is low and
-stay low until the core logic has left reset. Any stripe in progress is
-abandoned; the output beat that was offered is withdrawn. The core banks
+Every reset pin is sampled by a two-stage synchronizer in its own clock, for
+its assertion as well as its release, so the port handshakes change only on a
+rising edge of their own clock, also when a reset pin falls. The neighbours of
+the block keep running through its resets and must never see a handshake
+change between clock edges.
+
+``core_rst_n`` alone. The streams stop within four cycles: ``mono_tready``,
+``color_tready`` and ``fused_tvalid`` fall on the third or fourth rising edge
+of ``core_clk`` after the pin falls (the synchronizer decides which), and the
+core logic enters reset no earlier than that edge. They stay low until the
+core logic has left reset, and rise no earlier than the fourth rising edge
+after the pin rises. Beats taken before the handshakes fall belong to the
+stripe in progress, which is abandoned; the output beat that was offered is
+withdrawn. After the reset the inputs pair their stripes again by the stripe
+tags (Stream behaviour). The core banks
 are lost. The core then requests the committed settings from the APB side,
 which sends them again, so the next stripe uses the last committed values
 (the reset values when nothing was committed since the APB reset). Until
@@ -160,9 +193,13 @@ do not show this copy, and a ``COMMIT`` written meanwhile is sent after it.
 ``STRIPES`` and ``LATENCY`` return to 0. The APB registers are unchanged.
 
 ``apb_rst_n`` alone. The APB side returns to its reset values (shadow set,
-error bits) and holds no committed set. ``apb_pready`` falls with the pin.
-An access that is in progress, or that starts while the port is in reset,
-waits and completes once ``apb_pready`` rises, against the reset values. A
+error bits) and holds no committed set. ``apb_pready`` falls on the third or
+fourth rising edge of ``apb_clk`` after the pin falls, and the APB logic
+enters reset no earlier than that edge. An access that completes before then
+completes against the values from before the reset. An access that is in
+progress when ``apb_pready`` falls, or that starts while the port is in
+reset, waits and completes once ``apb_pready`` rises, against the reset
+values. A
 write then takes effect, and a read of a setting returns its reset value. A
 ``COMMIT`` write held in this way commits the reset values, and no copy of
 the shadow from before the reset reaches the core. The core keeps its banks
