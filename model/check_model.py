@@ -6,6 +6,7 @@ import tempfile
 
 import numpy as np
 
+import gen_cases
 import lfe_model as model
 
 
@@ -223,6 +224,32 @@ def check_shift_found():
     return errors
 
 
+def check_uniform_disparity():
+    errors = []
+    source = gen_cases.Source(83)
+    height = 96
+    disparity = 40
+    scene = gen_cases.Scene(source, [(24.0, 180.0), (6.0, 100.0), (2.0, 45.0)], y_span=(-64, height + 64))
+    mono, color = gen_cases.make_pair(source, scene, height, lambda x, y: (disparity + 0.0 * x, 0.0 * y),
+                                      1.0, 0.0, 2.0, 2.0)
+    trace = []
+    model.fuse_stripe(mono, color, model.Settings(height // 32, 0x10, 0x1004, 0x1900), trace=trace)
+    levels = {(level, name): (vx, vy) for level, name, vx, vy in trace if level != "guide"}
+
+    # a block counts where its quarter-level parent finds the whole match inside the stripe
+    for name, target in (("cm", disparity), ("mc", -disparity)):
+        vx, vy = levels[("full", name)]
+        columns = [bx for bx in range(32) if 0 <= 8 * (bx >> 2) + target // 4 <= 56]
+        wrong = [(by, bx) for by in range(vx.shape[0]) for bx in columns
+                 if abs(int(vx[by, bx]) - target) > 1 or abs(int(vy[by, bx])) > 1]
+        if wrong:
+            rows = sorted({by for by, _ in wrong})
+            worst = max(abs(int(vx[by, bx]) - target) for by, bx in wrong)
+            errors.append("%s: %d of %d blocks off the disparity of %d by up to %d pixels, block rows %s" % (
+                name, len(wrong), len(columns) * vx.shape[0], target, worst, rows))
+    return errors
+
+
 def check_case_compare():
     errors = []
     folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "still")
@@ -251,6 +278,7 @@ CHECKS = [
     ("converter accuracy", check_converters_accuracy),
     ("scalar search, warp and filter", check_against_scalar),
     ("pure shift found", check_shift_found),
+    ("uniform disparity of 40 pixels, top rows included", check_uniform_disparity),
     ("case still, and a corrupted copy of it", check_case_compare),
 ]
 
