@@ -94,10 +94,22 @@ equal ``dx`` the smaller signed ``dy``. The integer vector of a block is
 Predictor rule. A coarse block predicts the two finer block rows that
 straddle its lower edge. Half block ``(c, h)`` takes the vector of quarter
 block ``(c >> 1, (h - 1) >> 1)``, and full block ``(c, b)`` the vector of
-half block ``(c >> 1, (b - 1) >> 1)``, in the same direction. Block row 0 of
-the half and full levels has no parent and starts from ``(0, 0)``. The
-predictor is twice the parent's integer vector. Vectors therefore stay within
+half block ``(c >> 1, (b - 1) >> 1)``, in the same direction. The predictor
+is twice the parent's integer vector. Vectors therefore stay within
 ``|vx| <= 70`` and ``|vy| <= 11`` full-level pixels.
+
+The rule gives the top rows a parent in block row -1, so the quarter and half
+levels also search block row -1, which lies above the stripe and reads line 0
+through the clamping rule. Quarter row -1 predicts half rows -1 and 0, and
+half row -1 predicts full row 0. Full row -1 is not searched. A row -1 block
+is searched and ranked like any other, with the ranges above, but its
+reference and nearly all its candidate rows are copies of line 0, so its
+costs say nothing about the vertical offset. At the half level every ``dy``
+ties exactly, and the tie rule would always pick ``dy = -1``. The vector of a
+row -1 block is therefore ``(px + dx_b, 0)``. It keeps the horizontal match,
+takes the rectified pair's vertical offset of 0, and leaves the vertical
+reach of half row 0 and full row 0 as small as that of a block without a
+predictor. Row -1 vectors serve only as predictors and are not output.
 
 Sub-pixel offset
 ----------------
@@ -240,7 +252,11 @@ of every 32 cycles.
 The scheduler descends depth first. When both directions of a quarter block
 have finished, its inner half blocks (half block row ``2Q + 1``, columns
 ``2c`` and ``2c + 1``) start, and when a half block has finished, its inner
-full blocks (full block row ``2h + 1``) start. Quarter and inner work
+full blocks (full block row ``2h + 1``) start. Each stripe starts with quarter
+row -1, whose inner children are half row -1. Half row -1 has no inner
+children. This adds 176 quarter and 32 half rounds (1,664 cycles) per stripe,
+which the engines do while the lines of quarter row 0 arrive, so the rate is
+unchanged. Quarter and inner work
 pre-empts the remaining (outer) work, which is searched once its lines have
 arrived. The first candidate fetch of an inner block follows the final cost
 of its parent in the same direction within 8 cycles, SRAM read included:
@@ -266,10 +282,16 @@ half row ``h``             half ``8h + 13``, full ``16h + 27``
 full row ``b``             full ``8b + 19``
 =========================  ==========================================================
 
-Counts are clipped to the level's height. The search holds the lines from
+Counts are clipped to the level's height. Quarter row -1 takes the first
+line of the table with ``Q = -1`` (quarter 2, half 5, full 11 lines). Half
+row 0 and full row 0 have predictors without a vertical component and need
+9 lines of their own level, and half row 0 also 27 full lines. Half row 0
+starts only when quarter row -1 has finished, and full row 0 only when half
+row -1 has finished. The search holds the lines from
 ``8r - 11`` (full), ``8r - 5`` (half) and ``8r - 2`` (quarter), where ``r``
 is the lowest block row of that level with a result still missing, and
-releases the whole level when it is done. Predictors are kept for two block
+releases the whole level when it is done. While row -1 is unfinished the
+hold is line 0. Predictors are kept for two block
 rows per level. The vector store keeps four full-level block rows, and full
 block row ``b`` starts only while ``b`` is below the readers' lowest block
 row plus four.
@@ -396,7 +418,10 @@ stripe of 1024 lines. The figures below are taken over the middle half of
 that stripe. The model gives the 15 engines one round of 8 cycles at a time,
 in this order of priority: inner full blocks, inner half blocks, quarter
 blocks (with the two directions alternating round by round), and then outer
-blocks, lowest row first. An inner block starts at the earliest one round
+blocks, lowest row first. Block row -1 is included. On the stripe of 1024
+lines its 208 rounds run from cycle 1,024 to 2,688, while input lines 8 to 21
+arrive. Quarter row 0 starts at line 40, and full row 0 at line 21, after half
+row -1. An inner block starts at the earliest one round
 after the last round of its parent in the same direction, and outer half
 rounds are kept at least 24 cycles apart. A block row starts once every line
 that its candidates can reach has arrived, which is line ``8r + 7 + reach``
@@ -490,8 +515,8 @@ Words that one round fetches from its busiest macro (typical field):
 =======  =====================  ====  =============
 level    words per round, mean  most  rounds over 8
 =======  =====================  ====  =============
-quarter  6.3                    36    43%
-half     18.8                   20    100%
+quarter  6.2                    36    42%
+half     18.7                   20    99%
 full     7.7                    10    41%
 =======  =====================  ====  =============
 

@@ -134,6 +134,21 @@ def check_against_scalar():
             errors.append("quarter cm block (%d, %d): scalar (%d, %d), model (%d, %d)" % (
                 bx, by, dx, dy, qvx[by, bx], qvy[by, bx]))
 
+    # block row -1 passes on its horizontal component alone
+    tvx, tvy = levels[("quarter row -1", "cm")]
+    for bx in (0, 4, 7):
+        cost, dx, dy = scalar_best(quarter_color, quarter_mono, bx, -1, 0, 0, range(-16, 17), range(-2, 3), 9)
+        if (dx, 0) != (int(tvx[0, bx]), int(tvy[0, bx])):
+            errors.append("quarter cm block (%d, -1): scalar (%d, 0), model (%d, %d)" % (
+                bx, dx, tvx[0, bx], tvy[0, bx]))
+    hvx, hvy = levels[("half row -1", "mc")]
+    mtx = levels[("quarter row -1", "mc")][0]
+    for bx in (0, 9):
+        px = 2 * int(mtx[0, bx >> 1])
+        cost, dx, dy = scalar_best(half_mono, half_color, bx, -1, px, 0, range(-2, 3), range(-1, 2), 9)
+        if (px + dx, 0) != (int(hvx[0, bx]), int(hvy[0, bx])):
+            errors.append("half mc block (%d, -1) differs" % bx)
+
     hvx, hvy = levels[("half", "mc")]
     mqx, mqy = levels[("quarter", "mc")]
     for bx, by in ((0, 1), (5, 1), (15, 1)):
@@ -144,9 +159,10 @@ def check_against_scalar():
 
     fvx, fvy = levels[("full", "cm")]
     hcx, hcy = levels[("half", "cm")]
+    htx, hty = levels[("half row -1", "cm")]
     for bx, by in ((0, 0), (9, 1), (31, 3)):
         if by == 0:
-            px = py = 0
+            px, py = 2 * int(htx[0, bx >> 1]), 2 * int(hty[0, bx >> 1])
         else:
             px, py = 2 * int(hcx[(by - 1) >> 1, bx >> 1]), 2 * int(hcy[(by - 1) >> 1, bx >> 1])
         costs = {}

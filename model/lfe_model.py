@@ -82,13 +82,13 @@ def clamped(image, rows, cols):
 
 # block search at one level
 
-def level_costs(ref, cand, pred_x, pred_y, offsets_x, offsets_y, bias):
+def level_costs(ref, cand, pred_x, pred_y, offsets_x, offsets_y, bias, first_row=0):
     height, width = ref.shape
     rows_b, cols_b = height // BLOCK, width // BLOCK
     ref_blocks = ref.reshape(rows_b, BLOCK, cols_b, BLOCK).transpose(0, 2, 1, 3)
     lane = np.arange(BLOCK)
     base_x = (BLOCK * np.arange(cols_b))[None, :, None] + pred_x[:, :, None]
-    base_y = (BLOCK * np.arange(rows_b))[:, None, None] + pred_y[:, :, None]
+    base_y = (BLOCK * np.arange(first_row, first_row + rows_b))[:, None, None] + pred_y[:, :, None]
     costs = np.zeros((rows_b, cols_b, len(offsets_y), len(offsets_x)), dtype=np.int64)
     for a, dy in enumerate(offsets_y):
         rows = base_y + dy + lane
@@ -123,36 +123,51 @@ def parabola(c_minus, c_zero, c_plus, at_edge):
     return fraction, curvature
 
 
-def predictor_from(parent, rows_b, cols_b):
-    pred = np.zeros((rows_b, cols_b), dtype=np.int64)
-    for row in range(1, rows_b):
-        pred[row, :] = 2 * parent[(row - 1) >> 1, np.arange(cols_b) >> 1]
+def predictor_from(parent, rows_b, cols_b, first_row=0):
+    """Predictors of block rows first_row .. rows_b - 1; parent row 0 holds block row -1."""
+    pred = np.zeros((rows_b - first_row, cols_b), dtype=np.int64)
+    for row in range(first_row, rows_b):
+        pred[row - first_row, :] = 2 * parent[((row - 1) >> 1) + 1, np.arange(cols_b) >> 1]
     return pred
+
+
+def with_row_above(image):
+    # block row -1 reads only line 0, through the clamping rule
+    return np.concatenate([np.repeat(image[:1], BLOCK, axis=0), image])
 
 
 def search_direction(ref_levels, cand_levels, bias, trace=None, name=""):
     quarter_ref, half_ref, full_ref = ref_levels
     quarter_cand, half_cand, full_cand = cand_levels
 
-    rows_q, cols_q = quarter_ref.shape[0] // BLOCK, quarter_ref.shape[1] // BLOCK
+    # quarter and half levels with block row -1 first
+    rows_q, cols_q = quarter_ref.shape[0] // BLOCK + 1, quarter_ref.shape[1] // BLOCK
     zero = np.zeros((rows_q, cols_q), dtype=np.int64)
     offsets_x, offsets_y = QUARTER_RANGE
-    costs = level_costs(quarter_ref, quarter_cand, zero, zero, offsets_x, offsets_y, bias)
+    costs = level_costs(with_row_above(quarter_ref), quarter_cand, zero, zero, offsets_x, offsets_y, bias, -1)
     _, _, dx, dy = best_offset(costs, offsets_x, offsets_y)
     vx, vy = dx, dy
+    vy[0, :] = 0
     if trace is not None:
-        trace.append(("quarter", name, vx, vy))
+        trace.append(("quarter", name, vx[1:], vy[1:]))
+        trace.append(("quarter row -1", name, vx[:1], vy[:1]))
 
     offsets_x, offsets_y = REFINE_RANGE
     for level, ref, cand in (("half", half_ref, half_cand), ("full", full_ref, full_cand)):
+        first_row = -1 if level == "half" else 0
         rows_b, cols_b = ref.shape[0] // BLOCK, ref.shape[1] // BLOCK
-        pred_x = predictor_from(vx, rows_b, cols_b)
-        pred_y = predictor_from(vy, rows_b, cols_b)
-        costs = level_costs(ref, cand, pred_x, pred_y, offsets_x, offsets_y, bias)
+        pred_x = predictor_from(vx, rows_b, cols_b, first_row)
+        pred_y = predictor_from(vy, rows_b, cols_b, first_row)
+        searched = with_row_above(ref) if first_row else ref
+        costs = level_costs(searched, cand, pred_x, pred_y, offsets_x, offsets_y, bias, first_row)
         ix, iy, dx, dy = best_offset(costs, offsets_x, offsets_y)
         vx, vy = pred_x + dx, pred_y + dy
+        if first_row:
+            vy[0, :] = 0
+            if trace is not None:
+                trace.append((level + " row -1", name, vx[:1], vy[:1]))
         if trace is not None:
-            trace.append((level, name, vx, vy))
+            trace.append((level, name, vx[-first_row:], vy[-first_row:]))
 
     take = lambda a, b: np.take_along_axis(
         np.take_along_axis(costs, a[:, :, None, None], axis=2), b[:, :, None, None], axis=3)[:, :, 0, 0]

@@ -75,34 +75,42 @@ def field_worst(height):
     levels = {}
     rows_q, cols_q = height // 32, 8
     for direction in ("cm", "mc"):
+        # index 0 is block row -1, whose vectors have no vertical component
         flip = 1 if direction == "cm" else -1
-        sign_q = np.fromfunction(lambda r, c: np.where((r + c) % 2 == 0, 1, -1), (rows_q, cols_q), dtype=int)
+        sign_q = np.fromfunction(lambda r, c: np.where((r + c) % 2 == 1, 1, -1), (rows_q + 1, cols_q), dtype=int)
         sign_q = flip * sign_q
-        qvx = np.zeros((rows_q, cols_q), dtype=np.int64)
-        for r in range(rows_q):
+        qvx = np.zeros((rows_q + 1, cols_q), dtype=np.int64)
+        for r in range(rows_q + 1):
             for c in range(cols_q):
                 qvx[r, c] = choose_straddling(sign_q[r, c] * np.array([16, 15, 14]), 2 * c, "half")
         qvy = 2 * sign_q
-        levels[("quarter", direction)] = (qvx, qvy)
+        qvy[0, :] = 0
+        levels[("quarter", direction)] = (qvx[1:], qvy[1:])
+        levels[("quarter row -1", direction)] = (qvx[:1], qvy[:1])
 
         parent_x, parent_y = qvx, qvy
         for level in ("half", "full"):
             rows_b, cols_b = height // (16 if level == "half" else 8), (16 if level == "half" else 32)
-            pred_x = model.predictor_from(parent_x, rows_b, cols_b)
-            pred_y = model.predictor_from(parent_y, rows_b, cols_b)
+            first_row = -1 if level == "half" else 0
+            pred_x = model.predictor_from(parent_x, rows_b, cols_b, first_row)
+            pred_y = model.predictor_from(parent_y, rows_b, cols_b, first_row)
             vx = np.zeros_like(pred_x)
             vy = np.zeros_like(pred_y)
-            for r in range(rows_b):
+            for index in range(rows_b - first_row):
+                r = index + first_row
                 for c in range(cols_b):
                     sign = 1 if (r + c) % 2 == 0 else -1
-                    sign = sign if pred_x[r, c] == 0 else int(np.sign(pred_x[r, c]))
-                    options = pred_x[r, c] + sign * np.array([2, 1, 0])
+                    sign = sign if pred_x[index, c] == 0 else int(np.sign(pred_x[index, c]))
+                    options = pred_x[index, c] + sign * np.array([2, 1, 0])
                     if level == "half":
-                        vx[r, c] = choose_straddling(options, 2 * c, "full")
+                        vx[index, c] = choose_straddling(options, 2 * c, "full")
                     else:
-                        vx[r, c] = options[0]
-                    vy[r, c] = pred_y[r, c] + (1 if (r + c) % 2 == 0 else -1) * (1 if pred_y[r, c] >= 0 else -1)
-            levels[(level, direction)] = (vx, vy)
+                        vx[index, c] = options[0]
+                    vy[index, c] = pred_y[index, c] + (1 if (r + c) % 2 == 0 else -1) * (1 if pred_y[index, c] >= 0 else -1)
+            if first_row:
+                vy[0, :] = 0
+                levels[(level + " row -1", direction)] = (vx[:1], vy[:1])
+            levels[(level, direction)] = (vx[-first_row:], vy[-first_row:])
             parent_x, parent_y = vx, vy
     full_x, full_y = levels[("full", "cm")]
     alternate = np.fromfunction(lambda r, c: np.where((r + c) % 2 == 0, 2, -2), full_x.shape, dtype=int)
@@ -166,12 +174,9 @@ class Schedule:
         cm_row_done = [None] * self.rows["full"]
         cm_left = [self.cols["full"]] * self.rows["full"]
         waiting = []
+        # block row -1 of the quarter level comes first; half row 0 and full row 0 are its descendants
         quarter_queue = [Job("quarter", q, c, d, -10 ** 9, 2)
-                         for q in range(self.rows["quarter"]) for c in range(8) for d in ("cm", "mc")]
-        for level in ("half", "full"):
-            for c in range(self.cols[level]):
-                for d in ("cm", "mc"):
-                    waiting.append(Job(level, 0, c, d, -10 ** 9, 3))
+                         for q in range(-1, self.rows["quarter"]) for c in range(8) for d in ("cm", "mc")]
         rounds = []
         completions = []
         gaps = []
@@ -204,9 +209,10 @@ class Schedule:
                 if when > t:
                     still.append((when, job))
                     continue
-                left[job.level][job.row] -= 1
-                if left[job.level][job.row] == 0:
-                    row_done[job.level][job.row] = when
+                if job.row >= 0:
+                    left[job.level][job.row] -= 1
+                    if left[job.level][job.row] == 0:
+                        row_done[job.level][job.row] = when
                 if job.level == "full" and job.direction == "cm":
                     cm_left[job.row] -= 1
                     if cm_left[job.row] == 0:
@@ -214,7 +220,7 @@ class Schedule:
                 child = {"quarter": "half", "half": "full"}.get(job.level)
                 if child:
                     for r in (2 * job.row + 1, 2 * job.row + 2):
-                        if r < self.rows[child]:
+                        if (r >= 0 or child == "half") and r < self.rows[child]:
                             for c in (2 * job.col, 2 * job.col + 1):
                                 kind = (0 if child == "full" else 1) if r == 2 * job.row + 1 else 3
                                 waiting.append(Job(child, r, c, job.direction, when, kind))
@@ -382,11 +388,13 @@ def search_words(schedule, field, level, row, col, direction, round_index):
         rows = range(8 * row - 2, 8 * row + 10)
     else:
         parent_level = "quarter" if level == "half" else "half"
-        if row == 0:
-            px = py = 0
+        parent_row = (row - 1) >> 1
+        if parent_row < 0:
+            vx, vy = field.vectors[(parent_level + " row -1", direction)]
+            parent_row = 0
         else:
             vx, vy = field.vectors[(parent_level, direction)]
-            px, py = 2 * int(vx[(row - 1) >> 1, col >> 1]), 2 * int(vy[(row - 1) >> 1, col >> 1])
+        px, py = 2 * int(vx[parent_row, col >> 1]), 2 * int(vy[parent_row, col >> 1])
         rows = range(8 * row + py - 1, 8 * row + py + 9)
 
     window, reference = set(), set()
@@ -529,6 +537,20 @@ def first_child_delays(schedule):
     return {bucket: 100.0 * count / total for bucket, count in counts.items()}, max(g[0] for g in first.values())
 
 
+def top_row_line(schedule):
+    """Where the rounds of block row -1 fall against the input and the first rounds of rows 0."""
+    ends = schedule.line_end["mono"]
+    lines_at = lambda t: sum(1 for end in ends if end <= t)
+    top = [(t, level) for t, level, row, _, _, _ in schedule.rounds if row == -1]
+    first = lambda want: min(t for t, level, row, _, _, _ in schedule.rounds if (level, row) == want)
+    quarter, full = first(("quarter", 0)), first(("full", 0))
+    return ("block row -1: %d quarter and %d half rounds from cycle %d to %d (input lines %d to %d complete), "
+            "first round of quarter row 0 at cycle %d (%d lines), of full row 0 at cycle %d (%d lines)" % (
+                sum(1 for _, level in top if level == "quarter"), sum(1 for _, level in top if level == "half"),
+                top[0][0], top[-1][0] + ROUND, lines_at(top[0][0]), lines_at(top[-1][0] + ROUND),
+                quarter, lines_at(quarter), full, lines_at(full)))
+
+
 def steady_window(schedule, first_fraction=0.25, last_fraction=0.75):
     ends = schedule.line_end["mono"]
     first = ends[int(schedule.height * first_fraction)] // SLOT
@@ -635,6 +657,7 @@ def main():
     out.append("first inner child after its parent's last round (steady state): " + ", ".join(
         "%s %.0f%%" % (bucket, shares[bucket]) for bucket in sorted(shares, key=lambda b: (len(b), b)))
         + ", longest %d cycles" % longest)
+    out.append(top_row_line(main_schedule))
 
     for name, build in (("typical", field_typical), ("worst-case", field_worst)):
         field = build(args.height)
