@@ -74,10 +74,10 @@ module search_geometry (
     end
 
     // window lines: rows above the stripe read line 0 and rows below it the last line, so a stream
-    // advances its line only from row top_rows up to row bottom_rows
+    // advances its line only from row top_rows up to row bottom_rows; half rows are signed (row -1)
     always @* begin
         step = {py[4], py} - 6'd1;
-        line = {1'b0, by, 3'd0} + {{8{step[5]}}, step};
+        line = {half & by[9], by, 3'd0} + {{8{step[5]}}, step};
         room_below = {1'b0, last_line} - line;
         if (!line[13])
             top_rows = 4'd0;

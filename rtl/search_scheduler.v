@@ -251,10 +251,15 @@ module search_scheduler #(
     reg  [6:0]   full_count_q [0:3];
     reg  [5:0]   half_count_q [0:3];
     reg  [4:0]   quarter_count_q;
+    reg          quarter_above_open_q;
+    reg          half_above_open_q;
 
+    // row -1 is numbered all ones; its half blocks have no inner children
     wire result_full = result_valid && result_kind == KIND_FULL;
     wire result_half = result_valid && result_kind == KIND_HALF;
     wire result_quarter = result_valid && result_kind == KIND_QUARTER;
+    wire result_above = &result_by;
+    wire result_parent = result_half && !result_above;
 
     always @(posedge clk) begin
         if (rst || stripe_start) begin
@@ -262,18 +267,21 @@ module search_scheduler #(
             half_low_q <= 9'd0;
             quarter_low_q <= 8'd0;
             quarter_count_q <= 5'd0;
+            quarter_above_open_q <= 1'b1;
+            half_above_open_q <= 1'b1;
             for (n = 0; n < 4; n = n + 1) begin
                 full_count_q[n] <= 7'd0;
                 half_count_q[n] <= 6'd0;
             end
         end else begin
-            // a finished row is cleared for the row four later, which cannot have results yet
+            // a finished row is cleared for the row four later, which cannot have results yet; half row -1
+            // counts where row 3 will
             for (n = 0; n < 4; n = n + 1) begin
                 if (full_count_q[n] == 7'd64 && full_low_q[1:0] == n[1:0])
                     full_count_q[n] <= 7'd0;
                 else if (result_full && result_by[1:0] == n[1:0])
                     full_count_q[n] <= full_count_q[n] + 7'd1;
-                if (half_count_q[n] == 6'd32 && half_low_q[1:0] == n[1:0])
+                if (half_count_q[n] == 6'd32 && (half_low_q[1:0] == n[1:0] || (half_above_open_q && n == 3)))
                     half_count_q[n] <= 6'd0;
                 else if (result_half && result_by[1:0] == n[1:0])
                     half_count_q[n] <= half_count_q[n] + 6'd1;
@@ -282,9 +290,14 @@ module search_scheduler #(
                 full_low_q <= full_low_q + 10'd1;
             if (half_count_q[half_low_q[1:0]] == 6'd32)
                 half_low_q <= half_low_q + 9'd1;
+            if (half_count_q[3] == 6'd32)
+                half_above_open_q <= 1'b0;
             if (quarter_count_q == 5'd16) begin
                 quarter_count_q <= result_quarter ? 5'd1 : 5'd0;
-                quarter_low_q <= quarter_low_q + 8'd1;
+                if (quarter_above_open_q)
+                    quarter_above_open_q <= 1'b0;
+                else
+                    quarter_low_q <= quarter_low_q + 8'd1;
             end else if (result_quarter) begin
                 quarter_count_q <= quarter_count_q + 5'd1;
             end
@@ -320,24 +333,27 @@ module search_scheduler #(
 
     // first ring slots, kept with the pointers: an outer half row h starts at line 8 h (mod 25) of the half
     // ring, an outer full row f at line pair 4 f (mod 24) of the full ring, and the inner half children of
-    // quarter row q at line 16 q + 8 (mod 25)
+    // quarter row q at line 16 q + 8 (mod 25); half row -1 reads line 0 alone
     reg  [4:0]   quarter_row_slot_q;
     reg  [4:0]   half_row_slot_q;
     reg  [4:0]   full_row_slot_q;
 
-    wire [12:0] quarter_need = {2'd0, quarter_row_q, 3'd0} + 13'd10;
-    wire [12:0] quarter_half_need = {1'd0, quarter_row_q, 4'd0} + 13'd21;
+    // the quarter pointer starts at row -1 (all ones), whose needs the same sums give with the row sign-extended
+    wire        quarter_row_above = &quarter_row_q;
+    wire [12:0] quarter_need = {{2{quarter_row_above}}, quarter_row_q, 3'd0} + 13'd10;
+    wire [12:0] quarter_half_need = {quarter_row_above, quarter_row_q, 4'd0} + 13'd21;
     wire [12:0] quarter_full_need = {quarter_row_q, 5'd0} + 13'd43;
     wire        quarter_lines_ready = (quarter_all || {2'd0, quarter_done} >= quarter_need)
                                       && (half_all || {1'd0, half_done} >= quarter_half_need)
                                       && (full_all || full_done >= quarter_full_need);
-    wire        quarter_slot_free = (quarter_row_q < 8'd2) || (half_row_q >= half_rows)
+    wire        quarter_slot_free = quarter_row_above || (quarter_row_q == 8'd0) || (half_row_q >= half_rows)
                                     || (half_row_q > {quarter_row_q, 1'b0} - 9'd2);
-    wire        quarter_pending = active_q && quarter_row_q < quarter_rows;
+    wire        quarter_pending = active_q && (quarter_row_above || quarter_row_q < quarter_rows);
 
     wire [12:0] half_need = (half_row_q == 9'd0) ? 13'd9 : {1'd0, half_row_q, 3'd0} + 13'd13;
     wire [12:0] half_full_need = {half_row_q, 4'd0} + 13'd27;
-    wire        half_parent_done = (half_row_q == 9'd0) || (quarter_low_q > half_row_q[8:1] - 8'd1);
+    wire        half_parent_done = (half_row_q == 9'd0) ? !quarter_above_open_q
+                                                        : (quarter_low_q > half_row_q[8:1] - 8'd1);
     wire        half_slot_free = (half_row_q < 9'd2) || (full_row_q >= full_rows)
                                  || (full_row_q > {half_row_q, 1'b0} - 10'd2);
     wire        half_pending = active_q && half_row_q < half_rows;
@@ -345,7 +361,8 @@ module search_scheduler #(
                              && (full_all || full_done >= half_full_need) && half_parent_done && half_slot_free;
 
     wire [12:0] full_need = (full_row_q == 10'd0) ? 13'd9 : {full_row_q, 3'd0} + 13'd19;
-    wire        full_parent_done = (full_row_q == 10'd0) || (half_low_q > full_row_q[9:1] - 9'd1);
+    wire        full_parent_done = (full_row_q == 10'd0) ? !half_above_open_q
+                                                         : (half_low_q > full_row_q[9:1] - 9'd1);
     wire        full_room = full_row_q < store_limit;
     wire        full_pending = active_q && full_row_q < full_rows;
     wire        full_ready = full_pending && (full_all || full_done >= full_need) && full_parent_done && full_room;
@@ -403,7 +420,8 @@ module search_scheduler #(
 
     // a quarter block's last round also waits until the outer full row that reads the half vectors its
     // children overwrite has taken them
-    wire         quarter_children_slot_free = (block_by_q == 8'd0) || (full_row_q >= full_rows)
+    wire         block_above = &block_by_q;
+    wire         quarter_children_slot_free = block_above || (full_row_q >= full_rows)
                                               || (full_row_q > {block_by_q, 2'b00});
 
     // and until the store has room for its grandchildren, so that the chain of inner children is not held
@@ -415,7 +433,7 @@ module search_scheduler #(
         else
             store_limit <= vec_hold + STORE_ROWS[9:0];
     end
-    wire         quarter_grandchildren_room = {block_by_q, 2'b11} < store_limit;
+    wire         quarter_grandchildren_room = block_above || {block_by_q, 2'b11} < store_limit;
 
     assign room_limit = store_limit;
 
@@ -514,7 +532,7 @@ module search_scheduler #(
                 bypass[d] = 1'b1;
                 bypass_half[d] = 1'b1;
             end
-            if (result_half && result_direction == d[0] && queue_count_q[d] != 2'd2 && child_room
+            if (result_parent && result_direction == d[0] && queue_count_q[d] != 2'd2 && child_room
                 && !first_owned_q[d] && !stream_busy[d])
                 bypass[d] = 1'b1;
             allow_full[d] = !bypass[d] && queue_count_q[d] != 2'd2 && pend_full_q[d] != 2'd0 && !parent_open_q[d]
@@ -612,19 +630,19 @@ module search_scheduler #(
     wire quarter_start = quarter_sets_free && quarter_pending && quarter_lines_ready && quarter_slot_free && !result_quarter;
 
     assign quarter_read_slot = ~half_row_q[1];
-    assign quarter_read_next = half_start && half_col_q[0] && half_row_q != 9'd0;
+    assign quarter_read_next = half_start && half_col_q[0];
     assign half_read_slot = ~full_row_q[1];
-    assign half_read_next = full_start && full_col_q[0] && full_row_q != 10'd0;
+    assign half_read_next = full_start && full_col_q[0];
 
     always @(posedge clk) begin
         if (rst || stripe_start) begin
             quarter_col_q <= 3'd0;
-            quarter_row_q <= 8'd0;
+            quarter_row_q <= 8'hFF;
             half_col_q <= 4'd0;
             half_row_q <= 9'd0;
             full_col_q <= 5'd0;
             full_row_q <= 10'd0;
-            quarter_row_slot_q <= 5'd8;
+            quarter_row_slot_q <= 5'd0;
             half_row_slot_q <= 5'd0;
             full_row_slot_q <= 5'd0;
         end else begin
@@ -632,8 +650,11 @@ module search_scheduler #(
                 quarter_col_q <= quarter_col_q + 3'd1;
                 if (quarter_col_q == 3'd7) begin
                     quarter_row_q <= quarter_row_q + 8'd1;
-                    quarter_row_slot_q <= (quarter_row_slot_q >= 5'd9) ? quarter_row_slot_q - 5'd9
-                                                                       : quarter_row_slot_q + 5'd16;
+                    if (quarter_row_above)
+                        quarter_row_slot_q <= 5'd8;
+                    else
+                        quarter_row_slot_q <= (quarter_row_slot_q >= 5'd9) ? quarter_row_slot_q - 5'd9
+                                                                           : quarter_row_slot_q + 5'd16;
                 end
             end
             if (half_start) begin
@@ -683,13 +704,11 @@ module search_scheduler #(
             outer_bx_q[d] <= half_start ? {1'b0, half_col_q} : full_col_q;
             outer_by_q[d] <= half_start ? {1'b0, half_row_q} : full_row_q;
             if (half_start) begin
-                outer_px_q[d] <= (half_row_q == 9'd0) ? 8'd0
-                                 : {quarter_read_vector[9*d+5], quarter_read_vector[9*d +: 6], 1'b0};
-                outer_py_q[d] <= (half_row_q == 9'd0) ? 5'd0
-                                 : {quarter_read_vector[9*d+8], quarter_read_vector[9*d+6 +: 3], 1'b0};
+                outer_px_q[d] <= {quarter_read_vector[9*d+5], quarter_read_vector[9*d +: 6], 1'b0};
+                outer_py_q[d] <= {quarter_read_vector[9*d+8], quarter_read_vector[9*d+6 +: 3], 1'b0};
             end else begin
-                outer_px_q[d] <= (full_row_q == 10'd0) ? 8'd0 : {half_read_vector[11*d+6], half_read_vector[11*d +: 7]} << 1;
-                outer_py_q[d] <= (full_row_q == 10'd0) ? 5'd0 : {half_read_vector[11*d+10], half_read_vector[11*d+7 +: 4]} << 1;
+                outer_px_q[d] <= {half_read_vector[11*d+6], half_read_vector[11*d +: 7]} << 1;
+                outer_py_q[d] <= {half_read_vector[11*d+10], half_read_vector[11*d+7 +: 4]} << 1;
             end
         end
     end
@@ -782,13 +801,13 @@ module search_scheduler #(
                 // the second child of a result, or both when the first could not go straight in; the
                 // children of two half blocks can wait, because a half child goes ahead of its sibling's
                 // second full child
-                if (result_half && result_direction == d[0] && pend_full_q[d] == 2'd0)
+                if (result_parent && result_direction == d[0] && pend_full_q[d] == 2'd0)
                     pend_full_q[d] <= bypass[d] ? 2'b10 : 2'b11;
                 else if (source_valid && source[2:1] == 2'd0 && source_direction == d[0] && !pend_full_q[d][0])
                     pend_full_q[d] <= pend_later_q[d];
                 else if (source_valid && source[2:1] == 2'd0 && source_direction == d[0])
                     pend_full_q[d] <= 2'b10;
-                if (result_half && result_direction == d[0] && pend_full_q[d] != 2'd0)
+                if (result_parent && result_direction == d[0] && pend_full_q[d] != 2'd0)
                     pend_later_q[d] <= bypass[d] ? 2'b10 : 2'b11;
                 else if (source_valid && source[2:1] == 2'd0 && source_direction == d[0] && !pend_full_q[d][0])
                     pend_later_q[d] <= 2'd0;
@@ -807,7 +826,7 @@ module search_scheduler #(
             wire full_clk;
             wire later_clk;
             wire half_clk;
-            wire take_result = result_half && result_direction == g && pend_full_q[g] == 2'd0;
+            wire take_result = result_parent && result_direction == g && pend_full_q[g] == 2'd0;
             wire take_later = source_valid && source[2:1] == 2'd0 && source_direction == g && !pend_full_q[g][0];
 
             clock_gate u_full_gate (
@@ -819,7 +838,7 @@ module search_scheduler #(
 
             clock_gate u_later_gate (
                 .clk         (clk),
-                .enable      ((result_half && result_direction == g && pend_full_q[g] != 2'd0) | rst),
+                .enable      ((result_parent && result_direction == g && pend_full_q[g] != 2'd0) | rst),
                 .test_enable (scan_enable),
                 .gated_clk   (later_clk)
             );
@@ -865,7 +884,7 @@ module search_scheduler #(
 
             always @(posedge half_clk) begin
                 half_bx_q <= {1'b0, result_bx[2:0], 1'b0};
-                half_by_q <= {1'b0, result_by[7:0], 1'b1};
+                half_by_q <= {result_by[8:0], 1'b1};
                 half_px_q <= child_px;
                 half_py_q <= child_py;
                 half_slot_q <= result_slot;
@@ -893,7 +912,7 @@ module search_scheduler #(
             if (bypass[d])
                 commit_data[d] = {bypass_half[d], 1'b1,
                                   bypass_half[d] ? {1'b0, result_bx[2:0], 1'b0} : {result_bx[3:0], 1'b0},
-                                  bypass_half[d] ? {1'b0, result_by[7:0], 1'b1} : {result_by[8:0], 1'b1},
+                                  {result_by[8:0], 1'b1},
                                   child_px, child_py, child_word, child_rotate, child_two, child_left, child_right,
                                   child_address, child_odd, child_top, child_bottom, child_ref_word, child_ref_rotate,
                                   child_ref_two, child_ref_address};
@@ -1053,7 +1072,7 @@ module search_scheduler #(
                     start_two[2*s+d] = entry_ref_two[2*d+start_pick];
                     start_address[2*s+d] = entry_ref_address[2*d+start_pick];
                     start_odd[2*s+d] = 1'b0;
-                    start_top[2*s+d] = 4'd0;
+                    start_top[2*s+d] = {&entry_by[2*d+start_pick], 3'd0};
                     start_bottom[2*s+d] = 4'd15;
                 end else begin
                     start_half[2*s+d] = entry_half[2*d+start_pick];
@@ -1077,7 +1096,8 @@ module search_scheduler #(
             start_half[6+d] = 1'b1;
             start_word[6+d] = quarter_ref_word;
             start_two[6+d] = 1'b1;
-            start_address[6+d] = {quarter_eighth[4:0], 3'b000} + {2'b00, quarter_eighth[4:0], 1'b0};
+            start_address[6+d] = quarter_row_above ? 8'd0
+                                 : {quarter_eighth[4:0], 3'b000} + {2'b00, quarter_eighth[4:0], 1'b0};
             start_odd[6+d] = 1'b0;
             start_top[6+d] = 4'd0;
             start_bottom[6+d] = 4'd15;
@@ -1090,7 +1110,7 @@ module search_scheduler #(
             search_stream #(
                 .FIRST ((gs / 2 == 1) ? 2 : 0),
                 .LAST  ((gs / 2 == 0) ? 1 : (gs / 2 == 1) ? 9 : 7),
-                .CLAMP ((gs / 2 < 2) ? 1 : 0)
+                .CLAMP (1)
             ) u_stream (
                 .clk           (clk),
                 .rst           (rst || stripe_start),
@@ -1122,8 +1142,8 @@ module search_scheduler #(
             );
         end
 
-        // quarter references: eight rows of two words each, consecutive ring lines; like a stream, the
-        // first word leaves in the cycle of the start
+        // quarter references: eight rows of two words each, consecutive ring lines (all line 0 in row -1);
+        // like a stream, the first word leaves in the cycle of the start
         for (gs = 6; gs < 8; gs = gs + 1) begin : quarter_refs
             reg        busy_q;
             reg        second_q;
@@ -1151,7 +1171,8 @@ module search_scheduler #(
             always @(posedge clk) begin
                 if (stream_start[gs] || stream_grant[gs]) begin
                     row_q <= row_now + {2'd0, stream_grant[gs] && second};
-                    base_q <= (stream_grant[gs] && second) ? ((base_now == 8'd240) ? 8'd0 : base_now + 8'd10) : base_now;
+                    base_q <= (stream_grant[gs] && second && !block_above) ? ((base_now == 8'd240) ? 8'd0 : base_now + 8'd10)
+                                                                           : base_now;
                     word_q <= word_now;
                 end
             end
@@ -1258,8 +1279,9 @@ module search_scheduler #(
         block_bx_q <= quarter_col_q;
         block_by_q <= quarter_row_q;
         block_slot_q <= quarter_row_slot_q;
-        quarter_window_base_q <= (quarter_row_q == 8'd0) ? 8'd0 : {quarter_above, 3'b000} + {2'b00, quarter_above, 1'b0};
-        quarter_top_q <= (quarter_row_q == 8'd0) ? 4'd2 : 4'd0;
+        quarter_window_base_q <= (quarter_row_q == 8'd0 || quarter_row_above) ? 8'd0
+                                 : {quarter_above, 3'b000} + {2'b00, quarter_above, 1'b0};
+        quarter_top_q <= quarter_row_above ? 4'd10 : (quarter_row_q == 8'd0) ? 4'd2 : 4'd0;
         quarter_bottom_q <= (quarter_row_q == quarter_rows - 8'd1) ? 4'd9 : 4'd15;
     end
 
@@ -1404,7 +1426,7 @@ module search_scheduler #(
         current_entry_q <= begin_entry;
         if (next_kind_q == KIND_QUARTER) begin
             current_bx_q <= {2'd0, block_bx_q};
-            current_by_q <= {2'd0, block_by_q};
+            current_by_q <= {{2{block_above}}, block_by_q};
             current_slot_q <= block_slot_q;
             current_px_q <= 8'd0;
             current_py_q <= 5'd0;
@@ -2024,7 +2046,7 @@ module search_scheduler #(
     always @(posedge clk) begin
         for (d = 0; d < 2; d = d + 1) begin
             if (quarter_start)
-                wrap_base_q[d] <= (quarter_row_q == 8'd0) ? 8'd0
+                wrap_base_q[d] <= (quarter_row_q == 8'd0 || quarter_row_above) ? 8'd0
                                   : {quarter_above, 3'b000} + {2'b00, quarter_above, 1'b0};
             else if (wrap_grant[d])
                 wrap_base_q[d] <= wrap_next_base[d];
@@ -2044,7 +2066,7 @@ module search_scheduler #(
         end else begin
             prop_valid <= 1'b0;
             for (d = 0; d < 2; d = d + 1) begin
-                if ((result_quarter || result_half) && result_direction == d[0]) begin
+                if ((result_quarter || result_parent) && result_direction == d[0]) begin
                     prop_pending_q[d] <= 1'b1;
                     prop_count_q[d] <= 4'd5;
                 end else if (prop_pending_q[d] && prop_count_q[d] != 4'd15) begin

@@ -492,7 +492,7 @@ module search_core_tb;
             vy = $signed(dut.result_vy);
             for (int i = 0; i < level_code.size(); i++) begin
                 if (level_stripe[i] == stripe_index && level_code[i] == dut.result_kind
-                    && level_dir[i] == dut.result_direction && level_row[i] == dut.result_by
+                    && level_dir[i] == dut.result_direction && level_row[i] == (&dut.result_by ? -1 : int'(dut.result_by))
                     && level_col[i] == dut.result_bx) begin
                     found = 1;
                     level_checked++;
@@ -655,7 +655,8 @@ module search_core_tb;
         $display("propagations %0d, most %0d cycles, %0d over 8", prop_count, prop_max, prop_over);
 
 
-        if (errors == 0 && checked == expect_conf.size() && prop_over == 0 && prop_count > 0)
+        if (errors == 0 && checked == expect_conf.size() && level_checked == level_code.size() && prop_over == 0
+            && prop_count > 0)
             $display("BENCH PASS");
         else
             $display("BENCH FAIL");

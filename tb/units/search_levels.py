@@ -23,14 +23,15 @@ def main():
         trace = []
         model.fuse_stripe(mono, color, settings, trace=trace)
         for level, name, vx, vy in trace:
-            if level not in ("quarter", "half"):
+            if level.split(" ")[0] not in ("quarter", "half"):
                 continue
-            code = 2 if level == "quarter" else 1
+            code = 2 if level.startswith("quarter") else 1
+            first = -1 if level.endswith("row -1") else 0
             direction = 0 if name == "cm" else 1
             rows, cols = vx.shape
             for r in range(rows):
                 for c in range(cols):
-                    lines.append("%d %d %d %d %d %d %d" % (index, code, direction, r, c, vx[r, c], vy[r, c]))
+                    lines.append("%d %d %d %d %d %d %d" % (index, code, direction, r + first, c, vx[r, c], vy[r, c]))
     with open(output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     return 0
