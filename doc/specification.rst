@@ -256,7 +256,9 @@ full blocks (full block row ``2h + 1``) start. Each stripe starts with quarter
 row -1, whose inner children are half row -1. Half row -1 has no inner
 children. This adds 176 quarter and 32 half rounds (1,664 cycles) per stripe,
 which the engines do while the lines of quarter row 0 arrive, so the rate is
-unchanged. Quarter and inner work
+unchanged. Full row 0 waits for half row -1, so the first fused line of a
+stripe leaves about 500 cycles later, less than 0.1% of the stripe time at a
+height of 6144 lines. Quarter and inner work
 pre-empts the remaining (outer) work, which is searched once its lines have
 arrived. The first candidate fetch of an inner block follows the final cost
 of its parent in the same direction within 8 cycles, SRAM read included:
@@ -282,9 +284,9 @@ half row ``h``             half ``8h + 13``, full ``16h + 27``
 full row ``b``             full ``8b + 19``
 =========================  ==========================================================
 
-Counts are clipped to the level's height. Quarter row -1 takes the first
-line of the table with ``Q = -1`` (quarter 2, half 5, full 11 lines). Half
-row 0 and full row 0 have predictors without a vertical component and need
+Counts are clipped to the level's height. Quarter row -1 needs 2 quarter
+lines and nothing else, because it and its inner children read only quarter
+lines 0 and 1 and half line 0. Half row 0 and full row 0 have predictors without a vertical component and need
 9 lines of their own level, and half row 0 also 27 full lines. Half row 0
 starts only when quarter row -1 has finished, and full row 0 only when half
 row -1 has finished. The search holds the lines from

@@ -338,11 +338,12 @@ module search_scheduler #(
     reg  [4:0]   half_row_slot_q;
     reg  [4:0]   full_row_slot_q;
 
-    // the quarter pointer starts at row -1 (all ones), whose needs the same sums give with the row sign-extended
+    // the quarter pointer starts at row -1 (all ones), which with its inner children reads only quarter
+    // lines 0 and 1 and half line 0
     wire        quarter_row_above = &quarter_row_q;
     wire [12:0] quarter_need = {{2{quarter_row_above}}, quarter_row_q, 3'd0} + 13'd10;
-    wire [12:0] quarter_half_need = {quarter_row_above, quarter_row_q, 4'd0} + 13'd21;
-    wire [12:0] quarter_full_need = {quarter_row_q, 5'd0} + 13'd43;
+    wire [12:0] quarter_half_need = quarter_row_above ? 13'd0 : {1'd0, quarter_row_q, 4'd0} + 13'd21;
+    wire [12:0] quarter_full_need = quarter_row_above ? 13'd0 : {quarter_row_q, 5'd0} + 13'd43;
     wire        quarter_lines_ready = (quarter_all || {2'd0, quarter_done} >= quarter_need)
                                       && (half_all || {1'd0, half_done} >= quarter_half_need)
                                       && (full_all || full_done >= quarter_full_need);
