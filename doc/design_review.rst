@@ -121,3 +121,18 @@ and the test or run that covers it.
      - A bounding box of about 196 x 344 um at the same band height, fixed
        at RTL freeze from the measured area.
      - Utilization over the L in the floorplan check.
+   * - R12
+     - The top 24 lines of a stripe never get the quarter-level search. In a
+       flat scene at a uniform disparity of 40 pixels, full block row 0
+       starts from the zero vector and reaches 2 pixels, and rows 1 and 2
+       inherit the unpredicted half row 0 and reach 6. All three rows take
+       the mono detail from the wrong place, a visible band. The model
+       follows the same rule, so bit-exact runs pass.
+     - serious
+     - The quarter and half levels also search block row -1, built from the
+       replicated line 0, as the predictors of half rows -1 and 0 and full
+       row 0. A row -1 vector passes on its horizontal component alone. The
+       work runs while quarter row 0 waits for its lines.
+     - Model check of a uniform disparity of 40 pixels over every full block
+       row (``make model``). All testbench runs bit-exact to the changed
+       model, and the search unit bench checks the row -1 vectors.
