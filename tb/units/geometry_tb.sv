@@ -50,7 +50,7 @@ module geometry_tb;
         by = cy[9:0];
         px = vx[7:0];
         py = vy[4:0];
-        slot = (lv == 0) ? (4 * cy) % 24 : (8 * cy) % 25;
+        slot = (cy < 0) ? 0 : (lv == 0) ? (4 * cy) % 24 : (8 * cy) % 25;
         last_line = height - 1;
         last_address = ring_address(lv, height - 1);
         #1;
@@ -71,7 +71,7 @@ module geometry_tb;
         rw = rb / span;
         ro = rb % span;
         rt = (ro + 80 > span) ? 1 : 0;
-        raddr = ring_address(lv, 8 * cy);
+        raddr = ring_address(lv, clip(8 * cy, 0, height - 1));
         checks++;
         if (word !== w[3:0] || rotate !== o[7:2] || two_words !== two[0] || left_count !== lc[3:0]
             || right_first !== rf[3:0] || address !== addr[7:0] || (lv == 0 && odd_line !== lcl[0])
@@ -98,6 +98,10 @@ module geometry_tb;
                 for (int cy = 0; cy < (lv ? 2 * hh : 4 * hh); cy++)
                     for (int vy = -10; vy <= 10; vy += 2)
                         check(lv, 5, cy, 6, vy, lv ? 16 * hh : 32 * hh);
+        // half block row -1, which reads line 0 alone
+        for (int cx = 0; cx < 16; cx++)
+            for (int vx = -34; vx <= 34; vx += 2)
+                check(1, cx, -1, vx, 0, 16);
         $display("geometry: %0d checks, %0d errors", checks, errors);
         if (errors == 0 && checks > 10000)
             $display("BENCH PASS");
