@@ -271,7 +271,8 @@ finished in that direction; the two directions of a block finish 8 cycles
 apart. The latency monitor counts, for every parent block and direction,
 from the cycle in which the parent's final cost is in the engine accumulator
 to the cycle in which the first window word of its first inner child is in
-the read-data register, both cycles included.
+the read-data register, both cycles included. Half row -1 has no inner children and
+is not counted.
 
 A block row starts only when every line that it or its inner descendants
 can reach has arrived, so an inner child never waits for lines:

@@ -275,11 +275,12 @@ module vector_select (
             result_valid <= valid_b;
     end
 
-    // window of the first inner child, so that its first fetch leaves in the next cycle; in the other cycles
-    // the scheduler uses the same geometry unit for its queue entries
     // a row -1 vector has no vertical component, because its candidate rows are all copies of line 0
     wire [7:0]  vector_x = px_b + offset_x;
     wire [4:0]  vector_y = (&by_b) ? 5'd0 : py_b + offset_y;
+
+    // window of the first inner child, so that its first fetch leaves in the next cycle; in the other cycles
+    // the scheduler uses the same geometry unit for its queue entries
     wire        child_half = valid_b ? (kind_b == KIND_QUARTER) : shared_half;
     wire [3:0]  first_word;
     wire [5:0]  first_rotate;
