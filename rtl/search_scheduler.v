@@ -1111,7 +1111,7 @@ module search_scheduler #(
             search_stream #(
                 .FIRST ((gs / 2 == 1) ? 2 : 0),
                 .LAST  ((gs / 2 == 0) ? 1 : (gs / 2 == 1) ? 9 : 7),
-                .CLAMP (1)
+                .CLAMP ((gs / 2 < 2) ? 1 : 2)
             ) u_stream (
                 .clk           (clk),
                 .rst           (rst || stripe_start),

@@ -79,13 +79,16 @@ module search_stream #(
     wire        half_now = start ? start_half : half_q;
     wire [3:0]  word_now = start ? start_word : word_q;
     wire        two_now = start ? start_two : two_q;
-    wire [3:0]  top_now = start ? start_top : top_q;
-    wire [3:0]  bottom_now = start ? start_bottom : bottom_q;
+    // a stream with CLAMP 2 only ever holds all its rows on the first line, so it keeps one bit of the count
+    wire [3:0]  top_kept = (CLAMP == 2) ? {top_q[3], 3'd0} : top_q;
+    wire [3:0]  bottom_kept = (CLAMP == 2) ? 4'd15 : bottom_q;
+    wire [3:0]  top_now = start ? start_top : top_kept;
+    wire [3:0]  bottom_now = start ? start_bottom : bottom_kept;
     wire [8:0]  next_line = advance(base_now, odd_now, half_now, row_now, top_now, bottom_now);
 
     // the fetch ahead follows a second word, which never comes in the cycle of a start, so it is formed
     // from the registers alone
-    wire [8:0]  ahead_line = advance(base_q, odd_q, half_q, row_q, top_q, bottom_q);
+    wire [8:0]  ahead_line = advance(base_q, odd_q, half_q, row_q, top_kept, bottom_kept);
 
     // a row of two words overlaps its second word with the first word of the next row in the other macro
     assign request = active && !skip && (second || room);
