@@ -271,8 +271,8 @@ finished in that direction; the two directions of a block finish 8 cycles
 apart. The latency monitor counts, for every parent block and direction,
 from the cycle in which the parent's final cost is in the engine accumulator
 to the cycle in which the first window word of its first inner child is in
-the read-data register, both cycles included. Half row -1 has no inner children and
-is not counted.
+the read-data register, both cycles included. Half row -1 has no inner
+children and is not counted.
 
 A block row starts only when every line that it or its inner descendants
 can reach has arrived, so an inner child never waits for lines:
@@ -287,10 +287,11 @@ full row ``b``             full ``8b + 19``
 
 Counts are clipped to the level's height. Quarter row -1 needs 2 quarter
 lines and nothing else, because it and its inner children read only quarter
-lines 0 and 1 and half line 0. Half row 0 and full row 0 have predictors without a vertical component and need
-9 lines of their own level, and half row 0 also 27 full lines. Half row 0
-starts only when quarter row -1 has finished, and full row 0 only when half
-row -1 has finished. The search holds the lines from
+lines 0 and 1 and half line 0. Half row 0 and full row 0 have predictors
+without a vertical component and need 9 lines of their own level, and half
+row 0 also 27 full lines. Half row 0 starts only when quarter row -1 has
+finished, and full row 0 only when half row -1 has finished. The search holds
+the lines from
 ``8r - 11`` (full), ``8r - 5`` (half) and ``8r - 2`` (quarter), where ``r``
 is the lowest block row of that level with a result still missing, and
 releases the whole level when it is done. While row -1 is unfinished the
