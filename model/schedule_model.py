@@ -106,7 +106,8 @@ def field_worst(height):
                         vx[index, c] = choose_straddling(options, 2 * c, "full")
                     else:
                         vx[index, c] = options[0]
-                    vy[index, c] = pred_y[index, c] + (1 if (r + c) % 2 == 0 else -1) * (1 if pred_y[index, c] >= 0 else -1)
+                    step = (1 if (r + c) % 2 == 0 else -1) * (1 if pred_y[index, c] >= 0 else -1)
+                    vy[index, c] = pred_y[index, c] + step
             if first_row:
                 vy[0, :] = 0
                 levels[(level + " row -1", direction)] = (vx[:1], vy[:1])

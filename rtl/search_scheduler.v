@@ -1172,8 +1172,10 @@ module search_scheduler #(
             always @(posedge clk) begin
                 if (stream_start[gs] || stream_grant[gs]) begin
                     row_q <= row_now + {2'd0, stream_grant[gs] && second};
-                    base_q <= (stream_grant[gs] && second && !block_above) ? ((base_now == 8'd240) ? 8'd0 : base_now + 8'd10)
-                                                                           : base_now;
+                    if (stream_grant[gs] && second && !block_above)
+                        base_q <= (base_now == 8'd240) ? 8'd0 : base_now + 8'd10;
+                    else
+                        base_q <= base_now;
                     word_q <= word_now;
                 end
             end
