@@ -6,6 +6,7 @@ import tempfile
 
 import numpy as np
 
+import gen_cases
 import lfe_model as model
 
 
@@ -133,6 +134,21 @@ def check_against_scalar():
             errors.append("quarter cm block (%d, %d): scalar (%d, %d), model (%d, %d)" % (
                 bx, by, dx, dy, qvx[by, bx], qvy[by, bx]))
 
+    # block row -1 passes on its horizontal component alone
+    tvx, tvy = levels[("quarter row -1", "cm")]
+    for bx in (0, 4, 7):
+        cost, dx, dy = scalar_best(quarter_color, quarter_mono, bx, -1, 0, 0, range(-16, 17), range(-2, 3), 9)
+        if (dx, 0) != (int(tvx[0, bx]), int(tvy[0, bx])):
+            errors.append("quarter cm block (%d, -1): scalar (%d, 0), model (%d, %d)" % (
+                bx, dx, tvx[0, bx], tvy[0, bx]))
+    hvx, hvy = levels[("half row -1", "mc")]
+    mtx = levels[("quarter row -1", "mc")][0]
+    for bx in (0, 9):
+        px = 2 * int(mtx[0, bx >> 1])
+        cost, dx, dy = scalar_best(half_mono, half_color, bx, -1, px, 0, range(-2, 3), range(-1, 2), 9)
+        if (px + dx, 0) != (int(hvx[0, bx]), int(hvy[0, bx])):
+            errors.append("half mc block (%d, -1) differs" % bx)
+
     hvx, hvy = levels[("half", "mc")]
     mqx, mqy = levels[("quarter", "mc")]
     for bx, by in ((0, 1), (5, 1), (15, 1)):
@@ -143,9 +159,10 @@ def check_against_scalar():
 
     fvx, fvy = levels[("full", "cm")]
     hcx, hcy = levels[("half", "cm")]
+    htx, hty = levels[("half row -1", "cm")]
     for bx, by in ((0, 0), (9, 1), (31, 3)):
         if by == 0:
-            px = py = 0
+            px, py = 2 * int(htx[0, bx >> 1]), 2 * int(hty[0, bx >> 1])
         else:
             px, py = 2 * int(hcx[(by - 1) >> 1, bx >> 1]), 2 * int(hcy[(by - 1) >> 1, bx >> 1])
         costs = {}
@@ -223,6 +240,32 @@ def check_shift_found():
     return errors
 
 
+def check_uniform_disparity():
+    errors = []
+    source = gen_cases.Source(83)
+    height = 96
+    disparity = 40
+    scene = gen_cases.Scene(source, [(24.0, 180.0), (6.0, 100.0), (2.0, 45.0)], y_span=(-64, height + 64))
+    mono, color = gen_cases.make_pair(source, scene, height, lambda x, y: (disparity + 0.0 * x, 0.0 * y),
+                                      1.0, 0.0, 2.0, 2.0)
+    trace = []
+    model.fuse_stripe(mono, color, model.Settings(height // 32, 0x10, 0x1004, 0x1900), trace=trace)
+    levels = {(level, name): (vx, vy) for level, name, vx, vy in trace if level != "guide"}
+
+    # a block counts where its quarter-level parent finds the whole match inside the stripe
+    for name, target in (("cm", disparity), ("mc", -disparity)):
+        vx, vy = levels[("full", name)]
+        columns = [bx for bx in range(32) if 0 <= 8 * (bx >> 2) + target // 4 <= 56]
+        wrong = [(by, bx) for by in range(vx.shape[0]) for bx in columns
+                 if abs(int(vx[by, bx]) - target) > 1 or abs(int(vy[by, bx])) > 1]
+        if wrong:
+            rows = sorted({by for by, _ in wrong})
+            worst = max(abs(int(vx[by, bx]) - target) for by, bx in wrong)
+            errors.append("%s: %d of %d blocks off the disparity of %d by up to %d pixels, block rows %s" % (
+                name, len(wrong), len(columns) * vx.shape[0], target, worst, rows))
+    return errors
+
+
 def check_case_compare():
     errors = []
     folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "still")
@@ -251,6 +294,7 @@ CHECKS = [
     ("converter accuracy", check_converters_accuracy),
     ("scalar search, warp and filter", check_against_scalar),
     ("pure shift found", check_shift_found),
+    ("uniform disparity of 40 pixels, top rows included", check_uniform_disparity),
     ("case still, and a corrupted copy of it", check_case_compare),
 ]
 
