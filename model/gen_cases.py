@@ -183,8 +183,23 @@ CASES = {
     "detail": case_detail,
 }
 
+# stripe tag of each case's first stripe; banks wraps from 63 to 0
+FIRST_TAGS = {
+    "still": 5,
+    "workload": 21,
+    "worstcase": 42,
+    "banks": 63,
+    "detail": 7,
+}
 
-def write_case(out_dir, name, stripes):
+
+def tagged_beats(image, tag):
+    beats = model.pack_beats(image)
+    beats[0] |= (tag % 64) << 10
+    return beats
+
+
+def write_case(out_dir, name, stripes, first_tag):
     folder = os.path.join(out_dir, name)
     os.makedirs(folder, exist_ok=True)
     params = [len(stripes)]
@@ -192,11 +207,11 @@ def write_case(out_dir, name, stripes):
     stats = {}
     sub_pixel = 0
     blocks = 0
-    for settings, mono, color in stripes:
+    for number, (settings, mono, color) in enumerate(stripes):
         params.extend(settings.registers)
         fused, vectors = model.fuse_stripe(mono, color, settings, stats=stats)
-        mono_beats.extend(model.pack_beats(mono))
-        color_beats.extend(model.pack_beats(color))
+        mono_beats.extend(tagged_beats(mono, first_tag + number))
+        color_beats.extend(tagged_beats(color, first_tag + number))
         fused_beats.extend(model.pack_beats(fused))
         lines.extend(model.vector_lines(vectors))
         sub_pixel += int(np.sum(vectors["qx_cm"] % 4 != 0) + np.sum(vectors["qy_cm"] % 4 != 0))
@@ -228,7 +243,7 @@ def main():
         if name not in CASES:
             print("unknown case %s" % name)
             return 1
-        write_case(args.out, name, CASES[name]())
+        write_case(args.out, name, CASES[name](), FIRST_TAGS[name])
     return 0
 
 

@@ -29,6 +29,7 @@ module pixel_core (
     output wire          stripe_done,
     output wire          mono_frame_error,
     output wire          color_frame_error,
+    output wire          tag_error,
 
     output wire [12:0]   full_lines_mono,
     output wire [12:0]   full_lines_color,
@@ -64,6 +65,38 @@ module pixel_core (
     wire          color_start;
     wire          start_any = mono_start | color_start;
 
+    // stripe pairing
+    wire          mono_offer;
+    wire          color_offer;
+    wire [5:0]    mono_tag;
+    wire [5:0]    color_tag;
+    wire          mono_tag_error;
+    wire          color_tag_error;
+    reg           stripe_pair;
+    reg           mono_skip;
+    reg           color_skip;
+
+    // The first beats wait in the ingress until the cycle after both are on
+    // offer. Each decision lasts one cycle, so a held beat is released once.
+    // A lag of 1 to 32 puts mono behind and 32 to 63 color, so at 32 both
+    // drop their first beat.
+    wire          pairing = mono_offer & color_offer & ~stripe_pair & ~mono_skip & ~color_skip;
+    wire [5:0]    tag_lag = color_tag - mono_tag;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            stripe_pair <= 1'b0;
+            mono_skip <= 1'b0;
+            color_skip <= 1'b0;
+        end else begin
+            stripe_pair <= pairing & (tag_lag == 6'd0);
+            mono_skip <= pairing & (tag_lag != 6'd0) & (tag_lag <= 6'd32);
+            color_skip <= pairing & (tag_lag >= 6'd32);
+        end
+    end
+
+    assign tag_error = mono_tag_error | color_tag_error;
+
     // ingress
     wire [12:0]   warp_hold;
     wire [12:0]   filter_hold;
@@ -94,6 +127,10 @@ module pixel_core (
         .tready        (mono_tready),
         .tlast         (mono_tlast),
         .tuser         (mono_tuser),
+        .offer         (mono_offer),
+        .tag           (mono_tag),
+        .pair          (stripe_pair),
+        .skip          (mono_skip),
         .busy          (stripe_busy),
         .start_any     (start_any),
         .start         (mono_start),
@@ -115,7 +152,8 @@ module pixel_core (
         .write_data    (mono_write_data),
         .write_grant   (mono_write_grant),
         .lines_done    (full_lines_mono),
-        .frame_error   (mono_frame_error)
+        .frame_error   (mono_frame_error),
+        .tag_error     (mono_tag_error)
     );
 
     stream_ingress u_color_ingress (
@@ -127,6 +165,10 @@ module pixel_core (
         .tready        (color_tready),
         .tlast         (color_tlast),
         .tuser         (color_tuser),
+        .offer         (color_offer),
+        .tag           (color_tag),
+        .pair          (stripe_pair),
+        .skip          (color_skip),
         .busy          (stripe_busy),
         .start_any     (start_any),
         .start         (color_start),
@@ -148,7 +190,8 @@ module pixel_core (
         .write_data    (color_write_data),
         .write_grant   (color_write_grant),
         .lines_done    (full_lines_color),
-        .frame_error   (color_frame_error)
+        .frame_error   (color_frame_error),
+        .tag_error     (color_tag_error)
     );
 
     // half and quarter levels

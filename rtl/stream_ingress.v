@@ -5,9 +5,14 @@ module stream_ingress (
 
     input  wire [31:0]   tdata,
     input  wire          tvalid,
-    output reg           tready,
+    output wire          tready,
     input  wire          tlast,
     input  wire          tuser,
+
+    output wire          offer,
+    output wire [5:0]    tag,
+    input  wire          pair,
+    input  wire          skip,
 
     input  wire          busy,
     input  wire          start_any,
@@ -35,7 +40,8 @@ module stream_ingress (
     input  wire          write_grant,
 
     output reg  [12:0]   lines_done,
-    output reg           frame_error
+    output reg           frame_error,
+    output reg           tag_error
 );
 
     localparam IDLE   = 2'd0;
@@ -48,10 +54,19 @@ module stream_ingress (
     reg  [7:0]   ring_base;
     reg  [7:0]   write_base;
     reg  [12:0]  hold_full;
+    reg          ready;
+
+    // A first beat waits with tready low until pixel_core pairs or drops it.
+    // tready follows tvalid and tuser of the same cycle for this, because a
+    // registered tready could not hold a first beat that arrives while the
+    // idle input is ready.
+    assign offer = (state == IDLE) & tvalid & tuser;
+    assign tag = tdata[15:10];
+    assign tready = ready & ~(offer & ~pair & ~skip);
 
     wire [19:0]  pixels = {tdata[25:16], tdata[9:0]};
     wire         accept = tvalid & tready;
-    wire         take = accept & ((state == ACTIVE) | (state == IDLE & tuser));
+    wire         take = accept & ((state == ACTIVE) | (state == IDLE & tuser & pair));
     wire         last_beat = (beat == 7'd127);
     reg  [12:0]  last_line;
 
@@ -61,7 +76,7 @@ module stream_ingress (
 
     wire         stripe_end = last_beat & (line == last_line);
 
-    assign start = (state == IDLE) & accept & tuser;
+    assign start = (state == IDLE) & accept & tuser & pair;
 
     // position of the next beat
     reg  [1:0]   state_next;
@@ -142,7 +157,7 @@ module stream_ingress (
             state <= IDLE;
             line <= 13'd0;
             beat <= 7'd0;
-            tready <= 1'b0;
+            ready <= 1'b0;
             hold_full <= 13'd0;
         end else begin
             state <= state_next;
@@ -150,9 +165,9 @@ module stream_ingress (
             beat <= beat_next;
             hold_full <= (hold_search < hold_local) ? hold_search : hold_local;
             case (state_next)
-                IDLE:    tready <= 1'b1;
-                ACTIVE:  tready <= (state != ACTIVE) | (take ? ready_after : ready_same);
-                default: tready <= 1'b0;
+                IDLE:    ready <= 1'b1;
+                ACTIVE:  ready <= (state != ACTIVE) | (take ? ready_after : ready_same);
+                default: ready <= 1'b0;
             endcase
         end
     end
@@ -162,12 +177,16 @@ module stream_ingress (
     wire         idle_drop = (state == IDLE) & accept & ~tuser;
     wire         start_bad = start & tlast;
     wire         active_bad = (state == ACTIVE) & accept & ((tuser != first) | (tlast != last_beat));
+    wire         start_drop = (state == IDLE) & accept & tuser & skip;
 
     always @(posedge clk) begin
-        if (rst)
+        if (rst) begin
             frame_error <= 1'b0;
-        else
+            tag_error <= 1'b0;
+        end else begin
             frame_error <= idle_drop | start_bad | active_bad;
+            tag_error <= start_drop;
+        end
     end
 
     // beat to the pyramid
