@@ -24,6 +24,7 @@ module apb_regs (
     input  wire        stripe_done,
     input  wire        mono_frame_error,
     input  wire        color_frame_error,
+    input  wire        tag_error,
     input  wire        prop_valid,
     input  wire [3:0]  prop_cycles
 );
@@ -50,14 +51,14 @@ module apb_regs (
     // settings word: eps, penalty, shift, bias, height32
     localparam SETTINGS_WIDTH = 52;
 
-    // status word: stripes, propagation count, propagation maximum,
-    // color error, mono error, stripe busy
-    localparam STATUS_WIDTH = 35;
+    // status word: tag error, stripes, propagation count, propagation
+    // maximum, color error, mono error, stripe busy
+    localparam STATUS_WIDTH = 36;
 
     // apb access
     wire        known = (paddr[11:6] == 6'd0) && (paddr[5:2] <= STRIPES);
     wire [3:0]  word = paddr[5:2];
-    wire        access_write = psel && penable && pwrite && known;
+    wire        access_write = psel && penable && pready && pwrite && known;
     wire [8:0]  write_select = access_write ? 9'd1 << word : 9'd0;
     reg  [31:0] read_value;
 
@@ -70,7 +71,6 @@ module apb_regs (
     reg  [SETTINGS_WIDTH-1:0] committed;
     reg  [SETTINGS_WIDTH-1:0] outgoing;
     reg         commit_request;
-    reg         commit_armed;
     reg         commit_waiting;
     reg         commit_flying;
     reg         commit_made;
@@ -89,6 +89,7 @@ module apb_regs (
     reg                     status_fresh;
     reg                     mono_error;
     reg                     color_error;
+    reg                     stripe_tag_error;
 
     // core side
     wire                      settings_capture;
@@ -99,6 +100,7 @@ module apb_regs (
     reg  [STATUS_WIDTH-1:0]   status_word;
     reg                       mono_error_seen;
     reg                       color_error_seen;
+    reg                       tag_error_seen;
     reg  [3:0]                latency_max;
     reg  [11:0]               latency_count;
     reg  [15:0]               stripes;
@@ -123,7 +125,7 @@ module apb_regs (
         case (word)
             CAPABILITY: read_value = {8'd0, RING_LINES, 8'd0, SAD_ENGINES};
             COMMIT: read_value = {31'd0, commit_busy};
-            STATUS: read_value = {22'd0, color_error, mono_error, 6'd0, commit_busy, status_valid && status_copy[0]};
+            STATUS: read_value = {21'd0, stripe_tag_error, color_error, mono_error, 6'd0, commit_busy, status_valid && status_copy[0]};
             STRIPE_HEIGHT: read_value = {24'd0, shadow_height};
             SEARCH: read_value = {24'd0, shadow_bias};
             CONFIDENCE: read_value = {16'd0, shadow_penalty, 4'd0, shadow_shift};
@@ -161,10 +163,10 @@ module apb_regs (
     end
 
     // commit
-    assign commit_busy = commit_request || commit_armed || commit_waiting || commit_flying;
+    assign commit_busy = commit_request || commit_waiting || commit_flying;
     assign commit_write = write_select[COMMIT] && pwdata[0] && !commit_busy;
-    assign commit_send = (commit_armed || commit_waiting) && settings_idle;
-    assign resend = settings_needed && commit_made && settings_idle && !commit_request && !commit_armed && !commit_waiting;
+    assign commit_send = (commit_request || commit_waiting) && settings_idle;
+    assign resend = settings_needed && commit_made && settings_idle && !commit_request && !commit_waiting;
     assign settings_send = commit_send || resend;
 
     always @(posedge apb_clk) begin
@@ -172,19 +174,14 @@ module apb_regs (
             committed <= {shadow_eps, shadow_penalty, shadow_shift, shadow_bias, shadow_height | {7'd0, shadow_height == 8'd0}};
     end
 
-    // A commit crosses two cycles after its write. apb_pready falls with
-    // apb_rst_n at once but the reset tree reaches this unit two cycles
-    // later, and a COMMIT write completing in between must not reach the core.
     always @(posedge apb_clk) begin
         if (apb_rst) begin
             commit_request <= 1'b0;
-            commit_armed <= 1'b0;
             commit_waiting <= 1'b0;
             commit_flying <= 1'b0;
         end else begin
             commit_request <= commit_write;
-            commit_armed <= commit_request;
-            commit_waiting <= (commit_armed || commit_waiting) && !settings_idle;
+            commit_waiting <= (commit_request || commit_waiting) && !settings_idle;
             commit_flying <= commit_send || (commit_flying && !settings_idle);
         end
     end
@@ -239,9 +236,11 @@ module apb_regs (
         if (apb_rst) begin
             mono_error <= 1'b0;
             color_error <= 1'b0;
+            stripe_tag_error <= 1'b0;
         end else begin
             mono_error <= (mono_error && !(write_select[STATUS] && pwdata[8])) || (status_fresh && status_copy[1]);
             color_error <= (color_error && !(write_select[STATUS] && pwdata[9])) || (status_fresh && status_copy[2]);
+            stripe_tag_error <= (stripe_tag_error && !(write_select[STATUS] && pwdata[10])) || (status_fresh && status_copy[35]);
         end
     end
 
@@ -319,18 +318,21 @@ module apb_regs (
         if (core_rst) begin
             mono_error_seen <= 1'b0;
             color_error_seen <= 1'b0;
+            tag_error_seen <= 1'b0;
         end else if (status_idle) begin
             mono_error_seen <= 1'b0;
             color_error_seen <= 1'b0;
+            tag_error_seen <= 1'b0;
         end else begin
             mono_error_seen <= mono_error_seen || mono_frame_error;
             color_error_seen <= color_error_seen || color_frame_error;
+            tag_error_seen <= tag_error_seen || tag_error;
         end
     end
 
     always @(posedge core_clk) begin
         if (status_idle)
-            status_word <= {stripes, latency_count, latency_max, color_error_seen || color_frame_error, mono_error_seen || mono_frame_error, stripe_busy};
+            status_word <= {tag_error_seen || tag_error, stripes, latency_count, latency_max, color_error_seen || color_frame_error, mono_error_seen || mono_frame_error, stripe_busy};
     end
 
 endmodule

@@ -47,10 +47,16 @@ module luma_fusion (
     reg regs_core_rst;
     reg apb_reset_stage;
     reg regs_apb_rst;
+    reg core_ports_open;
+    reg apb_port_open;
 
+    wire        pixel_mono_tvalid;
     wire        pixel_mono_tready;
+    wire        pixel_color_tvalid;
     wire        pixel_color_tready;
     wire        pixel_fused_tvalid;
+    wire        pixel_fused_tready;
+    wire        regs_penable;
     wire        regs_pready;
 
     wire [7:0]  cfg_height32;
@@ -64,6 +70,7 @@ module luma_fusion (
     wire        stripe_done;
     wire        mono_frame_error;
     wire        color_frame_error;
+    wire        tag_error;
     wire        prop_valid;
     wire [3:0]  prop_cycles;
 
@@ -121,12 +128,24 @@ module luma_fusion (
     always @(posedge apb_clk) apb_reset_stage <= !apb_alive;
     always @(posedge apb_clk) regs_apb_rst <= apb_reset_stage;
 
-    // Handshakes close as soon as a reset pin falls, because the tree takes
-    // two more cycles to reach the units.
-    assign mono_tready = pixel_mono_tready && core_alive;
-    assign color_tready = pixel_color_tready && core_alive;
-    assign fused_tvalid = pixel_fused_tvalid && core_alive;
-    assign apb_pready = regs_pready && apb_alive;
+    // Port gates. A gate closes one edge before the tree's leaves assert and
+    // opens on the edge on which they release, and the units' handshake
+    // registers leave reset one edge later, so no transfer meets logic in
+    // reset. The stage term keeps the gate shut over a one-cycle pulse of the
+    // synchronizer output as well.
+    always @(posedge core_clk) core_ports_open <= core_alive && !core_reset_stage;
+    always @(posedge apb_clk) apb_port_open <= apb_alive && !apb_reset_stage;
+
+    assign mono_tready = pixel_mono_tready && core_ports_open;
+    assign color_tready = pixel_color_tready && core_ports_open;
+    assign fused_tvalid = pixel_fused_tvalid && core_ports_open;
+    assign apb_pready = regs_pready && apb_port_open;
+
+    // the units see exactly the transfers of the ports
+    assign pixel_mono_tvalid = mono_tvalid && core_ports_open;
+    assign pixel_color_tvalid = color_tvalid && core_ports_open;
+    assign pixel_fused_tready = fused_tready && core_ports_open;
+    assign regs_penable = apb_penable && apb_port_open;
 
     assign scan_out = 17'd0;
 
@@ -136,7 +155,7 @@ module luma_fusion (
         .apb_clk           (apb_clk),
         .apb_rst           (regs_apb_rst),
         .psel              (apb_psel),
-        .penable           (apb_penable),
+        .penable           (regs_penable),
         .pwrite            (apb_pwrite),
         .paddr             (apb_paddr),
         .pwdata            (apb_pwdata),
@@ -153,6 +172,7 @@ module luma_fusion (
         .stripe_done       (stripe_done),
         .mono_frame_error  (mono_frame_error),
         .color_frame_error (color_frame_error),
+        .tag_error         (tag_error),
         .prop_valid        (prop_valid),
         .prop_cycles       (prop_cycles)
     );
@@ -162,18 +182,18 @@ module luma_fusion (
         .rst                 (pixel_rst),
         .scan_enable         (scan_enable),
         .mono_tdata          (mono_tdata),
-        .mono_tvalid         (mono_tvalid),
+        .mono_tvalid         (pixel_mono_tvalid),
         .mono_tready         (pixel_mono_tready),
         .mono_tlast          (mono_tlast),
         .mono_tuser          (mono_tuser),
         .color_tdata         (color_tdata),
-        .color_tvalid        (color_tvalid),
+        .color_tvalid        (pixel_color_tvalid),
         .color_tready        (pixel_color_tready),
         .color_tlast         (color_tlast),
         .color_tuser         (color_tuser),
         .fused_tdata         (fused_tdata),
         .fused_tvalid        (pixel_fused_tvalid),
-        .fused_tready        (fused_tready),
+        .fused_tready        (pixel_fused_tready),
         .fused_tlast         (fused_tlast),
         .fused_tuser         (fused_tuser),
         .cfg_height32        (cfg_height32),
@@ -183,6 +203,7 @@ module luma_fusion (
         .stripe_done         (stripe_done),
         .mono_frame_error    (mono_frame_error),
         .color_frame_error   (color_frame_error),
+        .tag_error           (tag_error),
         .full_lines_mono     (full_lines_mono),
         .full_lines_color    (full_lines_color),
         .half_lines_mono     (half_lines_mono),

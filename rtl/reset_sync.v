@@ -5,20 +5,17 @@ module reset_sync (
     output wire rst_sync_n
 );
 
-    reg stage1;
-    reg stage2;
+    wire synchronized;
 
-    always @(posedge clk or negedge rst_pin_n) begin
-        if (!rst_pin_n) begin
-            stage1 <= 1'b0;
-            stage2 <= 1'b0;
-        end else begin
-            stage1 <= 1'b1;
-            stage2 <= stage1;
-        end
-    end
+    // The pin is sampled as data, for its fall as well as its rise, so that
+    // everything driven from the output changes only on a clock edge.
+    sync_cell u_sync (
+        .clk (clk),
+        .d   (rst_pin_n),
+        .q   (synchronized)
+    );
 
     // in scan mode the tester drives the reset directly
-    assign rst_sync_n = scan_mode ? rst_pin_n : stage2;
+    assign rst_sync_n = scan_mode ? rst_pin_n : synchronized;
 
 endmodule

@@ -32,12 +32,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted after synthesis, and the scan ports are tied off in the RTL"
 
-# resets: asserted asynchronously, released through a two-stage synchronizer in each domain
+# resets: each pin is sampled by a two-stage synchronizer of its own domain, for its fall as well as its rise
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
-reason = "outside reset pins, released through reset_sync in their own domains"
+reason = "outside reset pins, each into the sync_cell of its reset_sync, whose output alone drives the port gates and the reset tree"
 
 [[crossing]]
 scheme = "other"
