@@ -75,8 +75,10 @@ and the test or run that covers it.
        are accepted at three edges after ``core_rst_n`` falls and then lost,
        and ``fused_tvalid`` falls without a handshake.
      - moderate
-     - Port handshakes gated by the asynchronously asserted synchronizer
-       output.
+     - Port handshakes gated by a register of the port's clock that closes
+       before the logic behind the port enters reset and opens after it has
+       left (R13). The first fix, a gate on the asynchronously asserted
+       synchronizer output, failed as R13 shows.
      - Testbench run ``core_reset`` (assertion of no handshake during reset,
        an access in the first cycle after reset).
    * - R7
@@ -121,3 +123,35 @@ and the test or run that covers it.
      - A bounding box of about 196 x 344 um at the same band height, fixed
        at RTL freeze from the measured area.
      - Utilization over the L in the floorplan check.
+   * - R12
+     - Stripes paired wrongly after a core reset. The inputs handshake
+       independently and ``tuser`` marks only a stripe start. A core reset
+       that falls after mono's first beat of stripe 7 is taken but before
+       color's leaves mono in mid-stripe, so it drops beats until the
+       ``tuser`` of stripe 8, while color's stripe 7 starts a stripe. Mono
+       stripe 8 is then fused with color stripe 7, and every later pair is
+       one stripe apart.
+     - serious
+     - A stripe tag (stripe number modulo 64) in bits 15:10 of every
+       ``tuser`` beat. A stripe starts only when both inputs offer ``tuser``
+       beats with equal tags, and both are taken in one cycle. On unequal
+       tags the input that is behind drops its first beat and the rest of
+       that stripe, and ``STATUS`` bit 10 is set.
+     - Testbench run ``stripe pairing after a core reset`` (not yet in the
+       bench). Every other run pairs its stripes by the tags of its case.
+   * - R13
+     - Handshakes change between clock edges. ``mono_tready``,
+       ``color_tready``, ``fused_tvalid`` and ``apb_pready`` were gated by
+       the asynchronously asserted synchronizer output. A reset pin that
+       falls alone in mid-traffic about 300 ps before an edge changes a
+       handshake inside the setup window of the neighbouring block.
+     - serious
+     - Each reset pin is synchronized for its fall as well as its rise. A
+       gate register in the port's clock drops the handshakes on the third
+       or fourth edge after the pin falls, before the logic enters reset,
+       and lets them rise from the fifth or sixth edge after the pin rises,
+       once the logic has left reset. The units see the gated handshakes, so they
+       take exactly the transfers of the ports.
+     - Testbench run ``handshakes change only on clock edges`` (not yet in
+       the bench). Four-state reset simulation
+       (``scripts/reset_xcheck.sh``).

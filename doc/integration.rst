@@ -33,8 +33,10 @@ of each tree will come with the Liberty views, so that the top-level tree
 can be matched to it. No clock tree has been built yet.
 
 ``core_rst_n`` and ``apb_rst_n`` are asynchronous, active low, and must be
-held low for at least 8 cycles of their own clock. Either may be asserted
-alone (the interface document gives the behaviour).
+held low for at least 8 cycles of their own clock, which must run during the
+reset because the block synchronizes the fall of each pin as well as its
+rise. Either may be asserted alone (the interface document gives the
+behaviour).
 
 Timing budgets at the ports
 ---------------------------

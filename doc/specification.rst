@@ -319,9 +319,9 @@ the receiving unit's view and are registered at the sender unless noted.
 ==================================== ==================================================
 unit                                 contents
 ==================================== ==================================================
-``luma_fusion``                      top: ports, reset synchronizers, reset trees, units
-``pixel_core``                       groups the pixel path units below
-``stream_ingress`` (x2)              AXI4-Stream slave, line counting, word packing
+``luma_fusion``                      top: ports, reset synchronizers, port gates, reset trees, units
+``pixel_core``                       groups the pixel path units below, pairs the stripe starts
+``stream_ingress`` (x2)              AXI4-Stream slave, stripe start hold, line counting, word packing
 ``pyramid_builder``                  half and quarter averages of both images
 ``line_buffer``                      full-level rings and their arbitration
 ``level_buffer``                     half and quarter rings and their arbitration
@@ -361,31 +361,66 @@ row they may still read.
 Settings. ``apb_regs`` presents the settings of the bank in use to the
 core-side units, stable from the stripe start to its end.
 
+Stripe starts. An idle ingress holds a beat with ``tuser`` (``tready`` low)
+and shows its stripe tag to ``pixel_core``, which compares the two tags in a
+cycle in which both inputs offer such a beat. In the next cycle it releases
+both beats as the first beats of a stripe, or only the beat of the input
+that is behind, which is then dropped. A stripe start therefore costs one
+cycle. The ingress ``tready`` is the only port output that follows inputs
+of the same cycle (``tvalid`` and ``tuser``), because a registered ``tready``
+could not hold a first beat that arrives while the idle input is ready.
+With 0.40 ns outside the block on either side, this path has 0.17 ns inside
+it after the setup uncertainty.
+
 Clocks, resets and test
 -----------------------
 
 ``core_clk`` runs at 1.0 GHz and ``apb_clk`` at 200 MHz; the two are
-asynchronous. Each reset is asserted asynchronously and released through a
-two-stage synchronizer in its own domain, then through a pipelined reset
-tree of two stages. Only the synchronizer stages use flip-flops with an
-asynchronous reset. Every other control register takes the tree's reset
-synchronously; datapath registers have no reset. With ``scan_mode`` high the
-synchronizer output is replaced by the reset pin.
+asynchronous. Each reset pin is sampled as data by a two-stage synchronizer
+(``reset_sync`` around a ``sync_cell``) in its own domain, for its fall as
+well as its rise, and then drives a port gate register and a pipelined
+reset tree of two stages. No flip-flop has an asynchronous reset. Control
+registers take the tree's reset synchronously; datapath registers have no
+reset. With ``scan_mode`` high the synchronizer output is replaced by the
+reset pin.
 
-A reset must be held for at least 8 cycles of its own clock, which covers
-the two synchronizer stages, the two tree stages and the clock gates that
-open for it. The port handshakes are gated by the asynchronously asserted
-synchronizer output, so no port accepts or offers a transfer from the moment
-its reset pin falls until the logic behind it has left reset.
+The port gate (``core_ports_open``, ``apb_port_open``) is ANDed with the
+handshake output of the unit behind each port (``mono_tready``,
+``color_tready``, ``fused_tvalid``, ``apb_pready``), and with the handshake
+inputs that the units see (``tvalid`` of the inputs, ``tready`` of the
+output and ``apb_penable``). The units therefore complete exactly the
+transfers of the ports, and a reset changes a port handshake only on a
+rising edge of its own clock. The gate closes one edge before the tree's leaves
+assert and opens on the edge on which they release. The unit handshake
+registers leave reset one edge later still. Counted in rising edges of the
+domain's clock after the pin changes, with the later edge where the first
+synchronizer stage resolves late:
+
+=============================== ================= =================
+register                        pin falls         pin rises
+=============================== ================= =================
+synchronizer output             edge 2 or 3       edge 2 or 3
+port gate                       closes 3 or 4     opens 4 or 5
+reset tree, first stage         edge 3 or 4       edge 3 or 4
+reset tree, leaves              assert 4 or 5     release 4 or 5
+unit registers                  reset at 5 or 6   first update 5 or 6
+port handshakes                 low from 3 or 4   may rise from 5 or 6
+=============================== ================= =================
+
+Both clocks must run while their reset is low, because the fall of a pin
+acts only through its synchronizer. A reset must be held for at least 8
+cycles of its own clock. The logic is in reset five or six edges after the
+pin falls, so this covers the synchronizer, the port gate, the two tree
+stages and the clock gates that open for the reset with margin.
 
 Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind the ``clock_gate``
 wrapper, with the test enable tied to ``scan_enable``. Every gate's enable
 includes its domain's reset. Gates sit on each SAD engine, the guided
 filter, the warp and the search window loads.
 
-Scan replaces every flip-flop except the synchronizer stages. There are 16
-chains on ``core_clk`` and one on ``apb_clk``; no chain crosses a domain and
-none ends on a synchronizer's first stage.
+Scan replaces every flip-flop except the stages of the two reset
+synchronizers. There are 16 chains on ``core_clk`` and one on ``apb_clk``;
+no chain crosses a domain and none ends on a synchronizer's first stage.
 
 Ring occupancy and macro accesses
 ---------------------------------
