@@ -6,13 +6,14 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_enable]
 
-# rising-edge flops become SDFHx1; the reset synchronizers keep their asynchronous flops
+# rising-edge flops become SDFHx1; the reset synchronizer stages stay plain flops outside the chains
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
-    if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|R|SL)$} $name -> drive vt]} {
+    set reset_stage [string match *_reset_sync/u_sync/stage* [$inst getName]]
+    if {$reset_stage || ![regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|R|SL)$} $name -> drive vt]} {
         if {[regexp {^(DFF|DHL|DLL|SDF)} $name]} {
             lappend kept "[$inst getName] $name"
         }
@@ -39,7 +40,7 @@ puts "scan flops: $swapped"
 # only the reset synchronizer stages may stay outside the chains
 foreach entry $kept {
     lassign $entry name master
-    if {![string match DFFASRHQN* $master]} {
+    if {![string match *_reset_sync/u_sync/stage* $name]} {
         error "flop $name ($master) has no scan twin"
     }
     puts "kept out of the chains: $name $master"
