@@ -6,6 +6,7 @@ import tempfile
 
 import numpy as np
 
+import gen_cases
 import lfe_model as model
 
 
@@ -168,6 +169,16 @@ def check_against_scalar():
         if (4 * (px + dxb) + fx, 4 * (py + dyb) + fy) != (int(vectors["qx_cm"][by, bx]), int(vectors["qy_cm"][by, bx])):
             errors.append("full cm block (%d, %d) quarter-pixel vector differs" % (bx, by))
 
+    for bx, by in ((0, 0), (13, 1), (31, 3)):
+        qx, qy = int(vectors["qx_cm"][by, bx]), int(vectors["qy_cm"][by, bx])
+        mx = min(max((32 * bx + 16 + qx) // 32, 0), 31)
+        my = min(max((32 * by + 16 + qy) // 32, 0), 3)
+        curv = min(255, (int(vectors["den_x_cm"][by, bx]) + int(vectors["den_y_cm"][by, bx])) >> 2)
+        dist = abs(qx + int(vectors["qx_mc"][my, mx])) + abs(qy + int(vectors["qy_mc"][my, mx]))
+        conf = (curv * max(0, 255 - 6 * dist) + 128) >> 8
+        if conf != int(vectors["conf"][by, bx]):
+            errors.append("conf of block (%d, %d) = %d, scalar %d" % (bx, by, vectors["conf"][by, bx], conf))
+
     guide = trace[-1][2]
     for x, y in ((0, 0), (100, 17), (255, 31)):
         qx, qy = int(vectors["qx_cm"][y >> 3, x >> 3]), int(vectors["qy_cm"][y >> 3, x >> 3])
@@ -223,6 +234,92 @@ def check_shift_found():
     return errors
 
 
+def depth_edge_pair():
+    """Textured background at 3 pixels of disparity, foreground rectangle at (40, 4) pixels."""
+    height = 96
+    left, top, right, bottom = 64, 16, 192, 80
+    near, far = (40, 4), (3, 0)
+    source = gen_cases.Source(61)
+    span = (-64, height + 64)
+    background = gen_cases.Scene(source, [(16.0, 200.0), (5.0, 110.0), (2.0, 45.0)], y_span=span)
+    foreground = gen_cases.Scene(source, [(12.0, 220.0), (4.0, 120.0), (1.5, 40.0)], y_span=span)
+    x, y = gen_cases.grid(height)
+    inside = lambda u, v: (u >= left) & (u < right) & (v >= top) & (v < bottom)
+    mono = np.where(inside(x - near[0], y - near[1]), foreground(x, y), background(x, y))
+    color = np.where(inside(x, y), foreground(x + near[0], y + near[1]), background(x + far[0], y + far[1]))
+    mono = gen_cases.to_pixels(mono + source.noise(x.shape, 2.0))
+    color = gen_cases.to_pixels(color + source.noise(x.shape, 2.0))
+
+    # layer of every color block, -1 where mixed
+    def layer(mask):
+        return np.where(mask.all(axis=(1, 3)), 1, np.where(~mask.any(axis=(1, 3)), 0, -1))
+
+    rows_b = height // 8
+    blocks = lambda mask: mask.reshape(rows_b, 8, 32, 8)
+    color_layer = layer(blocks(inside(x, y)))
+    truth = {}
+    for by in range(rows_b):
+        for bx in range(32):
+            kind = color_layer[by, bx]
+            if kind < 0:
+                continue
+            dx, dy = near if kind else far
+            u, v = np.meshgrid(np.arange(8 * bx, 8 * bx + 8) + dx, np.arange(8 * by, 8 * by + 8) + dy)
+            in_mono = inside(u - near[0], v - near[1])
+            if (kind and in_mono.all()) or (not kind and not in_mono.any()):
+                truth[(bx, by)] = (4 * dx, 4 * dy)
+    return mono, color, truth
+
+
+def check_depth_edge_agreement():
+    # with a curvature shift of 0 every textured block saturates its curvature, so that conf shows the
+    # agreement alone; a penalty of 4 per quarter pixel leaves 223 or more for a distance up to 8
+    mono, color, truth = depth_edge_pair()
+    settings = model.Settings(mono.shape[0] // 32, 0x10, 0x0400, 0x1900)
+    _, vectors = model.fuse_stripe(mono, color, settings)
+    rows_b = mono.shape[0] // 8
+    curvature = np.minimum(255, vectors["den_x_cm"] + vectors["den_y_cm"])
+    consistent = low = 0
+    worst = 255
+    misses = []
+    for (bx, by), (tx, ty) in sorted(truth.items(), key=lambda item: (item[0][1], item[0][0])):
+        qx, qy = int(vectors["qx_cm"][by, bx]), int(vectors["qy_cm"][by, bx])
+        if abs(qx - tx) > 2 or abs(qy - ty) > 2 or curvature[by, bx] < 255:
+            continue
+
+        # the mono block that holds the true match must point back
+        mx = min(max((32 * bx + 16 + tx) // 32, 0), 31)
+        my = min(max((32 * by + 16 + ty) // 32, 0), rows_b - 1)
+        if abs(int(vectors["qx_mc"][my, mx]) + tx) > 2 or abs(int(vectors["qy_mc"][my, mx]) + ty) > 2:
+            continue
+        consistent += 1
+        conf = int(vectors["conf"][by, bx])
+        worst = min(worst, conf)
+        if conf < 222:
+            low += 1
+            misses.append("(%d, %d) conf %d" % (bx, by, conf))
+    print("     depth edge: %d consistent blocks, %d with agreement below 223, lowest conf %d" % (
+        consistent, low, worst))
+    errors = []
+
+    # every block against the rule written out
+    for by in range(rows_b):
+        for bx in range(32):
+            qx, qy = int(vectors["qx_cm"][by, bx]), int(vectors["qy_cm"][by, bx])
+            mx = min(max((32 * bx + 16 + qx) // 32, 0), 31)
+            my = min(max((32 * by + 16 + qy) // 32, 0), rows_b - 1)
+            dist = abs(qx + int(vectors["qx_mc"][my, mx])) + abs(qy + int(vectors["qy_mc"][my, mx]))
+            conf = (int(curvature[by, bx]) * max(0, 255 - 4 * dist) + 128) >> 8
+            if conf != int(vectors["conf"][by, bx]):
+                errors.append("conf of block (%d, %d) = %d, rule gives %d" % (bx, by, vectors["conf"][by, bx], conf))
+                break
+    if consistent < 50:
+        errors.append("only %d blocks with a consistent match" % consistent)
+    if low:
+        errors.append("%d consistent blocks with low agreement, first %s" % (low, ", ".join(misses[:4])))
+    return errors
+
+
 def check_case_compare():
     errors = []
     folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "still")
@@ -251,6 +348,7 @@ CHECKS = [
     ("converter accuracy", check_converters_accuracy),
     ("scalar search, warp and filter", check_against_scalar),
     ("pure shift found", check_shift_found),
+    ("agreement of consistent blocks at a depth edge", check_depth_edge_agreement),
     ("case still, and a corrupted copy of it", check_case_compare),
 ]
 
