@@ -172,12 +172,24 @@ Confidence
 ----------
 
 Each full-level block gets an 8-bit confidence from the curvature of its
-``cm`` cost surface and the agreement of its two vectors::
+``cm`` cost surface and the agreement of its ``cm`` vector with the ``mc``
+vector found at its match. For the color block ``(bx, by)`` with ``cm``
+vector ``(qx, qy)``, the centre of the match lies in the mono block
+``(mx, my)``::
 
-    curv  = min(255, (den_x_cm + den_y_cm) >> CONFIDENCE.shift)
-    dist  = |qx_cm + qx_mc| + |qy_cm + qy_mc|
+    mx    = clamp((32 bx + 16 + qx) >> 5, 0, 31)
+    my    = clamp((32 by + 16 + qy) >> 5, 0, H/8 - 1)
+    curv  = min(255, (den_x_cm(bx, by) + den_y_cm(bx, by)) >> CONFIDENCE.shift)
+    dist  = |qx + qx_mc(mx, my)| + |qy + qy_mc(mx, my)|
     agree = max(0, 255 - dist * CONFIDENCE.penalty)
     conf  = (curv * agree + 128) >> 8              (0 .. 254)
+
+The co-located mono block is not used, because near a depth edge it can show
+another surface than the match (a foreground block matched 40 pixels to the
+right lies over background at its own position in the mono image). Since
+``|qy| <= 46``, ``my`` is ``by - 1``, ``by`` or ``by + 1``, so the
+confidences of block row ``b`` are final only once the ``mc`` vectors of row
+``b + 1`` are, or those of row ``b`` itself in the last row of the stripe.
 
 Warp
 ----

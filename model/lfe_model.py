@@ -164,11 +164,21 @@ def search_direction(ref_levels, cand_levels, bias, trace=None, name=""):
     return 4 * vx + fx, 4 * vy + fy, den_x, den_y
 
 
+def displaced_block(qx, qy):
+    # mono block that holds the centre of each color block's cm match
+    rows_b, cols_b = qx.shape
+    by, bx = np.mgrid[0:rows_b, 0:cols_b]
+    mx = np.clip((32 * bx + 16 + qx) >> 5, 0, cols_b - 1)
+    my = np.clip((32 * by + 16 + qy) >> 5, 0, rows_b - 1)
+    return mx, my
+
+
 def confidence(cm, mc, settings):
     qx_cm, qy_cm, den_x, den_y = cm
     qx_mc, qy_mc, _, _ = mc
     curv = np.minimum(255, (den_x + den_y) >> settings.conf_shift)
-    dist = np.abs(qx_cm + qx_mc) + np.abs(qy_cm + qy_mc)
+    mx, my = displaced_block(qx_cm, qy_cm)
+    dist = np.abs(qx_cm + qx_mc[my, mx]) + np.abs(qy_cm + qy_mc[my, mx])
     agree = np.maximum(0, 255 - dist * settings.conf_penalty)
     return (curv * agree + 128) >> 8
 
