@@ -87,6 +87,16 @@ module guided_filter (
     //   y even: window rows 0 1 2 3 4 from streams 0 2 1 3 4
     //   y odd:  window rows 0 1 2 3 4 from streams 2 0 3 1 4
 
+    // the vector count runs one row ahead of the confidences, except at the end of the stripe
+    function confidences_final;
+        input [9:0] rows_done;
+        input [9:0] row;
+        input [7:0] units;
+        begin
+            confidences_final = ({1'b0, rows_done} > {1'b0, row} + 11'd1) || (rows_done == {units, 2'b00});
+        end
+    endfunction
+
     // window rows outside the stripe repeat a row inside it
     function [4:0] copies;
         input [12:0] line;
@@ -694,7 +704,7 @@ module guided_filter (
         after_copy <= copies(front_row_after, last_line);
         after_last <= (front_row_after == last_line);
         after_done <= (front_row_after == height);
-        after_conf <= (vector_rows > front_row_after[12:3]);
+        after_conf <= confidences_final(vector_rows, front_row_after[12:3], height32);
     end
 
     always @(posedge clk) begin
@@ -713,7 +723,7 @@ module guided_filter (
             front_odd <= ~front_odd;
             front_done <= after_done;
         end
-        conf_ready <= front_line_end ? after_conf : (vector_rows > front_row[12:3]);
+        conf_ready <= front_line_end ? after_conf : confidences_final(vector_rows, front_row[12:3], height32);
     end
 
     // streams to window rows, then rows that repeat at the stripe edges

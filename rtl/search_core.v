@@ -150,9 +150,11 @@ module search_core (
     wire [7:0]    half_last_address;
 
     wire          full_write;
+    wire          full_direction;
     wire [4:0]    full_bx;
     wire [9:0]    full_by;
     wire [24:0]   full_entry;
+    wire [9:0]    search_hold;
 
     wire          quarter_read_slot;
     wire          quarter_read_next;
@@ -281,7 +283,7 @@ module search_core (
         .half_read_slot      (half_read_slot),
         .half_read_next      (half_read_next),
         .half_read_vector    (half_read_vector),
-        .vec_hold            (vec_hold),
+        .vec_hold            (search_hold),
         .full_last_line      (full_last_line),
         .full_last_address   (full_last_address),
         .half_last_line      (half_last_line),
@@ -372,7 +374,6 @@ module search_core (
         .scan_enable       (scan_enable),
         .stripe_start      (stripe_start),
         .cfg_conf_shift    (cfg_conf_shift),
-        .cfg_conf_penalty  (cfg_conf_penalty),
         .cost              (cost),
         .cost_valid        (cost_valid),
         .round_kind        (round_kind),
@@ -432,6 +433,7 @@ module search_core (
         .child_ref_two     (child_ref_two),
         .child_ref_address (child_ref_address),
         .full_write        (full_write),
+        .full_direction    (full_direction),
         .full_bx           (full_bx),
         .full_by           (full_by),
         .full_entry        (full_entry)
@@ -444,6 +446,8 @@ module search_core (
         .rst                 (rst),
         .scan_enable         (scan_enable),
         .stripe_start        (stripe_start),
+        .cfg_height32        (cfg_height32),
+        .cfg_conf_penalty    (cfg_conf_penalty),
         .quarter_write       (result_valid && result_kind == 2'd2),
         .quarter_direction   (result_direction),
         .quarter_slot        (result_by[0]),
@@ -459,6 +463,7 @@ module search_core (
         .half_read_next      (half_read_next),
         .half_read_vector    (half_read_vector),
         .full_write          (full_write),
+        .full_direction      (full_direction),
         .full_bx             (full_bx),
         .full_by             (full_by),
         .full_entry          (full_entry),
@@ -468,7 +473,9 @@ module search_core (
         .vec_rd_qx           (vec_rd_qx),
         .vec_rd_qy           (vec_rd_qy),
         .vec_rd_conf         (vec_rd_conf),
-        .vec_rows_done       (vec_rows_done)
+        .vec_rows_done       (vec_rows_done),
+        .vec_hold            (vec_hold),
+        .search_hold         (search_hold)
     );
 
 endmodule

@@ -4,7 +4,6 @@ module vector_select (
     input  wire          scan_enable,
     input  wire          stripe_start,
     input  wire [3:0]    cfg_conf_shift,
-    input  wire [7:0]    cfg_conf_penalty,
 
     input  wire [269:0]  cost,
     input  wire          cost_valid,
@@ -67,6 +66,7 @@ module vector_select (
     output reg  [7:0]    child_ref_address,
 
     output reg           full_write,
+    output reg           full_direction,
     output reg  [4:0]    full_bx,
     output reg  [9:0]    full_by,
     output reg  [24:0]   full_entry
@@ -559,165 +559,28 @@ module vector_select (
             qy_e <= base_qy_e + {{4{fraction[2]}}, fraction};
     end
 
-    // blocks waiting for their other direction; a block is in the table at most once, so the match is
-    // one-hot and reads with an and-or
-    localparam WAIT = 8;
-    reg  [WAIT-1:0] wait_valid_q;
-    reg  [WAIT-1:0] match;
-    reg  [WAIT-1:0] free_slot;
-    reg  [2:0]      free_index;
-    reg             matched;
-    reg  [24:0]     waiting;
-    wire [39:0]     wait_entry [0:WAIT-1];
-    integer         w;
-
-    genvar v;
-    generate
-        for (v = 0; v < WAIT; v = v + 1) begin : wait_slot
-            wire        entry_clk;
-            reg  [39:0] entry_q;
-            clock_gate u_gate (
-                .clk         (clk),
-                .enable      ((done_e && !matched && free_index == v) | rst),
-                .test_enable (scan_enable),
-                .gated_clk   (entry_clk)
-            );
-            always @(posedge entry_clk)
-                entry_q <= {by_e, bx_e, qx_e, qy_e, curvature_e};
-            assign wait_entry[v] = entry_q;
-        end
-    endgenerate
-
-    always @* begin
-        matched = 1'b0;
-        free_index = 3'd0;
-        waiting = 25'd0;
-        for (w = WAIT - 1; w >= 0; w = w - 1) begin
-            match[w] = wait_valid_q[w] && wait_entry[w][39:25] == {by_e, bx_e};
-            free_slot[w] = !wait_valid_q[w];
-            if (match[w])
-                matched = 1'b1;
-            if (free_slot[w])
-                free_index = w[2:0];
-            waiting = waiting | (wait_entry[w][24:0] & {25{match[w]}});
-        end
-    end
-
-    always @(posedge clk) begin
-        if (rst || stripe_start) begin
-            wait_valid_q <= {WAIT{1'b0}};
-        end else if (done_e) begin
-            if (matched)
-                wait_valid_q <= wait_valid_q & ~match;
-            else
-                wait_valid_q[free_index] <= 1'b1;
-        end
-    end
-
-    wire [9:0]  wait_qx = waiting[24:15];
-    wire [6:0]  wait_qy = waiting[14:8];
-    wire [7:0]  wait_curv = waiting[7:0];
-
-    reg         pair_f;
-    reg  [4:0]  bx_f;
-    reg  [9:0]  by_f;
-    reg  [9:0]  qx_cm_f;
-    reg  [6:0]  qy_cm_f;
-    reg  [7:0]  curv_f;
-    reg  [10:0] sum_x_f;
-    reg  [7:0]  sum_y_f;
-
-    always @(posedge clk) begin
-        if (rst)
-            pair_f <= 1'b0;
-        else
-            pair_f <= done_e && matched;
-    end
-
-    wire pair_clk;
-
-    clock_gate u_pair_gate (
-        .clk         (clk),
-        .enable      ((done_e && matched) | rst),
-        .test_enable (scan_enable),
-        .gated_clk   (pair_clk)
-    );
-
-    always @(posedge pair_clk) begin
-        bx_f <= bx_e;
-        by_f <= by_e;
-        qx_cm_f <= direction_e ? wait_qx : qx_e;
-        qy_cm_f <= direction_e ? wait_qy : qy_e;
-        curv_f <= direction_e ? wait_curv : curvature_e;
-        sum_x_f <= {wait_qx[9], wait_qx} + {qx_e[9], qx_e};
-        sum_y_f <= {wait_qy[6], wait_qy} + {qy_e[6], qy_e};
-    end
-
-    // confidence
-    reg         pair_g;
-    reg  [4:0]  bx_g;
-    reg  [9:0]  by_g;
-    reg  [9:0]  qx_g;
-    reg  [6:0]  qy_g;
-    reg  [7:0]  curv_g;
-    reg  [15:0] penalty_g;
-    wire [10:0] abs_x = sum_x_f[10] ? 11'd0 - sum_x_f : sum_x_f;
-    wire [7:0]  abs_y = sum_y_f[7] ? 8'd0 - sum_y_f : sum_y_f;
-    wire [10:0] distance = abs_x + {3'd0, abs_y};
-    wire [7:0]  agree = (penalty_g >= 16'd255) ? 8'd0 : 8'd255 - penalty_g[7:0];
-
-    // one multiplier, for the penalty in the first cycle of a pair and the weight in the second; pairs are
-    // at least a round apart. A distance above 255 with a penalty of 1 or more saturates the penalty anyway.
-    wire [7:0]  factor_a = pair_g ? curv_g : ((distance > 11'd255) ? 8'd255 : distance[7:0]);
-    wire [7:0]  factor_b = pair_g ? agree : cfg_conf_penalty;
-    wire [15:0] product = factor_a * factor_b;
-    wire [15:0] weighted = product + 16'd128;
-
-    always @(posedge clk) begin
-        if (rst)
-            pair_g <= 1'b0;
-        else
-            pair_g <= pair_f;
-    end
-
-    wire confidence_clk;
-
-    clock_gate u_confidence_gate (
-        .clk         (clk),
-        .enable      (pair_f | rst),
-        .test_enable (scan_enable),
-        .gated_clk   (confidence_clk)
-    );
-
-    always @(posedge confidence_clk) begin
-        bx_g <= bx_f;
-        by_g <= by_f;
-        qx_g <= qx_cm_f;
-        qy_g <= qy_cm_f;
-        curv_g <= curv_f;
-        penalty_g <= product;
-    end
-
+    // finished full-level vector of one direction, with the cm curvature
     always @(posedge clk) begin
         if (rst)
             full_write <= 1'b0;
         else
-            full_write <= pair_g;
+            full_write <= done_e;
     end
 
     wire store_clk;
 
     clock_gate u_store_gate (
         .clk         (clk),
-        .enable      (pair_g | rst),
+        .enable      (done_e | rst),
         .test_enable (scan_enable),
         .gated_clk   (store_clk)
     );
 
     always @(posedge store_clk) begin
-        full_bx <= bx_g;
-        full_by <= by_g;
-        full_entry <= {qx_g, qy_g, weighted[15:8]};
+        full_direction <= direction_e;
+        full_bx <= bx_e;
+        full_by <= by_e;
+        full_entry <= {qx_e, qy_e, curvature_e};
     end
 
 endmodule

@@ -5,6 +5,8 @@ module vector_store #(
     input  wire         rst,
     input  wire         scan_enable,
     input  wire         stripe_start,
+    input  wire [7:0]   cfg_height32,
+    input  wire [7:0]   cfg_conf_penalty,
 
     input  wire         quarter_write,
     input  wire         quarter_direction,
@@ -23,6 +25,7 @@ module vector_store #(
     output wire [21:0]  half_read_vector,
 
     input  wire         full_write,
+    input  wire         full_direction,
     input  wire [4:0]   full_bx,
     input  wire [9:0]   full_by,
     input  wire [24:0]  full_entry,
@@ -33,7 +36,9 @@ module vector_store #(
     output reg  [9:0]   vec_rd_qx,
     output reg  [6:0]   vec_rd_qy,
     output reg  [7:0]   vec_rd_conf,
-    output reg  [9:0]   vec_rows_done
+    output reg  [9:0]   vec_rows_done,
+    input  wire [9:0]   vec_hold,
+    output wire [9:0]   search_hold
 );
 
     localparam SLOT_BITS = (ROWS > 2) ? 2 : 1;
@@ -81,46 +86,278 @@ module vector_store #(
     assign quarter_read_vector = quarter_read_slot ? {quarter_head[3], quarter_head[2]} : {quarter_head[1], quarter_head[0]};
     assign half_read_vector = half_read_slot ? {half_head[3], half_head[2]} : {half_head[1], half_head[0]};
 
-    // full-level cm vectors and confidences, one block row per slot
+    // full-level vectors, one block row per slot: cm vectors with the curvature until the confidence
+    // replaces it, and mc vectors for the agreement
     wire [SLOT_BITS-1:0]  write_slot;
-    wire [SLOT_BITS-1:0]  done_slot;
+    wire [SLOT_BITS-1:0]  count_slot;
     wire [25*32*ROWS-1:0] full_rows;
+    wire [17*32*ROWS-1:0] mc_rows;
     wire [ROWS-1:0]       row_complete;
+    wire                  count_step;
+    wire                  conf_write;
+    wire [SLOT_BITS-1:0]  conf_write_slot;
+    reg  [4:0]            conf_bx_e;
+    reg  [9:0]            conf_qx_e;
+    reg  [6:0]            conf_qy_e;
+    reg  [7:0]            conf_e;
+    wire [24:0]           entry_data = conf_write ? {conf_qx_e, conf_qy_e, conf_e} : full_entry;
 
     assign write_slot = full_by[SLOT_BITS-1:0];
-    assign done_slot = vec_rows_done[SLOT_BITS-1:0];
+    assign count_slot = vec_rows_done[SLOT_BITS-1:0];
 
     generate
         for (r = 0; r < ROWS; r = r + 1) begin : row
-            reg  [5:0] filled_q;
+            reg  [6:0] filled_q;
             for (c = 0; c < 32; c = c + 1) begin : block
                 wire        entry_clk;
+                wire        mc_clk;
                 reg  [24:0] entry_q;
+                reg  [16:0] mc_q;
                 clock_gate u_gate (
                     .clk         (clk),
-                    .enable      ((full_write && write_slot == r && full_bx == c) | rst),
+                    .enable      ((full_write && !full_direction && write_slot == r && full_bx == c)
+                                  || (conf_write && conf_write_slot == r && conf_bx_e == c) || rst),
                     .test_enable (scan_enable),
                     .gated_clk   (entry_clk)
                 );
                 always @(posedge entry_clk)
-                    entry_q <= full_entry;
+                    entry_q <= entry_data;
+                clock_gate u_mc_gate (
+                    .clk         (clk),
+                    .enable      ((full_write && full_direction && write_slot == r && full_bx == c) || rst),
+                    .test_enable (scan_enable),
+                    .gated_clk   (mc_clk)
+                );
+                always @(posedge mc_clk)
+                    mc_q <= full_entry[24:8];
                 assign full_rows[25*(32*r+c) +: 25] = entry_q;
+                assign mc_rows[17*(32*r+c) +: 17] = mc_q;
             end
             always @(posedge clk) begin
-                if (rst || stripe_start || (row_complete[r] && done_slot == r))
-                    filled_q <= 6'd0;
+                if (rst || stripe_start || (count_step && count_slot == r))
+                    filled_q <= 7'd0;
                 else if (full_write && write_slot == r)
-                    filled_q <= filled_q + 6'd1;
+                    filled_q <= filled_q + 7'd1;
             end
-            assign row_complete[r] = (filled_q == 6'd32);
+            assign row_complete[r] = (filled_q == 7'd64);
         end
     endgenerate
+
+    // published count: both directions final below it, confidences final below it but one, or everywhere
+    // once it reaches the last row
+    reg  [9:0]  conf_rows;
+    wire [9:0]  row_count = {cfg_height32, 2'b00};
+    wire [9:0]  last_row = row_count - 10'd1;
+    wire        count_last = (vec_rows_done == last_row);
+
+    assign count_step = (vec_rows_done != row_count) && row_complete[count_slot]
+                        && (count_last ? conf_rows > vec_rows_done : conf_rows >= vec_rows_done);
 
     always @(posedge clk) begin
         if (rst || stripe_start)
             vec_rows_done <= 10'd0;
-        else if (row_complete[done_slot])
+        else if (count_step)
             vec_rows_done <= vec_rows_done + 10'd1;
+    end
+
+    // a row may start once the mc vectors of the row four below have served their last confidence
+    wire [9:0]  agreed_hold = (vec_rows_done > 10'd2) ? vec_rows_done - 10'd2 : 10'd0;
+
+    assign search_hold = (agreed_hold < vec_hold) ? agreed_hold : vec_hold;
+
+    // confidence stage, one block per cycle through a row once the row below has its vectors; the whole
+    // stage waits in a cycle that writes a searched vector, because the two share the entry input
+    wire [SLOT_BITS-1:0] conf_slot = conf_rows[SLOT_BITS-1:0];
+    wire [SLOT_BITS-1:0] conf_next_slot = conf_slot + 1'b1;
+    wire        conf_on_last = (conf_rows == last_row);
+    wire        advance = !full_write;
+    reg         conf_running;
+    reg  [4:0]  conf_column;
+    reg         valid_a;
+    reg         valid_b;
+    reg         valid_c;
+    reg         valid_d;
+    reg         valid_e;
+    reg         last_a;
+    reg         last_b;
+    reg         last_c;
+    reg         last_d;
+    reg         last_e;
+    wire        conf_busy = conf_running | valid_a | valid_b | valid_c | valid_d | valid_e;
+    wire        conf_start = !conf_busy && (conf_rows != row_count)
+                             && (conf_on_last ? (vec_rows_done == conf_rows) && row_complete[conf_slot]
+                                              : (vec_rows_done > conf_rows) && row_complete[conf_next_slot]);
+
+    assign conf_write = valid_e && advance;
+    assign conf_write_slot = conf_slot;
+
+    always @(posedge clk) begin
+        if (rst || stripe_start) begin
+            conf_rows <= 10'd0;
+            conf_running <= 1'b0;
+            conf_column <= 5'd0;
+            valid_a <= 1'b0;
+            valid_b <= 1'b0;
+            valid_c <= 1'b0;
+            valid_d <= 1'b0;
+            valid_e <= 1'b0;
+        end else begin
+            if (conf_start)
+                conf_running <= 1'b1;
+            if (advance) begin
+                valid_a <= conf_running;
+                valid_b <= valid_a;
+                valid_c <= valid_b;
+                valid_d <= valid_c;
+                valid_e <= valid_d;
+                if (conf_running) begin
+                    conf_column <= conf_column + 5'd1;
+                    if (conf_column == 5'd31)
+                        conf_running <= 1'b0;
+                end
+                if (valid_e && last_e)
+                    conf_rows <= conf_rows + 10'd1;
+            end
+        end
+    end
+
+    // cm vector and curvature of the block
+    reg  [31:0]     conf_column_hot;
+    reg  [ROWS-1:0] conf_row_hot;
+    reg  [24:0]     conf_column_pick [0:ROWS-1];
+    reg  [24:0]     conf_entry;
+    integer         i;
+    integer         j;
+
+    always @* begin
+        conf_column_hot = 32'd1 << conf_column;
+        conf_row_hot = {{(ROWS-1){1'b0}}, 1'b1} << conf_slot;
+        conf_entry = 25'd0;
+        for (i = 0; i < ROWS; i = i + 1) begin
+            conf_column_pick[i] = 25'd0;
+            for (j = 0; j < 32; j = j + 1)
+                conf_column_pick[i] = conf_column_pick[i] | (full_rows[25*(32*i+j) +: 25] & {25{conf_column_hot[j]}});
+            conf_entry = conf_entry | (conf_column_pick[i] & {25{conf_row_hot[i]}});
+        end
+    end
+
+    wire stage_clk;
+
+    clock_gate u_stage_gate (
+        .clk         (clk),
+        .enable      ((advance && conf_busy) || rst),
+        .test_enable (scan_enable),
+        .gated_clk   (stage_clk)
+    );
+
+    reg  [4:0]  bx_a;
+    reg  [9:0]  qx_a;
+    reg  [6:0]  qy_a;
+    reg  [7:0]  curv_a;
+
+    always @(posedge stage_clk) begin
+        bx_a <= conf_column;
+        qx_a <= conf_entry[24:15];
+        qy_a <= conf_entry[14:8];
+        curv_a <= conf_entry[7:0];
+        last_a <= (conf_column == 5'd31);
+    end
+
+    // mono block at the centre of the match, clamped to the stripe
+    wire [10:0] centre_x = {qx_a[9], qx_a} + 11'd16;
+    wire [7:0]  centre_y = {qy_a[6], qy_a} + 8'd16;
+    wire [6:0]  column_sum = {2'd0, bx_a} + {centre_x[10], centre_x[10:5]};
+    wire [4:0]  match_column = column_sum[6] ? 5'd0 : (column_sum[5] ? 5'd31 : column_sum[4:0]);
+    wire        row_up = centre_y[7] && (conf_rows != 10'd0);
+    wire        row_down = centre_y[5] && !centre_y[7] && !conf_on_last;
+    wire [SLOT_BITS-1:0] match_slot = row_up ? conf_slot - 1'b1 : (row_down ? conf_next_slot : conf_slot);
+
+    reg  [4:0]  bx_b;
+    reg  [4:0]  mx_b;
+    reg  [SLOT_BITS-1:0] my_b;
+    reg  [9:0]  qx_b;
+    reg  [6:0]  qy_b;
+    reg  [7:0]  curv_b;
+
+    always @(posedge stage_clk) begin
+        bx_b <= bx_a;
+        mx_b <= match_column;
+        my_b <= match_slot;
+        qx_b <= qx_a;
+        qy_b <= qy_a;
+        curv_b <= curv_a;
+        last_b <= last_a;
+    end
+
+    // its mc vector
+    reg  [31:0]     match_column_hot;
+    reg  [ROWS-1:0] match_row_hot;
+    reg  [16:0]     match_column_pick [0:ROWS-1];
+    reg  [16:0]     match_entry;
+
+    always @* begin
+        match_column_hot = 32'd1 << mx_b;
+        match_row_hot = {{(ROWS-1){1'b0}}, 1'b1} << my_b;
+        match_entry = 17'd0;
+        for (i = 0; i < ROWS; i = i + 1) begin
+            match_column_pick[i] = 17'd0;
+            for (j = 0; j < 32; j = j + 1)
+                match_column_pick[i] = match_column_pick[i] | (mc_rows[17*(32*i+j) +: 17] & {17{match_column_hot[j]}});
+            match_entry = match_entry | (match_column_pick[i] & {17{match_row_hot[i]}});
+        end
+    end
+
+    wire [9:0]  match_qx = match_entry[16:7];
+    wire [6:0]  match_qy = match_entry[6:0];
+
+    reg  [4:0]  bx_c;
+    reg  [9:0]  qx_c;
+    reg  [6:0]  qy_c;
+    reg  [7:0]  curv_c;
+    reg  [10:0] sum_x_c;
+    reg  [7:0]  sum_y_c;
+
+    always @(posedge stage_clk) begin
+        bx_c <= bx_b;
+        qx_c <= qx_b;
+        qy_c <= qy_b;
+        curv_c <= curv_b;
+        last_c <= last_b;
+        sum_x_c <= {qx_b[9], qx_b} + {match_qx[9], match_qx};
+        sum_y_c <= {qy_b[6], qy_b} + {match_qy[6], match_qy};
+    end
+
+    // distance times penalty; a distance above 255 saturates the agreement for any penalty but 0
+    wire [10:0] abs_x = sum_x_c[10] ? 11'd0 - sum_x_c : sum_x_c;
+    wire [7:0]  abs_y = sum_y_c[7] ? 8'd0 - sum_y_c : sum_y_c;
+    wire [11:0] distance = {1'b0, abs_x} + {4'd0, abs_y};
+    wire [7:0]  distance_limited = (distance > 12'd255) ? 8'd255 : distance[7:0];
+
+    reg  [4:0]  bx_d;
+    reg  [9:0]  qx_d;
+    reg  [6:0]  qy_d;
+    reg  [7:0]  curv_d;
+    reg  [15:0] penalty_d;
+
+    always @(posedge stage_clk) begin
+        bx_d <= bx_c;
+        qx_d <= qx_c;
+        qy_d <= qy_c;
+        curv_d <= curv_c;
+        last_d <= last_c;
+        penalty_d <= distance_limited * cfg_conf_penalty;
+    end
+
+    // weight
+    wire [7:0]  agree = (penalty_d >= 16'd255) ? 8'd0 : 8'd255 - penalty_d[7:0];
+    wire [15:0] weighted = curv_d * agree + 16'd128;
+
+    always @(posedge stage_clk) begin
+        conf_bx_e <= bx_d;
+        conf_qx_e <= qx_d;
+        conf_qy_e <= qy_d;
+        conf_e <= weighted[15:8];
+        last_e <= last_d;
     end
 
     // warp and filter read port: one-hot column select within every row, then the row

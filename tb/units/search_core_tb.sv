@@ -313,14 +313,16 @@ module search_core_tb;
         end
     end
 
-    int wait_most = 0;
+    // longest confidence pass over one row
+    longint conf_began = 0;
+    longint conf_most = 0;
     always @(posedge clk) begin
-        int n;
-        n = 0;
-        for (int w = 0; w < 8; w++) if (dut.u_select.wait_valid_q[w]) n++;
-        if (n > wait_most) wait_most = n;
+        if (!rst && dut.u_store.conf_start)
+            conf_began = cycle;
+        if (!rst && dut.u_store.conf_write && dut.u_store.last_e && cycle - conf_began > conf_most)
+            conf_most = cycle - conf_began;
     end
-    final $display("most blocks waiting for their other direction: %0d", wait_most);
+    final $display("most cycles for the confidences of one row: %0d", conf_most);
 
     // completion cycle of every block row at each level, with +rows
     bit show_rows = $test$plusargs("rows");
@@ -524,15 +526,14 @@ module search_core_tb;
                                    dut.u_select.bx_e, dut.u_select.by_e, qx, qy, expect_qx_cm[index], expect_qy_cm[index]));
             end
         end
-        if (!rst && dut.u_select.done_e && !dut.u_select.matched && dut.u_select.free_slot == 0)
-            fail("no room for a block waiting for its other direction");
     end
 
     // vector port: read every block of each finished row, then release it
     task automatic consume_rows();
         while (vec_hold < height / 8) begin
             @(posedge clk);
-            if (vec_rows_done > vec_hold) begin
+            // the confidences of a row are final once the count is two rows past it, or at the stripe end
+            if (vec_rows_done > vec_hold + 1 || vec_rows_done == height / 8) begin
                 row_done_cycle[vec_hold] = cycle;
                 for (int bx = 0; bx < 32; bx++) begin
                     int index;

@@ -200,7 +200,11 @@ module search_standin (
             end
             vec_rd_qx <= 10'(vector_qx[first_block + 32*vec_rd_by + vec_rd_bx]);
             vec_rd_qy <= 7'(vector_qy[first_block + 32*vec_rd_by + vec_rd_bx]);
-            vec_rd_conf <= 8'(vector_conf[first_block + 32*vec_rd_by + vec_rd_bx]);
+            // a confidence that is not final yet reads inverted, so that an early filter read shows
+            if (int'(vec_rd_by) + 1 < int'(vec_rows_done) || int'(vec_rows_done) == height / 8)
+                vec_rd_conf <= 8'(vector_conf[first_block + 32*vec_rd_by + vec_rd_bx]);
+            else
+                vec_rd_conf <= ~8'(vector_conf[first_block + 32*vec_rd_by + vec_rd_bx]);
         end
     end
 
