@@ -282,9 +282,11 @@ Counts are clipped to the level's height. The search holds the lines from
 ``8r - 11`` (full), ``8r - 5`` (half) and ``8r - 2`` (quarter), where ``r``
 is the lowest block row of that level with a result still missing, and
 releases the whole level when it is done. Predictors are kept for two block
-rows per level. The vector store keeps four full-level block rows, and full
-block row ``b`` starts only while ``b`` is below the readers' lowest block
-row plus four.
+rows per level. The vector store keeps four full-level block rows of both
+directions. Full block row ``b`` starts only while ``b`` is below the
+readers' lowest block row plus four, and below the number of rows with all
+confidences written plus three, because its slot holds the ``mc`` vectors of
+row ``b - 4`` until the confidences of row ``b - 3`` are written.
 
 The engine drains between stripes: a stripe's first beat is accepted only
 after the previous stripe's last fused beat has left. At a production height
@@ -317,7 +319,7 @@ cut into ten words (256, 128 or 64 bits). Ring mapping:
 * half and quarter levels: line ``r`` at address ``10 * (r mod 25) + w``;
   each ring holds 25 lines.
 * guide lines: line ``r`` of ``I`` in the macro ``r & 1``, at address
-  ``20 * ((r >> 1) mod 3) + w`` with twenty 128-bit words a line.
+  ``20 * ((r >> 1) mod 6) + w`` with twenty 128-bit words a line.
 
 A ring that would overwrite a line that a consumer still needs holds its
 input stream back (``tready`` low). It never drops or alters data.
@@ -344,8 +346,8 @@ unit                                 contents
 ``search_window``                    window and reference registers, row broadcast
 ``sad_engine`` (x15)                 eight absolute differences, adder tree, accumulator
 ``search_scheduler``                 rounds, levels, directions, fetch addresses
-``vector_select``                    minimum tree, parabola fit, confidence
-``vector_store``                     vectors and confidences per level
+``vector_select``                    minimum tree, parabola fit, curvature
+``vector_store``                     vectors per level, agreement and confidence
 ``apb_regs``                         registers, settings banks, crossings, status
 ``log2_converter``                   piecewise-linear log2
 ``antilog_converter``                piecewise-linear antilog
@@ -364,11 +366,20 @@ publishes, per level, the lowest line it may still read, and the warp and
 filter do the same for the full level. A buffer writes line ``r`` only when
 ``r`` is below the lowest such line plus the ring's depth.
 
-Vectors. The vector store publishes the number of full-level block rows
-whose ``cm`` vectors and confidences are all final, counting from row 0
-without gaps, and answers a read of one block's ``qx``, ``qy`` and ``conf``
-one cycle after the request. The warp and filter publish the lowest block
-row they may still read.
+Vectors. The vector store publishes a count of full-level block rows,
+counting from row 0 without gaps. The vectors of both directions are final
+in every row below the count, and the confidences in every row below the
+count less one, or in all rows once the count is ``H / 8``. The store
+computes the confidences of row ``b`` once the vectors of rows up to
+``b + 1`` are final (up to ``b`` in the last row), one block per cycle in
+column order. It raises the count past ``b + 1`` as soon as the confidence of
+block 0 is written, and then writes a block at least every second cycle,
+because the filter reads one block every fourth cycle at most. The store
+answers a read of one block's ``qx``, ``qy`` and ``conf`` one cycle after the
+request. The warp reads the ``cm`` vectors of a row below the count, and the
+filter the confidences of row ``b`` once the count exceeds ``b + 1`` or is
+``H / 8``. The warp and filter publish the lowest block row they may still
+read.
 
 Settings. ``apb_regs`` presents the settings of the bank in use to the
 core-side units, stable from the stripe start to its end.
@@ -416,9 +427,13 @@ of its level with a reach of 2, 5 and 11 lines at the quarter, half and full
 levels. The search holds a level's lines from ``8r - reach`` of its lowest
 unfinished block row, the warp holds the mono lines from 12 above the guide
 line it produces, and the filter the color lines from 2 above its output
-line. The guide store holds six lines, so the warp runs at most three lines
-ahead of the filter, and each produces one line per 128 cycles. An input
-takes a line only when every ring that the line writes has a free slot.
+line. The guide store holds twelve lines, so the warp runs at most nine
+lines ahead of the filter, and each produces one line per 128 cycles. The
+filter starts the first line of block row ``b`` only when the confidences of
+the row are final. The model raises the vector count 8 cycles after row
+``b + 1`` is complete and counts a row's confidences as written 40 cycles
+after that. An input takes a line only when every ring that the line writes
+has a free slot.
 
 The lines that each ring must hold, and the rate with rings of 48 and 25
 lines:
@@ -426,8 +441,8 @@ lines:
 ================  =========  ==========  ==================  ====  =======  ================  ===============
 pyramid partials  full mono  full color  full, search alone  half  quarter  cycles per block  input held back
 ================  =========  ==========  ==================  ====  =======  ================  ===============
-ring              48         46          46                  26    16       32.75             2976 cycles
-readback          48         46          46                  25    16       32.00             0 cycles
+ring              49         47          46                  26    16       32.75             2976 cycles
+readback          49         47          46                  25    16       32.06             240 cycles
 ================  =========  ==========  ==================  ====  =======  ================  ===============
 
 With the partial averages of an even row kept in the level ring's own slot,
@@ -435,11 +450,21 @@ a half line takes its slot from the start of its even full-level line, and
 the half ring needs 26 lines. The input is then held back, and the rate falls
 to 32.75 cycles per block. If the pyramid builder instead reads the even
 full-level line back from its ring while the odd line arrives, the slot is
-taken only by the odd line, 25 lines suffice, and the rate is the input's
-32.00 cycles per block. The read-back costs ten reads of the even macro per
-odd line, while ingress writes only to the odd macro. The access tables
-below assume it. The full rings have no margin: the search alone holds 46
-lines, and the warp's reach of 12 lines raises the mono ring to 48.
+taken only by the odd line, 25 lines suffice, and the rate is 32.06 cycles
+per block. The read-back costs ten reads of the even macro per odd line,
+while ingress writes only to the odd macro. The access tables below assume
+it.
+
+The full rings have no margin. The search alone holds 46 lines. The
+confidences of block row ``b`` wait for row ``b + 1``, whose last blocks are
+the inner grandchildren of a quarter row, so the filter waits at line ``8b``
+while the warp holds the mono lines from 12 above its next line. Nine lines
+of lead in the guide store keep that at 48 lines. In the 8 cycles between
+the end of row ``b + 1`` and the raised count, the warp still waits at line
+``8b + 8``, the mono ring needs a 49th line, and the input is held back for
+240 cycles of the stripe (0.06 cycles per block). The color ring needs 47
+lines, because the filter holds the color lines from ``8b - 2`` during the
+wait.
 
 The first inner child of a parent starts one round after the parent's last
 round in 58% of cases and two rounds after it in 18%. Another 11% wait
@@ -468,16 +493,16 @@ Typical vector field:
 ===================  =======  =======  ======  =========  ====  ======  ====  =====  =======  =======
 macro                ingress  pyramid  window  reference  warp  filter  mean  worst  over 32  waiting
 ===================  =======  =======  ======  =========  ====  ======  ====  =====  =======  =======
-``full_mono_even``   1.2      1.2      6.9     5.0        3.3   0.0     17.7  43     6%       17
-``full_mono_odd``    1.2      0.0      6.9     5.0        3.3   0.0     16.4  44     5%       12
-``full_color_even``  1.2      1.2      7.1     5.0        0.0   6.2     20.9  44     14%      43
-``full_color_odd``   1.2      0.0      7.1     5.0        0.0   6.2     19.6  39     14%      22
-``half_mono``        0.0      1.9      4.6     3.0        0.0   0.0     9.5   56     3%       24
-``half_color``       0.0      1.9      4.6     3.0        0.0   0.0     9.5   42     2%       15
-``quarter_mono``     0.0      0.6      4.3     1.0        0.0   0.0     5.9   52     3%       24
-``quarter_color``    0.0      0.6      4.3     1.0        0.0   0.0     5.9   48     3%       17
-``guide_even``       0.0      0.0      0.0     0.0        2.5   12.5    15.0  16     0%       2
-``guide_odd``        0.0      0.0      0.0     0.0        2.5   12.5    15.0  16     0%       2
+``full_mono_even``   1.2      1.2      6.9     5.0        3.3   0.0     17.7  39     5%       19
+``full_mono_odd``    1.2      0.0      6.9     5.0        3.3   0.0     16.4  39     3%       12
+``full_color_even``  1.2      1.2      7.1     5.0        0.0   6.2     20.8  42     15%      33
+``full_color_odd``   1.2      0.0      7.1     5.0        0.0   6.2     19.6  43     11%      20
+``half_mono``        0.0      1.9      4.6     3.0        0.0   0.0     9.4   56     4%       24
+``half_color``       0.0      1.9      4.6     3.0        0.0   0.0     9.5   42     3%       13
+``quarter_mono``     0.0      0.6      4.3     1.0        0.0   0.0     5.9   53     4%       24
+``quarter_color``    0.0      0.6      4.3     1.0        0.0   0.0     5.9   51     3%       19
+``guide_even``       0.0      0.0      0.0     0.0        2.5   12.5    15.0  23     0%       3
+``guide_odd``        0.0      0.0      0.0     0.0        2.5   12.5    15.0  23     0%       3
 ===================  =======  =======  ======  =========  ====  ======  ====  =====  =======  =======
 
 Worst-case vector field:
@@ -485,16 +510,16 @@ Worst-case vector field:
 ===================  =======  =======  ======  =========  ====  ======  ====  =====  =======  =======
 macro                ingress  pyramid  window  reference  warp  filter  mean  worst  over 32  waiting
 ===================  =======  =======  ======  =========  ====  ======  ====  =====  =======  =======
-``full_mono_even``   1.2      1.2      7.2     5.0        8.8   0.0     23.5  47     27%      85
-``full_mono_odd``    1.2      0.0      7.2     5.0        8.8   0.0     22.3  44     21%      61
-``full_color_even``  1.2      1.2      7.2     5.0        0.0   6.2     20.9  44     20%      37
-``full_color_odd``   1.2      0.0      7.2     5.0        0.0   6.2     19.7  39     12%      23
-``half_mono``        0.0      1.9      4.4     3.0        0.0   0.0     9.2   56     3%       24
-``half_color``       0.0      1.9      4.4     3.0        0.0   0.0     9.2   48     3%       20
-``quarter_mono``     0.0      0.6      4.3     1.0        0.0   0.0     5.9   52     3%       24
-``quarter_color``    0.0      0.6      4.3     1.0        0.0   0.0     5.9   48     3%       17
-``guide_even``       0.0      0.0      0.0     0.0        2.5   12.5    15.0  16     0%       2
-``guide_odd``        0.0      0.0      0.0     0.0        2.5   12.5    15.0  16     0%       2
+``full_mono_even``   1.2      1.2      7.2     5.0        8.8   0.0     23.5  47     25%      81
+``full_mono_odd``    1.2      0.0      7.2     5.0        8.8   0.0     22.2  46     19%      56
+``full_color_even``  1.2      1.2      7.2     5.0        0.0   6.2     20.9  44     15%      33
+``full_color_odd``   1.2      0.0      7.2     5.0        0.0   6.2     19.6  42     12%      21
+``half_mono``        0.0      1.9      4.4     3.0        0.0   0.0     9.2   56     4%       24
+``half_color``       0.0      1.9      4.4     3.0        0.0   0.0     9.2   52     3%       20
+``quarter_mono``     0.0      0.6      4.3     1.0        0.0   0.0     5.9   53     4%       24
+``quarter_color``    0.0      0.6      4.3     1.0        0.0   0.0     5.9   51     3%       19
+``guide_even``       0.0      0.0      0.0     0.0        2.5   12.5    15.0  23     0%       3
+``guide_odd``        0.0      0.0      0.0     0.0        2.5   12.5    15.0  23     0%       3
 ===================  =======  =======  ======  =========  ====  ======  ====  =====  =======  =======
 
 Words that one round fetches from its busiest macro (typical field):
@@ -508,13 +533,13 @@ full     7.7                    10    41%
 =======  =====================  ====  =============
 
 One access per cycle holds on average on every macro (at most 23.5 of 32 per
-slot), but not in every slot. The full-level macros exceed 32 accesses in 5
-to 14% of the slots with the typical field and in 12 to 27% with the
-worst-case field, with at most 47. The level macros exceed it in 3% of the
-slots, with at most 56. Within a round, a half round needs about 19 words
+slot), but not in every slot. The full-level macros exceed 32 accesses in 3
+to 15% of the slots with the typical field and in 12 to 25% with the
+worst-case field, with at most 47. The level macros exceed it in 3 to 4% of
+the slots, with at most 56. Within a round, a half round needs about 19 words
 from one macro in its 8 cycles, the first round of a quarter block up to 36,
 and a full round up to 10. The search fetch must therefore run up to about
 28 cycles ahead of the engines, and every unit that shares a macro with the
-search must absorb waits of up to 43 cycles with the typical field and 85
-with the worst-case field (mono even macro). Otherwise the stage that asked
+search must absorb waits of up to 33 cycles with the typical field (color
+even macro) and 81 with the worst-case field (mono even macro). Otherwise the stage that asked
 stalls.

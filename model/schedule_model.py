@@ -13,9 +13,13 @@ SLOT = 32
 FULL_RING = 48
 LEVEL_RING = 25
 QUARTER_ROUNDS = 11
-GUIDE_LINES = 6
+GUIDE_LINES = 12
 WARP_REACH = 12
 FILTER_REACH = 2
+STORE_ROWS = 4
+# the vector count rises with a row's first confidence, the whole row is written a pass later
+CONFIDENCE_LEAD = 8
+CONFIDENCE_CYCLES = 40
 
 # vertical reach of a block's candidates beyond its own rows, in lines of its level
 REACH = {"quarter": 2, "half": 5, "full": 11}
@@ -145,8 +149,11 @@ def last_line_needed(level, row, height):
 
 
 class Schedule:
-    def __init__(self, height, full_ring=FULL_RING, level_ring=LEVEL_RING, partials="readback", half_spacing=24):
+    def __init__(self, height, full_ring=FULL_RING, level_ring=LEVEL_RING, partials="readback", half_spacing=24,
+                 displaced=True):
         self.height = height
+        # confidences of full row b need the mc vectors of row b + 1 ("displaced"), or only row b itself
+        self.displaced = displaced
         self.half_spacing = half_spacing
         self.full_ring = full_ring
         self.level_ring = level_ring
@@ -163,8 +170,9 @@ class Schedule:
         line_end = {image: [] for image in IMAGES}
         left = {level: [2 * self.cols[level]] * self.rows[level] for level in self.rows}
         row_done = {level: [None] * self.rows[level] for level in self.rows}
-        cm_row_done = [None] * self.rows["full"]
-        cm_left = [self.cols["full"]] * self.rows["full"]
+        confidence_begun = []
+        confidence_done = []
+        vector_count = 0
         waiting = []
         quarter_queue = [Job("quarter", q, c, d, -10 ** 9, 2)
                          for q in range(self.rows["quarter"]) for c in range(8) for d in ("cm", "mc")]
@@ -207,10 +215,6 @@ class Schedule:
                 left[job.level][job.row] -= 1
                 if left[job.level][job.row] == 0:
                     row_done[job.level][job.row] = when
-                if job.level == "full" and job.direction == "cm":
-                    cm_left[job.row] -= 1
-                    if cm_left[job.row] == 0:
-                        cm_row_done[job.row] = when
                 child = {"quarter": "half", "half": "full"}.get(job.level)
                 if child:
                     for r in (2 * job.row + 1, 2 * job.row + 2):
@@ -219,6 +223,26 @@ class Schedule:
                                 kind = (0 if child == "full" else 1) if r == 2 * job.row + 1 else 3
                                 waiting.append(Job(child, r, c, job.direction, when, kind))
             completions = still
+
+            # confidence stage of the vector store, one row at a time
+            last_row = self.rows["full"] - 1
+            b = len(confidence_done)
+            if self.displaced and b <= last_row:
+                needed = [row_done["full"][r] for r in range(b + 2) if r <= last_row]
+                if all(when is not None for when in needed):
+                    start = max(needed + ([confidence_done[-1]] if confidence_done else []))
+                    confidence_begun.append(start + CONFIDENCE_LEAD)
+                    confidence_done.append(start + CONFIDENCE_CYCLES)
+            # published count: the vectors of every row below it, the confidences of all rows below it but one
+            while vector_count <= last_row:
+                r = vector_count
+                if row_done["full"][r] is None or row_done["full"][r] > t:
+                    break
+                if self.displaced and r > 0 and (len(confidence_begun) < r or confidence_begun[r - 1] > t):
+                    break
+                if self.displaced and r == last_row and (len(confidence_begun) <= r or confidence_begun[r] > t):
+                    break
+                vector_count += 1
 
             done = {image: lines_done(image) for image in IMAGES}
 
@@ -232,6 +256,9 @@ class Schedule:
             filter_row = len(filter_start) if not filter_start or filter_start[-1] + LINE <= t else len(filter_start) - 1
             warp_hold = max(0, warp_row - WARP_REACH) if warp_row < height else height
             filter_hold = max(0, filter_row - FILTER_REACH) if filter_row < height else height
+            reader_row = min(filter_row, height - 1) >> 3
+            confidence_rows = sum(1 for when in confidence_done if when <= t)
+            store_limit = STORE_ROWS + (min(reader_row, max(confidence_rows - 1, 0)) if self.displaced else reader_row)
             ring_hold = {"mono": min(hold["full"], warp_hold), "color": min(hold["full"], filter_hold)}
 
             # input, one line per 128 cycles while the rings have room
@@ -270,6 +297,8 @@ class Schedule:
                 ready = []
                 for job in waiting:
                     if job.parent_done + ROUND > t or last_line_needed(job.level, job.row, height) >= lines_ready:
+                        continue
+                    if job.level == "full" and job.row >= store_limit:
                         continue
                     if job.kind < 2:
                         key = (job.kind, job.parent_done, job.row, job.col, job.direction)
@@ -319,15 +348,16 @@ class Schedule:
             if y < height and (not filter_start or filter_start[-1] + LINE <= t):
                 need = min(y + 2, height - 1)
                 guide_ready = len(warp_start) > need and warp_start[need] + LINE <= t
-                conf_row = row_done["full"][y >> 3]
-                if guide_ready and conf_row is not None and conf_row <= t and done["color"] > need:
+                if self.displaced:
+                    conf_ready = vector_count > (y >> 3) + 1 or vector_count == self.rows["full"]
+                else:
+                    conf_ready = vector_count > y >> 3
+                if guide_ready and conf_ready and done["color"] > need:
                     filter_start.append(t)
             g = len(warp_start)
             if g < height and (not warp_start or warp_start[-1] + LINE <= t):
-                vector_row = cm_row_done[g >> 3]
-                guide_free = g < GUIDE_LINES or len(filter_start) >= g - 2
-                if vector_row is not None and vector_row <= t and done["mono"] > min(g + WARP_REACH, height - 1) \
-                        and guide_free:
+                guide_free = g < GUIDE_LINES or len(filter_start) >= g - GUIDE_LINES + 4
+                if vector_count > g >> 3 and done["mono"] > min(g + WARP_REACH, height - 1) and guide_free:
                     warp_start.append(t)
             if len(filter_start) == height and filter_start[-1] + LINE <= t:
                 break

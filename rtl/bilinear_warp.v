@@ -531,7 +531,7 @@ module bilinear_warp (
     reg  [1:0]   step;
     reg  [12:0]  out_line;
     reg  [4:0]   out_block;
-    reg  [1:0]   out_slot;
+    reg  [2:0]   out_slot;
     wire         advance;
 
     wire [179:0] head_span = span_bits[slot_read*180 +: 180];
@@ -564,7 +564,7 @@ module bilinear_warp (
     reg  [1:0]   p_fy;
     reg  [6:0]   p_pair;
     reg          p_line_odd;
-    reg  [1:0]   p_slot;
+    reg  [2:0]   p_slot;
 
     // the pixel pipeline steps on its own gated clock
     wire         dclk;
@@ -584,7 +584,7 @@ module bilinear_warp (
             step <= 2'd0;
             out_line <= 13'd0;
             out_block <= 5'd0;
-            out_slot <= 2'd0;
+            out_slot <= 3'd0;
         end else begin
             p_valid <= head_valid;
             if (head_valid) begin
@@ -594,7 +594,7 @@ module bilinear_warp (
                     if (out_block == 5'd31) begin
                         out_line <= out_line + 1'b1;
                         if (out_line[0])
-                            out_slot <= (out_slot == 2'd2) ? 2'd0 : out_slot + 1'b1;
+                            out_slot <= (out_slot == 3'd5) ? 3'd0 : out_slot + 1'b1;
                     end
                 end
             end
@@ -659,7 +659,7 @@ module bilinear_warp (
     reg  [1:0]   h_fy;
     reg  [6:0]   h_pair;
     reg          h_line_odd;
-    reg  [1:0]   h_slot;
+    reg  [2:0]   h_slot;
 
     always @(posedge dclk) begin
         if (clear)
@@ -693,7 +693,7 @@ module bilinear_warp (
     reg  [19:0]  g_pixels;
     reg  [4:0]   g_pair;
     reg          g_line_odd;
-    reg  [1:0]   g_slot;
+    reg  [2:0]   g_slot;
 
     always @(posedge dclk) begin
         if (clear)
@@ -714,9 +714,9 @@ module bilinear_warp (
                             (g_pair == 5'd25) | (g_pair == 5'd31);
     wire         guide_valid;
     wire [4:0]   guide_index;
-    reg  [5:0]   guide_base;
+    reg  [6:0]   guide_base;
     wire [17:0]  guide_limit = {1'b0, height32, 9'd0} + {3'd0, height32, 7'd0};
-    wire         permitted = (guide_progress < 18'd120) | (filter_progress + 18'd80 > guide_progress);
+    wire         permitted = (guide_progress < 18'd240) | (filter_progress + 18'd200 > guide_progress);
 
     assign advance = ~(g_valid & word_end & guide_valid & ~guide_grant);
 
@@ -748,7 +748,7 @@ module bilinear_warp (
     end
 
     assign guide_request = guide_valid & permitted;
-    assign guide_addr = {2'd0, guide_base} + {3'd0, guide_index};
+    assign guide_addr = {1'b0, guide_base} + {3'd0, guide_index};
 
     always @(posedge wclk) begin
         if (clear)

@@ -393,7 +393,7 @@ module guided_filter (
     // last in each column and holds its word until the next read
     reg  [12:0]  guide_line;
     reg  [4:0]   guide_word;
-    reg  [1:0]   guide_slot;
+    reg  [2:0]   guide_slot;
     reg          guide_open;
     reg          guide_done;
     reg  [4:0]   guide_wanted;
@@ -435,16 +435,16 @@ module guided_filter (
     wire         guide_consume = take & guide_switch;
     wire         guide_column_start = ~guide_open & ~guide_done & ~(|(guide_next_valid & ~{4{guide_consume}})) &
                                       ~(guide_direct_valid & ~guide_consume) & ~guide_pending & guide_written;
-    wire [1:0]   guide_up = (guide_slot == 2'd0) ? 2'd2 : guide_slot - 1'b1;
-    wire [1:0]   guide_down = (guide_slot == 2'd2) ? 2'd0 : guide_slot + 1'b1;
+    wire [2:0]   guide_up = (guide_slot == 3'd0) ? 3'd5 : guide_slot - 1'b1;
+    wire [2:0]   guide_down = (guide_slot == 3'd5) ? 3'd0 : guide_slot + 1'b1;
 
     function [7:0] guide_address;
-        input [1:0]  slot;
-        input [1:0]  up;
-        input [1:0]  down;
+        input [2:0]  slot;
+        input [2:0]  up;
+        input [2:0]  down;
         input [1:0]  step;
         input [4:0]  word;
-        reg   [1:0]  row_slot;
+        reg   [2:0]  row_slot;
         begin
             row_slot = step[1] ? up : step[0] ? down : slot;
             guide_address = {1'b0, row_slot, 4'd0} + {3'd0, row_slot, 2'd0} + {3'd0, word};
@@ -499,7 +499,7 @@ module guided_filter (
         if (clear) begin
             guide_line <= 13'd0;
             guide_word <= 5'd0;
-            guide_slot <= 2'd0;
+            guide_slot <= 3'd0;
             guide_open <= 1'b0;
             guide_done <= 1'b0;
             guide_wanted <= 5'd0;

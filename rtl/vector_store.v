@@ -144,14 +144,17 @@ module vector_store #(
     endgenerate
 
     // published count: both directions final below it, confidences final below it but one, or everywhere
-    // once it reaches the last row
+    // once it reaches the last row. It is raised as soon as the first confidence of a row is written,
+    // because the stage then writes a block at least every second cycle and a reader takes one every
+    // fourth cycle at most.
     reg  [9:0]  conf_rows;
+    reg  [9:0]  conf_begun;
     wire [9:0]  row_count = {cfg_height32, 2'b00};
     wire [9:0]  last_row = row_count - 10'd1;
     wire        count_last = (vec_rows_done == last_row);
 
     assign count_step = (vec_rows_done != row_count) && row_complete[count_slot]
-                        && (count_last ? conf_rows > vec_rows_done : conf_rows >= vec_rows_done);
+                        && (count_last ? conf_begun > vec_rows_done : conf_begun >= vec_rows_done);
 
     always @(posedge clk) begin
         if (rst || stripe_start)
@@ -160,8 +163,8 @@ module vector_store #(
             vec_rows_done <= vec_rows_done + 10'd1;
     end
 
-    // a row may start once the mc vectors of the row four below have served their last confidence
-    wire [9:0]  agreed_hold = (vec_rows_done > 10'd2) ? vec_rows_done - 10'd2 : 10'd0;
+    // a row may start once the mc vectors of the row four above have served their last confidence
+    wire [9:0]  agreed_hold = (conf_rows > 10'd1) ? conf_rows - 10'd1 : 10'd0;
 
     assign search_hold = (agreed_hold < vec_hold) ? agreed_hold : vec_hold;
 
@@ -194,6 +197,7 @@ module vector_store #(
     always @(posedge clk) begin
         if (rst || stripe_start) begin
             conf_rows <= 10'd0;
+            conf_begun <= 10'd0;
             conf_running <= 1'b0;
             conf_column <= 5'd0;
             valid_a <= 1'b0;
@@ -215,6 +219,8 @@ module vector_store #(
                     if (conf_column == 5'd31)
                         conf_running <= 1'b0;
                 end
+                if (valid_e && conf_bx_e == 5'd0)
+                    conf_begun <= conf_begun + 10'd1;
                 if (valid_e && last_e)
                     conf_rows <= conf_rows + 10'd1;
             end

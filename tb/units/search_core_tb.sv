@@ -313,6 +313,18 @@ module search_core_tb;
         end
     end
 
+    // every confidence that the port returns must have been written by the store
+    bit conf_written [0:MAXH/8-1][0:31];
+    always @(posedge clk) begin
+        if (stripe_start)
+            foreach (conf_written[r, c]) conf_written[r][c] = 1'b0;
+        if (!rst && vec_rd_en && !conf_written[vec_rd_by][vec_rd_bx])
+            fail($sformatf("stripe %0d block (%0d,%0d): confidence read before it was written", stripe_index,
+                           vec_rd_bx, vec_rd_by));
+        if (!rst && dut.u_store.conf_write)
+            conf_written[dut.u_store.conf_rows][dut.u_store.conf_bx_e] = 1'b1;
+    end
+
     // longest confidence pass over one row
     longint conf_began = 0;
     longint conf_most = 0;
