@@ -372,14 +372,14 @@ in every row below the count, and the confidences in every row below the
 count less one, or in all rows once the count is ``H / 8``. The store
 computes the confidences of row ``b`` once the vectors of rows up to
 ``b + 1`` are final (up to ``b`` in the last row), one block per cycle in
-column order. It raises the count past ``b + 1`` as soon as the confidence of
-block 0 is written, and then writes a block at least every second cycle,
-because the filter reads one block every fourth cycle at most. The store
-answers a read of one block's ``qx``, ``qy`` and ``conf`` one cycle after the
-request. The warp reads the ``cm`` vectors of a row below the count, and the
-filter the confidences of row ``b`` once the count exceeds ``b + 1`` or is
-``H / 8``. The warp and filter publish the lowest block row they may still
-read.
+column order. It raises the count past ``b + 1`` when it starts on the
+confidences of row ``b``, and writes block ``bx`` of the row within
+``8 + 2 bx`` cycles after that. The store answers a read of one block's
+``qx``, ``qy`` and ``conf`` one cycle after the request. The warp reads the
+``cm`` vectors of a row below the count. The filter reads the confidences of
+row ``b`` only after it has seen a count above ``b + 1``, or equal to
+``H / 8``, for 8 cycles, and it reads one block every fourth cycle at most.
+The warp and filter publish the lowest block row they may still read.
 
 Settings. ``apb_regs`` presents the settings of the bank in use to the
 core-side units, stable from the stripe start to its end.
@@ -430,10 +430,10 @@ line it produces, and the filter the color lines from 2 above its output
 line. The guide store holds twelve lines, so the warp runs at most nine
 lines ahead of the filter, and each produces one line per 128 cycles. The
 filter starts the first line of block row ``b`` only when the confidences of
-the row are final. The model raises the vector count 8 cycles after row
-``b + 1`` is complete and counts a row's confidences as written 40 cycles
-after that. An input takes a line only when every ring that the line writes
-has a free slot.
+the row are final. The model raises the vector count as soon as row
+``b + 1`` is complete, lets the filter see it one round later, and counts a
+row's confidences as written 40 cycles after the count. An input takes a
+line only when every ring that the line writes has a free slot.
 
 The lines that each ring must hold, and the rate with rings of 48 and 25
 lines:
@@ -441,8 +441,8 @@ lines:
 ================  =========  ==========  ==================  ====  =======  ================  ===============
 pyramid partials  full mono  full color  full, search alone  half  quarter  cycles per block  input held back
 ================  =========  ==========  ==================  ====  =======  ================  ===============
-ring              49         47          46                  26    16       32.75             2976 cycles
-readback          49         47          46                  25    16       32.06             240 cycles
+ring              48         47          46                  26    16       32.75             2976 cycles
+readback          48         47          46                  25    16       32.00             0 cycles
 ================  =========  ==========  ==================  ====  =======  ================  ===============
 
 With the partial averages of an even row kept in the level ring's own slot,
@@ -450,24 +450,23 @@ a half line takes its slot from the start of its even full-level line, and
 the half ring needs 26 lines. The input is then held back, and the rate falls
 to 32.75 cycles per block. If the pyramid builder instead reads the even
 full-level line back from its ring while the odd line arrives, the slot is
-taken only by the odd line, 25 lines suffice, and the rate is 32.06 cycles
-per block. The read-back costs ten reads of the even macro per odd line,
+taken only by the odd line, 25 lines suffice, and the rate is the input's
+32.00 cycles per block. The read-back costs ten reads of the even macro per odd line,
 while ingress writes only to the odd macro. The access tables below assume
 it.
 
-The full rings have no margin. The search alone holds 46 lines. The
+The full rings have little margin. The search alone holds 46 lines. The
 confidences of block row ``b`` wait for row ``b + 1``, whose last blocks are
-the inner grandchildren of a quarter row, so the filter waits at line ``8b``
-while the warp holds the mono lines from 12 above its next line. Nine lines
-of lead in the guide store keep that at 48 lines. In the 8 cycles between
-the end of row ``b + 1`` and the raised count, the warp still waits at line
-``8b + 8``, the mono ring needs a 49th line, and the input is held back for
-240 cycles of the stripe (0.06 cycles per block). The color ring needs 47
-lines, because the filter holds the color lines from ``8b - 2`` during the
-wait.
+often the inner grandchildren of a quarter row, so the filter waits at line
+``8b`` and holds the color lines from ``8b - 2``, which raises the color ring
+to 47. The warp holds the mono lines from 12 above its next line. With a
+guide store of six lines it would wait at line ``8b + 3``, the mono ring
+would need 54 lines, and the rate would fall to 35.06 cycles per block. With
+twelve lines it runs on to line ``8b + 8``, and the mono ring needs 48, as it
+did when the filter waited for row ``b`` alone.
 
 The first inner child of a parent starts one round after the parent's last
-round in 58% of cases and two rounds after it in 18%. Another 11% wait
+round in 59% of cases and two rounds after it in 16%. Another 11% wait
 longer for the engines, which are busy with other inner children, and 14%
 wait for lines, because an inner half row reaches 2 lines below the window
 of its quarter row and an inner full row 1 line below that of its half row.
@@ -493,16 +492,16 @@ Typical vector field:
 ===================  =======  =======  ======  =========  ====  ======  ====  =====  =======  =======
 macro                ingress  pyramid  window  reference  warp  filter  mean  worst  over 32  waiting
 ===================  =======  =======  ======  =========  ====  ======  ====  =====  =======  =======
-``full_mono_even``   1.2      1.2      6.9     5.0        3.3   0.0     17.7  39     5%       19
-``full_mono_odd``    1.2      0.0      6.9     5.0        3.3   0.0     16.4  39     3%       12
-``full_color_even``  1.2      1.2      7.1     5.0        0.0   6.2     20.8  42     15%      33
-``full_color_odd``   1.2      0.0      7.1     5.0        0.0   6.2     19.6  43     11%      20
-``half_mono``        0.0      1.9      4.6     3.0        0.0   0.0     9.4   56     4%       24
+``full_mono_even``   1.2      1.2      6.9     5.0        3.3   0.0     17.7  40     6%       19
+``full_mono_odd``    1.2      0.0      6.9     5.0        3.3   0.0     16.4  43     6%       12
+``full_color_even``  1.2      1.2      7.1     5.0        0.0   6.2     20.9  42     18%      31
+``full_color_odd``   1.2      0.0      7.1     5.0        0.0   6.2     19.6  42     14%      20
+``half_mono``        0.0      1.9      4.6     3.0        0.0   0.0     9.5   56     2%       24
 ``half_color``       0.0      1.9      4.6     3.0        0.0   0.0     9.5   42     3%       13
-``quarter_mono``     0.0      0.6      4.3     1.0        0.0   0.0     5.9   53     4%       24
-``quarter_color``    0.0      0.6      4.3     1.0        0.0   0.0     5.9   51     3%       19
-``guide_even``       0.0      0.0      0.0     0.0        2.5   12.5    15.0  23     0%       3
-``guide_odd``        0.0      0.0      0.0     0.0        2.5   12.5    15.0  23     0%       3
+``quarter_mono``     0.0      0.6      4.3     1.0        0.0   0.0     5.9   52     3%       24
+``quarter_color``    0.0      0.6      4.3     1.0        0.0   0.0     5.9   48     2%       17
+``guide_even``       0.0      0.0      0.0     0.0        2.5   12.5    15.0  20     0%       3
+``guide_odd``        0.0      0.0      0.0     0.0        2.5   12.5    15.0  20     0%       3
 ===================  =======  =======  ======  =========  ====  ======  ====  =====  =======  =======
 
 Worst-case vector field:
@@ -510,16 +509,16 @@ Worst-case vector field:
 ===================  =======  =======  ======  =========  ====  ======  ====  =====  =======  =======
 macro                ingress  pyramid  window  reference  warp  filter  mean  worst  over 32  waiting
 ===================  =======  =======  ======  =========  ====  ======  ====  =====  =======  =======
-``full_mono_even``   1.2      1.2      7.2     5.0        8.8   0.0     23.5  47     25%      81
-``full_mono_odd``    1.2      0.0      7.2     5.0        8.8   0.0     22.2  46     19%      56
-``full_color_even``  1.2      1.2      7.2     5.0        0.0   6.2     20.9  44     15%      33
-``full_color_odd``   1.2      0.0      7.2     5.0        0.0   6.2     19.6  42     12%      21
-``half_mono``        0.0      1.9      4.4     3.0        0.0   0.0     9.2   56     4%       24
-``half_color``       0.0      1.9      4.4     3.0        0.0   0.0     9.2   52     3%       20
-``quarter_mono``     0.0      0.6      4.3     1.0        0.0   0.0     5.9   53     4%       24
-``quarter_color``    0.0      0.6      4.3     1.0        0.0   0.0     5.9   51     3%       19
-``guide_even``       0.0      0.0      0.0     0.0        2.5   12.5    15.0  23     0%       3
-``guide_odd``        0.0      0.0      0.0     0.0        2.5   12.5    15.0  23     0%       3
+``full_mono_even``   1.2      1.2      7.2     5.0        8.8   0.0     23.5  46     28%      79
+``full_mono_odd``    1.2      0.0      7.2     5.0        8.8   0.0     22.3  46     18%      56
+``full_color_even``  1.2      1.2      7.2     5.0        0.0   6.2     20.9  45     16%      32
+``full_color_odd``   1.2      0.0      7.2     5.0        0.0   6.2     19.7  42     14%      21
+``half_mono``        0.0      1.9      4.4     3.0        0.0   0.0     9.2   56     3%       24
+``half_color``       0.0      1.9      4.4     3.0        0.0   0.0     9.2   48     3%       20
+``quarter_mono``     0.0      0.6      4.3     1.0        0.0   0.0     5.9   52     3%       24
+``quarter_color``    0.0      0.6      4.3     1.0        0.0   0.0     5.9   48     2%       17
+``guide_even``       0.0      0.0      0.0     0.0        2.5   12.5    15.0  20     0%       3
+``guide_odd``        0.0      0.0      0.0     0.0        2.5   12.5    15.0  20     0%       3
 ===================  =======  =======  ======  =========  ====  ======  ====  =====  =======  =======
 
 Words that one round fetches from its busiest macro (typical field):
@@ -533,13 +532,13 @@ full     7.7                    10    41%
 =======  =====================  ====  =============
 
 One access per cycle holds on average on every macro (at most 23.5 of 32 per
-slot), but not in every slot. The full-level macros exceed 32 accesses in 3
-to 15% of the slots with the typical field and in 12 to 25% with the
-worst-case field, with at most 47. The level macros exceed it in 3 to 4% of
+slot), but not in every slot. The full-level macros exceed 32 accesses in 6
+to 18% of the slots with the typical field and in 14 to 28% with the
+worst-case field, with at most 46. The level macros exceed it in 2 to 3% of
 the slots, with at most 56. Within a round, a half round needs about 19 words
 from one macro in its 8 cycles, the first round of a quarter block up to 36,
 and a full round up to 10. The search fetch must therefore run up to about
 28 cycles ahead of the engines, and every unit that shares a macro with the
-search must absorb waits of up to 33 cycles with the typical field (color
-even macro) and 81 with the worst-case field (mono even macro). Otherwise the stage that asked
+search must absorb waits of up to 31 cycles with the typical field (color
+even macro) and 79 with the worst-case field (mono even macro). Otherwise the stage that asked
 stalls.

@@ -17,8 +17,9 @@ GUIDE_LINES = 12
 WARP_REACH = 12
 FILTER_REACH = 2
 STORE_ROWS = 4
-# the vector count rises with a row's first confidence, the whole row is written a pass later
-CONFIDENCE_LEAD = 8
+# the vector count rises as the confidence pass over a row starts, the filter sees it a round later and
+# the pass ends after 40 cycles
+CONFIDENCE_WAIT = 8
 CONFIDENCE_CYCLES = 40
 
 # vertical reach of a block's candidates beyond its own rows, in lines of its level
@@ -173,6 +174,7 @@ class Schedule:
         confidence_begun = []
         confidence_done = []
         vector_count = 0
+        count_rise = []
         waiting = []
         quarter_queue = [Job("quarter", q, c, d, -10 ** 9, 2)
                          for q in range(self.rows["quarter"]) for c in range(8) for d in ("cm", "mc")]
@@ -231,7 +233,7 @@ class Schedule:
                 needed = [row_done["full"][r] for r in range(b + 2) if r <= last_row]
                 if all(when is not None for when in needed):
                     start = max(needed + ([confidence_done[-1]] if confidence_done else []))
-                    confidence_begun.append(start + CONFIDENCE_LEAD)
+                    confidence_begun.append(start)
                     confidence_done.append(start + CONFIDENCE_CYCLES)
             # published count: the vectors of every row below it, the confidences of all rows below it but one
             while vector_count <= last_row:
@@ -243,6 +245,7 @@ class Schedule:
                 if self.displaced and r == last_row and (len(confidence_begun) <= r or confidence_begun[r] > t):
                     break
                 vector_count += 1
+                count_rise.append(t)
 
             done = {image: lines_done(image) for image in IMAGES}
 
@@ -349,7 +352,8 @@ class Schedule:
                 need = min(y + 2, height - 1)
                 guide_ready = len(warp_start) > need and warp_start[need] + LINE <= t
                 if self.displaced:
-                    conf_ready = vector_count > (y >> 3) + 1 or vector_count == self.rows["full"]
+                    seen = sum(1 for when in count_rise if when + CONFIDENCE_WAIT <= t)
+                    conf_ready = seen > (y >> 3) + 1 or seen == self.rows["full"]
                 else:
                     conf_ready = vector_count > y >> 3
                 if guide_ready and conf_ready and done["color"] > need:

@@ -687,6 +687,27 @@ module guided_filter (
         end
     end
 
+    // vector count, taken once it has held for 8 cycles
+    reg  [9:0]   rows_seen;
+    reg  [2:0]   rows_age;
+    reg  [9:0]   rows_late;
+
+    always @(posedge clk) begin
+        if (clear) begin
+            rows_seen <= 10'd0;
+            rows_age <= 3'd0;
+            rows_late <= 10'd0;
+        end else begin
+            rows_seen <= vector_rows;
+            if (vector_rows != rows_seen)
+                rows_age <= 3'd0;
+            else if (rows_age != 3'd7)
+                rows_age <= rows_age + 3'd1;
+            if (rows_age == 3'd7)
+                rows_late <= rows_seen;
+        end
+    end
+
     // flags of the line the next pair belongs to: those of the following line
     // are prepared while this one runs and taken over as it ends
     wire         front_line_end = take & (front_pair == 7'd127);
@@ -704,7 +725,7 @@ module guided_filter (
         after_copy <= copies(front_row_after, last_line);
         after_last <= (front_row_after == last_line);
         after_done <= (front_row_after == height);
-        after_conf <= confidences_final(vector_rows, front_row_after[12:3], height32);
+        after_conf <= confidences_final(rows_late, front_row_after[12:3], height32);
     end
 
     always @(posedge clk) begin
@@ -723,7 +744,7 @@ module guided_filter (
             front_odd <= ~front_odd;
             front_done <= after_done;
         end
-        conf_ready <= front_line_end ? after_conf : confidences_final(vector_rows, front_row[12:3], height32);
+        conf_ready <= front_line_end ? after_conf : confidences_final(rows_late, front_row[12:3], height32);
     end
 
     // streams to window rows, then rows that repeat at the stripe edges

@@ -144,9 +144,8 @@ module vector_store #(
     endgenerate
 
     // published count: both directions final below it, confidences final below it but one, or everywhere
-    // once it reaches the last row. It is raised as soon as the first confidence of a row is written,
-    // because the stage then writes a block at least every second cycle and a reader takes one every
-    // fourth cycle at most.
+    // once it reaches the last row. It is raised when the stage starts on a row, so the confidences of
+    // block bx follow within 8 + 2 bx cycles and the filter takes the count 8 cycles late.
     reg  [9:0]  conf_rows;
     reg  [9:0]  conf_begun;
     wire [9:0]  row_count = {cfg_height32, 2'b00};
@@ -206,8 +205,10 @@ module vector_store #(
             valid_d <= 1'b0;
             valid_e <= 1'b0;
         end else begin
-            if (conf_start)
+            if (conf_start) begin
                 conf_running <= 1'b1;
+                conf_begun <= conf_begun + 10'd1;
+            end
             if (advance) begin
                 valid_a <= conf_running;
                 valid_b <= valid_a;
@@ -219,8 +220,6 @@ module vector_store #(
                     if (conf_column == 5'd31)
                         conf_running <= 1'b0;
                 end
-                if (valid_e && conf_bx_e == 5'd0)
-                    conf_begun <= conf_begun + 10'd1;
                 if (valid_e && last_e)
                     conf_rows <= conf_rows + 10'd1;
             end

@@ -544,9 +544,11 @@ module search_core_tb;
     task automatic consume_rows();
         while (vec_hold < height / 8) begin
             @(posedge clk);
-            // the confidences of a row are final once the count is two rows past it, or at the stripe end
+            // the confidences of a row follow once the count is two rows past it, or at the stripe end; the
+            // filter waits 8 cycles and then takes a block every fourth cycle, this bench every third
             if (vec_rows_done > vec_hold + 1 || vec_rows_done == height / 8) begin
                 row_done_cycle[vec_hold] = cycle;
+                repeat (8) @(posedge clk);
                 for (int bx = 0; bx < 32; bx++) begin
                     int index;
                     #0.1;

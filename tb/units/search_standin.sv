@@ -191,6 +191,26 @@ module search_standin (
         end
     end
 
+    // cycle in which the count made each row's confidences final, counted once the count of a new stripe is 0
+    longint standin_cycle = 0;
+    longint conf_final_at [0:MAX_LINES/8-1];
+    bit     count_fresh = 1'b0;
+
+    always @(posedge clk) begin
+        standin_cycle = standin_cycle + 1;
+        if (rst || stripe_start) begin
+            foreach (conf_final_at[r]) conf_final_at[r] = -1;
+            count_fresh = 1'b0;
+        end else begin
+            if (vec_rows_done == 0)
+                count_fresh = 1'b1;
+            if (count_fresh)
+                for (int r = 0; r < height / 8; r++)
+                    if (conf_final_at[r] < 0 && (r + 1 < int'(vec_rows_done) || int'(vec_rows_done) == height / 8))
+                        conf_final_at[r] = standin_cycle;
+        end
+    end
+
     // vector reads
     always @(posedge clk) begin
         if (vec_rd_en) begin
@@ -200,8 +220,9 @@ module search_standin (
             end
             vec_rd_qx <= 10'(vector_qx[first_block + 32*vec_rd_by + vec_rd_bx]);
             vec_rd_qy <= 7'(vector_qy[first_block + 32*vec_rd_by + vec_rd_bx]);
-            // a confidence that is not final yet reads inverted, so that an early filter read shows
-            if (int'(vec_rd_by) + 1 < int'(vec_rows_done) || int'(vec_rows_done) == height / 8)
+            // a confidence reads inverted until 8 + 2 bx cycles after the count made it final, so that an early
+            // filter read shows
+            if (conf_final_at[vec_rd_by] >= 0 && standin_cycle >= conf_final_at[vec_rd_by] + 8 + 2 * vec_rd_bx)
                 vec_rd_conf <= 8'(vector_conf[first_block + 32*vec_rd_by + vec_rd_bx]);
             else
                 vec_rd_conf <= ~8'(vector_conf[first_block + 32*vec_rd_by + vec_rd_bx]);
