@@ -121,3 +121,22 @@ and the test or run that covers it.
      - A bounding box of about 196 x 344 um at the same band height, fixed
        at RTL freeze from the measured area.
      - Utilization over the L in the floorplan check.
+   * - R12
+     - Agreement at the wrong block. Color block column 4 matches 64
+       pixels to the right, in mono block column 12, which points back by
+       -64. The confidence used the ``mc`` vector of the co-located mono
+       block 4, which near a depth edge shows background at -8, so the
+       correct match got low confidence and lost its detail. Block 12's
+       vector is searched eight columns later, or a block row later for a
+       vertical vector of +4 or more, so the select unit does not have it.
+     - serious
+     - Agreement taken at the mono block that holds the centre of the
+       match. The vector store computes the confidences of row ``b`` once
+       rows up to ``b + 1`` have their vectors, and the filter waits for
+       them. The guide store holds twelve lines, so that the warp runs far
+       enough ahead to cost no mono ring lines during that wait.
+     - Model check of agreement at a depth edge (``make model``), failing
+       on the old rule with 19 of 186 consistent blocks below 223. Search
+       and pixel unit benches, which fail on a confidence read before it is
+       written. Schedule model ring and rate table. Testbench runs on the
+       regenerated cases.
