@@ -17,8 +17,7 @@ GUIDE_LINES = 12
 WARP_REACH = 12
 FILTER_REACH = 2
 STORE_ROWS = 4
-# the vector count rises as the confidence pass over a row starts, the filter sees it a round later and
-# the pass ends after 40 cycles
+# the filter sees a raised vector count a round late, and a confidence pass over a row takes 40 cycles
 CONFIDENCE_WAIT = 8
 CONFIDENCE_CYCLES = 40
 
@@ -150,11 +149,8 @@ def last_line_needed(level, row, height):
 
 
 class Schedule:
-    def __init__(self, height, full_ring=FULL_RING, level_ring=LEVEL_RING, partials="readback", half_spacing=24,
-                 displaced=True):
+    def __init__(self, height, full_ring=FULL_RING, level_ring=LEVEL_RING, partials="readback", half_spacing=24):
         self.height = height
-        # confidences of full row b need the mc vectors of row b + 1 ("displaced"), or only row b itself
-        self.displaced = displaced
         self.half_spacing = half_spacing
         self.full_ring = full_ring
         self.level_ring = level_ring
@@ -229,7 +225,7 @@ class Schedule:
             # confidence stage of the vector store, one row at a time
             last_row = self.rows["full"] - 1
             b = len(confidence_done)
-            if self.displaced and b <= last_row:
+            if b <= last_row:
                 needed = [row_done["full"][r] for r in range(b + 2) if r <= last_row]
                 if all(when is not None for when in needed):
                     start = max(needed + ([confidence_done[-1]] if confidence_done else []))
@@ -240,9 +236,9 @@ class Schedule:
                 r = vector_count
                 if row_done["full"][r] is None or row_done["full"][r] > t:
                     break
-                if self.displaced and r > 0 and (len(confidence_begun) < r or confidence_begun[r - 1] > t):
+                if r > 0 and (len(confidence_begun) < r or confidence_begun[r - 1] > t):
                     break
-                if self.displaced and r == last_row and (len(confidence_begun) <= r or confidence_begun[r] > t):
+                if r == last_row and (len(confidence_begun) <= r or confidence_begun[r] > t):
                     break
                 vector_count += 1
                 count_rise.append(t)
@@ -261,7 +257,7 @@ class Schedule:
             filter_hold = max(0, filter_row - FILTER_REACH) if filter_row < height else height
             reader_row = min(filter_row, height - 1) >> 3
             confidence_rows = sum(1 for when in confidence_done if when <= t)
-            store_limit = STORE_ROWS + (min(reader_row, max(confidence_rows - 1, 0)) if self.displaced else reader_row)
+            store_limit = STORE_ROWS + min(reader_row, max(confidence_rows - 1, 0))
             ring_hold = {"mono": min(hold["full"], warp_hold), "color": min(hold["full"], filter_hold)}
 
             # input, one line per 128 cycles while the rings have room
@@ -351,11 +347,8 @@ class Schedule:
             if y < height and (not filter_start or filter_start[-1] + LINE <= t):
                 need = min(y + 2, height - 1)
                 guide_ready = len(warp_start) > need and warp_start[need] + LINE <= t
-                if self.displaced:
-                    seen = sum(1 for when in count_rise if when + CONFIDENCE_WAIT <= t)
-                    conf_ready = seen > (y >> 3) + 1 or seen == self.rows["full"]
-                else:
-                    conf_ready = vector_count > y >> 3
+                seen = sum(1 for when in count_rise if when + CONFIDENCE_WAIT <= t)
+                conf_ready = seen > (y >> 3) + 1 or seen == self.rows["full"]
                 if guide_ready and conf_ready and done["color"] > need:
                     filter_start.append(t)
             g = len(warp_start)

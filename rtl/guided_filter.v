@@ -687,7 +687,8 @@ module guided_filter (
         end
     end
 
-    // vector count, taken once it has held for 8 cycles
+    // vector count, taken once it has held for 8 cycles, because the store raises it as it starts
+    // writing the confidences of a row
     reg  [9:0]   rows_seen;
     reg  [2:0]   rows_age;
     reg  [9:0]   rows_late;

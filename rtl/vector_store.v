@@ -162,13 +162,13 @@ module vector_store #(
             vec_rows_done <= vec_rows_done + 10'd1;
     end
 
-    // a row may start once the mc vectors of the row four above have served their last confidence
+    // a row may start once the mc vectors of the row four above it have served their last confidence
     wire [9:0]  agreed_hold = (conf_rows > 10'd1) ? conf_rows - 10'd1 : 10'd0;
 
     assign search_hold = (agreed_hold < vec_hold) ? agreed_hold : vec_hold;
 
-    // confidence stage, one block per cycle through a row once the row below has its vectors; the whole
-    // stage waits in a cycle that writes a searched vector, because the two share the entry input
+    // confidence stage, one block per cycle through a row once the row below has its vectors. The whole
+    // stage waits in a cycle that writes a searched vector, because the two share the entry input.
     wire [SLOT_BITS-1:0] conf_slot = conf_rows[SLOT_BITS-1:0];
     wire [SLOT_BITS-1:0] conf_next_slot = conf_slot + 1'b1;
     wire        conf_on_last = (conf_rows == last_row);
@@ -299,16 +299,18 @@ module vector_store #(
     reg  [ROWS-1:0] match_row_hot;
     reg  [16:0]     match_column_pick [0:ROWS-1];
     reg  [16:0]     match_entry;
+    integer         u;
+    integer         v;
 
     always @* begin
         match_column_hot = 32'd1 << mx_b;
         match_row_hot = {{(ROWS-1){1'b0}}, 1'b1} << my_b;
         match_entry = 17'd0;
-        for (i = 0; i < ROWS; i = i + 1) begin
-            match_column_pick[i] = 17'd0;
-            for (j = 0; j < 32; j = j + 1)
-                match_column_pick[i] = match_column_pick[i] | (mc_rows[17*(32*i+j) +: 17] & {17{match_column_hot[j]}});
-            match_entry = match_entry | (match_column_pick[i] & {17{match_row_hot[i]}});
+        for (u = 0; u < ROWS; u = u + 1) begin
+            match_column_pick[u] = 17'd0;
+            for (v = 0; v < 32; v = v + 1)
+                match_column_pick[u] = match_column_pick[u] | (mc_rows[17*(32*u+v) +: 17] & {17{match_column_hot[v]}});
+            match_entry = match_entry | (match_column_pick[u] & {17{match_row_hot[u]}});
         end
     end
 
@@ -332,7 +334,7 @@ module vector_store #(
         sum_y_c <= {qy_b[6], qy_b} + {match_qy[6], match_qy};
     end
 
-    // distance times penalty; a distance above 255 saturates the agreement for any penalty but 0
+    // distance times penalty, where a distance above 255 leaves no agreement for any penalty but 0
     wire [10:0] abs_x = sum_x_c[10] ? 11'd0 - sum_x_c : sum_x_c;
     wire [7:0]  abs_y = sum_y_c[7] ? 8'd0 - sum_y_c : sum_y_c;
     wire [11:0] distance = {1'b0, abs_x} + {4'd0, abs_y};
