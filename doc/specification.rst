@@ -288,6 +288,13 @@ readers' lowest block row plus four, and below the number of rows with all
 confidences written plus three, because its slot holds the ``mc`` vectors of
 row ``b - 4`` until the confidences of row ``b - 3`` are written.
 
+These waits cannot lock up. While the filter waits at line ``8b`` for the
+confidences of row ``b``, it holds the color lines from ``8b - 2``, the warp
+holds the mono lines from ``8b - 9`` at the lowest, and the store has room for
+rows up to ``b + 2``. Row ``b + 1`` and its ancestors need the lines up to
+``8b + 27``, which both rings can take, so row ``b + 1`` completes and the
+confidences of row ``b`` follow.
+
 The engine drains between stripes: a stripe's first beat is accepted only
 after the previous stripe's last fused beat has left. At a production height
 of 6144 lines the tail costs about one per cent of the stripe time, well
