@@ -284,9 +284,10 @@ is the lowest block row of that level with a result still missing, and
 releases the whole level when it is done. Predictors are kept for two block
 rows per level. The vector store keeps four full-level block rows of both
 directions. Full block row ``b`` starts only while ``b`` is below the
-readers' lowest block row plus four, and below the number of rows with all
-confidences written plus three, because its slot holds the ``mc`` vectors of
-row ``b - 4`` until the confidences of row ``b - 3`` are written.
+readers' lowest block row plus four, and below the larger of four and the
+number of rows with all confidences written plus three, because its slot
+holds the ``mc`` vectors of row ``b - 4`` until the confidences of row
+``b - 3`` are written.
 
 These waits cannot lock up. While the filter waits at line ``8b`` for the
 confidences of row ``b``, it holds the color lines from ``8b - 2``, the warp
@@ -458,9 +459,9 @@ the half ring needs 26 lines. The input is then held back, and the rate falls
 to 32.75 cycles per block. If the pyramid builder instead reads the even
 full-level line back from its ring while the odd line arrives, the slot is
 taken only by the odd line, 25 lines suffice, and the rate is the input's
-32.00 cycles per block. The read-back costs ten reads of the even macro per odd line,
-while ingress writes only to the odd macro. The access tables below assume
-it.
+32.00 cycles per block. The read-back costs ten reads of the even macro per
+odd line, while ingress writes only to the odd macro. The access tables
+below assume it.
 
 The full rings have little margin. The search alone holds 46 lines. The
 confidences of block row ``b`` wait for row ``b + 1``, whose last blocks are
@@ -547,5 +548,5 @@ from one macro in its 8 cycles, the first round of a quarter block up to 36,
 and a full round up to 10. The search fetch must therefore run up to about
 28 cycles ahead of the engines, and every unit that shares a macro with the
 search must absorb waits of up to 31 cycles with the typical field (color
-even macro) and 79 with the worst-case field (mono even macro). Otherwise the stage that asked
-stalls.
+even macro) and 79 with the worst-case field (mono even macro). Otherwise the
+stage that asked stalls.
