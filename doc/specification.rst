@@ -184,12 +184,24 @@ Confidence
 ----------
 
 Each full-level block gets an 8-bit confidence from the curvature of its
-``cm`` cost surface and the agreement of its two vectors::
+``cm`` cost surface and the agreement of its ``cm`` vector with the ``mc``
+vector found at its match. For the color block ``(bx, by)`` with ``cm``
+vector ``(qx, qy)``, the centre of the match lies in the mono block
+``(mx, my)``::
 
-    curv  = min(255, (den_x_cm + den_y_cm) >> CONFIDENCE.shift)
-    dist  = |qx_cm + qx_mc| + |qy_cm + qy_mc|
+    mx    = clamp((32 bx + 16 + qx) >> 5, 0, 31)
+    my    = clamp((32 by + 16 + qy) >> 5, 0, H/8 - 1)
+    curv  = min(255, (den_x_cm(bx, by) + den_y_cm(bx, by)) >> CONFIDENCE.shift)
+    dist  = |qx + qx_mc(mx, my)| + |qy + qy_mc(mx, my)|
     agree = max(0, 255 - dist * CONFIDENCE.penalty)
     conf  = (curv * agree + 128) >> 8              (0 .. 254)
+
+The co-located mono block is not used, because near a depth edge it can show
+another surface than the match (a foreground block matched 40 pixels to the
+right lies over background at its own position in the mono image). Since
+``|qy| <= 46``, ``my`` is ``by - 1``, ``by`` or ``by + 1``, so the
+confidences of block row ``b`` are final only once the ``mc`` vectors of row
+``b + 1`` are, or those of row ``b`` itself in the last row of the stripe.
 
 Warp
 ----
@@ -296,9 +308,19 @@ the lines from
 is the lowest block row of that level with a result still missing, and
 releases the whole level when it is done. While row -1 is unfinished the
 hold is line 0. Predictors are kept for two block
-rows per level. The vector store keeps four full-level block rows, and full
-block row ``b`` starts only while ``b`` is below the readers' lowest block
-row plus four.
+rows per level. The vector store keeps four full-level block rows of both
+directions. Full block row ``b`` starts only while ``b`` is below the
+readers' lowest block row plus four, and below the larger of four and the
+number of rows with all confidences written plus three, because its slot
+holds the ``mc`` vectors of row ``b - 4`` until the confidences of row
+``b - 3`` are written.
+
+These waits cannot lock up. While the filter waits at line ``8b`` for the
+confidences of row ``b``, it holds the color lines from ``8b - 2``, the warp
+holds the mono lines from ``8b - 9`` at the lowest, and the store has room for
+rows up to ``b + 2``. Row ``b + 1`` and its ancestors need the lines up to
+``8b + 27``, which both rings can take, so row ``b + 1`` completes and the
+confidences of row ``b`` follow.
 
 The engine drains between stripes: a stripe's first beat is accepted only
 after the previous stripe's last fused beat has left. At a production height
@@ -331,7 +353,7 @@ cut into ten words (256, 128 or 64 bits). Ring mapping:
 * half and quarter levels: line ``r`` at address ``10 * (r mod 25) + w``;
   each ring holds 25 lines.
 * guide lines: line ``r`` of ``I`` in the macro ``r & 1``, at address
-  ``20 * ((r >> 1) mod 3) + w`` with twenty 128-bit words a line.
+  ``20 * ((r >> 1) mod 6) + w`` with twenty 128-bit words a line.
 
 A ring that would overwrite a line that a consumer still needs holds its
 input stream back (``tready`` low). It never drops or alters data.
@@ -358,8 +380,8 @@ unit                                 contents
 ``search_window``                    window and reference registers, row broadcast
 ``sad_engine`` (x15)                 eight absolute differences, adder tree, accumulator
 ``search_scheduler``                 rounds, levels, directions, fetch addresses
-``vector_select``                    minimum tree, parabola fit, confidence
-``vector_store``                     vectors and confidences per level
+``vector_select``                    minimum tree, parabola fit, curvature
+``vector_store``                     vectors per level, agreement and confidence
 ``apb_regs``                         registers, settings banks, crossings, status
 ``log2_converter``                   piecewise-linear log2
 ``antilog_converter``                piecewise-linear antilog
@@ -378,11 +400,20 @@ publishes, per level, the lowest line it may still read, and the warp and
 filter do the same for the full level. A buffer writes line ``r`` only when
 ``r`` is below the lowest such line plus the ring's depth.
 
-Vectors. The vector store publishes the number of full-level block rows
-whose ``cm`` vectors and confidences are all final, counting from row 0
-without gaps, and answers a read of one block's ``qx``, ``qy`` and ``conf``
-one cycle after the request. The warp and filter publish the lowest block
-row they may still read.
+Vectors. The vector store publishes a count of full-level block rows,
+counting from row 0 without gaps. The vectors of both directions are final
+in every row below the count, and the confidences in every row below the
+count less one, or in all rows once the count is ``H / 8``. The store
+computes the confidences of row ``b`` once the vectors of rows up to
+``b + 1`` are final (up to ``b`` in the last row), one block per cycle in
+column order. It raises the count past ``b + 1`` when it starts on the
+confidences of row ``b``, and writes block ``bx`` of the row within
+``8 + 2 bx`` cycles after that. The store answers a read of one block's
+``qx``, ``qy`` and ``conf`` one cycle after the request. The warp reads the
+``cm`` vectors of a row below the count. The filter reads the confidences of
+row ``b`` only after it has seen a count above ``b + 1``, or equal to
+``H / 8``, for 8 cycles, and it reads one block every fourth cycle at most.
+The warp and filter publish the lowest block row they may still read.
 
 Settings. ``apb_regs`` presents the settings of the bank in use to the
 core-side units, stable from the stripe start to its end.
@@ -468,9 +499,13 @@ of its level with a reach of 2, 5 and 11 lines at the quarter, half and full
 levels. The search holds a level's lines from ``8r - reach`` of its lowest
 unfinished block row, the warp holds the mono lines from 12 above the guide
 line it produces, and the filter the color lines from 2 above its output
-line. The guide store holds six lines, so the warp runs at most three lines
-ahead of the filter, and each produces one line per 128 cycles. An input
-takes a line only when every ring that the line writes has a free slot.
+line. The guide store holds twelve lines, so the warp runs at most nine
+lines ahead of the filter, and each produces one line per 128 cycles. The
+filter starts the first line of block row ``b`` only when the confidences of
+the row are final. The model raises the vector count as soon as row
+``b + 1`` is complete, lets the filter see it one round later, and counts a
+row's confidences as written 40 cycles after the count. An input takes a
+line only when every ring that the line writes has a free slot.
 
 The lines that each ring must hold, and the rate with rings of 48 and 25
 lines:
@@ -478,8 +513,8 @@ lines:
 ================  =========  ==========  ==================  ====  =======  ================  ===============
 pyramid partials  full mono  full color  full, search alone  half  quarter  cycles per block  input held back
 ================  =========  ==========  ==================  ====  =======  ================  ===============
-ring              48         46          46                  26    16       32.75             2976 cycles
-readback          48         46          46                  25    16       32.00             0 cycles
+ring              48         47          46                  26    16       32.75             2976 cycles
+readback          48         47          46                  25    16       32.00             0 cycles
 ================  =========  ==========  ==================  ====  =======  ================  ===============
 
 With the partial averages of an even row kept in the level ring's own slot,
@@ -490,11 +525,20 @@ full-level line back from its ring while the odd line arrives, the slot is
 taken only by the odd line, 25 lines suffice, and the rate is the input's
 32.00 cycles per block. The read-back costs ten reads of the even macro per
 odd line, while ingress writes only to the odd macro. The access tables
-below assume it. The full rings have no margin: the search alone holds 46
-lines, and the warp's reach of 12 lines raises the mono ring to 48.
+below assume it.
+
+The full rings have little margin. The search alone holds 46 lines. The
+confidences of block row ``b`` wait for row ``b + 1``, whose last blocks are
+often the inner grandchildren of a quarter row, so the filter waits at line
+``8b`` and holds the color lines from ``8b - 2``, which raises the color ring
+to 47. The warp holds the mono lines from 12 above its next line. With a
+guide store of six lines it would wait at line ``8b + 3``, the mono ring
+would need 54 lines, and the rate would fall to 35.06 cycles per block. With
+twelve lines it runs on to line ``8b + 8``, and the mono ring needs 48, as it
+did when the filter waited for row ``b`` alone.
 
 The first inner child of a parent starts one round after the parent's last
-round in 58% of cases and two rounds after it in 18%. Another 11% wait
+round in 59% of cases and two rounds after it in 16%. Another 11% wait
 longer for the engines, which are busy with other inner children, and 14%
 wait for lines, because an inner half row reaches 2 lines below the window
 of its quarter row and an inner full row 1 line below that of its half row.
@@ -520,16 +564,16 @@ Typical vector field:
 ===================  =======  =======  ======  =========  ====  ======  ====  =====  =======  =======
 macro                ingress  pyramid  window  reference  warp  filter  mean  worst  over 32  waiting
 ===================  =======  =======  ======  =========  ====  ======  ====  =====  =======  =======
-``full_mono_even``   1.2      1.2      6.9     5.0        3.3   0.0     17.7  43     6%       17
-``full_mono_odd``    1.2      0.0      6.9     5.0        3.3   0.0     16.4  44     5%       12
-``full_color_even``  1.2      1.2      7.1     5.0        0.0   6.2     20.9  44     14%      43
-``full_color_odd``   1.2      0.0      7.1     5.0        0.0   6.2     19.6  39     14%      22
-``half_mono``        0.0      1.9      4.6     3.0        0.0   0.0     9.5   56     3%       24
-``half_color``       0.0      1.9      4.6     3.0        0.0   0.0     9.5   42     2%       15
+``full_mono_even``   1.2      1.2      6.9     5.0        3.3   0.0     17.7  40     6%       19
+``full_mono_odd``    1.2      0.0      6.9     5.0        3.3   0.0     16.4  43     6%       12
+``full_color_even``  1.2      1.2      7.1     5.0        0.0   6.2     20.9  42     18%      31
+``full_color_odd``   1.2      0.0      7.1     5.0        0.0   6.2     19.6  42     14%      20
+``half_mono``        0.0      1.9      4.6     3.0        0.0   0.0     9.5   56     2%       24
+``half_color``       0.0      1.9      4.6     3.0        0.0   0.0     9.5   42     3%       13
 ``quarter_mono``     0.0      0.6      4.3     1.0        0.0   0.0     5.9   52     3%       24
-``quarter_color``    0.0      0.6      4.3     1.0        0.0   0.0     5.9   48     3%       17
-``guide_even``       0.0      0.0      0.0     0.0        2.5   12.5    15.0  16     0%       2
-``guide_odd``        0.0      0.0      0.0     0.0        2.5   12.5    15.0  16     0%       2
+``quarter_color``    0.0      0.6      4.3     1.0        0.0   0.0     5.9   48     2%       17
+``guide_even``       0.0      0.0      0.0     0.0        2.5   12.5    15.0  20     0%       3
+``guide_odd``        0.0      0.0      0.0     0.0        2.5   12.5    15.0  20     0%       3
 ===================  =======  =======  ======  =========  ====  ======  ====  =====  =======  =======
 
 Worst-case vector field:
@@ -537,16 +581,16 @@ Worst-case vector field:
 ===================  =======  =======  ======  =========  ====  ======  ====  =====  =======  =======
 macro                ingress  pyramid  window  reference  warp  filter  mean  worst  over 32  waiting
 ===================  =======  =======  ======  =========  ====  ======  ====  =====  =======  =======
-``full_mono_even``   1.2      1.2      7.2     5.0        8.8   0.0     23.5  47     27%      85
-``full_mono_odd``    1.2      0.0      7.2     5.0        8.8   0.0     22.3  44     21%      61
-``full_color_even``  1.2      1.2      7.2     5.0        0.0   6.2     20.9  44     20%      37
-``full_color_odd``   1.2      0.0      7.2     5.0        0.0   6.2     19.7  39     12%      23
+``full_mono_even``   1.2      1.2      7.2     5.0        8.8   0.0     23.5  46     28%      79
+``full_mono_odd``    1.2      0.0      7.2     5.0        8.8   0.0     22.3  46     18%      56
+``full_color_even``  1.2      1.2      7.2     5.0        0.0   6.2     20.9  45     16%      32
+``full_color_odd``   1.2      0.0      7.2     5.0        0.0   6.2     19.7  42     14%      21
 ``half_mono``        0.0      1.9      4.4     3.0        0.0   0.0     9.2   56     3%       24
 ``half_color``       0.0      1.9      4.4     3.0        0.0   0.0     9.2   48     3%       20
 ``quarter_mono``     0.0      0.6      4.3     1.0        0.0   0.0     5.9   52     3%       24
-``quarter_color``    0.0      0.6      4.3     1.0        0.0   0.0     5.9   48     3%       17
-``guide_even``       0.0      0.0      0.0     0.0        2.5   12.5    15.0  16     0%       2
-``guide_odd``        0.0      0.0      0.0     0.0        2.5   12.5    15.0  16     0%       2
+``quarter_color``    0.0      0.6      4.3     1.0        0.0   0.0     5.9   48     2%       17
+``guide_even``       0.0      0.0      0.0     0.0        2.5   12.5    15.0  20     0%       3
+``guide_odd``        0.0      0.0      0.0     0.0        2.5   12.5    15.0  20     0%       3
 ===================  =======  =======  ======  =========  ====  ======  ====  =====  =======  =======
 
 Words that one round fetches from its busiest macro (typical field):
@@ -560,13 +604,13 @@ full     7.7                    10    41%
 =======  =====================  ====  =============
 
 One access per cycle holds on average on every macro (at most 23.5 of 32 per
-slot), but not in every slot. The full-level macros exceed 32 accesses in 5
-to 14% of the slots with the typical field and in 12 to 27% with the
-worst-case field, with at most 47. The level macros exceed it in 3% of the
-slots, with at most 56. Within a round, a half round needs about 19 words
+slot), but not in every slot. The full-level macros exceed 32 accesses in 6
+to 18% of the slots with the typical field and in 14 to 28% with the
+worst-case field, with at most 46. The level macros exceed it in 2 to 3% of
+the slots, with at most 56. Within a round, a half round needs about 19 words
 from one macro in its 8 cycles, the first round of a quarter block up to 36,
 and a full round up to 10. The search fetch must therefore run up to about
 28 cycles ahead of the engines, and every unit that shares a macro with the
-search must absorb waits of up to 43 cycles with the typical field and 85
-with the worst-case field (mono even macro). Otherwise the stage that asked
-stalls.
+search must absorb waits of up to 31 cycles with the typical field (color
+even macro) and 79 with the worst-case field (mono even macro). Otherwise the
+stage that asked stalls.

@@ -87,6 +87,16 @@ module guided_filter (
     //   y even: window rows 0 1 2 3 4 from streams 0 2 1 3 4
     //   y odd:  window rows 0 1 2 3 4 from streams 2 0 3 1 4
 
+    // the vector count runs one row ahead of the confidences, except at the end of the stripe
+    function confidences_final;
+        input [9:0] rows_done;
+        input [9:0] row;
+        input [7:0] units;
+        begin
+            confidences_final = ({1'b0, rows_done} > {1'b0, row} + 11'd1) || (rows_done == {units, 2'b00});
+        end
+    endfunction
+
     // window rows outside the stripe repeat a row inside it
     function [4:0] copies;
         input [12:0] line;
@@ -383,7 +393,7 @@ module guided_filter (
     // last in each column and holds its word until the next read
     reg  [12:0]  guide_line;
     reg  [4:0]   guide_word;
-    reg  [1:0]   guide_slot;
+    reg  [2:0]   guide_slot;
     reg          guide_open;
     reg          guide_done;
     reg  [4:0]   guide_wanted;
@@ -425,16 +435,16 @@ module guided_filter (
     wire         guide_consume = take & guide_switch;
     wire         guide_column_start = ~guide_open & ~guide_done & ~(|(guide_next_valid & ~{4{guide_consume}})) &
                                       ~(guide_direct_valid & ~guide_consume) & ~guide_pending & guide_written;
-    wire [1:0]   guide_up = (guide_slot == 2'd0) ? 2'd2 : guide_slot - 1'b1;
-    wire [1:0]   guide_down = (guide_slot == 2'd2) ? 2'd0 : guide_slot + 1'b1;
+    wire [2:0]   guide_up = (guide_slot == 3'd0) ? 3'd5 : guide_slot - 1'b1;
+    wire [2:0]   guide_down = (guide_slot == 3'd5) ? 3'd0 : guide_slot + 1'b1;
 
     function [7:0] guide_address;
-        input [1:0]  slot;
-        input [1:0]  up;
-        input [1:0]  down;
+        input [2:0]  slot;
+        input [2:0]  up;
+        input [2:0]  down;
         input [1:0]  step;
         input [4:0]  word;
-        reg   [1:0]  row_slot;
+        reg   [2:0]  row_slot;
         begin
             row_slot = step[1] ? up : step[0] ? down : slot;
             guide_address = {1'b0, row_slot, 4'd0} + {3'd0, row_slot, 2'd0} + {3'd0, word};
@@ -489,7 +499,7 @@ module guided_filter (
         if (clear) begin
             guide_line <= 13'd0;
             guide_word <= 5'd0;
-            guide_slot <= 2'd0;
+            guide_slot <= 3'd0;
             guide_open <= 1'b0;
             guide_done <= 1'b0;
             guide_wanted <= 5'd0;
@@ -677,6 +687,28 @@ module guided_filter (
         end
     end
 
+    // vector count, taken once it has held for 8 cycles, because the store raises it as it starts
+    // writing the confidences of a row
+    reg  [9:0]   rows_seen;
+    reg  [2:0]   rows_age;
+    reg  [9:0]   rows_late;
+
+    always @(posedge clk) begin
+        if (clear) begin
+            rows_seen <= 10'd0;
+            rows_age <= 3'd0;
+            rows_late <= 10'd0;
+        end else begin
+            rows_seen <= vector_rows;
+            if (vector_rows != rows_seen)
+                rows_age <= 3'd0;
+            else if (rows_age != 3'd7)
+                rows_age <= rows_age + 3'd1;
+            if (rows_age == 3'd7)
+                rows_late <= rows_seen;
+        end
+    end
+
     // flags of the line the next pair belongs to: those of the following line
     // are prepared while this one runs and taken over as it ends
     wire         front_line_end = take & (front_pair == 7'd127);
@@ -694,7 +726,7 @@ module guided_filter (
         after_copy <= copies(front_row_after, last_line);
         after_last <= (front_row_after == last_line);
         after_done <= (front_row_after == height);
-        after_conf <= (vector_rows > front_row_after[12:3]);
+        after_conf <= confidences_final(rows_late, front_row_after[12:3], height32);
     end
 
     always @(posedge clk) begin
@@ -713,7 +745,7 @@ module guided_filter (
             front_odd <= ~front_odd;
             front_done <= after_done;
         end
-        conf_ready <= front_line_end ? after_conf : (vector_rows > front_row[12:3]);
+        conf_ready <= front_line_end ? after_conf : confidences_final(rows_late, front_row[12:3], height32);
     end
 
     // streams to window rows, then rows that repeat at the stripe edges
