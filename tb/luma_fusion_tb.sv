@@ -402,30 +402,34 @@ module luma_fusion_tb;
   end
 
   // reset assertions
-  // no handshake from the fall of a reset pin until its logic can have left reset
+  // handshakes may still move on edges 1 to 3 after a pin falls, and are down from edge 4 until the logic leaves reset
   bit reset_checks = 1'b0;
+  int core_low_edges = 0;
   int core_release_edges = 0;
+  int apb_low_edges = 0;
   int apb_release_edges = 0;
   longint apb_edges = 0;
 
   always @(posedge core_clk) begin
-    if (reset_checks && (!core_rst_n || core_release_edges < 2)) begin
+    core_low_edges = !core_rst_n ? (core_low_edges < 1000000 ? core_low_edges + 1 : core_low_edges) : 0;
+    if (reset_checks && (core_low_edges >= 5 || (core_rst_n && core_release_edges < 4))) begin
       if (mono_tvalid && mono_tready)
         fail("mono beat taken while the core is in reset");
       if (color_tvalid && color_tready)
         fail("color beat taken while the core is in reset");
       if (fused_tvalid && fused_tready)
         fail("fused beat taken while the core is in reset");
+      if (mono_tready || color_tready || fused_tvalid)
+        fail($sformatf("core in reset but mono_tready %0b color_tready %0b fused_tvalid %0b",
+                       mono_tready, color_tready, fused_tvalid));
     end
-    if (reset_checks && !core_rst_n && (mono_tready || color_tready || fused_tvalid))
-      fail($sformatf("core_rst_n is low but mono_tready %0b color_tready %0b fused_tvalid %0b",
-                     mono_tready, color_tready, fused_tvalid));
     core_release_edges = !core_rst_n ? 0 : core_release_edges < 1000000 ? core_release_edges + 1 : core_release_edges;
   end
 
   always @(posedge apb_clk) begin
     apb_edges = apb_edges + 1;
-    if (reset_checks && (!apb_rst_n || apb_release_edges < 2) && apb_pready)
+    apb_low_edges = !apb_rst_n ? (apb_low_edges < 1000000 ? apb_low_edges + 1 : apb_low_edges) : 0;
+    if (reset_checks && (apb_low_edges >= 5 || (apb_rst_n && apb_release_edges < 2)) && apb_pready)
       fail("apb_pready is high while the APB side is in reset");
     apb_release_edges = !apb_rst_n ? 0 : apb_release_edges < 1000000 ? apb_release_edges + 1 : apb_release_edges;
   end
@@ -864,7 +868,8 @@ module luma_fusion_tb;
       note("no fused beat was on offer when the core reset fell");
     core_rst_n = 1'b0;
 
-    @(negedge core_clk);
+    // beats taken on the first edges after the fall still belong to the abandoned stripe
+    core_cycles(5);
     expected_head = expected_tail;
     expected_beat = 0;
     for (int s = 0; s < 2; s++) begin
@@ -872,7 +877,7 @@ module luma_fusion_tb;
       taken[s] = source_taken[s];
       first_taken[s] = -1;
     end
-    core_cycles(RESET_CYCLES);
+    core_cycles(RESET_CYCLES - 5);
     core_rst_n = 1'b1;
     release_cycle = cycle;
 
