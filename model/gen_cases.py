@@ -175,12 +175,23 @@ def case_detail():
     return [(model.Settings(0x01, 0x04, 0x0401, 0x000000), mono, color)]
 
 
+def case_aligned():
+    # one scene with no disparity, gain or offset between the images, so every vector is (0, 0)
+    source = Source(61)
+    scene = Scene(source, [(24.0, 180.0), (6.0, 90.0), (2.0, 40.0)],
+                  [rectangle(30, 20, 110, 70, 150.0), half_plane(0.7, 1.0, 200.0, -120.0)])
+    zero = lambda x, y: (0.0 * x, 0.0 * y)
+    mono, color = make_pair(source, scene, 192, zero, 1.0, 0.0, 1.0, 1.0)
+    return [(model.Settings(0x06, 0xFF, 0x1004, 0x1900), mono, color)]
+
+
 CASES = {
     "still": case_still,
     "workload": case_workload,
     "worstcase": case_worstcase,
     "banks": case_banks,
     "detail": case_detail,
+    "aligned": case_aligned,
 }
 
 
