@@ -10,6 +10,13 @@ Verilator builds it with ``--binary --timing``, and it runs from the
 repository root, once for each ``+test=NAME`` plusarg. Every run ends with the
 line ``BENCH PASS`` or ``BENCH FAIL``.
 
+A second testbench, ``tb/luma_fusion_cases_tb.sv``, holds directed runs for
+stripe pairing, reset timing, commits during a drain and the line rate of the
+pixel path (Directed runs). It is built and judged the same way, and shares
+the clocks, test data, stimulus and checks below except where that section
+says otherwise. The sign-off command runs it as an extra bench, in its
+coverage and mutant checks but not in its bench check.
+
 Clocks and resets
 -----------------
 
@@ -39,7 +46,7 @@ file            contents
 ``fused.hex``   expected fused beats, same layout
 =============== ===========================================================
 
-The runs use five cases. Where a run depends on the settings of its case,
+The runs use six cases. Where a run depends on the settings of its case,
 the bench checks them first and fails when they do not qualify.
 
 =============== ========================= ===============================================
@@ -48,18 +55,24 @@ case            runs                      bench requirement
 ``workload``    workload                  none
 ``still``       still, apb                one stripe of 32 lines (still run)
 ``worstcase``   worstcase                 none
-``banks``       banks, backpressure       two stripes whose ``SEARCH``, ``CONFIDENCE``
-                                          and ``FILTER`` differ
+``banks``       banks, backpressure,      two stripes whose ``SEARCH``, ``CONFIDENCE``
+                pair_reset, tag_reset,    and ``FILTER`` differ, the first of 32 lines
+                tag_mismatch, core_edges, (directed runs)
+                drain_commits
 ``detail``      detail, core_reset,       every setting differs from its reset value, so
                 apb_reset_one,            that a lost bank shows in the output
-                apb_reset_two
+                apb_reset_two, apb_edges
+``aligned``     filter_rate               one stripe of 128 to 256 lines; mono and color
+                                          show one scene with no disparity, so that every
+                                          vector is (0, 0)
 =============== ========================= ===============================================
 
 Stimulus
 --------
 
 Each input offers the beats of a stripe in order, with ``tuser`` on beat 0
-and ``tlast`` on every 128th beat. A beat that has been offered stays, with
+and ``tlast`` on every 128th beat. The beats are passed on exactly as the case
+files hold them, stripe tag included. A beat that has been offered stays, with
 its data, until it is taken. Where a run asks for gaps, a source with no
 beat on offer idles for a random number of cycles (up to 6) with a given
 probability, and each input draws its own gaps. ``fused_tready`` is either
@@ -91,12 +104,14 @@ output stability        while ``fused_tvalid`` is high and ``fused_tready``
                         low, ``fused_tvalid``, ``fused_tdata``,
                         ``fused_tlast`` and ``fused_tuser`` hold, except
                         while ``core_rst_n`` is low
-core reset ports        while ``core_rst_n`` is low, ``mono_tready``,
-                        ``color_tready`` and ``fused_tvalid`` are low, and no
-                        handshake on any stream completes on the first two
-                        ``core_clk`` edges after its release
-APB reset port          ``apb_pready`` is low while ``apb_rst_n`` is low and
-                        on the first two ``apb_clk`` edges after its release
+core reset ports        from the fifth ``core_clk`` edge after ``core_rst_n``
+                        falls, and on the first four edges after it rises,
+                        ``mono_tready``, ``color_tready`` and
+                        ``fused_tvalid`` are low and no handshake on any
+                        stream completes
+APB reset port          ``apb_pready`` is low from the fifth ``apb_clk`` edge
+                        after ``apb_rst_n`` falls and on the first two edges
+                        after it rises
 APB timing              every access outside a reset completes without wait
                         states and without ``apb_pslverr``
 watchdog                a run fails after 120,000 core cycles
@@ -129,8 +144,10 @@ run                 case       traffic             checks beyond those above
                                long stalls         output bit-exact and set ``STATUS`` bits 8 and
                                                    9, which clear on writing 1
 ``core_reset``      detail     gaps and stalls,    core reset in the second stripe, after 300
-                               then all valid and  stalled cycles; the beat held across the reset
-                               ready high          (no ``tuser``) is taken within 16 cycles of
+                               then all valid and  stalled cycles; beats taken on the first four
+                               ready high          edges after the fall are checked as part of
+                                                   the stripe; the beat held across the reset
+                                                   (no ``tuser``) is taken within 16 cycles of
                                                    the release and sets both framing error bits;
                                                    ``STRIPES`` and ``LATENCY`` read 0, settings
                                                    are unchanged; the next stripe, with no new
@@ -164,6 +181,74 @@ Every run that completes a stripe also checks the ``STRIPES`` count after
 each stripe and reads ``LATENCY`` at its end. Runs with clean framing check
 that ``STATUS`` bits 8 and 9 are 0 at the end.
 
+Directed runs
+-------------
+
+The second testbench drives the same ports with a few additions. Each source
+plays a list of segments, so that an input can offer a stripe that the other
+input lost, a short stripe of one to three lines, or the rest of a stripe from
+a given beat. Every beat with ``tuser`` carries the stripe tag that the run
+gives it in bits 15:10, and the ignored bits (31:26 of every beat and 15:10 of
+the others) carry random values. The clock generators note the time of each
+rising edge, and a change of ``mono_tready``, ``color_tready`` or
+``fused_tvalid`` more than 100 ps after the last ``core_clk`` edge, or of
+``apb_pready`` after the last ``apb_clk`` edge, fails the run (the RTL is
+simulated without delays). Reset pins change at a stated time before a rising
+edge of their own clock. A fused beat that waits on a stalled sink when
+``core_rst_n`` falls must stay on offer, with its data, on the first three
+edges after the fall. The watchdog fails a run after 150,000 core cycles. The
+settings copy that the core requests after a core reset is given 80
+``apb_clk`` cycles before a stripe starts.
+
+=================== ========== =================== =============================================
+run                 case       traffic             checks beyond those above
+=================== ========== =================== =============================================
+``pair_reset``      banks      full rate           mono offers stripe 5 alone for 300 cycles and
+                                                   through a core reset that falls 0.3 ns before
+                                                   an edge; no mono beat is taken until color
+                                                   offers stripe 5 after the release; stripes 5
+                                                   and 6 bit-exact, stripe 6 with the set
+                                                   committed during stripe 5; ``STATUS`` bits 8
+                                                   to 10 stay 0
+``tag_reset``       banks      full rate           mono offers stripe 63 alone, then a core
+                                                   reset; after the release mono resumes at beat
+                                                   300 of stripe 63 and color offers stripe 63
+                                                   from its first beat, both followed by stripes
+                                                   0 and 1; stripes 0 and 1 bit-exact, stripe 1
+                                                   with the set committed during stripe 0;
+                                                   ``STATUS`` bits 8, 9 and 10 set, then cleared
+``tag_mismatch``    banks      full rate           color offers stripes 59 to 61 (one or two
+                                                   lines each), which mono lost, before stripe
+                                                   62; then mono offers stripe 63 (three lines),
+                                                   which color lost, while color waits at stripe
+                                                   0; stripes 62 and 0 bit-exact; ``STATUS`` bits
+                                                   9 and 10, then bits 8 and 10
+``core_edges``      banks      10% gaps, 30%       core reset 0.3 ns before an edge while stripe
+                               stalls; all valid   10 leaves and its inputs still arrive, with a
+                               and output stalled  fused beat waiting; release 0.3 ns before an
+                               at the fall         edge; the held beats are taken within 16
+                                                   cycles and set bits 8 and 9; a second reset
+                                                   0.55 ns before an edge during the inputs of
+                                                   stripe 11, released 0.8 ns before an edge;
+                                                   stripe 12 bit-exact
+``apb_edges``       detail     10% gaps and stalls three APB resets in one stripe, falling 0.3,
+                                                   2.5 and 4.6 ns and rising 0.3, 1.1 and 3.9 ns
+                                                   before an ``apb_clk`` edge, during
+                                                   back-to-back reads of a value just written to
+                                                   ``SEARCH``; reads completed before the release
+                                                   return that value and later ones the reset
+                                                   value; the read held across the release
+                                                   completes by edge 7; the stripe is bit-exact
+``drain_commits``   banks      50% output stalls   after the inputs of stripe 40, from its output
+                                                   line 26 of 32, a commit of a third set and
+                                                   then of the next stripe's set, both before the
+                                                   last fused beat; stripe 40 bit-exact to its
+                                                   last beat, stripe 41 bit-exact with the second
+                                                   set
+``filter_rate``     aligned    full rate, output   line rate of the pixel path (see Figures)
+                               always ready
+=================== ========== =================== =============================================
+
 Figures
 -------
 
@@ -180,6 +265,12 @@ figure                           runs           meaning and bench limit
 ``worst_block_cycles``           worstcase      block rate as for ``block_cycles``, reported only
 ``steady_start_ns``,             workload       times of the two beats that bound the block-rate
 ``steady_end_ns``                               measurement, for a power window
+``filter_line_cycles``           filter_rate    core cycles per fused line, from output line 32 to
+                                                the last line that starts before the inputs end;
+                                                fails above 129, the input's 128 with one per cent
+                                                for the ends of the window
+``filter_best_line_cycles``      filter_rate    fastest 16 consecutive fused lines of the stripe,
+                                                reported only
 ================================ ============== =====================================================
 
 Not covered
@@ -190,8 +281,9 @@ so it does not test them: a ``COMMIT`` write while ``COMMIT`` reads 1, a commit
 that reaches the core in the cycle of a stripe start, and a ``STATUS`` write
 in the cycle of a new status copy. It also leaves out a stripe that starts
 after a core reset before the settings copy has arrived, the wrap of
-``STRIPES`` and the saturation of the ``LATENCY`` count, stripes taller than
-256 lines, and a stripe started by ``tuser`` on one input long before the
-other. The propagation figure is the design's own count in ``LATENCY``,
+``STRIPES`` and the saturation of the ``LATENCY`` count, and stripes taller
+than 256 lines. Stripe tags that differ by exactly 32 are not offered,
+because the interface's rule then names both inputs as behind. The
+propagation figure is the design's own count in ``LATENCY``,
 because the bench cannot see the parent and child events. Scan is not
 simulated here.

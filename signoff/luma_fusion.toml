@@ -14,6 +14,12 @@ sdc = ["constraints/luma_fusion_func.sdc"]
 name = "shift"
 sdc = ["constraints/luma_fusion_shift.sdc"]
 
+[[extra_bench]]
+top = "luma_fusion_cases_tb"
+files = ["tb/luma_fusion_cases_tb.sv"]
+plusargs = ["+test=pair_reset", "+test=tag_reset", "+test=tag_mismatch", "+test=core_edges", "+test=apb_edges",
+            "+test=drain_commits", "+test=filter_rate"]
+
 [[macro]]
 name = "fakeram7_256x256"
 model = ["$FLOW_HOME/platforms/asap7/verilog/fakeram7_256x256.v"]
