@@ -236,8 +236,9 @@ run                 case       traffic             checks beyond those above
                                                    before an ``apb_clk`` edge, during
                                                    back-to-back reads of a value just written to
                                                    ``SEARCH``; reads completed before the release
-                                                   return that value and later ones the reset
-                                                   value; the read held across the release
+                                                   return that value (the last of them on edge
+                                                   3, 2 and 1 after the fall) and later ones the
+                                                   reset value; the read held across the release
                                                    completes by edge 7; the stripe is bit-exact
 ``drain_commits``   banks      50% output stalls   after the inputs of stripe 40, from its output
                                                    line 26 of 32, a commit of a third set and

@@ -950,22 +950,24 @@ module luma_fusion_cases_tb;
   endtask
 
   // APB reset pin moves off the clock edges while reads run back to back and a stripe is in progress
-  task automatic apb_reset_during_reads(real fall_before, real release_before, logic [31:0] value);
+  task automatic apb_reset_during_reads(int lead, real fall_before, real release_before, logic [31:0] value);
     logic [31:0] data;
     logic error_flag;
     bit done;
     bit released;
     bit waited;
     longint completed;
+    longint last_before;
     int reads;
     apb_write(ADDR_SEARCH, value);
     done = 1'b0;
     released = 1'b0;
     waited = 1'b0;
+    last_before = 0;
     reads = 0;
     fork
       begin
-        apb_cycles(3);
+        apb_cycles(lead);
         apb_reset_fall(fall_before);
         apb_cycles(RESET_CYCLES);
         apb_reset_release(release_before);
@@ -990,14 +992,20 @@ module luma_fusion_cases_tb;
               if (completed - apb_release_edge > APB_RISE_LIMIT + 1)
                 fail($sformatf("apb_pready was still low on edge %0d after apb_rst_n rose", completed - apb_release_edge - 1));
             end
-          end else if (data != (value & MASK_SEARCH)) begin
-            fail($sformatf("SEARCH read before the APB reset took effect returned %08h, expected %08h", data,
-                           value & MASK_SEARCH));
+          end else begin
+            if (data != (value & MASK_SEARCH))
+              fail($sformatf("SEARCH read before the APB reset took effect returned %08h, expected %08h", data,
+                             value & MASK_SEARCH));
+            last_before = completed;
           end
         end
       end
     join
-    note($sformatf("%0d SEARCH reads around the APB reset that fell %0.2f ns before an edge", reads, fall_before));
+    last_before = last_before - apb_fall_edge;
+    note($sformatf("%0d SEARCH reads around the APB reset that fell %0.2f ns before an edge, the last before it on edge %0d",
+                   reads, fall_before, last_before));
+    if (last_before != 5 - lead)
+      fail($sformatf("the read due on edge %0d after apb_rst_n fell did not complete there", 5 - lead));
   endtask
 
   task automatic test_apb_edges();
@@ -1014,9 +1022,10 @@ module luma_fusion_cases_tb;
     expect_stripe(0);
     wait_segment(0, 0, 512, 5000, "stripe 20 input");
 
-    apb_reset_during_reads(0.3, 0.3, 32'h0000_00a1);
-    apb_reset_during_reads(2.5, 1.1, 32'h0000_00b2);
-    apb_reset_during_reads(4.6, 3.9, 32'h0000_00c3);
+    // reads complete every third edge, and the last one before each reset is due on edge 3, 2 and 1 after the fall
+    apb_reset_during_reads(2, 0.3, 0.3, 32'h0000_00a1);
+    apb_reset_during_reads(3, 2.5, 1.1, 32'h0000_00b2);
+    apb_reset_during_reads(4, 4.6, 3.9, 32'h0000_00c3);
     if (!output_pending())
       fail("the APB resets did not fall inside the stripe");
 
