@@ -13,7 +13,7 @@ bench:
 	signoff run signoff/luma_fusion.toml --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_THREADS)
 
 mutants:
-	signoff run signoff/luma_fusion.toml --only lock,design,bench,mutants --out build/signoff/mutants -j $(SIGNOFF_THREADS)
+	signoff run signoff/luma_fusion.toml --only lock,design,bench,coverage,mutants --out build/signoff/mutants -j $(SIGNOFF_THREADS)
 
 reset-xcheck:
 	bash scripts/reset_xcheck.sh

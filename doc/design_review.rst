@@ -152,8 +152,9 @@ and the test or run that covers it.
        beats with equal tags, and both are taken in one cycle. On unequal
        tags the input that is behind drops its first beat and the rest of
        that stripe, and ``STATUS`` bit 10 is set.
-     - Testbench run ``stripe pairing after a core reset`` (not yet in the
-       bench). Every other run pairs its stripes by the tags of its case.
+     - Directed runs ``pair_reset``, ``tag_reset`` and ``tag_mismatch``
+       (each failed on the design before the tags). Every other run pairs
+       its stripes by the tags of its case.
    * - R14
      - Handshakes change between clock edges. ``mono_tready``,
        ``color_tready``, ``fused_tvalid`` and ``apb_pready`` were gated by
@@ -167,9 +168,10 @@ and the test or run that covers it.
        and lets them rise from the fifth or sixth edge after the pin rises,
        once the logic has left reset. The units see the gated handshakes, so they
        take exactly the transfers of the ports.
-     - Testbench run ``handshakes change only on clock edges`` (not yet in
-       the bench). Four-state reset simulation
-       (``scripts/reset_xcheck.sh``).
+     - Directed runs ``core_edges`` and ``apb_edges``, whose monitors fail
+       on a handshake that changes more than 100 ps after an edge of its
+       clock (both failed on the design before the fix). Four-state reset
+       simulation (``scripts/reset_xcheck.sh``).
    * - R15
      - Agreement at the wrong block. Color block column 4 matches 64
        pixels to the right, in mono block column 12, which points back by
@@ -189,3 +191,31 @@ and the test or run that covers it.
        and pixel unit benches, which fail on a confidence read before it is
        written. Schedule model ring and rate table. Testbench runs on the
        regenerated cases.
+   * - R16
+     - Filter macros without the bandwidth. With column sums kept in the
+       two filter macros and both output rows produced in one pass, a pass
+       of 256 cycles needs about 604 accesses against 512, about 38 cycles
+       per block against 32, and a buffered output row on top.
+     - serious
+     - The filter keeps no sums in its macros. It forms the 5x5 sums for
+       one output line at a time from five guide lines, which the two
+       filter macros hold, and five color lines read from the color ring,
+       so each filter macro serves 15 of every 32 cycles. The output leaves
+       line by line, as it is produced.
+     - Access table of the schedule model (``make model``). Directed run
+       ``filter_rate``, which measures cycles per fused line at the ports.
+       It measures 163 against 128 because the search holds the input
+       back, and 128 on the lines that leave after the input has ended.
+   * - R17
+     - Both banks in use at a commit. With stripes pipelined through the
+       engine, the last lines of stripe N still read bank 0 about 4,100
+       cycles after stripe N + 1 has started on bank 1, so a commit for
+       stripe N + 2 in that time finds no free bank.
+     - serious
+     - The engine drains between stripes (R9). A stripe starts only after
+       the previous stripe's last fused beat has left, so the bank that is
+       not in use is always free, and the last commit before a stripe
+       start wins.
+     - Directed run ``drain_commits``: two commits while the last lines of
+       a stripe leave, that stripe bit-exact to its end and the next one on
+       the second commit.
