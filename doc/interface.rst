@@ -73,9 +73,12 @@ until its next beat with ``tuser``, so the two inputs meet again at the first
 stripe that both still have. Each input then takes the stripe's ``128 * H``
 beats, the first of which carries ``tuser``.
 
-Stripe tags pair the inputs again after anything that leaves them in
-different stripes, a core reset alone in particular. A source must therefore
-be able to offer the rest of one stream while the other is held. During a stripe, a ``tuser`` on any beat but the first, or a
+Because both first beats are taken in one cycle, a core reset alone leaves
+both inputs inside the same stripe, and each drops the rest of it by the idle
+rule. The stripe tags pair the inputs again after anything that leaves them
+in different stripes, such as a stripe that one input lost upstream. A source
+must therefore be able to offer the rest of one stream while the other is
+held. During a stripe, a ``tuser`` on any beat but the first, or a
 ``tlast`` on any beat but the last of a line or its absence there, sets the
 input's framing error bit; the beat is still taken as counted.
 
