@@ -60,18 +60,25 @@ and ``STRIPE_HEIGHT``; ``tlast`` and ``tuser`` are checked against it.
 Stream behaviour
 ----------------
 
-The engine is idle after reset, with both inputs ready. In the idle state
-an input drops any beat without ``tuser`` and sets its framing error bit. An
-input that offers a beat with ``tuser`` is held (``tready`` low) until the
-other input offers one too. When the two stripe tags are equal, both beats
-are taken in the same cycle as the first beats of a stripe, and the bank of
-settings in use is fixed in that cycle. When they differ, the input that is
-behind (the other tag minus its own, modulo 64, is 1 to 32) drops its beat
-and sets the stripe tag error bit, and the other input stays held. The input
-that dropped its beat then drops the rest of that stripe by the idle rule,
-until its next beat with ``tuser``, so the two inputs meet again at the first
-stripe that both still have. Each input then takes the stripe's ``128 * H``
-beats, the first of which carries ``tuser``.
+The engine is idle after reset. An idle input keeps ``tready`` low, also
+while no beat is offered. It looks at the beat on offer first and then
+raises ``tready`` for exactly one cycle to take or drop that beat, so every
+``tready`` comes from a register. The input relies on the source holding the
+beat until it is taken, as AXI4-Stream requires. In the idle state an input
+drops any beat without ``tuser`` and sets its framing error bit. Such a beat
+is dropped in the cycle after it is first offered, so an idle input drops at
+most one beat every two cycles. An input that offers a beat with ``tuser``
+is held (``tready`` low) until the other input offers one too. The tags are
+compared in the first cycle in which both beats are on offer, and the
+outcome takes effect in the next. When the two stripe tags are equal, both
+beats are taken in the same cycle as the first beats of a stripe, and the
+bank of settings in use is fixed in that cycle. When they differ, the input
+that is behind (the other tag minus its own, modulo 64, is 1 to 32) drops
+its beat and sets the stripe tag error bit, and the other input stays held.
+The input that dropped its beat then drops the rest of that stripe by the
+idle rule, until its next beat with ``tuser``, so the two inputs meet again
+at the first stripe that both still have. Each input then takes the stripe's
+``128 * H`` beats, the first of which carries ``tuser``.
 
 Because both first beats are taken in one cycle, a core reset alone leaves
 both inputs inside the same stripe, and each drops the rest of it by the idle
@@ -183,7 +190,8 @@ change between clock edges.
 of ``core_clk`` after the pin falls (the synchronizer decides which), and the
 core logic enters reset no earlier than that edge. They stay low until the
 core logic has left reset, and rise no earlier than the fourth rising edge
-after the pin rises. Beats taken before the handshakes fall belong to the
+after the pin rises. The input ``tready`` rises only once a beat is on offer
+(Stream behaviour). Beats taken before the handshakes fall belong to the
 stripe in progress, which is abandoned; the output beat that was offered is
 withdrawn. After the reset the inputs pair their stripes again by the stripe
 tags (Stream behaviour). The core banks

@@ -418,16 +418,20 @@ The warp and filter publish the lowest block row they may still read.
 Settings. ``apb_regs`` presents the settings of the bank in use to the
 core-side units, stable from the stripe start to its end.
 
-Stripe starts. An idle ingress holds a beat with ``tuser`` (``tready`` low)
-and shows its stripe tag to ``pixel_core``, which compares the two tags in a
-cycle in which both inputs offer such a beat. In the next cycle it releases
-both beats as the first beats of a stripe, or only the beat of the input
-that is behind, which is then dropped. A stripe start therefore costs one
-cycle. The ingress ``tready`` is the only port output that follows inputs
-of the same cycle (``tvalid`` and ``tuser``), because a registered ``tready``
-could not hold a first beat that arrives while the idle input is ready.
-With 0.40 ns outside the block on either side, this path has 0.17 ns inside
-it after the setup uncertainty.
+Stripe starts. An idle ingress keeps ``tready`` low and looks at the beat on
+offer, which the source holds until it is taken. For a beat with ``tuser``
+it shows the stripe tag to ``pixel_core``, which compares the two tags in a
+cycle in which both inputs offer such a beat. Each ingress registers the
+outcome, and in the next cycle raises ``tready`` for that cycle alone to
+take both beats as the first beats of a stripe, or only the beat of the
+input that is behind, which is then dropped. A stripe start therefore costs
+one cycle. A beat without ``tuser`` is dropped in the same way one cycle
+after it is seen, so an idle ingress drops at most one beat every two
+cycles. During a stripe the ingress decides ``tready`` one cycle ahead from
+the ring space, its word register and the pyramid, so it can take a beat
+every cycle. No port output follows an input of the same cycle, because
+``mono_tready``, ``color_tready`` and ``fused_tvalid`` each come from one
+register of their unit and pass only the port gate.
 
 Clocks, resets and test
 -----------------------

@@ -72,28 +72,16 @@ module pixel_core (
     wire [5:0]    color_tag;
     wire          mono_tag_error;
     wire          color_tag_error;
-    reg           stripe_pair;
-    reg           mono_skip;
-    reg           color_skip;
 
-    // The first beats wait in the ingress until the cycle after both are on
-    // offer. Each decision lasts one cycle, so a held beat is released once.
-    // A lag of 1 to 32 puts mono behind and 32 to 63 color, so at 32 both
-    // drop their first beat.
-    wire          pairing = mono_offer & color_offer & ~stripe_pair & ~mono_skip & ~color_skip;
+    // Both tags are compared in the cycle in which both first beats are on
+    // offer, and the ingresses take or drop the beats in the next cycle. A
+    // lag of 1 to 32 puts mono behind and 32 to 63 color, so at 32 both drop
+    // their first beat.
+    wire          pairing = mono_offer & color_offer;
     wire [5:0]    tag_lag = color_tag - mono_tag;
-
-    always @(posedge clk) begin
-        if (rst) begin
-            stripe_pair <= 1'b0;
-            mono_skip <= 1'b0;
-            color_skip <= 1'b0;
-        end else begin
-            stripe_pair <= pairing & (tag_lag == 6'd0);
-            mono_skip <= pairing & (tag_lag != 6'd0) & (tag_lag <= 6'd32);
-            color_skip <= pairing & (tag_lag >= 6'd32);
-        end
-    end
+    wire          stripe_pair = pairing & (tag_lag == 6'd0);
+    wire          mono_skip = pairing & (tag_lag != 6'd0) & (tag_lag <= 6'd32);
+    wire          color_skip = pairing & (tag_lag >= 6'd32);
 
     assign tag_error = mono_tag_error | color_tag_error;
 

@@ -55,18 +55,22 @@ module stream_ingress (
     reg  [7:0]   write_base;
     reg  [12:0]  hold_full;
     reg          ready;
+    reg          starting;
+    reg          skipping;
 
-    // A first beat waits with tready low until pixel_core pairs or drops it.
-    // tready follows tvalid and tuser of the same cycle for this, because a
-    // registered tready could not hold a first beat that arrives while the
-    // idle input is ready.
-    assign offer = (state == IDLE) & tvalid & tuser;
+    // An idle input keeps tready low and looks at the beat on offer, which
+    // the source must hold until it is taken. The decision is registered and
+    // raises tready for one cycle to take or drop that beat, so tready has no
+    // path from the ports. A first beat waits until pixel_core pairs or drops it.
+    wire         seen = (state == IDLE) & tvalid & ~ready;
+    assign offer = seen & tuser;
     assign tag = tdata[15:10];
-    assign tready = ready & ~(offer & ~pair & ~skip);
+    assign tready = ready;
 
     wire [19:0]  pixels = {tdata[25:16], tdata[9:0]};
     wire         accept = tvalid & tready;
-    wire         take = accept & ((state == ACTIVE) | (state == IDLE & tuser & pair));
+    assign start = (state == IDLE) & accept & starting;
+    wire         take = accept & ((state == ACTIVE) | start);
     wire         last_beat = (beat == 7'd127);
     reg  [12:0]  last_line;
 
@@ -75,8 +79,6 @@ module stream_ingress (
         last_line <= {height32, 5'd0} - 1'b1;
 
     wire         stripe_end = last_beat & (line == last_line);
-
-    assign start = (state == IDLE) & accept & tuser & pair;
 
     // position of the next beat
     reg  [1:0]   state_next;
@@ -158,14 +160,18 @@ module stream_ingress (
             line <= 13'd0;
             beat <= 7'd0;
             ready <= 1'b0;
+            starting <= 1'b0;
+            skipping <= 1'b0;
             hold_full <= 13'd0;
         end else begin
             state <= state_next;
             line <= line_next;
             beat <= beat_next;
             hold_full <= (hold_search < hold_local) ? hold_search : hold_local;
+            starting <= pair;
+            skipping <= skip;
             case (state_next)
-                IDLE:    ready <= 1'b1;
+                IDLE:    ready <= (seen & ~tuser) | pair | skip;
                 ACTIVE:  ready <= (state != ACTIVE) | (take ? ready_after : ready_same);
                 default: ready <= 1'b0;
             endcase
@@ -174,10 +180,10 @@ module stream_ingress (
 
     // framing checks
     wire         first = (line == 13'd0) & (beat == 7'd0);
-    wire         idle_drop = (state == IDLE) & accept & ~tuser;
+    wire         idle_drop = (state == IDLE) & accept & ~starting & ~skipping;
     wire         start_bad = start & tlast;
     wire         active_bad = (state == ACTIVE) & accept & ((tuser != first) | (tlast != last_beat));
-    wire         start_drop = (state == IDLE) & accept & tuser & skip;
+    wire         start_drop = (state == IDLE) & accept & skipping;
 
     always @(posedge clk) begin
         if (rst) begin
