@@ -25,8 +25,8 @@ absent). ``apb_clk`` starts 1.37 ns later with a period of 5.002 ns, so its
 phase against ``core_clk`` moves by 2 ps per cycle and passes through a whole
 core period in about 2.5 us. Both reset pins are low from time 0 for 16
 ``apb_clk`` cycles. The APB reset is released first and the core reset on the
-next falling edge of ``core_clk``. Both inputs must then be ready within 16
-core cycles. The scan inputs are held at 0.
+next falling edge of ``core_clk``. With no beat on offer, neither input may
+raise ``tready`` in the 16 core cycles that follow. The scan inputs are held at 0.
 
 Test data
 ---------

@@ -686,11 +686,12 @@ module luma_fusion_tb;
     @(negedge core_clk);
     core_rst_n = 1'b1;
     checks_on = 1'b1;
+    // an idle input raises tready only for a beat on offer
     start = cycle;
-    while (!(mono_tready && color_tready)) begin
+    while (cycle - start < 16) begin
       @(negedge core_clk);
-      if (cycle - start > 16) begin
-        fail("inputs are not ready 16 cycles after reset");
+      if (mono_tready || color_tready) begin
+        fail("an input is ready after reset with no beat on offer");
         break;
       end
     end
