@@ -151,7 +151,10 @@ and the test or run that covers it.
        ``tuser`` beat. A stripe starts only when both inputs offer ``tuser``
        beats with equal tags, and both are taken in one cycle. On unequal
        tags the input that is behind drops its first beat and the rest of
-       that stripe, and ``STATUS`` bit 10 is set.
+       that stripe, and ``STATUS`` bit 10 is set. An idle input keeps
+       ``tready`` low and raises it from a register for one cycle once it
+       has seen the beat on offer, so no path runs from an input port to
+       ``tready`` (the first form had one, 257 ps short after placement).
      - Directed runs ``pair_reset``, ``tag_reset`` and ``tag_mismatch``
        (each failed on the design before the tags). Every other run pairs
        its stripes by the tags of its case.
