@@ -52,6 +52,7 @@ module pixel_core_tb;
     logic          stripe_done;
     logic          mono_frame_error;
     logic          color_frame_error;
+    logic          tag_error;
     logic [12:0]   full_lines_mono;
     logic [12:0]   full_lines_color;
     logic [11:0]   half_lines_mono;
