@@ -339,14 +339,11 @@ module search_scheduler #(
     reg  [4:0]   full_row_slot_q;
 
     // the quarter pointer starts at row -1 (all ones), which with its inner children reads only quarter
-    // lines 0 and 1 and half line 0
+    // lines 0 and 1 and half line 0; a quarter row starts on its own lines, and the last round of each
+    // block waits for the lines of its inner descendants
     wire        quarter_row_above = &quarter_row_q;
     wire [12:0] quarter_need = {{2{quarter_row_above}}, quarter_row_q, 3'd0} + 13'd10;
-    wire [12:0] quarter_half_need = quarter_row_above ? 13'd0 : {1'd0, quarter_row_q, 4'd0} + 13'd21;
-    wire [12:0] quarter_full_need = quarter_row_above ? 13'd0 : {quarter_row_q, 5'd0} + 13'd43;
-    wire        quarter_lines_ready = (quarter_all || {2'd0, quarter_done} >= quarter_need)
-                                      && (half_all || {1'd0, half_done} >= quarter_half_need)
-                                      && (full_all || full_done >= quarter_full_need);
+    wire        quarter_lines_ready = quarter_all || {2'd0, quarter_done} >= quarter_need;
     wire        quarter_slot_free = quarter_row_above || (quarter_row_q == 8'd0) || (half_row_q >= half_rows)
                                     || (half_row_q > {quarter_row_q, 1'b0} - 9'd2);
     wire        quarter_pending = active_q && (quarter_row_above || quarter_row_q < quarter_rows);
@@ -435,6 +432,12 @@ module search_scheduler #(
             store_limit <= vec_hold + STORE_ROWS[9:0];
     end
     wire         quarter_grandchildren_room = block_above || {block_by_q, 2'b11} < store_limit;
+
+    // and until the lines of its inner half and full descendants are complete, so that they never wait
+    // for lines
+    wire [12:0]  descendant_half_need = {1'd0, block_by_q, 4'd0} + 13'd21;
+    wire [12:0]  descendant_full_need = {block_by_q, 5'd0} + 13'd43;
+    reg          descendant_lines_q;
 
     assign room_limit = store_limit;
 
@@ -549,7 +552,7 @@ module search_scheduler #(
                              && !(outer_half_q[d] && !({outer_by_q[d][8:0], 1'b1} < store_limit))
                              && pend_half_q[d] == 2'd0 && !parent_open_q[d]
                              && !(set_state_q[d] == SET_ROUNDS && set_round_q[d] == 4'd10 && quarter_children_slot_free
-                                  && !pend_blocked[d] && quarter_grandchildren_room)
+                                  && !pend_blocked[d] && quarter_grandchildren_room && descendant_lines_q)
                              && !(result_valid && result_kind != KIND_FULL && result_direction == d[0]);
         end
 
@@ -629,6 +632,16 @@ module search_scheduler #(
     wire full_start = outer_free && full_ready;
     wire quarter_sets_free = set_state_q[0] == SET_FREE && set_state_q[1] == SET_FREE;
     wire quarter_start = quarter_sets_free && quarter_pending && quarter_lines_ready && quarter_slot_free && !result_quarter;
+
+    // line counts only grow within a stripe, so the check may be a cycle late
+    always @(posedge clk) begin
+        if (rst || stripe_start || quarter_start)
+            descendant_lines_q <= 1'b0;
+        else
+            descendant_lines_q <= block_above
+                                  || ((half_all || {1'd0, half_done} >= descendant_half_need)
+                                      && (full_all || full_done >= descendant_full_need));
+    end
 
     assign quarter_read_slot = ~half_row_q[1];
     assign quarter_read_next = half_start && half_col_q[0];
@@ -1321,7 +1334,8 @@ module search_scheduler #(
                                         && (not_started[d] || first_owned_q[d] || stream_busy[d] || parent_open_q[d]
                                             || source_valid
                                             || pend_half_q[d] != 2'd0 || pend_full_q[d] != 2'd0 || pend_later_q[d] != 2'd0
-                                            || !quarter_children_slot_free || !quarter_grandchildren_room));
+                                            || !quarter_children_slot_free || !quarter_grandchildren_room
+                                            || !descendant_lines_q));
         end
         // a running round must finish its loads before the decided one starts
         if (!current_valid_q)
