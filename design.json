@@ -24,6 +24,7 @@
     "rtl/search_shift.v",
     "rtl/search_merge.v",
     "rtl/search_extract.v",
+    "rtl/search_quarter_window.v",
     "rtl/search_window.v",
     "rtl/sad_engine.v",
     "rtl/search_scheduler.v",

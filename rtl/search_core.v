@@ -42,8 +42,8 @@ module search_core (
     output wire [3:0]    prop_cycles
 );
 
-    localparam WINDOW_DEPTH = 7;
-    localparam REF_DEPTH    = 5;
+    localparam WINDOW_DEPTH = 8;
+    localparam REF_DEPTH    = 8;
     localparam STORE_ROWS   = 4;
 
     wire [3:0]    extract_level;
@@ -64,12 +64,13 @@ module search_core (
     wire [2*REF_DEPTH-1:0]    ref_write;
     wire [1:0]    ref_even;
     wire [1:0]    ref_odd;
-    wire [1:0]    level_rotate;
+    wire [3:0]    level_rotate;
+    wire [1:0]    level_wrap_bank;
+    wire [1:0]    level_read_bank;
     wire [9:0]    level_shift;
     wire [17:0]   level_pick;
-    wire [1:0]    level_ref_rotate;
-    wire [1:0]    level_ref_load;
-    wire [1:0]    level_ref_keep;
+    wire [3:0]    level_ref_rotate;
+    wire [3:0]    level_ref_load;
     wire [1:0]    level_ref_even;
     wire [1:0]    level_ref_odd;
     wire          group_load;
@@ -205,11 +206,12 @@ module search_core (
         .ref_even            (ref_even),
         .ref_odd             (ref_odd),
         .level_rotate        (level_rotate),
+        .level_wrap_bank     (level_wrap_bank),
+        .level_read_bank     (level_read_bank),
         .level_shift         (level_shift),
         .level_pick          (level_pick),
         .level_ref_rotate    (level_ref_rotate),
         .level_ref_load      (level_ref_load),
-        .level_ref_keep      (level_ref_keep),
         .level_ref_even      (level_ref_even),
         .level_ref_odd       (level_ref_odd),
         .group_load          (group_load),
@@ -319,11 +321,12 @@ module search_core (
         .ref_even         (ref_even),
         .ref_odd          (ref_odd),
         .level_rotate     (level_rotate),
+        .level_wrap_bank  (level_wrap_bank),
+        .level_read_bank  (level_read_bank),
         .level_shift      (level_shift),
         .level_pick       (level_pick),
         .level_ref_rotate (level_ref_rotate),
         .level_ref_load   (level_ref_load),
-        .level_ref_keep   (level_ref_keep),
         .level_ref_even   (level_ref_even),
         .level_ref_odd    (level_ref_odd),
         .group_load       (group_load),

@@ -46,12 +46,13 @@ module search_scheduler #(
     output reg  [2*REF_DEPTH-1:0]    ref_write,
     output reg  [1:0]    ref_even,
     output reg  [1:0]    ref_odd,
-    output reg  [1:0]    level_rotate,
+    output reg  [3:0]    level_rotate,
+    output reg  [1:0]    level_wrap_bank,
+    output reg  [1:0]    level_read_bank,
     output reg  [9:0]    level_shift,
     output reg  [17:0]   level_pick,
-    output reg  [1:0]    level_ref_rotate,
-    output reg  [1:0]    level_ref_load,
-    output reg  [1:0]    level_ref_keep,
+    output reg  [3:0]    level_ref_rotate,
+    output reg  [3:0]    level_ref_load,
     output reg  [1:0]    level_ref_even,
     output reg  [1:0]    level_ref_odd,
 
@@ -148,6 +149,7 @@ module search_scheduler #(
     localparam SET_FREE   = 2'd0;
     localparam SET_FILL   = 2'd1;
     localparam SET_ROUNDS = 2'd2;
+    localparam SET_FILLED = 2'd3;
 
     localparam CLASS_INNER_FULL = 2'd0;
     localparam CLASS_INNER_HALF = 2'd1;
@@ -403,8 +405,12 @@ module search_scheduler #(
     reg  [4:0]   outer_slot_q;
     reg  [1:0]   half_jobs_q [0:1];
 
-    // quarter windows go FREE, FILL, ROUNDS
+    // quarter windows: each direction searches one bank (FREE, ROUNDS) while the next block fills the
+    // other (FREE, FILL, FILLED); blocks take the two banks in turn
     reg  [1:0]   set_state_q [0:1];
+    reg  [1:0]   fill_state_q [0:1];
+    reg          active_bank_q [0:1];
+    reg          fill_bank_q;
     reg  [3:0]   set_refs_q [0:1];
     reg  [3:0]   set_round_q [0:1];
     reg  [3:0]   set_wait_q [0:1];
@@ -412,17 +418,10 @@ module search_scheduler #(
     reg  [2:0]   fill_round_q [0:1];
     reg  [3:0]   fill_row_q [0:1];
     reg  [6:0]   wrap_done_q [0:1];
-    reg  [2:0]   block_bx_q;
-    reg  [7:0]   block_by_q;
-    reg  [4:0]   block_slot_q;
-
-    // a quarter block's last round also waits until the outer full row that reads the half vectors its
-    // children overwrite has taken them
-    wire         block_above = &block_by_q;
-    wire         quarter_children_slot_free = block_above || (full_row_q >= full_rows)
-                                              || (full_row_q > {block_by_q, 2'b00});
-
-    // and until the store has room for its grandchildren, so that the chain of inner children is not held
+    reg  [2:0]   block_bx_q [0:1];
+    reg  [7:0]   block_by_q [0:1];
+    reg  [4:0]   block_slot_q [0:1];
+    reg          descendant_lines_q [0:1];
 
     // the store's room, a cycle late (it only grows within a stripe)
     always @(posedge clk) begin
@@ -431,13 +430,28 @@ module search_scheduler #(
         else
             store_limit <= vec_hold + STORE_ROWS[9:0];
     end
-    wire         quarter_grandchildren_room = block_above || {block_by_q, 2'b11} < store_limit;
 
-    // and until the lines of its inner half and full descendants are complete, so that they never wait
-    // for lines
-    wire [12:0]  descendant_half_need = {1'd0, block_by_q, 4'd0} + 13'd21;
-    wire [12:0]  descendant_full_need = {block_by_q, 5'd0} + 13'd43;
-    reg          descendant_lines_q;
+    // a quarter block's last round also waits until the outer full row that reads the half vectors its
+    // children overwrite has taken them, until the store has room for its grandchildren, so that the chain
+    // of inner children is not held, and until the lines of its inner half and full descendants are
+    // complete, so that they never wait for lines
+    reg  [7:0]   search_by [0:1];
+    reg          search_above [0:1];
+    reg          quarter_children_slot_free [0:1];
+    reg          quarter_grandchildren_room [0:1];
+    reg          descendant_lines [0:1];
+    wire         fill_above = &block_by_q[fill_bank_q];
+
+    always @* begin
+        for (d = 0; d < 2; d = d + 1) begin
+            search_by[d] = block_by_q[active_bank_q[d]];
+            search_above[d] = &search_by[d];
+            quarter_children_slot_free[d] = search_above[d] || (full_row_q >= full_rows)
+                                            || (full_row_q > {search_by[d], 2'b00});
+            quarter_grandchildren_room[d] = search_above[d] || {search_by[d], 2'b11} < store_limit;
+            descendant_lines[d] = descendant_lines_q[active_bank_q[d]];
+        end
+    end
 
     assign room_limit = store_limit;
 
@@ -551,8 +565,9 @@ module search_scheduler #(
                                  || (pend_blocked[d] && !outer_half_q[d]))
                              && !(outer_half_q[d] && !({outer_by_q[d][8:0], 1'b1} < store_limit))
                              && pend_half_q[d] == 2'd0 && !parent_open_q[d]
-                             && !(set_state_q[d] == SET_ROUNDS && set_round_q[d] == 4'd10 && quarter_children_slot_free
-                                  && !pend_blocked[d] && quarter_grandchildren_room && descendant_lines_q)
+                             && !(set_state_q[d] == SET_ROUNDS && set_round_q[d] == 4'd10
+                                  && quarter_children_slot_free[d] && !pend_blocked[d]
+                                  && quarter_grandchildren_room[d] && descendant_lines[d])
                              && !(result_valid && result_kind != KIND_FULL && result_direction == d[0]);
         end
 
@@ -630,17 +645,34 @@ module search_scheduler #(
     wire outer_free = !outer_valid_q[0] && !outer_valid_q[1];
     wire half_start = outer_free && half_ready && !result_quarter && !full_ready;
     wire full_start = outer_free && full_ready;
-    wire quarter_sets_free = set_state_q[0] == SET_FREE && set_state_q[1] == SET_FREE;
+    // a block starts in the bank that no direction searches, once the previous block has left its fill
+    wire start_bank = ~fill_bank_q;
+    wire quarter_sets_free = fill_state_q[0] == SET_FREE && fill_state_q[1] == SET_FREE
+                             && !(set_state_q[0] == SET_ROUNDS && active_bank_q[0] == start_bank)
+                             && !(set_state_q[1] == SET_ROUNDS && active_bank_q[1] == start_bank);
     wire quarter_start = quarter_sets_free && quarter_pending && quarter_lines_ready && quarter_slot_free && !result_quarter;
 
-    // line counts only grow within a stripe, so the check may be a cycle late
+    // descendant lines of each bank's block; line counts only grow within a stripe, so the check may be a
+    // cycle late
+    reg  [12:0]  descendant_half_need [0:1];
+    reg  [12:0]  descendant_full_need [0:1];
+
+    always @* begin
+        for (n = 0; n < 2; n = n + 1) begin
+            descendant_half_need[n] = {1'd0, block_by_q[n], 4'd0} + 13'd21;
+            descendant_full_need[n] = {block_by_q[n], 5'd0} + 13'd43;
+        end
+    end
+
     always @(posedge clk) begin
-        if (rst || stripe_start || quarter_start)
-            descendant_lines_q <= 1'b0;
-        else
-            descendant_lines_q <= block_above
-                                  || ((half_all || {1'd0, half_done} >= descendant_half_need)
-                                      && (full_all || full_done >= descendant_full_need));
+        for (n = 0; n < 2; n = n + 1) begin
+            if (rst || stripe_start || (quarter_start && start_bank == n[0]))
+                descendant_lines_q[n] <= 1'b0;
+            else
+                descendant_lines_q[n] <= (&block_by_q[n])
+                                         || ((half_all || {1'd0, half_done} >= descendant_half_need[n])
+                                             && (full_all || full_done >= descendant_full_need[n]));
+        end
     end
 
     assign quarter_read_slot = ~half_row_q[1];
@@ -1066,12 +1098,12 @@ module search_scheduler #(
     reg          start_pick;
     wire [3:0]   quarter_ref_word;
     wire [5:0]   quarter_ref_rotate;
-    reg  [7:0]   wrap_base_q [0:1];
-    reg  [7:0]   quarter_window_base_q;
-    reg  [3:0]   quarter_top_q;
-    reg  [3:0]   quarter_bottom_q;
+    reg  [7:0]   wrap_base_q [0:1][0:1];
+    reg  [7:0]   quarter_window_base_q [0:1];
+    reg  [3:0]   quarter_top_q [0:1];
+    reg  [3:0]   quarter_bottom_q [0:1];
 
-    wire [9:0]   quarter_ref_bits = {1'd0, block_bx_q, 6'd0} + {3'd0, block_bx_q, 4'd0};
+    wire [9:0]   quarter_ref_bits = {1'd0, block_bx_q[fill_bank_q], 6'd0} + {3'd0, block_bx_q[fill_bank_q], 4'd0};
     wire [9:0]   quarter_start_bits = {1'd0, quarter_col_q, 6'd0} + {3'd0, quarter_col_q, 4'd0};
     assign quarter_ref_word = quarter_start_bits[9:6];
     assign quarter_ref_rotate = {2'd0, quarter_ref_bits[5:2]};
@@ -1185,7 +1217,7 @@ module search_scheduler #(
             always @(posedge clk) begin
                 if (stream_start[gs] || stream_grant[gs]) begin
                     row_q <= row_now + {2'd0, stream_grant[gs] && second};
-                    if (stream_grant[gs] && second && !block_above)
+                    if (stream_grant[gs] && second && !fill_above)
                         base_q <= (base_now == 8'd240) ? 8'd0 : base_now + 8'd10;
                     else
                         base_q <= base_now;
@@ -1224,21 +1256,28 @@ module search_scheduler #(
     reg  [10:0]  wrap_pixel;
     reg  [5:0]   wrap_clamped;
     reg          wrap_request [0:1];
+    reg          round_wrap [0:1];
+    reg          fill_wrap [0:1];
+    reg          wrap_bank [0:1];
     reg  [7:0]   wrap_next_base [0:1];
     integer      p;
 
+    // the wraps of a running block go before those of the filling one
     always @* begin
         for (d = 0; d < 2; d = d + 1) begin
-            if (set_state_q[d] == SET_FILL) begin
-                wrap_round[d] = {2'b00, fill_round_q[d]} - 5'd5;
-                wrap_row[d] = fill_row_q[d];
-                wrap_request[d] = fill_round_q[d] != 3'd5;
-            end else begin
+            round_wrap[d] = set_state_q[d] == SET_ROUNDS && set_wait_q[d] != 4'd0;
+            fill_wrap[d] = fill_state_q[d] == SET_FILL && fill_round_q[d] != 3'd5;
+            wrap_request[d] = round_wrap[d] || fill_wrap[d];
+            if (round_wrap[d]) begin
+                wrap_bank[d] = active_bank_q[d];
                 wrap_round[d] = {1'b0, wrap_round_q[d]};
                 wrap_row[d] = 4'd12 - set_wait_q[d];
-                wrap_request[d] = set_state_q[d] == SET_ROUNDS && set_wait_q[d] != 4'd0;
+            end else begin
+                wrap_bank[d] = fill_bank_q;
+                wrap_round[d] = {2'b00, fill_round_q[d]} - 5'd5;
+                wrap_row[d] = fill_row_q[d];
             end
-            wrap_column[d] = {5'd0, block_bx_q, 3'd0} + {{6{wrap_round[d][4]}}, wrap_round[d]}
+            wrap_column[d] = {5'd0, block_bx_q[wrap_bank[d]], 3'd0} + {{6{wrap_round[d][4]}}, wrap_round[d]}
                            + {{5{wrap_round[d][4]}}, wrap_round[d], 1'b0} - 11'd6;
             if (wrap_column[d][10])
                 wrap_start[d] = 6'd0;
@@ -1259,11 +1298,11 @@ module search_scheduler #(
             end
             // ring address of the next row: rows above the stripe read line 0, rows below it the last line
             if (wrap_row[d] == 4'd11)
-                wrap_next_base[d] = quarter_window_base_q;
-            else if (wrap_row[d] < quarter_top_q || wrap_row[d] >= quarter_bottom_q)
-                wrap_next_base[d] = wrap_base_q[d];
+                wrap_next_base[d] = quarter_window_base_q[wrap_bank[d]];
+            else if (wrap_row[d] < quarter_top_q[wrap_bank[d]] || wrap_row[d] >= quarter_bottom_q[wrap_bank[d]])
+                wrap_next_base[d] = wrap_base_q[d][wrap_bank[d]];
             else
-                wrap_next_base[d] = (wrap_base_q[d] == 8'd240) ? 8'd0 : wrap_base_q[d] + 8'd10;
+                wrap_next_base[d] = (wrap_base_q[d][wrap_bank[d]] == 8'd240) ? 8'd0 : wrap_base_q[d][wrap_bank[d]] + 8'd10;
         end
     end
 
@@ -1282,24 +1321,29 @@ module search_scheduler #(
         quarter_above = (quarter_eighth[4:0] >= 5'd2) ? quarter_eighth[4:0] - 5'd2 : quarter_eighth[4:0] + 5'd23;
     end
 
-    wire block_clk;
+    genvar gb;
+    generate
+        for (gb = 0; gb < 2; gb = gb + 1) begin : block
+            wire block_clk;
 
-    clock_gate u_block_gate (
-        .clk         (clk),
-        .enable      (quarter_start | rst),
-        .test_enable (scan_enable),
-        .gated_clk   (block_clk)
-    );
+            clock_gate u_block_gate (
+                .clk         (clk),
+                .enable      ((quarter_start && start_bank == gb) | rst),
+                .test_enable (scan_enable),
+                .gated_clk   (block_clk)
+            );
 
-    always @(posedge block_clk) begin
-        block_bx_q <= quarter_col_q;
-        block_by_q <= quarter_row_q;
-        block_slot_q <= quarter_row_slot_q;
-        quarter_window_base_q <= (quarter_row_q == 8'd0 || quarter_row_above) ? 8'd0
-                                 : {quarter_above, 3'b000} + {2'b00, quarter_above, 1'b0};
-        quarter_top_q <= quarter_row_above ? 4'd10 : (quarter_row_q == 8'd0) ? 4'd2 : 4'd0;
-        quarter_bottom_q <= (quarter_row_q == quarter_rows - 8'd1) ? 4'd9 : 4'd15;
-    end
+            always @(posedge block_clk) begin
+                block_bx_q[gb] <= quarter_col_q;
+                block_by_q[gb] <= quarter_row_q;
+                block_slot_q[gb] <= quarter_row_slot_q;
+                quarter_window_base_q[gb] <= (quarter_row_q == 8'd0 || quarter_row_above) ? 8'd0
+                                             : {quarter_above, 3'b000} + {2'b00, quarter_above, 1'b0};
+                quarter_top_q[gb] <= quarter_row_above ? 4'd10 : (quarter_row_q == 8'd0) ? 4'd2 : 4'd0;
+                quarter_bottom_q[gb] <= (quarter_row_q == quarter_rows - 8'd1) ? 4'd9 : 4'd15;
+            end
+        end
+    endgenerate
 
     // round decisions: a quarter round is decided three cycles before its first load, which is when the
     // read for the wrap at that load must leave; other rounds may start in the cycle after
@@ -1328,14 +1372,15 @@ module search_scheduler #(
             refine_class[d] = !entry_inner[2*d+head_pick] ? CLASS_OUTER
                               : entry_half[2*d+head_pick] ? CLASS_INNER_HALF : CLASS_INNER_FULL;
             quarter_candidate[d] = set_state_q[d] == SET_ROUNDS && set_round_q[d] <= 4'd10 && set_wait_q[d] == 4'd0
-                                   && (d == 0 || set_round_q[1] < set_round_q[0] || set_round_q[0] == 4'd11)
+                                   && (d == 0 || set_state_q[0] != SET_ROUNDS || active_bank_q[0] != active_bank_q[1]
+                                       || set_round_q[1] < set_round_q[0] || set_round_q[0] == 4'd11)
                                    && !(next_valid_q && next_kind_q == KIND_QUARTER)
                                    && !(set_round_q[d] == 4'd10
                                         && (not_started[d] || first_owned_q[d] || stream_busy[d] || parent_open_q[d]
                                             || source_valid
                                             || pend_half_q[d] != 2'd0 || pend_full_q[d] != 2'd0 || pend_later_q[d] != 2'd0
-                                            || !quarter_children_slot_free || !quarter_grandchildren_room
-                                            || !descendant_lines_q));
+                                            || !quarter_children_slot_free[d] || !quarter_grandchildren_room[d]
+                                            || !descendant_lines[d]));
         end
         // a running round must finish its loads before the decided one starts
         if (!current_valid_q)
@@ -1360,7 +1405,8 @@ module search_scheduler #(
                  && (current_settled || (!decide_quarter && current_loads_q >= 4'd4));
         decide_kind = KIND_FULL;
         decide_direction = 1'b0;
-        if (quarter_candidate[0] && best_class == CLASS_QUARTER) begin
+        if (quarter_candidate[0] && best_class == CLASS_QUARTER
+            && !(quarter_candidate[1] && active_bank_q[0] != active_bank_q[1])) begin
             decide_kind = KIND_QUARTER;
             decide_direction = 1'b0;
         end else if (quarter_candidate[1] && best_class == CLASS_QUARTER) begin
@@ -1442,9 +1488,9 @@ module search_scheduler #(
         current_index_q <= (next_kind_q == KIND_QUARTER) ? next_index_q : 4'd0;
         current_entry_q <= begin_entry;
         if (next_kind_q == KIND_QUARTER) begin
-            current_bx_q <= {2'd0, block_bx_q};
-            current_by_q <= {{2{block_above}}, block_by_q};
-            current_slot_q <= block_slot_q;
+            current_bx_q <= {2'd0, block_bx_q[active_bank_q[next_direction_q]]};
+            current_by_q <= {{2{search_above[next_direction_q]}}, search_by[next_direction_q]};
+            current_slot_q <= block_slot_q[active_bank_q[next_direction_q]];
             current_px_q <= 8'd0;
             current_py_q <= 5'd0;
         end else begin
@@ -1640,9 +1686,11 @@ module search_scheduler #(
                 end
             end
 
-            // quarter references and wraps on the quarter macro
+            // quarter references and wraps on the quarter macro; a reference of the filling block must not
+            // start when the running block's wraps are about to start, because its second word would delay
+            // them against the loads
             if (!quarter_take[i] && stream_request[6+(1-i)] && !level_take[i]
-                && !(set_state_q[i] == SET_ROUNDS && wrap_request[i])) begin
+                && !round_wrap[i] && !(decide && decide_kind == KIND_QUARTER && decide_direction == i[0])) begin
                 if (!used_extract[2*i]) begin
                     quarter_take[i] = 1'b1;
                     quarter_odd[i] = 1'b0;
@@ -1690,6 +1738,7 @@ module search_scheduler #(
     reg          wrap_tag_valid_q [0:1][0:2];
     reg  [4:0]   wrap_tag_shift_q [0:1][0:2];
     reg  [5:0]   wrap_tag_pick_q [0:1][0:2];
+    reg          wrap_tag_bank_q [0:1][0:2];
 
     reg          tag_valid [0:3];
     reg  [1:0]   tag_kind [0:3];
@@ -1814,13 +1863,16 @@ module search_scheduler #(
             level_odd_q[i] <= level_odd[i];
             quarter_odd_q[i] <= quarter_odd[i];
             rd_half_addr[8*i +: 8] <= half_address[i];
-            rd_quarter_addr[8*i +: 8] <= quarter_take[i] ? stream_address[6+(1-i)] : wrap_base_q[i] + {4'd0, wrap_word[i]};
+            rd_quarter_addr[8*i +: 8] <= quarter_take[i] ? stream_address[6+(1-i)]
+                                                         : wrap_base_q[i][wrap_bank[i]] + {4'd0, wrap_word[i]};
             for (s = 1; s < 3; s = s + 1) begin
                 wrap_tag_shift_q[i][s] <= wrap_tag_shift_q[i][s-1];
                 wrap_tag_pick_q[i][s] <= wrap_tag_pick_q[i][s-1];
+                wrap_tag_bank_q[i][s] <= wrap_tag_bank_q[i][s-1];
             end
             wrap_tag_shift_q[i][0] <= wrap_shift[i];
             wrap_tag_pick_q[i][0] <= wrap_pick[i];
+            wrap_tag_bank_q[i][0] <= wrap_bank[i];
         end
     end
 
@@ -1846,7 +1898,8 @@ module search_scheduler #(
         window_odd = 2'd0;
         ref_even = 2'd0;
         ref_odd = 2'd0;
-        level_ref_load = 2'd0;
+        level_ref_load = 4'd0;
+        level_wrap_bank = 2'd0;
         level_ref_even = 2'd0;
         level_ref_odd = 2'd0;
         level_shift = 10'd0;
@@ -1912,7 +1965,6 @@ module search_scheduler #(
                         end
                         default: begin
                             quarter_ref_arrive[1-arrive_image] = 1'b1;
-                            level_ref_load[1-arrive_image] = 1'b1;
                             level_ref_even[1-arrive_image] = !m[0];
                             level_ref_odd[1-arrive_image] = m[0];
                         end
@@ -1921,6 +1973,7 @@ module search_scheduler #(
             end
         end
         for (i = 0; i < 2; i = i + 1) begin
+            level_wrap_bank[i] = wrap_tag_bank_q[i][2];
             if (wrap_tag_valid_q[i][2]) begin
                 wrap_arrive[i] = 1'b1;
                 level_shift[5*i +: 5] = wrap_tag_shift_q[i][2];
@@ -1939,14 +1992,19 @@ module search_scheduler #(
         if (refs_arrive[1])
             ref_write[2*R-1:R] = ref_tail_q[1];
 
-        // quarter windows rotate with their wraps and with the loads of the last round, which has no wraps
+        // quarter windows rotate with their wraps and with the loads of the last round, which has no wraps;
+        // references load into the filling bank and rotate with the loads of the searched one
         for (d = 0; d < 2; d = d + 1) begin
-            level_rotate[d] = wrap_arrive[d]
-                              || (load && current_kind_q == KIND_QUARTER && current_direction_q == d[0]
-                                  && current_index_q == 4'd10);
-            level_ref_rotate[d] = quarter_ref_arrive[d]
-                                  || (load && current_kind_q == KIND_QUARTER && current_direction_q == d[0]);
-            level_ref_keep[d] = !quarter_ref_arrive[d];
+            level_read_bank[d] = active_bank_q[d];
+            for (n = 0; n < 2; n = n + 1) begin
+                level_rotate[2*d+n] = (wrap_arrive[d] && wrap_tag_bank_q[d][2] == n[0])
+                                      || (load && current_kind_q == KIND_QUARTER && current_direction_q == d[0]
+                                          && current_index_q == 4'd10 && active_bank_q[d] == n[0]);
+                level_ref_load[2*d+n] = quarter_ref_arrive[d] && fill_bank_q == n[0];
+                level_ref_rotate[2*d+n] = level_ref_load[2*d+n]
+                                          || (load && current_kind_q == KIND_QUARTER && current_direction_q == d[0]
+                                              && active_bank_q[d] == n[0]);
+            end
         end
     end
 
@@ -2003,8 +2061,11 @@ module search_scheduler #(
 
     always @(posedge clk) begin
         if (rst || stripe_start) begin
+            fill_bank_q <= 1'b1;
             for (d = 0; d < 2; d = d + 1) begin
                 set_state_q[d] <= SET_FREE;
+                fill_state_q[d] <= SET_FREE;
+                active_bank_q[d] <= 1'b0;
                 fill_round_q[d] <= 3'd0;
                 fill_row_q[d] <= 4'd0;
                 wrap_done_q[d] <= 7'd0;
@@ -2013,31 +2074,49 @@ module search_scheduler #(
                 set_wait_q[d] <= 4'd0;
             end
         end else begin
+            if (quarter_start)
+                fill_bank_q <= start_bank;
             for (d = 0; d < 2; d = d + 1) begin
-                case (set_state_q[d])
+                // filling bank
+                case (fill_state_q[d])
                     SET_FREE: begin
                         if (quarter_start) begin
-                            set_state_q[d] <= SET_FILL;
+                            fill_state_q[d] <= SET_FILL;
                             fill_round_q[d] <= 3'd0;
                             fill_row_q[d] <= 4'd0;
                             wrap_done_q[d] <= 7'd0;
                             set_refs_q[d] <= 4'd0;
-                            set_round_q[d] <= 4'd0;
-                            set_wait_q[d] <= 4'd0;
                         end
                     end
                     SET_FILL: begin
-                        if (wrap_grant[d]) begin
+                        if (wrap_grant[d] && !round_wrap[d]) begin
                             fill_row_q[d] <= (fill_row_q[d] == 4'd11) ? 4'd0 : fill_row_q[d] + 4'd1;
                             if (fill_row_q[d] == 4'd11)
                                 fill_round_q[d] <= fill_round_q[d] + 3'd1;
                         end
-                        if (wrap_arrive[d])
+                        if (wrap_arrive[d] && wrap_tag_bank_q[d][2] == fill_bank_q)
                             wrap_done_q[d] <= wrap_done_q[d] + 7'd1;
                         if (quarter_ref_arrive[d])
                             set_refs_q[d] <= set_refs_q[d] + 4'd1;
                         if (wrap_done_q[d] == 7'd60 && set_refs_q[d] == 4'd8)
+                            fill_state_q[d] <= SET_FILLED;
+                    end
+                    SET_FILLED: begin
+                        if (set_state_q[d] == SET_FREE)
+                            fill_state_q[d] <= SET_FREE;
+                    end
+                    default: fill_state_q[d] <= SET_FREE;
+                endcase
+
+                // searched bank
+                case (set_state_q[d])
+                    SET_FREE: begin
+                        if (fill_state_q[d] == SET_FILLED) begin
                             set_state_q[d] <= SET_ROUNDS;
+                            active_bank_q[d] <= fill_bank_q;
+                            set_round_q[d] <= 4'd0;
+                            set_wait_q[d] <= 4'd0;
+                        end
                     end
                     SET_ROUNDS: begin
                         if (quarter_decided[d]) begin
@@ -2059,14 +2138,16 @@ module search_scheduler #(
         end
     end
 
-    // ring address of the wrap rows, one row further per wrap
+    // ring address of the wrap rows of each bank, one row further per wrap
     always @(posedge clk) begin
         for (d = 0; d < 2; d = d + 1) begin
-            if (quarter_start)
-                wrap_base_q[d] <= (quarter_row_q == 8'd0 || quarter_row_above) ? 8'd0
-                                  : {quarter_above, 3'b000} + {2'b00, quarter_above, 1'b0};
-            else if (wrap_grant[d])
-                wrap_base_q[d] <= wrap_next_base[d];
+            for (n = 0; n < 2; n = n + 1) begin
+                if (quarter_start && start_bank == n[0])
+                    wrap_base_q[d][n] <= (quarter_row_q == 8'd0 || quarter_row_above) ? 8'd0
+                                         : {quarter_above, 3'b000} + {2'b00, quarter_above, 1'b0};
+                else if (wrap_grant[d] && wrap_bank[d] == n[0])
+                    wrap_base_q[d][n] <= wrap_next_base[d];
+            end
         end
     end
 

@@ -30,12 +30,13 @@ module search_window #(
     input  wire [1:0]                  ref_even,
     input  wire [1:0]                  ref_odd,
 
-    input  wire [1:0]                  level_rotate,
+    input  wire [3:0]                  level_rotate,
+    input  wire [1:0]                  level_wrap_bank,
+    input  wire [1:0]                  level_read_bank,
     input  wire [9:0]                  level_shift,
     input  wire [17:0]                 level_pick,
-    input  wire [1:0]                  level_ref_rotate,
-    input  wire [1:0]                  level_ref_load,
-    input  wire [1:0]                  level_ref_keep,
+    input  wire [3:0]                  level_ref_rotate,
+    input  wire [3:0]                  level_ref_load,
     input  wire [1:0]                  level_ref_even,
     input  wire [1:0]                  level_ref_odd,
 
@@ -155,111 +156,30 @@ module search_window #(
         end
     endgenerate
 
-    // quarter windows, twelve rotating rows per direction of ten pixels and the upper 28 bits of the last
-    // word read, and eight rotating reference rows
+    // quarter windows, two banks per direction
     generate
         for (d = 0; d < 2; d = d + 1) begin : quarter
-            wire          set_clk;
-            wire          ref_clk;
-            wire [63:0]   word;
-            wire [91:0]   joined;
-            wire [59:0]   aligned_16;
-            wire [43:0]   aligned_8;
-            wire [35:0]   aligned_4;
-            wire [31:0]   aligned_2;
-            wire [29:0]   segment;
-            wire [29:0]   fresh;
-            wire [127:0]  entry;
-            wire [79:0]   ref_in;
-            reg  [1535:0] level_row_q;
-            reg  [639:0]  level_ref_q;
+            wire [79:0] ref_in;
 
-            assign word = rd_quarter_data[64*d +: 64];
-            assign joined = {word, level_row_q[127:100]};
+            assign ref_in = ({80{level_ref_even[d]}} & extract_row[2-2*d][79:0])
+                          | ({80{level_ref_odd[d]}} & extract_row[3-2*d][79:0]);
 
-            search_shift #(.IN(46), .OUT(30), .STEP(16), .UNIT(2)) u_align_16 (
-                .data   (joined),
-                .other  (60'd0),
-                .stay   (!level_shift[5*d+4]),
-                .shift  (level_shift[5*d+4]),
-                .take   (1'b0),
-                .result (aligned_16)
-            );
-
-            search_shift #(.IN(30), .OUT(22), .STEP(8), .UNIT(2)) u_align_8 (
-                .data   (aligned_16),
-                .other  (44'd0),
-                .stay   (!level_shift[5*d+3]),
-                .shift  (level_shift[5*d+3]),
-                .take   (1'b0),
-                .result (aligned_8)
-            );
-
-            search_shift #(.IN(22), .OUT(18), .STEP(4), .UNIT(2)) u_align_4 (
-                .data   (aligned_8),
-                .other  (36'd0),
-                .stay   (!level_shift[5*d+2]),
-                .shift  (level_shift[5*d+2]),
-                .take   (1'b0),
-                .result (aligned_4)
-            );
-
-            search_shift #(.IN(18), .OUT(16), .STEP(2), .UNIT(2)) u_align_2 (
-                .data   (aligned_4),
-                .other  (32'd0),
-                .stay   (!level_shift[5*d+1]),
-                .shift  (level_shift[5*d+1]),
-                .take   (1'b0),
-                .result (aligned_2)
-            );
-
-            search_shift #(.IN(16), .OUT(15), .STEP(1), .UNIT(2)) u_align_1 (
-                .data   (aligned_2),
-                .other  (30'd0),
-                .stay   (!level_shift[5*d]),
-                .shift  (level_shift[5*d]),
-                .take   (1'b0),
-                .result (segment)
-            );
-
-            // a pixel left or right of the stripe repeats the nearest pixel of the three fetched
-            for (i = 0; i < 3; i = i + 1) begin : pick
-                wire [2:0] select;
-                assign select = level_pick[9*d+3*i +: 3];
-                assign fresh[10*i +: 10] = ({10{select[2]}} & segment[29:20]) | ({10{select[1]}} & segment[19:10])
-                                         | ({10{select[0]}} & segment[9:0]);
-            end
-
-            assign entry = {word[63:36], fresh, level_row_q[99:30]};
-
-            clock_gate u_set_gate (
+            search_quarter_window u_quarter (
                 .clk         (clk),
-                .enable      (level_rotate[d] | rst),
-                .test_enable (scan_enable),
-                .gated_clk   (set_clk)
+                .rst         (rst),
+                .scan_enable (scan_enable),
+                .word        (rd_quarter_data[64*d +: 64]),
+                .shift       (level_shift[5*d +: 5]),
+                .pick        (level_pick[9*d +: 9]),
+                .wrap_bank   (level_wrap_bank[d]),
+                .rotate      (level_rotate[2*d +: 2]),
+                .ref_row     (ref_in),
+                .ref_load    (level_ref_load[2*d +: 2]),
+                .ref_rotate  (level_ref_rotate[2*d +: 2]),
+                .read_bank   (level_read_bank[d]),
+                .rows        (level_rows[500*d +: 500]),
+                .ref_head    (level_ref_heads[80*d +: 80])
             );
-
-            always @(posedge set_clk)
-                level_row_q <= {entry, level_row_q[1535:128]};
-
-            assign ref_in = ({80{level_ref_load[d]}} & (({80{level_ref_even[d]}} & extract_row[2-2*d][79:0])
-                                                     | ({80{level_ref_odd[d]}} & extract_row[3-2*d][79:0])))
-                          | ({80{level_ref_keep[d]}} & level_ref_q[79:0]);
-
-            clock_gate u_ref_gate (
-                .clk         (clk),
-                .enable      (level_ref_rotate[d] | rst),
-                .test_enable (scan_enable),
-                .gated_clk   (ref_clk)
-            );
-
-            always @(posedge ref_clk)
-                level_ref_q <= {ref_in, level_ref_q[639:80]};
-
-            for (k = 0; k < 5; k = k + 1) begin : tap
-                assign level_rows[500*d+100*k +: 100] = level_row_q[128*k +: 100];
-            end
-            assign level_ref_heads[80*d +: 80] = level_ref_q[79:0];
         end
     endgenerate
 

@@ -15,7 +15,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module geometr
     tb/units/geometry_tb.sv rtl/search_geometry.v > "$out/geo_build.log" 2>&1 || status=1
 verilator --binary --timing -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style --top-module search_core_tb -Mdir "$out/core" \
     -o core_tb tb/units/search_core_tb.sv rtl/search_core.v rtl/search_scheduler.v rtl/search_stream.v \
-    rtl/search_geometry.v rtl/search_window.v rtl/search_extract.v rtl/search_shift.v rtl/search_merge.v rtl/sad_engine.v rtl/vector_select.v \
+    rtl/search_geometry.v rtl/search_quarter_window.v rtl/search_window.v rtl/search_extract.v rtl/search_shift.v rtl/search_merge.v rtl/sad_engine.v rtl/vector_select.v \
     rtl/vector_store.v rtl/vector_step.v rtl/log2_converter.v rtl/antilog_converter.v rtl/clock_gate.v tb/units/ICGx1_ASAP7_75t_L.v \
     > "$out/core_build.log" 2>&1 || status=1
 

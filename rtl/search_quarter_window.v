@@ -1,0 +1,139 @@
+module search_quarter_window (
+    input  wire          clk,
+    input  wire          rst,
+    input  wire          scan_enable,
+
+    input  wire [63:0]   word,
+    input  wire [4:0]    shift,
+    input  wire [8:0]    pick,
+    input  wire          wrap_bank,
+    input  wire [1:0]    rotate,
+
+    input  wire [79:0]   ref_row,
+    input  wire [1:0]    ref_load,
+    input  wire [1:0]    ref_rotate,
+
+    input  wire          read_bank,
+    output wire [499:0]  rows,
+    output wire [79:0]   ref_head
+);
+
+    genvar b;
+    genvar i;
+    genvar k;
+
+    // two banks: one is searched while the next block fills the other; each holds twelve rotating rows of
+    // ten pixels and the upper 28 bits of the last word read, and eight rotating reference rows
+    wire [1535:0] bank_rows [0:1];
+    wire [639:0]  bank_refs [0:1];
+
+    // the word goes to the head row of the bank that it was read for
+    wire [127:0]  head = wrap_bank ? bank_rows[1][127:0] : bank_rows[0][127:0];
+    wire [91:0]   joined = {word, head[127:100]};
+    wire [59:0]   aligned_16;
+    wire [43:0]   aligned_8;
+    wire [35:0]   aligned_4;
+    wire [31:0]   aligned_2;
+    wire [29:0]   segment;
+    wire [29:0]   fresh;
+
+    search_shift #(.IN(46), .OUT(30), .STEP(16), .UNIT(2)) u_align_16 (
+        .data   (joined),
+        .other  (60'd0),
+        .stay   (!shift[4]),
+        .shift  (shift[4]),
+        .take   (1'b0),
+        .result (aligned_16)
+    );
+
+    search_shift #(.IN(30), .OUT(22), .STEP(8), .UNIT(2)) u_align_8 (
+        .data   (aligned_16),
+        .other  (44'd0),
+        .stay   (!shift[3]),
+        .shift  (shift[3]),
+        .take   (1'b0),
+        .result (aligned_8)
+    );
+
+    search_shift #(.IN(22), .OUT(18), .STEP(4), .UNIT(2)) u_align_4 (
+        .data   (aligned_8),
+        .other  (36'd0),
+        .stay   (!shift[2]),
+        .shift  (shift[2]),
+        .take   (1'b0),
+        .result (aligned_4)
+    );
+
+    search_shift #(.IN(18), .OUT(16), .STEP(2), .UNIT(2)) u_align_2 (
+        .data   (aligned_4),
+        .other  (32'd0),
+        .stay   (!shift[1]),
+        .shift  (shift[1]),
+        .take   (1'b0),
+        .result (aligned_2)
+    );
+
+    search_shift #(.IN(16), .OUT(15), .STEP(1), .UNIT(2)) u_align_1 (
+        .data   (aligned_2),
+        .other  (30'd0),
+        .stay   (!shift[0]),
+        .shift  (shift[0]),
+        .take   (1'b0),
+        .result (segment)
+    );
+
+    // a pixel left or right of the stripe repeats the nearest pixel of the three fetched
+    generate
+        for (i = 0; i < 3; i = i + 1) begin : select
+            wire [2:0] one_hot = pick[3*i +: 3];
+            assign fresh[10*i +: 10] = ({10{one_hot[2]}} & segment[29:20]) | ({10{one_hot[1]}} & segment[19:10])
+                                     | ({10{one_hot[0]}} & segment[9:0]);
+        end
+    endgenerate
+
+    // a bank that rotates without a word (the last round) takes an entry it never reads again
+    wire [127:0]  entry = {word[63:36], fresh, head[99:30]};
+
+    generate
+        for (b = 0; b < 2; b = b + 1) begin : bank
+            wire          row_clk;
+            wire          ref_clk;
+            reg  [1535:0] row_q;
+            reg  [639:0]  ref_q;
+            wire [79:0]   ref_in = ref_load[b] ? ref_row : ref_q[79:0];
+
+            clock_gate u_row_gate (
+                .clk         (clk),
+                .enable      (rotate[b] | rst),
+                .test_enable (scan_enable),
+                .gated_clk   (row_clk)
+            );
+
+            always @(posedge row_clk)
+                row_q <= {entry, row_q[1535:128]};
+
+            clock_gate u_ref_gate (
+                .clk         (clk),
+                .enable      (ref_rotate[b] | rst),
+                .test_enable (scan_enable),
+                .gated_clk   (ref_clk)
+            );
+
+            always @(posedge ref_clk)
+                ref_q <= {ref_in, ref_q[639:80]};
+
+            assign bank_rows[b] = row_q;
+            assign bank_refs[b] = ref_q;
+        end
+    endgenerate
+
+    // the searched bank: rows 0 to 4 from the head, and the reference head
+    generate
+        for (k = 0; k < 5; k = k + 1) begin : tap
+            assign rows[100*k +: 100] = read_bank ? bank_rows[1][128*k +: 100] : bank_rows[0][128*k +: 100];
+        end
+    endgenerate
+
+    assign ref_head = read_bank ? bank_refs[1][79:0] : bank_refs[0][79:0];
+
+endmodule
