@@ -67,7 +67,8 @@ module search_core (
     wire [3:0]    level_rotate;
     wire [1:0]    level_wrap_bank;
     wire [1:0]    level_read_bank;
-    wire [9:0]    level_shift;
+    wire [1:0]    level_reuse;
+    wire [11:0]   level_shift;
     wire [17:0]   level_pick;
     wire [3:0]    level_ref_rotate;
     wire [3:0]    level_ref_load;
@@ -208,6 +209,7 @@ module search_core (
         .level_rotate        (level_rotate),
         .level_wrap_bank     (level_wrap_bank),
         .level_read_bank     (level_read_bank),
+        .level_reuse         (level_reuse),
         .level_shift         (level_shift),
         .level_pick          (level_pick),
         .level_ref_rotate    (level_ref_rotate),
@@ -323,6 +325,7 @@ module search_core (
         .level_rotate     (level_rotate),
         .level_wrap_bank  (level_wrap_bank),
         .level_read_bank  (level_read_bank),
+        .level_reuse      (level_reuse),
         .level_shift      (level_shift),
         .level_pick       (level_pick),
         .level_ref_rotate (level_ref_rotate),

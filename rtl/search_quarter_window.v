@@ -4,7 +4,8 @@ module search_quarter_window (
     input  wire          scan_enable,
 
     input  wire [63:0]   word,
-    input  wire [4:0]    shift,
+    input  wire          reuse,
+    input  wire [5:0]    shift,
     input  wire [8:0]    pick,
     input  wire          wrap_bank,
     input  wire [1:0]    rotate,
@@ -23,13 +24,17 @@ module search_quarter_window (
     genvar k;
 
     // two banks: one is searched while the next block fills the other; each holds twelve rotating rows of
-    // ten pixels and the upper 28 bits of the last word read, and eight rotating reference rows
-    wire [1535:0] bank_rows [0:1];
+    // ten pixels and the last word read for the row, and eight rotating reference rows
+    wire [1967:0] bank_rows [0:1];
     wire [639:0]  bank_refs [0:1];
 
-    // the word goes to the head row of the bank that it was read for
-    wire [127:0]  head = wrap_bank ? bank_rows[1][127:0] : bank_rows[0][127:0];
-    wire [91:0]   joined = {word, head[127:100]};
+    // the three new pixels of a row come from its kept word and the word read now; when they lie in the
+    // kept word alone, nothing is read and the kept word is used again
+    wire [163:0]  head = wrap_bank ? bank_rows[1][163:0] : bank_rows[0][163:0];
+    wire [63:0]   kept = head[163:100];
+    wire [63:0]   next = reuse ? kept : word;
+    wire [127:0]  joined = {next, kept};
+    wire [91:0]   aligned_32;
     wire [59:0]   aligned_16;
     wire [43:0]   aligned_8;
     wire [35:0]   aligned_4;
@@ -37,8 +42,17 @@ module search_quarter_window (
     wire [29:0]   segment;
     wire [29:0]   fresh;
 
-    search_shift #(.IN(46), .OUT(30), .STEP(16), .UNIT(2)) u_align_16 (
+    search_shift #(.IN(64), .OUT(46), .STEP(32), .UNIT(2)) u_align_32 (
         .data   (joined),
+        .other  (92'd0),
+        .stay   (!shift[5]),
+        .shift  (shift[5]),
+        .take   (1'b0),
+        .result (aligned_32)
+    );
+
+    search_shift #(.IN(46), .OUT(30), .STEP(16), .UNIT(2)) u_align_16 (
+        .data   (aligned_32),
         .other  (60'd0),
         .stay   (!shift[4]),
         .shift  (shift[4]),
@@ -92,13 +106,13 @@ module search_quarter_window (
     endgenerate
 
     // a bank that rotates without a word (the last round) takes an entry it never reads again
-    wire [127:0]  entry = {word[63:36], fresh, head[99:30]};
+    wire [163:0]  entry = {next, fresh, head[99:30]};
 
     generate
         for (b = 0; b < 2; b = b + 1) begin : bank
             wire          row_clk;
             wire          ref_clk;
-            reg  [1535:0] row_q;
+            reg  [1967:0] row_q;
             reg  [639:0]  ref_q;
             wire [79:0]   ref_in = ref_load[b] ? ref_row : ref_q[79:0];
 
@@ -110,7 +124,7 @@ module search_quarter_window (
             );
 
             always @(posedge row_clk)
-                row_q <= {entry, row_q[1535:128]};
+                row_q <= {entry, row_q[1967:164]};
 
             clock_gate u_ref_gate (
                 .clk         (clk),
@@ -130,7 +144,7 @@ module search_quarter_window (
     // the searched bank: rows 0 to 4 from the head, and the reference head
     generate
         for (k = 0; k < 5; k = k + 1) begin : tap
-            assign rows[100*k +: 100] = read_bank ? bank_rows[1][128*k +: 100] : bank_rows[0][128*k +: 100];
+            assign rows[100*k +: 100] = read_bank ? bank_rows[1][164*k +: 100] : bank_rows[0][164*k +: 100];
         end
     endgenerate
 

@@ -49,7 +49,8 @@ module search_scheduler #(
     output reg  [3:0]    level_rotate,
     output reg  [1:0]    level_wrap_bank,
     output reg  [1:0]    level_read_bank,
-    output reg  [9:0]    level_shift,
+    output reg  [1:0]    level_reuse,
+    output reg  [11:0]   level_shift,
     output reg  [17:0]   level_pick,
     output reg  [3:0]    level_ref_rotate,
     output reg  [3:0]    level_ref_load,
@@ -1249,9 +1250,11 @@ module search_scheduler #(
     reg  [9:0]   wrap_bits [0:1];
     reg  [9:0]   wrap_end [0:1];
     reg  [3:0]   wrap_word [0:1];
-    reg          wrap_straddle [0:1];
-    reg  [6:0]   wrap_align [0:1];
-    reg  [4:0]   wrap_shift [0:1];
+    reg  [5:0]   wrap_shift [0:1];
+    reg  [10:0]  wrap_before [0:1];
+    reg  [5:0]   before_start [0:1];
+    reg  [9:0]   before_end [0:1];
+    reg          wrap_reuse [0:1];
     reg  [5:0]   wrap_pick [0:1];
     reg  [10:0]  wrap_pixel;
     reg  [5:0]   wrap_clamped;
@@ -1288,9 +1291,18 @@ module search_scheduler #(
             wrap_bits[d] = {1'b0, wrap_start[d], 3'd0} + {3'd0, wrap_start[d], 1'b0};
             wrap_end[d] = wrap_bits[d] + 10'd29;
             wrap_word[d] = wrap_end[d][9:6];
-            wrap_straddle[d] = wrap_bits[d][9:6] != wrap_word[d];
-            wrap_align[d] = wrap_straddle[d] ? {1'b0, wrap_bits[d][5:0]} - 7'd36 : {1'b0, wrap_bits[d][5:0]} + 7'd28;
-            wrap_shift[d] = wrap_align[d][5:1];
+
+            // the row keeps the word of the previous wrap; the first wrap of a fill always reads
+            wrap_before[d] = wrap_column[d] - 11'd3;
+            if (wrap_before[d][10])
+                before_start[d] = 6'd0;
+            else if (wrap_before[d] > 11'd61)
+                before_start[d] = 6'd61;
+            else
+                before_start[d] = wrap_before[d][5:0];
+            before_end[d] = {1'b0, before_start[d], 3'd0} + {3'd0, before_start[d], 1'b0} + 10'd29;
+            wrap_reuse[d] = wrap_round[d] != 5'b11011 && before_end[d][9:6] == wrap_word[d];
+            wrap_shift[d] = {wrap_bits[d][9:6] != before_end[d][9:6], wrap_bits[d][5:1]};
             for (p = 0; p < 3; p = p + 1) begin
                 wrap_pixel = wrap_column[d] + p[10:0];
                 wrap_clamped = wrap_pixel[10] ? 6'd0 : (wrap_pixel > 11'd63) ? 6'd63 : wrap_pixel[5:0];
@@ -1690,7 +1702,8 @@ module search_scheduler #(
             // start when the running block's wraps are about to start, because its second word would delay
             // them against the loads
             if (!quarter_take[i] && stream_request[6+(1-i)] && !level_take[i]
-                && !round_wrap[i] && !(decide && decide_kind == KIND_QUARTER && decide_direction == i[0])) begin
+                && !(round_wrap[i] && !wrap_reuse[i])
+                && !(decide && decide_kind == KIND_QUARTER && decide_direction == i[0])) begin
                 if (!used_extract[2*i]) begin
                     quarter_take[i] = 1'b1;
                     quarter_odd[i] = 1'b0;
@@ -1703,7 +1716,7 @@ module search_scheduler #(
                     stream_grant[6+(1-i)] = 1'b1;
                 end
             end
-            wrap_grant[i] = wrap_request[i] && !quarter_take[i];
+            wrap_grant[i] = wrap_request[i] && (wrap_reuse[i] || !quarter_take[i]);
         end
     end
 
@@ -1736,7 +1749,8 @@ module search_scheduler #(
     reg          tag_prop_q [0:3][0:2];
     reg  [4:0]   tag_source_q [0:3];
     reg          wrap_tag_valid_q [0:1][0:2];
-    reg  [4:0]   wrap_tag_shift_q [0:1][0:2];
+    reg  [5:0]   wrap_tag_shift_q [0:1][0:2];
+    reg          wrap_tag_reuse_q [0:1][0:2];
     reg  [5:0]   wrap_tag_pick_q [0:1][0:2];
     reg          wrap_tag_bank_q [0:1][0:2];
 
@@ -1820,7 +1834,7 @@ module search_scheduler #(
                     wrap_tag_valid_q[i][s] <= wrap_tag_valid_q[i][s-1];
                 wrap_tag_valid_q[i][0] <= wrap_grant[i];
                 rd_half_valid[i] <= level_take[i];
-                rd_quarter_valid[i] <= quarter_take[i] || wrap_grant[i];
+                rd_quarter_valid[i] <= quarter_take[i] || (wrap_grant[i] && !wrap_reuse[i]);
                 level_locked_q[i] <= level_take[i] && tag_capture[2*i+level_odd[i]];
                 quarter_locked_q[i] <= quarter_take[i] && tag_capture[2*i+quarter_odd[i]];
             end
@@ -1869,10 +1883,12 @@ module search_scheduler #(
                 wrap_tag_shift_q[i][s] <= wrap_tag_shift_q[i][s-1];
                 wrap_tag_pick_q[i][s] <= wrap_tag_pick_q[i][s-1];
                 wrap_tag_bank_q[i][s] <= wrap_tag_bank_q[i][s-1];
+                wrap_tag_reuse_q[i][s] <= wrap_tag_reuse_q[i][s-1];
             end
             wrap_tag_shift_q[i][0] <= wrap_shift[i];
             wrap_tag_pick_q[i][0] <= wrap_pick[i];
             wrap_tag_bank_q[i][0] <= wrap_bank[i];
+            wrap_tag_reuse_q[i][0] <= wrap_reuse[i];
         end
     end
 
@@ -1902,7 +1918,8 @@ module search_scheduler #(
         level_wrap_bank = 2'd0;
         level_ref_even = 2'd0;
         level_ref_odd = 2'd0;
-        level_shift = 10'd0;
+        level_shift = 12'd0;
+        level_reuse = 2'd0;
         level_pick = 18'd0;
         for (d = 0; d < 2; d = d + 1) begin
             first_arrive[d] = 2'd0;
@@ -1976,7 +1993,8 @@ module search_scheduler #(
             level_wrap_bank[i] = wrap_tag_bank_q[i][2];
             if (wrap_tag_valid_q[i][2]) begin
                 wrap_arrive[i] = 1'b1;
-                level_shift[5*i +: 5] = wrap_tag_shift_q[i][2];
+                level_shift[6*i +: 6] = wrap_tag_shift_q[i][2];
+                level_reuse[i] = wrap_tag_reuse_q[i][2];
                 for (n = 0; n < 3; n = n + 1)
                     level_pick[9*i+3*n +: 3] = 3'b001 << wrap_tag_pick_q[i][2][2*n +: 2];
             end
