@@ -1597,6 +1597,13 @@ module search_scheduler #(
     reg          quarter_locked_q [0:1];
     reg          quarter_odd_q [0:1];
 
+    // a level macro that the search has read for LEVEL_RUN cycles in a row starts no new row or fill wrap
+    // for a cycle, because the pyramid keeps only one word in hand and must be served within a word time;
+    // first rows, which carry the propagation, and the wraps of a running round never wait
+    localparam [2:0] LEVEL_RUN = 3'd5;
+    reg  [2:0]   half_run_q [0:1];
+    reg  [2:0]   quarter_run_q [0:1];
+
     reg          used_full [0:3];
     reg          used_extract [0:3];
     reg  [1:0]   full_kind [0:3];
@@ -1664,7 +1671,8 @@ module search_scheduler #(
                 grant_sid = (grant_kind == STREAM_REF) ? 3'd4 + (1 - i) : {grant_kind, 1'b0} + i;
                 if (stream_request[grant_sid] && !stream_grant[grant_sid] && !stream_merge[grant_sid]) begin
                     if (stream_half[grant_sid]) begin
-                        if (!level_take[i] && !quarter_take[i] && !level_locked_q[i]) begin
+                        if (!level_take[i] && !quarter_take[i] && !level_locked_q[i]
+                            && (half_run_q[i] < LEVEL_RUN || grant_kind == STREAM_FIRST)) begin
                             if (!used_extract[2*i]) begin
                                 target = 1'b0;
                                 level_take[i] = 1'b1;
@@ -1701,7 +1709,7 @@ module search_scheduler #(
             // quarter references and wraps on the quarter macro; a reference of the filling block must not
             // start when the running block's wraps are about to start, because its second word would delay
             // them against the loads
-            if (!quarter_take[i] && stream_request[6+(1-i)] && !level_take[i]
+            if (!quarter_take[i] && stream_request[6+(1-i)] && !level_take[i] && quarter_run_q[i] < LEVEL_RUN
                 && !(round_wrap[i] && !wrap_reuse[i])
                 && !(decide && decide_kind == KIND_QUARTER && decide_direction == i[0])) begin
                 if (!used_extract[2*i]) begin
@@ -1716,7 +1724,8 @@ module search_scheduler #(
                     stream_grant[6+(1-i)] = 1'b1;
                 end
             end
-            wrap_grant[i] = wrap_request[i] && (wrap_reuse[i] || !quarter_take[i]);
+            wrap_grant[i] = wrap_request[i]
+                            && (wrap_reuse[i] || (!quarter_take[i] && (round_wrap[i] || quarter_run_q[i] < LEVEL_RUN)));
         end
     end
 
@@ -1816,6 +1825,8 @@ module search_scheduler #(
             for (i = 0; i < 2; i = i + 1) begin
                 rd_half_valid[i] <= 1'b0;
                 rd_quarter_valid[i] <= 1'b0;
+                half_run_q[i] <= 3'd0;
+                quarter_run_q[i] <= 3'd0;
                 level_locked_q[i] <= 1'b0;
                 quarter_locked_q[i] <= 1'b0;
                 for (s = 0; s < 3; s = s + 1)
@@ -1835,6 +1846,14 @@ module search_scheduler #(
                 wrap_tag_valid_q[i][0] <= wrap_grant[i];
                 rd_half_valid[i] <= level_take[i];
                 rd_quarter_valid[i] <= quarter_take[i] || (wrap_grant[i] && !wrap_reuse[i]);
+                if (!level_take[i])
+                    half_run_q[i] <= 3'd0;
+                else if (half_run_q[i] != 3'd7)
+                    half_run_q[i] <= half_run_q[i] + 3'd1;
+                if (!(quarter_take[i] || (wrap_grant[i] && !wrap_reuse[i])))
+                    quarter_run_q[i] <= 3'd0;
+                else if (quarter_run_q[i] != 3'd7)
+                    quarter_run_q[i] <= quarter_run_q[i] + 3'd1;
                 level_locked_q[i] <= level_take[i] && tag_capture[2*i+level_odd[i]];
                 quarter_locked_q[i] <= quarter_take[i] && tag_capture[2*i+quarter_odd[i]];
             end
