@@ -163,9 +163,10 @@ module search_scheduler #(
     localparam STREAM_QUARTER = 2'd3;
     localparam [5:0] STREAM_ORDER = {STREAM_WINDOW, STREAM_REF, STREAM_FIRST};
 
-    // a half round starts with two window and reference rows in, because the single half macro
-    // delivers its rows at about one every two cycles; the round stalls if a row is still missing
-    localparam [3:0] HALF_READY = 4'd2;
+    // a half round starts with four window and reference rows in, because the single half macro
+    // delivers its rows at about one every two cycles; until then other rounds use the engines, and the
+    // round stalls if a row is still missing
+    localparam [3:0] HALF_READY = 4'd4;
 
     localparam W = WINDOW_DEPTH;
     localparam R = REF_DEPTH;
