@@ -420,9 +420,9 @@ module search_scheduler #(
     reg  [2:0]   fill_round_q [0:1];
     reg  [3:0]   fill_row_q [0:1];
     reg  [6:0]   wrap_done_q [0:1];
-    reg  [2:0]   block_bx_q [0:1];
-    reg  [7:0]   block_by_q [0:1];
-    reg  [4:0]   block_slot_q [0:1];
+    wire [2:0]   block_bx_q [0:1];
+    wire [7:0]   block_by_q [0:1];
+    wire [4:0]   block_slot_q [0:1];
     reg          descendant_lines_q [0:1];
 
     // the store's room, a cycle late (it only grows within a stripe)
@@ -1101,9 +1101,9 @@ module search_scheduler #(
     wire [3:0]   quarter_ref_word;
     wire [5:0]   quarter_ref_rotate;
     reg  [7:0]   wrap_base_q [0:1][0:1];
-    reg  [7:0]   quarter_window_base_q [0:1];
-    reg  [3:0]   quarter_top_q [0:1];
-    reg  [3:0]   quarter_bottom_q [0:1];
+    wire [7:0]   quarter_window_base_q [0:1];
+    wire [3:0]   quarter_top_q [0:1];
+    wire [3:0]   quarter_bottom_q [0:1];
 
     wire [9:0]   quarter_ref_bits = {1'd0, block_bx_q[fill_bank_q], 6'd0} + {3'd0, block_bx_q[fill_bank_q], 4'd0};
     wire [9:0]   quarter_start_bits = {1'd0, quarter_col_q, 6'd0} + {3'd0, quarter_col_q, 4'd0};
@@ -1346,15 +1346,29 @@ module search_scheduler #(
                 .gated_clk   (block_clk)
             );
 
+            reg  [2:0] bx_q;
+            reg  [7:0] by_q;
+            reg  [4:0] slot_q;
+            reg  [7:0] window_base_q;
+            reg  [3:0] top_q;
+            reg  [3:0] bottom_q;
+
             always @(posedge block_clk) begin
-                block_bx_q[gb] <= quarter_col_q;
-                block_by_q[gb] <= quarter_row_q;
-                block_slot_q[gb] <= quarter_row_slot_q;
-                quarter_window_base_q[gb] <= (quarter_row_q == 8'd0 || quarter_row_above) ? 8'd0
-                                             : {quarter_above, 3'b000} + {2'b00, quarter_above, 1'b0};
-                quarter_top_q[gb] <= quarter_row_above ? 4'd10 : (quarter_row_q == 8'd0) ? 4'd2 : 4'd0;
-                quarter_bottom_q[gb] <= (quarter_row_q == quarter_rows - 8'd1) ? 4'd9 : 4'd15;
+                bx_q <= quarter_col_q;
+                by_q <= quarter_row_q;
+                slot_q <= quarter_row_slot_q;
+                window_base_q <= (quarter_row_q == 8'd0 || quarter_row_above) ? 8'd0
+                                 : {quarter_above, 3'b000} + {2'b00, quarter_above, 1'b0};
+                top_q <= quarter_row_above ? 4'd10 : (quarter_row_q == 8'd0) ? 4'd2 : 4'd0;
+                bottom_q <= (quarter_row_q == quarter_rows - 8'd1) ? 4'd9 : 4'd15;
             end
+
+            assign block_bx_q[gb] = bx_q;
+            assign block_by_q[gb] = by_q;
+            assign block_slot_q[gb] = slot_q;
+            assign quarter_window_base_q[gb] = window_base_q;
+            assign quarter_top_q[gb] = top_q;
+            assign quarter_bottom_q[gb] = bottom_q;
         end
     endgenerate
 
