@@ -274,13 +274,17 @@ to the cycle in which the first window word of its first inner child is in
 the read-data register, both cycles included. Half row -1 has no inner
 children and is not counted.
 
-A block row starts only when every line that it or its inner descendants
-can reach has arrived, so an inner child never waits for lines:
+A half or full block row starts only when every line that it or its inner
+descendants can reach has arrived. A quarter row starts on its own lines, and
+the last round of each of its blocks waits for the lines of the block's inner
+descendants. An inner child therefore never waits for lines:
 
 =========================  ==========================================================
-block row                  lines needed before its first round
+block row                  lines needed
 =========================  ==========================================================
-quarter row ``Q``          quarter ``8Q + 10``, half ``16Q + 21``, full ``32Q + 43``
+quarter row ``Q``          quarter ``8Q + 10`` before the first round, half
+                           ``16Q + 21`` and full ``32Q + 43`` before the last
+                           round of a block
 half row ``h``             half ``8h + 13``, full ``16h + 27``
 full row ``b``             full ``8b + 19``
 =========================  ==========================================================
@@ -299,6 +303,23 @@ hold is line 0. Predictors are kept for two block
 rows per level. The vector store keeps four full-level block rows, and full
 block row ``b`` starts only while ``b`` is below the readers' lowest block
 row plus four.
+
+Each direction holds its quarter window in two banks. One bank is searched
+while the next quarter block is read into the other, so that a block's rounds
+follow those of the previous block without a gap for the window. A bank holds
+twelve rows of the ten pixels that the current three offsets need, the last
+quarter word read for each row, and the eight reference rows. For each round
+every row takes the three pixels of the next offsets, one row per cycle and in
+step with the loads. The word is read from the quarter macro only when the
+new pixels leave the word kept for the row, which happens in about every
+other round, and the macro is otherwise left to the pyramid and to the
+filling bank.
+
+For the refinement levels each direction keeps the first two window rows of
+its next round, and queues of eight window rows and eight reference rows. A
+half round starts once four window rows and four reference rows are in,
+because the half macro delivers about one row every two cycles, and the
+engines take other rounds until then.
 
 The engine drains between stripes: a stripe's first beat is accepted only
 after the previous stripe's last fused beat has left. At a production height
@@ -356,6 +377,7 @@ unit                                 contents
 ``stream_egress``                    AXI4-Stream master
 ``search_core``                      groups the search units below
 ``search_window``                    window and reference registers, row broadcast
+``search_quarter_window`` (x2)       quarter window banks of one direction
 ``sad_engine`` (x15)                 eight absolute differences, adder tree, accumulator
 ``search_scheduler``                 rounds, levels, directions, fetch addresses
 ``vector_select``                    minimum tree, parabola fit, confidence
@@ -370,7 +392,11 @@ Search read channels. The search side reads the eight ring macros
 request valid and an 8-bit address from a flip-flop of the search side, and
 the 256-, 128- or 64-bit read data from the read-data register of the
 macro's buffer, two cycles after the request. Search requests have the
-highest priority at every ring macro and are never refused.
+highest priority at every ring macro and are never refused. After five
+search reads in a row on a half or quarter macro, the search starts no new
+row and no window fill there for one cycle, so that the pyramid, which holds
+one word, is served within the time of a word. First rows, which carry the
+propagation, and the row updates of a running quarter round do not wait.
 
 Line counts and holds. The buffers publish, per image and level, the number
 of lines of the stripe that are complete and readable. The search side
@@ -457,6 +483,15 @@ taken only by the odd line, 25 lines suffice, and the rate is the input's
 odd line, while ingress writes only to the odd macro. The access tables
 below assume it. The full rings have no margin: the search alone holds 46
 lines, and the warp's reach of 12 lines raises the mono ring to 48.
+
+The RTL differs from the model in two rules. The pyramid builder keeps the
+partial averages in the level ring's slot, as in the first row of the table,
+and the last round of a quarter block waits for the lines of its inner
+descendants where the model lets the children wait. Up to the end of a
+quarter row's inner half row the engines do 34 rounds for each of the
+eight quarter blocks, 2,176 cycles or 17 input lines, while the half ring
+admits 16 lines after the row's start. The input is held back in every
+quarter row, so the RTL's rate stays above the model's.
 
 The first inner child of a parent starts one round after the parent's last
 round in 58% of cases and two rounds after it in 18%. Another 11% wait
