@@ -343,8 +343,9 @@ module search_scheduler #(
     reg  [4:0]   full_row_slot_q;
 
     // the quarter pointer starts at row -1 (all ones), which with its inner children reads only quarter
-    // lines 0 and 1 and half line 0; a quarter row starts on its own lines, and the last round of each
-    // block waits for the lines of its inner descendants
+    // lines 0 and 1 and half line 0; a quarter row starts on its own lines, the last round of each block
+    // waits for the half lines of its inner children, and an inner half round for the full lines of its own
+    // inner children
     wire        quarter_row_above = &quarter_row_q;
     wire [12:0] quarter_need = {{2{quarter_row_above}}, quarter_row_q, 3'd0} + 13'd10;
     wire        quarter_lines_ready = quarter_all || {2'd0, quarter_done} >= quarter_need;
@@ -435,8 +436,8 @@ module search_scheduler #(
 
     // a quarter block's last round also waits until the outer full row that reads the half vectors its
     // children overwrite has taken them, until the store has room for its grandchildren, so that the chain
-    // of inner children is not held, and until the lines of its inner half and full descendants are
-    // complete, so that they never wait for lines
+    // of inner children is not held, and until the half lines of its inner children are complete, so that
+    // they never wait for lines
     reg  [7:0]   search_by [0:1];
     reg          search_above [0:1];
     reg          quarter_children_slot_free [0:1];
@@ -657,12 +658,10 @@ module search_scheduler #(
     // descendant lines of each bank's block; line counts only grow within a stripe, so the check may be a
     // cycle late
     reg  [12:0]  descendant_half_need [0:1];
-    reg  [12:0]  descendant_full_need [0:1];
 
     always @* begin
         for (n = 0; n < 2; n = n + 1) begin
             descendant_half_need[n] = {1'd0, block_by_q[n], 4'd0} + 13'd21;
-            descendant_full_need[n] = {block_by_q[n], 5'd0} + 13'd43;
         end
     end
 
@@ -671,9 +670,7 @@ module search_scheduler #(
             if (rst || stripe_start || (quarter_start && start_bank == n[0]))
                 descendant_lines_q[n] <= 1'b0;
             else
-                descendant_lines_q[n] <= (&block_by_q[n])
-                                         || ((half_all || {1'd0, half_done} >= descendant_half_need[n])
-                                             && (full_all || full_done >= descendant_full_need[n]));
+                descendant_lines_q[n] <= (&block_by_q[n]) || half_all || {1'd0, half_done} >= descendant_half_need[n];
         end
     end
 
@@ -1375,6 +1372,8 @@ module search_scheduler #(
     // round decisions: a quarter round is decided three cycles before its first load, which is when the
     // read for the wrap at that load must leave; other rounds may start in the cycle after
     reg          refine_candidate [0:1];
+    reg  [12:0]  grandchild_need [0:1];
+    reg          grandchild_lines [0:1];
     reg          refine_entry [0:1];
     reg  [1:0]   refine_class [0:1];
     reg          quarter_candidate [0:1];
@@ -1391,8 +1390,13 @@ module search_scheduler #(
         for (d = 0; d < 2; d = d + 1) begin
             refine_entry[d] = entry_issued_q[d][queue_head_q[d]] ? ~queue_head_q[d] : queue_head_q[d];
             head_pick = refine_entry[d];
+            // an inner half round waits for the full lines of its inner children, whose fetch follows its
+            // result at once; the next quarter block searches meanwhile
+            grandchild_need[d] = {entry_by[2*d+head_pick][8:0], 4'd0} + 13'd27;
+            grandchild_lines[d] = !entry_half[2*d+head_pick] || !entry_inner[2*d+head_pick] || (&entry_by[2*d+head_pick])
+                                  || full_all || full_done >= grandchild_need[d];
             refine_candidate[d] = queue_count_q[d] > {1'b0, entry_issued_q[d][queue_head_q[d]]}
-                                  && entry_first_q[d][head_pick] == 2'd2
+                                  && entry_first_q[d][head_pick] == 2'd2 && grandchild_lines[d]
                                   && entry_window_q[d][head_pick] >= (entry_half[2*d+head_pick] ? HALF_READY : 4'd1)
                                   && entry_refs_q[d][head_pick] >= (entry_half[2*d+head_pick] ? HALF_READY : 4'd1)
                                   && !(next_valid_q && next_kind_q != KIND_QUARTER && next_direction_q == d[0]);
