@@ -274,19 +274,21 @@ to the cycle in which the first window word of its first inner child is in
 the read-data register, both cycles included. Half row -1 has no inner
 children and is not counted.
 
-A half or full block row starts only when every line that it or its inner
-descendants can reach has arrived. A quarter row starts on its own lines, and
-the last round of each of its blocks waits for the lines of the block's inner
-descendants. An inner child therefore never waits for lines:
+An outer half or full block row starts only when every line that it or its
+inner descendants can reach has arrived. A quarter row starts on its own
+lines. The last round of a quarter block waits for the half lines of its inner
+half children, and the round of an inner half block waits for the full lines
+of its inner full children, while the next quarter block is searched. An inner
+child therefore never waits for lines once its parent has finished:
 
 =========================  ==========================================================
 block row                  lines needed
 =========================  ==========================================================
 quarter row ``Q``          quarter ``8Q + 10`` before the first round, half
-                           ``16Q + 21`` and full ``32Q + 43`` before the last
-                           round of a block
-half row ``h``             half ``8h + 13``, full ``16h + 27``
-full row ``b``             full ``8b + 19``
+                           ``16Q + 21`` before the last round of a block
+half row ``h``             half ``8h + 13`` (outer rows) and full ``16h + 27``
+                           before the round
+full row ``b``             full ``8b + 19`` (outer rows)
 =========================  ==========================================================
 
 Counts are clipped to the level's height. Quarter row -1 needs 2 quarter
@@ -486,8 +488,8 @@ lines, and the warp's reach of 12 lines raises the mono ring to 48.
 
 The RTL differs from the model in two rules. The pyramid builder keeps the
 partial averages in the level ring's slot, as in the first row of the table,
-and the last round of a quarter block waits for the lines of its inner
-descendants where the model lets the children wait. Up to the end of a
+and a parent's last round waits for the lines of its inner children where
+the model lets the children wait. Up to the end of a
 quarter row's inner half row the engines do 34 rounds for each of the
 eight quarter blocks, 2,176 cycles or 17 input lines, while the half ring
 admits 16 lines after the row's start. The input is held back in every

@@ -30,6 +30,7 @@ two quarter banks, 8-row queues                35.84         38.50     50.46
 kept word per quarter row                      35.85         36.98     49.62
 level macro left free after five reads         36.20         36.66     49.19
 half round starts with four rows               35.63         36.32     48.29
+inner half round waits for full lines          35.17         36.03     47.43
 =============================================  ============  ========  ==========
 
 The propagation figure stayed at 8 cycles in every step, and every bench run but the workload
@@ -39,9 +40,9 @@ They add about 6,800 flip-flops to ``search_core``: a generic Yosys synthesis of
 
 The rate is still missed. Up to the end of a quarter row's inner half row the engines do 34 rounds
 per quarter block, 2,176 cycles for the row, while the half ring, with the pyramid's partial sums in
-its slots, admits 16 lines (2,048 cycles) after the row's start. The first block also waits about
-110 cycles for its descendants' lines before its last round, and the engines lose about 13% of
-their cycles to rounds waiting for window rows and to jobs whose rows are not yet in. A trial that
-parked the waiting block and searched the next one in the other bank reached 35.47 in the unit bench
-but gave wrong vectors, because the vector select keeps one running minimum per direction; it was
-not kept.
+its slots, admits 16 lines (2,048 cycles) after the row's start. The engines also lose about 12%
+of their cycles to rounds waiting for window rows and to jobs whose rows are not yet in, most of
+them outer half jobs, which the single half macro of each image feeds at about one row every two
+cycles. A trial that parked a quarter block whose last round waited for lines, and searched the
+next block in the other bank, gave wrong vectors, because the vector select keeps one running
+minimum per direction; it was replaced by the wait at the inner half round.
