@@ -1249,10 +1249,11 @@ module search_scheduler #(
     reg  [9:0]   wrap_end [0:1];
     reg  [3:0]   wrap_word [0:1];
     reg  [5:0]   wrap_shift [0:1];
-    reg  [10:0]  wrap_before [0:1];
-    reg  [5:0]   before_start [0:1];
-    reg  [9:0]   before_end [0:1];
     reg          wrap_reuse [0:1];
+    reg          round_reuse_q [0:1];
+    reg          fill_reuse_q [0:1];
+    reg          decide_reuse [0:1];
+    reg          next_fill_reuse [0:1];
     reg  [5:0]   wrap_pick [0:1];
     reg  [10:0]  wrap_pixel;
     reg  [5:0]   wrap_clamped;
@@ -1262,6 +1263,38 @@ module search_scheduler #(
     reg          wrap_bank [0:1];
     reg  [7:0]   wrap_next_base [0:1];
     integer      p;
+
+    // word of the last of the three pixels that round k appends to a row of block column bx
+    function [3:0] wrap_word_of;
+        input [2:0] bx;
+        input [4:0] round;
+        reg   [10:0] column;
+        reg   [5:0]  start;
+        reg   [9:0]  last_bit;
+        begin
+            column = {5'd0, bx, 3'd0} + {{6{round[4]}}, round} + {{5{round[4]}}, round, 1'b0} - 11'd6;
+            if (column[10])
+                start = 6'd0;
+            else if (column > 11'd61)
+                start = 6'd61;
+            else
+                start = column[5:0];
+            last_bit = {1'b0, start, 3'd0} + {3'd0, start, 1'b0} + 10'd29;
+            wrap_word_of = last_bit[9:6];
+        end
+    endfunction
+
+    // a row keeps the word of the previous wrap, so a round whose new pixels end in that word reads
+    // nothing; the first wrap of a fill always reads. All wraps of a round share the answer, which is
+    // registered when the round is decided or the fill round begins
+    always @* begin
+        for (d = 0; d < 2; d = d + 1) begin
+            decide_reuse[d] = wrap_word_of(block_bx_q[active_bank_q[d]], {1'b0, set_round_q[d]})
+                              == wrap_word_of(block_bx_q[active_bank_q[d]], {1'b0, set_round_q[d]} - 5'd1);
+            next_fill_reuse[d] = wrap_word_of(block_bx_q[fill_bank_q], {2'b00, fill_round_q[d]} - 5'd4)
+                                 == wrap_word_of(block_bx_q[fill_bank_q], {2'b00, fill_round_q[d]} - 5'd5);
+        end
+    end
 
     // the wraps of a running block go before those of the filling one
     always @* begin
@@ -1290,17 +1323,9 @@ module search_scheduler #(
             wrap_end[d] = wrap_bits[d] + 10'd29;
             wrap_word[d] = wrap_end[d][9:6];
 
-            // the row keeps the word of the previous wrap; the first wrap of a fill always reads
-            wrap_before[d] = wrap_column[d] - 11'd3;
-            if (wrap_before[d][10])
-                before_start[d] = 6'd0;
-            else if (wrap_before[d] > 11'd61)
-                before_start[d] = 6'd61;
-            else
-                before_start[d] = wrap_before[d][5:0];
-            before_end[d] = {1'b0, before_start[d], 3'd0} + {3'd0, before_start[d], 1'b0} + 10'd29;
-            wrap_reuse[d] = wrap_round[d] != 5'b11011 && before_end[d][9:6] == wrap_word[d];
-            wrap_shift[d] = {wrap_bits[d][9:6] != before_end[d][9:6], wrap_bits[d][5:1]};
+            // the new pixels start in the kept word unless a new word was read and holds them all
+            wrap_reuse[d] = round_wrap[d] ? round_reuse_q[d] : fill_reuse_q[d];
+            wrap_shift[d] = {wrap_bits[d][9:6] == wrap_word[d] && !wrap_reuse[d], wrap_bits[d][5:1]};
             for (p = 0; p < 3; p = p + 1) begin
                 wrap_pixel = wrap_column[d] + p[10:0];
                 wrap_clamped = wrap_pixel[10] ? 6'd0 : (wrap_pixel > 11'd63) ? 6'd63 : wrap_pixel[5:0];
@@ -1730,7 +1755,7 @@ module search_scheduler #(
             // them against the loads
             if (!quarter_take[i] && stream_request[6+(1-i)] && !level_take[i] && quarter_run_q[i] < LEVEL_RUN
                 && !(round_wrap[i] && !wrap_reuse[i])
-                && !(decide && decide_kind == KIND_QUARTER && decide_direction == i[0])) begin
+                && !(quarter_candidate[i] && set_round_q[i] <= 4'd9)) begin
                 if (!used_extract[2*i]) begin
                     quarter_take[i] = 1'b1;
                     quarter_odd[i] = 1'b0;
@@ -2122,6 +2147,8 @@ module search_scheduler #(
                 set_state_q[d] <= SET_FREE;
                 fill_state_q[d] <= SET_FREE;
                 active_bank_q[d] <= 1'b0;
+                round_reuse_q[d] <= 1'b0;
+                fill_reuse_q[d] <= 1'b0;
                 fill_round_q[d] <= 3'd0;
                 fill_row_q[d] <= 4'd0;
                 wrap_done_q[d] <= 7'd0;
@@ -2138,6 +2165,7 @@ module search_scheduler #(
                     SET_FREE: begin
                         if (quarter_start) begin
                             fill_state_q[d] <= SET_FILL;
+                            fill_reuse_q[d] <= 1'b0;
                             fill_round_q[d] <= 3'd0;
                             fill_row_q[d] <= 4'd0;
                             wrap_done_q[d] <= 7'd0;
@@ -2147,8 +2175,10 @@ module search_scheduler #(
                     SET_FILL: begin
                         if (wrap_grant[d] && !round_wrap[d]) begin
                             fill_row_q[d] <= (fill_row_q[d] == 4'd11) ? 4'd0 : fill_row_q[d] + 4'd1;
-                            if (fill_row_q[d] == 4'd11)
+                            if (fill_row_q[d] == 4'd11) begin
                                 fill_round_q[d] <= fill_round_q[d] + 3'd1;
+                                fill_reuse_q[d] <= next_fill_reuse[d];
+                            end
                         end
                         if (wrap_arrive[d] && wrap_tag_bank_q[d][2] == fill_bank_q)
                             wrap_done_q[d] <= wrap_done_q[d] + 7'd1;
@@ -2178,6 +2208,7 @@ module search_scheduler #(
                         if (quarter_decided[d]) begin
                             set_round_q[d] <= set_round_q[d] + 4'd1;
                             wrap_round_q[d] <= set_round_q[d];
+                            round_reuse_q[d] <= decide_reuse[d];
                             if (set_round_q[d] != 4'd10)
                                 set_wait_q[d] <= 4'd12;
                         end else if (set_wait_q[d] != 4'd0 && wrap_grant[d]) begin
