@@ -37,7 +37,7 @@ sign-off holds off in the functional mode. The records of the runs that decided 
 * ``flow_fourth.rst``: every own stage on the fourth netlist
 * ``early_first.rst``: the first early sign-off run
 * ``ci_head.rst``: the CI pipeline on a clean clone
-* ``workload_rate.rst``: the sustained-workload rate, 40.52 to 36.03 cycles per block
+* ``workload_rate.rst``: the sustained-workload rate, 40.52 to 35.91 cycles per block
 
 ``floorplan.png`` shows the slice stage of the fourth netlist, with the slice columns beside the
 two walls, and ``placement.png`` its legalized placement.

@@ -31,12 +31,14 @@ kept word per quarter row                      35.85         36.98     49.62
 level macro left free after five reads         36.20         36.66     49.19
 half round starts with four rows               35.63         36.32     48.29
 inner half round waits for full lines          35.17         36.03     47.43
+reuse and reference guard from registers       35.19         35.91     47.35
 =============================================  ============  ========  ==========
 
 The propagation figure stayed at 8 cycles in every step, and every bench run but the workload
 passed. The changes are described in the specification (Throughput and schedule, Unit boundaries).
-They add about 6,800 flip-flops to ``search_core``: a generic Yosys synthesis of the unit gave
-81,486 cells with 17,177 flip-flops before and 92,128 cells with about 24,000 after.
+They add about 6,900 flip-flops to ``search_core``: a generic Yosys synthesis of the unit
+(``read_slang``, ``synth -flatten``) gave 81,486 cells with 17,177 flip-flops before and 92,238
+cells with 24,075 flip-flops after.
 
 The rate is still missed. Up to the end of a quarter row's inner half row the engines do 34 rounds
 per quarter block, 2,176 cycles for the row, while the half ring, with the pyramid's partial sums in

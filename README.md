@@ -45,9 +45,10 @@ synthesized exactly for it. Run records are in `runs/`.
 
 * Area. The guided filter, search window, scheduler and vector store are
   each several times their planned size (`runs/synth_first.rst`).
-* Throughput. The quarter windows take about 79 cycles per block to fill
-  and the half and full rings hold the input back, so the rate is 42 cycles
-  per block instead of 32.
+* Throughput. A quarter row's work up to the end of its inner half row
+  takes longer than the 16 lines that the half ring admits, so the input is
+  held back in every quarter row and the rate is 35.9 cycles per block
+  instead of 32 (`runs/workload_rate.rst`).
 * Setup timing. The worst placed paths start in the search scheduler and
   miss by 1.6 ns at SS.
 * Mutants do not run (see `signoff/pending`).
