@@ -23,13 +23,12 @@ module search_quarter_window (
     genvar i;
     genvar k;
 
-    // two banks: one is searched while the next block fills the other; each holds twelve rotating rows of
-    // ten pixels and the last word read for the row, and eight rotating reference rows
+    // two banks of twelve rotating rows (ten pixels and the row's last word) and eight reference rows
     wire [1967:0] bank_rows [0:1];
     wire [639:0]  bank_refs [0:1];
 
-    // the three new pixels of a row come from its kept word and the word read now; when they lie in the
-    // kept word alone, nothing is read and the kept word is used again
+    // new pixels from the kept word and the word read now, or from the kept word alone when no word
+    // was read
     wire [163:0]  head = wrap_bank ? bank_rows[1][163:0] : bank_rows[0][163:0];
     wire [63:0]   kept = head[163:100];
     wire [63:0]   next = reuse ? kept : word;
@@ -141,7 +140,7 @@ module search_quarter_window (
         end
     endgenerate
 
-    // the searched bank: rows 0 to 4 from the head, and the reference head
+    // taps of the searched bank
     generate
         for (k = 0; k < 5; k = k + 1) begin : tap
             assign rows[100*k +: 100] = read_bank ? bank_rows[1][164*k +: 100] : bank_rows[0][164*k +: 100];
