@@ -36,9 +36,17 @@ reuse and reference guard from registers       35.19         35.91     47.35
 
 The propagation figure stayed at 8 cycles in every step, and every bench run but the workload
 passed. The changes are described in the specification (Throughput and schedule, Unit boundaries).
-They add about 6,900 flip-flops to ``search_core``: a generic Yosys synthesis of the unit
-(``read_slang``, ``synth -flatten``) gave 81,486 cells with 17,177 flip-flops before and 92,238
-cells with 24,075 flip-flops after.
+They add about 6,900 flip-flops to ``search_core``. Synthesis in OpenROAD-flow-scripts with the
+flow's settings gave:
+
+=====================================  ===========  ==========
+netlist                                before       after
+=====================================  ===========  ==========
+``search_core`` cells                  65,272       82,735
+``search_core`` area (um2)             9,704        12,428
+``search_core`` flip-flops             15,915       22,818
+``luma_fusion`` cells                  154,324      171,460
+=====================================  ===========  ==========
 
 The rate is still missed. Up to the end of a quarter row's inner half row the engines do 34 rounds
 per quarter block, 2,176 cycles for the row, while the half ring, with the pyramid's partial sums in
