@@ -46,12 +46,14 @@ module search_scheduler #(
     output reg  [2*REF_DEPTH-1:0]    ref_write,
     output reg  [1:0]    ref_even,
     output reg  [1:0]    ref_odd,
-    output reg  [1:0]    level_rotate,
-    output reg  [9:0]    level_shift,
+    output reg  [3:0]    level_rotate,
+    output reg  [1:0]    level_wrap_bank,
+    output reg  [1:0]    level_read_bank,
+    output reg  [1:0]    level_reuse,
+    output reg  [11:0]   level_shift,
     output reg  [17:0]   level_pick,
-    output reg  [1:0]    level_ref_rotate,
-    output reg  [1:0]    level_ref_load,
-    output reg  [1:0]    level_ref_keep,
+    output reg  [3:0]    level_ref_rotate,
+    output reg  [3:0]    level_ref_load,
     output reg  [1:0]    level_ref_even,
     output reg  [1:0]    level_ref_odd,
 
@@ -148,6 +150,7 @@ module search_scheduler #(
     localparam SET_FREE   = 2'd0;
     localparam SET_FILL   = 2'd1;
     localparam SET_ROUNDS = 2'd2;
+    localparam SET_FILLED = 2'd3;
 
     localparam CLASS_INNER_FULL = 2'd0;
     localparam CLASS_INNER_HALF = 2'd1;
@@ -160,9 +163,10 @@ module search_scheduler #(
     localparam STREAM_QUARTER = 2'd3;
     localparam [5:0] STREAM_ORDER = {STREAM_WINDOW, STREAM_REF, STREAM_FIRST};
 
-    // a half round starts with two window and reference rows in, because the single half macro
-    // delivers its rows at about one every two cycles; the round stalls if a row is still missing
-    localparam [3:0] HALF_READY = 4'd2;
+    // a half round starts with four window and reference rows in, because the single half macro
+    // delivers its rows at about one every two cycles; until then other rounds use the engines, and the
+    // round stalls if a row is still missing
+    localparam [3:0] HALF_READY = 4'd4;
 
     localparam W = WINDOW_DEPTH;
     localparam R = REF_DEPTH;
@@ -339,14 +343,12 @@ module search_scheduler #(
     reg  [4:0]   full_row_slot_q;
 
     // the quarter pointer starts at row -1 (all ones), which with its inner children reads only quarter
-    // lines 0 and 1 and half line 0
+    // lines 0 and 1 and half line 0; a quarter row starts on its own lines, the last round of each block
+    // waits for the half lines of its inner children, and an inner half round for the full lines of its own
+    // inner children
     wire        quarter_row_above = &quarter_row_q;
     wire [12:0] quarter_need = {{2{quarter_row_above}}, quarter_row_q, 3'd0} + 13'd10;
-    wire [12:0] quarter_half_need = quarter_row_above ? 13'd0 : {1'd0, quarter_row_q, 4'd0} + 13'd21;
-    wire [12:0] quarter_full_need = quarter_row_above ? 13'd0 : {quarter_row_q, 5'd0} + 13'd43;
-    wire        quarter_lines_ready = (quarter_all || {2'd0, quarter_done} >= quarter_need)
-                                      && (half_all || {1'd0, half_done} >= quarter_half_need)
-                                      && (full_all || full_done >= quarter_full_need);
+    wire        quarter_lines_ready = quarter_all || {2'd0, quarter_done} >= quarter_need;
     wire        quarter_slot_free = quarter_row_above || (quarter_row_q == 8'd0) || (half_row_q >= half_rows)
                                     || (half_row_q > {quarter_row_q, 1'b0} - 9'd2);
     wire        quarter_pending = active_q && (quarter_row_above || quarter_row_q < quarter_rows);
@@ -406,8 +408,12 @@ module search_scheduler #(
     reg  [4:0]   outer_slot_q;
     reg  [1:0]   half_jobs_q [0:1];
 
-    // quarter windows go FREE, FILL, ROUNDS
+    // quarter windows: each direction searches one bank (FREE, ROUNDS) while the next block fills the
+    // other (FREE, FILL, FILLED); blocks take the two banks in turn
     reg  [1:0]   set_state_q [0:1];
+    reg  [1:0]   fill_state_q [0:1];
+    reg          active_bank_q [0:1];
+    reg          fill_bank_q;
     reg  [3:0]   set_refs_q [0:1];
     reg  [3:0]   set_round_q [0:1];
     reg  [3:0]   set_wait_q [0:1];
@@ -415,17 +421,10 @@ module search_scheduler #(
     reg  [2:0]   fill_round_q [0:1];
     reg  [3:0]   fill_row_q [0:1];
     reg  [6:0]   wrap_done_q [0:1];
-    reg  [2:0]   block_bx_q;
-    reg  [7:0]   block_by_q;
-    reg  [4:0]   block_slot_q;
-
-    // a quarter block's last round also waits until the outer full row that reads the half vectors its
-    // children overwrite has taken them
-    wire         block_above = &block_by_q;
-    wire         quarter_children_slot_free = block_above || (full_row_q >= full_rows)
-                                              || (full_row_q > {block_by_q, 2'b00});
-
-    // and until the store has room for its grandchildren, so that the chain of inner children is not held
+    wire [2:0]   block_bx_q [0:1];
+    wire [7:0]   block_by_q [0:1];
+    wire [4:0]   block_slot_q [0:1];
+    reg          descendant_lines_q [0:1];
 
     // the store's room, a cycle late (it only grows within a stripe)
     always @(posedge clk) begin
@@ -434,7 +433,28 @@ module search_scheduler #(
         else
             store_limit <= vec_hold + STORE_ROWS[9:0];
     end
-    wire         quarter_grandchildren_room = block_above || {block_by_q, 2'b11} < store_limit;
+
+    // a quarter block's last round also waits until the outer full row that reads the half vectors its
+    // children overwrite has taken them, until the store has room for its grandchildren, so that the chain
+    // of inner children is not held, and until the half lines of its inner children are complete, so that
+    // they never wait for lines
+    reg  [7:0]   search_by [0:1];
+    reg          search_above [0:1];
+    reg          quarter_children_slot_free [0:1];
+    reg          quarter_grandchildren_room [0:1];
+    reg          descendant_lines [0:1];
+    wire         fill_above = &block_by_q[fill_bank_q];
+
+    always @* begin
+        for (d = 0; d < 2; d = d + 1) begin
+            search_by[d] = block_by_q[active_bank_q[d]];
+            search_above[d] = &search_by[d];
+            quarter_children_slot_free[d] = search_above[d] || (full_row_q >= full_rows)
+                                            || (full_row_q > {search_by[d], 2'b00});
+            quarter_grandchildren_room[d] = search_above[d] || {search_by[d], 2'b11} < store_limit;
+            descendant_lines[d] = descendant_lines_q[active_bank_q[d]];
+        end
+    end
 
     assign room_limit = store_limit;
 
@@ -548,8 +568,9 @@ module search_scheduler #(
                                  || (pend_blocked[d] && !outer_half_q[d]))
                              && !(outer_half_q[d] && !({outer_by_q[d][8:0], 1'b1} < store_limit))
                              && pend_half_q[d] == 2'd0 && !parent_open_q[d]
-                             && !(set_state_q[d] == SET_ROUNDS && set_round_q[d] == 4'd10 && quarter_children_slot_free
-                                  && !pend_blocked[d] && quarter_grandchildren_room)
+                             && !(set_state_q[d] == SET_ROUNDS && set_round_q[d] == 4'd10
+                                  && quarter_children_slot_free[d] && !pend_blocked[d]
+                                  && quarter_grandchildren_room[d] && descendant_lines[d])
                              && !(result_valid && result_kind != KIND_FULL && result_direction == d[0]);
         end
 
@@ -627,8 +648,31 @@ module search_scheduler #(
     wire outer_free = !outer_valid_q[0] && !outer_valid_q[1];
     wire half_start = outer_free && half_ready && !result_quarter && !full_ready;
     wire full_start = outer_free && full_ready;
-    wire quarter_sets_free = set_state_q[0] == SET_FREE && set_state_q[1] == SET_FREE;
+    // a block starts in the bank that no direction searches, once the previous block has left its fill
+    wire start_bank = ~fill_bank_q;
+    wire quarter_sets_free = fill_state_q[0] == SET_FREE && fill_state_q[1] == SET_FREE
+                             && !(set_state_q[0] == SET_ROUNDS && active_bank_q[0] == start_bank)
+                             && !(set_state_q[1] == SET_ROUNDS && active_bank_q[1] == start_bank);
     wire quarter_start = quarter_sets_free && quarter_pending && quarter_lines_ready && quarter_slot_free && !result_quarter;
+
+    // descendant lines of each bank's block; line counts only grow within a stripe, so the check may be a
+    // cycle late
+    reg  [12:0]  descendant_half_need [0:1];
+
+    always @* begin
+        for (n = 0; n < 2; n = n + 1) begin
+            descendant_half_need[n] = {1'd0, block_by_q[n], 4'd0} + 13'd21;
+        end
+    end
+
+    always @(posedge clk) begin
+        for (n = 0; n < 2; n = n + 1) begin
+            if (rst || stripe_start || (quarter_start && start_bank == n[0]))
+                descendant_lines_q[n] <= 1'b0;
+            else
+                descendant_lines_q[n] <= (&block_by_q[n]) || half_all || {1'd0, half_done} >= descendant_half_need[n];
+        end
+    end
 
     assign quarter_read_slot = ~half_row_q[1];
     assign quarter_read_next = half_start && half_col_q[0];
@@ -1053,12 +1097,12 @@ module search_scheduler #(
     reg          start_pick;
     wire [3:0]   quarter_ref_word;
     wire [5:0]   quarter_ref_rotate;
-    reg  [7:0]   wrap_base_q [0:1];
-    reg  [7:0]   quarter_window_base_q;
-    reg  [3:0]   quarter_top_q;
-    reg  [3:0]   quarter_bottom_q;
+    reg  [7:0]   wrap_base_q [0:1][0:1];
+    wire [7:0]   quarter_window_base_q [0:1];
+    wire [3:0]   quarter_top_q [0:1];
+    wire [3:0]   quarter_bottom_q [0:1];
 
-    wire [9:0]   quarter_ref_bits = {1'd0, block_bx_q, 6'd0} + {3'd0, block_bx_q, 4'd0};
+    wire [9:0]   quarter_ref_bits = {1'd0, block_bx_q[fill_bank_q], 6'd0} + {3'd0, block_bx_q[fill_bank_q], 4'd0};
     wire [9:0]   quarter_start_bits = {1'd0, quarter_col_q, 6'd0} + {3'd0, quarter_col_q, 4'd0};
     assign quarter_ref_word = quarter_start_bits[9:6];
     assign quarter_ref_rotate = {2'd0, quarter_ref_bits[5:2]};
@@ -1172,7 +1216,7 @@ module search_scheduler #(
             always @(posedge clk) begin
                 if (stream_start[gs] || stream_grant[gs]) begin
                     row_q <= row_now + {2'd0, stream_grant[gs] && second};
-                    if (stream_grant[gs] && second && !block_above)
+                    if (stream_grant[gs] && second && !fill_above)
                         base_q <= (base_now == 8'd240) ? 8'd0 : base_now + 8'd10;
                     else
                         base_q <= base_now;
@@ -1204,28 +1248,70 @@ module search_scheduler #(
     reg  [9:0]   wrap_bits [0:1];
     reg  [9:0]   wrap_end [0:1];
     reg  [3:0]   wrap_word [0:1];
-    reg          wrap_straddle [0:1];
-    reg  [6:0]   wrap_align [0:1];
-    reg  [4:0]   wrap_shift [0:1];
+    reg  [5:0]   wrap_shift [0:1];
+    reg          wrap_reuse [0:1];
+    reg          round_reuse_q [0:1];
+    reg          fill_reuse_q [0:1];
+    reg          decide_reuse [0:1];
+    reg          next_fill_reuse [0:1];
     reg  [5:0]   wrap_pick [0:1];
     reg  [10:0]  wrap_pixel;
     reg  [5:0]   wrap_clamped;
     reg          wrap_request [0:1];
+    reg          round_wrap [0:1];
+    reg          fill_wrap [0:1];
+    reg          wrap_bank [0:1];
     reg  [7:0]   wrap_next_base [0:1];
     integer      p;
 
+    // word of the last of the three pixels that round k appends to a row of block column bx
+    function [3:0] wrap_word_of;
+        input [2:0] bx;
+        input [4:0] round;
+        reg   [10:0] column;
+        reg   [5:0]  start;
+        reg   [9:0]  last_bit;
+        begin
+            column = {5'd0, bx, 3'd0} + {{6{round[4]}}, round} + {{5{round[4]}}, round, 1'b0} - 11'd6;
+            if (column[10])
+                start = 6'd0;
+            else if (column > 11'd61)
+                start = 6'd61;
+            else
+                start = column[5:0];
+            last_bit = {1'b0, start, 3'd0} + {3'd0, start, 1'b0} + 10'd29;
+            wrap_word_of = last_bit[9:6];
+        end
+    endfunction
+
+    // a row keeps the word of the previous wrap, so a round whose new pixels end in that word reads
+    // nothing; the first wrap of a fill always reads. All wraps of a round share the answer, which is
+    // registered when the round is decided or the fill round begins
     always @* begin
         for (d = 0; d < 2; d = d + 1) begin
-            if (set_state_q[d] == SET_FILL) begin
-                wrap_round[d] = {2'b00, fill_round_q[d]} - 5'd5;
-                wrap_row[d] = fill_row_q[d];
-                wrap_request[d] = fill_round_q[d] != 3'd5;
-            end else begin
+            decide_reuse[d] = wrap_word_of(block_bx_q[active_bank_q[d]], {1'b0, set_round_q[d]})
+                              == wrap_word_of(block_bx_q[active_bank_q[d]], {1'b0, set_round_q[d]} - 5'd1);
+            next_fill_reuse[d] = wrap_word_of(block_bx_q[fill_bank_q], {2'b00, fill_round_q[d]} - 5'd4)
+                                 == wrap_word_of(block_bx_q[fill_bank_q], {2'b00, fill_round_q[d]} - 5'd5);
+        end
+    end
+
+    // the wraps of a running block go before those of the filling one
+    always @* begin
+        for (d = 0; d < 2; d = d + 1) begin
+            round_wrap[d] = set_state_q[d] == SET_ROUNDS && set_wait_q[d] != 4'd0;
+            fill_wrap[d] = fill_state_q[d] == SET_FILL && fill_round_q[d] != 3'd5;
+            wrap_request[d] = round_wrap[d] || fill_wrap[d];
+            if (round_wrap[d]) begin
+                wrap_bank[d] = active_bank_q[d];
                 wrap_round[d] = {1'b0, wrap_round_q[d]};
                 wrap_row[d] = 4'd12 - set_wait_q[d];
-                wrap_request[d] = set_state_q[d] == SET_ROUNDS && set_wait_q[d] != 4'd0;
+            end else begin
+                wrap_bank[d] = fill_bank_q;
+                wrap_round[d] = {2'b00, fill_round_q[d]} - 5'd5;
+                wrap_row[d] = fill_row_q[d];
             end
-            wrap_column[d] = {5'd0, block_bx_q, 3'd0} + {{6{wrap_round[d][4]}}, wrap_round[d]}
+            wrap_column[d] = {5'd0, block_bx_q[wrap_bank[d]], 3'd0} + {{6{wrap_round[d][4]}}, wrap_round[d]}
                            + {{5{wrap_round[d][4]}}, wrap_round[d], 1'b0} - 11'd6;
             if (wrap_column[d][10])
                 wrap_start[d] = 6'd0;
@@ -1236,9 +1322,10 @@ module search_scheduler #(
             wrap_bits[d] = {1'b0, wrap_start[d], 3'd0} + {3'd0, wrap_start[d], 1'b0};
             wrap_end[d] = wrap_bits[d] + 10'd29;
             wrap_word[d] = wrap_end[d][9:6];
-            wrap_straddle[d] = wrap_bits[d][9:6] != wrap_word[d];
-            wrap_align[d] = wrap_straddle[d] ? {1'b0, wrap_bits[d][5:0]} - 7'd36 : {1'b0, wrap_bits[d][5:0]} + 7'd28;
-            wrap_shift[d] = wrap_align[d][5:1];
+
+            // the new pixels start in the kept word unless a new word was read and holds them all
+            wrap_reuse[d] = round_wrap[d] ? round_reuse_q[d] : fill_reuse_q[d];
+            wrap_shift[d] = {wrap_bits[d][9:6] == wrap_word[d] && !wrap_reuse[d], wrap_bits[d][5:1]};
             for (p = 0; p < 3; p = p + 1) begin
                 wrap_pixel = wrap_column[d] + p[10:0];
                 wrap_clamped = wrap_pixel[10] ? 6'd0 : (wrap_pixel > 11'd63) ? 6'd63 : wrap_pixel[5:0];
@@ -1246,11 +1333,11 @@ module search_scheduler #(
             end
             // ring address of the next row: rows above the stripe read line 0, rows below it the last line
             if (wrap_row[d] == 4'd11)
-                wrap_next_base[d] = quarter_window_base_q;
-            else if (wrap_row[d] < quarter_top_q || wrap_row[d] >= quarter_bottom_q)
-                wrap_next_base[d] = wrap_base_q[d];
+                wrap_next_base[d] = quarter_window_base_q[wrap_bank[d]];
+            else if (wrap_row[d] < quarter_top_q[wrap_bank[d]] || wrap_row[d] >= quarter_bottom_q[wrap_bank[d]])
+                wrap_next_base[d] = wrap_base_q[d][wrap_bank[d]];
             else
-                wrap_next_base[d] = (wrap_base_q[d] == 8'd240) ? 8'd0 : wrap_base_q[d] + 8'd10;
+                wrap_next_base[d] = (wrap_base_q[d][wrap_bank[d]] == 8'd240) ? 8'd0 : wrap_base_q[d][wrap_bank[d]] + 8'd10;
         end
     end
 
@@ -1269,28 +1356,49 @@ module search_scheduler #(
         quarter_above = (quarter_eighth[4:0] >= 5'd2) ? quarter_eighth[4:0] - 5'd2 : quarter_eighth[4:0] + 5'd23;
     end
 
-    wire block_clk;
+    genvar gb;
+    generate
+        for (gb = 0; gb < 2; gb = gb + 1) begin : block
+            wire block_clk;
 
-    clock_gate u_block_gate (
-        .clk         (clk),
-        .enable      (quarter_start | rst),
-        .test_enable (scan_enable),
-        .gated_clk   (block_clk)
-    );
+            clock_gate u_block_gate (
+                .clk         (clk),
+                .enable      ((quarter_start && start_bank == gb) | rst),
+                .test_enable (scan_enable),
+                .gated_clk   (block_clk)
+            );
 
-    always @(posedge block_clk) begin
-        block_bx_q <= quarter_col_q;
-        block_by_q <= quarter_row_q;
-        block_slot_q <= quarter_row_slot_q;
-        quarter_window_base_q <= (quarter_row_q == 8'd0 || quarter_row_above) ? 8'd0
+            reg  [2:0] bx_q;
+            reg  [7:0] by_q;
+            reg  [4:0] slot_q;
+            reg  [7:0] window_base_q;
+            reg  [3:0] top_q;
+            reg  [3:0] bottom_q;
+
+            always @(posedge block_clk) begin
+                bx_q <= quarter_col_q;
+                by_q <= quarter_row_q;
+                slot_q <= quarter_row_slot_q;
+                window_base_q <= (quarter_row_q == 8'd0 || quarter_row_above) ? 8'd0
                                  : {quarter_above, 3'b000} + {2'b00, quarter_above, 1'b0};
-        quarter_top_q <= quarter_row_above ? 4'd10 : (quarter_row_q == 8'd0) ? 4'd2 : 4'd0;
-        quarter_bottom_q <= (quarter_row_q == quarter_rows - 8'd1) ? 4'd9 : 4'd15;
-    end
+                top_q <= quarter_row_above ? 4'd10 : (quarter_row_q == 8'd0) ? 4'd2 : 4'd0;
+                bottom_q <= (quarter_row_q == quarter_rows - 8'd1) ? 4'd9 : 4'd15;
+            end
+
+            assign block_bx_q[gb] = bx_q;
+            assign block_by_q[gb] = by_q;
+            assign block_slot_q[gb] = slot_q;
+            assign quarter_window_base_q[gb] = window_base_q;
+            assign quarter_top_q[gb] = top_q;
+            assign quarter_bottom_q[gb] = bottom_q;
+        end
+    endgenerate
 
     // round decisions: a quarter round is decided three cycles before its first load, which is when the
     // read for the wrap at that load must leave; other rounds may start in the cycle after
     reg          refine_candidate [0:1];
+    reg  [12:0]  grandchild_need [0:1];
+    reg          grandchild_lines [0:1];
     reg          refine_entry [0:1];
     reg  [1:0]   refine_class [0:1];
     reg          quarter_candidate [0:1];
@@ -1307,21 +1415,28 @@ module search_scheduler #(
         for (d = 0; d < 2; d = d + 1) begin
             refine_entry[d] = entry_issued_q[d][queue_head_q[d]] ? ~queue_head_q[d] : queue_head_q[d];
             head_pick = refine_entry[d];
+            // an inner half round waits for the full lines of its inner children, whose fetch follows its
+            // result at once; the next quarter block searches meanwhile
+            grandchild_need[d] = {entry_by[2*d+head_pick][8:0], 4'd0} + 13'd27;
+            grandchild_lines[d] = !entry_half[2*d+head_pick] || !entry_inner[2*d+head_pick] || (&entry_by[2*d+head_pick])
+                                  || full_all || full_done >= grandchild_need[d];
             refine_candidate[d] = queue_count_q[d] > {1'b0, entry_issued_q[d][queue_head_q[d]]}
-                                  && entry_first_q[d][head_pick] == 2'd2
+                                  && entry_first_q[d][head_pick] == 2'd2 && grandchild_lines[d]
                                   && entry_window_q[d][head_pick] >= (entry_half[2*d+head_pick] ? HALF_READY : 4'd1)
                                   && entry_refs_q[d][head_pick] >= (entry_half[2*d+head_pick] ? HALF_READY : 4'd1)
                                   && !(next_valid_q && next_kind_q != KIND_QUARTER && next_direction_q == d[0]);
             refine_class[d] = !entry_inner[2*d+head_pick] ? CLASS_OUTER
                               : entry_half[2*d+head_pick] ? CLASS_INNER_HALF : CLASS_INNER_FULL;
             quarter_candidate[d] = set_state_q[d] == SET_ROUNDS && set_round_q[d] <= 4'd10 && set_wait_q[d] == 4'd0
-                                   && (d == 0 || set_round_q[1] < set_round_q[0] || set_round_q[0] == 4'd11)
+                                   && (d == 0 || set_state_q[0] != SET_ROUNDS || active_bank_q[0] != active_bank_q[1]
+                                       || set_round_q[1] < set_round_q[0] || set_round_q[0] == 4'd11)
                                    && !(next_valid_q && next_kind_q == KIND_QUARTER)
                                    && !(set_round_q[d] == 4'd10
                                         && (not_started[d] || first_owned_q[d] || stream_busy[d] || parent_open_q[d]
                                             || source_valid
                                             || pend_half_q[d] != 2'd0 || pend_full_q[d] != 2'd0 || pend_later_q[d] != 2'd0
-                                            || !quarter_children_slot_free || !quarter_grandchildren_room));
+                                            || !quarter_children_slot_free[d] || !quarter_grandchildren_room[d]
+                                            || !descendant_lines[d]));
         end
         // a running round must finish its loads before the decided one starts
         if (!current_valid_q)
@@ -1346,7 +1461,8 @@ module search_scheduler #(
                  && (current_settled || (!decide_quarter && current_loads_q >= 4'd4));
         decide_kind = KIND_FULL;
         decide_direction = 1'b0;
-        if (quarter_candidate[0] && best_class == CLASS_QUARTER) begin
+        if (quarter_candidate[0] && best_class == CLASS_QUARTER
+            && !(quarter_candidate[1] && active_bank_q[0] != active_bank_q[1])) begin
             decide_kind = KIND_QUARTER;
             decide_direction = 1'b0;
         end else if (quarter_candidate[1] && best_class == CLASS_QUARTER) begin
@@ -1428,9 +1544,9 @@ module search_scheduler #(
         current_index_q <= (next_kind_q == KIND_QUARTER) ? next_index_q : 4'd0;
         current_entry_q <= begin_entry;
         if (next_kind_q == KIND_QUARTER) begin
-            current_bx_q <= {2'd0, block_bx_q};
-            current_by_q <= {{2{block_above}}, block_by_q};
-            current_slot_q <= block_slot_q;
+            current_bx_q <= {2'd0, block_bx_q[active_bank_q[next_direction_q]]};
+            current_by_q <= {{2{search_above[next_direction_q]}}, search_by[next_direction_q]};
+            current_slot_q <= block_slot_q[active_bank_q[next_direction_q]];
             current_px_q <= 8'd0;
             current_py_q <= 5'd0;
         end else begin
@@ -1525,6 +1641,13 @@ module search_scheduler #(
     reg          quarter_locked_q [0:1];
     reg          quarter_odd_q [0:1];
 
+    // a level macro that the search has read for LEVEL_RUN cycles in a row starts no new row or fill wrap
+    // for a cycle, because the pyramid keeps only one word in hand and must be served within a word time;
+    // first rows, which carry the propagation, and the wraps of a running round never wait
+    localparam [2:0] LEVEL_RUN = 3'd5;
+    reg  [2:0]   half_run_q [0:1];
+    reg  [2:0]   quarter_run_q [0:1];
+
     reg          used_full [0:3];
     reg          used_extract [0:3];
     reg  [1:0]   full_kind [0:3];
@@ -1592,7 +1715,8 @@ module search_scheduler #(
                 grant_sid = (grant_kind == STREAM_REF) ? 3'd4 + (1 - i) : {grant_kind, 1'b0} + i;
                 if (stream_request[grant_sid] && !stream_grant[grant_sid] && !stream_merge[grant_sid]) begin
                     if (stream_half[grant_sid]) begin
-                        if (!level_take[i] && !quarter_take[i] && !level_locked_q[i]) begin
+                        if (!level_take[i] && !quarter_take[i] && !level_locked_q[i]
+                            && (half_run_q[i] < LEVEL_RUN || grant_kind == STREAM_FIRST)) begin
                             if (!used_extract[2*i]) begin
                                 target = 1'b0;
                                 level_take[i] = 1'b1;
@@ -1626,9 +1750,12 @@ module search_scheduler #(
                 end
             end
 
-            // quarter references and wraps on the quarter macro
-            if (!quarter_take[i] && stream_request[6+(1-i)] && !level_take[i]
-                && !(set_state_q[i] == SET_ROUNDS && wrap_request[i])) begin
+            // quarter references and wraps on the quarter macro; a reference of the filling block must not
+            // start when the running block's wraps are about to start, because its second word would delay
+            // them against the loads
+            if (!quarter_take[i] && stream_request[6+(1-i)] && !level_take[i] && quarter_run_q[i] < LEVEL_RUN
+                && !(round_wrap[i] && !wrap_reuse[i])
+                && !(quarter_candidate[i] && set_round_q[i] <= 4'd9)) begin
                 if (!used_extract[2*i]) begin
                     quarter_take[i] = 1'b1;
                     quarter_odd[i] = 1'b0;
@@ -1641,7 +1768,8 @@ module search_scheduler #(
                     stream_grant[6+(1-i)] = 1'b1;
                 end
             end
-            wrap_grant[i] = wrap_request[i] && !quarter_take[i];
+            wrap_grant[i] = wrap_request[i]
+                            && (wrap_reuse[i] || (!quarter_take[i] && (round_wrap[i] || quarter_run_q[i] < LEVEL_RUN)));
         end
     end
 
@@ -1674,8 +1802,10 @@ module search_scheduler #(
     reg          tag_prop_q [0:3][0:2];
     reg  [4:0]   tag_source_q [0:3];
     reg          wrap_tag_valid_q [0:1][0:2];
-    reg  [4:0]   wrap_tag_shift_q [0:1][0:2];
+    reg  [5:0]   wrap_tag_shift_q [0:1][0:2];
+    reg          wrap_tag_reuse_q [0:1][0:2];
     reg  [5:0]   wrap_tag_pick_q [0:1][0:2];
+    reg          wrap_tag_bank_q [0:1][0:2];
 
     reg          tag_valid [0:3];
     reg  [1:0]   tag_kind [0:3];
@@ -1739,6 +1869,8 @@ module search_scheduler #(
             for (i = 0; i < 2; i = i + 1) begin
                 rd_half_valid[i] <= 1'b0;
                 rd_quarter_valid[i] <= 1'b0;
+                half_run_q[i] <= 3'd0;
+                quarter_run_q[i] <= 3'd0;
                 level_locked_q[i] <= 1'b0;
                 quarter_locked_q[i] <= 1'b0;
                 for (s = 0; s < 3; s = s + 1)
@@ -1757,7 +1889,15 @@ module search_scheduler #(
                     wrap_tag_valid_q[i][s] <= wrap_tag_valid_q[i][s-1];
                 wrap_tag_valid_q[i][0] <= wrap_grant[i];
                 rd_half_valid[i] <= level_take[i];
-                rd_quarter_valid[i] <= quarter_take[i] || wrap_grant[i];
+                rd_quarter_valid[i] <= quarter_take[i] || (wrap_grant[i] && !wrap_reuse[i]);
+                if (!level_take[i])
+                    half_run_q[i] <= 3'd0;
+                else if (half_run_q[i] != 3'd7)
+                    half_run_q[i] <= half_run_q[i] + 3'd1;
+                if (!(quarter_take[i] || (wrap_grant[i] && !wrap_reuse[i])))
+                    quarter_run_q[i] <= 3'd0;
+                else if (quarter_run_q[i] != 3'd7)
+                    quarter_run_q[i] <= quarter_run_q[i] + 3'd1;
                 level_locked_q[i] <= level_take[i] && tag_capture[2*i+level_odd[i]];
                 quarter_locked_q[i] <= quarter_take[i] && tag_capture[2*i+quarter_odd[i]];
             end
@@ -1800,13 +1940,18 @@ module search_scheduler #(
             level_odd_q[i] <= level_odd[i];
             quarter_odd_q[i] <= quarter_odd[i];
             rd_half_addr[8*i +: 8] <= half_address[i];
-            rd_quarter_addr[8*i +: 8] <= quarter_take[i] ? stream_address[6+(1-i)] : wrap_base_q[i] + {4'd0, wrap_word[i]};
+            rd_quarter_addr[8*i +: 8] <= quarter_take[i] ? stream_address[6+(1-i)]
+                                                         : wrap_base_q[i][wrap_bank[i]] + {4'd0, wrap_word[i]};
             for (s = 1; s < 3; s = s + 1) begin
                 wrap_tag_shift_q[i][s] <= wrap_tag_shift_q[i][s-1];
                 wrap_tag_pick_q[i][s] <= wrap_tag_pick_q[i][s-1];
+                wrap_tag_bank_q[i][s] <= wrap_tag_bank_q[i][s-1];
+                wrap_tag_reuse_q[i][s] <= wrap_tag_reuse_q[i][s-1];
             end
             wrap_tag_shift_q[i][0] <= wrap_shift[i];
             wrap_tag_pick_q[i][0] <= wrap_pick[i];
+            wrap_tag_bank_q[i][0] <= wrap_bank[i];
+            wrap_tag_reuse_q[i][0] <= wrap_reuse[i];
         end
     end
 
@@ -1832,10 +1977,12 @@ module search_scheduler #(
         window_odd = 2'd0;
         ref_even = 2'd0;
         ref_odd = 2'd0;
-        level_ref_load = 2'd0;
+        level_ref_load = 4'd0;
+        level_wrap_bank = 2'd0;
         level_ref_even = 2'd0;
         level_ref_odd = 2'd0;
-        level_shift = 10'd0;
+        level_shift = 12'd0;
+        level_reuse = 2'd0;
         level_pick = 18'd0;
         for (d = 0; d < 2; d = d + 1) begin
             first_arrive[d] = 2'd0;
@@ -1898,7 +2045,6 @@ module search_scheduler #(
                         end
                         default: begin
                             quarter_ref_arrive[1-arrive_image] = 1'b1;
-                            level_ref_load[1-arrive_image] = 1'b1;
                             level_ref_even[1-arrive_image] = !m[0];
                             level_ref_odd[1-arrive_image] = m[0];
                         end
@@ -1907,9 +2053,11 @@ module search_scheduler #(
             end
         end
         for (i = 0; i < 2; i = i + 1) begin
+            level_wrap_bank[i] = wrap_tag_bank_q[i][2];
             if (wrap_tag_valid_q[i][2]) begin
                 wrap_arrive[i] = 1'b1;
-                level_shift[5*i +: 5] = wrap_tag_shift_q[i][2];
+                level_shift[6*i +: 6] = wrap_tag_shift_q[i][2];
+                level_reuse[i] = wrap_tag_reuse_q[i][2];
                 for (n = 0; n < 3; n = n + 1)
                     level_pick[9*i+3*n +: 3] = 3'b001 << wrap_tag_pick_q[i][2][2*n +: 2];
             end
@@ -1925,14 +2073,19 @@ module search_scheduler #(
         if (refs_arrive[1])
             ref_write[2*R-1:R] = ref_tail_q[1];
 
-        // quarter windows rotate with their wraps and with the loads of the last round, which has no wraps
+        // quarter windows rotate with their wraps and with the loads of the last round, which has no wraps;
+        // references load into the filling bank and rotate with the loads of the searched one
         for (d = 0; d < 2; d = d + 1) begin
-            level_rotate[d] = wrap_arrive[d]
-                              || (load && current_kind_q == KIND_QUARTER && current_direction_q == d[0]
-                                  && current_index_q == 4'd10);
-            level_ref_rotate[d] = quarter_ref_arrive[d]
-                                  || (load && current_kind_q == KIND_QUARTER && current_direction_q == d[0]);
-            level_ref_keep[d] = !quarter_ref_arrive[d];
+            level_read_bank[d] = active_bank_q[d];
+            for (n = 0; n < 2; n = n + 1) begin
+                level_rotate[2*d+n] = (wrap_arrive[d] && wrap_tag_bank_q[d][2] == n[0])
+                                      || (load && current_kind_q == KIND_QUARTER && current_direction_q == d[0]
+                                          && current_index_q == 4'd10 && active_bank_q[d] == n[0]);
+                level_ref_load[2*d+n] = quarter_ref_arrive[d] && fill_bank_q == n[0];
+                level_ref_rotate[2*d+n] = level_ref_load[2*d+n]
+                                          || (load && current_kind_q == KIND_QUARTER && current_direction_q == d[0]
+                                              && active_bank_q[d] == n[0]);
+            end
         end
     end
 
@@ -1989,8 +2142,13 @@ module search_scheduler #(
 
     always @(posedge clk) begin
         if (rst || stripe_start) begin
+            fill_bank_q <= 1'b1;
             for (d = 0; d < 2; d = d + 1) begin
                 set_state_q[d] <= SET_FREE;
+                fill_state_q[d] <= SET_FREE;
+                active_bank_q[d] <= 1'b0;
+                round_reuse_q[d] <= 1'b0;
+                fill_reuse_q[d] <= 1'b0;
                 fill_round_q[d] <= 3'd0;
                 fill_row_q[d] <= 4'd0;
                 wrap_done_q[d] <= 7'd0;
@@ -1999,36 +2157,58 @@ module search_scheduler #(
                 set_wait_q[d] <= 4'd0;
             end
         end else begin
+            if (quarter_start)
+                fill_bank_q <= start_bank;
             for (d = 0; d < 2; d = d + 1) begin
-                case (set_state_q[d])
+                // filling bank
+                case (fill_state_q[d])
                     SET_FREE: begin
                         if (quarter_start) begin
-                            set_state_q[d] <= SET_FILL;
+                            fill_state_q[d] <= SET_FILL;
+                            fill_reuse_q[d] <= 1'b0;
                             fill_round_q[d] <= 3'd0;
                             fill_row_q[d] <= 4'd0;
                             wrap_done_q[d] <= 7'd0;
                             set_refs_q[d] <= 4'd0;
-                            set_round_q[d] <= 4'd0;
-                            set_wait_q[d] <= 4'd0;
                         end
                     end
                     SET_FILL: begin
-                        if (wrap_grant[d]) begin
+                        if (wrap_grant[d] && !round_wrap[d]) begin
                             fill_row_q[d] <= (fill_row_q[d] == 4'd11) ? 4'd0 : fill_row_q[d] + 4'd1;
-                            if (fill_row_q[d] == 4'd11)
+                            if (fill_row_q[d] == 4'd11) begin
                                 fill_round_q[d] <= fill_round_q[d] + 3'd1;
+                                fill_reuse_q[d] <= next_fill_reuse[d];
+                            end
                         end
-                        if (wrap_arrive[d])
+                        if (wrap_arrive[d] && wrap_tag_bank_q[d][2] == fill_bank_q)
                             wrap_done_q[d] <= wrap_done_q[d] + 7'd1;
                         if (quarter_ref_arrive[d])
                             set_refs_q[d] <= set_refs_q[d] + 4'd1;
                         if (wrap_done_q[d] == 7'd60 && set_refs_q[d] == 4'd8)
+                            fill_state_q[d] <= SET_FILLED;
+                    end
+                    SET_FILLED: begin
+                        if (set_state_q[d] == SET_FREE)
+                            fill_state_q[d] <= SET_FREE;
+                    end
+                    default: fill_state_q[d] <= SET_FREE;
+                endcase
+
+                // searched bank
+                case (set_state_q[d])
+                    SET_FREE: begin
+                        if (fill_state_q[d] == SET_FILLED) begin
                             set_state_q[d] <= SET_ROUNDS;
+                            active_bank_q[d] <= fill_bank_q;
+                            set_round_q[d] <= 4'd0;
+                            set_wait_q[d] <= 4'd0;
+                        end
                     end
                     SET_ROUNDS: begin
                         if (quarter_decided[d]) begin
                             set_round_q[d] <= set_round_q[d] + 4'd1;
                             wrap_round_q[d] <= set_round_q[d];
+                            round_reuse_q[d] <= decide_reuse[d];
                             if (set_round_q[d] != 4'd10)
                                 set_wait_q[d] <= 4'd12;
                         end else if (set_wait_q[d] != 4'd0 && wrap_grant[d]) begin
@@ -2045,14 +2225,16 @@ module search_scheduler #(
         end
     end
 
-    // ring address of the wrap rows, one row further per wrap
+    // ring address of the wrap rows of each bank, one row further per wrap
     always @(posedge clk) begin
         for (d = 0; d < 2; d = d + 1) begin
-            if (quarter_start)
-                wrap_base_q[d] <= (quarter_row_q == 8'd0 || quarter_row_above) ? 8'd0
-                                  : {quarter_above, 3'b000} + {2'b00, quarter_above, 1'b0};
-            else if (wrap_grant[d])
-                wrap_base_q[d] <= wrap_next_base[d];
+            for (n = 0; n < 2; n = n + 1) begin
+                if (quarter_start && start_bank == n[0])
+                    wrap_base_q[d][n] <= (quarter_row_q == 8'd0 || quarter_row_above) ? 8'd0
+                                         : {quarter_above, 3'b000} + {2'b00, quarter_above, 1'b0};
+                else if (wrap_grant[d] && wrap_bank[d] == n[0])
+                    wrap_base_q[d][n] <= wrap_next_base[d];
+            end
         end
     end
 
