@@ -119,7 +119,7 @@ proc slot_orient {x y width} {
 
 # one register on the free site of its column nearest to the wanted row
 proc place_slice_register {inst column_x direction wanted_y} {
-    global row_height site_width fixed
+    global row_height site_width fixed slice_sites
     set width [[$inst getMaster] getWidth]
     set left [expr {$direction > 0 ? $column_x : $column_x - $width}]
     set left [expr {($left / $site_width) * $site_width}]
@@ -132,6 +132,7 @@ proc place_slice_register {inst column_x direction wanted_y} {
             $inst setLocation $left $y
             $inst setPlacementStatus FIRM
             dict lappend fixed $y [list $left [expr {$left + $width}]]
+            lappend slice_sites [list [$inst getName] $left $y]
             return
         }
     }
@@ -149,6 +150,7 @@ proc natural_order {a b} {
 }
 
 # registers of each group, in words (the name without its last index) and bits (the last index)
+set slice_sites {}
 set column [dict create mono 2 color 2]
 set placed 0
 foreach {wall macro pattern} $slice_groups {
@@ -210,5 +212,12 @@ puts "slice registers placed: $placed"
 foreach wall {mono color} {
     puts "$wall slice columns: [dict get $column $wall]"
 }
+
+# sites in database units, for the displacement check on later databases
+set sites [open build/flow/5_slices.sites w]
+foreach site $slice_sites {
+    puts $sites $site
+}
+close $sites
 
 write_db build/flow/5_slices.odb
