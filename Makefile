@@ -1,7 +1,8 @@
 SHELL := /bin/bash
 SIGNOFF_THREADS ?= 8
 
-.PHONY: all ci bench mutants reset-xcheck signoff clean
+.PHONY: all ci bench mutants reset-xcheck signoff clean own-checks scan-shift vt-mix clock-skew utilization \
+    slice-displacement
 
 all: dplace
 
@@ -24,7 +25,36 @@ ci: mutants reset-xcheck ci-flow early check-floorplan
 
 # the whole sign-off from a clean checkout
 signoff: dplace reset-xcheck
-	signoff run signoff/luma_fusion.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/luma_fusion.toml -j $(SIGNOFF_THREADS); status=$$?; \
+	    $(MAKE) -k own-checks || status=1; exit $$status
+
+# targets that the sign-off command does not measure. They read the databases as built, so a missing
+# database fails the check and never starts the flow
+PLACED_DB ?= $(FLOW_DIR)/8_dplace.odb
+ROUTED_DB ?= $(FLOW_DIR)/final.odb
+CHECK_THREADS ?= 4
+CHECK_LOGS := build/checks
+OWN_CHECK = mkdir -p $(CHECK_LOGS); CHECK_DB=$(2) openroad -exit -no_init -threads $(CHECK_THREADS) scripts/$(1).tcl \
+    > $(CHECK_LOGS)/$(1)$(3).log 2>&1; status=$$?; grep -i -E "^$(subst _, ,$(1))" $(CHECK_LOGS)/$(1)$(3).log; \
+    exit $$status
+
+own-checks: scan-shift vt-mix clock-skew utilization slice-displacement
+
+scan-shift:
+	@SCAN_THREADS=$(CHECK_THREADS) bash scripts/scan_shift.sh $(ROUTED_DB)
+
+vt-mix:
+	@$(call OWN_CHECK,vt_mix,$(ROUTED_DB))
+
+clock-skew:
+	@$(call OWN_CHECK,clock_skew,$(ROUTED_DB))
+
+utilization:
+	@($(call OWN_CHECK,utilization,$(PLACED_DB),_placed)); placed=$$?; \
+	    ($(call OWN_CHECK,utilization,$(ROUTED_DB),_routed)); exit $$(( placed | $$? ))
+
+slice-displacement:
+	@$(call OWN_CHECK,slice_displacement,$(ROUTED_DB))
 
 clean:
-	rm -rf build/flow build/signoff build/model
+	rm -rf build/flow build/signoff build/model build/checks build/scan_shift build/clock_skew

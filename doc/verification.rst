@@ -194,4 +194,68 @@ after a core reset before the settings copy has arrived, the wrap of
 256 lines, and a stripe started by ``tuser`` on one input long before the
 other. The propagation figure is the design's own count in ``LATENCY``,
 because the bench cannot see the parent and child events. Scan is not
-simulated here.
+simulated here. The scan shift check below covers the chains.
+
+Layout and scan checks
+----------------------
+
+The sign-off command does not shift the scan chains, count threshold
+voltages, or measure the utilization of the L, the clock trees as a whole
+or the slice sites, so the project checks these itself. Each check reads a
+database as built, prints one line with its name, ``PASS`` or ``FAIL`` and
+its figures, and exits nonzero on a failure. A check that cannot run (a
+missing database or file, no chain, a line it cannot parse) fails. ``make
+signoff`` runs all of them after the sign-off command, and each has its own
+target, which never starts the flow. ``ROUTED_DB`` and ``PLACED_DB`` select
+other databases, and the logs are written to ``build/checks/``.
+
+====================== ===================== ================================================
+target                 database              rule
+====================== ===================== ================================================
+``scan-shift``         routed                every chain shifts a random pattern with its
+                                             traced length and inversion
+``vt-mix``             routed                SLVT on at most 32% of the logic cells
+``clock-skew``         routed                skew of each clock at most 10% of its period
+``utilization``        placed and routed     standard cells on at most 70% of the free L
+``slice-displacement`` routed                every slice register within 1 um of its site
+====================== ===================== ================================================
+
+Scan shift. ``scripts/scan_chains.tcl`` follows each ``scan_in`` port
+through buffers and inverters from one ``SI`` pin to the next until it
+reaches its ``scan_out`` port. A chain that forks, opens or ends on another
+port fails, and so does a scan flop on no chain. Every ``SDFHx1`` stores its
+scan input inverted, so a chain inverts once for each flop and each
+inverter on its links. The netlist is then written from the database
+without taps, fill and decaps. Verilator runs ``tb/scan_shift_tb.sv`` on it,
+with cell models that Yosys builds from the kit's Liberty at SS, the clock
+gate model of ``tb/ICGx1_ASAP7_75t_L.v`` and the kit's SRAM models.
+``scan_enable`` and ``scan_mode`` are high and both clocks run at 100 MHz in
+phase. Each chain gets its own pseudo-random pattern, and after its traced
+length of shifts every bit at its ``scan_out`` must equal the bit shifted in
+that many cycles earlier, inverted where the chain inverts. The longest
+chain is followed by 256 more shifts. The build takes 6 to 7 minutes at
+four threads, and the shift itself under a second.
+
+Vt mix. Each standard cell with a signal pin counts towards the threshold
+voltage that its master name gives (``_L``, ``_R``, ``_SL``). Taps, fill and
+decaps are left out.
+
+Clock skew. OpenSTA reads the database with the functional constraints at
+SS, with the clocks propagated and without the OCV derates. A routed
+database is extracted, and a placed one uses placement estimates. The
+insertion delay of a sink is its rising clock arrival, taken over the
+edge-triggered registers of each clock and the SRAM clock pins, and the skew
+is the spread of those delays. The limit of 10% of the period keeps every
+sink within 5% of the period of the middle, the window that sign-off allows
+the port registers around their mean. The insertion delay has no limit and
+is reported for the Liberty views.
+
+Utilization. The free area of the L is the area of the rows, which stop at
+the outline, at the notch and 2 um around the macros, less what hard
+placement blockages and macros cover of them. Fill and decap cells are not
+counted as standard-cell area.
+
+Slice displacement. The slice stage writes the site of every register that
+it places to ``build/flow/5_slices.sites`` (instance name and origin in
+database units). The check fails when a register on the later database lies
+more than 1 um from its site or is missing.
