@@ -50,7 +50,7 @@ proc measure {database out_dir clocks skew_share} {
             if {![llength [get_property $pin clocks]]} {
                 lappend failures "[$inst getName] has no clock"
             }
-            lappend macro_pins $pin
+            dict set macro_pins [get_full_name $pin] $pin
         }
     }
 
@@ -58,9 +58,15 @@ proc measure {database out_dir clocks skew_share} {
     foreach clock $clocks {
         set bar [expr {$skew_share * [get_property [get_clocks $clock] period]}]
         set edge [lindex [[get_clocks $clock] waveform] 0]
-        set sinks [all_registers -clock $clock -clock_pins -edge_triggered]
+        # all_registers takes the SRAMs too, since their Liberty has setup checks; they go last here
+        set sinks {}
+        foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+            if {![dict exists $macro_pins [get_full_name $pin]]} {
+                lappend sinks $pin
+            }
+        }
         set registers [llength $sinks]
-        foreach pin $macro_pins {
+        dict for {name pin} $macro_pins {
             if {[lsearch -exact [get_property $pin clocks] [get_clocks $clock]] >= 0} {
                 lappend sinks $pin
             }
@@ -73,6 +79,7 @@ proc measure {database out_dir clocks skew_share} {
         set low ""
         set high ""
         set unclocked 0
+        set index 0
         foreach pin $sinks {
             set arrival [get_property $pin arrival_max_rise]
             if {$arrival eq "" || abs($arrival) > 1e9} {
@@ -80,6 +87,9 @@ proc measure {database out_dir clocks skew_share} {
                 continue
             }
             set latency [expr {$arrival - $edge}]
+            if {[incr index] == $registers + 1} {
+                set register_range [list [lindex $low 0] [lindex $high 0]]
+            }
             if {$low eq "" || $latency < [lindex $low 0]} {
                 set low [list $latency [get_full_name $pin]]
             }
@@ -90,10 +100,14 @@ proc measure {database out_dir clocks skew_share} {
         if {$low eq ""} {
             error "no clock arrival at the sinks of $clock"
         }
+        if {$macros == 0} {
+            set register_range [list [lindex $low 0] [lindex $high 0]]
+        }
         set skew [expr {[lindex $high 0] - [lindex $low 0]}]
         lappend lines [format "%s: %d registers, %d macro pins, insertion %.1f to %.1f ps, skew %.1f ps (limit %.0f ps)" \
             $clock $registers $macros [lindex $low 0] [lindex $high 0] $skew $bar]
-        puts [format "clock skew: %s earliest %s, latest %s" $clock [lindex $low 1] [lindex $high 1]]
+        puts [format "clock skew: %s earliest %s, latest %s, registers alone %.1f to %.1f ps" $clock \
+            [lindex $low 1] [lindex $high 1] {*}$register_range]
         if {$unclocked} {
             lappend failures "$unclocked sinks of $clock without a clock arrival"
         }
