@@ -233,7 +233,7 @@ gate model of ``tb/ICGx1_ASAP7_75t_L.v`` and the kit's SRAM models.
 phase. Each chain gets its own pseudo-random pattern, and after its traced
 length of shifts every bit at its ``scan_out`` must equal the bit shifted in
 that many cycles earlier, inverted where the chain inverts. The longest
-chain is followed by 256 more shifts. The build takes 6 to 7 minutes at
+chain is followed by 256 more shifts. The build takes 5 to 7 minutes at
 four threads, and the shift itself under a second.
 
 Vt mix. Each standard cell with a signal pin counts towards the threshold
