@@ -1,3 +1,4 @@
+(* keep_hierarchy *)
 module antilog_converter #(
     parameter IN_WIDTH  = 18,
     parameter Q         = 0,
@@ -18,7 +19,7 @@ module antilog_converter #(
 
     reg  [11:0]              base;
     reg  [11:0]              slope;
-    reg  [20:0]              product;
+    reg  [23:0]              scaled;
     wire signed [SBITS-1:0]  exponent;
 
     reg  [12:0]              mantissa_q;
@@ -42,11 +43,12 @@ module antilog_converter #(
             3'd6: begin base = 12'd2793; slope = 12'd1247; end
             default: begin base = 12'd3416; slope = 12'd1360; end
         endcase
-        product = slope * in_log[8:0] + 21'd512;
+        scaled = {1'b1, base, 10'd512} + slope * in_log[8:0];
     end
 
+    // the leading one and the segment base join the product as one addend
     always @(posedge clk) begin
-        mantissa_q <= 13'd4096 + {1'b0, base} + {2'b00, product[20:10]};
+        mantissa_q <= scaled[22:10];
         shift_q <= exponent + OFFSET_S;
     end
 

@@ -357,6 +357,7 @@ module bilinear_warp (
             reg  [7:0]   queue_addr [0:3];
             reg  [1:0]   queue_kind [0:3];
             reg  [1:0]   queue_slot [0:3];
+            reg  [7:0]   queue_offset [0:3];
             reg  [2:0]   queue_count;
             reg  [1:0]   queue_head;
             reg  [1:0]   queue_tail;
@@ -409,13 +410,16 @@ module bilinear_warp (
                         queue_kind[tail] <= 2'd0;
                         queue_addr[tail] <= low_addr;
                         queue_slot[tail] <= slot_write;
+                        queue_offset[tail] <= b_offset;
                         queue_kind[tail + 2'd1] <= high ? 2'd1 : 2'd2;
                         queue_addr[tail + 2'd1] <= low_addr + 8'd1;
                         queue_slot[tail + 2'd1] <= slot_write;
+                        queue_offset[tail + 2'd1] <= b_offset;
                     end else begin
                         queue_kind[tail] <= high ? 2'd1 : 2'd2;
                         queue_addr[tail] <= low_addr + 8'd1;
                         queue_slot[tail] <= slot_write;
+                        queue_offset[tail] <= b_offset;
                     end
                 end
             end
@@ -471,7 +475,10 @@ module bilinear_warp (
             wire         extract_high = arrive_2[m] & arrive_high_2[m];
             wire         extract = extract_high | head_extract;
             wire [1:0]   extract_slot = extract_high ? arrive_slot_2[m*2 +: 2] : queue_slot[head];
-            wire [7:0]   extract_offset = info_bits[extract_slot*19 + 11 +: 8];
+            // an extract from the kept word takes its offset from the queue entry, which saves the slot
+            // lookup on the path to the shifter selects
+            wire [7:0]   extract_offset = extract_high ? info_bits[arrive_slot_2[m*2 +: 2]*19 + 11 +: 8]
+                                                       : queue_offset[head];
             wire [511:0] window = {read_data[m*256 +: 256], cache[m*256 +: 256]};
             wire [345:0] shift_128 = extract_offset[7] ? window[473:128] : window[345:0];
             wire [217:0] shift_64 = extract_offset[6] ? shift_128[281:64] : shift_128[217:0];

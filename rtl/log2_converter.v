@@ -1,3 +1,4 @@
+(* keep_hierarchy *)
 module log2_converter #(
     parameter WIDTH    = 18,
     parameter INT_BITS = 5
@@ -23,8 +24,7 @@ module log2_converter #(
 
     reg  [11:0]      slope;
     reg  [11:0]      base;
-    reg  [20:0]      product;
-    reg  [12:0]      fraction;
+    reg  [26:0]      scaled;
 
     // leading one and normalized mantissa
     always @* begin
@@ -47,7 +47,8 @@ module log2_converter #(
         zero_q <= ~found;
     end
 
-    // segment tables
+    // segment tables; the segment base and the integer part join the product as one more addend, so that
+    // a single carry chain follows the multiplier
     always @* begin
         case (mantissa_q[11:9])
             3'd0: begin base = 12'd0;    slope = 12'd1392; end
@@ -59,12 +60,11 @@ module log2_converter #(
             3'd6: begin base = 12'd3307; slope = 12'd815;  end
             default: begin base = 12'd3715; slope = 12'd763; end
         endcase
-        product = slope * mantissa_q[8:0] + 21'd512;
-        fraction = {1'b0, base} + {2'b00, product[20:10]};
+        scaled = {position_q, base, 10'd512} + slope * mantissa_q[8:0];
     end
 
     always @(posedge clk) begin
-        out_log <= {{(INT_BITS-KBITS){1'b0}}, position_q, 12'd0} + {{(INT_BITS-1){1'b0}}, fraction};
+        out_log <= {{(INT_BITS-KBITS){1'b0}}, scaled[26:10]};
         out_zero <= zero_q;
     end
 

@@ -1,3 +1,6 @@
+// kept as its own module: flattened into the search core, the mapper relaxes the difference and sum
+// adders to the depth of the core's longest path
+(* keep_hierarchy *)
 module sad_engine #(
     parameter SHARED_OPERAND = 0
 ) (
@@ -28,6 +31,7 @@ module sad_engine #(
     reg  [17:0] sad_q;
 
     reg  [17:0] base;
+    genvar      g;
     reg  [35:0] level_a;
     reg  [35:0] level_b;
     reg  [35:0] level_c;
@@ -51,9 +55,28 @@ module sad_engine #(
         .gated_clk   (sum_clk)
     );
 
-    // engines 0 to 2 read the same pixels in both kinds of round and need no select
-    assign candidate = (SHARED_OPERAND != 0) ? window_refine
-                     : (window_quarter & {80{quarter_mode}}) | (window_refine & {80{refine_mode}});
+    // engines 0 to 2 read the same pixels in both kinds of round and need no select. The others keep a
+    // copy of the mode for each pixel pair, loaded from the mode that the window is taking with its rows,
+    // so that no mode net reaches more than one engine's pair of pixels
+    generate
+        if (SHARED_OPERAND != 0) begin : shared
+            assign candidate = window_refine;
+        end else begin : select
+            for (g = 0; g < 4; g = g + 1) begin : pair
+                reg quarter_q;
+                reg refine_q;
+
+                (* keep *) always @(posedge clk)
+                    quarter_q <= quarter_mode;
+
+                (* keep *) always @(posedge clk)
+                    refine_q <= refine_mode;
+
+                assign candidate[20*g +: 20] = (window_quarter[20*g +: 20] & {20{quarter_q}})
+                                             | (window_refine[20*g +: 20] & {20{refine_q}});
+            end
+        end
+    endgenerate
 
     // absolute differences, inverted where negative so that only a +1 is left for the tree
     always @* begin

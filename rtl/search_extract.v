@@ -1,3 +1,4 @@
+(* keep_hierarchy *)
 module search_extract (
     input  wire         clk,
     input  wire         rst,

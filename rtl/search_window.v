@@ -1,3 +1,6 @@
+// kept as its own module, so that the mapper times the extractors against their own depth and leaves
+// the wide select nets to placement buffering
+(* keep_hierarchy *)
 module search_window #(
     parameter WINDOW_DEPTH = 8,
     parameter REF_DEPTH    = 6
@@ -321,7 +324,12 @@ module search_window #(
     end
 
     assign group_ref = group_ref_q;
-    assign quarter_mode = quarter_mode_q;
-    assign refine_mode = refine_mode_q;
+
+    // the engines hold their own copies of the mode registers, so the mode outputs carry the value that
+    // the registers take at the next edge
+    wire mode_load = group_load | rst;
+
+    assign quarter_mode = mode_load ? (group_quarter[0] | group_quarter[1]) : quarter_mode_q;
+    assign refine_mode = mode_load ? !(group_quarter[0] | group_quarter[1]) : refine_mode_q;
 
 endmodule
