@@ -723,7 +723,12 @@ module bilinear_warp (
     wire [4:0]   guide_index;
     reg  [5:0]   guide_base;
     wire [17:0]  guide_limit = {1'b0, height32, 9'd0} + {3'd0, height32, 7'd0};
-    wire         permitted = (guide_progress < 18'd120) | (filter_progress + 18'd80 > guide_progress);
+    reg  [17:0]  guide_threshold;
+    reg          guide_early;
+
+    // guide_threshold follows guide_progress - 80, so that the filter's progress meets a bare compare on
+    // the request and grant path
+    wire         permitted = guide_early | (filter_progress > guide_threshold);
 
     assign advance = ~(g_valid & word_end & guide_valid & ~guide_grant);
 
@@ -758,10 +763,15 @@ module bilinear_warp (
     assign guide_addr = {2'd0, guide_base} + {3'd0, guide_index};
 
     always @(posedge wclk) begin
-        if (clear)
+        if (clear) begin
             guide_progress <= 18'd0;
-        else if (guide_request & guide_grant)
+            guide_threshold <= 18'd0 - 18'd80;
+            guide_early <= 1'b1;
+        end else if (guide_request & guide_grant) begin
             guide_progress <= guide_progress + 1'b1;
+            guide_threshold <= guide_threshold + 1'b1;
+            guide_early <= guide_progress < 18'd119;
+        end
     end
 
     assign finished = (guide_progress == guide_limit);
