@@ -309,7 +309,7 @@ module bilinear_warp (
     reg  [1:0]   slot_write;
     reg  [1:0]   slot_read;
     wire [SLOTS*180-1:0] span_bits;
-    wire [SLOTS*19-1:0]  info_bits;
+    wire [SLOTS*11-1:0]  info_bits;
     wire         slot_pop;
 
     wire         queue_room;
@@ -328,12 +328,12 @@ module bilinear_warp (
                 .gated_clk   (info_clk)
             );
 
-            reg  [18:0] info;
+            reg  [10:0] info;
 
             always @(posedge info_clk)
-                info <= {b_offset, b_overhang, b_fx, b_fy, b_top_odd, b_same_row};
+                info <= {b_overhang, b_fx, b_fy, b_top_odd, b_same_row};
 
-            assign info_bits[n*19 +: 19] = info;
+            assign info_bits[n*11 +: 11] = info;
         end
     endgenerate
 
@@ -344,6 +344,8 @@ module bilinear_warp (
     reg  [1:0]   arrive_high_2;
     reg  [3:0]   arrive_slot_1;
     reg  [3:0]   arrive_slot_2;
+    reg  [15:0]  arrive_offset_1;
+    reg  [15:0]  arrive_offset_2;
     reg  [15:0]  request_addr;
 
     assign read_addr = request_addr;
@@ -366,6 +368,7 @@ module bilinear_warp (
             reg  [SLOTS-1:0] ready;
             reg          pending_high;
             reg  [1:0]   pending_slot;
+            reg  [7:0]   pending_offset;
 
             wire [7:0]   low_addr = (m == 0) ? b_even_addr : b_odd_addr;
             wire         used = (m == 0) ? b_even_used : b_odd_used;
@@ -439,6 +442,7 @@ module bilinear_warp (
                     request_addr[m*8 +: 8] <= queue_addr[head];
                     pending_high <= (head_kind == 2'd1);
                     pending_slot <= queue_slot[head];
+                    pending_offset <= queue_offset[head];
                 end
             end
 
@@ -457,6 +461,8 @@ module bilinear_warp (
                 arrive_high_2[m] <= arrive_high_1[m];
                 arrive_slot_1[m*2 +: 2] <= pending_slot;
                 arrive_slot_2[m*2 +: 2] <= arrive_slot_1[m*2 +: 2];
+                arrive_offset_1[m*8 +: 8] <= pending_offset;
+                arrive_offset_2[m*8 +: 8] <= arrive_offset_1[m*8 +: 8];
             end
 
             wire         cache_clk;
@@ -475,10 +481,9 @@ module bilinear_warp (
             wire         extract_high = arrive_2[m] & arrive_high_2[m];
             wire         extract = extract_high | head_extract;
             wire [1:0]   extract_slot = extract_high ? arrive_slot_2[m*2 +: 2] : queue_slot[head];
-            // an extract from the kept word takes its offset from the queue entry, which saves the slot
-            // lookup on the path to the shifter selects
-            wire [7:0]   extract_offset = extract_high ? info_bits[arrive_slot_2[m*2 +: 2]*19 + 11 +: 8]
-                                                       : queue_offset[head];
+            // the word offset travels with the queue entry and the read, so that the shifter selects
+            // come from registers without a slot lookup
+            wire [7:0]   extract_offset = extract_high ? arrive_offset_2[m*8 +: 8] : queue_offset[head];
             wire [511:0] window = {read_data[m*256 +: 256], cache[m*256 +: 256]};
             wire [345:0] shift_128 = extract_offset[7] ? window[473:128] : window[345:0];
             wire [217:0] shift_64 = extract_offset[6] ? shift_128[281:64] : shift_128[217:0];
@@ -542,7 +547,7 @@ module bilinear_warp (
     wire         advance;
 
     wire [179:0] head_span = span_bits[slot_read*180 +: 180];
-    wire [10:0]  head_info = info_bits[slot_read*19 +: 11];
+    wire [10:0]  head_info = info_bits[slot_read*11 +: 11];
     wire [4:0]   head_overhang = head_info[10:6];
     wire         head_top_odd = head_info[1];
     wire         head_same_row = head_info[0];

@@ -92,8 +92,9 @@ module sad_engine #(
         negative_q <= negative;
     end
 
-    // carry-save tree of the eight differences and the running sum; each +1 sits in the free low bit of
-    // a carry vector, the last one in the carry input of the final adder
+    // carry-save tree of the eight differences, with the running sum in the last level so that the start
+    // value and the accumulator reach the final adder through one level only; each +1 sits in the free low
+    // bit of a carry vector, the last one in the carry input of the final adder
     function [35:0] compress;
         input [17:0] a;
         input [17:0] b;
@@ -108,11 +109,11 @@ module sad_engine #(
         base = sum_first ? start_value : sad_q;
         level_a = compress({8'd0, absdiff_q[9:0]}, {8'd0, absdiff_q[19:10]}, {8'd0, absdiff_q[29:20]}, negative_q[0]);
         level_b = compress({8'd0, absdiff_q[39:30]}, {8'd0, absdiff_q[49:40]}, {8'd0, absdiff_q[59:50]}, negative_q[1]);
-        level_c = compress({8'd0, absdiff_q[69:60]}, {8'd0, absdiff_q[79:70]}, base, negative_q[2]);
-        level_d = compress(level_a[35:18], level_a[17:0], level_b[35:18], negative_q[3]);
-        level_e = compress(level_b[17:0], level_c[35:18], level_c[17:0], negative_q[4]);
-        level_f = compress(level_d[35:18], level_d[17:0], level_e[35:18], negative_q[5]);
-        level_g = compress(level_f[35:18], level_f[17:0], level_e[17:0], negative_q[6]);
+        level_c = compress(level_a[35:18], level_a[17:0], level_b[35:18], negative_q[2]);
+        level_d = compress(level_b[17:0], {8'd0, absdiff_q[69:60]}, {8'd0, absdiff_q[79:70]}, negative_q[3]);
+        level_e = compress(level_c[35:18], level_c[17:0], level_d[35:18], negative_q[4]);
+        level_f = compress(level_e[35:18], level_e[17:0], level_d[17:0], negative_q[5]);
+        level_g = compress(level_f[35:18], level_f[17:0], base, negative_q[6]);
     end
 
     always @(posedge sum_clk)
