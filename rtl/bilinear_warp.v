@@ -345,6 +345,7 @@ module bilinear_warp (
     reg  [3:0]   arrive_slot_1;
     reg  [3:0]   arrive_slot_2;
     reg  [15:0]  arrive_offset_1;
+    reg  [15:0]  arrive_offset_2;
     reg  [15:0]  request_addr;
 
     assign read_addr = request_addr;
@@ -461,6 +462,7 @@ module bilinear_warp (
                 arrive_slot_1[m*2 +: 2] <= pending_slot;
                 arrive_slot_2[m*2 +: 2] <= arrive_slot_1[m*2 +: 2];
                 arrive_offset_1[m*8 +: 8] <= pending_offset;
+                arrive_offset_2[m*8 +: 8] <= arrive_offset_1[m*8 +: 8];
             end
 
             wire         cache_clk;
@@ -479,19 +481,9 @@ module bilinear_warp (
             wire         extract_high = arrive_2[m] & arrive_high_2[m];
             wire         extract = extract_high | head_extract;
             wire [1:0]   extract_slot = extract_high ? arrive_slot_2[m*2 +: 2] : queue_slot[head];
-
-            // shifter offset, taken a cycle ahead so that the shifter selects leave a register: the offset
-            // of the read whose high word arrives, else that of the head entry after this cycle's pop and
-            // pushes
-            wire [1:0]   head_next = clear ? 2'd0 : pop ? head + 2'd1 : head;
-            wire         head_written = b_move & used & ((head_next == tail) | (fill & (head_next == tail + 2'd1)));
-            wire [7:0]   head_offset = head_written ? b_offset : queue_offset[head_next];
-            wire         high_next = ~clear & arrive_1[m] & arrive_high_1[m];
-            reg  [7:0]   extract_offset;
-
-            always @(posedge wclk)
-                extract_offset <= high_next ? arrive_offset_1[m*8 +: 8] : head_offset;
-
+            // the word offset travels with the queue entry and the read, so that the shifter selects
+            // come from registers without a slot lookup
+            wire [7:0]   extract_offset = extract_high ? arrive_offset_2[m*8 +: 8] : queue_offset[head];
             wire [511:0] window = {read_data[m*256 +: 256], cache[m*256 +: 256]};
             wire [345:0] shift_128 = extract_offset[7] ? window[473:128] : window[345:0];
             wire [217:0] shift_64 = extract_offset[6] ? shift_128[281:64] : shift_128[217:0];
