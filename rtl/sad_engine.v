@@ -28,7 +28,8 @@ module sad_engine #(
     reg  [7:0]  negative;
     reg  [79:0] absdiff_q;
     reg  [7:0]  negative_q;
-    reg  [17:0] sad_q;
+    reg  [17:0] sad_inverted_q;
+    wire [17:0] sad;
 
     reg  [17:0] base;
     genvar      g;
@@ -106,7 +107,7 @@ module sad_engine #(
     endfunction
 
     always @* begin
-        base = sum_first ? start_value : sad_q;
+        base = sum_first ? start_value : sad;
         level_a = compress({8'd0, absdiff_q[9:0]}, {8'd0, absdiff_q[19:10]}, {8'd0, absdiff_q[29:20]}, negative_q[0]);
         level_b = compress({8'd0, absdiff_q[39:30]}, {8'd0, absdiff_q[49:40]}, {8'd0, absdiff_q[59:50]}, negative_q[1]);
         level_c = compress(level_a[35:18], level_a[17:0], level_b[35:18], negative_q[2]);
@@ -117,8 +118,11 @@ module sad_engine #(
     end
 
     always @(posedge sum_clk)
-        sad_q <= level_g[35:18] + level_g[17:0] + {17'd0, negative_q[7]};
+        sad_inverted_q <= ~(level_g[35:18] + level_g[17:0] + {17'd0, negative_q[7]});
 
-    assign cost = sad_q;
+    // the sum is held inverted because the kit's flops have only an inverting output, so that the flop
+    // itself drives the long cost wires to the minimum tree
+    assign sad = ~sad_inverted_q;
+    assign cost = sad;
 
 endmodule
