@@ -4,11 +4,8 @@ module search_extract (
     input  wire         rst,
     input  wire         scan_enable,
     input  wire [255:0] full_word,
-    input  wire [127:0] half_word,
-    input  wire [63:0]  quarter_word,
+    input  wire [255:0] level_word,
     input  wire         take_level,
-    input  wire         take_half,
-    input  wire         take_quarter,
     input  wire [5:0]   rotate,
     input  wire [1:0]   span,
     input  wire         capture,
@@ -19,8 +16,6 @@ module search_extract (
 );
 
     wire         hold_clk;
-    wire [127:0] half_or_quarter;
-    wire [255:0] level_word;
     wire [243:0] stage_32;
     wire [179:0] stage_16;
     wire [147:0] stage_8;
@@ -37,11 +32,6 @@ module search_extract (
     reg  [29:0]  fresh;
     integer      b;
     integer      p;
-
-    // level words repeated to the full word width, a half word twice and a quarter word four times; the
-    // level select sits here, next to the rotation, because its selects arrive late from the tags
-    assign half_or_quarter = ({128{take_half}} & half_word) | ({128{take_quarter}} & {2{quarter_word}});
-    assign level_word = {2{half_or_quarter}};
 
     // rotation right by a number of nibbles; a level word arrives repeated to 256 bits, so it needs no
     // rotation by 32 nibbles

@@ -60,6 +60,18 @@ module search_window #(
     genvar i;
     genvar k;
 
+    // level words repeated to the full word width: a half word twice, a quarter word four times
+    wire [255:0] level_word [0:1];
+
+    generate
+        for (e = 0; e < 2; e = e + 1) begin : level
+            wire [127:0] half_or_quarter;
+            assign half_or_quarter = ({128{level_half[e]}} & rd_half_data[128*e +: 128])
+                                   | ({128{level_quarter[e]}} & {2{rd_quarter_data[64*e +: 64]}});
+            assign level_word[e] = {2{half_or_quarter}};
+        end
+    endgenerate
+
     // row extractors on the full macros: mono even, mono odd, color even, color odd; each also takes the
     // half and quarter words of its image
     wire [119:0] extract_row [0:3];
@@ -67,22 +79,19 @@ module search_window #(
     generate
         for (e = 0; e < 4; e = e + 1) begin : full_extract
             search_extract u_extract (
-                .clk          (clk),
-                .rst          (rst),
-                .scan_enable  (scan_enable),
-                .full_word    (rd_full_data[256*e +: 256]),
-                .half_word    (rd_half_data[128*(e/2) +: 128]),
-                .quarter_word (rd_quarter_data[64*(e/2) +: 64]),
-                .take_level   (extract_level[e]),
-                .take_half    (level_half[e/2]),
-                .take_quarter (level_quarter[e/2]),
-                .rotate       (extract_rotate[6*e +: 6]),
-                .span         (extract_span[2*e +: 2]),
-                .capture      (extract_capture[e]),
-                .merge        (extract_merge[e]),
-                .left_count   (extract_left[4*e +: 4]),
-                .right_first  (extract_right[4*e +: 4]),
-                .row          (extract_row[e])
+                .clk         (clk),
+                .rst         (rst),
+                .scan_enable (scan_enable),
+                .full_word   (rd_full_data[256*e +: 256]),
+                .level_word  (level_word[e/2]),
+                .take_level  (extract_level[e]),
+                .rotate      (extract_rotate[6*e +: 6]),
+                .span        (extract_span[2*e +: 2]),
+                .capture     (extract_capture[e]),
+                .merge       (extract_merge[e]),
+                .left_count  (extract_left[4*e +: 4]),
+                .right_first (extract_right[4*e +: 4]),
+                .row         (extract_row[e])
             );
         end
     endgenerate
