@@ -309,7 +309,7 @@ module bilinear_warp (
     reg  [1:0]   slot_write;
     reg  [1:0]   slot_read;
     wire [SLOTS*180-1:0] span_bits;
-    wire [SLOTS*19-1:0]  info_bits;
+    wire [SLOTS*11-1:0]  info_bits;
     wire         slot_pop;
 
     wire         queue_room;
@@ -328,12 +328,12 @@ module bilinear_warp (
                 .gated_clk   (info_clk)
             );
 
-            reg  [18:0] info;
+            reg  [10:0] info;
 
             always @(posedge info_clk)
-                info <= {b_offset, b_overhang, b_fx, b_fy, b_top_odd, b_same_row};
+                info <= {b_overhang, b_fx, b_fy, b_top_odd, b_same_row};
 
-            assign info_bits[n*19 +: 19] = info;
+            assign info_bits[n*11 +: 11] = info;
         end
     endgenerate
 
@@ -344,6 +344,8 @@ module bilinear_warp (
     reg  [1:0]   arrive_high_2;
     reg  [3:0]   arrive_slot_1;
     reg  [3:0]   arrive_slot_2;
+    reg  [15:0]  arrive_offset_1;
+    reg  [15:0]  arrive_offset_2;
     reg  [15:0]  request_addr;
 
     assign read_addr = request_addr;
@@ -357,6 +359,7 @@ module bilinear_warp (
             reg  [7:0]   queue_addr [0:3];
             reg  [1:0]   queue_kind [0:3];
             reg  [1:0]   queue_slot [0:3];
+            reg  [7:0]   queue_offset [0:3];
             reg  [2:0]   queue_count;
             reg  [1:0]   queue_head;
             reg  [1:0]   queue_tail;
@@ -365,6 +368,7 @@ module bilinear_warp (
             reg  [SLOTS-1:0] ready;
             reg          pending_high;
             reg  [1:0]   pending_slot;
+            reg  [7:0]   pending_offset;
 
             wire [7:0]   low_addr = (m == 0) ? b_even_addr : b_odd_addr;
             wire         used = (m == 0) ? b_even_used : b_odd_used;
@@ -409,13 +413,16 @@ module bilinear_warp (
                         queue_kind[tail] <= 2'd0;
                         queue_addr[tail] <= low_addr;
                         queue_slot[tail] <= slot_write;
+                        queue_offset[tail] <= b_offset;
                         queue_kind[tail + 2'd1] <= high ? 2'd1 : 2'd2;
                         queue_addr[tail + 2'd1] <= low_addr + 8'd1;
                         queue_slot[tail + 2'd1] <= slot_write;
+                        queue_offset[tail + 2'd1] <= b_offset;
                     end else begin
                         queue_kind[tail] <= high ? 2'd1 : 2'd2;
                         queue_addr[tail] <= low_addr + 8'd1;
                         queue_slot[tail] <= slot_write;
+                        queue_offset[tail] <= b_offset;
                     end
                 end
             end
@@ -435,6 +442,7 @@ module bilinear_warp (
                     request_addr[m*8 +: 8] <= queue_addr[head];
                     pending_high <= (head_kind == 2'd1);
                     pending_slot <= queue_slot[head];
+                    pending_offset <= queue_offset[head];
                 end
             end
 
@@ -453,6 +461,8 @@ module bilinear_warp (
                 arrive_high_2[m] <= arrive_high_1[m];
                 arrive_slot_1[m*2 +: 2] <= pending_slot;
                 arrive_slot_2[m*2 +: 2] <= arrive_slot_1[m*2 +: 2];
+                arrive_offset_1[m*8 +: 8] <= pending_offset;
+                arrive_offset_2[m*8 +: 8] <= arrive_offset_1[m*8 +: 8];
             end
 
             wire         cache_clk;
@@ -471,7 +481,9 @@ module bilinear_warp (
             wire         extract_high = arrive_2[m] & arrive_high_2[m];
             wire         extract = extract_high | head_extract;
             wire [1:0]   extract_slot = extract_high ? arrive_slot_2[m*2 +: 2] : queue_slot[head];
-            wire [7:0]   extract_offset = info_bits[extract_slot*19 + 11 +: 8];
+            // the word offset travels with the queue entry and the read, so that the shifter selects
+            // come from registers without a slot lookup
+            wire [7:0]   extract_offset = extract_high ? arrive_offset_2[m*8 +: 8] : queue_offset[head];
             wire [511:0] window = {read_data[m*256 +: 256], cache[m*256 +: 256]};
             wire [345:0] shift_128 = extract_offset[7] ? window[473:128] : window[345:0];
             wire [217:0] shift_64 = extract_offset[6] ? shift_128[281:64] : shift_128[217:0];
@@ -535,7 +547,7 @@ module bilinear_warp (
     wire         advance;
 
     wire [179:0] head_span = span_bits[slot_read*180 +: 180];
-    wire [10:0]  head_info = info_bits[slot_read*19 +: 11];
+    wire [10:0]  head_info = info_bits[slot_read*11 +: 11];
     wire [4:0]   head_overhang = head_info[10:6];
     wire         head_top_odd = head_info[1];
     wire         head_same_row = head_info[0];
@@ -716,7 +728,12 @@ module bilinear_warp (
     wire [4:0]   guide_index;
     reg  [6:0]   guide_base;
     wire [17:0]  guide_limit = {1'b0, height32, 9'd0} + {3'd0, height32, 7'd0};
-    wire         permitted = (guide_progress < 18'd240) | (filter_progress + 18'd200 > guide_progress);
+    reg  [17:0]  guide_threshold;
+    reg          guide_early;
+
+    // guide_threshold follows guide_progress - 200, so that the filter's progress meets a bare compare on
+    // the request and grant path
+    wire         permitted = guide_early | (filter_progress > guide_threshold);
 
     assign advance = ~(g_valid & word_end & guide_valid & ~guide_grant);
 
@@ -751,10 +768,15 @@ module bilinear_warp (
     assign guide_addr = {1'b0, guide_base} + {3'd0, guide_index};
 
     always @(posedge wclk) begin
-        if (clear)
+        if (clear) begin
             guide_progress <= 18'd0;
-        else if (guide_request & guide_grant)
+            guide_threshold <= 18'd0 - 18'd200;
+            guide_early <= 1'b1;
+        end else if (guide_request & guide_grant) begin
             guide_progress <= guide_progress + 1'b1;
+            guide_threshold <= guide_threshold + 1'b1;
+            guide_early <= guide_progress < 18'd239;
+        end
     end
 
     assign finished = (guide_progress == guide_limit);
