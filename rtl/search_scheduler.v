@@ -1561,23 +1561,52 @@ module search_scheduler #(
     // the first-row pair and the ring head, later loads shift down and take the ring head
     always @* begin
         group_load = load;
-        group_quarter = 2'b00;
         group_first = 2'b00;
         group_chain = 1'b0;
-        group_window = {(2*W){1'b0}};
-        group_ref_ring = {(2*R){1'b0}};
-        if (current_kind_q == KIND_QUARTER) begin
-            group_quarter[current_direction_q] = 1'b1;
-        end else begin
+        if (current_kind_q != KIND_QUARTER) begin
             group_first[current_direction_q] = load_step == 4'd0;
             group_chain = load_step != 4'd0;
-            if (current_direction_q) begin
-                group_window[2*W-1:W] = window_head_q[1];
-                group_ref_ring[2*R-1:R] = ref_head_q[1];
-            end else begin
-                group_window[W-1:0] = window_head_q[0];
-                group_ref_ring[R-1:0] = ref_head_q[0];
+        end
+    end
+
+    // quarter and ring selects, registered from the round fields and ring heads of the next cycle
+    reg  [1:0]   group_kind_next;
+    reg          group_direction_next;
+    reg  [W-1:0] window_head_next [0:1];
+    reg  [R-1:0] ref_head_next [0:1];
+
+    always @* begin
+        group_kind_next = current_kind_q;
+        group_direction_next = current_direction_q;
+        if (!(rst || stripe_start) && begin_next) begin
+            group_kind_next = next_kind_q;
+            group_direction_next = next_direction_q;
+        end
+        for (d = 0; d < 2; d = d + 1) begin
+            window_head_next[d] = window_head_q[d];
+            ref_head_next[d] = ref_head_q[d];
+            if (rst || stripe_start) begin
+                window_head_next[d] = {{(W-1){1'b0}}, 1'b1};
+                ref_head_next[d] = {{(R-1){1'b0}}, 1'b1};
+            end else if (round_pop[d]) begin
+                window_head_next[d] = {window_head_q[d][W-2:0], window_head_q[d][W-1]};
+                ref_head_next[d] = {ref_head_q[d][R-2:0], ref_head_q[d][R-1]};
             end
+        end
+    end
+
+    always @(posedge clk) begin
+        group_quarter <= 2'b00;
+        group_window <= {(2*W){1'b0}};
+        group_ref_ring <= {(2*R){1'b0}};
+        if (group_kind_next == KIND_QUARTER) begin
+            group_quarter[group_direction_next] <= 1'b1;
+        end else if (group_direction_next) begin
+            group_window[2*W-1:W] <= window_head_next[1];
+            group_ref_ring[2*R-1:R] <= ref_head_next[1];
+        end else begin
+            group_window[W-1:0] <= window_head_next[0];
+            group_ref_ring[R-1:0] <= ref_head_next[0];
         end
     end
 
@@ -1800,7 +1829,6 @@ module search_scheduler #(
     reg          tag_level_q [0:3][0:2];
     reg          tag_quarter_q [0:3][0:2];
     reg          tag_prop_q [0:3][0:2];
-    reg  [4:0]   tag_source_q [0:3];
     reg          wrap_tag_valid_q [0:1][0:2];
     reg  [5:0]   wrap_tag_shift_q [0:1][0:2];
     reg          wrap_tag_reuse_q [0:1][0:2];
@@ -1917,11 +1945,6 @@ module search_scheduler #(
                 tag_quarter_q[m][s] <= tag_quarter_q[m][s-1];
                 tag_prop_q[m][s] <= tag_prop_q[m][s-1];
             end
-            tag_source_q[m] <= {tag_kind_q[m][1] == STREAM_QUARTER,
-                                tag_kind_q[m][1] == STREAM_REF && tag_entry_q[m][1],
-                                tag_kind_q[m][1] == STREAM_REF && !tag_entry_q[m][1],
-                                tag_kind_q[m][1][1] == 1'b0 && tag_entry_q[m][1],
-                                tag_kind_q[m][1][1] == 1'b0 && !tag_entry_q[m][1]};
             tag_kind_q[m][0] <= tag_kind[m];
             tag_entry_q[m][0] <= tag_entry[m];
             tag_row_q[m][0] <= tag_row[m];
@@ -1955,35 +1978,225 @@ module search_scheduler #(
         end
     end
 
-    // read data: extractor controls from the job of the arriving row, and the destinations
+    // read-data controls, decoded from the stage-1 tags and registered. The job fields are read a cycle
+    // early, which holds because an entry is written before its first request and kept until its round
+    // has taken its rows, and a block's quarter references all arrive before the next block starts
+    reg  [3:0]   extract_level_next;
+    reg  [23:0]  extract_rotate_next;
+    reg  [7:0]   extract_span_next;
+    reg  [3:0]   extract_capture_next;
+    reg  [3:0]   extract_merge_next;
+    reg  [15:0]  extract_left_next;
+    reg  [15:0]  extract_right_next;
+    reg  [1:0]   level_half_next;
+    reg  [1:0]   level_quarter_next;
+    reg  [3:0]   first_write_next;
+    reg  [1:0]   first_even_next;
+    reg  [1:0]   first_odd_next;
+    reg  [1:0]   window_even_next;
+    reg  [1:0]   window_odd_next;
+    reg  [1:0]   ref_even_next;
+    reg  [1:0]   ref_odd_next;
+    reg  [1:0]   level_ref_even_next;
+    reg  [1:0]   level_ref_odd_next;
+    reg  [1:0]   window_arrive_next;
+    reg  [1:0]   refs_arrive_next;
+    reg  [1:0]   quarter_ref_arrive_next;
+    reg  [2*W-1:0] window_write_next;
+    reg  [2*R-1:0] ref_write_next;
+    reg  [3:0]   level_ref_load_next;
+    reg  [3:0]   wrap_rotate_next;
+    reg  [11:0]  level_shift_next;
+    reg  [1:0]   level_reuse_next;
+    reg  [17:0]  level_pick_next;
+    reg  [4:0]   early_source;
+    reg  [1:0]   early_kind;
+    reg          early_entry;
+    reg          early_image;
+    reg  [W-1:0] window_tail_next [0:1];
+    reg  [R-1:0] ref_tail_next [0:1];
+    reg          fill_bank_next;
+    reg  [3:0]   wrap_rotate_q;
+
+    always @* begin
+        extract_level_next = 4'd0;
+        extract_rotate_next = 24'd0;
+        extract_span_next = 8'd0;
+        extract_capture_next = 4'd0;
+        extract_merge_next = 4'd0;
+        extract_left_next = 16'd0;
+        extract_right_next = {4{4'd12}};
+        level_half_next = 2'd0;
+        level_quarter_next = 2'd0;
+        first_write_next = 4'd0;
+        first_even_next = 2'd0;
+        first_odd_next = 2'd0;
+        window_even_next = 2'd0;
+        window_odd_next = 2'd0;
+        ref_even_next = 2'd0;
+        ref_odd_next = 2'd0;
+        level_ref_even_next = 2'd0;
+        level_ref_odd_next = 2'd0;
+        window_arrive_next = 2'd0;
+        refs_arrive_next = 2'd0;
+        quarter_ref_arrive_next = 2'd0;
+        for (m = 0; m < 4; m = m + 1) begin
+            early_image = m / 2;
+            early_kind = tag_kind_q[m][1];
+            early_entry = tag_entry_q[m][1];
+            early_source = {early_kind == STREAM_QUARTER,
+                            early_kind == STREAM_REF && early_entry,
+                            early_kind == STREAM_REF && !early_entry,
+                            early_kind[1] == 1'b0 && early_entry,
+                            early_kind[1] == 1'b0 && !early_entry};
+            if (tag_valid_q[m][1]) begin
+                extract_level_next[m] = tag_level_q[m][1];
+                extract_capture_next[m] = tag_capture_q[m][1];
+                extract_merge_next[m] = tag_merge_q[m][1];
+                if (tag_level_q[m][1]) begin
+                    level_half_next[early_image] = !tag_quarter_q[m][1];
+                    level_quarter_next[early_image] = tag_quarter_q[m][1];
+                end
+                extract_rotate_next[6*m +: 6] = ({6{early_source[0]}} & entry_rotate[2*early_image])
+                                              | ({6{early_source[1]}} & entry_rotate[2*early_image+1])
+                                              | ({6{early_source[2]}} & entry_ref_rotate[2*(1-early_image)])
+                                              | ({6{early_source[3]}} & entry_ref_rotate[2*(1-early_image)+1])
+                                              | ({6{early_source[4]}} & quarter_ref_rotate);
+                extract_span_next[2*m +: 2] = {early_source[4],
+                                               (early_source[0] & entry_half[2*early_image])
+                                               | (early_source[1] & entry_half[2*early_image+1])
+                                               | (early_source[2] & entry_half[2*(1-early_image)])
+                                               | (early_source[3] & entry_half[2*(1-early_image)+1])};
+                extract_left_next[4*m +: 4] = ({4{early_source[0]}} & entry_left[2*early_image])
+                                            | ({4{early_source[1]}} & entry_left[2*early_image+1]);
+                extract_right_next[4*m +: 4] = ({4{early_source[0]}} & entry_right[2*early_image])
+                                             | ({4{early_source[1]}} & entry_right[2*early_image+1])
+                                             | ({4{!early_source[0] && !early_source[1]}} & 4'd12);
+                if (tag_complete_q[m][1]) begin
+                    case (early_kind)
+                        STREAM_FIRST: begin
+                            first_write_next[2*early_image+tag_row_q[m][1]] = 1'b1;
+                            first_even_next[early_image] = !m[0];
+                            first_odd_next[early_image] = m[0];
+                        end
+                        STREAM_WINDOW: begin
+                            window_arrive_next[early_image] = 1'b1;
+                            window_even_next[early_image] = !m[0];
+                            window_odd_next[early_image] = m[0];
+                        end
+                        STREAM_REF: begin
+                            refs_arrive_next[1-early_image] = 1'b1;
+                            ref_even_next[1-early_image] = !m[0];
+                            ref_odd_next[1-early_image] = m[0];
+                        end
+                        default: begin
+                            quarter_ref_arrive_next[1-early_image] = 1'b1;
+                            level_ref_even_next[1-early_image] = !m[0];
+                            level_ref_odd_next[1-early_image] = m[0];
+                        end
+                    endcase
+                end
+            end
+        end
+
+        // ring tails and the filling bank as they will stand with the read data
+        fill_bank_next = quarter_start ? start_bank : fill_bank_q;
+        for (d = 0; d < 2; d = d + 1) begin
+            window_tail_next[d] = window_arrive[d] ? {window_tail_q[d][W-2:0], window_tail_q[d][W-1]} : window_tail_q[d];
+            ref_tail_next[d] = refs_arrive[d] ? {ref_tail_q[d][R-2:0], ref_tail_q[d][R-1]} : ref_tail_q[d];
+        end
+        window_write_next = {(2*W){1'b0}};
+        ref_write_next = {(2*R){1'b0}};
+        if (window_arrive_next[0])
+            window_write_next[W-1:0] = window_tail_next[0];
+        if (window_arrive_next[1])
+            window_write_next[2*W-1:W] = window_tail_next[1];
+        if (refs_arrive_next[0])
+            ref_write_next[R-1:0] = ref_tail_next[0];
+        if (refs_arrive_next[1])
+            ref_write_next[2*R-1:R] = ref_tail_next[1];
+
+        // quarter wraps and references
+        level_shift_next = 12'd0;
+        level_reuse_next = 2'd0;
+        level_pick_next = 18'd0;
+        for (d = 0; d < 2; d = d + 1) begin
+            if (wrap_tag_valid_q[d][1]) begin
+                level_shift_next[6*d +: 6] = wrap_tag_shift_q[d][1];
+                level_reuse_next[d] = wrap_tag_reuse_q[d][1];
+                for (n = 0; n < 3; n = n + 1)
+                    level_pick_next[9*d+3*n +: 3] = 3'b001 << wrap_tag_pick_q[d][1][2*n +: 2];
+            end
+            for (n = 0; n < 2; n = n + 1) begin
+                wrap_rotate_next[2*d+n] = wrap_tag_valid_q[d][1] && wrap_tag_bank_q[d][1] == n[0];
+                level_ref_load_next[2*d+n] = quarter_ref_arrive_next[d] && fill_bank_next == n[0];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst || stripe_start) begin
+            extract_level <= 4'd0;
+            extract_rotate <= 24'd0;
+            extract_span <= 8'd0;
+            extract_capture <= 4'd0;
+            extract_merge <= 4'd0;
+            extract_left <= 16'd0;
+            extract_right <= {4{4'd12}};
+            level_half <= 2'd0;
+            level_quarter <= 2'd0;
+            first_write <= 4'd0;
+            first_even <= 2'd0;
+            first_odd <= 2'd0;
+            window_even <= 2'd0;
+            window_odd <= 2'd0;
+            ref_even <= 2'd0;
+            ref_odd <= 2'd0;
+            level_ref_even <= 2'd0;
+            level_ref_odd <= 2'd0;
+            window_write <= {(2*W){1'b0}};
+            ref_write <= {(2*R){1'b0}};
+            level_ref_load <= 4'd0;
+            wrap_rotate_q <= 4'd0;
+            level_shift <= 12'd0;
+            level_reuse <= 2'd0;
+            level_pick <= 18'd0;
+        end else begin
+            extract_level <= extract_level_next;
+            extract_rotate <= extract_rotate_next;
+            extract_span <= extract_span_next;
+            extract_capture <= extract_capture_next;
+            extract_merge <= extract_merge_next;
+            extract_left <= extract_left_next;
+            extract_right <= extract_right_next;
+            level_half <= level_half_next;
+            level_quarter <= level_quarter_next;
+            first_write <= first_write_next;
+            first_even <= first_even_next;
+            first_odd <= first_odd_next;
+            window_even <= window_even_next;
+            window_odd <= window_odd_next;
+            ref_even <= ref_even_next;
+            ref_odd <= ref_odd_next;
+            level_ref_even <= level_ref_even_next;
+            level_ref_odd <= level_ref_odd_next;
+            window_write <= window_write_next;
+            ref_write <= ref_write_next;
+            level_ref_load <= level_ref_load_next;
+            wrap_rotate_q <= wrap_rotate_next;
+            level_shift <= level_shift_next;
+            level_reuse <= level_reuse_next;
+            level_pick <= level_pick_next;
+        end
+        for (d = 0; d < 2; d = d + 1)
+            level_wrap_bank[d] <= wrap_tag_bank_q[d][1];
+    end
+
+    // arrivals of the read data for the scheduler's own counts
     reg  [1:0]   arrive_kind;
-    reg          arrive_entry;
     reg          arrive_image;
 
     always @* begin
-        extract_level = 4'd0;
-        extract_rotate = 24'd0;
-        extract_span = 8'd0;
-        extract_capture = 4'd0;
-        extract_merge = 4'd0;
-        extract_left = 16'd0;
-        extract_right = {4{4'd12}};
-        level_half = 2'd0;
-        level_quarter = 2'd0;
-        first_write = 4'd0;
-        first_even = 2'd0;
-        first_odd = 2'd0;
-        window_even = 2'd0;
-        window_odd = 2'd0;
-        ref_even = 2'd0;
-        ref_odd = 2'd0;
-        level_ref_load = 4'd0;
-        level_wrap_bank = 2'd0;
-        level_ref_even = 2'd0;
-        level_ref_odd = 2'd0;
-        level_shift = 12'd0;
-        level_reuse = 2'd0;
-        level_pick = 18'd0;
         for (d = 0; d < 2; d = d + 1) begin
             first_arrive[d] = 2'd0;
             first_arrive_entry[d] = 1'b0;
@@ -1992,96 +2205,40 @@ module search_scheduler #(
             refs_arrive[d] = 1'b0;
             refs_arrive_entry[d] = 1'b0;
             quarter_ref_arrive[d] = 1'b0;
-            wrap_arrive[d] = 1'b0;
+            wrap_arrive[d] = wrap_tag_valid_q[d][2];
         end
         for (m = 0; m < 4; m = m + 1) begin
             arrive_image = m / 2;
             arrive_kind = tag_kind_q[m][2];
-            arrive_entry = tag_entry_q[m][2];
-            if (tag_valid_q[m][2]) begin
-                extract_level[m] = tag_level_q[m][2];
-                extract_capture[m] = tag_capture_q[m][2];
-                extract_merge[m] = tag_merge_q[m][2];
-                if (tag_level_q[m][2]) begin
-                    level_half[arrive_image] = !tag_quarter_q[m][2];
-                    level_quarter[arrive_image] = tag_quarter_q[m][2];
-                end
-                // the job of the arriving row, from one-hot selects registered with the tag
-                extract_rotate[6*m +: 6] = ({6{tag_source_q[m][0]}} & entry_rotate[2*arrive_image])
-                                         | ({6{tag_source_q[m][1]}} & entry_rotate[2*arrive_image+1])
-                                         | ({6{tag_source_q[m][2]}} & entry_ref_rotate[2*(1-arrive_image)])
-                                         | ({6{tag_source_q[m][3]}} & entry_ref_rotate[2*(1-arrive_image)+1])
-                                         | ({6{tag_source_q[m][4]}} & quarter_ref_rotate);
-                extract_span[2*m +: 2] = {tag_source_q[m][4],
-                                          (tag_source_q[m][0] & entry_half[2*arrive_image])
-                                          | (tag_source_q[m][1] & entry_half[2*arrive_image+1])
-                                          | (tag_source_q[m][2] & entry_half[2*(1-arrive_image)])
-                                          | (tag_source_q[m][3] & entry_half[2*(1-arrive_image)+1])};
-                extract_left[4*m +: 4] = ({4{tag_source_q[m][0]}} & entry_left[2*arrive_image])
-                                       | ({4{tag_source_q[m][1]}} & entry_left[2*arrive_image+1]);
-                extract_right[4*m +: 4] = ({4{tag_source_q[m][0]}} & entry_right[2*arrive_image])
-                                        | ({4{tag_source_q[m][1]}} & entry_right[2*arrive_image+1])
-                                        | ({4{!tag_source_q[m][0] && !tag_source_q[m][1]}} & 4'd12);
-                if (tag_complete_q[m][2]) begin
-                    case (arrive_kind)
-                        STREAM_FIRST: begin
-                            first_arrive[arrive_image][tag_row_q[m][2]] = 1'b1;
-                            first_arrive_entry[arrive_image] = arrive_entry;
-                            first_write[2*arrive_image+tag_row_q[m][2]] = 1'b1;
-                            first_even[arrive_image] = !m[0];
-                            first_odd[arrive_image] = m[0];
-                        end
-                        STREAM_WINDOW: begin
-                            window_arrive[arrive_image] = 1'b1;
-                            window_arrive_entry[arrive_image] = arrive_entry;
-                            window_even[arrive_image] = !m[0];
-                            window_odd[arrive_image] = m[0];
-                        end
-                        STREAM_REF: begin
-                            refs_arrive[1-arrive_image] = 1'b1;
-                            refs_arrive_entry[1-arrive_image] = arrive_entry;
-                            ref_even[1-arrive_image] = !m[0];
-                            ref_odd[1-arrive_image] = m[0];
-                        end
-                        default: begin
-                            quarter_ref_arrive[1-arrive_image] = 1'b1;
-                            level_ref_even[1-arrive_image] = !m[0];
-                            level_ref_odd[1-arrive_image] = m[0];
-                        end
-                    endcase
-                end
+            if (tag_valid_q[m][2] && tag_complete_q[m][2]) begin
+                case (arrive_kind)
+                    STREAM_FIRST: begin
+                        first_arrive[arrive_image][tag_row_q[m][2]] = 1'b1;
+                        first_arrive_entry[arrive_image] = tag_entry_q[m][2];
+                    end
+                    STREAM_WINDOW: begin
+                        window_arrive[arrive_image] = 1'b1;
+                        window_arrive_entry[arrive_image] = tag_entry_q[m][2];
+                    end
+                    STREAM_REF: begin
+                        refs_arrive[1-arrive_image] = 1'b1;
+                        refs_arrive_entry[1-arrive_image] = tag_entry_q[m][2];
+                    end
+                    default: begin
+                        quarter_ref_arrive[1-arrive_image] = 1'b1;
+                    end
+                endcase
             end
         end
-        for (i = 0; i < 2; i = i + 1) begin
-            level_wrap_bank[i] = wrap_tag_bank_q[i][2];
-            if (wrap_tag_valid_q[i][2]) begin
-                wrap_arrive[i] = 1'b1;
-                level_shift[6*i +: 6] = wrap_tag_shift_q[i][2];
-                level_reuse[i] = wrap_tag_reuse_q[i][2];
-                for (n = 0; n < 3; n = n + 1)
-                    level_pick[9*i+3*n +: 3] = 3'b001 << wrap_tag_pick_q[i][2][2*n +: 2];
-            end
-        end
-        window_write = {(2*W){1'b0}};
-        ref_write = {(2*R){1'b0}};
-        if (window_arrive[0])
-            window_write[W-1:0] = window_tail_q[0];
-        if (window_arrive[1])
-            window_write[2*W-1:W] = window_tail_q[1];
-        if (refs_arrive[0])
-            ref_write[R-1:0] = ref_tail_q[0];
-        if (refs_arrive[1])
-            ref_write[2*R-1:R] = ref_tail_q[1];
 
         // quarter windows rotate with their wraps and with the loads of the last round, which has no wraps;
         // references load into the filling bank and rotate with the loads of the searched one
         for (d = 0; d < 2; d = d + 1) begin
             level_read_bank[d] = active_bank_q[d];
             for (n = 0; n < 2; n = n + 1) begin
-                level_rotate[2*d+n] = (wrap_arrive[d] && wrap_tag_bank_q[d][2] == n[0])
+                level_rotate[2*d+n] = wrap_rotate_q[2*d+n]
                                       || (load && current_kind_q == KIND_QUARTER && current_direction_q == d[0]
                                           && current_index_q == 4'd10 && active_bank_q[d] == n[0]);
-                level_ref_load[2*d+n] = quarter_ref_arrive[d] && fill_bank_q == n[0];
                 level_ref_rotate[2*d+n] = level_ref_load[2*d+n]
                                           || (load && current_kind_q == KIND_QUARTER && current_direction_q == d[0]
                                               && active_bank_q[d] == n[0]);
