@@ -1559,55 +1559,71 @@ module search_scheduler #(
 
     // broadcast loads: quarter rows from the quarter window; in a refinement round the first load takes
     // the first-row pair and the ring head, later loads shift down and take the ring head
-    always @* begin
+    always @*
         group_load = load;
-        group_first = 2'b00;
-        group_chain = 1'b0;
-        if (current_kind_q != KIND_QUARTER) begin
-            group_first[current_direction_q] = load_step == 4'd0;
-            group_chain = load_step != 4'd0;
-        end
-    end
 
-    // quarter and ring selects, registered from the round fields and ring heads of the next cycle
-    reg  [1:0]   group_kind_next;
-    reg          group_direction_next;
-    reg  [W-1:0] window_head_next [0:1];
-    reg  [R-1:0] ref_head_next [0:1];
+    // row selects, registered from the round fields, load count and ring heads of the next cycle. The
+    // load settles late, so both of its outcomes are decoded from flops and the load only picks one
+    reg          group_live;
+    reg          group_begin [0:1];
+    reg  [1:0]   group_kind [0:1];
+    reg          group_direction [0:1];
+    reg  [3:0]   group_step [0:1];
+    reg  [W-1:0] group_window_head [0:1][0:1];
+    reg  [R-1:0] group_ref_head [0:1][0:1];
+    reg  [1:0]   group_quarter_next [0:1];
+    reg  [1:0]   group_first_next [0:1];
+    reg          group_chain_next [0:1];
+    reg  [2*W-1:0] group_window_next [0:1];
+    reg  [2*R-1:0] group_ref_ring_next [0:1];
 
     always @* begin
-        group_kind_next = current_kind_q;
-        group_direction_next = current_direction_q;
-        if (!(rst || stripe_start) && begin_next) begin
-            group_kind_next = next_kind_q;
-            group_direction_next = next_direction_q;
-        end
-        for (d = 0; d < 2; d = d + 1) begin
-            window_head_next[d] = window_head_q[d];
-            ref_head_next[d] = ref_head_q[d];
-            if (rst || stripe_start) begin
-                window_head_next[d] = {{(W-1){1'b0}}, 1'b1};
-                ref_head_next[d] = {{(R-1){1'b0}}, 1'b1};
-            end else if (round_pop[d]) begin
-                window_head_next[d] = {window_head_q[d][W-2:0], window_head_q[d][W-1]};
-                ref_head_next[d] = {ref_head_q[d][R-2:0], ref_head_q[d][R-1]};
+        group_live = !(rst || stripe_start);
+        for (n = 0; n < 2; n = n + 1) begin
+            group_begin[n] = group_live && next_valid_q && next_wait_q == 2'd0
+                             && (!current_valid_q || (n == 1 && current_loads_q == 4'd7));
+            group_kind[n] = group_begin[n] ? next_kind_q : current_kind_q;
+            group_direction[n] = group_begin[n] ? next_direction_q : current_direction_q;
+            group_step[n] = group_begin[n] ? 4'd0 : (group_live && n == 1) ? current_loads_q + 4'd1 : current_loads_q;
+            for (d = 0; d < 2; d = d + 1) begin
+                if (!group_live) begin
+                    group_window_head[n][d] = {{(W-1){1'b0}}, 1'b1};
+                    group_ref_head[n][d] = {{(R-1){1'b0}}, 1'b1};
+                end else if (n == 1 && current_kind_q != KIND_QUARTER && current_direction_q == d[0]) begin
+                    group_window_head[n][d] = {window_head_q[d][W-2:0], window_head_q[d][W-1]};
+                    group_ref_head[n][d] = {ref_head_q[d][R-2:0], ref_head_q[d][R-1]};
+                end else begin
+                    group_window_head[n][d] = window_head_q[d];
+                    group_ref_head[n][d] = ref_head_q[d];
+                end
+            end
+            group_quarter_next[n] = 2'b00;
+            group_first_next[n] = 2'b00;
+            group_chain_next[n] = 1'b0;
+            group_window_next[n] = {(2*W){1'b0}};
+            group_ref_ring_next[n] = {(2*R){1'b0}};
+            if (group_kind[n] == KIND_QUARTER) begin
+                group_quarter_next[n][group_direction[n]] = 1'b1;
+            end else begin
+                group_first_next[n][group_direction[n]] = group_step[n] == 4'd0;
+                group_chain_next[n] = group_step[n] != 4'd0;
+                if (group_direction[n]) begin
+                    group_window_next[n][2*W-1:W] = group_window_head[n][1];
+                    group_ref_ring_next[n][2*R-1:R] = group_ref_head[n][1];
+                end else begin
+                    group_window_next[n][W-1:0] = group_window_head[n][0];
+                    group_ref_ring_next[n][R-1:0] = group_ref_head[n][0];
+                end
             end
         end
     end
 
     always @(posedge clk) begin
-        group_quarter <= 2'b00;
-        group_window <= {(2*W){1'b0}};
-        group_ref_ring <= {(2*R){1'b0}};
-        if (group_kind_next == KIND_QUARTER) begin
-            group_quarter[group_direction_next] <= 1'b1;
-        end else if (group_direction_next) begin
-            group_window[2*W-1:W] <= window_head_next[1];
-            group_ref_ring[2*R-1:R] <= ref_head_next[1];
-        end else begin
-            group_window[W-1:0] <= window_head_next[0];
-            group_ref_ring[R-1:0] <= ref_head_next[0];
-        end
+        group_quarter <= group_quarter_next[load];
+        group_first <= group_first_next[load];
+        group_chain <= group_chain_next[load];
+        group_window <= group_window_next[load];
+        group_ref_ring <= group_ref_ring_next[load];
     end
 
     // engine steps and the metadata for the minimum tree
