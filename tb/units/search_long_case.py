@@ -26,7 +26,7 @@ def main():
     disparity = lambda x, y: (9.0 + reach * field_x(x, y) + 0.02 * x, 2.0 * field_y(x, y))
     mono, color = gen_cases.make_pair(source, scene, height, disparity, 0.96, 5.0, 3.0, 4.0)
     settings = model.Settings(height // 32, 0x10, 0x1004, 0x1900)
-    gen_cases.write_case(os.path.dirname(out_dir), os.path.basename(out_dir), [(settings, mono, color)])
+    gen_cases.write_case(os.path.dirname(out_dir), os.path.basename(out_dir), [(settings, mono, color)], 0)
     return 0
 
 
