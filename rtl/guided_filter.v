@@ -1,6 +1,7 @@
 module guided_filter (
     input  wire          clk,
     input  wire          rst,
+    input  wire          unpack_rst,
     input  wire          scan_enable,
     input  wire          stripe_start,
     input  wire [7:0]    height32,
@@ -633,7 +634,7 @@ module guided_filter (
                 .POS       (8)
             ) u_color (
                 .clk         (clk),
-                .rst         (rst),
+                .rst         (unpack_rst),
                 .scan_enable (scan_enable),
                 .clear       (stripe_start),
                 .advance     (take),
@@ -650,7 +651,7 @@ module guided_filter (
                 .POS       (7)
             ) u_guide (
                 .clk         (clk),
-                .rst         (rst),
+                .rst         (unpack_rst),
                 .scan_enable (scan_enable),
                 .clear       (stripe_start),
                 .advance     (take),
@@ -921,8 +922,6 @@ module guided_filter (
     reg  [143:0] n_column;
     reg  [39:0]  n_center;
     reg          m_valid;
-    reg          m_first;
-    reg          m_last;
     reg  [6:0]   m_pair;
     reg  [143:0] m_column;
     reg  [39:0]  m_center;
@@ -950,19 +949,47 @@ module guided_filter (
                      c_wide[68:46] + c_wide[91:69], c_wide[22:0] + c_wide[45:23], c_narrow[25:0]};
         n_center <= c_center;
         m_pair <= n_pair;
-        m_first <= (n_pair == 7'd0);
-        m_last <= (n_pair == 7'd127);
         m_column <= n_column;
         m_center <= n_center;
         l_column <= m_column;
     end
 
+    // edge flags, one copy per outer column and field, so that none drives more
+    // than 26 selects. The blocks are kept because synthesis merges equal
+    // registers.
+    wire [5:0]   m_first;
+    wire [5:0]   m_last;
+
+    generate
+        for (k = 0; k < 6; k = k + 1) begin : g_edge
+            reg first_q;
+            reg last_q;
+
+            (* keep *) always @(posedge pclk)
+                first_q <= (n_pair == 7'd0);
+
+            (* keep *) always @(posedge pclk)
+                last_q <= (n_pair == 7'd127);
+
+            assign m_first[k] = first_q;
+            assign m_last[k] = last_q;
+        end
+    endgenerate
+
     // five-column box sums of both pixels; columns beyond the stripe edge
     // repeat the edge column
-    wire [71:0]  left_0 = m_first ? m_column[71:0] : l_column[71:0];
-    wire [71:0]  left_1 = m_first ? m_column[71:0] : l_column[143:72];
-    wire [71:0]  right_0 = m_last ? m_column[143:72] : n_column[71:0];
-    wire [71:0]  right_1 = m_last ? m_column[143:72] : n_column[143:72];
+    wire [71:0]  left_0 = {m_first[2] ? m_column[71:49] : l_column[71:49],
+                           m_first[1] ? m_column[48:26] : l_column[48:26],
+                           m_first[0] ? m_column[25:0] : l_column[25:0]};
+    wire [71:0]  left_1 = {m_first[5] ? m_column[71:49] : l_column[143:121],
+                           m_first[4] ? m_column[48:26] : l_column[120:98],
+                           m_first[3] ? m_column[25:0] : l_column[97:72]};
+    wire [71:0]  right_0 = {m_last[2] ? m_column[143:121] : n_column[71:49],
+                            m_last[1] ? m_column[120:98] : n_column[48:26],
+                            m_last[0] ? m_column[97:72] : n_column[25:0]};
+    wire [71:0]  right_1 = {m_last[5] ? m_column[143:121] : n_column[143:121],
+                            m_last[4] ? m_column[120:98] : n_column[120:98],
+                            m_last[3] ? m_column[97:72] : n_column[97:72]};
 
     // the four columns both pixels share, then the fifth of each
     reg  [159:0] box;

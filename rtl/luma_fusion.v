@@ -42,7 +42,6 @@ module luma_fusion (
     wire apb_alive;
 
     reg core_reset_stage;
-    reg pixel_rst;
     reg search_rst;
     reg regs_core_rst;
     reg apb_reset_stage;
@@ -119,9 +118,9 @@ module luma_fusion (
     );
 
     // Reset trees, one leaf register per unit. The leaves are kept so that
-    // synthesis does not merge them back into one register.
+    // synthesis does not merge them back into one register. The pixel path
+    // takes the first stage and keeps a leaf per unit of its own.
     always @(posedge core_clk) core_reset_stage <= !core_alive;
-    (* keep *) always @(posedge core_clk) pixel_rst <= core_reset_stage;
     (* keep *) always @(posedge core_clk) search_rst <= core_reset_stage;
     (* keep *) always @(posedge core_clk) regs_core_rst <= core_reset_stage;
 
@@ -179,7 +178,7 @@ module luma_fusion (
 
     pixel_core u_pixel_core (
         .clk                 (core_clk),
-        .rst                 (pixel_rst),
+        .rst                 (core_reset_stage),
         .scan_enable         (scan_enable),
         .mono_tdata          (mono_tdata),
         .mono_tvalid         (pixel_mono_tvalid),

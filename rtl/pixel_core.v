@@ -61,6 +61,28 @@ module pixel_core (
     output wire [9:0]    vec_hold
 );
 
+    // Reset leaves, one per unit, each the second stage of the core reset tree as rst is its first stage.
+    // They are kept so that synthesis does not merge them back into one register.
+    reg           mono_ingress_rst;
+    reg           color_ingress_rst;
+    reg           pyramid_rst;
+    reg           level_buffer_rst;
+    reg           line_buffer_rst;
+    reg           warp_rst;
+    reg           filter_rst;
+    reg           unpack_rst;
+    reg           egress_rst;
+
+    (* keep *) always @(posedge clk) mono_ingress_rst <= rst;
+    (* keep *) always @(posedge clk) color_ingress_rst <= rst;
+    (* keep *) always @(posedge clk) pyramid_rst <= rst;
+    (* keep *) always @(posedge clk) level_buffer_rst <= rst;
+    (* keep *) always @(posedge clk) line_buffer_rst <= rst;
+    (* keep *) always @(posedge clk) warp_rst <= rst;
+    (* keep *) always @(posedge clk) filter_rst <= rst;
+    (* keep *) always @(posedge clk) unpack_rst <= rst;
+    (* keep *) always @(posedge clk) egress_rst <= rst;
+
     wire          mono_start;
     wire          color_start;
     wire          start_any = mono_start | color_start;
@@ -108,7 +130,7 @@ module pixel_core (
 
     stream_ingress u_mono_ingress (
         .clk           (clk),
-        .rst           (rst),
+        .rst           (mono_ingress_rst),
         .scan_enable   (scan_enable),
         .tdata         (mono_tdata),
         .tvalid        (mono_tvalid),
@@ -146,7 +168,7 @@ module pixel_core (
 
     stream_ingress u_color_ingress (
         .clk           (clk),
-        .rst           (rst),
+        .rst           (color_ingress_rst),
         .scan_enable   (scan_enable),
         .tdata         (color_tdata),
         .tvalid        (color_tvalid),
@@ -200,7 +222,7 @@ module pixel_core (
 
     pyramid_builder u_pyramid (
         .clk                   (clk),
-        .rst                   (rst),
+        .rst                   (pyramid_rst),
         .scan_enable           (scan_enable),
         .clear                 (start_any),
         .beat_valid            (beat_valid),
@@ -232,7 +254,7 @@ module pixel_core (
 
     level_buffer u_level_buffer (
         .clk                   (clk),
-        .rst                   (rst),
+        .rst                   (level_buffer_rst),
         .scan_enable           (scan_enable),
         .search_half_valid     (rd_half_valid),
         .search_half_addr      (rd_half_addr),
@@ -266,7 +288,7 @@ module pixel_core (
 
     line_buffer u_line_buffer (
         .clk                 (clk),
-        .rst                 (rst),
+        .rst                 (line_buffer_rst),
         .scan_enable         (scan_enable),
         .search_valid        (rd_full_valid),
         .search_addr         (rd_full_addr),
@@ -315,7 +337,7 @@ module pixel_core (
 
     bilinear_warp u_warp (
         .clk             (clk),
-        .rst             (rst),
+        .rst             (warp_rst),
         .scan_enable     (scan_enable),
         .stripe_start    (stripe_start),
         .height32        (cfg_height32),
@@ -343,7 +365,8 @@ module pixel_core (
 
     guided_filter u_filter (
         .clk                 (clk),
-        .rst                 (rst),
+        .rst                 (filter_rst),
+        .unpack_rst          (unpack_rst),
         .scan_enable         (scan_enable),
         .stripe_start        (stripe_start),
         .height32            (cfg_height32),
@@ -374,7 +397,7 @@ module pixel_core (
 
     stream_egress u_egress (
         .clk          (clk),
-        .rst          (rst),
+        .rst          (egress_rst),
         .scan_enable  (scan_enable),
         .start_any    (start_any),
         .height32     (cfg_height32),

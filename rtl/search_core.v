@@ -346,8 +346,15 @@ module search_core (
         .refine_mode      (refine_mode)
     );
 
-    // the predictor candidate (engine 7) starts its sum at -bias, so the minimum tree compares cost - bias
-    assign zero_start = engine_sum_zero ? 18'd0 - {10'd0, cfg_bias} : 18'd0;
+    // the predictor candidate (engine 7) starts its sum at -bias, so the minimum tree compares cost - bias.
+    // The negated bias is a local copy one cycle behind cfg_bias. The bias changes only on a stripe start,
+    // when the engines are drained, and the stripe's first round follows many cycles later.
+    reg  [17:0]   bias_start_q;
+
+    always @(posedge clk)
+        bias_start_q <= 18'd0 - {10'd0, cfg_bias};
+
+    assign zero_start = bias_start_q & {18{engine_sum_zero}};
 
     // engine e: in a quarter round row e mod 5 from pixel e / 5, in a refinement round row e mod 3 from pixel
     // e / 3, so that the engine order is the (dx, dy) order of the candidates at every level
