@@ -89,9 +89,18 @@ module vector_select (
         end
     end
 
-    // stage 1: fifteen to four
+    // stage 1: fifteen to four, each group of four by all of its pairwise compares at once. The leftmost
+    // minimum is below every key on its left and not above any on its right. The last group repeats
+    // engine 14, and the copy never wins a tie against it.
     reg  [21:0] quad [0:3];
-    reg  [21:0] pair [0:7];
+    reg  [21:0] group [0:3];
+    reg  [3:0]  wins;
+    reg         le_01;
+    reg         le_02;
+    reg         le_03;
+    reg         le_12;
+    reg         le_13;
+    reg         le_23;
     reg  [21:0] best_q [0:3];
     reg  [269:0] hold_q;
     reg         valid_a;
@@ -105,11 +114,24 @@ module vector_select (
     reg  [3:0]  index_a;
 
     always @* begin
-        for (n = 0; n < 7; n = n + 1)
-            pair[n] = (key[2*n][21:4] <= key[2*n+1][21:4]) ? key[2*n] : key[2*n+1];
-        pair[7] = key[14];
-        for (n = 0; n < 4; n = n + 1)
-            quad[n] = (pair[2*n][21:4] <= pair[2*n+1][21:4]) ? pair[2*n] : pair[2*n+1];
+        for (n = 0; n < 4; n = n + 1) begin
+            group[0] = key[4*n];
+            group[1] = key[4*n+1];
+            group[2] = key[4*n+2];
+            group[3] = (n == 3) ? key[14] : key[4*n+3];
+            le_01 = group[0][21:4] <= group[1][21:4];
+            le_02 = group[0][21:4] <= group[2][21:4];
+            le_03 = group[0][21:4] <= group[3][21:4];
+            le_12 = group[1][21:4] <= group[2][21:4];
+            le_13 = group[1][21:4] <= group[3][21:4];
+            le_23 = group[2][21:4] <= group[3][21:4];
+            wins[0] = le_01 & le_02 & le_03;
+            wins[1] = !le_01 & le_12 & le_13;
+            wins[2] = !le_02 & !le_12 & le_23;
+            wins[3] = !le_03 & !le_13 & !le_23;
+            quad[n] = (group[0] & {22{wins[0]}}) | (group[1] & {22{wins[1]}})
+                    | (group[2] & {22{wins[2]}}) | (group[3] & {22{wins[3]}});
+        end
     end
 
     always @(posedge clk) begin
@@ -161,20 +183,24 @@ module vector_select (
     reg  [3:0]  beats;
     reg         keep_running;
     reg  [25:0] running_q [0:1];
-    reg  [7:0]  winner_q;
+    reg  [3:0]  winner_q;
     reg  [17:0] centre_q;
     reg         valid_b;
     reg  [1:0]  kind_b;
     reg         direction_b;
     reg  [4:0]  bx_b;
     reg  [9:0]  by_b;
-    reg  [7:0]  px_b;
-    reg  [4:0]  py_b;
     reg  [4:0]  slot_b;
     reg         room_b;
     reg  [3:0]  by_chunks;
     reg  [2:0]  by_3;
     reg  [4:0]  child_slot;
+    reg  [7:0]  quarter_run_x [0:2];
+    reg  [7:0]  quarter_new_x [0:2];
+    reg  [7:0]  refine_x [0:4];
+    reg  [4:0]  candidate_y [0:4];
+    reg  [7:0]  candidate_x_b [0:4];
+    reg  [4:0]  candidate_y_b [0:4];
 
     // first ring slot of the inner children's block row: line 16 q + 8 (mod 25) of the half ring for a
     // quarter row q (from the scheduler), line pair 4 (2 h + 1) (mod 24), that is 8 (h mod 3) + 4, of the
@@ -185,6 +211,26 @@ module vector_select (
         by_3 = (by_3 >= 3'd3) ? by_3 - 3'd3 : by_3;
         by_3 = (by_3 >= 3'd3) ? by_3 - 3'd3 : by_3;
         child_slot = (kind_a == KIND_QUARTER) ? slot_a : {by_3[1:0], 3'b100};
+    end
+
+    // Vectors of every column and row offset that the winner can take, so that the winner only selects
+    // one. A quarter vector's column also depends on the round that wins, from the running minimum or
+    // from this round.
+    always @* begin
+        for (n = 0; n < 3; n = n + 1) begin
+            quarter_run_x[n] = px_a + 8'd3 * {4'd0, running_q[direction_a][25:22]} + n[7:0] - 8'd16;
+            quarter_new_x[n] = px_a + 8'd3 * {4'd0, index_a} + n[7:0] - 8'd16;
+        end
+        // a row -1 vector has no vertical component, because its candidate rows are all copies of line 0
+        for (n = 0; n < 5; n = n + 1) begin
+            refine_x[n] = px_a + n[7:0] - 8'd2;
+            if (&by_a)
+                candidate_y[n] = 5'd0;
+            else if (kind_a == KIND_QUARTER)
+                candidate_y[n] = py_a + n[4:0] - 5'd2;
+            else
+                candidate_y[n] = py_a + n[4:0] - 5'd1;
+        end
     end
 
     always @* begin
@@ -231,40 +277,63 @@ module vector_select (
 
     // the winner's cost is the centre of the parabola, which only full rounds use
     always @(posedge stage_b_clk) begin
-        winner_q <= (kind_a == KIND_QUARTER && keep_running) ? {running_q[direction_a][25:22], running_q[direction_a][3:0]}
-                                                              : {index_a, round_best[3:0]};
+        winner_q <= (kind_a == KIND_QUARTER && keep_running) ? running_q[direction_a][3:0] : round_best[3:0];
+        for (n = 0; n < 5; n = n + 1) begin
+            if (kind_a != KIND_QUARTER || n > 2)
+                candidate_x_b[n] <= refine_x[n];
+            else if (keep_running)
+                candidate_x_b[n] <= quarter_run_x[n];
+            else
+                candidate_x_b[n] <= quarter_new_x[n];
+            candidate_y_b[n] <= candidate_y[n];
+        end
         centre_q <= round_best[21:4] ^ 18'h20000;
         kind_b <= kind_a;
         direction_b <= direction_a;
         bx_b <= bx_a;
         by_b <= by_a;
-        px_b <= px_a;
-        py_b <= py_a;
         slot_b <= child_slot;
         room_b <= {by_a[8:0], 1'b1} < room_limit;
     end
 
-    // stage 3: offset and vector
+    // stage 3: offset and vector; a quarter winner's column offset is its group and its row offset its
+    // lane, a refinement winner's the other way round
     reg  [3:0]  rank;
-    reg  [3:0]  round_of;
     reg  [2:0]  group_of;
     reg  [2:0]  lane_of;
-    reg  [7:0]  offset_x;
-    reg  [4:0]  offset_y;
+    reg  [4:0]  pick_x;
+    reg  [4:0]  pick_y;
+    reg  [7:0]  vector_x;
+    reg  [4:0]  vector_y;
 
     always @* begin
-        rank = winner_q[3:0];
-        round_of = winner_q[7:4];
+        rank = winner_q;
         if (kind_b == KIND_QUARTER) begin
             group_of = (rank >= 4'd10) ? 3'd2 : (rank >= 4'd5) ? 3'd1 : 3'd0;
             lane_of = rank[2:0] - 3'd5 * group_of;
-            offset_x = 8'd3 * {4'd0, round_of} + {5'd0, group_of} - 8'd16;
-            offset_y = {2'd0, lane_of} - 5'd2;
         end else begin
             lane_of = (rank >= 4'd12) ? 3'd4 : (rank >= 4'd9) ? 3'd3 : (rank >= 4'd6) ? 3'd2 : (rank >= 4'd3) ? 3'd1 : 3'd0;
             group_of = rank[2:0] - 3'd3 * lane_of;
-            offset_x = {5'd0, lane_of} - 8'd2;
-            offset_y = {2'd0, group_of} - 5'd1;
+        end
+    end
+
+    always @* begin
+        pick_x = 5'd0;
+        pick_y = 5'd0;
+        for (e = 0; e < 15; e = e + 1) begin
+            if (kind_b == KIND_QUARTER) begin
+                pick_x[e / 5] = pick_x[e / 5] | (rank == e);
+                pick_y[e % 5] = pick_y[e % 5] | (rank == e);
+            end else begin
+                pick_x[e / 3] = pick_x[e / 3] | (rank == e);
+                pick_y[e % 3] = pick_y[e % 3] | (rank == e);
+            end
+        end
+        vector_x = 8'd0;
+        vector_y = 5'd0;
+        for (n = 0; n < 5; n = n + 1) begin
+            vector_x = vector_x | (candidate_x_b[n] & {8{pick_x[n]}});
+            vector_y = vector_y | (candidate_y_b[n] & {5{pick_y[n]}});
         end
     end
 
@@ -274,10 +343,6 @@ module vector_select (
         else
             result_valid <= valid_b;
     end
-
-    // a row -1 vector has no vertical component, because its candidate rows are all copies of line 0
-    wire [7:0]  vector_x = px_b + offset_x;
-    wire [4:0]  vector_y = (&by_b) ? 5'd0 : py_b + offset_y;
 
     // window of the first inner child, so that its first fetch leaves in the next cycle; in the other cycles
     // the scheduler uses the same geometry unit for its queue entries

@@ -334,6 +334,13 @@ module vector_store #(
         sum_y_c <= {qy_b[6], qy_b} + {match_qy[6], match_qy};
     end
 
+    // Local copy of the penalty, one cycle behind the setting. The setting changes only on a stripe
+    // start, which also empties this stage, and the stripe's first confidence comes many cycles later.
+    reg  [7:0]  penalty_q;
+
+    always @(posedge clk)
+        penalty_q <= cfg_conf_penalty;
+
     // distance times penalty, where a distance above 255 leaves no agreement for any penalty but 0
     wire [10:0] abs_x = sum_x_c[10] ? 11'd0 - sum_x_c : sum_x_c;
     wire [7:0]  abs_y = sum_y_c[7] ? 8'd0 - sum_y_c : sum_y_c;
@@ -352,7 +359,7 @@ module vector_store #(
         qy_d <= qy_c;
         curv_d <= curv_c;
         last_d <= last_c;
-        penalty_d <= distance_limited * cfg_conf_penalty;
+        penalty_d <= distance_limited * penalty_q;
     end
 
     // weight
@@ -367,23 +374,20 @@ module vector_store #(
         last_e <= last_d;
     end
 
-    // warp and filter read port: one-hot column select within every row, then the row
-    reg  [31:0]     column_hot;
-    reg  [ROWS-1:0] row_hot;
-    reg  [24:0]     column_pick [0:ROWS-1];
-    reg  [24:0]     read_entry;
-    integer         m;
-    integer         n;
+    // warp and filter read port: one select per entry from the row and column together, because a
+    // column select shared by every row drove 100 gates behind the long address wires
+    reg  [32*ROWS-1:0] entry_hot;
+    reg  [24:0]        read_entry;
+    integer            m;
+    integer            n;
 
     always @* begin
-        column_hot = 32'd1 << vec_rd_bx;
-        row_hot = {{(ROWS-1){1'b0}}, 1'b1} << vec_rd_by[SLOT_BITS-1:0];
         read_entry = 25'd0;
         for (m = 0; m < ROWS; m = m + 1) begin
-            column_pick[m] = 25'd0;
-            for (n = 0; n < 32; n = n + 1)
-                column_pick[m] = column_pick[m] | (full_rows[25*(32*m+n) +: 25] & {25{column_hot[n]}});
-            read_entry = read_entry | (column_pick[m] & {25{row_hot[m]}});
+            for (n = 0; n < 32; n = n + 1) begin
+                entry_hot[32*m+n] = (vec_rd_by[SLOT_BITS-1:0] == m) && (vec_rd_bx == n);
+                read_entry = read_entry | (full_rows[25*(32*m+n) +: 25] & {25{entry_hot[32*m+n]}});
+            end
         end
     end
 
