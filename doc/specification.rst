@@ -391,7 +391,7 @@ the receiving unit's view and are registered at the sender unless noted.
 unit                                 contents
 ==================================== ==================================================
 ``luma_fusion``                      top: ports, reset synchronizers, port gates, reset trees, units
-``pixel_core``                       groups the pixel path units below, pairs the stripe starts
+``pixel_core``                       groups the pixel path units below, pairs the stripe starts, reset leaves
 ``stream_ingress`` (x2)              AXI4-Stream slave, stripe start hold, line counting, word packing
 ``pyramid_builder``                  half and quarter averages of both images
 ``line_buffer``                      full-level rings and their arbitration
@@ -468,10 +468,11 @@ Clocks, resets and test
 asynchronous. Each reset pin is sampled as data by a two-stage synchronizer
 (``reset_sync`` around a ``sync_cell``) in its own domain, for its fall as
 well as its rise, and then drives a port gate register and a pipelined
-reset tree of two stages. No flip-flop has an asynchronous reset. Control
-registers take the tree's reset synchronously; datapath registers have no
-reset. With ``scan_mode`` high the synchronizer output is replaced by the
-reset pin.
+reset tree of two stages. The second stage has one register per unit, so
+that each unit's reset starts close to it. No flip-flop has an asynchronous
+reset. Control registers take the tree's reset synchronously; datapath
+registers have no reset. With ``scan_mode`` high the synchronizer output is
+replaced by the reset pin.
 
 The port gate (``core_ports_open``, ``apb_port_open``) is ANDed with the
 handshake output of the unit behind each port (``mono_tready``,
