@@ -184,6 +184,9 @@ module vector_select (
     reg         keep_running;
     reg  [25:0] running_q [0:1];
     reg  [3:0]  winner_q;
+    reg  [3:0]  pick_rank_q;
+    reg         pick_quarter_q;
+    reg         child_quarter_q;
     reg  [17:0] centre_q;
     reg         valid_b;
     reg  [1:0]  kind_b;
@@ -296,6 +299,17 @@ module vector_select (
         room_b <= {by_a[8:0], 1'b1} < room_limit;
     end
 
+    // Copies of the winner and its kind for the vector select and the child's level alone, so that the
+    // parabola's loads stay off the path to the scheduler's queue entries. The blocks are kept because
+    // synthesis merges equal registers.
+    (* keep *) always @(posedge stage_b_clk) begin
+        pick_rank_q <= (kind_a == KIND_QUARTER && keep_running) ? running_q[direction_a][3:0] : round_best[3:0];
+        pick_quarter_q <= kind_a == KIND_QUARTER;
+    end
+
+    (* keep *) always @(posedge stage_b_clk)
+        child_quarter_q <= kind_a == KIND_QUARTER;
+
     // stage 3: offset and vector; a quarter winner's column offset is its group and its row offset its
     // lane, a refinement winner's the other way round
     reg  [3:0]  rank;
@@ -321,12 +335,12 @@ module vector_select (
         pick_x = 5'd0;
         pick_y = 5'd0;
         for (e = 0; e < 15; e = e + 1) begin
-            if (kind_b == KIND_QUARTER) begin
-                pick_x[e / 5] = pick_x[e / 5] | (rank == e);
-                pick_y[e % 5] = pick_y[e % 5] | (rank == e);
+            if (pick_quarter_q) begin
+                pick_x[e / 5] = pick_x[e / 5] | (pick_rank_q == e);
+                pick_y[e % 5] = pick_y[e % 5] | (pick_rank_q == e);
             end else begin
-                pick_x[e / 3] = pick_x[e / 3] | (rank == e);
-                pick_y[e % 3] = pick_y[e % 3] | (rank == e);
+                pick_x[e / 3] = pick_x[e / 3] | (pick_rank_q == e);
+                pick_y[e % 3] = pick_y[e % 3] | (pick_rank_q == e);
             end
         end
         vector_x = 8'd0;
@@ -346,7 +360,7 @@ module vector_select (
 
     // window of the first inner child, so that its first fetch leaves in the next cycle; in the other cycles
     // the scheduler uses the same geometry unit for its queue entries
-    wire        child_half = valid_b ? (kind_b == KIND_QUARTER) : shared_half;
+    wire        child_half = valid_b ? child_quarter_q : shared_half;
     wire [3:0]  first_word;
     wire [5:0]  first_rotate;
     wire        first_two;
