@@ -20,6 +20,7 @@ third netlist, after repair_design        repair (stopped)         -8,867     -7
 fourth netlist, 185,022 cells             placement, legalized     -4,058     -4,494,794    n/a   n/a       n/a  27,921
 fourth netlist, after repair_design       repair                   -2,095     -6,825,800    n/a   n/a       n/a  n/a
 CI clone, 198,322 cells                   placement, legalized     -2,651     -4,619,026    n/a   n/a       n/a  n/a
+RTL path fixes, 186,254 cells             repair                   -268       -4,608,415    n/a   n/a       n/a  n/a
 ========================================  =======================  =========  ============  ====  ========  ===  ===========
 
 The repair rows time the scan enable as a free input, so their TNS includes the scan paths that
@@ -38,6 +39,7 @@ sign-off holds off in the functional mode. The records of the runs that decided 
 * ``early_first.rst``: the first early sign-off run
 * ``ci_head.rst``: the CI pipeline on a clean clone
 * ``synth_confidence.rst``: the agreement at the displaced block, 153,623 to 160,684 cells
+* ``repair_rtl_paths.rst``: edge flags, bias, reset leaves and the winner after repair
 * ``workload_rate.rst``: the sustained-workload rate, 40.52 to 35.91 cycles per block
 
 ``floorplan.png`` shows the slice stage of the fourth netlist, with the slice columns beside the
