@@ -40,6 +40,7 @@ sign-off holds off in the functional mode. The records of the runs that decided 
 * ``ci_head.rst``: the CI pipeline on a clean clone
 * ``synth_confidence.rst``: the agreement at the displaced block, 153,623 to 160,684 cells
 * ``repair_rtl_paths.rst``: edge flags, bias, reset leaves and the winner after repair
+* ``timing_rtl.rst``: engines, converters, warp and scheduler selects after repair
 * ``workload_rate.rst``: the sustained-workload rate, 40.52 to 35.91 cycles per block
 
 ``floorplan.png`` shows the slice stage of the fourth netlist, with the slice columns beside the
