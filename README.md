@@ -8,51 +8,54 @@ block at 1.0 GHz with ten single-port SRAM macros on an L-shaped outline.
 
 ![placed design](runs/placement.png)
 
-The picture shows the legalized placement of run `flow_fourth` (fourth
+The picture shows the legalized placement of run `flow_fourth` (an older
 netlist): the mono ring wall on the west edge, the color ring wall under the
 notch, the level and filter macros in the arm and the notch left empty.
 
 **Status: not signed off.** The RTL is complete and its output is bit-exact
-to the reference model on every bench case; one run fails, on the block rate. The flow reaches detailed placement. Area, throughput and setup timing are far from their targets
-(table below). Nothing after detailed placement (clock tree, routing, GDS,
-views) exists yet.
+to the reference model in every run. The sustained workload misses the block
+rate (36.3 cycles per block against 32), the cell count is far above the plan,
+and setup misses at SS. The flow has stages through detailed routing, fill,
+GDS and the hand-off views, but no run has finished detailed routing yet, so
+no GDS, view or whole sign-off run exists.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| standard cells (synthesis) | about 51,000, at most 153,000 | 153,623 | CI run of this commit |
-| cycles per full-level block | at most 32 | 40.5 | bench `workload` |
+| standard cells (synthesis) | about 51,000; size check at most 153,000 | 187,198 | CI pipeline on commit ce4b202 |
+| cycles per full-level block | at most 32 | 36.25 | bench `workload`, this commit |
 | vector propagation | at most 8 cycles | 8 | bench, every run |
 | SAD engines | 15 | 15 | bench `workload` |
-| bit-exact output | all runs | bit-exact in every run, 9 of 10 runs pass | bench |
-| setup slack at SS, placed | within about 5% of 1.0 ns | -2,390 ps placed (no repair); -1,569 ps after repair on an older netlist | CI run of this commit, `flow_fourth` |
-| utilization over the L | 54% at start | 54.3% placed | CI run of this commit |
-| outline | about 196 x 344 um, NE quarter notched | 243.9 x 428.2 um (sized from the netlist) | CI run of this commit |
-| slice registers moved by repair | within 1 um | 0 moved (6,617 registers) | `flow_fourth` |
-| four-state reset check | no unknown control output | pass | CI run of this commit |
-| static IR drop, DRC, LVS, hold | per the limits | not run | none |
+| bit-exact output | every run | bit-exact in every run; 9 of 10 bench runs and 6 of 7 directed runs pass | bench, this commit |
+| setup slack at SS, placed | within about 5% of 1.0 ns | -1,592 ps before repair | CI pipeline on commit ce4b202 |
+| utilization over the L | 54% at start | 54.3% placed | CI pipeline on commit ce4b202 |
+| outline | about 196 x 344 um, NE quarter notched | 259.8 x 455.8 um (sized from the netlist) | CI pipeline on commit ce4b202 |
+| scan | 16 chains on `core_clk`, one on `apb_clk` | 41,364 flops in chains of 2,570 or 2,571 and 240 | CI pipeline on commit ce4b202 |
+| four-state reset check | no unknown control output | pass | CI pipeline on commit ce4b202 |
+| static IR drop, DRC, LVS | per the limits | not run | none |
 
-The bench figures and the synthesis count come from this commit's RTL, in
-the CI pipeline run on a clean clone before it landed. `ci_head` is the same
-pipeline on the RTL of commit 1d41ac7, before the search area reduction
-(116,600 to 59,650 cells in the search core). `flow_fourth`, the only
-run through repair and detailed placement, used a netlist of the RTL between
-commits 0d71611 and 83c98fb (185,022 cells); no committed state was
-synthesized exactly for it. Run records are in `runs/`.
+The first full pass of the flow after placement ran on the netlist of commit
+aade1b3 (153,623 cells) and is recorded in `runs/`; its figures are in the
+section below.
 
 ## What is open
 
-* Area. The guided filter, search window, scheduler and vector store are
-  each several times their planned size (`runs/synth_first.rst`).
-* Throughput. A quarter row's work up to the end of its inner half row
-  takes longer than the 16 lines that the half ring admits, so the input is
-  held back in every quarter row and the rate is 35.9 cycles per block
-  instead of 32 (`runs/workload_rate.rst`).
-* Setup timing. The worst placed paths start in the search scheduler and
-  miss by 1.6 ns at SS.
-* Mutants do not run (see `signoff/pending`).
-* Clock trees, routing, fill, GDS, the ECO stage and the hand-off views.
+* Throughput. The workload run measures 36.3 cycles per block. A quarter
+  row's work up to its inner half row (2,176 cycles) is longer than the 16
+  lines that the half ring admits, so the input is held back
+  (`runs/workload_rate.rst`).
+* Area. 187,198 cells against about 51,000 planned. The guided filter, the
+  search window with its two quarter banks per direction, the scheduler and
+  the vector store (which also keeps the `mc` vectors for the agreement at the
+  displaced block) are each several times their planned size.
+* Setup timing. After placement and repair the search window, the scheduler's
+  row starts, the warp's shifter and the vector store read miss by up to about
+  220 ps (`runs/timing_rtl.rst`).
+* Mutants do not run (a fault of the sign-off command, see `signoff/pending`),
+  and coverage is not measured while a run fails.
+* Detailed routing, fill, GDS, the ECO stage, the hand-off views and the whole
+  sign-off run have not been completed.
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -63,23 +66,23 @@ OpenROAD and Yosys, Verilator, Icarus Verilog and Python 3 with NumPy.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench and mutants through `signoff`, the four-state reset check, the flow through placement with its checks, the early sign-off run and the floorplan check |
+| `make ci` | the test command: bench, directed bench (through coverage) and mutants through `signoff`, the four-state reset check, the flow through placement with its checks, the early sign-off run and the floorplan check |
 | `make model` | the reference model's self-check, the test cases and the schedule model |
 | `make bench` | the bench on the RTL through `signoff` |
 | `make dplace` | the flow through detailed placement |
-| `make signoff` | the flow and the whole `signoff` run |
+| `make signoff` | the flow to GDS, the whole `signoff` run and the project's own checks |
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file |
-| `tb/` | the top-level bench, the reset check bench and unit benches |
+| `tb/` | the top-level bench, the directed bench, the reset and scan benches and unit benches |
 | `model/` | the bit-exact reference model, the case generator and the schedule model |
 | `tests/cases/` | generated test cases |
 | `constraints/` | the SDC of the `func` and `shift` modes |
 | `flow/` | synthesis settings and the own Tcl stages |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `scripts/` | the project's own checks |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, verification and integration notes |
 | `runs/` | the run table, run records and layout pictures |
