@@ -20,6 +20,9 @@ third netlist, after repair_design        repair (stopped)         -8,867     -7
 fourth netlist, 185,022 cells             placement, legalized     -4,058     -4,494,794    n/a   n/a       n/a  27,921
 fourth netlist, after repair_design       repair                   -2,095     -6,825,800    n/a   n/a       n/a  n/a
 CI clone, 198,322 cells                   placement, legalized     -2,651     -4,619,026    n/a   n/a       n/a  n/a
+merged design 542722d, 178,815 cells      detailed placement       -258       -694,836      n/a   n/a       n/a  48,417
+CI clone ce4b202, 187,198 cells           placement, legalized     -1,592     -6,216,341    n/a   n/a       n/a  n/a
+CI clone ce4b202                          detailed placement       -244       -152,285      n/a   n/a       n/a  49,740
 RTL path fixes, 186,254 cells             repair                   -268       -4,608,415    n/a   n/a       n/a  n/a
 ========================================  =======================  =========  ============  ====  ========  ===  ===========
 

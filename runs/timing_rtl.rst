@@ -39,6 +39,7 @@ aade1b3                                    -221        -366        5,197     2,6
 engines, converters and warp               -210        -298        3,995     2,878   8
 merged design before the scheduler work    -258        -695        6,819     3,845   1,617
 scheduler selects from flops (fb9efc8)     -216        -162        3,300     1,923   8
+all merged (ce4b202), ``8_dplace.odb``     -244        -152        2,686     1,248   about 50
 =========================================  ==========  ==========  ========  ======  ======
 
 The third row is the legalized database of commit 542722d, which holds the search rate and
@@ -47,5 +48,7 @@ window's own logic behind its registered selects (level select, extractor rotate
 reference, -181 ps), the readiness compares from the buffers' line counts into the scheduler's
 row starts (-164 to -196 ps), the warp's shifter (-100 to -163 ps), the vector store read from
 the filter (-194 ps) and the select's winner into the scheduler's entry (-218 ps, a path that the
-scheduler only uses when the select is idle, for which no exception was written). The combined
-design after all merges was not run through repair.
+scheduler only uses when the select is idle, for which no exception was written). The last row is
+the netlist of the CI pipeline on commit ce4b202 (187,198 cells), taken on through repair and
+detailed placement in the same clone; its failing endpoints are the window (1,248), the scheduler
+(570), the warp (328), the pyramid (153), the filter (122) and the store (72).
