@@ -3,7 +3,7 @@ SIGNOFF_THREADS ?= 8
 
 .PHONY: all ci bench mutants reset-xcheck signoff clean
 
-all: dplace
+all: gds views
 
 include model/Makefile.inc
 include flow/Makefile.inc
@@ -22,9 +22,9 @@ reset-xcheck:
 ci: mutants reset-xcheck ci-flow early check-floorplan
 	@echo "ci: 5 passed, 0 failed"
 
-# the whole sign-off from a clean checkout
-signoff: dplace reset-xcheck
-	signoff run signoff/luma_fusion.toml -j $(SIGNOFF_THREADS)
+# the whole sign-off from a clean checkout, with the hand-off views
+signoff: gds views reset-xcheck
+	signoff run signoff/luma_fusion.toml --out build/signoff/full -j $(SIGNOFF_THREADS)
 
 clean:
-	rm -rf build/flow build/signoff build/model
+	rm -rf build/flow build/signoff build/model build/views

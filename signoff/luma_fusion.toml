@@ -1,6 +1,9 @@
 include = "signoff/luma_fusion.limits.toml"
 design = "design.json"
 
+# 153,600 cells and 32,000 flops: every tool gets five times its usual time
+patience = 5
+
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/final.odb"

@@ -1,0 +1,99 @@
+source flow/scripts/corners.tcl
+read_db build/flow/12_fill.odb
+source flow/scripts/design_setup.tcl
+source flow/scripts/clocked_sdc.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# parasitics of the routed wires from the fill stage, read into each corner. Extraction here would
+# drop the router's patches, which breaks the incremental route below
+foreach corner {SS FF} {
+    read_spef -corner $corner build/flow/12_fill.spef
+}
+source flow/scripts/stage_report.tcl
+
+# cells and connections before the edits
+set block [ord::get_db_block]
+remove_fillers
+proc net_pins {net} {
+    lsort [lmap term [$net getITerms] {list [[$term getInst] getName] [[$term getMTerm] getName]}]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+}
+
+# slew and capacitance, what setup a few passes can take, and hold last
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 5 -max_passes 3
+unset_dont_use {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_SL}
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+
+# only new and resized cells move in legalization
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+
+# wires of every net whose pins changed or moved go back to the router
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]
+            || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        dict set moved $name 1
+    }
+}
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    foreach term [$net getITerms] {
+        if {[dict exists $moved [[$term getInst] getName]]} {
+            set changed 1
+        }
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted $changed
+}
+puts "ECO: [dict size $moved] new, resized or moved cells, $rerouted nets to route again"
+
+global_route -end_incremental -congestion_report_file build/flow/eco_congestion.rpt
+detailed_route -droute_end_iter 30 \
+    -output_drc build/flow/eco_drc.rpt -verbose 1
+check_antennas -report_file build/flow/eco_antennas.rpt
+
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+
+write_db build/flow/13_eco.odb
+
+# slack of the patched layout
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/flow/13_eco.spef
+foreach corner {SS FF} {
+    read_spef -corner $corner build/flow/13_eco.spef
+}
+report_clock_skew
+source flow/scripts/stage_report.tcl

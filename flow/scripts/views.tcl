@@ -1,0 +1,58 @@
+source flow/scripts/corners.tcl
+read_db build/flow/final.odb
+
+# netlist without filler and taps
+write_verilog -remove_cells {FILLER* TAPCELL*} build/views/luma_fusion.v
+
+# abstract: pins and an obstruction over every used layer
+write_abstract_lef -bloat_occupied_layers build/views/luma_fusion.lef
+
+# the writer obstructs the whole bounding box, which would close the notch to the neighbouring block, so
+# each obstruction of the box is replaced by the outline's polygon
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
+set points [[$block getDieAreaPolygon] getPoints]
+set outline {}
+for {set index 0} {$index < [$points size]} {incr index} {
+    set point [$points get $index]
+    lappend outline [ord::dbu_to_microns [$point getX]] [ord::dbu_to_microns [$point getY]]
+}
+if {[lrange $outline 0 1] eq [lrange $outline end-1 end]} {
+    set outline [lrange $outline 0 end-2]
+}
+set file [open build/views/luma_fusion.lef]
+set lines [split [read $file] "\n"]
+close $file
+set obstruction 0
+set replaced 0
+set abstract {}
+foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+        set obstruction 1
+    } elseif {[regexp {^\s*END\s*$} $line]} {
+        set obstruction 0
+    }
+    if {$obstruction && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
+        set same 1
+        foreach value [list $x1 $y1 $x2 $y2] edge $box {
+            if {abs($value - $edge) > 0.001} {
+                set same 0
+            }
+        }
+        if {$same} {
+            set line "${indent}POLYGON $outline ;"
+            incr replaced
+        }
+    }
+    lappend abstract $line
+}
+set file [open build/views/luma_fusion.lef w]
+puts -nonewline $file [join $abstract "\n"]
+close $file
+puts "abstract: [expr {[llength $outline] / 2}] outline corners, $replaced obstructions cut to the outline"
+
+# parasitics of the routed wires with the kit's extraction rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/views/luma_fusion.spef
