@@ -87,12 +87,11 @@ source flow/scripts/stage_report.tcl
 repair_design
 source flow/scripts/stage_report.tcl
 
-# setup on the worst tenth of the failing endpoints, then hold at both corners
-repair_timing -setup -repair_tns 10 -max_passes 5
-# the hold delay cells are barred with the other xp cells in the platform's list, and take a fraction of
-# the area that buffer chains do
-unset_dont_use {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_SL}
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+# setup on the worst fiftieth of the failing endpoints, in two passes: each endpoint costs about
+# 3 s here, and the worst paths need RTL stages
+repair_timing -setup -repair_tns 2 -max_passes 2
+report_worst_slack -max
+report_tns -max
 
 detailed_placement
 check_placement -verbose

@@ -1,5 +1,5 @@
 source flow/scripts/corners.tcl
-read_db build/flow/12_fill.odb
+read_db build/flow/13_fill.odb
 source flow/scripts/design_setup.tcl
 source flow/scripts/clocked_sdc.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -8,7 +8,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # parasitics of the routed wires from the fill stage, read into each corner. Extraction here would
 # drop the router's patches, which breaks the incremental route below
 foreach corner {SS FF} {
-    read_spef -corner $corner build/flow/12_fill.spef
+    read_spef -corner $corner build/flow/13_fill.spef
 }
 source flow/scripts/stage_report.tcl
 
@@ -29,12 +29,15 @@ foreach net [$block getNets] {
     }
 }
 
-# slew and capacitance, what setup a few passes can take, and hold last
+# slew and capacitance, then what setup a few passes can take
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 5 -max_passes 3
-unset_dont_use {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_SL}
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+
+# hold last, 10 ps of margin
+source flow/scripts/hold_fix.tcl
+unset_dont_use {HB*xp67_ASAP7_75t_L}
+fix_hold 10 2
 
 # only new and resized cells move in legalization
 set held {}
@@ -86,14 +89,4 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 check_placement -verbose
 global_connect
 
-write_db build/flow/13_eco.odb
-
-# slack of the patched layout
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/flow/13_eco.spef
-foreach corner {SS FF} {
-    read_spef -corner $corner build/flow/13_eco.spef
-}
-report_clock_skew
-source flow/scripts/stage_report.tcl
+write_db build/flow/14_eco.odb

@@ -1,5 +1,5 @@
 source flow/scripts/corners.tcl
-read_db build/flow/11_route.odb
+read_db build/flow/12_route.odb
 source flow/scripts/design_setup.tcl
 
 # filler only: decap cells placed after routing can break spacing to the wires
@@ -7,9 +7,9 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 check_placement -verbose
 global_connect
 
-write_db build/flow/12_fill.odb
+write_db build/flow/13_fill.odb
 
 # parasitics of the routed wires for the ECO stage
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/flow/12_fill.spef
+write_spef build/flow/13_fill.spef

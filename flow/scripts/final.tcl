@@ -1,7 +1,19 @@
 source flow/scripts/corners.tcl
-read_db build/flow/13_eco.odb
+read_db build/flow/14_eco.odb
 
 # the DEF streams to GDS; both are written before any extraction, which drops the router's patches
 write_def build/flow/final.def
 write_verilog -remove_cells {FILLER* TAPCELL*} build/flow/final.v
 write_db build/flow/final.odb
+
+# slack of the final layout
+source flow/scripts/design_setup.tcl
+source flow/scripts/clocked_sdc.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/flow/final.spef
+foreach corner {SS FF} {
+    read_spef -corner $corner build/flow/final.spef
+}
+report_clock_skew
+source flow/scripts/stage_report.tcl

@@ -1,5 +1,5 @@
 source flow/scripts/corners.tcl
-read_db build/flow/9_cts.odb
+read_db build/flow/10_hold.odb
 source flow/scripts/design_setup.tcl
 source flow/scripts/clocked_sdc.tcl
 
@@ -19,4 +19,4 @@ estimate_parasitics -global_routing
 report_clock_skew
 source flow/scripts/stage_report.tcl
 
-write_db build/flow/10_grt.odb
+write_db build/flow/11_grt.odb

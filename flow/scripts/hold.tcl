@@ -1,0 +1,21 @@
+source flow/scripts/corners.tcl
+read_db build/flow/9_cts.odb
+source flow/scripts/design_setup.tcl
+source flow/scripts/clocked_sdc.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+estimate_parasitics -placement
+source flow/scripts/stage_report.tcl
+
+# hold at both corners, 10 ps of margin
+source flow/scripts/hold_fix.tcl
+unset_dont_use {HB*xp67_ASAP7_75t_L}
+fix_hold 10 3
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+source flow/scripts/stage_report.tcl
+
+write_db build/flow/10_hold.odb
