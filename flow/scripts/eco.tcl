@@ -29,10 +29,24 @@ foreach net [$block getNets] {
     }
 }
 
-# slew and capacitance, then what setup a few passes can take
+# the setup repairs swap some tree buffers to faster thresholds; the tree goes back to LVT, cell for
+# cell on the same footprint, and is left alone by the repairs below
 global_route -start_incremental
+set relabelled 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf|clkload|delaybuf|sram_clock_buffer)} [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {[regsub {_75t_(R|SL)$} $master {_75t_L} lvt]} {
+        $inst swapMaster [[ord::get_db] findMaster $lvt]
+        incr relabelled
+    }
+    $inst setDoNotTouch 1
+}
+puts "clock tree cells back to LVT: $relabelled"
+
+# slew and capacitance, then one setup pass on the worst 1% of endpoints (about 3 s an endpoint)
 repair_design
-repair_timing -setup -repair_tns 5 -max_passes 3
+repair_timing -setup -repair_tns 1 -max_passes 1
 
 # hold last, 10 ps of margin
 source flow/scripts/hold_fix.tcl

@@ -1,6 +1,13 @@
 Clock tree: insertion delay and the gated subtrees
 ==================================================
 
+The clock tree stage ran on the detailed-placed database of the current netlist (152,497 cells) on
+8 threads in 23 min 36 s, with the scan enable's setup cut (``cts_scan_enable.rst``).
+The SRAM clock pins were taken off before the tree and each given a ``BUFx12f`` beside its pin, fed
+from the leaf net of the free register tree whose driver is nearest (8 to 78 um away). The root
+buffer ``clkbuf_0_core_clk`` stands at (110.7, 184.7) um, in the south band 78 um north of its centre
+and 12 um west of it, where the builder put the top of its H-tree; it was not moved.
+
 The tree builder (``clock_tree_synthesis`` with LVT buffers, sink clustering and the SRAM clock pins
 taken off) found 332 clock nets: the ``core_clk`` root with 308 clock gates, the 2,100 free
 flip-flops on a tree of their own (``core_clk_regs``), one tree below each gate, and ``apb_clk``.
@@ -37,6 +44,20 @@ failing gate enables              170            106
 ================================  =============  ===============
 
 The chain costs 8% of the setup TNS and saves four fifths of the hold TNS, so the tree is kept as
-the builder leaves it. A tree with ``-balance_levels`` gave the same 539 ps of setup skew. The cure
+the builder leaves it.
+
+The stage's own figures (setup at SS, placement parasitics, 30 ps uncertainty, 5% derates):
+
+=========================================  ===========  ==========  ============  ============
+                                           WNS (ps)     TNS (ns)    hold TNS (ns) cell area
+=========================================  ===========  ==========  ============  ============
+detailed placement, ideal clocks           -219         -358        n/a           43,456 um2
+after the tree                             -501         -845        -336          45,157 um2
+after ``repair_design``                    -442         -844        -336          45,165 um2
+after two setup passes on 2% of endpoints  -237         -659        -409          45,173 um2
+=========================================  ===========  ==========  ============  ============
+
+The setup repair resized 2,601 cells (2,271 of them to a faster threshold), among them 26 tree
+buffers, which went to SLVT. The ECO stage returns those to LVT. A tree with ``-balance_levels`` gave the same 539 ps of setup skew. The cure
 lies in the depth of the gated subtrees (nested gates, each with a full H-tree below it), which
 needs the gate structure or an own trunk, and was not tried.
