@@ -14,9 +14,11 @@ output faces the tone-mapping block on the south edge, and the APB port
 leaves on the western half of the north edge. The clock and reset pins sit
 at the centre of the south edge, beside the scan pins.
 
-The abstract LEF describes the L with an obstruction over the notch on every
-routing layer. Top-level signals may use the notch only above the engine's
-own layers (M8 and M9 carry the engine's power mesh over its own area).
+The abstract LEF gives the bounding box as its size and carries its
+obstructions, on every layer, only over the L, so the notch is free for the
+neighbouring block and its wiring. The technology LEF defines no overlap
+layer, so a placer that checks overlaps by the macro's size alone sees the
+whole box and must be told to allow the neighbour into the notch.
 
 Clocks and resets
 -----------------
@@ -28,9 +30,14 @@ clock           period     notes
 ``apb_clk``     5.000 ns   configuration port, asynchronous to ``core_clk``
 =============== ========== ================================================
 
-Both clocks are to be balanced inside the block, and the insertion delay
-of each tree will come with the Liberty views, so that the top-level tree
-can be matched to it. No clock tree has been built yet.
+Both clocks are balanced inside the block, each from its own pin, and the
+insertion delay of each tree comes with the Liberty views, so that the
+top-level tree can be matched to it. With placement estimates at SS the
+``core_clk`` tree reaches its registers between 347 and 853 ps after the
+pin, and the ``apb_clk`` tree between 59 and 123 ps. The wide spread on
+``core_clk`` comes from the nested clock gates and is not closed yet, so
+the registers at the ports do not all see the mean arrival that the budgets
+below count from.
 
 ``core_rst_n`` and ``apb_rst_n`` are asynchronous, active low, and must be
 held low for at least 8 cycles of their own clock. Either may be asserted
@@ -75,6 +82,27 @@ on ``apb_clk``. ``scan_enable`` and ``scan_mode`` must be low in function.
 Hand-off views
 --------------
 
-The GDS, the abstract LEF, the netlist, the SPEF and the Liberty timing
-models at SS and FF, with the SDC of each mode, are to be written by the
-flow. They are not built yet, since the flow ends at detailed placement.
+``make views`` writes the hand-off views from the final database into
+``build/views``:
+
+=============================== ==============================================
+file                            contents
+=============================== ==============================================
+``luma_fusion.gds``             layout, with the kit's cell layouts merged in
+``luma_fusion.lef``             abstract: pins, and obstructions over the L
+``luma_fusion.v``               netlist without filler and tap cells
+``luma_fusion.spef``            parasitics extracted with the kit's rules
+``luma_fusion_ss.lib``          timing model at SS, functional mode
+``luma_fusion_ff.lib``          timing model at FF, functional mode
+``luma_fusion_func.sdc``        functional constraints with the tree's
+                                reference pins written out
+``luma_fusion_shift.sdc``       scan shift constraints, likewise
+=============================== ==============================================
+
+Each Liberty view is written in a session that loads that corner alone,
+from the functional constraints without the input driving cell, so that
+the clock pin's driver is not counted into every arc. The SRAM macros have
+no layout in the kit and stay empty cells in the GDS.
+
+These views come from a layout that is not signed off: setup and hold
+misses stand in the sign-off pending list with their figures.
