@@ -12,10 +12,12 @@ set copy [open $model_sdc w]
 puts $copy $constraints
 close $copy
 
+# the SDC's loads are timed only once the parasitics are read again after them
 read_spef build/views/luma_fusion.spef
 set ::clock_tree_built 1
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
+read_spef build/views/luma_fusion.spef
 report_clock_latency
 
 write_timing_model -library_name luma_fusion_[string tolower $corner] -cell_name luma_fusion \
