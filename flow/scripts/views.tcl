@@ -8,32 +8,38 @@ write_verilog -remove_cells {FILLER* TAPCELL*} build/views/luma_fusion.v
 write_abstract_lef -bloat_occupied_layers build/views/luma_fusion.lef
 
 # the writer obstructs the whole bounding box, which would close the notch to the neighbouring block, so
-# each obstruction of the box is replaced by the outline's polygon
+# each obstruction of the box is replaced by the L: the die without the notch that the floorplan obstructs
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
-set points [[$block getDieAreaPolygon] getPoints]
-set outline {}
-for {set index 0} {$index < [$points size]} {incr index} {
-    set point [$points get $index]
-    lappend outline [ord::dbu_to_microns [$point getX]] [ord::dbu_to_microns [$point getY]]
+set notch ""
+foreach obstruction [$block getObstructions] {
+    set area [$obstruction getBBox]
+    if {[$area xMax] == [$die xMax] && [$area yMax] == [$die yMax] && [$area xMin] > [$die xMin]} {
+        set notch $area
+    }
 }
-if {[lrange $outline 0 1] eq [lrange $outline end-1 end]} {
-    set outline [lrange $outline 0 end-2]
+if {$notch eq ""} {
+    error "no notch obstruction at the die's northeast corner"
 }
+lassign $box left bottom right top
+set notch_x [ord::dbu_to_microns [$notch xMin]]
+set notch_y [ord::dbu_to_microns [$notch yMin]]
+set outline [list $left $bottom $right $bottom $right $notch_y $notch_x $notch_y $notch_x $top $left $top]
+
 set file [open build/views/luma_fusion.lef]
 set lines [split [read $file] "\n"]
 close $file
-set obstruction 0
+set in_obstructions 0
 set replaced 0
 set abstract {}
 foreach line $lines {
     if {[regexp {^\s*OBS\s*$} $line]} {
-        set obstruction 1
+        set in_obstructions 1
     } elseif {[regexp {^\s*END\s*$} $line]} {
-        set obstruction 0
+        set in_obstructions 0
     }
-    if {$obstruction && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
+    if {$in_obstructions && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
         set same 1
         foreach value [list $x1 $y1 $x2 $y2] edge $box {
             if {abs($value - $edge) > 0.001} {
@@ -50,7 +56,7 @@ foreach line $lines {
 set file [open build/views/luma_fusion.lef w]
 puts -nonewline $file [join $abstract "\n"]
 close $file
-puts "abstract: [expr {[llength $outline] / 2}] outline corners, $replaced obstructions cut to the outline"
+puts "abstract: L with its notch from ($notch_x, $notch_y), $replaced obstructions cut to it"
 
 # parasitics of the routed wires with the kit's extraction rules
 define_process_corner -ext_model_index 0 X
