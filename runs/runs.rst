@@ -8,28 +8,29 @@ and FF with the flow's 10 ps margin left out. Overflow is the global router's to
 standard-cell area after scan replacement, and from the clock tree on the design area that
 OpenROAD reports (cells, taps and the added tree, repair and hold cells).
 
-======================================  ======================  ========  ==========  =========  ========  ===  ==========
-run                                     stage reached           WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC  area (um2)
-======================================  ======================  ========  ==========  =========  ========  ===  ==========
-first netlist, 233,084 cells            synthesis               n/a       n/a         n/a        n/a       n/a  29,486
-first netlist, timing-driven placement  stopped in placement    n/a       n/a         n/a        n/a       n/a  32,388
-first netlist                           placement, legalized    -3,212    -5,968,473  n/a        n/a       n/a  32,388
-first netlist                           stopped in repair       n/a       n/a         n/a        n/a       n/a  32,388
-second netlist, 226,010 cells           placement, legalized    -3,083    -6,634,077  n/a        n/a       n/a  32,706
-second netlist, after repair_design     repair (stopped)        -2,295    -7,450,471  n/a        n/a       n/a  n/a
-third netlist, 229,475 cells            placement, legalized    -8,937    -8,103,087  n/a        n/a       n/a  n/a
-third netlist, after repair_design      repair (stopped)        -8,867    -7,796,307  n/a        n/a       n/a  n/a
-fourth netlist, 185,022 cells           placement, legalized    -4,058    -4,494,794  n/a        n/a       n/a  27,921
-fourth netlist, after repair_design     repair                  -2,095    -6,825,800  n/a        n/a       n/a  n/a
-CI clone, 198,322 cells                 placement, legalized    -2,651    -4,619,026  n/a        n/a       n/a  n/a
-current netlist, 152,497 placed cells   detailed placement      -219      -358,052    n/a        n/a       n/a  43,456
-current, tree with scan enable free     tree (stopped)          -923      -6,008,492  n/a        n/a       n/a  45,157
-current, tree and hold repair           tree (stopped in hold)  n/a       n/a         n/a        n/a       n/a  n/a
-current, clock tree stage               clock tree              -237      -658,999    -408,714   n/a       n/a  45,173
-current, hold stage                     hold                    -237      -675,010    -1,429     n/a       n/a  48,191
-current, global route with clock rules  global route (stopped)  n/a       n/a         n/a        n/a       n/a  48,191
-current, global route                   global route            -492      -1,417,634  -7,102     220       n/a  48,191
-======================================  ======================  ========  ==========  =========  ========  ===  ==========
+======================================  ======================  ========  ==========  =========  ========  ========================  ==========
+run                                     stage reached           WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC                       area (um2)
+======================================  ======================  ========  ==========  =========  ========  ========================  ==========
+first netlist, 233,084 cells            synthesis               n/a       n/a         n/a        n/a       n/a                       29,486
+first netlist, timing-driven placement  stopped in placement    n/a       n/a         n/a        n/a       n/a                       32,388
+first netlist                           placement, legalized    -3,212    -5,968,473  n/a        n/a       n/a                       32,388
+first netlist                           stopped in repair       n/a       n/a         n/a        n/a       n/a                       32,388
+second netlist, 226,010 cells           placement, legalized    -3,083    -6,634,077  n/a        n/a       n/a                       32,706
+second netlist, after repair_design     repair (stopped)        -2,295    -7,450,471  n/a        n/a       n/a                       n/a
+third netlist, 229,475 cells            placement, legalized    -8,937    -8,103,087  n/a        n/a       n/a                       n/a
+third netlist, after repair_design      repair (stopped)        -8,867    -7,796,307  n/a        n/a       n/a                       n/a
+fourth netlist, 185,022 cells           placement, legalized    -4,058    -4,494,794  n/a        n/a       n/a                       27,921
+fourth netlist, after repair_design     repair                  -2,095    -6,825,800  n/a        n/a       n/a                       n/a
+CI clone, 198,322 cells                 placement, legalized    -2,651    -4,619,026  n/a        n/a       n/a                       n/a
+current netlist, 152,497 placed cells   detailed placement      -219      -358,052    n/a        n/a       n/a                       43,456
+current, tree with scan enable free     tree (stopped)          -923      -6,008,492  n/a        n/a       n/a                       45,157
+current, tree and hold repair           tree (stopped in hold)  n/a       n/a         n/a        n/a       n/a                       n/a
+current, clock tree stage               clock tree              -237      -658,999    -408,714   n/a       n/a                       45,173
+current, hold stage                     hold                    -237      -675,010    -1,429     n/a       n/a                       48,191
+current, global route with clock rules  global route (stopped)  n/a       n/a         n/a        n/a       n/a                       48,191
+current, global route                   global route            -492      -1,417,634  -7,102     220       n/a                       48,191
+current, detailed route                 route (running)         n/a       n/a         n/a        220       73,116 after iteration 0  48,191
+======================================  ======================  ========  ==========  =========  ========  ========================  ==========
 
 The repair rows time the scan enable as a free input, so their TNS includes the scan paths that
 sign-off holds off in the functional mode. The records of the runs that decided something:
@@ -50,6 +51,7 @@ sign-off holds off in the functional mode. The records of the runs that decided 
 * ``cts_tree.rst``: the clock tree, its insertion delay and the gated subtrees
 * ``hold_scripted.rst``: hold by delay cells counted from each pin's slack
 * ``grt_congestion.rst``: the clock rule loop in global routing and the overflow left
+* ``route_first.rst``: the first detailed route
 
 ``floorplan.png`` shows the slice stage of the fourth netlist, with the slice columns beside the
 two walls, and ``placement.png`` its legalized placement.
