@@ -63,9 +63,14 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
-detailed_placement
+# where a new cell finds no site among held neighbours, the neighbours are freed and legalized too
+set legal [expr {![catch {detailed_placement} message]}]
 foreach inst $held {
     $inst setPlacementStatus PLACED
+}
+if {!$legal} {
+    puts "legalization with the old cells held failed ($message); legalizing with them free"
+    detailed_placement
 }
 
 # wires of every net whose pins changed or moved go back to the router
