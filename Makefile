@@ -4,7 +4,7 @@ SIGNOFF_THREADS ?= 8
 .PHONY: all ci bench mutants reset-xcheck signoff clean own-checks scan-shift vt-mix clock-skew utilization \
     slice-displacement
 
-all: dplace
+all: gds views
 
 include model/Makefile.inc
 include flow/Makefile.inc
@@ -23,9 +23,9 @@ reset-xcheck:
 ci: mutants reset-xcheck ci-flow early check-floorplan
 	@echo "ci: 5 passed, 0 failed"
 
-# the whole sign-off from a clean checkout
-signoff: dplace reset-xcheck
-	signoff run signoff/luma_fusion.toml -j $(SIGNOFF_THREADS); status=$$?; \
+# the whole sign-off from a clean checkout, with the hand-off views
+signoff: gds views reset-xcheck
+	signoff run signoff/luma_fusion.toml --out build/signoff/full -j $(SIGNOFF_THREADS); status=$$?; \
 	    $(MAKE) -k own-checks || status=1; exit $$status
 
 # targets that the sign-off command does not measure. They read the databases as built, so a missing
@@ -57,4 +57,4 @@ slice-displacement:
 	@$(call OWN_CHECK,slice_displacement,$(ROUTED_DB))
 
 clean:
-	rm -rf build/flow build/signoff build/model build/checks build/scan_shift build/clock_skew
+	rm -rf build/flow build/signoff build/model build/views build/checks build/scan_shift build/clock_skew
