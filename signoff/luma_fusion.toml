@@ -1,7 +1,7 @@
 include = "signoff/luma_fusion.limits.toml"
 design = "design.json"
 
-# 153,600 cells and 32,000 flops: every tool gets five times its usual time
+# about 190,000 cells and 41,000 flops: every tool gets five times its usual time
 patience = 5
 
 [files]
