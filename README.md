@@ -35,9 +35,23 @@ no GDS, view or whole sign-off run exists.
 | four-state reset check | no unknown control output | pass | CI pipeline on commit ce4b202 |
 | static IR drop, DRC, LVS | per the limits | not run | none |
 
-The first full pass of the flow after placement ran on the netlist of commit
-aade1b3 (153,623 cells) and is recorded in `runs/`; its figures are in the
-section below.
+## First pass after placement
+
+The stages after detailed placement ran on the netlist of commit aade1b3
+(153,623 cells, before the work on the review cases, the rate and the RTL
+timing), at 8 threads. The figures are in `runs/runs.rst` and the records
+named below.
+
+| stage | result | record |
+|---|---|---|
+| clock tree | `core_clk` reaches its registers 347 to 853 ps after the pin; the nested clock gates spread it by 506 ps; setup -237 ps | `cts_tree.rst` |
+| hold | total hold slack over SS and FF -1,429 ps after scripted delay cells; 193,909 cells | `hold_scripted.rst` |
+| global route | overflow 220; setup -492 ps, TNS -1,418 ns | `grt_congestion.rst` |
+| detailed route | 73,116 violations after the first iteration; not finished | `route_first.rst` |
+| own checks | scan shift passes on all 17 chains; SLVT 14.4%; slice registers on their sites (0.000 um); clock skew 216.5 ps against 100 ps (after the tree, not routed) | `signoff/pending` |
+
+Fill, the ECO stage, the final database, GDS, the views and the whole
+sign-off run follow detailed routing in `make signoff` and have not run.
 
 ## What is open
 
