@@ -29,7 +29,7 @@ current, clock tree stage               clock tree              -237      -658,9
 current, hold stage                     hold                    -237      -675,010    -1,429     n/a       n/a                       48,191
 current, global route with clock rules  global route (stopped)  n/a       n/a         n/a        n/a       n/a                       48,191
 current, global route                   global route            -492      -1,417,634  -7,102     220       n/a                       48,191
-current, detailed route                 route (running)         n/a       n/a         n/a        220       73,116 after iteration 0  48,191
+current, detailed route                 route (running)         n/a       n/a         n/a        220       15,237 after iteration 1  48,191
 ======================================  ======================  ========  ==========  =========  ========  ========================  ==========
 
 The repair rows time the scan enable as a free input, so their TNS includes the scan paths that
