@@ -29,7 +29,7 @@ aade1b3, clock tree stage               clock tree              -237      -658,9
 aade1b3, hold stage                     hold                    -237      -675,010    -1,429     n/a       n/a                       48,191
 aade1b3, global route with clock rules  global route (stopped)  n/a       n/a         n/a        n/a       n/a                       48,191
 aade1b3, global route                   global route            -492      -1,417,634  -7,102     220       n/a                       48,191
-aade1b3, detailed route                 route (running)         n/a       n/a         n/a        220       73,116 after iteration 0  48,191
+aade1b3, detailed route                 route (running)         n/a       n/a         n/a        220       15,237 after iteration 1  48,191
 merged design 542722d, 178,815 cells    detailed placement      -258      -694,836    n/a        n/a       n/a                       48,417
 CI clone ce4b202, 187,198 cells         placement, legalized    -1,592    -6,216,341  n/a        n/a       n/a                       n/a
 CI clone ce4b202                        detailed placement      -244      -152,285    n/a        n/a       n/a                       49,740

@@ -47,7 +47,7 @@ named below.
 | clock tree | `core_clk` reaches its registers 347 to 853 ps after the pin; the nested clock gates spread it by 506 ps; setup -237 ps | `cts_tree.rst` |
 | hold | total hold slack over SS and FF -1,429 ps after scripted delay cells; 193,909 cells | `hold_scripted.rst` |
 | global route | overflow 220; setup -492 ps, TNS -1,418 ns | `grt_congestion.rst` |
-| detailed route | 73,116 violations after the first iteration; not finished | `route_first.rst` |
+| detailed route | 73,116 violations after the first iteration and 15,237 after the second; not finished | `route_first.rst` |
 | own checks | scan shift passes on all 17 chains; SLVT 14.4%; slice registers on their sites (0.000 um); clock skew 216.5 ps against 100 ps (after the tree, not routed) | `signoff/pending` |
 
 Fill, the ECO stage, the final database, GDS, the views and the whole
