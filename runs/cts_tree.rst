@@ -1,7 +1,7 @@
 Clock tree: insertion delay and the gated subtrees
 ==================================================
 
-The clock tree stage ran on the detailed-placed database of the current netlist (152,497 cells) on
+The clock tree stage ran on the detailed-placed database of the netlist of commit aade1b3 (152,497 cells) on
 8 threads in 23 min 36 s, with the scan enable's setup cut (``cts_scan_enable.rst``).
 The SRAM clock pins were taken off before the tree and each given a ``BUFx12f`` beside its pin, fed
 from the leaf net of the free register tree whose driver is nearest (8 to 78 um away). The root
