@@ -84,7 +84,8 @@ OpenROAD and Yosys, Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make model` | the reference model's self-check, the test cases and the schedule model |
 | `make bench` | the bench on the RTL through `signoff` |
 | `make dplace` | the flow through detailed placement |
-| `make signoff` | the flow to GDS, the whole `signoff` run and the project's own checks |
+| `make gds`, `make views` | the flow to the final database and GDS, and the hand-off views (abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode) |
+| `make signoff` | the flow to GDS with the views, the whole `signoff` run and the project's own checks |
 
 ## Layout of the repository
 
