@@ -28,11 +28,13 @@ no GDS, view or whole sign-off run exists.
 | vector propagation | at most 8 cycles | 8 | bench, every run |
 | SAD engines | 15 | 15 | bench `workload` |
 | bit-exact output | every run | bit-exact in every run; 9 of 10 bench runs and 6 of 7 directed runs pass | bench, this commit |
-| setup slack at SS, placed | within about 5% of 1.0 ns | -1,592 ps before repair | CI pipeline on commit ce4b202 |
+| setup slack at SS, placed | within about 5% of 1.0 ns | -1,592 ps before repair; -244 ps after repair and legalization (2,686 failing endpoints) | CI pipeline on commit ce4b202, taken on through detailed placement |
 | utilization over the L | 54% at start | 54.3% placed | CI pipeline on commit ce4b202 |
 | outline | about 196 x 344 um, NE quarter notched | 259.8 x 455.8 um (sized from the netlist) | CI pipeline on commit ce4b202 |
 | scan | 16 chains on `core_clk`, one on `apb_clk` | 41,364 flops in chains of 2,570 or 2,571 and 240 | CI pipeline on commit ce4b202 |
 | four-state reset check | no unknown control output | pass | CI pipeline on commit ce4b202 |
+| SLVT share | at most 32% of cells | 14.4% | hold stage, netlist of commit aade1b3 |
+| slice displacement | within 1 um on the routed database | 0.000 um after the clock tree; not routed | clock tree stage, netlist of commit aade1b3 |
 | static IR drop, DRC, LVS | per the limits | not run | none |
 
 ## First pass after placement
