@@ -1,4 +1,4 @@
-# scan chains stitched by location: 16 on core_clk, one on apb_clk, each a U from the south edge and back
+# scan chains stitched by location and clock net: 16 on core_clk, one on apb_clk, each a U from the south edge and back
 set block [ord::get_db_block]
 set db [ord::get_db]
 set core_chains 16
@@ -85,15 +85,39 @@ proc u_order {flops} {
     return [lmap entry [concat $up $down] {lindex $entry 0}]
 }
 
+# flops clocked by one net (one clock gate's output, or the free tree) follow each other in a chain, in the
+# order of their mean place on the U, so that a shift path rarely joins two subtrees whose insertion
+# delays differ: on the first clock tree, chains that mixed subtrees needed delay cells on 7,548 scan inputs
+proc group_order {flops} {
+    set position 0
+    set sums {}
+    set groups {}
+    foreach inst $flops {
+        set key [[[$inst findITerm CLK] getNet] getName]
+        dict lappend groups $key $inst
+        dict incr sums $key $position
+        incr position
+    }
+    set keyed {}
+    dict for {key members} $groups {
+        lappend keyed [list $key [expr {double([dict get $sums $key]) / [llength $members]}]]
+    }
+    set ordered {}
+    foreach entry [lsort -real -index 1 $keyed] {
+        lappend ordered {*}[dict get $groups [lindex $entry 0]]
+    }
+    return $ordered
+}
+
 set chains {}
 set core_flops [lsort -integer -index 1 [lmap inst [dict get $domains core_clk] {list $inst [lindex [$inst getLocation] 0]}]]
 set per_chain [expr {double([llength $core_flops]) / $core_chains}]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
     set first [expr {round($chain * $per_chain)}]
     set last [expr {round(($chain + 1) * $per_chain) - 1}]
-    lappend chains [u_order [lmap entry [lrange $core_flops $first $last] {lindex $entry 0}]]
+    lappend chains [group_order [u_order [lmap entry [lrange $core_flops $first $last] {lindex $entry 0}]]]
 }
-lappend chains [u_order [dict get $domains apb_clk]]
+lappend chains [group_order [u_order [dict get $domains apb_clk]]]
 
 # stitch: scan_in to the first SI, QN to the next SI, the last QN through a buffer to scan_out
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
