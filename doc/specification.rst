@@ -511,6 +511,10 @@ filter, the warp and the search window loads.
 Scan replaces every flip-flop except the stages of the two reset
 synchronizers. There are 16 chains on ``core_clk`` and one on ``apb_clk``;
 no chain crosses a domain and none ends on a synchronizer's first stage.
+Each chain takes a strip of the core by location; within it, the flip-flops
+of one clock net (one clock gate's output, or the ungated register tree)
+follow each other, so that a shift path rarely joins two subtrees of
+different insertion delay.
 
 Ring occupancy and macro accesses
 ---------------------------------

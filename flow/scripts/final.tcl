@@ -1,5 +1,11 @@
 source flow/scripts/corners.tcl
-read_db build/flow/14_eco.odb
+# the ECO stage's database; FINAL_SOURCE names another (the fill stage's) for a pass without the ECO
+set source build/flow/14_eco.odb
+if {[info exists ::env(FINAL_SOURCE)]} {
+    set source $::env(FINAL_SOURCE)
+}
+puts "final database from $source"
+read_db $source
 
 # the DEF streams to GDS; both are written before any extraction, which drops the router's patches
 write_def build/flow/final.def
