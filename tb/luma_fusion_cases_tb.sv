@@ -16,8 +16,10 @@ module luma_fusion_cases_tb;
   localparam logic [11:0] ADDR_SEARCH = 12'h010;
   localparam logic [11:0] ADDR_CONFIDENCE = 12'h014;
   localparam logic [11:0] ADDR_FILTER = 12'h018;
+  localparam logic [11:0] ADDR_LATENCY = 12'h01c;
   localparam logic [11:0] ADDR_STRIPES = 12'h020;
 
+  localparam logic [31:0] RESET_STRIPE_HEIGHT = 32'h0000_0008;
   localparam logic [31:0] RESET_SEARCH = 32'h0000_0010;
   localparam logic [31:0] MASK_SEARCH = 32'h0000_00ff;
 
@@ -25,6 +27,7 @@ module luma_fusion_cases_tb;
   localparam logic [31:0] STATUS_COLOR_FRAMING = 32'h200;
   localparam logic [31:0] STATUS_TAG = 32'h400;
   localparam logic [31:0] STATUS_ERRORS = 32'h700;
+  localparam logic [31:0] STATUS_IN_STRIPE = 32'h1;
 
   // bench expectations
   localparam int RESET_CYCLES = 12;
@@ -33,6 +36,7 @@ module luma_fusion_cases_tb;
   localparam int APB_RISE_LIMIT = 6;
   localparam real EDGE_WINDOW = 0.1;
   localparam real LINE_CYCLES_LIMIT = 129.0;
+  localparam int DROP_CYCLES = 400;
 
   // clocks
   // each generator notes the time and number of its rising edge just before making it
@@ -1075,6 +1079,175 @@ module luma_fusion_cases_tb;
     expect_status(32'h0, "STATUS error bits after the drain commits");
   endtask
 
+  // one input offers a one-line stripe that the other lost, and both are given DROP_CYCLES to settle
+  task automatic expect_drops(logic [1:0] dropped, logic [1:0] held, string what);
+    string input_name;
+    core_cycles(DROP_CYCLES);
+    for (int s = 0; s < 2; s++) begin
+      if (s == 0)
+        input_name = "mono";
+      else
+        input_name = "color";
+      if (dropped[s] && (source_taken[s] != 128 || source_busy(s)))
+        fail($sformatf("%s: %s took %0d of the 128 beats of its stripe without partner in %0d cycles", what, input_name,
+                       source_taken[s], DROP_CYCLES));
+      if (held[s] && (source_taken[s] != 0 || !source_valid[s] || !source_user[s]))
+        fail($sformatf("%s: %s took %0d beats instead of holding its stripe start", what, input_name, source_taken[s]));
+    end
+  endtask
+
+  function automatic logic [31:0] status_for(logic [1:0] dropped);
+    return STATUS_TAG | (dropped[0] ? STATUS_MONO_FRAMING : 0) | (dropped[1] ? STATUS_COLOR_FRAMING : 0);
+  endfunction
+
+  // stripe tags that differ by exactly 32 name both inputs as behind, and 31 or 33 only one of them
+  task automatic test_tag_half();
+    logic [31:0] data;
+    require_banks_case();
+    sink_mode = SINK_HIGH;
+    program_stripe(0);
+
+    // tags 20 and 52: both inputs drop their one-line stripe and meet at tag 21
+    queue_segment(0, 0, 0, 128, 20);
+    queue_segment(1, 0, 0, 128, 52);
+    expect_drops(2'b11, 2'b00, "tags 20 and 52");
+    apb_read(ADDR_STATUS, data);
+    if (data[0])
+      fail("STATUS bit 0 shows a stripe after both inputs dropped tags 20 and 52");
+    expect_status(status_for(2'b11), "STATUS after both inputs dropped tags 20 and 52");
+    clear_status();
+    for (int s = 0; s < 2; s++) begin
+      source_taken[s] = 0;
+      queue_stripe(s, 0, 21);
+    end
+    expect_stripe(0);
+    finish_traffic(20000, "stripe 21 after tags 20 and 52");
+
+    // tags 30 on mono and 63 on color: color is behind by 31 and drops, mono is ahead by 33 and is held
+    for (int s = 0; s < 2; s++)
+      source_taken[s] = 0;
+    queue_stripe(0, 0, 30);
+    queue_segment(1, 0, 0, 128, 63);
+    expect_drops(2'b10, 2'b01, "tags 30 and 63");
+    expect_status(status_for(2'b10), "STATUS after color dropped tag 63");
+    clear_status();
+    source_taken[1] = 0;
+    queue_stripe(1, 0, 30);
+    expect_stripe(0);
+    finish_traffic(20000, "stripe 30 after color dropped tag 63");
+
+    // tags 8 on mono and 39 on color: mono is behind by 31 and drops, color is held
+    for (int s = 0; s < 2; s++)
+      source_taken[s] = 0;
+    queue_segment(0, 0, 0, 128, 8);
+    queue_stripe(1, 0, 39);
+    expect_drops(2'b01, 2'b10, "tags 8 and 39");
+    expect_status(status_for(2'b01), "STATUS after mono dropped tag 8");
+    clear_status();
+    source_taken[0] = 0;
+    queue_stripe(0, 0, 39);
+    expect_stripe(0);
+    finish_traffic(20000, "stripe 39 after mono dropped tag 8");
+    expect_stripes(3, "STRIPES after three paired stripes");
+    expect_status(32'h0, "STATUS error bits after the paired stripes");
+  endtask
+
+  // a read posted while apb_rst_n is low waits for apb_pready and returns 0 for the core's counts
+  task automatic held_read_across_apb_reset(logic [11:0] address, real fall_before, real release_before);
+    logic [31:0] data;
+    logic error_flag;
+    longint posted;
+    apb_reset_fall(fall_before);
+    apb_cycles(6);
+    fork
+      begin
+        apb_cycles(RESET_CYCLES - 6);
+        apb_reset_release(release_before);
+      end
+      begin
+        posted = apb_edges;
+        apb_access(1'b0, address, 32'h0, data, error_flag, 1'b1);
+      end
+    join
+    if (error_flag || data != 32'h0)
+      fail($sformatf("read of %03h held across the APB reset returned %08h, pslverr %0b, expected 0", address, data,
+                     error_flag));
+    if (apb_response_edge - apb_release_edge > APB_RISE_LIMIT + 1)
+      fail($sformatf("the read of %03h held across the APB reset completed on edge %0d after the release", address,
+                     apb_response_edge - apb_release_edge));
+    note($sformatf("the read of %03h posted %0d edges after apb_rst_n fell completed on edge %0d after it rose", address,
+                   posted - apb_fall_edge, apb_response_edge - apb_release_edge));
+  endtask
+
+  // APB reset alone while a stripe runs: status and error bits from before it are gone, the core is not
+  task automatic test_status_reset();
+    logic [31:0] data;
+    logic [31:0] latency;
+    require_banks_case();
+    sink_mode = SINK_HIGH;
+    program_stripe(0);
+    queue_stripe(0, 0, 4);
+    queue_stripe(1, 0, 4);
+    expect_stripe(0);
+    finish_traffic(20000, "stripe 4");
+    expect_stripes(1, "STRIPES after stripe 4");
+
+    // one beat without tuser on each idle input
+    queue_segment(0, 0, 5, 6, 0);
+    queue_segment(1, 0, 7, 8, 0);
+    wait_inputs(100, "beats without tuser on the idle inputs");
+    expect_status(STATUS_MONO_FRAMING | STATUS_COLOR_FRAMING, "STATUS after a beat without tuser on each input");
+    apb_read(ADDR_LATENCY, latency);
+    if (latency[19:8] == 0)
+      fail("LATENCY counted no propagation in stripe 4");
+
+    program_stripe(1);
+    queue_stripe(0, 1, 5);
+    queue_stripe(1, 1, 5);
+    expect_stripe(1);
+    wait_segment(0, segment_count[0] - 1, 1024, 10000, "stripe 5 input");
+
+    // reads posted while the port is in reset complete when apb_pready rises, against the reset values
+    held_read_across_apb_reset(ADDR_STRIPES, 1.7, 3.3);
+    apb_read(ADDR_LATENCY, data);
+    if (data != 32'h0 && (data[3:0] < latency[3:0] || data[19:8] < latency[19:8]))
+      fail($sformatf("LATENCY right after the APB reset reads %08h, expected 0 or the count from before it, %08h", data,
+                     latency));
+    apb_cycles(COPY_LIMIT);
+    apb_read(ADDR_STATUS, data);
+    if ((data & STATUS_ERRORS) != 32'h0)
+      fail($sformatf("STATUS reads %08h after the first APB reset, expected no error bit", data));
+    held_read_across_apb_reset(ADDR_LATENCY, 4.1, 0.6);
+    apb_read(ADDR_STRIPES, data);
+    if (data != 32'h0 && data != 32'h1)
+      fail($sformatf("STRIPES right after the APB reset reads %08h, expected 0 or 1", data));
+    apb_read(ADDR_STATUS, data);
+    if ((data & ~STATUS_IN_STRIPE) != 32'h0)
+      fail($sformatf("STATUS right after the APB reset reads %08h, expected no error and no commit", data));
+    apb_read(ADDR_STRIPE_HEIGHT, data);
+    if (data != RESET_STRIPE_HEIGHT)
+      fail($sformatf("STRIPE_HEIGHT after the APB reset reads %08h, expected %08h", data, RESET_STRIPE_HEIGHT));
+
+    // the core's counts come back with the next copy, and the old framing errors do not
+    expect_stripes(1, "STRIPES after the APB reset");
+    apb_read(ADDR_LATENCY, data);
+    if (data[3:0] < latency[3:0] || data[19:8] < latency[19:8])
+      fail($sformatf("LATENCY after the APB reset reads %08h, expected at least the count from before it, %08h", data,
+                     latency));
+    apb_poll(ADDR_STATUS, STATUS_IN_STRIPE, STATUS_IN_STRIPE, COPY_LIMIT, "STATUS bit 0 during stripe 5");
+    if (!output_pending())
+      fail("stripe 5 ended before STATUS bit 0 was read");
+    apb_cycles(2 * COPY_LIMIT);
+    apb_read(ADDR_STATUS, data);
+    if ((data & STATUS_ERRORS) != 32'h0)
+      fail($sformatf("STATUS reads %08h after the APB reset, expected no error bit", data));
+
+    // the core kept its banks
+    finish_traffic(30000, "stripe 5 across the APB reset");
+    expect_stripes(2, "STRIPES after stripe 5");
+    expect_status(32'h0, "STATUS error bits after stripe 5");
+  endtask
+
   // output line rate of a still scene at full input rate with the output always ready
   task automatic test_filter_rate();
     int lines;
@@ -1145,6 +1318,10 @@ module luma_fusion_cases_tb;
       test_drain_commits();
     else if (test_name == "filter_rate")
       test_filter_rate();
+    else if (test_name == "tag_half")
+      test_tag_half();
+    else if (test_name == "status_reset")
+      test_status_reset();
     else
       fail($sformatf("unknown test '%s'", test_name));
 
