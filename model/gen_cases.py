@@ -111,7 +111,7 @@ def case_still():
     return [(model.Settings(0x01, 0x10, 0x1004, 0x1900), mono, color)]
 
 
-def case_workload():
+def case_workload(extra_lines=0):
     source = Source(23)
     shapes = [rectangle(20, 10, 70, 50, 150.0), rectangle(150, 60, 230, 90, -170.0),
               half_plane(0.8, -1.0, 60.0, 90.0), rectangle(100, 100, 130, 124, 200.0)]
@@ -120,7 +120,14 @@ def case_workload():
     field_y = Lattice(source, 160.0)
     disparity = lambda x, y: (9.0 + 7.0 * field_x(x, y) + 0.02 * x, 2.0 * field_y(x, y))
     mono, color = make_pair(source, scene, 128, disparity, 0.96, 5.0, 3.0, 4.0)
-    return [(model.Settings(0x04, 0x10, 0x1004, 0x1900), mono, color)]
+    settings = model.Settings(0x04, 0x10, 0x1004, 0x1900)
+    if extra_lines:
+        # lines below the case, drawn after it so that the case itself stays the same
+        mono_below, color_below = make_pair(source, scene, extra_lines, disparity, 0.96, 5.0, 3.0, 4.0, y_origin=128.0)
+        mono = np.vstack([mono, mono_below])
+        color = np.vstack([color, color_below])
+        settings = model.Settings((128 + extra_lines) // 32, 0x10, 0x1004, 0x1900)
+    return [(settings, mono, color)]
 
 
 def worstcase_disparity(x, y):
@@ -205,6 +212,26 @@ FIRST_TAGS = {
 }
 
 
+# the tall run checks these first lines of the workload case under a stripe height of 8160,
+# so they must not depend on where the stripe ends
+TALL_LINES = 104
+
+
+def check_tall_lines():
+    settings, mono, color = case_workload()[0]
+    fused, _ = model.fuse_stripe(mono, color, settings)
+    for extra_lines in (32, 64):
+        taller_settings, taller_mono, taller_color = case_workload(extra_lines)[0]
+        taller, _ = model.fuse_stripe(taller_mono, taller_color, taller_settings)
+        differs = np.nonzero(np.any(taller[:fused.shape[0]] != fused, axis=1))[0]
+        shared = int(differs[0]) if differs.size else fused.shape[0]
+        print("workload   first %d fused lines unchanged by %d lines below the stripe" % (shared, extra_lines))
+        if shared < TALL_LINES:
+            print("workload   the tall run needs its first %d lines independent of the stripe height" % TALL_LINES)
+            return 1
+    return 0
+
+
 def tagged_beats(image, tag):
     beats = model.pack_beats(image)
     beats[0] |= (tag % 64) << 10
@@ -256,6 +283,8 @@ def main():
             print("unknown case %s" % name)
             return 1
         write_case(args.out, name, CASES[name](), FIRST_TAGS[name])
+    if "workload" in args.names:
+        return check_tall_lines()
     return 0
 
 

@@ -37,6 +37,8 @@ module luma_fusion_cases_tb;
   localparam real EDGE_WINDOW = 0.1;
   localparam real LINE_CYCLES_LIMIT = 129.0;
   localparam int DROP_CYCLES = 400;
+  localparam logic [31:0] TALLEST = 32'h0000_00ff;
+  localparam int TALL_LINES = 104;
 
   // clocks
   // each generator notes the time and number of its rising edge just before making it
@@ -1248,6 +1250,55 @@ module luma_fusion_cases_tb;
     expect_status(32'h0, "STATUS error bits after stripe 5");
   endtask
 
+  // the workload case's lines on top of a stripe of 8160, which the core reset then abandons
+  task automatic test_tall_stripe();
+    logic [31:0] data;
+    longint start;
+    load_case("workload");
+    if (stripe_count != 1 || stripe_beats[0] != 128 * 128)
+      fatal("case workload must be one stripe of 128 lines");
+    sink_mode = SINK_HIGH;
+    write_settings(TALLEST, stripe_search[0], stripe_confidence[0], stripe_filter[0]);
+    apb_read(ADDR_STRIPE_HEIGHT, data);
+    if (data != TALLEST)
+      fail($sformatf("STRIPE_HEIGHT reads %08h after writing %08h", data, TALLEST));
+    commit();
+    queue_stripe(0, 0, 21);
+    queue_stripe(1, 0, 21);
+    expect_stripe(0);
+    wait_inputs(40000, "128 lines of the tall stripe");
+
+    // block rows up to 12 need no later line, and the confidences of row 13 wait for line 131
+    start = cycle;
+    while (expected_beat < TALL_LINES * 128 && cycle - start < 20000)
+      @(negedge core_clk);
+    core_cycles(4000);
+    note($sformatf("%0d lines of the tall stripe left with 128 lines offered", expected_head * 128 + expected_beat / 128));
+    if (expected_head != 0 || expected_beat != TALL_LINES * 128)
+      fail($sformatf("%0d lines of the tall stripe left, expected its first %0d", expected_head * 128 + expected_beat / 128,
+                     TALL_LINES));
+    apb_poll(ADDR_STATUS, STATUS_IN_STRIPE, STATUS_IN_STRIPE, COPY_LIMIT, "STATUS bit 0 in the tall stripe");
+    expect_stripes(0, "STRIPES in the tall stripe");
+
+    core_reset_fall(0.3);
+    core_edges_after_fall(5);
+    expected_head = expected_tail;
+    expected_beat = 0;
+    core_cycles(RESET_CYCLES);
+    core_reset_release(0.3);
+    apb_poll(ADDR_STATUS, STATUS_IN_STRIPE, 32'h0, COPY_LIMIT, "STATUS bit 0 after the core reset");
+    apb_cycles(COPY_LIMIT);
+
+    // the case at its own height after the abandoned stripe
+    program_stripe(0);
+    queue_stripe(0, 0, 22);
+    queue_stripe(1, 0, 22);
+    expect_stripe(0);
+    finish_traffic(40000, "workload stripe after the tall stripe");
+    expect_stripes(1, "STRIPES after the workload stripe");
+    expect_status(32'h0, "STATUS error bits after the tall stripe");
+  endtask
+
   // output line rate of a still scene at full input rate with the output always ready
   task automatic test_filter_rate();
     int lines;
@@ -1322,6 +1373,8 @@ module luma_fusion_cases_tb;
       test_tag_half();
     else if (test_name == "status_reset")
       test_status_reset();
+    else if (test_name == "tall_stripe")
+      test_tall_stripe();
     else
       fail($sformatf("unknown test '%s'", test_name));
 
