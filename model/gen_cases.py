@@ -192,6 +192,20 @@ def case_aligned():
     return [(model.Settings(0x06, 0xFF, 0x1004, 0x1900), mono, color)]
 
 
+def case_tall():
+    # sixteen quarter block rows, so that the quarter ring wraps more than once
+    source = Source(71)
+    span = (-64, 600)
+    shapes = [rectangle(30, 40, 90, 110, 160.0), rectangle(160, 210, 240, 260, -150.0),
+              half_plane(0.5, -1.0, -300.0, 120.0), rectangle(90, 400, 140, 470, 190.0)]
+    scene = Scene(source, [(28.0, 190.0), (7.0, 100.0), (2.5, 40.0)], shapes, y_span=span)
+    field_x = Lattice(source, 112.0, y_span=span)
+    field_y = Lattice(source, 144.0, y_span=span)
+    disparity = lambda x, y: (-6.0 + 10.0 * field_x(x, y) + 0.03 * y, 1.5 * field_y(x, y))
+    mono, color = make_pair(source, scene, 512, disparity, 0.94, 8.0, 3.0, 5.0)
+    return [(model.Settings(0x10, 0x18, 0x0c03, 0x2000), mono, color)]
+
+
 CASES = {
     "still": case_still,
     "workload": case_workload,
@@ -199,6 +213,7 @@ CASES = {
     "banks": case_banks,
     "detail": case_detail,
     "aligned": case_aligned,
+    "tall": case_tall,
 }
 
 # stripe tag of each case's first stripe; banks wraps from 63 to 0
@@ -209,6 +224,7 @@ FIRST_TAGS = {
     "banks": 63,
     "detail": 7,
     "aligned": 30,
+    "tall": 50,
 }
 
 

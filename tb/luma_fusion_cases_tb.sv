@@ -2,7 +2,7 @@
 
 module luma_fusion_cases_tb;
 
-  localparam int MAX_BEATS = 32768;
+  localparam int MAX_BEATS = 65536;
   localparam int MAX_STRIPES = 4;
   localparam int MAX_SEGMENTS = 8;
   localparam int MAX_LINES = 256;
@@ -1254,6 +1254,7 @@ module luma_fusion_cases_tb;
   task automatic test_tall_stripe();
     logic [31:0] data;
     longint start;
+    watchdog_limit = 200000;
     load_case("workload");
     if (stripe_count != 1 || stripe_beats[0] != 128 * 128)
       fatal("case workload must be one stripe of 128 lines");
@@ -1289,14 +1290,17 @@ module luma_fusion_cases_tb;
     apb_poll(ADDR_STATUS, STATUS_IN_STRIPE, 32'h0, COPY_LIMIT, "STATUS bit 0 after the core reset");
     apb_cycles(COPY_LIMIT);
 
-    // the case at its own height after the abandoned stripe
+    // a whole stripe of 512 lines after the abandoned one
+    load_case("tall");
+    if (stripe_count != 1 || stripe_beats[0] != 128 * 512)
+      fatal("case tall must be one stripe of 512 lines");
     program_stripe(0);
-    queue_stripe(0, 0, 22);
-    queue_stripe(1, 0, 22);
+    queue_stripe(0, 0, 51);
+    queue_stripe(1, 0, 51);
     expect_stripe(0);
-    finish_traffic(40000, "workload stripe after the tall stripe");
-    expect_stripes(1, "STRIPES after the workload stripe");
-    expect_status(32'h0, "STATUS error bits after the tall stripe");
+    finish_traffic(100000, "stripe of 512 lines after the abandoned one");
+    expect_stripes(1, "STRIPES after the stripe of 512 lines");
+    expect_status(32'h0, "STATUS error bits after the stripe of 512 lines");
   endtask
 
   // output line rate of a still scene at full input rate with the output always ready
