@@ -22,7 +22,7 @@ top = "luma_fusion_cases_tb"
 files = ["tb/luma_fusion_cases_tb.sv"]
 plusargs = ["+test=pair_reset", "+test=tag_reset", "+test=tag_mismatch", "+test=core_edges", "+test=apb_edges",
             "+test=drain_commits", "+test=filter_rate", "+test=tag_half", "+test=status_reset",
-            "+test=tall_stripe"]
+            "+test=tall_stripe", "+test=commit_held"]
 
 [[macro]]
 name = "fakeram7_256x256"

@@ -28,6 +28,7 @@ module luma_fusion_cases_tb;
   localparam logic [31:0] STATUS_TAG = 32'h400;
   localparam logic [31:0] STATUS_ERRORS = 32'h700;
   localparam logic [31:0] STATUS_IN_STRIPE = 32'h1;
+  localparam logic [31:0] STATUS_COMMIT = 32'h2;
 
   // bench expectations
   localparam int RESET_CYCLES = 12;
@@ -1303,6 +1304,48 @@ module luma_fusion_cases_tb;
     expect_status(32'h0, "STATUS error bits after the stripe of 512 lines");
   endtask
 
+  // while the core is in reset a commit stays in flight, so a second COMMIT write meets it
+  task automatic test_commit_held();
+    logic [31:0] data;
+    logic [31:0] other [4];
+    require_banks_case();
+    sink_mode = SINK_HIGH;
+    other[0] = stripe_height[0][7:0] == 3 ? 32'h4 : 32'h3;
+    other[1] = stripe_search[0] ^ 32'h5a;
+    other[2] = stripe_confidence[0] ^ 32'h0a05;
+    other[3] = stripe_filter[0] ^ 32'h12_3456;
+    core_reset_fall(0.4);
+    core_cycles(RESET_CYCLES);
+
+    write_settings(stripe_height[0], stripe_search[0], stripe_confidence[0], stripe_filter[0]);
+    apb_write(ADDR_COMMIT, 32'h1);
+    apb_read(ADDR_COMMIT, data);
+    if (data != 32'h1)
+      fail($sformatf("COMMIT reads %08h while the core is in reset, expected 1", data));
+    write_settings(other[0], other[1], other[2], other[3]);
+    apb_write(ADDR_COMMIT, 32'h1);
+    apb_read(ADDR_STATUS, data);
+    if ((data & STATUS_COMMIT) == 32'h0)
+      fail($sformatf("STATUS reads %08h after the second COMMIT write, expected bit 1", data));
+    apb_read(ADDR_COMMIT, data);
+    if (data != 32'h1)
+      fail($sformatf("COMMIT reads %08h after the second COMMIT write, expected 1", data));
+
+    // the first commit lands after the core's own settings request, and the second was ignored
+    core_reset_release(0.4);
+    apb_poll(ADDR_COMMIT, 32'hffff_ffff, 32'h0, 64 + COPY_LIMIT, "COMMIT after the core reset");
+    apb_cycles(COPY_LIMIT);
+    queue_stripe(0, 0, 9);
+    queue_stripe(1, 0, 9);
+    expect_stripe(0);
+    finish_traffic(20000, "stripe 9 after two COMMIT writes in the core reset");
+    expect_stripes(1, "STRIPES after stripe 9");
+    apb_read(ADDR_STRIPE_HEIGHT, data);
+    if (data != (other[0] & 32'hff))
+      fail($sformatf("STRIPE_HEIGHT reads %08h, expected the last value written, %08h", data, other[0]));
+    expect_status(32'h0, "STATUS error bits after stripe 9");
+  endtask
+
   // output line rate of a still scene at full input rate with the output always ready
   task automatic test_filter_rate();
     int lines;
@@ -1379,6 +1422,8 @@ module luma_fusion_cases_tb;
       test_status_reset();
     else if (test_name == "tall_stripe")
       test_tall_stripe();
+    else if (test_name == "commit_held")
+      test_commit_held();
     else
       fail($sformatf("unknown test '%s'", test_name));
 
