@@ -11,7 +11,8 @@ repository root, once for each ``+test=NAME`` plusarg. Every run ends with the
 line ``BENCH PASS`` or ``BENCH FAIL``.
 
 A second testbench, ``tb/luma_fusion_cases_tb.sv``, holds directed runs for
-stripe pairing, reset timing, commits during a drain and the line rate of the
+stripe pairing, reset timing, status after an APB reset, commits during a
+drain or a core reset, a stripe taller than the cases and the line rate of the
 pixel path (Directed runs). It is built and judged the same way, and shares
 the clocks, test data, stimulus and checks below except where that section
 says otherwise. The sign-off command runs it as an extra bench, in its
@@ -34,7 +35,8 @@ Test data
 ``model/gen_cases.py`` writes each case into ``tests/cases/NAME/``. The bench
 reads the files with ``$readmemh`` and stops with a failure when a file is
 missing or does not hold exactly the beats that the stripe heights in
-``params.hex`` imply (32,768 beats at most per case).
+``params.hex`` imply (32,768 beats at most per case in the top-level bench,
+65,536 in the directed one).
 
 =============== ===========================================================
 file            contents
@@ -46,26 +48,33 @@ file            contents
 ``fused.hex``   expected fused beats, same layout
 =============== ===========================================================
 
-The runs use six cases. Where a run depends on the settings of its case,
+The runs use seven cases. Where a run depends on the settings of its case,
 the bench checks them first and fails when they do not qualify.
 
 =============== ========================= ===============================================
 case            runs                      bench requirement
 =============== ========================= ===============================================
-``workload``    workload                  none
+``workload``    workload, tall_stripe     one stripe of 128 lines (tall_stripe)
 ``still``       still, apb                one stripe of 32 lines (still run)
 ``worstcase``   worstcase                 none
 ``banks``       banks, backpressure,      two stripes whose ``SEARCH``, ``CONFIDENCE``
                 pair_reset, tag_reset,    and ``FILTER`` differ, the first of 32 lines
                 tag_mismatch, core_edges, (directed runs)
-                drain_commits
+                drain_commits, tag_half,
+                status_reset, commit_held
 ``detail``      detail, core_reset,       every setting differs from its reset value, so
                 apb_reset_one,            that a lost bank shows in the output
                 apb_reset_two, apb_edges
 ``aligned``     filter_rate               one stripe of 128 to 256 lines; mono and color
                                           show one scene with no disparity, so that every
                                           vector is (0, 0)
+``tall``        tall_stripe               one stripe of 512 lines
 =============== ========================= ===============================================
+
+The generator also checks that the first 104 fused lines of the workload
+case stay the same when 32 or 64 more lines are added below it (the model
+gives 118 in both cases), and fails otherwise. The tall_stripe run relies on
+this.
 
 Stimulus
 --------
@@ -196,7 +205,8 @@ rising edge, and a change of ``mono_tready``, ``color_tready`` or
 simulated without delays). Reset pins change at a stated time before a rising
 edge of their own clock. A fused beat that waits on a stalled sink when
 ``core_rst_n`` falls must stay on offer, with its data, on the first three
-edges after the fall. The watchdog fails a run after 150,000 core cycles. The
+edges after the fall. The watchdog fails a run after 150,000 core cycles
+(200,000 in tall_stripe). The
 settings copy that the core requests after a core reset is given 80
 ``apb_clk`` cycles before a stripe starts.
 
@@ -248,7 +258,50 @@ run                 case       traffic             checks beyond those above
                                                    set
 ``filter_rate``     aligned    full rate, output   line rate of the pixel path (see Figures)
                                always ready
+``tag_half``        banks      full rate           one-line stripes that the other input lost:
+                                                   tags 20 and 52 (32 apart) are both dropped
+                                                   within 400 cycles and set ``STATUS`` bits 8,
+                                                   9 and 10, and ``STATUS`` bit 0 stays 0; color
+                                                   at tag 63 against mono at 30 drops while mono
+                                                   is held (bits 9 and 10); mono at tag 8
+                                                   against color at 39 drops while color is held
+                                                   (bits 8 and 10); the stripes with tags 21, 30
+                                                   and 39 bit-exact; ``STRIPES`` is 3
+``status_reset``    banks      full rate           a stripe, then a beat without ``tuser`` on
+                                                   each idle input (bits 8 and 9); in the next
+                                                   stripe two APB resets, each with a read of
+                                                   ``STRIPES`` or ``LATENCY`` posted while the
+                                                   port is in reset, which returns 0 when
+                                                   ``apb_pready`` rises; the other register read
+                                                   straight after returns 0 or the core's
+                                                   value; ``STATUS`` shows no error and no
+                                                   commit, ``STRIPE_HEIGHT`` its reset value;
+                                                   ``STRIPES`` and ``LATENCY`` return with the
+                                                   next copy, ``STATUS`` bit 0 reads 1, and the
+                                                   error bits read 0 80 ``apb_clk`` cycles after
+                                                   the first reset and 160 after the second; the
+                                                   stripe is bit-exact
+``tall_stripe``     workload,  full rate           ``STRIPE_HEIGHT`` 255 (8160 lines) with the
+                    tall                           128 lines of the workload case, of which the
+                                                   first 104 leave, bit-exact, and no more in
+                                                   the next 4,000 cycles;
+                                                   ``STATUS`` bit 0 reads 1 and ``STRIPES`` 0; a
+                                                   core reset abandons the stripe; the 512-line
+                                                   stripe that follows is bit-exact
+``commit_held``     banks      full rate           during a core reset, a set is written and
+                                                   committed, then another set is written and
+                                                   ``COMMIT`` written again while it reads 1;
+                                                   ``COMMIT`` reads 1 after each write and
+                                                   ``STATUS`` bit 1 after the second, and
+                                                   ``COMMIT`` 0 within 144 ``apb_clk`` cycles of
+                                                   the release; the next stripe is bit-exact
+                                                   with the first set, and the shadow reads the
+                                                   second
 =================== ========== =================== =============================================
+
+Rows 13 and later of the tall stripe cannot leave, because the confidences of
+row 13 wait for the vectors of row 14, whose search needs line 131 (Throughput
+and schedule in the specification).
 
 Figures
 -------
@@ -277,17 +330,59 @@ figure                           runs           meaning and bench limit
 Not covered
 -----------
 
-The bench cannot place some of the interface's meeting cases from the ports,
-so it does not test them: a ``COMMIT`` write while ``COMMIT`` reads 1, a commit
-that reaches the core in the cycle of a stripe start, and a ``STATUS`` write
-in the cycle of a new status copy. It also leaves out a stripe that starts
-after a core reset before the settings copy has arrived, the wrap of
-``STRIPES`` and the saturation of the ``LATENCY`` count, and stripes taller
-than 256 lines. Stripe tags that differ by exactly 32 are not offered,
-because the interface's rule then names both inputs as behind. The
+The bench cannot place two of the interface's meeting cases from the ports,
+so it does not test them: a commit that reaches the core in the cycle of a
+stripe start, and a ``STATUS`` write in the cycle of a new status copy. A
+``COMMIT`` write while ``COMMIT`` reads 1 is tested only while the core is in
+reset (commit_held). The benches also leave out a stripe that starts after a
+core reset before the settings copy has arrived, the wrap of ``STRIPES`` and
+the saturation of the ``LATENCY`` count, and the end of a stripe taller than
+512 lines. The
 propagation figure is the design's own count in ``LATENCY``,
 because the bench cannot see the parent and child events. Scan is not
 simulated here. The scan shift check below covers the chains.
+
+Coverage and mutants
+--------------------
+
+The sign-off command's coverage check counts every line and both arms of
+every branch (``if``, ``?:`` and case items) of the RTL over the runs of
+both testbenches, with the instances of a module taken together, against
+the specification's 90% of each. Its mutant check runs both testbenches on
+mutated RTL. While a run fails the coverage check gives no figure, so the
+figures are taken from the check run without the failing runs, and from the
+coverage data of all runs.
+
+The points that no run reaches, and why:
+
+======================= =============================================================
+module                  points and reason
+======================= =============================================================
+``guided_filter``       output saturation to 0 and to 1023: the blend lies between
+                        ``p`` and ``q``, so the output never leaves that range
+``antilog_converter``   left shift: with ``Q = 8`` and ten output bits every exponent
+                        of 0 or more saturates; rounding carry to 1024: needs
+                        ``|cov| / var`` just below 4, which no case gives
+``search_scheduler``    height 0: the APB side commits 0 as 1; second reduction of
+                        ``height_3``: a value below 6 needs only one reduction
+                        modulo 3
+``vector_select``       second reduction of ``by_3``, as for ``height_3``
+``stream_ingress``      start of the other input alone: both inputs start in the same
+                        cycle
+``search_geometry``     window more than 15 lines above the stripe: row -1 vectors
+                        have no vertical part, so no window starts that high
+``reset_sync``          scan bypass: ``scan_mode`` is 0 in every run
+``search_scheduler``    first child held in the pending registers (``bypass`` low):
+                        the fetch queue always had room when a parent finished, so a
+                        first child that must wait is not tested; a result in the
+                        cycle in which the quarter count completes, and the default
+                        items of two state registers
+``bilinear_warp``       lower guide row above the stripe: needs a vector at least two
+                        rows above the first line, which no case has
+======================= =============================================================
+
+The mutant check has not run yet, because the sign-off command writes a
+mutated netlist that Verilator does not read (signoff/pending).
 
 Layout and scan checks
 ----------------------

@@ -60,6 +60,8 @@ sign-off holds off in the functional mode. The records of the runs that decided 
 * ``hold_scripted.rst``: hold by delay cells counted from each pin's slack
 * ``grt_congestion.rst``: the clock rule loop in global routing and the overflow left
 * ``route_first.rst``: the first detailed route
+* ``coverage_first.rst``: coverage of both benches, 97.65% to 98.51% of branches, and the mutant
+  check still stopped by the command's netlist
 
 ``floorplan.png`` shows the slice stage of the fourth netlist, with the slice columns beside the
 two walls, and ``placement.png`` its legalized placement.

@@ -27,7 +27,7 @@ no GDS, view or whole sign-off run exists.
 | cycles per full-level block | at most 32 | 36.25 | bench `workload`, this commit |
 | vector propagation | at most 8 cycles | 8 | bench, every run |
 | SAD engines | 15 | 15 | bench `workload` |
-| bit-exact output | every run | bit-exact in every run; 9 of 10 bench runs and 6 of 7 directed runs pass | bench, this commit |
+| bit-exact output | every run | bit-exact in every run; 9 of 10 bench runs and 10 of 11 directed runs pass | bench, this commit |
 | setup slack at SS, placed | within about 5% of 1.0 ns | -1,592 ps before repair; -244 ps after repair and legalization (2,686 failing endpoints) | CI pipeline on commit ce4b202, taken on through detailed placement |
 | utilization over the L | 54% at start | 54.3% placed | CI pipeline on commit ce4b202 |
 | outline | about 196 x 344 um, NE quarter notched | 259.8 x 455.8 um (sized from the netlist) | CI pipeline on commit ce4b202 |
@@ -68,8 +68,10 @@ sign-off run follow detailed routing in `make signoff` and have not run.
 * Setup timing. After placement and repair the search window, the scheduler's
   row starts, the warp's shifter and the vector store read miss by up to about
   220 ps (`runs/timing_rtl.rst`).
-* Mutants do not run (a fault of the sign-off command, see `signoff/pending`),
-  and coverage is not measured while a run fails.
+* Mutants do not run (a fault of the sign-off command, see `signoff/pending`).
+  The coverage check gives no figure while a run fails; without the two
+  failing runs it measures 99.65% of lines and 98.51% of branches
+  (`runs/coverage_first.rst`).
 * Detailed routing, fill, GDS, the ECO stage, the hand-off views and the whole
   sign-off run have not been completed.
 
