@@ -382,7 +382,7 @@ module                  points and reason
 ======================= =============================================================
 
 The mutant check has not run yet, because the sign-off command writes a
-mutated netlist that Verilator does not read (signoff/pending).
+mutated netlist that Verilator does not read. It stands on the pending list.
 
 Layout and scan checks
 ----------------------
