@@ -2,7 +2,7 @@
 
 module luma_fusion_cases_tb;
 
-  localparam int MAX_BEATS = 32768;
+  localparam int MAX_BEATS = 65536;
   localparam int MAX_STRIPES = 4;
   localparam int MAX_SEGMENTS = 8;
   localparam int MAX_LINES = 256;
@@ -16,8 +16,10 @@ module luma_fusion_cases_tb;
   localparam logic [11:0] ADDR_SEARCH = 12'h010;
   localparam logic [11:0] ADDR_CONFIDENCE = 12'h014;
   localparam logic [11:0] ADDR_FILTER = 12'h018;
+  localparam logic [11:0] ADDR_LATENCY = 12'h01c;
   localparam logic [11:0] ADDR_STRIPES = 12'h020;
 
+  localparam logic [31:0] RESET_STRIPE_HEIGHT = 32'h0000_0008;
   localparam logic [31:0] RESET_SEARCH = 32'h0000_0010;
   localparam logic [31:0] MASK_SEARCH = 32'h0000_00ff;
 
@@ -25,6 +27,8 @@ module luma_fusion_cases_tb;
   localparam logic [31:0] STATUS_COLOR_FRAMING = 32'h200;
   localparam logic [31:0] STATUS_TAG = 32'h400;
   localparam logic [31:0] STATUS_ERRORS = 32'h700;
+  localparam logic [31:0] STATUS_IN_STRIPE = 32'h1;
+  localparam logic [31:0] STATUS_COMMIT = 32'h2;
 
   // bench expectations
   localparam int RESET_CYCLES = 12;
@@ -33,6 +37,9 @@ module luma_fusion_cases_tb;
   localparam int APB_RISE_LIMIT = 6;
   localparam real EDGE_WINDOW = 0.1;
   localparam real LINE_CYCLES_LIMIT = 129.0;
+  localparam int DROP_CYCLES = 400;
+  localparam logic [31:0] TALLEST = 32'h0000_00ff;
+  localparam int TALL_LINES = 104;
 
   // clocks
   // each generator notes the time and number of its rising edge just before making it
@@ -1075,6 +1082,270 @@ module luma_fusion_cases_tb;
     expect_status(32'h0, "STATUS error bits after the drain commits");
   endtask
 
+  // one input offers a one-line stripe that the other lost, and both are given DROP_CYCLES to settle
+  task automatic expect_drops(logic [1:0] dropped, logic [1:0] held, string what);
+    string input_name;
+    core_cycles(DROP_CYCLES);
+    for (int s = 0; s < 2; s++) begin
+      if (s == 0)
+        input_name = "mono";
+      else
+        input_name = "color";
+      if (dropped[s] && (source_taken[s] != 128 || source_busy(s)))
+        fail($sformatf("%s: %s took %0d of the 128 beats of its stripe without partner in %0d cycles", what, input_name,
+                       source_taken[s], DROP_CYCLES));
+      if (held[s] && (source_taken[s] != 0 || !source_valid[s] || !source_user[s]))
+        fail($sformatf("%s: %s took %0d beats instead of holding its stripe start", what, input_name, source_taken[s]));
+    end
+  endtask
+
+  function automatic logic [31:0] status_for(logic [1:0] dropped);
+    return STATUS_TAG | (dropped[0] ? STATUS_MONO_FRAMING : 0) | (dropped[1] ? STATUS_COLOR_FRAMING : 0);
+  endfunction
+
+  // stripe tags that differ by exactly 32 name both inputs as behind, and 31 or 33 only one of them
+  task automatic test_tag_half();
+    logic [31:0] data;
+    require_banks_case();
+    sink_mode = SINK_HIGH;
+    program_stripe(0);
+
+    // tags 20 and 52: both inputs drop their one-line stripe and meet at tag 21
+    queue_segment(0, 0, 0, 128, 20);
+    queue_segment(1, 0, 0, 128, 52);
+    expect_drops(2'b11, 2'b00, "tags 20 and 52");
+    apb_read(ADDR_STATUS, data);
+    if (data[0])
+      fail("STATUS bit 0 shows a stripe after both inputs dropped tags 20 and 52");
+    expect_status(status_for(2'b11), "STATUS after both inputs dropped tags 20 and 52");
+    clear_status();
+    for (int s = 0; s < 2; s++) begin
+      source_taken[s] = 0;
+      queue_stripe(s, 0, 21);
+    end
+    expect_stripe(0);
+    finish_traffic(20000, "stripe 21 after tags 20 and 52");
+
+    // tags 30 on mono and 63 on color: color is behind by 31 and drops, mono is ahead by 33 and is held
+    for (int s = 0; s < 2; s++)
+      source_taken[s] = 0;
+    queue_stripe(0, 0, 30);
+    queue_segment(1, 0, 0, 128, 63);
+    expect_drops(2'b10, 2'b01, "tags 30 and 63");
+    expect_status(status_for(2'b10), "STATUS after color dropped tag 63");
+    clear_status();
+    source_taken[1] = 0;
+    queue_stripe(1, 0, 30);
+    expect_stripe(0);
+    finish_traffic(20000, "stripe 30 after color dropped tag 63");
+
+    // tags 8 on mono and 39 on color: mono is behind by 31 and drops, color is held
+    for (int s = 0; s < 2; s++)
+      source_taken[s] = 0;
+    queue_segment(0, 0, 0, 128, 8);
+    queue_stripe(1, 0, 39);
+    expect_drops(2'b01, 2'b10, "tags 8 and 39");
+    expect_status(status_for(2'b01), "STATUS after mono dropped tag 8");
+    clear_status();
+    source_taken[0] = 0;
+    queue_stripe(0, 0, 39);
+    expect_stripe(0);
+    finish_traffic(20000, "stripe 39 after mono dropped tag 8");
+    expect_stripes(3, "STRIPES after three paired stripes");
+    expect_status(32'h0, "STATUS error bits after the paired stripes");
+  endtask
+
+  // a read posted while apb_rst_n is low waits for apb_pready and returns 0 for the core's counts
+  task automatic held_read_across_apb_reset(logic [11:0] address, real fall_before, real release_before);
+    logic [31:0] data;
+    logic error_flag;
+    longint posted;
+    apb_reset_fall(fall_before);
+    apb_cycles(6);
+    fork
+      begin
+        apb_cycles(RESET_CYCLES - 6);
+        apb_reset_release(release_before);
+      end
+      begin
+        posted = apb_edges;
+        apb_access(1'b0, address, 32'h0, data, error_flag, 1'b1);
+      end
+    join
+    if (error_flag || data != 32'h0)
+      fail($sformatf("read of %03h held across the APB reset returned %08h, pslverr %0b, expected 0", address, data,
+                     error_flag));
+    if (apb_response_edge - apb_release_edge > APB_RISE_LIMIT + 1)
+      fail($sformatf("the read of %03h held across the APB reset completed on edge %0d after the release", address,
+                     apb_response_edge - apb_release_edge));
+    note($sformatf("the read of %03h posted %0d edges after apb_rst_n fell completed on edge %0d after it rose", address,
+                   posted - apb_fall_edge, apb_response_edge - apb_release_edge));
+  endtask
+
+  // APB reset alone while a stripe runs: status and error bits from before it are gone, the core is not
+  task automatic test_status_reset();
+    logic [31:0] data;
+    logic [31:0] latency;
+    require_banks_case();
+    sink_mode = SINK_HIGH;
+    program_stripe(0);
+    queue_stripe(0, 0, 4);
+    queue_stripe(1, 0, 4);
+    expect_stripe(0);
+    finish_traffic(20000, "stripe 4");
+    expect_stripes(1, "STRIPES after stripe 4");
+
+    // one beat without tuser on each idle input
+    queue_segment(0, 0, 5, 6, 0);
+    queue_segment(1, 0, 7, 8, 0);
+    wait_inputs(100, "beats without tuser on the idle inputs");
+    expect_status(STATUS_MONO_FRAMING | STATUS_COLOR_FRAMING, "STATUS after a beat without tuser on each input");
+    apb_read(ADDR_LATENCY, latency);
+    if (latency[19:8] == 0)
+      fail("LATENCY counted no propagation in stripe 4");
+
+    program_stripe(1);
+    queue_stripe(0, 1, 5);
+    queue_stripe(1, 1, 5);
+    expect_stripe(1);
+    wait_segment(0, segment_count[0] - 1, 1024, 10000, "stripe 5 input");
+
+    // reads posted while the port is in reset complete when apb_pready rises, against the reset values
+    held_read_across_apb_reset(ADDR_STRIPES, 1.7, 3.3);
+    apb_read(ADDR_LATENCY, data);
+    if (data != 32'h0 && (data[3:0] < latency[3:0] || data[19:8] < latency[19:8]))
+      fail($sformatf("LATENCY right after the APB reset reads %08h, expected 0 or the count from before it, %08h", data,
+                     latency));
+    apb_cycles(COPY_LIMIT);
+    apb_read(ADDR_STATUS, data);
+    if ((data & STATUS_ERRORS) != 32'h0)
+      fail($sformatf("STATUS reads %08h after the first APB reset, expected no error bit", data));
+    held_read_across_apb_reset(ADDR_LATENCY, 4.1, 0.6);
+    apb_read(ADDR_STRIPES, data);
+    if (data != 32'h0 && data != 32'h1)
+      fail($sformatf("STRIPES right after the APB reset reads %08h, expected 0 or 1", data));
+    apb_read(ADDR_STATUS, data);
+    if ((data & ~STATUS_IN_STRIPE) != 32'h0)
+      fail($sformatf("STATUS right after the APB reset reads %08h, expected no error and no commit", data));
+    apb_read(ADDR_STRIPE_HEIGHT, data);
+    if (data != RESET_STRIPE_HEIGHT)
+      fail($sformatf("STRIPE_HEIGHT after the APB reset reads %08h, expected %08h", data, RESET_STRIPE_HEIGHT));
+
+    // the core's counts come back with the next copy, and the old framing errors do not
+    expect_stripes(1, "STRIPES after the APB reset");
+    apb_read(ADDR_LATENCY, data);
+    if (data[3:0] < latency[3:0] || data[19:8] < latency[19:8])
+      fail($sformatf("LATENCY after the APB reset reads %08h, expected at least the count from before it, %08h", data,
+                     latency));
+    apb_poll(ADDR_STATUS, STATUS_IN_STRIPE, STATUS_IN_STRIPE, COPY_LIMIT, "STATUS bit 0 during stripe 5");
+    if (!output_pending())
+      fail("stripe 5 ended before STATUS bit 0 was read");
+    apb_cycles(2 * COPY_LIMIT);
+    apb_read(ADDR_STATUS, data);
+    if ((data & STATUS_ERRORS) != 32'h0)
+      fail($sformatf("STATUS reads %08h after the APB reset, expected no error bit", data));
+
+    // the core kept its banks
+    finish_traffic(30000, "stripe 5 across the APB reset");
+    expect_stripes(2, "STRIPES after stripe 5");
+    expect_status(32'h0, "STATUS error bits after stripe 5");
+  endtask
+
+  // the workload case's lines on top of a stripe of 8160, which the core reset then abandons
+  task automatic test_tall_stripe();
+    logic [31:0] data;
+    longint start;
+    watchdog_limit = 200000;
+    load_case("workload");
+    if (stripe_count != 1 || stripe_beats[0] != 128 * 128)
+      fatal("case workload must be one stripe of 128 lines");
+    sink_mode = SINK_HIGH;
+    write_settings(TALLEST, stripe_search[0], stripe_confidence[0], stripe_filter[0]);
+    apb_read(ADDR_STRIPE_HEIGHT, data);
+    if (data != TALLEST)
+      fail($sformatf("STRIPE_HEIGHT reads %08h after writing %08h", data, TALLEST));
+    commit();
+    queue_stripe(0, 0, 21);
+    queue_stripe(1, 0, 21);
+    expect_stripe(0);
+    wait_inputs(40000, "128 lines of the tall stripe");
+
+    // block rows up to 12 need no later line, and the confidences of row 13 wait for line 131
+    start = cycle;
+    while (expected_beat < TALL_LINES * 128 && cycle - start < 20000)
+      @(negedge core_clk);
+    core_cycles(4000);
+    note($sformatf("%0d lines of the tall stripe left with 128 lines offered", expected_head * 128 + expected_beat / 128));
+    if (expected_head != 0 || expected_beat != TALL_LINES * 128)
+      fail($sformatf("%0d lines of the tall stripe left, expected its first %0d", expected_head * 128 + expected_beat / 128,
+                     TALL_LINES));
+    apb_poll(ADDR_STATUS, STATUS_IN_STRIPE, STATUS_IN_STRIPE, COPY_LIMIT, "STATUS bit 0 in the tall stripe");
+    expect_stripes(0, "STRIPES in the tall stripe");
+
+    core_reset_fall(0.3);
+    core_edges_after_fall(5);
+    expected_head = expected_tail;
+    expected_beat = 0;
+    core_cycles(RESET_CYCLES);
+    core_reset_release(0.3);
+    apb_poll(ADDR_STATUS, STATUS_IN_STRIPE, 32'h0, COPY_LIMIT, "STATUS bit 0 after the core reset");
+    apb_cycles(COPY_LIMIT);
+
+    // a whole stripe of 512 lines after the abandoned one
+    load_case("tall");
+    if (stripe_count != 1 || stripe_beats[0] != 128 * 512)
+      fatal("case tall must be one stripe of 512 lines");
+    program_stripe(0);
+    queue_stripe(0, 0, 51);
+    queue_stripe(1, 0, 51);
+    expect_stripe(0);
+    finish_traffic(100000, "stripe of 512 lines after the abandoned one");
+    expect_stripes(1, "STRIPES after the stripe of 512 lines");
+    expect_status(32'h0, "STATUS error bits after the stripe of 512 lines");
+  endtask
+
+  // while the core is in reset a commit stays in flight, so a second COMMIT write meets it
+  task automatic test_commit_held();
+    logic [31:0] data;
+    logic [31:0] other [4];
+    require_banks_case();
+    sink_mode = SINK_HIGH;
+    other[0] = stripe_height[0][7:0] == 3 ? 32'h4 : 32'h3;
+    other[1] = stripe_search[0] ^ 32'h5a;
+    other[2] = stripe_confidence[0] ^ 32'h0a05;
+    other[3] = stripe_filter[0] ^ 32'h12_3456;
+    core_reset_fall(0.4);
+    core_cycles(RESET_CYCLES);
+
+    write_settings(stripe_height[0], stripe_search[0], stripe_confidence[0], stripe_filter[0]);
+    apb_write(ADDR_COMMIT, 32'h1);
+    apb_read(ADDR_COMMIT, data);
+    if (data != 32'h1)
+      fail($sformatf("COMMIT reads %08h while the core is in reset, expected 1", data));
+    write_settings(other[0], other[1], other[2], other[3]);
+    apb_write(ADDR_COMMIT, 32'h1);
+    apb_read(ADDR_STATUS, data);
+    if ((data & STATUS_COMMIT) == 32'h0)
+      fail($sformatf("STATUS reads %08h after the second COMMIT write, expected bit 1", data));
+    apb_read(ADDR_COMMIT, data);
+    if (data != 32'h1)
+      fail($sformatf("COMMIT reads %08h after the second COMMIT write, expected 1", data));
+
+    // the first commit lands after the core's own settings request, and the second was ignored
+    core_reset_release(0.4);
+    apb_poll(ADDR_COMMIT, 32'hffff_ffff, 32'h0, 64 + COPY_LIMIT, "COMMIT after the core reset");
+    apb_cycles(COPY_LIMIT);
+    queue_stripe(0, 0, 9);
+    queue_stripe(1, 0, 9);
+    expect_stripe(0);
+    finish_traffic(20000, "stripe 9 after two COMMIT writes in the core reset");
+    expect_stripes(1, "STRIPES after stripe 9");
+    apb_read(ADDR_STRIPE_HEIGHT, data);
+    if (data != (other[0] & 32'hff))
+      fail($sformatf("STRIPE_HEIGHT reads %08h, expected the last value written, %08h", data, other[0]));
+    expect_status(32'h0, "STATUS error bits after stripe 9");
+  endtask
+
   // output line rate of a still scene at full input rate with the output always ready
   task automatic test_filter_rate();
     int lines;
@@ -1145,6 +1416,14 @@ module luma_fusion_cases_tb;
       test_drain_commits();
     else if (test_name == "filter_rate")
       test_filter_rate();
+    else if (test_name == "tag_half")
+      test_tag_half();
+    else if (test_name == "status_reset")
+      test_status_reset();
+    else if (test_name == "tall_stripe")
+      test_tall_stripe();
+    else if (test_name == "commit_held")
+      test_commit_held();
     else
       fail($sformatf("unknown test '%s'", test_name));
 
