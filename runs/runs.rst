@@ -34,6 +34,12 @@ merged design 542722d, 178,815 cells    detailed placement      -258      -694,8
 CI clone ce4b202, 187,198 cells         placement, legalized    -1,592    -6,216,341  n/a        n/a       n/a                       n/a
 CI clone ce4b202                        detailed placement      -244      -152,285    n/a        n/a       n/a                       49,740
 RTL path fixes, 186,254 cells           repair                  -268      -4,608,415  n/a        n/a       n/a                       n/a
+7319bfa netlist, 187,198 cells          placement, legalized    -1,592    -6,654,786  n/a        n/a       n/a                       n/a
+7319bfa                                 repair                  -239      -3,365,192  n/a        n/a       n/a                       49,848
+7319bfa                                 detailed placement      -243      -285,642    n/a        n/a       n/a                       49,848
+7319bfa                                 clock tree              -364      -224,992    -206,115   n/a       n/a                       51,938
+7319bfa                                 hold                    -373      -232,324    -2,103     n/a       n/a                       53,454
+7319bfa                                 global route            -841      -955,031    -65,282    926       n/a                       53,454
 ======================================  ======================  ========  ==========  =========  ========  ========================  ==========
 
 The repair rows time the scan enable as a free input, so their TNS includes the scan paths that
@@ -58,6 +64,7 @@ sign-off holds off in the functional mode. The records of the runs that decided 
 * ``cts_scan_enable.rst``: the free scan enable timed against the core clock
 * ``cts_tree.rst``: the clock tree, its insertion delay and the gated subtrees
 * ``hold_scripted.rst``: hold by delay cells counted from each pin's slack
+* ``tree_second.rst``: the scan order by clock net, and the tree's balancing chains on the landed netlist
 * ``grt_congestion.rst``: the clock rule loop in global routing and the overflow left
 * ``route_first.rst``: the first detailed route
 * ``coverage_first.rst``: coverage of both benches, 97.65% to 98.51% of branches, and the mutant

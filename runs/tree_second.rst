@@ -1,0 +1,70 @@
+Clock tree and hold on the landed netlist
+=========================================
+
+The second pass through the clock tree and hold stages ran on the netlist of commit 7319bfa (187,198
+cells at synthesis, the same RTL as commit ce4b202), placed with the scan chains ordered by clock net
+(commit 973af51), on 8 threads.
+
+Scan order
+----------
+
+On the first clock tree, 7,548 of the scan inputs that missed hold were shift paths between
+subtrees whose insertion delays differ by up to 500 ps (``hold_scripted.rst``). The chains were
+stitched by location alone, so that 25,537 of their 41,347 links joined flops on different clock
+nets. The stitch now keeps the flops of one clock net (one clock gate's output, or the ungated
+register tree) together in each chain, in the order of their mean place on the chain's U. On the
+placed database of commit ce4b202 this left 1,370 links between clock nets, and the estimate of
+the link wiring (the Manhattan distance between the flops of each link) grew from 100 mm to 232 mm.
+The scan shift check passes on the new order (17 chains, ``scripts/scan_shift.sh`` on
+``6_place.odb``).
+
+=================================  ======================  ======================
+hold stage                         first pass (aade1b3)    this pass (7319bfa)
+=================================  ======================  ======================
+pins below 10 ps at SS or FF       17,877                  8,327
+delay cells inserted               29,574                  14,853
+pins held back by setup            141                     143
+total negative hold slack after    -1,429 ps               -2,103 ps
+cells after the stage              193,909                 217,011
+=================================  ======================  ======================
+
+The design's cells grew by 33,700 between the two netlists, so the halving of the delay cells
+comes from the scan order. The pins held back are again SRAM inputs whose clock comes late from
+the register tree and whose setup slack leaves no room.
+
+The tree
+--------
+
+``clock_tree_synthesis`` again built one tree below each of the 308 clock gates and one for the
+ungated flops, then balanced them with 167 delay buffers::
+
+    [INFO CTS-0033] Balancing latency for clock core_clk
+    [INFO CTS-0036]  inserted 167 delay buffers
+
+    core_clk rise -> rise   332.86 min (u_pixel_core/u_warp/request_down[2]$_SDFFCE_PN1P_/CLK)
+                            819.17 max (u_search_core/engine[7].u_engine/sad_inverted_q[9]$_DFF_P_/CLK)
+                            486.32 skew
+
+The clock path of the latest register reads (placement parasitics, SS)::
+
+     43.2 1118.4 ^ clkbuf_0_core_clk/Y (BUFx24_ASAP7_75t_SL)
+     26.2 1144.6 ^ delaybuf_150_core_clk/Y (BUFx24_ASAP7_75t_L)     four delay buffers
+     20.8 1235.8 ^ clkbuf_1_0_0_core_clk/Y (BUFx16f_ASAP7_75t_L)    H-tree, four levels
+     36.2 1347.8 ^ delaybuf_126_core_clk/Y (BUFx24_ASAP7_75t_L)     eight delay buffers
+     20.6 1599.6 ^ clkbuf_leaf_63_core_clk/Y (BUFx16f_ASAP7_75t_L)
+     24.4 1624.0 ^ u_search_core/engine[7].u_engine/delaybuf_105_core_clk/Y
+     22.1 1646.1 ^ u_search_core/engine[7].u_engine/u_sum_gate/u_icg/GCLK (ICGx1_ASAP7_75t_L)
+     23.8 1697.7 ^ clkbuf_1_1__f_u_search_core/engine[7].u_engine/sum_clk/Y (BUFx24_ASAP7_75t_L)
+
+and the ungated registers' tree starts behind a chain of thirteen ``BUFx24`` delay buffers (121 to
+465 ps). Of the 819 ps, about 400 ps are balancing buffers; the tree itself (root, four H-tree
+levels, leaf, gate and its own two levels) is about 300 ps. The gates' clock pins are not
+balanced with the registers: the warp's first gate takes its clock at 262 ps, while the registers
+that compute its enable take theirs at up to 758 ps, which costs the enable paths up to 513 ps of
+setup skew. After the tree and its repair, setup at SS was -364 ps (TNS -225 ns) with placement
+parasitics, from -243 ps (-286 ns) with ideal clocks.
+
+The cure is a tree whose gated subtrees need no balancing chain: gates near their registers with
+short subtrees below them, the balancing done by placing each gate's clock pin at the depth of the
+register tree rather than by delay chains, or fewer gates at the top of deep subtrees. It was not
+tried in this pass, whose purpose was a routed database.
