@@ -19,11 +19,13 @@ module log2_converter #(
     integer          b;
 
     reg  [KBITS-1:0] position_q;
-    reg  [11:0]      mantissa_q;
+    reg  [8:0]       mantissa_q;
     reg              zero_q;
 
-    reg  [11:0]      slope;
+    reg  [10:0]      slope;
     reg  [11:0]      base;
+    reg  [10:0]      slope_q;
+    reg  [11:0]      base_q;
     reg  [26:0]      scaled;
 
     // leading one and normalized mantissa
@@ -41,26 +43,32 @@ module log2_converter #(
         normal = extended << (SPAN - 1 - position);
     end
 
+    // segment tables
+    always @* begin
+        case (normal[SPAN-2:SPAN-4])
+            3'd0: begin base = 12'd0;    slope = 11'd1392; end
+            3'd1: begin base = 12'd696;  slope = 11'd1245; end
+            3'd2: begin base = 12'd1319; slope = 11'd1126; end
+            3'd3: begin base = 12'd1882; slope = 11'd1028; end
+            3'd4: begin base = 12'd2396; slope = 11'd946;  end
+            3'd5: begin base = 12'd2869; slope = 11'd876;  end
+            3'd6: begin base = 12'd3307; slope = 11'd815;  end
+            default: begin base = 12'd3715; slope = 11'd763; end
+        endcase
+    end
+
     always @(posedge clk) begin
         position_q <= position;
-        mantissa_q <= normal[SPAN-2:SPAN-13];
+        mantissa_q <= normal[SPAN-5:SPAN-13];
+        slope_q <= slope;
+        base_q <= base;
         zero_q <= ~found;
     end
 
-    // segment tables; the segment base and the integer part join the product as one more addend, so that
-    // a single carry chain follows the multiplier
+    // the segment base and the integer part join the product as one more addend, so that a single carry
+    // chain follows the multiplier
     always @* begin
-        case (mantissa_q[11:9])
-            3'd0: begin base = 12'd0;    slope = 12'd1392; end
-            3'd1: begin base = 12'd696;  slope = 12'd1245; end
-            3'd2: begin base = 12'd1319; slope = 12'd1126; end
-            3'd3: begin base = 12'd1882; slope = 12'd1028; end
-            3'd4: begin base = 12'd2396; slope = 12'd946;  end
-            3'd5: begin base = 12'd2869; slope = 12'd876;  end
-            3'd6: begin base = 12'd3307; slope = 12'd815;  end
-            default: begin base = 12'd3715; slope = 12'd763; end
-        endcase
-        scaled = {position_q, base, 10'd512} + slope * mantissa_q[8:0];
+        scaled = {position_q, base_q, 10'd512} + slope_q * mantissa_q;
     end
 
     always @(posedge clk) begin
