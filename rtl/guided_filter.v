@@ -916,16 +916,18 @@ module guided_filter (
     reg  [6:0]   c_pair;
     reg  [51:0]  c_narrow;
     reg  [183:0] c_wide;
-    reg  [39:0]  c_center;
+    reg  [39:0]  c_center_n;
     reg          n_valid;
     reg  [6:0]   n_pair;
-    reg  [143:0] n_column;
+    reg  [143:0] n_column_n;
     reg  [39:0]  n_center;
     reg          m_valid;
     reg  [6:0]   m_pair;
     reg  [143:0] m_column;
-    reg  [39:0]  m_center;
-    reg  [143:0] l_column;
+    reg  [39:0]  m_center_n;
+    reg  [143:0] l_column_n;
+    wire [143:0] n_column = ~n_column_n;
+    wire [143:0] l_column = ~l_column_n;
 
     always @(posedge pclk) begin
         if (clear) begin
@@ -939,19 +941,21 @@ module guided_filter (
         end
     end
 
+    // plain delay stages alternate in polarity: the library's flip-flop has only an inverted output, so a
+    // stage that keeps the polarity of the one before costs an inverter per bit
     always @(posedge pclk) begin
         c_pair <= s0_pair;
         c_narrow <= column_narrow;
         c_wide <= column_wide;
-        c_center <= {s0_color[59:40], s0_guide[59:40]};
+        c_center_n <= ~{s0_color[59:40], s0_guide[59:40]};
         n_pair <= c_pair;
-        n_column <= {c_wide[160:138] + c_wide[183:161], c_wide[114:92] + c_wide[137:115], c_narrow[51:26],
-                     c_wide[68:46] + c_wide[91:69], c_wide[22:0] + c_wide[45:23], c_narrow[25:0]};
-        n_center <= c_center;
+        n_column_n <= ~{c_wide[160:138] + c_wide[183:161], c_wide[114:92] + c_wide[137:115], c_narrow[51:26],
+                        c_wide[68:46] + c_wide[91:69], c_wide[22:0] + c_wide[45:23], c_narrow[25:0]};
+        n_center <= ~c_center_n;
         m_pair <= n_pair;
-        m_column <= n_column;
-        m_center <= n_center;
-        l_column <= m_column;
+        m_column <= ~n_column_n;
+        m_center_n <= ~n_center;
+        l_column_n <= ~m_column;
     end
 
     // edge flags, one copy per outer column and field, so that none drives more
@@ -1031,14 +1035,14 @@ module guided_filter (
     always @(posedge pclk) begin
         b_pair <= m_pair;
         b_box <= box;
-        b_center <= m_center;
+        b_center <= ~m_center_n;
     end
 
     // gain, estimate and confidence blend, one lane per pixel
     localparam DEPTH = 11;
 
     reg  [DEPTH-1:0]   lane_valid;
-    reg  [2*DEPTH-3:0] lane_pair;
+    reg  [DEPTH-2:0]   lane_block_end;
 
     always @(posedge pclk) begin
         if (clear)
@@ -1048,10 +1052,10 @@ module guided_filter (
     end
 
     always @(posedge pclk)
-        lane_pair <= {lane_pair[2*DEPTH-5:0], b_pair[1:0]};
+        lane_block_end <= {lane_block_end[DEPTH-3:0], b_pair[1:0] == 2'd3};
 
     // the block's confidence joins its last pair on the way into the blend
-    wire         conf_take = lane_valid[DEPTH-2] & (lane_pair[2*DEPTH-3:2*DEPTH-4] == 2'd3);
+    wire         conf_take = lane_valid[DEPTH-2] & lane_block_end[DEPTH-2];
 
     assign conf_pop = advance & conf_take;
 
@@ -1136,8 +1140,8 @@ module guided_filter (
             reg  [27:0]  l2_var_sum;
             reg  [27:0]  l2_var_carry;
             reg  [15:0]  l2_detail;
-            reg  [14:0]  l2_color;
-            reg  [9:0]   l2_pixel;
+            reg  [14:0]  l2_color_n;
+            reg  [9:0]   l2_pixel_n;
 
             always @(posedge pclk) begin
                 l2_cov_sum <= cov_reduced[28:0];
@@ -1145,8 +1149,8 @@ module guided_filter (
                 l2_var_sum <= var_reduced[27:0];
                 l2_var_carry <= var_reduced[67:40];
                 l2_detail <= detail;
-                l2_color <= box_color;
-                l2_pixel <= pixel;
+                l2_color_n <= ~box_color;
+                l2_pixel_n <= ~pixel;
             end
 
             // cov and -cov from the same pair of rows: s + c + 1 and ~s + ~c + 1
@@ -1156,7 +1160,7 @@ module guided_filter (
             reg  [27:0]  l3_cov;
             reg          l3_negative;
             reg  [27:0]  l3_var;
-            reg  [15:0]  l3_detail;
+            reg  [15:0]  l3_detail_n;
             reg  [14:0]  l3_color;
             reg  [9:0]   l3_pixel;
 
@@ -1164,9 +1168,9 @@ module guided_filter (
                 l3_cov <= cov_up[28] ? cov_down[27:0] : cov_up[27:0];
                 l3_negative <= cov_up[28];
                 l3_var <= l2_var_sum + l2_var_carry;
-                l3_detail <= l2_detail;
-                l3_color <= l2_color;
-                l3_pixel <= l2_pixel;
+                l3_detail_n <= ~l2_detail;
+                l3_color <= ~l2_color_n;
+                l3_pixel <= ~l2_pixel_n;
             end
 
             wire [16:0]  log_cov;
@@ -1196,22 +1200,22 @@ module guided_filter (
 
             reg  [15:0]  l4_detail;
             reg          l4_negative;
-            reg  [14:0]  l4_color;
-            reg  [9:0]   l4_pixel;
-            reg  [15:0]  l5_detail;
+            reg  [14:0]  l4_color_n;
+            reg  [9:0]   l4_pixel_n;
+            reg  [15:0]  l5_detail_n;
             reg          l5_negative;
             reg  [14:0]  l5_color;
             reg  [9:0]   l5_pixel;
 
             always @(posedge pclk) begin
-                l4_detail <= l3_detail;
+                l4_detail <= ~l3_detail_n;
                 l4_negative <= l3_negative;
-                l4_color <= l3_color;
-                l4_pixel <= l3_pixel;
-                l5_detail <= l4_detail;
+                l4_color_n <= ~l3_color;
+                l4_pixel_n <= ~l3_pixel;
+                l5_detail_n <= ~l4_detail;
                 l5_negative <= l4_negative;
-                l5_color <= l4_color;
-                l5_pixel <= l4_pixel;
+                l5_color <= ~l4_color_n;
+                l5_pixel <= ~l4_pixel_n;
             end
 
             wire [17:0]  log_ratio = {1'b0, log_cov} - {1'b0, log_var};
@@ -1220,16 +1224,16 @@ module guided_filter (
             reg          l6_zero;
             reg  [15:0]  l6_detail;
             reg          l6_negative;
-            reg  [14:0]  l6_color;
-            reg  [9:0]   l6_pixel;
+            reg  [14:0]  l6_color_n;
+            reg  [9:0]   l6_pixel_n;
 
             always @(posedge pclk) begin
                 l6_log <= log_ratio;
                 l6_zero <= cov_zero | var_zero;
-                l6_detail <= l5_detail;
+                l6_detail <= ~l5_detail_n;
                 l6_negative <= l5_negative;
-                l6_color <= l5_color;
-                l6_pixel <= l5_pixel;
+                l6_color_n <= ~l5_color;
+                l6_pixel_n <= ~l5_pixel;
             end
 
             wire [9:0]   gain;
@@ -1247,24 +1251,24 @@ module guided_filter (
             // a zero gain clears the detail, and the sign of cov flips it
             reg          l7_zero;
             reg          l7_negative;
-            reg  [15:0]  l7_detail;
+            reg  [15:0]  l7_detail_n;
             reg  [14:0]  l7_color;
             reg  [9:0]   l7_pixel;
             reg          l8_plus;
             reg  [15:0]  l8_detail;
-            reg  [14:0]  l8_color;
-            reg  [9:0]   l8_pixel;
+            reg  [14:0]  l8_color_n;
+            reg  [9:0]   l8_pixel_n;
 
             always @(posedge pclk) begin
                 l7_zero <= l6_zero;
                 l7_negative <= l6_negative;
-                l7_detail <= l6_detail;
-                l7_color <= l6_color;
-                l7_pixel <= l6_pixel;
+                l7_detail_n <= ~l6_detail;
+                l7_color <= ~l6_color_n;
+                l7_pixel <= ~l6_pixel_n;
                 l8_plus <= ~l7_zero & ~l7_negative;
-                l8_detail <= l7_zero ? 16'd0 : l7_detail ^ {16{l7_negative}};
-                l8_color <= l7_color;
-                l8_pixel <= l7_pixel;
+                l8_detail <= l7_zero ? 16'd0 : ~l7_detail_n ^ {16{l7_negative}};
+                l8_color_n <= ~l7_color;
+                l8_pixel_n <= ~l7_pixel;
             end
 
             // n + 3200 = a t + 256 Sp + 3200 in 27 bits. The detail register
@@ -1284,7 +1288,7 @@ module guided_filter (
                     estimate_rows[j*40 +: 40] = {24'd0, ~gain_row[15], gain_row[14:0]} << j;
                 end
                 estimate_rows[10*40 +: 40] = {30'd0, gain & {10{l8_plus}}};
-                estimate_rows[11*40 +: 40] = {17'd0, l8_color, 8'd0};
+                estimate_rows[11*40 +: 40] = {17'd0, ~l8_color_n, 8'd0};
                 estimate_rows[12*40 +: 40] = {13'd0, ESTIMATE_FIX};
             end
 
@@ -1294,14 +1298,14 @@ module guided_filter (
             reg  [26:0]  l9_partial_carry;
             reg  [9:0]   l9_partial_pixel;
             reg  [26:0]  l9_sum;
-            reg  [9:0]   l9_pixel;
+            reg  [9:0]   l9_pixel_n;
 
             always @(posedge pclk) begin
                 l9_partial_sum <= estimate_reduced[26:0];
                 l9_partial_carry <= estimate_reduced[66:40];
-                l9_partial_pixel <= l8_pixel;
+                l9_partial_pixel <= ~l8_pixel_n;
                 l9_sum <= l9_partial_sum + l9_partial_carry;
-                l9_pixel <= l9_partial_pixel;
+                l9_pixel_n <= ~l9_partial_pixel;
             end
 
             // ((n + 3200) * 5243) >> 25 in 40 bits, 5243 = 4096 + 1024 + 128 - 4 - 1;
@@ -1317,7 +1321,7 @@ module guided_filter (
 
             always @(posedge pclk) begin
                 l10_estimate <= scaled[39:25];
-                l10_pixel <= l9_pixel;
+                l10_pixel <= ~l9_pixel_n;
             end
 
             wire [9:0]   estimate_pixel = l10_estimate[14] ? 10'd0 : (l10_estimate[13:10] != 4'd0) ? 10'd1023 :
@@ -1326,12 +1330,12 @@ module guided_filter (
 
             reg  [10:0]  l11_difference;
             reg  [7:0]   l11_conf;
-            reg  [9:0]   l11_pixel;
+            reg  [9:0]   l11_pixel_n;
 
             always @(posedge pclk) begin
                 l11_difference <= difference;
                 l11_conf <= conf;
-                l11_pixel <= l10_pixel;
+                l11_pixel_n <= ~l10_pixel;
             end
 
             // p + ((w (q - p) + 128) >> 8) as (256 p + w (q - p) + 128) >> 8
@@ -1346,7 +1350,7 @@ module guided_filter (
                     conf_row = {11{l11_conf[n]}} & l11_difference;
                     blend_rows[n*40 +: 40] = {29'd0, ~conf_row[10], conf_row[9:0]} << n;
                 end
-                blend_rows[8*40 +: 40] = {22'd0, l11_pixel, 8'd0};
+                blend_rows[8*40 +: 40] = {22'd0, ~l11_pixel_n, 8'd0};
                 blend_rows[9*40 +: 40] = {19'd0, BLEND_FIX};
             end
 
