@@ -18,9 +18,14 @@ module antilog_converter #(
     localparam signed [SBITS-1:0] FLOOR_S  = -14;
 
     reg  [11:0]              base;
-    reg  [11:0]              slope;
+    reg  [10:0]              slope;
     reg  [23:0]              scaled;
     wire signed [SBITS-1:0]  exponent;
+
+    reg  [11:0]              base_q;
+    reg  [10:0]              slope_q;
+    reg  [8:0]               fraction_q;
+    reg  signed [SBITS-1:0]  exponent_q;
 
     reg  [12:0]              mantissa_q;
     reg  signed [SBITS-1:0]  shift_q;
@@ -29,27 +34,37 @@ module antilog_converter #(
     reg  [WIDE-1:0]          value;
     reg                      saturate;
 
-    // mantissa and shift
+    // segment tables
     assign exponent = {{4{in_log[IN_WIDTH-1]}}, in_log[IN_WIDTH-1:12]};
 
     always @* begin
         case (in_log[11:9])
-            3'd0: begin base = 12'd0;    slope = 12'd741;  end
-            3'd1: begin base = 12'd371;  slope = 12'd809;  end
-            3'd2: begin base = 12'd775;  slope = 12'd882;  end
-            3'd3: begin base = 12'd1216; slope = 12'd962;  end
-            3'd4: begin base = 12'd1697; slope = 12'd1049; end
-            3'd5: begin base = 12'd2221; slope = 12'd1143; end
-            3'd6: begin base = 12'd2793; slope = 12'd1247; end
-            default: begin base = 12'd3416; slope = 12'd1360; end
+            3'd0: begin base = 12'd0;    slope = 11'd741;  end
+            3'd1: begin base = 12'd371;  slope = 11'd809;  end
+            3'd2: begin base = 12'd775;  slope = 11'd882;  end
+            3'd3: begin base = 12'd1216; slope = 11'd962;  end
+            3'd4: begin base = 12'd1697; slope = 11'd1049; end
+            3'd5: begin base = 12'd2221; slope = 11'd1143; end
+            3'd6: begin base = 12'd2793; slope = 11'd1247; end
+            default: begin base = 12'd3416; slope = 11'd1360; end
         endcase
-        scaled = {1'b1, base, 10'd512} + slope * in_log[8:0];
+    end
+
+    always @(posedge clk) begin
+        base_q <= base;
+        slope_q <= slope;
+        fraction_q <= in_log[8:0];
+        exponent_q <= exponent;
     end
 
     // the leading one and the segment base join the product as one addend
+    always @* begin
+        scaled = {1'b1, base_q, 10'd512} + slope_q * fraction_q;
+    end
+
     always @(posedge clk) begin
         mantissa_q <= scaled[22:10];
-        shift_q <= exponent + OFFSET_S;
+        shift_q <= exponent_q + OFFSET_S;
     end
 
     // shift, round half up, saturate

@@ -1218,9 +1218,9 @@ module guided_filter (
                 l5_pixel <= ~l4_pixel_n;
             end
 
+            // the antilog registers its segment, so the ratio enters it straight from the subtract
             wire [17:0]  log_ratio = {1'b0, log_cov} - {1'b0, log_var};
 
-            reg  [17:0]  l6_log;
             reg          l6_zero;
             reg  [15:0]  l6_detail;
             reg          l6_negative;
@@ -1228,7 +1228,6 @@ module guided_filter (
             reg  [9:0]   l6_pixel_n;
 
             always @(posedge pclk) begin
-                l6_log <= log_ratio;
                 l6_zero <= cov_zero | var_zero;
                 l6_detail <= ~l5_detail_n;
                 l6_negative <= l5_negative;
@@ -1244,7 +1243,7 @@ module guided_filter (
                 .OUT_WIDTH (10)
             ) u_gain (
                 .clk       (pclk),
-                .in_log    (l6_log),
+                .in_log    (log_ratio),
                 .out_value (gain)
             );
 

@@ -86,13 +86,16 @@ module converters_tb;
                 if (errors < 10) $display("wide log2 mismatch: got %0d expected %0d", wide_out, expect_wide[1]);
                 errors++;
             end
-            if (step_out !== expect_step[1][1:0] || gain_out !== expect_gain[1][9:0]) begin
-                if (errors < 10) $display("antilog mismatch: step %0d/%0d gain %0d/%0d",
-                                          step_out, expect_step[1], gain_out, expect_gain[1]);
-                errors++;
-            end
             if (offset_out !== ((expect_step[1] > 2) ? 2'd2 : expect_step[1][1:0])) begin
                 if (errors < 10) $display("parabola step mismatch: %0d, antilog %0d", offset_out, expect_step[1]);
+                errors++;
+            end
+        end
+        // the antilog registers its segment first and answers a cycle later
+        if (valid[2]) begin
+            if (step_out !== expect_step[2][1:0] || gain_out !== expect_gain[2][9:0]) begin
+                if (errors < 10) $display("antilog mismatch: step %0d/%0d gain %0d/%0d",
+                                          step_out, expect_step[2], gain_out, expect_gain[2]);
                 errors++;
             end
         end
