@@ -640,6 +640,7 @@ module bilinear_warp (
         end
     endfunction
 
+    // the rounding constant joins the sum; the largest total, 16 * 1023 + 8, fits 14 bits
     function [13:0] blend;
         input [11:0] top;
         input [11:0] bottom;
@@ -648,7 +649,7 @@ module bilinear_warp (
         begin
             step_size = {3'b000, bottom} - {3'b000, top};
             blend = {top, 2'b00} + (weight[0] ? step_size[13:0] : 14'd0) +
-                    (weight[1] ? {step_size[12:0], 1'b0} : 14'd0);
+                    (weight[1] ? {step_size[12:0], 1'b0} : 14'd0) + 14'd8;
         end
     endfunction
 
@@ -698,9 +699,6 @@ module bilinear_warp (
     assign total_0 = blend(h_top_0, h_bottom_0, h_fy);
     assign total_1 = blend(h_top_1, h_bottom_1, h_fy);
 
-    wire [14:0]  rounded_0 = {1'b0, total_0} + 15'd8;
-    wire [14:0]  rounded_1 = {1'b0, total_1} + 15'd8;
-
     reg          g_valid;
     reg  [19:0]  g_pixels;
     reg  [4:0]   g_pair;
@@ -715,7 +713,7 @@ module bilinear_warp (
     end
 
     always @(posedge dclk) begin
-        g_pixels <= {rounded_1[13:4], rounded_0[13:4]};
+        g_pixels <= {total_1[13:4], total_0[13:4]};
         g_pair <= h_pair[4:0];
         g_line_odd <= h_line_odd;
         g_slot <= h_slot;
