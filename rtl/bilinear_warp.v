@@ -627,16 +627,14 @@ module bilinear_warp (
         p_slot <= out_slot;
     end
 
-    // (4 - w) a + w b with w in 0..3
+    // (4 - w) a + w b with w in 0..3, as four quarters that each take a or b
     function [11:0] tap;
         input [9:0] left;
         input [9:0] right;
         input [1:0] weight;
-        reg signed [12:0] step_size;
         begin
-            step_size = {3'b000, right} - {3'b000, left};
-            tap = {left, 2'b00} + (weight[0] ? step_size[11:0] : 12'd0) +
-                  (weight[1] ? {step_size[10:0], 1'b0} : 12'd0);
+            tap = {2'd0, left} + {2'd0, (weight != 2'd0) ? right : left} + {2'd0, weight[1] ? right : left} +
+                  {2'd0, (weight == 2'd3) ? right : left};
         end
     endfunction
 
@@ -645,11 +643,9 @@ module bilinear_warp (
         input [11:0] top;
         input [11:0] bottom;
         input [1:0]  weight;
-        reg signed [14:0] step_size;
         begin
-            step_size = {3'b000, bottom} - {3'b000, top};
-            blend = {top, 2'b00} + (weight[0] ? step_size[13:0] : 14'd0) +
-                    (weight[1] ? {step_size[12:0], 1'b0} : 14'd0) + 14'd8;
+            blend = {2'd0, top} + {2'd0, (weight != 2'd0) ? bottom : top} + {2'd0, weight[1] ? bottom : top} +
+                    {2'd0, (weight == 2'd3) ? bottom : top} + 14'd8;
         end
     endfunction
 
