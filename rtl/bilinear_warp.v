@@ -551,8 +551,9 @@ module bilinear_warp (
     wire [4:0]   head_overhang = head_info[10:6];
     wire         head_top_odd = head_info[1];
     wire         head_same_row = head_info[0];
-    wire [89:0]  span_top = head_top_odd ? head_span[179:90] : head_span[89:0];
-    wire [89:0]  span_bottom = head_same_row ? span_top : head_top_odd ? head_span[89:0] : head_span[179:90];
+    wire         head_bottom_odd = head_same_row ? head_top_odd : ~head_top_odd;
+    wire [89:0]  span_even = head_span[89:0];
+    wire [89:0]  span_odd = head_span[179:90];
     wire         head_valid = (slot_count != 3'd0) & g_macro[0].ready[slot_read] & g_macro[1].ready[slot_read];
 
     assign slot_pop = advance & head_valid & (step == 2'd3);
@@ -589,7 +590,15 @@ module bilinear_warp (
     );
 
     // the pixels of this step, picked straight from the head slot, which
-    // holds still until its fourth step has been taken
+    // holds still until its fourth step has been taken; each macro's pixels
+    // are picked first and then assigned to the top and bottom rows
+    wire [9:0]   even_0 = span_even[index_0*10 +: 10];
+    wire [9:0]   even_1 = span_even[index_1*10 +: 10];
+    wire [9:0]   even_2 = span_even[index_2*10 +: 10];
+    wire [9:0]   odd_0 = span_odd[index_0*10 +: 10];
+    wire [9:0]   odd_1 = span_odd[index_1*10 +: 10];
+    wire [9:0]   odd_2 = span_odd[index_2*10 +: 10];
+
     always @(posedge dclk) begin
         if (clear) begin
             p_valid <= 1'b0;
@@ -614,12 +623,12 @@ module bilinear_warp (
     end
 
     always @(posedge dclk) begin
-        p_top_0 <= span_top[index_0*10 +: 10];
-        p_top_1 <= span_top[index_1*10 +: 10];
-        p_top_2 <= span_top[index_2*10 +: 10];
-        p_bottom_0 <= span_bottom[index_0*10 +: 10];
-        p_bottom_1 <= span_bottom[index_1*10 +: 10];
-        p_bottom_2 <= span_bottom[index_2*10 +: 10];
+        p_top_0 <= head_top_odd ? odd_0 : even_0;
+        p_top_1 <= head_top_odd ? odd_1 : even_1;
+        p_top_2 <= head_top_odd ? odd_2 : even_2;
+        p_bottom_0 <= head_bottom_odd ? odd_0 : even_0;
+        p_bottom_1 <= head_bottom_odd ? odd_1 : even_1;
+        p_bottom_2 <= head_bottom_odd ? odd_2 : even_2;
         p_fx <= head_info[5:4];
         p_fy <= head_info[3:2];
         p_pair <= {out_block, step};
