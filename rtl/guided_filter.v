@@ -1307,24 +1307,28 @@ module guided_filter (
                 l9_pixel_n <= ~l9_partial_pixel;
             end
 
-            // ((n + 3200) * 5243) >> 25 in 40 bits, 5243 = 4096 + 1024 + 128 - 4 - 1;
-            // the sum is offset by 2^26 to keep the rows unsigned
-            localparam [39:0] SCALE_FIX = 40'hAD_EC00_0005;
-            wire [26:0]  offset = {~l9_sum[26], l9_sum[25:0]};
-            wire [79:0]  scale_reduced = reduce_rows({560'd0, {13'd0, ~offset}, {11'd0, ~offset, 2'd0}, {6'd0, offset, 7'd0},
-                                                      {3'd0, offset, 10'd0}, {1'b0, offset, 12'd0}, SCALE_FIX}, 6);
-            wire [39:0]  scaled = scale_reduced[39:0] + scale_reduced[79:40];
+            // ((n + 3200) * 5243) >> 25 in 36 bits, 5243 = 4096 + 1024 + 128 - 4 - 1. Only the low
+            // 23 bits of n + 3200 are scaled: from 2^23 on the estimate exceeds 1310 and saturates,
+            // and a negative sum gives 0
+            localparam [39:0] SCALE_FIX = 40'h0F_FD80_0005;
+            wire [22:0]  low = l9_sum[22:0];
+            wire [79:0]  scale_reduced = reduce_rows({560'd0, {17'd0, ~low}, {15'd0, ~low, 2'd0}, {10'd0, low, 7'd0},
+                                                      {7'd0, low, 10'd0}, {5'd0, low, 12'd0}, SCALE_FIX}, 6);
+            wire [35:0]  scaled = scale_reduced[35:0] + scale_reduced[75:40];
 
-            reg  [14:0]  l10_estimate;
+            reg          l10_negative;
+            reg          l10_over;
+            reg  [9:0]   l10_estimate;
             reg  [9:0]   l10_pixel;
 
             always @(posedge pclk) begin
-                l10_estimate <= scaled[39:25];
+                l10_negative <= l9_sum[26];
+                l10_over <= scaled[35] | (l9_sum[25:23] != 3'd0);
+                l10_estimate <= scaled[34:25];
                 l10_pixel <= ~l9_pixel_n;
             end
 
-            wire [9:0]   estimate_pixel = l10_estimate[14] ? 10'd0 : (l10_estimate[13:10] != 4'd0) ? 10'd1023 :
-                                          l10_estimate[9:0];
+            wire [9:0]   estimate_pixel = l10_negative ? 10'd0 : l10_over ? 10'd1023 : l10_estimate;
             wire [10:0]  difference = {1'b0, estimate_pixel} - {1'b0, l10_pixel};
 
             reg  [10:0]  l11_difference;
