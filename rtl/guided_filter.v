@@ -621,51 +621,42 @@ module guided_filter (
     reg  [6:0]   front_pair;
     wire [99:0]  color_raw;
     wire [99:0]  guide_raw;
-    wire [4:0]   color_steps_taken;
-    wire [4:0]   guide_steps_taken;
 
-    generate
-        for (k = 0; k < 5; k = k + 1) begin : g_stream
-            line_unpacker #(
-                .WORD      (256),
-                .STEP      (20),
-                .GRAIN     (4),
-                .GRAIN_LOG (2),
-                .POS       (8)
-            ) u_color (
-                .clk         (clk),
-                .rst         (unpack_rst),
-                .scan_enable (scan_enable),
-                .clear       (stripe_start),
-                .advance     (take),
-                .next_word   (color_next[k*256 +: 256]),
-                .switch      (color_steps_taken[k]),
-                .data        (color_raw[k*20 +: 20])
-            );
+    line_unpacker #(
+        .WORD      (256),
+        .STEP      (20),
+        .GRAIN     (4),
+        .GRAIN_LOG (2),
+        .POS       (8),
+        .LANES     (5)
+    ) u_color (
+        .clk         (clk),
+        .rst         (unpack_rst),
+        .scan_enable (scan_enable),
+        .clear       (stripe_start),
+        .advance     (take),
+        .next_word   (color_next),
+        .switch      (color_switch),
+        .data        (color_raw)
+    );
 
-            line_unpacker #(
-                .WORD      (128),
-                .STEP      (20),
-                .GRAIN     (4),
-                .GRAIN_LOG (2),
-                .POS       (7)
-            ) u_guide (
-                .clk         (clk),
-                .rst         (unpack_rst),
-                .scan_enable (scan_enable),
-                .clear       (stripe_start),
-                .advance     (take),
-                .next_word   ((k < 4) ? guide_next[(k % 4)*128 +: 128] :
-                              guide_direct_odd ? guide_data[255:128] : guide_data[127:0]),
-                .switch      (guide_steps_taken[k]),
-                .data        (guide_raw[k*20 +: 20])
-            );
-        end
-    endgenerate
-
-    // every stream steps through the same word boundaries
-    assign color_switch = color_steps_taken[0];
-    assign guide_switch = guide_steps_taken[0];
+    line_unpacker #(
+        .WORD      (128),
+        .STEP      (20),
+        .GRAIN     (4),
+        .GRAIN_LOG (2),
+        .POS       (7),
+        .LANES     (5)
+    ) u_guide (
+        .clk         (clk),
+        .rst         (unpack_rst),
+        .scan_enable (scan_enable),
+        .clear       (stripe_start),
+        .advance     (take),
+        .next_word   ({guide_direct_odd ? guide_data[255:128] : guide_data[127:0], guide_next}),
+        .switch      (guide_switch),
+        .data        (guide_raw)
+    );
 
     wire         color_ready = ~color_switch | (&(color_next_valid | front_idle));
     wire         guide_ready = ~guide_switch | ((&(guide_next_valid | front_idle[3:0])) &

@@ -3,19 +3,21 @@ module line_unpacker #(
     parameter STEP      = 20,
     parameter GRAIN     = 4,
     parameter GRAIN_LOG = 2,
-    parameter POS       = 8
+    parameter POS       = 8,
+    parameter LANES     = 1
 ) (
-    input  wire              clk,
-    input  wire              rst,
-    input  wire              scan_enable,
-    input  wire              clear,
-    input  wire              advance,
-    input  wire [WORD-1:0]   next_word,
-    output wire              switch,
-    output reg  [STEP-1:0]   data
+    input  wire                    clk,
+    input  wire                    rst,
+    input  wire                    scan_enable,
+    input  wire                    clear,
+    input  wire                    advance,
+    input  wire [LANES*WORD-1:0]   next_word,
+    output wire                    switch,
+    output reg  [LANES*STEP-1:0]   data
 );
 
-    reg  [WORD-1:0]   current;
+    // lanes step through the same word boundaries, so one position serves them all
+    reg  [LANES*WORD-1:0] current;
     reg  [2:0]        offset;
     reg  [POS-1:0]    left;
 
@@ -23,7 +25,7 @@ module line_unpacker #(
     wire [2:0]        carried = left[GRAIN_LOG+2:GRAIN_LOG];
 
     // the next step reaches into the next word; kept as a register because
-    // it selects every bit of the word register
+    // it selects every bit of the word registers
     reg               switch_q;
 
     assign switch = switch_q;
@@ -35,24 +37,9 @@ module line_unpacker #(
     reg  [STEP-1:0]   field;
     reg  [STEP-1:0]   head;
     reg  [STEP-1:0]   keep;
+    integer           n;
 
     always @* begin
-        case (offset)
-            3'd1: field = current[GRAIN+STEP-1:GRAIN];
-            3'd2: field = current[2*GRAIN+STEP-1:2*GRAIN];
-            3'd3: field = current[3*GRAIN+STEP-1:3*GRAIN];
-            3'd4: field = current[4*GRAIN+STEP-1:4*GRAIN];
-            default: field = current[5*GRAIN+STEP-1:5*GRAIN];
-        endcase
-
-        case (carried)
-            3'd1: head = {next_word[STEP-GRAIN-1:0], {GRAIN{1'b0}}};
-            3'd2: head = {next_word[STEP-2*GRAIN-1:0], {2*GRAIN{1'b0}}};
-            3'd3: head = {next_word[STEP-3*GRAIN-1:0], {3*GRAIN{1'b0}}};
-            3'd4: head = {next_word[STEP-4*GRAIN-1:0], {4*GRAIN{1'b0}}};
-            default: head = next_word[STEP-1:0];
-        endcase
-
         case (carried)
             3'd1: keep = {{STEP-GRAIN{1'b0}}, {GRAIN{1'b1}}};
             3'd2: keep = {{STEP-2*GRAIN{1'b0}}, {2*GRAIN{1'b1}}};
@@ -61,10 +48,28 @@ module line_unpacker #(
             default: keep = {STEP{1'b0}};
         endcase
 
-        if (switch)
-            data = (field & keep) | head;
-        else
-            data = field;
+        for (n = 0; n < LANES; n = n + 1) begin
+            case (offset)
+                3'd1: field = current[n*WORD + GRAIN +: STEP];
+                3'd2: field = current[n*WORD + 2*GRAIN +: STEP];
+                3'd3: field = current[n*WORD + 3*GRAIN +: STEP];
+                3'd4: field = current[n*WORD + 4*GRAIN +: STEP];
+                default: field = current[n*WORD + 5*GRAIN +: STEP];
+            endcase
+
+            case (carried)
+                3'd1: head = {next_word[n*WORD +: STEP-GRAIN], {GRAIN{1'b0}}};
+                3'd2: head = {next_word[n*WORD +: STEP-2*GRAIN], {2*GRAIN{1'b0}}};
+                3'd3: head = {next_word[n*WORD +: STEP-3*GRAIN], {3*GRAIN{1'b0}}};
+                3'd4: head = {next_word[n*WORD +: STEP-4*GRAIN], {4*GRAIN{1'b0}}};
+                default: head = next_word[n*WORD +: STEP];
+            endcase
+
+            if (switch)
+                data[n*STEP +: STEP] = (field & keep) | head;
+            else
+                data[n*STEP +: STEP] = field;
+        end
     end
 
     wire              step_clk;
@@ -79,10 +84,12 @@ module line_unpacker #(
     // the word in use shifts down one step per advance, so its field stays at
     // the offset of the first whole step in that word
     always @(posedge step_clk) begin
-        if (switch)
-            current <= next_word;
-        else
-            current <= current >> STEP;
+        for (n = 0; n < LANES; n = n + 1) begin
+            if (switch)
+                current[n*WORD +: WORD] <= next_word[n*WORD +: WORD];
+            else
+                current[n*WORD +: WORD] <= current[n*WORD +: WORD] >> STEP;
+        end
     end
 
     always @(posedge step_clk) begin
