@@ -590,8 +590,8 @@ module bilinear_warp (
     );
 
     // the pixels of this step, picked straight from the head slot, which
-    // holds still until its fourth step has been taken; each macro's pixels
-    // are picked first and then assigned to the top and bottom rows
+    // holds still until its fourth step has been taken. Each macro's pixels
+    // are picked first and then assigned to the top and bottom rows.
     wire [9:0]   even_0 = span_even[index_0*10 +: 10];
     wire [9:0]   even_1 = span_even[index_1*10 +: 10];
     wire [9:0]   even_2 = span_even[index_2*10 +: 10];
@@ -647,7 +647,7 @@ module bilinear_warp (
         end
     endfunction
 
-    // the rounding constant joins the sum; the largest total, 16 * 1023 + 8, fits 14 bits
+    // the rounding constant joins the sum, and the largest total (16 * 1023 + 8) fits 14 bits
     function [13:0] blend;
         input [11:0] top;
         input [11:0] bottom;

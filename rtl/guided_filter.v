@@ -932,8 +932,8 @@ module guided_filter (
         end
     end
 
-    // plain delay stages alternate in polarity: the library's flip-flop has only an inverted output, so a
-    // stage that keeps the polarity of the one before costs an inverter per bit
+    // plain delay stages alternate in polarity, because the library's flip-flop has only an inverted
+    // output and a stage that copied the one before would cost an inverter per bit
     always @(posedge pclk) begin
         c_pair <= s0_pair;
         c_narrow <= column_narrow;
@@ -1299,8 +1299,8 @@ module guided_filter (
             end
 
             // ((n + 3200) * 5243) >> 25 in 36 bits, 5243 = 4096 + 1024 + 128 - 4 - 1. Only the low
-            // 23 bits of n + 3200 are scaled: from 2^23 on the estimate exceeds 1310 and saturates,
-            // and a negative sum gives 0
+            // 23 bits of n + 3200 are scaled, because from 2^23 on the estimate exceeds 1310 and
+            // saturates. A negative sum gives 0.
             localparam [39:0] SCALE_FIX = 40'h0F_FD80_0005;
             wire [22:0]  low = l9_sum[22:0];
             wire [79:0]  scale_reduced = reduce_rows({560'd0, {17'd0, ~low}, {15'd0, ~low, 2'd0}, {10'd0, low, 7'd0},
