@@ -60,7 +60,11 @@ That is the cost of forming the sums from five guide lines and five color lines,
 review chose over column sums in the filter macros for their bandwidth (rows R4 and R16). The lane
 arithmetic follows the specification's widths: ``|cov|`` and ``var`` below 2^28, the gain below
 2^10 and ``n + 3200`` in 27 bits. No register was found wider than those widths, but the scale of
-the estimate needs only 23 of the 27 bits.
+the estimate needs only 23 of the 27 bits. No lane stage can be merged with its neighbour, since
+each uses 600 to 750 ps of the 1,000 ps period with an ideal clock. The only duplicated registers
+are the twelve copies of the stripe edge flags, which the box sums need for timing, and the
+``keep_hierarchy`` of the converters costs nothing in the filter, where every converter port is
+used (the select leaves its log2 converter's zero flag, one flip-flop, unused).
 
 The waste was in these places:
 
@@ -75,10 +79,10 @@ The waste was in these places:
 * Warp weights. Each tap formed ``b - a`` and added its signed multiples to ``4a``, a subtract and a
   second carry chain for every one of the four taps and two blends.
 
-The warp (13,812 cells) spends 3,900 on its span slots and the two extraction shifters, 2,600 on
-picking the step's pixels, 2,000 on the taps and blends and 600 on the guide line packer. The
-shifters and slots are the smallest form found for a 2-bit aligned span from two macros that serve
-the search first.
+The warp (13,812 cells) spends 5,100 on its span slots, kept words and the two extraction shifters,
+4,700 on picking the step's pixels and weighting them (2,000 of it in the taps and blends), 3,000 on
+its vector, address and read sequencing and 800 on the guide line packer. The shifters and slots
+are the smallest form found for a 2-bit aligned span from two macros that serve the search first.
 
 Changes
 -------
