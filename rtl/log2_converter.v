@@ -9,14 +9,12 @@ module log2_converter #(
     output reg                      out_zero
 );
 
-    localparam SPAN = (WIDTH < 13) ? 13 : WIDTH;
     localparam KBITS = 5;
 
-    reg  [SPAN-1:0]  extended;
-    reg  [SPAN-1:0]  normal;
+    reg  [31:0]      normal;
+    reg  [KBITS-1:0] zeros;
     reg  [KBITS-1:0] position;
     reg              found;
-    integer          b;
 
     reg  [KBITS-1:0] position_q;
     reg  [8:0]       mantissa_q;
@@ -28,24 +26,32 @@ module log2_converter #(
     reg  [11:0]      base_q;
     reg  [26:0]      scaled;
 
-    // leading one and normalized mantissa
+    // leading one and normalized mantissa. The value, left-aligned in 32 bits, moves up by 16, 8, 4,
+    // 2 and 1 wherever the bits on top are zero, and the moves taken count the leading zeros.
     always @* begin
-        extended = {SPAN{1'b0}};
-        extended[WIDTH-1:0] = in_value;
-        position = {KBITS{1'b0}};
-        found = 1'b0;
-        for (b = 0; b < SPAN; b = b + 1) begin
-            if (extended[b]) begin
-                position = b[KBITS-1:0];
-                found = 1'b1;
-            end
-        end
-        normal = extended << (SPAN - 1 - position);
+        normal = {in_value, {(32 - WIDTH){1'b0}}};
+        zeros[4] = (normal[31:16] == 16'd0);
+        if (zeros[4])
+            normal = normal << 16;
+        zeros[3] = (normal[31:24] == 8'd0);
+        if (zeros[3])
+            normal = normal << 8;
+        zeros[2] = (normal[31:28] == 4'd0);
+        if (zeros[2])
+            normal = normal << 4;
+        zeros[1] = (normal[31:30] == 2'd0);
+        if (zeros[1])
+            normal = normal << 2;
+        zeros[0] = ~normal[31];
+        if (zeros[0])
+            normal = normal << 1;
+        found = normal[31];
+        position = found ? WIDTH - 1 - zeros : {KBITS{1'b0}};
     end
 
     // segment tables
     always @* begin
-        case (normal[SPAN-2:SPAN-4])
+        case (normal[30:28])
             3'd0: begin base = 12'd0;    slope = 11'd1392; end
             3'd1: begin base = 12'd696;  slope = 11'd1245; end
             3'd2: begin base = 12'd1319; slope = 11'd1126; end
@@ -59,7 +65,7 @@ module log2_converter #(
 
     always @(posedge clk) begin
         position_q <= position;
-        mantissa_q <= normal[SPAN-5:SPAN-13];
+        mantissa_q <= normal[27:19];
         slope_q <= slope;
         base_q <= base;
         zero_q <= ~found;
