@@ -73,7 +73,8 @@ The waste was in these places:
   column pairs, centre pixels and the lane's delay lines.
 * Converter stages. The log2 and antilog converters decoded their segment in the same cycle as the
   multiplier, and the mapper spread the decode through the partial products (1,117 of the 1,349
-  log2 cells sat in the multiplier stage).
+  log2 cells sat in the multiplier stage). The log2 found its leading one by a priority chain and
+  then shifted, where five conditional shifts give both at once.
 * Unpacker copies. The five color and five guide unpackers step together, but each kept its own
   position, switch, clock gate and field decode.
 * Warp weights. Each tap formed ``b - a`` and added its signed multiples to ``4a``, a subtract and a
@@ -108,12 +109,16 @@ warp pixels picked per macro, then assigned        ``unit_size.sh bilinear_warp`
 filter estimate scaled from 23 bits                ``unit_size.sh guided_filter``         46,708    46,504
 one five-lane unpacker per image                   ``unit_size.sh guided_filter``         46,504    45,516
 same, pyramid (single lanes)                       ``unit_size.sh pyramid_builder``       7,022     7,076
+log2 normalized by five conditional shifts         ``unit_size.sh log2_converter``        1,069     963
+                                                   ``WIDTH=28 INT_BITS=5``
+same, at the select's width                        ``... WIDTH=18 INT_BITS=5``            937       929
+same, filter                                       ``unit_size.sh guided_filter``         45,516    45,067
 =================================================  =====================================  ========  ========
 
-In total the filter went from 49,618 to 45,516 cells (-4,102) with 7,197 and 7,211 flip-flops, and
+In total the filter went from 49,618 to 45,067 cells (-4,551) with 7,197 and 7,211 flip-flops, and
 the warp from 13,812 to 12,694 (-1,118) with its 2,291 flip-flops unchanged. The log2 converter in
-the select saves about 275 more, and the pyramid moved by +54. Against the whole block this is about
-5,400 of the 34,200 cells above the size check's ceiling.
+the select saves about 280 more, and the pyramid moved by +54. Against the whole block this is about
+5,900 of the 34,200 cells above the size check's ceiling.
 
 Checks
 ------
@@ -126,7 +131,8 @@ cases) stayed bit-exact with the same cycles per line (155.90 on ``aligned``, 16
 ``workload``).
 
 The converter bench (``tb/units/converters_tb.sv``, every 18-bit input) passed after each converter
-change and failed on a planted slope error in each converter. The antilog now answers one cycle
+change and failed on a planted slope error in each converter and on a wrong zero test in the log2
+normalizer. The antilog now answers one cycle
 later at its own port, since the filter's ratio register moved into it behind the segment decode,
 and the bench expects that latency. The search unit benches (``tb/units/run_search.sh``) and the
 four-state reset check (``scripts/reset_xcheck.sh``) pass. The four-quarter weights were compared
@@ -145,24 +151,27 @@ picoseconds against a placed block, so only the differences count:
 =============================================  ========  ========
 endpoint (worst slack, ps)                     before    after
 =============================================  ========  ========
-filter, worst endpoint (column sums)           241       258
-filter box sums                                243       263
-filter estimate                                246       263
-filter window rows (``s0``)                    505       472
-filter log2 multiplier stage                   338       403
-filter ratio register, now antilog segment     375       394
+filter, worst endpoint (column sums)           241       276
+filter box sums                                243       289
+filter estimate                                246       292
+filter window rows (``s0``)                    505       466
+filter log2 first stage                        373       419
+filter log2 multiplier stage                   338       393
+filter ratio register, now antilog segment     375       346
 filter antilog mantissa stage                  372       352
-log2 alone at WIDTH 18, multiplier stage       379       433
+log2 alone at WIDTH 18, first stage            530       508
+log2 alone at WIDTH 18, multiplier stage       379       382
 warp span slots (shifter)                      412       434
 warp step pixels                               435       460
 warp guide pixels (blend)                      396       455
 =============================================  ========  ========
 
-The antilog's mantissa stage loses 20 ps of ideal slack, which the mapper gave back as cells, and
-the filter's window rows lose 33 ps to the shared unpacker switch, which now drives all five lanes.
-Neither stage is among the long paths of the last placed runs (the filter's were the edge flags
-into the box sums and the vector store read), but a placed run should confirm it. The other
-endpoints gained slack.
+The filter's window rows lose 39 ps to the shared unpacker switch, which now drives all five lanes,
+and the ratio subtract, which now also drives the antilog's segment decode, loses 29 ps. The
+antilog's mantissa stage and the select's log2 first stage lose about 20 ps, which the mapper gave
+back as cells. None of these stages is among the long paths of the last placed runs (the filter's
+were the edge flags into the box sums and the vector store read), but a placed run should confirm
+it. The other endpoints gained slack.
 
 Not done
 --------
