@@ -132,13 +132,13 @@ cases) stayed bit-exact with the same cycles per line (155.90 on ``aligned``, 16
 
 The converter bench (``tb/units/converters_tb.sv``, every 18-bit input) passed after each converter
 change and failed on a planted slope error in each converter and on a wrong zero test in the log2
-normalizer. The antilog now answers one cycle
-later at its own port, since the filter's ratio register moved into it behind the segment decode,
-and the bench expects that latency. The search unit benches (``tb/units/run_search.sh``) and the
-four-state reset check (``scripts/reset_xcheck.sh``) pass. The four-quarter weights were compared
-with the specification's interpolation for every ``fx`` and ``fy`` on 300,000 random and the 16
-extreme pixel sets, and the 23-bit scale with the former 27-bit form for all 2^27 sums. A planted
-fault in the warp's same-row select fails the pixel_core bench on ``worstcase`` and ``still``.
+normalizer. The antilog now answers one cycle later at its own port, since the filter's ratio
+register moved into it behind the segment decode, and the bench expects that latency. The search
+unit benches (``tb/units/run_search.sh``) and the four-state reset check (``scripts/reset_xcheck.sh``)
+pass. Two one-off testbenches, not kept, compared the four-quarter weights with the specification's
+interpolation for every ``fx`` and ``fy`` on 300,000 random and the 16 extreme pixel sets, and the
+23-bit scale with the former 27-bit form for all 2^27 sums. A planted fault in the warp's same-row
+select fails the pixel_core bench on ``worstcase`` and ``still``.
 
 Timing
 ------
