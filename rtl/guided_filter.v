@@ -621,51 +621,42 @@ module guided_filter (
     reg  [6:0]   front_pair;
     wire [99:0]  color_raw;
     wire [99:0]  guide_raw;
-    wire [4:0]   color_steps_taken;
-    wire [4:0]   guide_steps_taken;
 
-    generate
-        for (k = 0; k < 5; k = k + 1) begin : g_stream
-            line_unpacker #(
-                .WORD      (256),
-                .STEP      (20),
-                .GRAIN     (4),
-                .GRAIN_LOG (2),
-                .POS       (8)
-            ) u_color (
-                .clk         (clk),
-                .rst         (unpack_rst),
-                .scan_enable (scan_enable),
-                .clear       (stripe_start),
-                .advance     (take),
-                .next_word   (color_next[k*256 +: 256]),
-                .switch      (color_steps_taken[k]),
-                .data        (color_raw[k*20 +: 20])
-            );
+    line_unpacker #(
+        .WORD      (256),
+        .STEP      (20),
+        .GRAIN     (4),
+        .GRAIN_LOG (2),
+        .POS       (8),
+        .LANES     (5)
+    ) u_color (
+        .clk         (clk),
+        .rst         (unpack_rst),
+        .scan_enable (scan_enable),
+        .clear       (stripe_start),
+        .advance     (take),
+        .next_word   (color_next),
+        .switch      (color_switch),
+        .data        (color_raw)
+    );
 
-            line_unpacker #(
-                .WORD      (128),
-                .STEP      (20),
-                .GRAIN     (4),
-                .GRAIN_LOG (2),
-                .POS       (7)
-            ) u_guide (
-                .clk         (clk),
-                .rst         (unpack_rst),
-                .scan_enable (scan_enable),
-                .clear       (stripe_start),
-                .advance     (take),
-                .next_word   ((k < 4) ? guide_next[(k % 4)*128 +: 128] :
-                              guide_direct_odd ? guide_data[255:128] : guide_data[127:0]),
-                .switch      (guide_steps_taken[k]),
-                .data        (guide_raw[k*20 +: 20])
-            );
-        end
-    endgenerate
-
-    // every stream steps through the same word boundaries
-    assign color_switch = color_steps_taken[0];
-    assign guide_switch = guide_steps_taken[0];
+    line_unpacker #(
+        .WORD      (128),
+        .STEP      (20),
+        .GRAIN     (4),
+        .GRAIN_LOG (2),
+        .POS       (7),
+        .LANES     (5)
+    ) u_guide (
+        .clk         (clk),
+        .rst         (unpack_rst),
+        .scan_enable (scan_enable),
+        .clear       (stripe_start),
+        .advance     (take),
+        .next_word   ({guide_direct_odd ? guide_data[255:128] : guide_data[127:0], guide_next}),
+        .switch      (guide_switch),
+        .data        (guide_raw)
+    );
 
     wire         color_ready = ~color_switch | (&(color_next_valid | front_idle));
     wire         guide_ready = ~guide_switch | ((&(guide_next_valid | front_idle[3:0])) &
@@ -916,16 +907,18 @@ module guided_filter (
     reg  [6:0]   c_pair;
     reg  [51:0]  c_narrow;
     reg  [183:0] c_wide;
-    reg  [39:0]  c_center;
+    reg  [39:0]  c_center_n;
     reg          n_valid;
     reg  [6:0]   n_pair;
-    reg  [143:0] n_column;
+    reg  [143:0] n_column_n;
     reg  [39:0]  n_center;
     reg          m_valid;
     reg  [6:0]   m_pair;
     reg  [143:0] m_column;
-    reg  [39:0]  m_center;
-    reg  [143:0] l_column;
+    reg  [39:0]  m_center_n;
+    reg  [143:0] l_column_n;
+    wire [143:0] n_column = ~n_column_n;
+    wire [143:0] l_column = ~l_column_n;
 
     always @(posedge pclk) begin
         if (clear) begin
@@ -939,19 +932,21 @@ module guided_filter (
         end
     end
 
+    // plain delay stages alternate in polarity, because the library's flip-flop has only an inverted
+    // output and a stage that copied the one before would cost an inverter per bit
     always @(posedge pclk) begin
         c_pair <= s0_pair;
         c_narrow <= column_narrow;
         c_wide <= column_wide;
-        c_center <= {s0_color[59:40], s0_guide[59:40]};
+        c_center_n <= ~{s0_color[59:40], s0_guide[59:40]};
         n_pair <= c_pair;
-        n_column <= {c_wide[160:138] + c_wide[183:161], c_wide[114:92] + c_wide[137:115], c_narrow[51:26],
-                     c_wide[68:46] + c_wide[91:69], c_wide[22:0] + c_wide[45:23], c_narrow[25:0]};
-        n_center <= c_center;
+        n_column_n <= ~{c_wide[160:138] + c_wide[183:161], c_wide[114:92] + c_wide[137:115], c_narrow[51:26],
+                        c_wide[68:46] + c_wide[91:69], c_wide[22:0] + c_wide[45:23], c_narrow[25:0]};
+        n_center <= ~c_center_n;
         m_pair <= n_pair;
-        m_column <= n_column;
-        m_center <= n_center;
-        l_column <= m_column;
+        m_column <= ~n_column_n;
+        m_center_n <= ~n_center;
+        l_column_n <= ~m_column;
     end
 
     // edge flags, one copy per outer column and field, so that none drives more
@@ -1031,14 +1026,14 @@ module guided_filter (
     always @(posedge pclk) begin
         b_pair <= m_pair;
         b_box <= box;
-        b_center <= m_center;
+        b_center <= ~m_center_n;
     end
 
     // gain, estimate and confidence blend, one lane per pixel
     localparam DEPTH = 11;
 
     reg  [DEPTH-1:0]   lane_valid;
-    reg  [2*DEPTH-3:0] lane_pair;
+    reg  [DEPTH-2:0]   lane_block_end;
 
     always @(posedge pclk) begin
         if (clear)
@@ -1048,10 +1043,10 @@ module guided_filter (
     end
 
     always @(posedge pclk)
-        lane_pair <= {lane_pair[2*DEPTH-5:0], b_pair[1:0]};
+        lane_block_end <= {lane_block_end[DEPTH-3:0], b_pair[1:0] == 2'd3};
 
     // the block's confidence joins its last pair on the way into the blend
-    wire         conf_take = lane_valid[DEPTH-2] & (lane_pair[2*DEPTH-3:2*DEPTH-4] == 2'd3);
+    wire         conf_take = lane_valid[DEPTH-2] & lane_block_end[DEPTH-2];
 
     assign conf_pop = advance & conf_take;
 
@@ -1136,8 +1131,8 @@ module guided_filter (
             reg  [27:0]  l2_var_sum;
             reg  [27:0]  l2_var_carry;
             reg  [15:0]  l2_detail;
-            reg  [14:0]  l2_color;
-            reg  [9:0]   l2_pixel;
+            reg  [14:0]  l2_color_n;
+            reg  [9:0]   l2_pixel_n;
 
             always @(posedge pclk) begin
                 l2_cov_sum <= cov_reduced[28:0];
@@ -1145,8 +1140,8 @@ module guided_filter (
                 l2_var_sum <= var_reduced[27:0];
                 l2_var_carry <= var_reduced[67:40];
                 l2_detail <= detail;
-                l2_color <= box_color;
-                l2_pixel <= pixel;
+                l2_color_n <= ~box_color;
+                l2_pixel_n <= ~pixel;
             end
 
             // cov and -cov from the same pair of rows: s + c + 1 and ~s + ~c + 1
@@ -1156,7 +1151,7 @@ module guided_filter (
             reg  [27:0]  l3_cov;
             reg          l3_negative;
             reg  [27:0]  l3_var;
-            reg  [15:0]  l3_detail;
+            reg  [15:0]  l3_detail_n;
             reg  [14:0]  l3_color;
             reg  [9:0]   l3_pixel;
 
@@ -1164,9 +1159,9 @@ module guided_filter (
                 l3_cov <= cov_up[28] ? cov_down[27:0] : cov_up[27:0];
                 l3_negative <= cov_up[28];
                 l3_var <= l2_var_sum + l2_var_carry;
-                l3_detail <= l2_detail;
-                l3_color <= l2_color;
-                l3_pixel <= l2_pixel;
+                l3_detail_n <= ~l2_detail;
+                l3_color <= ~l2_color_n;
+                l3_pixel <= ~l2_pixel_n;
             end
 
             wire [16:0]  log_cov;
@@ -1196,40 +1191,39 @@ module guided_filter (
 
             reg  [15:0]  l4_detail;
             reg          l4_negative;
-            reg  [14:0]  l4_color;
-            reg  [9:0]   l4_pixel;
-            reg  [15:0]  l5_detail;
+            reg  [14:0]  l4_color_n;
+            reg  [9:0]   l4_pixel_n;
+            reg  [15:0]  l5_detail_n;
             reg          l5_negative;
             reg  [14:0]  l5_color;
             reg  [9:0]   l5_pixel;
 
             always @(posedge pclk) begin
-                l4_detail <= l3_detail;
+                l4_detail <= ~l3_detail_n;
                 l4_negative <= l3_negative;
-                l4_color <= l3_color;
-                l4_pixel <= l3_pixel;
-                l5_detail <= l4_detail;
+                l4_color_n <= ~l3_color;
+                l4_pixel_n <= ~l3_pixel;
+                l5_detail_n <= ~l4_detail;
                 l5_negative <= l4_negative;
-                l5_color <= l4_color;
-                l5_pixel <= l4_pixel;
+                l5_color <= ~l4_color_n;
+                l5_pixel <= ~l4_pixel_n;
             end
 
+            // the antilog registers its segment, so the ratio enters it straight from the subtract
             wire [17:0]  log_ratio = {1'b0, log_cov} - {1'b0, log_var};
 
-            reg  [17:0]  l6_log;
             reg          l6_zero;
             reg  [15:0]  l6_detail;
             reg          l6_negative;
-            reg  [14:0]  l6_color;
-            reg  [9:0]   l6_pixel;
+            reg  [14:0]  l6_color_n;
+            reg  [9:0]   l6_pixel_n;
 
             always @(posedge pclk) begin
-                l6_log <= log_ratio;
                 l6_zero <= cov_zero | var_zero;
-                l6_detail <= l5_detail;
+                l6_detail <= ~l5_detail_n;
                 l6_negative <= l5_negative;
-                l6_color <= l5_color;
-                l6_pixel <= l5_pixel;
+                l6_color_n <= ~l5_color;
+                l6_pixel_n <= ~l5_pixel;
             end
 
             wire [9:0]   gain;
@@ -1240,31 +1234,31 @@ module guided_filter (
                 .OUT_WIDTH (10)
             ) u_gain (
                 .clk       (pclk),
-                .in_log    (l6_log),
+                .in_log    (log_ratio),
                 .out_value (gain)
             );
 
             // a zero gain clears the detail, and the sign of cov flips it
             reg          l7_zero;
             reg          l7_negative;
-            reg  [15:0]  l7_detail;
+            reg  [15:0]  l7_detail_n;
             reg  [14:0]  l7_color;
             reg  [9:0]   l7_pixel;
             reg          l8_plus;
             reg  [15:0]  l8_detail;
-            reg  [14:0]  l8_color;
-            reg  [9:0]   l8_pixel;
+            reg  [14:0]  l8_color_n;
+            reg  [9:0]   l8_pixel_n;
 
             always @(posedge pclk) begin
                 l7_zero <= l6_zero;
                 l7_negative <= l6_negative;
-                l7_detail <= l6_detail;
-                l7_color <= l6_color;
-                l7_pixel <= l6_pixel;
+                l7_detail_n <= ~l6_detail;
+                l7_color <= ~l6_color_n;
+                l7_pixel <= ~l6_pixel_n;
                 l8_plus <= ~l7_zero & ~l7_negative;
-                l8_detail <= l7_zero ? 16'd0 : l7_detail ^ {16{l7_negative}};
-                l8_color <= l7_color;
-                l8_pixel <= l7_pixel;
+                l8_detail <= l7_zero ? 16'd0 : ~l7_detail_n ^ {16{l7_negative}};
+                l8_color_n <= ~l7_color;
+                l8_pixel_n <= ~l7_pixel;
             end
 
             // n + 3200 = a t + 256 Sp + 3200 in 27 bits. The detail register
@@ -1284,7 +1278,7 @@ module guided_filter (
                     estimate_rows[j*40 +: 40] = {24'd0, ~gain_row[15], gain_row[14:0]} << j;
                 end
                 estimate_rows[10*40 +: 40] = {30'd0, gain & {10{l8_plus}}};
-                estimate_rows[11*40 +: 40] = {17'd0, l8_color, 8'd0};
+                estimate_rows[11*40 +: 40] = {17'd0, ~l8_color_n, 8'd0};
                 estimate_rows[12*40 +: 40] = {13'd0, ESTIMATE_FIX};
             end
 
@@ -1294,44 +1288,48 @@ module guided_filter (
             reg  [26:0]  l9_partial_carry;
             reg  [9:0]   l9_partial_pixel;
             reg  [26:0]  l9_sum;
-            reg  [9:0]   l9_pixel;
+            reg  [9:0]   l9_pixel_n;
 
             always @(posedge pclk) begin
                 l9_partial_sum <= estimate_reduced[26:0];
                 l9_partial_carry <= estimate_reduced[66:40];
-                l9_partial_pixel <= l8_pixel;
+                l9_partial_pixel <= ~l8_pixel_n;
                 l9_sum <= l9_partial_sum + l9_partial_carry;
-                l9_pixel <= l9_partial_pixel;
+                l9_pixel_n <= ~l9_partial_pixel;
             end
 
-            // ((n + 3200) * 5243) >> 25 in 40 bits, 5243 = 4096 + 1024 + 128 - 4 - 1;
-            // the sum is offset by 2^26 to keep the rows unsigned
-            localparam [39:0] SCALE_FIX = 40'hAD_EC00_0005;
-            wire [26:0]  offset = {~l9_sum[26], l9_sum[25:0]};
-            wire [79:0]  scale_reduced = reduce_rows({560'd0, {13'd0, ~offset}, {11'd0, ~offset, 2'd0}, {6'd0, offset, 7'd0},
-                                                      {3'd0, offset, 10'd0}, {1'b0, offset, 12'd0}, SCALE_FIX}, 6);
-            wire [39:0]  scaled = scale_reduced[39:0] + scale_reduced[79:40];
+            // ((n + 3200) * 5243) >> 25 in 36 bits, 5243 = 4096 + 1024 + 128 - 4 - 1. Only the low
+            // 23 bits of n + 3200 are scaled, because from 2^23 on the estimate exceeds 1310 and
+            // saturates. A negative sum gives 0.
+            localparam [39:0] SCALE_FIX = 40'h0F_FD80_0005;
+            wire [22:0]  low = l9_sum[22:0];
+            wire [79:0]  scale_reduced = reduce_rows({560'd0, {17'd0, ~low}, {15'd0, ~low, 2'd0}, {10'd0, low, 7'd0},
+                                                      {7'd0, low, 10'd0}, {5'd0, low, 12'd0}, SCALE_FIX}, 6);
+            wire [35:0]  scaled = scale_reduced[35:0] + scale_reduced[75:40];
 
-            reg  [14:0]  l10_estimate;
+            reg          l10_negative;
+            reg          l10_over;
+            reg  [9:0]   l10_estimate;
             reg  [9:0]   l10_pixel;
 
             always @(posedge pclk) begin
-                l10_estimate <= scaled[39:25];
-                l10_pixel <= l9_pixel;
+                l10_negative <= l9_sum[26];
+                l10_over <= scaled[35] | (l9_sum[25:23] != 3'd0);
+                l10_estimate <= scaled[34:25];
+                l10_pixel <= ~l9_pixel_n;
             end
 
-            wire [9:0]   estimate_pixel = l10_estimate[14] ? 10'd0 : (l10_estimate[13:10] != 4'd0) ? 10'd1023 :
-                                          l10_estimate[9:0];
+            wire [9:0]   estimate_pixel = l10_negative ? 10'd0 : l10_over ? 10'd1023 : l10_estimate;
             wire [10:0]  difference = {1'b0, estimate_pixel} - {1'b0, l10_pixel};
 
             reg  [10:0]  l11_difference;
             reg  [7:0]   l11_conf;
-            reg  [9:0]   l11_pixel;
+            reg  [9:0]   l11_pixel_n;
 
             always @(posedge pclk) begin
                 l11_difference <= difference;
                 l11_conf <= conf;
-                l11_pixel <= l10_pixel;
+                l11_pixel_n <= ~l10_pixel;
             end
 
             // p + ((w (q - p) + 128) >> 8) as (256 p + w (q - p) + 128) >> 8
@@ -1346,7 +1344,7 @@ module guided_filter (
                     conf_row = {11{l11_conf[n]}} & l11_difference;
                     blend_rows[n*40 +: 40] = {29'd0, ~conf_row[10], conf_row[9:0]} << n;
                 end
-                blend_rows[8*40 +: 40] = {22'd0, l11_pixel, 8'd0};
+                blend_rows[8*40 +: 40] = {22'd0, ~l11_pixel_n, 8'd0};
                 blend_rows[9*40 +: 40] = {19'd0, BLEND_FIX};
             end
 
