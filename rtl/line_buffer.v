@@ -25,7 +25,8 @@ module line_buffer (
     output wire [1:0]    warp_grant,
     input  wire [1:0]    filter_request,
     input  wire [15:0]   filter_addr,
-    output wire [1:0]    filter_grant
+    output wire [1:0]    filter_grant,
+    output reg  [1:0]    filter_waiting
 );
 
     // mono even: search first, then the ingress write, then the warp
@@ -118,5 +119,28 @@ module line_buffer (
 
     assign mono_write_grant = mono_even_write | mono_odd_write;
     assign color_write_grant = color_even_write | color_odd_write;
+
+    // filter waits per color macro. The filter holds one column of words ahead, so after FILTER_WAIT refused
+    // cycles in a row the search is asked to start no new window or reference row on that macro
+    localparam [2:0] FILTER_WAIT = 3'd7;
+    wire [1:0]   filter_refused = filter_request & ~filter_grant;
+    reg  [2:0]   filter_wait_count [0:1];
+    integer      m;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            filter_waiting <= 2'b00;
+            for (m = 0; m < 2; m = m + 1)
+                filter_wait_count[m] <= 3'd0;
+        end else begin
+            for (m = 0; m < 2; m = m + 1) begin
+                if (!filter_refused[m])
+                    filter_wait_count[m] <= 3'd0;
+                else if (filter_wait_count[m] != FILTER_WAIT)
+                    filter_wait_count[m] <= filter_wait_count[m] + 3'd1;
+                filter_waiting[m] <= filter_refused[m] && filter_wait_count[m] >= FILTER_WAIT - 3'd1;
+            end
+        end
+    end
 
 endmodule

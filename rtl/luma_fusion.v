@@ -86,6 +86,7 @@ module luma_fusion (
     wire [3:0]    rd_full_valid;
     wire [31:0]   rd_full_addr;
     wire [1023:0] rd_full_data;
+    wire [1:0]    filter_waiting;
     wire [1:0]    rd_half_valid;
     wire [15:0]   rd_half_addr;
     wire [255:0]  rd_half_data;
@@ -215,6 +216,7 @@ module luma_fusion (
         .rd_full_valid       (rd_full_valid),
         .rd_full_addr        (rd_full_addr),
         .rd_full_data        (rd_full_data),
+        .filter_waiting      (filter_waiting),
         .rd_half_valid       (rd_half_valid),
         .rd_half_addr        (rd_half_addr),
         .rd_half_data        (rd_half_data),
@@ -252,6 +254,7 @@ module luma_fusion (
         .rd_full_valid       (rd_full_valid),
         .rd_full_addr        (rd_full_addr),
         .rd_full_data        (rd_full_data),
+        .filter_waiting      (filter_waiting),
         .rd_half_valid       (rd_half_valid),
         .rd_half_addr        (rd_half_addr),
         .rd_half_data        (rd_half_data),

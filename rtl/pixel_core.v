@@ -44,6 +44,7 @@ module pixel_core (
     input  wire [3:0]    rd_full_valid,
     input  wire [31:0]   rd_full_addr,
     output wire [1023:0] rd_full_data,
+    output wire [1:0]    filter_waiting,
     input  wire [1:0]    rd_half_valid,
     input  wire [15:0]   rd_half_addr,
     output wire [255:0]  rd_half_data,
@@ -308,7 +309,8 @@ module pixel_core (
         .warp_grant          (warp_read_grant),
         .filter_request      (filter_read_request),
         .filter_addr         (filter_read_addr),
-        .filter_grant        (filter_read_grant)
+        .filter_grant        (filter_read_grant),
+        .filter_waiting      (filter_waiting)
     );
 
     // vector port: the filter's confidence reads come first

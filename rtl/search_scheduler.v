@@ -22,6 +22,7 @@ module search_scheduler #(
 
     output reg  [3:0]    rd_full_valid,
     output reg  [31:0]   rd_full_addr,
+    input  wire [1:0]    filter_waiting,
     output reg  [1:0]    rd_half_valid,
     output reg  [15:0]   rd_half_addr,
     output reg  [1:0]    rd_quarter_valid,
@@ -1677,7 +1678,8 @@ module search_scheduler #(
     // arbitration per image: a second word keeps its macro and extractor; then first rows, window rows of
     // the image's direction, references of the other direction; a half word takes a free extractor, and a
     // quarter reference gives way to the wraps of a running quarter round; each image fetches one level
-    // word per cycle
+    // word per cycle. A color macro that the filter has long waited for starts no new window or reference
+    // word, because the filter keeps only one column ahead and its stalls are lost output cycles
     reg          full_locked_q [0:3];
     reg  [1:0]   full_owner_q [0:3];
     reg          level_locked_q [0:1];
@@ -1778,7 +1780,8 @@ module search_scheduler #(
                                 stream_grant[grant_sid] = 1'b1;
                             end
                         end
-                    end else if (!used_full[2*i+stream_odd[grant_sid]] && !used_extract[2*i+stream_odd[grant_sid]]) begin
+                    end else if (!used_full[2*i+stream_odd[grant_sid]] && !used_extract[2*i+stream_odd[grant_sid]]
+                                 && !(i == 1 && filter_waiting[stream_odd[grant_sid]] && grant_kind != STREAM_FIRST)) begin
                         used_full[2*i+stream_odd[grant_sid]] = 1'b1;
                         used_extract[2*i+stream_odd[grant_sid]] = 1'b1;
                         full_kind[2*i+stream_odd[grant_sid]] = grant_kind;
@@ -1786,7 +1789,8 @@ module search_scheduler #(
                     end
                 end
                 if (stream_ahead[grant_sid] && stream_grant[grant_sid] && !used_full[2*i+stream_ahead_odd[grant_sid]]
-                    && !used_extract[2*i+stream_ahead_odd[grant_sid]]) begin
+                    && !used_extract[2*i+stream_ahead_odd[grant_sid]]
+                    && !(i == 1 && filter_waiting[stream_ahead_odd[grant_sid]] && grant_kind != STREAM_FIRST)) begin
                     used_full[2*i+stream_ahead_odd[grant_sid]] = 1'b1;
                     used_extract[2*i+stream_ahead_odd[grant_sid]] = 1'b1;
                     full_kind[2*i+stream_ahead_odd[grant_sid]] = grant_kind;

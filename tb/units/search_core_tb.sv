@@ -46,7 +46,7 @@ module search_core_tb;
         .full_lines_mono(full_count), .full_lines_color(full_count),
         .half_lines_mono(half_count), .half_lines_color(half_count),
         .quarter_lines_mono(quarter_count), .quarter_lines_color(quarter_count),
-        .hold_full(hold_full), .hold_half(hold_half), .hold_quarter(hold_quarter),
+        .hold_full(hold_full), .hold_half(hold_half), .hold_quarter(hold_quarter), .filter_waiting(2'b00),
         .rd_full_valid(rd_full_valid), .rd_full_addr(rd_full_addr), .rd_full_data(rd_full_data),
         .rd_half_valid(rd_half_valid), .rd_half_addr(rd_half_addr), .rd_half_data(rd_half_data),
         .rd_quarter_valid(rd_quarter_valid), .rd_quarter_addr(rd_quarter_addr), .rd_quarter_data(rd_quarter_data),
