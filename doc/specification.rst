@@ -422,6 +422,14 @@ row and no window fill there for one cycle, so that the pyramid, which holds
 one word, is served within the time of a word. First rows, which carry the
 propagation, and the row updates of a running quarter round do not wait.
 
+The filter reads one column of words ahead of its pipeline, and a cycle in
+which it waits for a word is a lost output cycle. The line buffer therefore
+counts, per color macro, the cycles in a row in which the filter's request
+is refused. After seven of them it raises a wait flag (``filter_waiting``,
+one register per macro), and while the flag is high the search starts no
+new window or reference word on that macro. First rows and the second word
+of a row already started are not held back.
+
 Line counts and holds. The buffers publish, per image and level, the number
 of lines of the stripe that are complete and readable. The search side
 publishes, per level, the lowest line it may still read, and the warp and
@@ -543,12 +551,13 @@ line only when every ring that the line writes has a free slot.
 The lines that each ring must hold, and the rate with rings of 48 and 25
 lines:
 
-================  =========  ==========  ==================  ====  =======  ================  ===============
-pyramid partials  full mono  full color  full, search alone  half  quarter  cycles per block  input held back
-================  =========  ==========  ==================  ====  =======  ================  ===============
-ring              48         47          46                  26    16       32.75             2976 cycles
-readback          48         47          46                  25    16       32.00             0 cycles
-================  =========  ==========  ==================  ====  =======  ================  ===============
+==================  =========  ==========  ==================  ====  =======  ================  ===============
+pyramid partials    full mono  full color  full, search alone  half  quarter  cycles per block  input held back
+==================  =========  ==========  ==================  ====  =======  ================  ===============
+ring                48         47          46                  26    16       32.75             2976 cycles
+readback            48         47          46                  25    16       32.00             0 cycles
+ring, parents wait  48         47          46                  26    16       32.75             2976 cycles
+==================  =========  ==========  ==================  ====  =======  ================  ===============
 
 With the partial averages of an even row kept in the level ring's own slot,
 a half line takes its slot from the start of its even full-level line, and
@@ -570,14 +579,25 @@ would need 54 lines, and the rate would fall to 35.06 cycles per block. With
 twelve lines it runs on to line ``8b + 8``, and the mono ring needs 48, as it
 did when the filter waited for row ``b`` alone.
 
-The RTL differs from the model in two rules. The pyramid builder keeps the
-partial averages in the level ring's slot, as in the first row of the table,
-and a parent's last round waits for the lines of its inner children where
-the model lets the children wait. Up to the end of a
-quarter row's inner half row the engines do 34 rounds for each of the
-eight quarter blocks, 2,176 cycles or 17 input lines, while the half ring
-admits 16 lines after the row's start. The input is held back in every
-quarter row, so the RTL's rate stays above the model's.
+The third row follows the RTL's rules. The pyramid builder keeps the partial
+averages in the level ring's slot, and a parent waits for the lines of its
+inner children instead of the children: the last round of a quarter block
+waits for the half lines of its inner half children while the next quarter
+block is searched, and an inner half round waits for the full lines of its
+inner full children. These rules give the same 32.75 cycles per block as the
+first row.
+
+The RTL is slower than the model because the model gives every round its 8
+cycles with its rows at hand. In the RTL's workload run the engines load
+operands in 89% of the cycles. Refinement rounds that stall on window rows
+take 5% of the cycles, and queued jobs whose rows are not yet in take
+another 4%. Most of the latter are outer half jobs in both directions at
+once, whose window and reference rows come from the single half macro of
+each image at about 19 words per round. At 89% the 465 engine-cycles of a
+block take 35 cycles. In the RTL, up to the end of a quarter row's inner
+half row, the engines also do 34 rounds for each of the eight quarter
+blocks, 2,176 cycles or 17 input lines, while the half ring admits 16 lines
+after the row's start, so the input is held back in every quarter row.
 
 The first inner child of a parent starts one round after the parent's last
 round in 59% of cases and two rounds after it in 16%. Another 11% wait

@@ -158,9 +158,14 @@ def last_line_needed(level, row, height):
 
 
 class Schedule:
-    def __init__(self, height, full_ring=FULL_RING, level_ring=LEVEL_RING, partials="readback", half_spacing=24):
+    def __init__(self, height, full_ring=FULL_RING, level_ring=LEVEL_RING, partials="readback", half_spacing=24,
+                 rules="children"):
         self.height = height
         self.half_spacing = half_spacing
+        # who waits for the lines of an inner child: the child itself ("children"), or, as in the RTL, the last
+        # round of a quarter block for its inner half children and an inner half round for its inner full
+        # children, while the next quarter block may go ahead ("parents")
+        self.rules = rules
         self.full_ring = full_ring
         self.level_ring = level_ring
         # full line at which a level slot is first written: the even row's partial sums go into
@@ -304,6 +309,9 @@ class Schedule:
                 for job in waiting:
                     if job.parent_done + ROUND > t or last_line_needed(job.level, job.row, height) >= lines_ready:
                         continue
+                    if self.rules == "parents" and job.level == "half" and job.kind == 1 and job.row >= 0 \
+                            and last_line_needed("full", 2 * job.row + 1, height) >= lines_ready:
+                        continue
                     if job.level == "full" and job.row >= store_limit:
                         continue
                     if job.kind < 2:
@@ -312,8 +320,25 @@ class Schedule:
                         position = 8 * job.row if job.level == "full" else 16 * job.row
                         key = (job.kind, position, job.col, job.direction, 0)
                     ready.append((key, id(job), job))
-                if quarter_queue and last_line_needed("quarter", quarter_queue[0].row, height) < lines_ready:
-                    ready.append(((2,), 0, quarter_queue[0]))
+                quarter_pick = None
+                if quarter_queue:
+                    head_block = (quarter_queue[0].row, quarter_queue[0].col)
+                    next_block = None
+                    for index, job in enumerate(quarter_queue):
+                        block = (job.row, job.col)
+                        if block != head_block:
+                            if self.rules != "parents" or (next_block is not None and block != next_block):
+                                break
+                            next_block = block
+                        if last_line_needed("quarter", job.row, height) >= lines_ready:
+                            break
+                        if self.rules == "parents" and job.rounds_left == 1 \
+                                and last_line_needed("half", 2 * job.row + 1, height) >= lines_ready:
+                            continue
+                        quarter_pick = index
+                        break
+                if quarter_pick is not None:
+                    ready.append(((2,), 0, quarter_queue[quarter_pick]))
                 ready.sort(key=lambda item: item[:2])
                 choice = None
                 for key, _, job in ready:
@@ -336,11 +361,11 @@ class Schedule:
                     choice.rounds_left -= 1
                     if choice.level == "quarter":
                         # interleave the two directions of a quarter block round by round
-                        quarter_queue.pop(0)
+                        quarter_queue.pop(quarter_pick)
                         if choice.rounds_left:
-                            partner = quarter_queue and (quarter_queue[0].row, quarter_queue[0].col) == \
-                                (choice.row, choice.col)
-                            quarter_queue.insert(1 if partner else 0, choice)
+                            partner = [index for index, job in enumerate(quarter_queue)
+                                       if (job.row, job.col) == (choice.row, choice.col)]
+                            quarter_queue.insert(partner[0] + 1 if partner else quarter_pick, choice)
                     else:
                         waiting.remove(choice)
                     if choice.kind < 2:
@@ -673,6 +698,9 @@ def main():
 
     schedules = [(p, Schedule(args.height, 10 ** 6, 10 ** 6, partials=p).run(),
                   Schedule(args.height, partials=p).run()) for p in ("ring", "readback")]
+    # the RTL's rules: partial sums in the ring, and parents that wait for the lines of their inner children
+    schedules.append(("ring, parents wait", Schedule(args.height, 10 ** 6, 10 ** 6, partials="ring", rules="parents").run(),
+                      Schedule(args.height, partials="ring", rules="parents").run()))
     main_schedule = [limited for p, _, limited in schedules if p == args.partials][0]
     out = ["Schedule, H = %d: lines each ring must hold, and the rate with %d and %d lines" % (
         args.height, FULL_RING, LEVEL_RING), ""]
