@@ -55,6 +55,7 @@ sign-off holds off in the functional mode. The records of the runs that decided 
 * ``repair_rtl_paths.rst``: edge flags, bias, reset leaves and the winner after repair
 * ``timing_rtl.rst``: engines, converters, warp and scheduler selects after repair
 * ``workload_rate.rst``: the sustained-workload rate, 40.52 to 35.91 cycles per block
+* ``workload_rate2.rst``: the filter's wait flag, 36.25 to 35.55 cycles per block, and the engines' idle cycles
 * ``cts_scan_enable.rst``: the free scan enable timed against the core clock
 * ``cts_tree.rst``: the clock tree, its insertion delay and the gated subtrees
 * ``hold_scripted.rst``: hold by delay cells counted from each pin's slack

@@ -14,7 +14,7 @@ notch, the level and filter macros in the arm and the notch left empty.
 
 **Status: not signed off.** The RTL is complete and its output is bit-exact
 to the reference model in every run. The sustained workload misses the block
-rate (36.3 cycles per block against 32), the cell count is far above the plan,
+rate (35.6 cycles per block against 32), the cell count is far above the plan,
 and setup misses at SS. The flow has stages through detailed routing, fill,
 GDS and the hand-off views, but no run has finished detailed routing yet, so
 no GDS, view or whole sign-off run exists.
@@ -24,7 +24,7 @@ no GDS, view or whole sign-off run exists.
 | target | limit | measured | run |
 |---|---|---|---|
 | standard cells (synthesis) | about 51,000; size check at most 153,000 | 187,198 | CI pipeline on commit ce4b202 |
-| cycles per full-level block | at most 32 | 36.25 | bench `workload`, this commit |
+| cycles per full-level block | at most 32 | 35.55 | bench `workload`, this commit |
 | vector propagation | at most 8 cycles | 8 | bench, every run |
 | SAD engines | 15 | 15 | bench `workload` |
 | bit-exact output | every run | bit-exact in every run; 9 of 10 bench runs and 6 of 7 directed runs pass | bench, this commit |
@@ -57,10 +57,11 @@ sign-off run follow detailed routing in `make signoff` and have not run.
 
 ## What is open
 
-* Throughput. The workload run measures 36.3 cycles per block. A quarter
-  row's work up to its inner half row (2,176 cycles) is longer than the 16
-  lines that the half ring admits, so the input is held back
-  (`runs/workload_rate.rst`).
+* Throughput. The workload run measures 35.6 cycles per block. The engines
+  load operands in 89% of the cycles, against the 97% that 32 cycles need,
+  because refinement rounds wait for their rows, above all at the half
+  level. The half ring also holds the input in every quarter row
+  (`runs/workload_rate.rst`, `runs/workload_rate2.rst`).
 * Area. 187,198 cells against about 51,000 planned. The guided filter, the
   search window with its two quarter banks per direction, the scheduler and
   the vector store (which also keeps the `mc` vectors for the agreement at the
