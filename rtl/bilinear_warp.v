@@ -551,8 +551,9 @@ module bilinear_warp (
     wire [4:0]   head_overhang = head_info[10:6];
     wire         head_top_odd = head_info[1];
     wire         head_same_row = head_info[0];
-    wire [89:0]  span_top = head_top_odd ? head_span[179:90] : head_span[89:0];
-    wire [89:0]  span_bottom = head_same_row ? span_top : head_top_odd ? head_span[89:0] : head_span[179:90];
+    wire         head_bottom_odd = head_same_row ? head_top_odd : ~head_top_odd;
+    wire [89:0]  span_even = head_span[89:0];
+    wire [89:0]  span_odd = head_span[179:90];
     wire         head_valid = (slot_count != 3'd0) & g_macro[0].ready[slot_read] & g_macro[1].ready[slot_read];
 
     assign slot_pop = advance & head_valid & (step == 2'd3);
@@ -589,7 +590,15 @@ module bilinear_warp (
     );
 
     // the pixels of this step, picked straight from the head slot, which
-    // holds still until its fourth step has been taken
+    // holds still until its fourth step has been taken. Each macro's pixels
+    // are picked first and then assigned to the top and bottom rows.
+    wire [9:0]   even_0 = span_even[index_0*10 +: 10];
+    wire [9:0]   even_1 = span_even[index_1*10 +: 10];
+    wire [9:0]   even_2 = span_even[index_2*10 +: 10];
+    wire [9:0]   odd_0 = span_odd[index_0*10 +: 10];
+    wire [9:0]   odd_1 = span_odd[index_1*10 +: 10];
+    wire [9:0]   odd_2 = span_odd[index_2*10 +: 10];
+
     always @(posedge dclk) begin
         if (clear) begin
             p_valid <= 1'b0;
@@ -614,12 +623,12 @@ module bilinear_warp (
     end
 
     always @(posedge dclk) begin
-        p_top_0 <= span_top[index_0*10 +: 10];
-        p_top_1 <= span_top[index_1*10 +: 10];
-        p_top_2 <= span_top[index_2*10 +: 10];
-        p_bottom_0 <= span_bottom[index_0*10 +: 10];
-        p_bottom_1 <= span_bottom[index_1*10 +: 10];
-        p_bottom_2 <= span_bottom[index_2*10 +: 10];
+        p_top_0 <= head_top_odd ? odd_0 : even_0;
+        p_top_1 <= head_top_odd ? odd_1 : even_1;
+        p_top_2 <= head_top_odd ? odd_2 : even_2;
+        p_bottom_0 <= head_bottom_odd ? odd_0 : even_0;
+        p_bottom_1 <= head_bottom_odd ? odd_1 : even_1;
+        p_bottom_2 <= head_bottom_odd ? odd_2 : even_2;
         p_fx <= head_info[5:4];
         p_fy <= head_info[3:2];
         p_pair <= {out_block, step};
@@ -627,28 +636,25 @@ module bilinear_warp (
         p_slot <= out_slot;
     end
 
-    // (4 - w) a + w b with w in 0..3
+    // (4 - w) a + w b with w in 0..3, as four quarters that each take a or b
     function [11:0] tap;
         input [9:0] left;
         input [9:0] right;
         input [1:0] weight;
-        reg signed [12:0] step_size;
         begin
-            step_size = {3'b000, right} - {3'b000, left};
-            tap = {left, 2'b00} + (weight[0] ? step_size[11:0] : 12'd0) +
-                  (weight[1] ? {step_size[10:0], 1'b0} : 12'd0);
+            tap = {2'd0, left} + {2'd0, (weight != 2'd0) ? right : left} + {2'd0, weight[1] ? right : left} +
+                  {2'd0, (weight == 2'd3) ? right : left};
         end
     endfunction
 
+    // the rounding constant joins the sum, and the largest total (16 * 1023 + 8) fits 14 bits
     function [13:0] blend;
         input [11:0] top;
         input [11:0] bottom;
         input [1:0]  weight;
-        reg signed [14:0] step_size;
         begin
-            step_size = {3'b000, bottom} - {3'b000, top};
-            blend = {top, 2'b00} + (weight[0] ? step_size[13:0] : 14'd0) +
-                    (weight[1] ? {step_size[12:0], 1'b0} : 14'd0);
+            blend = {2'd0, top} + {2'd0, (weight != 2'd0) ? bottom : top} + {2'd0, weight[1] ? bottom : top} +
+                    {2'd0, (weight == 2'd3) ? bottom : top} + 14'd8;
         end
     endfunction
 
@@ -698,9 +704,6 @@ module bilinear_warp (
     assign total_0 = blend(h_top_0, h_bottom_0, h_fy);
     assign total_1 = blend(h_top_1, h_bottom_1, h_fy);
 
-    wire [14:0]  rounded_0 = {1'b0, total_0} + 15'd8;
-    wire [14:0]  rounded_1 = {1'b0, total_1} + 15'd8;
-
     reg          g_valid;
     reg  [19:0]  g_pixels;
     reg  [4:0]   g_pair;
@@ -715,7 +718,7 @@ module bilinear_warp (
     end
 
     always @(posedge dclk) begin
-        g_pixels <= {rounded_1[13:4], rounded_0[13:4]};
+        g_pixels <= {total_1[13:4], total_0[13:4]};
         g_pair <= h_pair[4:0];
         g_line_odd <= h_line_odd;
         g_slot <= h_slot;
