@@ -44,9 +44,14 @@ module bilinear_warp (
             running <= 1'b0;
     end
 
+    // the stripe's own enable; the gates below take it into their enables instead of gating wclk again,
+    // so that no register sits behind two gates (a nested gate set the deepest branch of the clock tree,
+    // which the tree builder then matched with delay buffers ahead of every other register)
+    wire         warp_enable = running | stripe_start | rst;
+
     clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (running | stripe_start | rst),
+        .enable      (warp_enable),
         .test_enable (scan_enable),
         .gated_clk   (wclk)
     );
@@ -159,8 +164,8 @@ module bilinear_warp (
     wire         vector_clk;
 
     clock_gate u_vector_gate (
-        .clk         (wclk),
-        .enable      (response | rst),
+        .clk         (clk),
+        .enable      (warp_enable & (response | rst)),
         .test_enable (scan_enable),
         .gated_clk   (vector_clk)
     );
@@ -219,8 +224,8 @@ module bilinear_warp (
     wire         span_stage_clk;
 
     clock_gate u_span_stage_gate (
-        .clk         (wclk),
-        .enable      (d_move | rst),
+        .clk         (clk),
+        .enable      (warp_enable & (d_move | rst)),
         .test_enable (scan_enable),
         .gated_clk   (span_stage_clk)
     );
@@ -281,8 +286,8 @@ module bilinear_warp (
     wire         address_stage_clk;
 
     clock_gate u_address_stage_gate (
-        .clk         (wclk),
-        .enable      (a_move | rst),
+        .clk         (clk),
+        .enable      (warp_enable & (a_move | rst)),
         .test_enable (scan_enable),
         .gated_clk   (address_stage_clk)
     );
@@ -322,8 +327,8 @@ module bilinear_warp (
             wire info_clk;
 
             clock_gate u_info_gate (
-                .clk         (wclk),
-                .enable      ((b_move & (slot_write == n)) | rst),
+                .clk         (clk),
+                .enable      (warp_enable & ((b_move & (slot_write == n)) | rst)),
                 .test_enable (scan_enable),
                 .gated_clk   (info_clk)
             );
@@ -468,8 +473,8 @@ module bilinear_warp (
             wire         cache_clk;
 
             clock_gate u_cache_gate (
-                .clk         (wclk),
-                .enable      (arrive_2[m] | rst),
+                .clk         (clk),
+                .enable      (warp_enable & (arrive_2[m] | rst)),
                 .test_enable (scan_enable),
                 .gated_clk   (cache_clk)
             );
@@ -497,8 +502,8 @@ module bilinear_warp (
                 wire span_clk;
 
                 clock_gate u_span_gate (
-                    .clk         (wclk),
-                    .enable      ((extract & (extract_slot == n)) | rst),
+                    .clk         (clk),
+                    .enable      (warp_enable & ((extract & (extract_slot == n)) | rst)),
                     .test_enable (scan_enable),
                     .gated_clk   (span_clk)
                 );
@@ -583,8 +588,8 @@ module bilinear_warp (
     wire         dclk;
 
     clock_gate u_step_gate (
-        .clk         (wclk),
-        .enable      (advance | clear),
+        .clk         (clk),
+        .enable      (warp_enable & (advance | clear)),
         .test_enable (scan_enable),
         .gated_clk   (dclk)
     );
