@@ -514,7 +514,11 @@ stages and the clock gates that open for the reset with margin.
 Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind the ``clock_gate``
 wrapper, with the test enable tied to ``scan_enable``. Every gate's enable
 includes its domain's reset. Gates sit on each SAD engine, the guided
-filter, the warp and the search window loads.
+filter, the warp and the search window loads. A gate takes the ungated
+clock and folds an enclosing unit's enable into its own enable, so that
+no register sits behind two gates and the clock tree needs no delay
+buffers to match a doubly gated branch; the line packer inside the warp
+is the one exception.
 
 Scan replaces every flip-flop except the stages of the two reset
 synchronizers. There are 16 chains on ``core_clk`` and one on ``apb_clk``;
