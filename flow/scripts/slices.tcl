@@ -27,7 +27,7 @@ set slice_groups {
 }
 
 # slice columns: one flop wide, with room for the logic between them
-set column_pitch 3.78
+set column_pitch 5.40
 set wall_clearance 4.0
 set slice_height 74.0
 
