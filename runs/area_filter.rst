@@ -180,3 +180,12 @@ No whole-block synthesis or placement was run. The figures are unit estimates, a
 block's count follows only from the flow's next synthesis. The stock full and half adder map, tried
 on the units alone at commit 032c0a6, gave the filter 43,279 cells against 46,708 and the warp
 13,784 against 12,694. It is a flow setting, slow at the block's size, and was left as it is.
+
+Whole block
+-----------
+
+The CI pipeline's synthesis of commit 8edf062 (these changes, the filter wait flag in the search
+and the warp's single-level gates), in a clean clone, gave 181,221 cells against 187,198 for commit
+7319bfa: ``guided_filter`` 38,538 (40,676), ``bilinear_warp`` 12,817 (13,570),
+``pyramid_builder`` 7,015 (7,148). The filter's saving is smaller there than the unit estimate,
+which counts the converters and the guide memory wrappers with it.

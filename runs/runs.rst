@@ -29,7 +29,7 @@ aade1b3, clock tree stage               clock tree              -237      -658,9
 aade1b3, hold stage                     hold                    -237      -675,010    -1,429     n/a       n/a                       48,191
 aade1b3, global route with clock rules  global route (stopped)  n/a       n/a         n/a        n/a       n/a                       48,191
 aade1b3, global route                   global route            -492      -1,417,634  -7,102     220       n/a                       48,191
-aade1b3, detailed route                 route (running)         n/a       n/a         n/a        220       15,237 after iteration 1  48,191
+aade1b3, detailed route                 route (stopped)         n/a       n/a         n/a        220       15,237 after iteration 1  48,191
 merged design 542722d, 178,815 cells    detailed placement      -258      -694,836    n/a        n/a       n/a                       48,417
 CI clone ce4b202, 187,198 cells         placement, legalized    -1,592    -6,216,341  n/a        n/a       n/a                       n/a
 CI clone ce4b202                        detailed placement      -244      -152,285    n/a        n/a       n/a                       49,740
@@ -40,6 +40,7 @@ RTL path fixes, 186,254 cells           repair                  -268      -4,608
 7319bfa                                 clock tree              -364      -224,992    -206,115   n/a       n/a                       51,938
 7319bfa                                 hold                    -373      -232,324    -2,103     n/a       n/a                       53,454
 7319bfa                                 global route            -841      -955,031    -65,282    926       n/a                       53,454
+7319bfa                                 route (stopped)         n/a       n/a         n/a        926       51 after iteration 12     53,454
 ======================================  ======================  ========  ==========  =========  ========  ========================  ==========
 
 The repair rows time the scan enable as a free input, so their TNS includes the scan paths that
@@ -68,6 +69,8 @@ sign-off holds off in the functional mode. The records of the runs that decided 
 * ``tree_second.rst``: the scan order by clock net, and the tree's balancing chains on the landed netlist
 * ``grt_congestion.rst``: the clock rule loop in global routing and the overflow left
 * ``route_first.rst``: the first detailed route
+* ``route_second.rst``: global route overflow in the slice region, and the second detailed route to 51 violations
+* ``slice_pitch.rst``: slice columns 5.40 um apart remove the placed design's global route overflow
 * ``coverage_first.rst``: coverage of both benches, 97.65% to 98.51% of branches, and the mutant
   check still stopped by the command's netlist
 
