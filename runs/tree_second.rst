@@ -68,3 +68,21 @@ The cure is a tree whose gated subtrees need no balancing chain: gates near thei
 short subtrees below them, the balancing done by placing each gate's clock pin at the depth of the
 register tree rather than by delay chains, or fewer gates at the top of deep subtrees. It was not
 tried in this pass, whose purpose was a routed database.
+
+Trial on the RTL without the warp's nested gates
+------------------------------------------------
+
+The warp's inner gates now take the core clock with the warp's enable folded into theirs (commit
+c75d648). A trial tree (the clock tree stage's builder and options, no repair) on the placed
+database of the CI pipeline's clean clone of commit 8edf062 gave no improvement::
+
+    core_clk   364.94 min (u_pixel_core/u_warp/response_slot[1]$_DFFE_PP_/CLK)
+               797.79 max (u_apb_regs/latency_count[1]$_SDFFE_PP0P_/CLK)
+    delay buffers in the tree: 178
+
+The same walk of the tree found the registers reached without a delay buffer to be those of the
+line packer inside the warp, behind the warp's gate and the packer's own push and load gates, whose
+subtrees are four levels deep: the one nested pair left in the RTL now sets the depth that the
+builder matches everywhere else. The packer needs the same treatment (its enable folded into its
+gates and its ungated registers given the warp's enable) before the tree can shed its balancing
+buffers; that change was not made here.

@@ -80,9 +80,11 @@ full size.
   (38,538), the search window (39,265), the scheduler and the vector store
   are each several times their planned size.
 * Clock tree. The warp's nested clock gates set the deepest branch, and the
-  tree builder matched every other register to it with delay buffers. The
-  nesting is removed in the RTL of this commit, which has not been through the
-  clock tree yet (`runs/tree_second.rst`).
+  tree builder matched every other register to it with 167 delay buffers.
+  The warp's own inner gates no longer nest, but a trial tree on this RTL
+  showed the line packer inside the warp, still behind two gates, setting
+  the same depth (178 delay buffers); it needs the same change
+  (`runs/tree_second.rst`).
 * Setup timing. After placement and repair the search window, the scheduler's
   row starts, the warp's shifter and the vector store read miss by up to about
   240 ps (`runs/timing_rtl.rst`); at global route the guided filter's first
