@@ -516,9 +516,9 @@ wrapper, with the test enable tied to ``scan_enable``. Every gate's enable
 includes its domain's reset. Gates sit on each SAD engine, the guided
 filter, the warp and the search window loads. A gate takes the ungated
 clock and folds an enclosing unit's enable into its own enable, so that
-no register sits behind two gates and the clock tree needs no delay
-buffers to match a doubly gated branch; the line packer inside the warp
-is the one exception.
+the clock tree need not match a doubly gated branch with delay buffers.
+The line packer inside the warp is still behind the warp's gate and its
+own, and sets that depth until it is changed the same way.
 
 Scan replaces every flip-flop except the stages of the two reset
 synchronizers. There are 16 chains on ``core_clk`` and one on ``apb_clk``;
