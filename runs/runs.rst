@@ -41,6 +41,8 @@ RTL path fixes, 186,254 cells           repair                  -268      -4,608
 7319bfa                                 hold                    -373      -232,324    -2,103     n/a       n/a                       53,454
 7319bfa                                 global route            -841      -955,031    -65,282    926       n/a                       53,454
 7319bfa                                 route (stopped)         n/a       n/a         n/a        926       51 after iteration 12     53,454
+7319bfa, placed, global route alone     placement, legalized    -1,592    -6,654,786  n/a        73        n/a                       n/a
+7319bfa, slice pitch 5.40 um            placement, legalized    -1,653    -5,955,863  n/a        0         n/a                       n/a
 ======================================  ======================  ========  ==========  =========  ========  ========================  ==========
 
 The repair rows time the scan enable as a free input, so their TNS includes the scan paths that
