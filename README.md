@@ -37,7 +37,7 @@ synthesizes and places this commit's RTL.
 | coverage | 90% of lines and branches | 99.65% of lines and 98.51% of branches, from the coverage data of all runs; the check gives no figure while a run fails | commit 7550078 (`runs/coverage_first.rst`) |
 | setup slack at SS, placed | within about 5% of 1.0 ns | -1,592 ps before repair; -243 ps (TNS -286 ns) after repair and legalization | flow on commit 7319bfa |
 | setup slack at SS, global route | 0 | -841 ps (TNS -955 ns) | flow on commit 7319bfa (`runs/route_second.rst`) |
-| utilization over the L | 54% at start | 47.6% at detailed placement | flow on commit 7319bfa |
+| utilization over the L | 54% at start | 54.3% placed (cells and macros over the L); 47.6% of the L outside the macros at detailed placement (own check) | CI pipeline on a clean clone of commit 8edf062; flow on commit 7319bfa |
 | outline | about 196 x 344 um, NE quarter notched | 259.8 x 455.8 um (sized from the netlist) | flow on commit 7319bfa |
 | scan | 16 chains on `core_clk`, one on `apb_clk` | 41,364 flops in chains of 2,570 or 2,571 and 240, ordered by clock net; the shift simulation passes | flow on commit 7319bfa, placed |
 | four-state reset check | no unknown control output | pass | this commit |
