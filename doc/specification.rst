@@ -516,9 +516,10 @@ wrapper, with the test enable tied to ``scan_enable``. Every gate's enable
 includes its domain's reset. Gates sit on each SAD engine, the guided
 filter, the warp and the search window loads. A gate takes the ungated
 clock and folds an enclosing unit's enable into its own enable, so that
-the clock tree need not match a doubly gated branch with delay buffers.
-The line packer inside the warp is still behind the warp's gate and its
-own, and sets that depth until it is changed the same way.
+no register sits behind two gates and the clock tree need not match a
+doubly gated branch with delay buffers. The line packer takes a second,
+ungated clock for its gates and the enable of its own clock's gate (1
+where that clock is not gated).
 
 Scan replaces every flip-flop except the stages of the two reset
 synchronizers. There are 16 chains on ``core_clk`` and one on ``apb_clk``;

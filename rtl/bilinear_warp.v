@@ -44,9 +44,10 @@ module bilinear_warp (
             running <= 1'b0;
     end
 
-    // the stripe's own enable; the gates below take it into their enables instead of gating wclk again,
-    // so that no register sits behind two gates (a nested gate set the deepest branch of the clock tree,
-    // which the tree builder then matched with delay buffers ahead of every other register)
+    // the stripe's own enable; the gates below and the line packer's take it into their enables instead
+    // of gating wclk again, so that no register sits behind two gates (a nested gate set the deepest
+    // branch of the clock tree, which the tree builder then matched with delay buffers ahead of every
+    // other register)
     wire         warp_enable = running | stripe_start | rst;
 
     clock_gate u_clock_gate (
@@ -755,6 +756,8 @@ module bilinear_warp (
         .LINE_WORDS (20)
     ) u_packer (
         .clk         (wclk),
+        .gate_clk    (clk),
+        .gate_enable (warp_enable),
         .rst         (rst),
         .scan_enable (scan_enable),
         .push        (advance & g_valid),

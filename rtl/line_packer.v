@@ -8,6 +8,8 @@ module line_packer #(
     parameter LINE_WORDS = 10
 ) (
     input  wire              clk,
+    input  wire              gate_clk,
+    input  wire              gate_enable,
     input  wire              rst,
     input  wire              scan_enable,
     input  wire              push,
@@ -62,9 +64,11 @@ module line_packer #(
         endcase
     end
 
+    // the gates take the ungated clock and the enclosing unit's enable, so that no register of the packer
+    // sits behind two gates when clk is itself gated; gate_enable is the enable of clk's gate, or 1
     clock_gate u_push_gate (
-        .clk         (clk),
-        .enable      (push | rst),
+        .clk         (gate_clk),
+        .enable      (gate_enable & (push | rst)),
         .test_enable (scan_enable),
         .gated_clk   (push_clk)
     );
@@ -103,8 +107,8 @@ module line_packer #(
     end
 
     clock_gate u_load_gate (
-        .clk         (clk),
-        .enable      (load | rst),
+        .clk         (gate_clk),
+        .enable      (gate_enable & (load | rst)),
         .test_enable (scan_enable),
         .gated_clk   (load_clk)
     );

@@ -154,6 +154,8 @@ module pyramid_builder (
                 .LINE_WORDS (10)
             ) u_half_packer (
                 .clk         (clk),
+                .gate_clk    (clk),
+                .gate_enable (1'b1),
                 .rst         (rst),
                 .scan_enable (scan_enable),
                 .push        (c_valid),
@@ -362,6 +364,8 @@ module pyramid_builder (
                 .LINE_WORDS (10)
             ) u_quarter_packer (
                 .clk         (clk),
+                .gate_clk    (clk),
+                .gate_enable (1'b1),
                 .rst         (rst),
                 .scan_enable (scan_enable),
                 .push        (d_valid),

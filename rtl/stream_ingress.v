@@ -233,6 +233,8 @@ module stream_ingress (
         .LINE_WORDS (10)
     ) u_packer (
         .clk         (clk),
+        .gate_clk    (clk),
+        .gate_enable (1'b1),
         .rst         (rst),
         .scan_enable (scan_enable),
         .push        (take),
