@@ -82,7 +82,26 @@ database of the CI pipeline's clean clone of commit 8edf062 gave no improvement:
 
 The same walk of the tree found the registers reached without a delay buffer to be those of the
 line packer inside the warp, behind the warp's gate and the packer's own push and load gates, whose
-subtrees are four levels deep: the one nested pair left in the RTL now sets the depth that the
-builder matches everywhere else. The packer needs the same treatment (its enable folded into its
-gates and its ungated registers given the warp's enable) before the tree can shed its balancing
-buffers; that change was not made here.
+subtrees are four levels deep: the one nested pair left in the RTL now set the depth that the
+builder matched everywhere else. The packer's gates now take the ungated clock with the warp's
+enable folded in (commit 673d1ff), so that no register sits behind two gates. The same trial on
+the placed database of the CI pipeline's clean clone of that commit::
+
+    core_clk   303.50 min (u_search_core/u_window/quarter[1].u_quarter/bank[1].row_q[1422]$_DFF_P_/CLK)
+               701.85 max (u_pixel_core/u_filter/g_lane[0].l11_difference[0]$_DFF_P_/CLK)
+    delay buffers in the tree: 134
+
+=================================  ===========  ===========  ===========
+trial tree, placed, no repair      7319bfa      8edf062      673d1ff
+=================================  ===========  ===========  ===========
+latest register                    819 ps       798 ps       702 ps
+earliest register                  333 ps       365 ps       304 ps
+delay buffers                      167          178          134
+registers without delay buffers    436          warp packer  2,850
+=================================  ===========  ===========  ===========
+
+(The 7319bfa column is the clock tree stage itself, after its repair.) The deepest branch is now
+the guided filter's pipeline gate (``u_filter/u_pipe_gate``), one gate over 2,850 registers with a
+tree of about a hundred leaf buffers, and most other registers still get 2 to 8 delay buffers to
+match it. Smaller gates over the filter's pipeline, or a tree that places each gate's clock pin at
+the register tree's depth, are the next step; neither was tried.

@@ -24,7 +24,7 @@ no routed database, GDS, view or whole sign-off run exists yet.
 
 The RTL of this commit differs from the netlist that was placed and routed
 (commit 7319bfa) by the filter and warp area changes, the filter wait flag in
-the search and the warp's single-level clock gates; the CI pipeline
+the search, single-level clock gates and the 5.40 um slice pitch; the CI pipeline
 synthesizes and places this commit's RTL.
 
 | target | limit | measured | run |
@@ -81,9 +81,9 @@ full size.
   are each several times their planned size.
 * Clock tree. The warp's nested clock gates set the deepest branch, and the
   tree builder matched every other register to it with 167 delay buffers.
-  The warp's own inner gates no longer nest, but a trial tree on this RTL
-  showed the line packer inside the warp, still behind two gates, setting
-  the same depth (178 delay buffers); it needs the same change
+  No register sits behind two gates any more; a trial tree on this RTL's
+  placement gives 304 to 702 ps and 134 delay buffers, the deepest branch
+  now being the guided filter's pipeline gate over 2,850 registers
   (`runs/tree_second.rst`).
 * Setup timing. After placement and repair the search window, the scheduler's
   row starts, the warp's shifter and the vector store read miss by up to about
