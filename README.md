@@ -29,7 +29,7 @@ synthesizes and places this commit's RTL.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| standard cells (synthesis) | about 51,000; size check at most 153,000 | 181,221 (187,198 at commit 7319bfa) | CI pipeline on a clean clone of commit 8edf062 |
+| standard cells (synthesis) | about 51,000; size check at most 153,000 | 180,625 (187,198 at commit 7319bfa) | CI pipeline on a clean clone of commit 673d1ff |
 | cycles per full-level block | at most 32 | 35.55 | bench `workload`, this commit |
 | vector propagation | at most 8 cycles | 8 | bench, every run |
 | SAD engines | 15 | 15 | bench `workload` |
@@ -75,7 +75,7 @@ full size.
   because refinement rounds wait for their rows, above all at the half
   level. The half ring also holds the input in every quarter row
   (`runs/workload_rate.rst`, `runs/workload_rate2.rst`).
-* Area. 181,221 cells against about 51,000 planned (187,198 before the
+* Area. 180,625 cells against about 51,000 planned (187,198 before the
   filter and warp area work, `runs/area_filter.rst`). The guided filter
   (38,538), the search window (39,265), the scheduler and the vector store
   are each several times their planned size.
