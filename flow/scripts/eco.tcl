@@ -104,7 +104,7 @@ detailed_route -droute_end_iter 30 \
     -output_drc build/flow/eco_drc.rpt -verbose 1
 check_antennas -report_file build/flow/eco_antennas.rpt
 
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 

@@ -2,8 +2,9 @@ source flow/scripts/corners.tcl
 read_db build/flow/12_route.odb
 source flow/scripts/design_setup.tcl
 
-# filler only: decap cells placed after routing can break spacing to the wires
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# filler of every threshold, to match each gap's neighbours. No decap cells: placed after routing,
+# they can break spacing to the wires
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 
