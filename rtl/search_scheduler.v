@@ -169,6 +169,10 @@ module search_scheduler #(
     // round stalls if a row is still missing
     localparam [3:0] HALF_READY = 4'd4;
 
+    // a full round starts with three window and reference rows in; with one, it stalled on later rows that
+    // the other direction's streams and the level words delayed at the full macros
+    localparam [3:0] FULL_READY = 4'd3;
+
     localparam W = WINDOW_DEPTH;
     localparam R = REF_DEPTH;
 
@@ -1423,10 +1427,13 @@ module search_scheduler #(
                                   || full_all || full_done >= grandchild_need[d];
             refine_candidate[d] = queue_count_q[d] > {1'b0, entry_issued_q[d][queue_head_q[d]]}
                                   && entry_first_q[d][head_pick] == 2'd2 && grandchild_lines[d]
-                                  && entry_window_q[d][head_pick] >= (entry_half[2*d+head_pick] ? HALF_READY : 4'd1)
-                                  && entry_refs_q[d][head_pick] >= (entry_half[2*d+head_pick] ? HALF_READY : 4'd1)
+                                  && entry_window_q[d][head_pick] >= (entry_half[2*d+head_pick] ? HALF_READY : FULL_READY)
+                                  && entry_refs_q[d][head_pick] >= (entry_half[2*d+head_pick] ? HALF_READY : FULL_READY)
                                   && !(next_valid_q && next_kind_q != KIND_QUARTER && next_direction_q == d[0]);
-            refine_class[d] = !entry_inner[2*d+head_pick] ? CLASS_OUTER
+            // an inner round whose rows are not all in goes after the quarter rounds, which have theirs at
+            // hand, so that its rows arrive while the engines work
+            refine_class[d] = (!entry_inner[2*d+head_pick] || entry_window_q[d][head_pick] != 4'd8
+                               || entry_refs_q[d][head_pick] != 4'd8) ? CLASS_OUTER
                               : entry_half[2*d+head_pick] ? CLASS_INNER_HALF : CLASS_INNER_FULL;
             quarter_candidate[d] = set_state_q[d] == SET_ROUNDS && set_round_q[d] <= 4'd10 && set_wait_q[d] == 4'd0
                                    && (d == 0 || set_state_q[0] != SET_ROUNDS || active_bank_q[0] != active_bank_q[1]
