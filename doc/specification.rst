@@ -342,8 +342,11 @@ filling bank.
 For the refinement levels each direction keeps the first two window rows of
 its next round, and queues of eight window rows and eight reference rows. A
 half round starts once four window rows and four reference rows are in,
-because the half macro delivers about one row every two cycles, and the
-engines take other rounds until then.
+because the half macro delivers about one row every two cycles, and a full
+round once three of each are in. The engines take other rounds until then.
+An inner round that may start keeps its rank above the quarter rounds only
+when all its rows are in. Until then it ranks with the outer rounds, so a
+quarter round, whose rows are at hand, goes first while the rows arrive.
 
 The engine drains between stripes: a stripe's first beat is accepted only
 after the previous stripe's last fused beat has left. At a production height
@@ -597,16 +600,21 @@ inner full children. These rules give the same 32.75 cycles per block as the
 first row.
 
 The RTL is slower than the model because the model gives every round its 8
-cycles with its rows at hand. In the RTL's workload run the engines load
-operands in 89% of the cycles. Refinement rounds that stall on window rows
-take 5% of the cycles, and queued jobs whose rows are not yet in take
-another 4%. Most of the latter are outer half jobs in both directions at
-once, whose window and reference rows come from the single half macro of
-each image at about 19 words per round. At 89% the 465 engine-cycles of a
-block take 35 cycles. In the RTL, up to the end of a quarter row's inner
-half row, the engines also do 34 rounds for each of the eight quarter
-blocks, 2,176 cycles or 17 input lines, while the half ring admits 16 lines
-after the row's start, so the input is held back in every quarter row.
+cycles with its rows at hand, so the rank of a round whose rows are not all
+in does not arise in the model. Between cycles 10,000 and 18,000 of the
+RTL's workload run the engines load operands in 90% of the cycles.
+Refinement rounds that stall on window rows take 3% of the cycles, and
+queued jobs whose rows are not yet in take another 6%. Most of the latter
+are outer half jobs in both directions at once, whose window and reference
+rows come from the single half macro of each image at about 19 words per
+round, and the inner full children of these jobs. At 90% the 465
+engine-cycles of a block take 34.5 cycles. In the RTL, up to the end of a
+quarter row's inner half row, the engines also do 34 rounds for each of the
+eight quarter blocks, 2,176 cycles or 17 input lines, while the half ring
+admits 16 lines after the row's start, so the input is held back in every
+quarter row. Over the workload run the input is held for 1,353 cycles: 550
+by the half ring, 468 by the pyramid's read-back words, 143 by the ingress
+write register and 45 by the full ring.
 
 The first inner child of a parent starts one round after the parent's last
 round in 59% of cases and two rounds after it in 16%. Another 11% wait

@@ -65,6 +65,7 @@ sign-off holds off in the functional mode. The records of the runs that decided 
 * ``timing_rtl.rst``: engines, converters, warp and scheduler selects after repair
 * ``workload_rate.rst``: the sustained-workload rate, 40.52 to 35.91 cycles per block
 * ``workload_rate2.rst``: the filter's wait flag, 36.25 to 35.55 cycles per block, and the engines' idle cycles
+* ``workload_rate3.rst``: full rounds wait for three rows, rounds without their rows after the quarter rounds, 35.55 to 34.71 cycles per block
 * ``cts_scan_enable.rst``: the free scan enable timed against the core clock
 * ``cts_tree.rst``: the clock tree, its insertion delay and the gated subtrees
 * ``hold_scripted.rst``: hold by delay cells counted from each pin's slack

@@ -30,7 +30,7 @@ synthesizes and places this commit's RTL.
 | target | limit | measured | run |
 |---|---|---|---|
 | standard cells (synthesis) | about 51,000; size check at most 153,000 | 180,625 (187,198 at commit 7319bfa) | CI pipeline on a clean clone of commit 673d1ff |
-| cycles per full-level block | at most 32 | 35.55 | bench `workload`, this commit |
+| cycles per full-level block | at most 32 | 34.71 | bench `workload`, this commit |
 | vector propagation | at most 8 cycles | 8 | bench, every run |
 | SAD engines | 15 | 15 | bench `workload` |
 | bit-exact output | every run | bit-exact in every run; every top bench run but `workload` and 10 of 11 directed runs pass | bench, this commit |
@@ -70,11 +70,12 @@ full size.
 
 ## What is open
 
-* Throughput. The workload run measures 35.6 cycles per block. The engines
-  load operands in 89% of the cycles, against the 97% that 32 cycles need,
+* Throughput. The workload run measures 34.7 cycles per block. The engines
+  load operands in 90% of the cycles, against the 97% that 32 cycles need,
   because refinement rounds wait for their rows, above all at the half
   level. The half ring also holds the input in every quarter row
-  (`runs/workload_rate.rst`, `runs/workload_rate2.rst`).
+  (`runs/workload_rate.rst`, `runs/workload_rate2.rst`,
+  `runs/workload_rate3.rst`).
 * Area. 180,625 cells against about 51,000 planned (187,198 before the
   filter and warp area work, `runs/area_filter.rst`). The guided filter
   (38,538), the search window (39,265), the scheduler and the vector store
