@@ -14,7 +14,7 @@ notch, the level and filter macros in the arm and the notch left empty.
 
 **Status: not signed off.** The RTL is complete and its output is bit-exact
 to the reference model in every run. The sustained workload misses the block
-rate (35.6 cycles per block against 32), the cell count is far above the plan,
+rate (34.7 cycles per block against 32), the cell count is far above the plan,
 and setup misses at SS. The flow has stages through detailed routing, fill,
 GDS and the hand-off views. The second pass through them (netlist of commit
 7319bfa) reached detailed routing and was stopped there at 51 violations, so
