@@ -112,13 +112,13 @@ The workload run (34.71 against 32) and ``filter_rate`` (139.66 against 129) sti
 coverage item fails with them. The search sets the rate: the engines must load operands in about
 97% of the cycles. In the search unit bench on the 512-line case the engines load operands in
 91% of the steady state, 97 to 100% while a quarter row is searched and about 70% in the outer
-half phase, where a direction with both its rows queued and not yet in (an inner full job in one
-direction, an outer half job in the other) takes 3.9% of the cycles. A direction's next outer
+half phase. Cycles in which both directions have a job queued without its rows (an inner full job
+in one, an outer half job in the other) take 3.9% of the steady state. A direction's next outer
 half job can fetch its first rows only once the round ahead of it in the queue has started,
 because that round owns the first-row pair and the window queue, and its 20 or so words then
-take about 20 cycles at the half macro. The half results of one direction therefore follow about
-55 to 60 cycles apart for 24 engine-cycles of work (the half round and its two inner full
-children). A trial that let full children and outer jobs past an open half job (so the
+take about 20 cycles at the half macro. The outer half results of one direction therefore follow
+65 to 70 cycles apart (median) for 24 engine-cycles of work (the half round and its two inner
+full children). A trial that let full children and outer jobs past an open half job (so the
 propagation rose to 15 cycles) gave 34.12 on that case against 34.22, so the first-row pair and
 the queue, not the open half job alone, set the spacing. A second first-row pair and a third
 queue entry per direction, or one fetch for the rows of two neighbouring half blocks, which share
