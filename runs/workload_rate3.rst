@@ -110,8 +110,8 @@ Open
 
 The workload run (34.71 against 32) and ``filter_rate`` (139.66 against 129) still fail, and the
 coverage item fails with them. The search sets the rate: the engines must load operands in about
-97% of the cycles. In the search unit bench on the 512-line case the engines load operands in
-91% of the steady state, 97 to 100% while a quarter row is searched and about 70% in the outer
+97% of the cycles. In the search unit bench on the 512-line case, traced with the same probe, the
+engines load operands in 91% of the steady state, 97 to 100% while a quarter row is searched and about 70% in the outer
 half phase. Cycles in which both directions have a job queued without its rows (an inner full job
 in one, an outer half job in the other) take 3.9% of the steady state. A direction's next outer
 half job can fetch its first rows only once the round ahead of it in the queue has started,
