@@ -28,7 +28,7 @@ kept every unit boundary cycle for cycle:
   decoded a cycle earlier and leave flops;
 * select, filter and reset tree: see ``repair_rtl_paths.rst``.
 
-Each row below is ``7_repair.odb`` of the engineer's own build, read with the same script
+Each row below is ``7_repair.odb`` of a build of that netlist, read with the same script
 (placement parasitics, ideal clocks, 30 ps uncertainty, 5% derates). Placement varies by about
 60 ps on the window paths from run to run, so the rows compare causes, not small differences.
 
