@@ -79,6 +79,7 @@ module pixel_core_tb;
     logic [7:0]    vec_rd_conf;
     logic [9:0]    vec_rows_done;
     logic [9:0]    vec_hold;
+    logic [1:0]    filter_waiting;
 
     pixel_core dut (.*, .scan_enable(1'b0));
 
