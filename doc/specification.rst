@@ -448,7 +448,8 @@ computes the confidences of row ``b`` once the vectors of rows up to
 column order. It raises the count past ``b + 1`` when it starts on the
 confidences of row ``b``, and writes block ``bx`` of the row within
 ``8 + 2 bx`` cycles after that. The store answers a read of one block's
-``qx``, ``qy`` and ``conf`` one cycle after the request. The warp reads the
+``qx``, ``qy`` and ``conf`` two cycles after the request, since it registers
+the decoded request first. The warp reads the
 ``cm`` vectors of a row below the count. The filter reads the confidences of
 row ``b`` only after it has seen a count above ``b + 1``, or equal to
 ``H / 8``, for 8 cycles, and it reads one block every fourth cycle at most.

@@ -73,6 +73,7 @@ module bilinear_warp (
     reg          seq_done;
     reg  [4:0]   seq_slot;
     reg  [1:0]   ahead;
+    reg          answer_pending;
     reg          response;
     reg  [4:0]   response_block;
     reg          response_line_odd;
@@ -93,10 +94,12 @@ module bilinear_warp (
             seq_done <= 1'b0;
             seq_slot <= 5'd0;
             vector_request <= 1'b0;
+            answer_pending <= 1'b0;
             response <= 1'b0;
             ahead <= 2'd0;
         end else begin
-            response <= granted;
+            answer_pending <= granted;
+            response <= answer_pending;
             ahead <= ahead + {1'b0, issue} - {1'b0, take_block};
             if (issue) begin
                 vector_request <= 1'b1;

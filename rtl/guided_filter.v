@@ -774,18 +774,22 @@ module guided_filter (
     wire [63:0]  conf_queue;
     reg  [2:0]   conf_write;
     reg  [2:0]   conf_read;
+    reg          conf_asked;
     reg          conf_arrive;
     wire         conf_pop;
 
+    // the store answers two cycles after the request
     always @(posedge cclk) begin
         if (clear) begin
             vector_request <= 1'b0;
+            conf_asked <= 1'b0;
             conf_arrive <= 1'b0;
             conf_write <= 3'd0;
             conf_read <= 3'd0;
         end else begin
             vector_request <= take & (front_pair[1:0] == 2'd0);
-            conf_arrive <= vector_request;
+            conf_asked <= vector_request;
+            conf_arrive <= conf_asked;
             if (conf_arrive)
                 conf_write <= conf_write + 1'b1;
             if (conf_pop)

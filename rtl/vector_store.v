@@ -374,28 +374,39 @@ module vector_store #(
         last_e <= last_d;
     end
 
-    // warp and filter read port: one select per entry from the row and column together, because a
-    // column select shared by every row drove 100 gates behind the long address wires
+    // Warp and filter read port. The request comes from across the die, so it is registered here with
+    // its entry already decoded, and the entry is read in the next cycle.
     reg  [32*ROWS-1:0] entry_hot;
+    reg                read_valid;
     reg  [24:0]        read_entry;
     integer            m;
     integer            n;
+    integer            h;
+
+    always @(posedge clk) begin
+        if (rst)
+            read_valid <= 1'b0;
+        else
+            read_valid <= vec_rd_en;
+    end
+
+    always @(posedge clk) begin
+        for (m = 0; m < ROWS; m = m + 1)
+            for (n = 0; n < 32; n = n + 1)
+                entry_hot[32*m+n] <= (vec_rd_by[SLOT_BITS-1:0] == m) && (vec_rd_bx == n);
+    end
 
     always @* begin
         read_entry = 25'd0;
-        for (m = 0; m < ROWS; m = m + 1) begin
-            for (n = 0; n < 32; n = n + 1) begin
-                entry_hot[32*m+n] = (vec_rd_by[SLOT_BITS-1:0] == m) && (vec_rd_bx == n);
-                read_entry = read_entry | (full_rows[25*(32*m+n) +: 25] & {25{entry_hot[32*m+n]}});
-            end
-        end
+        for (h = 0; h < 32 * ROWS; h = h + 1)
+            read_entry = read_entry | (full_rows[25*h +: 25] & {25{entry_hot[h]}});
     end
 
     wire read_clk;
 
     clock_gate u_read_gate (
         .clk         (clk),
-        .enable      (vec_rd_en | rst),
+        .enable      (read_valid | rst),
         .test_enable (scan_enable),
         .gated_clk   (read_clk)
     );

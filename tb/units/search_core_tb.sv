@@ -298,8 +298,8 @@ module search_core_tb;
     always @(posedge clk) begin
         if (dut.u_store.full_write && $test$plusargs("trace_store"))
             $display("store write bx %0d by %0d entry %h", dut.u_store.full_bx, dut.u_store.full_by, dut.u_store.full_entry);
-        if (vec_rd_en && $test$plusargs("trace_store"))
-            $display("store read bx %0d by %0d entry %h", vec_rd_bx, vec_rd_by, dut.u_store.read_entry);
+        if (dut.u_store.read_valid && $test$plusargs("trace_store"))
+            $display("store read entry %h", dut.u_store.read_entry);
     end
 
     always @(posedge clk) begin

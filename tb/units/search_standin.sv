@@ -211,21 +211,28 @@ module search_standin (
         end
     end
 
-    // vector reads
+    // vector reads, answered two cycles after the request as the store does
+    logic        read_valid = 1'b0;
+    logic [4:0]  read_bx;
+    logic [9:0]  read_by;
+
     always @(posedge clk) begin
-        if (vec_rd_en) begin
-            if (int'(vec_rd_by) >= int'(vec_rows_done) || vec_rd_by < vec_hold) begin
-                $display("ERROR vector read of row %0d outside rows %0d..%0d", vec_rd_by, vec_hold, vec_rows_done);
-                errors++;
-            end
-            vec_rd_qx <= 10'(vector_qx[first_block + 32*vec_rd_by + vec_rd_bx]);
-            vec_rd_qy <= 7'(vector_qy[first_block + 32*vec_rd_by + vec_rd_bx]);
+        read_valid <= vec_rd_en;
+        read_bx <= vec_rd_bx;
+        read_by <= vec_rd_by;
+        if (vec_rd_en && (int'(vec_rd_by) >= int'(vec_rows_done) || vec_rd_by < vec_hold)) begin
+            $display("ERROR vector read of row %0d outside rows %0d..%0d", vec_rd_by, vec_hold, vec_rows_done);
+            errors++;
+        end
+        if (read_valid) begin
+            vec_rd_qx <= 10'(vector_qx[first_block + 32*read_by + read_bx]);
+            vec_rd_qy <= 7'(vector_qy[first_block + 32*read_by + read_bx]);
             // a confidence reads inverted until 8 + 2 bx cycles after the count made it final, so that an early
             // filter read shows
-            if (conf_final_at[vec_rd_by] >= 0 && standin_cycle >= conf_final_at[vec_rd_by] + 8 + 2 * vec_rd_bx)
-                vec_rd_conf <= 8'(vector_conf[first_block + 32*vec_rd_by + vec_rd_bx]);
+            if (conf_final_at[read_by] >= 0 && standin_cycle >= conf_final_at[read_by] + 8 + 2 * read_bx)
+                vec_rd_conf <= 8'(vector_conf[first_block + 32*read_by + read_bx]);
             else
-                vec_rd_conf <= ~8'(vector_conf[first_block + 32*vec_rd_by + vec_rd_bx]);
+                vec_rd_conf <= ~8'(vector_conf[first_block + 32*read_by + read_bx]);
         end
     end
 
