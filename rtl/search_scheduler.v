@@ -253,6 +253,16 @@ module search_scheduler #(
     wire half_all = half_done == half_height;
     wire quarter_all = quarter_done == quarter_height;
 
+    // The same test against the counts as they arrive, one compare per image and no minimum in between,
+    // for the pointer starts. A count never passes the stripe height.
+    function lines_in;
+        input [12:0] mono;
+        input [12:0] color;
+        input [12:0] height;
+        input [12:0] need;
+        lines_in = (mono >= need || mono == height) && (color >= need || color == height);
+    endfunction
+
     // finished block rows per level, from the results
     reg  [9:0]   full_low_q;
     reg  [8:0]   half_low_q;
@@ -352,28 +362,34 @@ module search_scheduler #(
     // waits for the half lines of its inner children, and an inner half round for the full lines of its own
     // inner children
     wire        quarter_row_above = &quarter_row_q;
-    wire [12:0] quarter_need = {{2{quarter_row_above}}, quarter_row_q, 3'd0} + 13'd10;
-    wire        quarter_lines_ready = quarter_all || {2'd0, quarter_done} >= quarter_need;
+
+    // line needs of the pointers, registered with them
+    reg  [12:0] quarter_need;
+    reg  [12:0] half_need;
+    reg  [12:0] half_full_need;
+    reg  [12:0] full_need;
+
+    wire        quarter_lines_ready = lines_in({2'd0, quarter_lines_mono}, {2'd0, quarter_lines_color},
+                                               {2'd0, quarter_height}, quarter_need);
     wire        quarter_slot_free = quarter_row_above || (quarter_row_q == 8'd0) || (half_row_q >= half_rows)
                                     || (half_row_q > {quarter_row_q, 1'b0} - 9'd2);
     wire        quarter_pending = active_q && (quarter_row_above || quarter_row_q < quarter_rows);
 
-    wire [12:0] half_need = (half_row_q == 9'd0) ? 13'd9 : {1'd0, half_row_q, 3'd0} + 13'd13;
-    wire [12:0] half_full_need = {half_row_q, 4'd0} + 13'd27;
     wire        half_parent_done = (half_row_q == 9'd0) ? !quarter_above_open_q
                                                         : (quarter_low_q > half_row_q[8:1] - 8'd1);
     wire        half_slot_free = (half_row_q < 9'd2) || (full_row_q >= full_rows)
                                  || (full_row_q > {half_row_q, 1'b0} - 10'd2);
     wire        half_pending = active_q && half_row_q < half_rows;
-    wire        half_ready = half_pending && (half_all || {1'd0, half_done} >= half_need)
-                             && (full_all || full_done >= half_full_need) && half_parent_done && half_slot_free;
+    wire        half_ready = half_pending && half_parent_done && half_slot_free
+                             && lines_in({1'd0, half_lines_mono}, {1'd0, half_lines_color}, {1'd0, half_height}, half_need)
+                             && lines_in(full_lines_mono, full_lines_color, full_height, half_full_need);
 
-    wire [12:0] full_need = (full_row_q == 10'd0) ? 13'd9 : {full_row_q, 3'd0} + 13'd19;
     wire        full_parent_done = (full_row_q == 10'd0) ? !half_above_open_q
                                                          : (half_low_q > full_row_q[9:1] - 9'd1);
     wire        full_room = full_row_q < store_limit;
     wire        full_pending = active_q && full_row_q < full_rows;
-    wire        full_ready = full_pending && (full_all || full_done >= full_need) && full_parent_done && full_room;
+    wire        full_ready = full_pending && full_parent_done && full_room
+                             && lines_in(full_lines_mono, full_lines_color, full_height, full_need);
 
     // job queues, one per direction, shared by half and full jobs in the order of their rounds
     reg  [1:0]   queue_count_q [0:1];
@@ -695,11 +711,16 @@ module search_scheduler #(
             quarter_row_slot_q <= 5'd0;
             half_row_slot_q <= 5'd0;
             full_row_slot_q <= 5'd0;
+            quarter_need <= 13'd2;
+            half_need <= 13'd9;
+            half_full_need <= 13'd27;
+            full_need <= 13'd9;
         end else begin
             if (quarter_start) begin
                 quarter_col_q <= quarter_col_q + 3'd1;
                 if (quarter_col_q == 3'd7) begin
                     quarter_row_q <= quarter_row_q + 8'd1;
+                    quarter_need <= {{2{quarter_row_q == 8'hFE}}, quarter_row_q + 8'd1, 3'd0} + 13'd10;
                     if (quarter_row_above)
                         quarter_row_slot_q <= 5'd8;
                     else
@@ -711,6 +732,8 @@ module search_scheduler #(
                 half_col_q <= half_col_q + 4'd1;
                 if (half_col_q == 4'd15) begin
                     half_row_q <= half_row_q + 9'd2;
+                    half_need <= {1'd0, half_row_q + 9'd2, 3'd0} + 13'd13;
+                    half_full_need <= {half_row_q + 9'd2, 4'd0} + 13'd27;
                     half_row_slot_q <= (half_row_slot_q >= 5'd9) ? half_row_slot_q - 5'd9 : half_row_slot_q + 5'd16;
                 end
             end
@@ -718,6 +741,7 @@ module search_scheduler #(
                 full_col_q <= full_col_q + 5'd1;
                 if (full_col_q == 5'd31) begin
                     full_row_q <= full_row_q + 10'd2;
+                    full_need <= {full_row_q + 10'd2, 3'd0} + 13'd19;
                     full_row_slot_q <= (full_row_slot_q >= 5'd16) ? full_row_slot_q - 5'd16 : full_row_slot_q + 5'd8;
                 end
             end
