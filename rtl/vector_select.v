@@ -531,12 +531,15 @@ module vector_select (
         base_qy_c <= {vector_y, 2'b00};
     end
 
-    // one log2 converter takes |num_x|, den_x, |num_y| and den_y in four cycles; the x offset leaves the
-    // step stage six cycles after the neighbours, the y offset two cycles later
+    // One log2 converter takes den_x, |num_x|, den_y and |num_y| in four cycles; the x offset leaves the
+    // step stage six cycles after the neighbours, the y offset two cycles later. Each denominator goes
+    // first, so that the magnitude of its numerator can be registered in the meantime and no negation
+    // sits in front of the converter.
     reg  [7:0]  track;
+    reg  [17:0] magnitude_q;
     reg  [17:0] log_input;
     wire [16:0] log_value;
-    reg  [16:0] log_numerator_q;
+    reg  [16:0] log_denominator_q;
     reg  [17:0] difference_q;
     wire [1:0]  step;
 
@@ -547,15 +550,20 @@ module vector_select (
             track <= {track[6:0], full_c};
     end
 
+    always @(posedge clk) begin
+        if (full_c)
+            magnitude_q <= num_x_q[18] ? 18'd0 - num_x_q[17:0] : num_x_q[17:0];
+        else
+            magnitude_q <= num_y_q[18] ? 18'd0 - num_y_q[17:0] : num_y_q[17:0];
+    end
+
     always @* begin
         if (full_c)
-            log_input = num_x_q[18] ? 18'd0 - num_x_q[17:0] : num_x_q[17:0];
-        else if (track[0])
             log_input = den_x_q[17:0];
         else if (track[1])
-            log_input = num_y_q[18] ? 18'd0 - num_y_q[17:0] : num_y_q[17:0];
-        else
             log_input = den_y_q[17:0];
+        else
+            log_input = magnitude_q;
     end
 
     log2_converter #(.WIDTH(18), .INT_BITS(5)) u_log (
@@ -566,10 +574,10 @@ module vector_select (
     );
 
     always @(posedge clk)
-        log_numerator_q <= log_value;
+        log_denominator_q <= log_value;
 
     always @(posedge clk)
-        difference_q <= {1'b0, log_numerator_q} - {1'b0, log_value} + 18'd4096;
+        difference_q <= {1'b0, log_value} - {1'b0, log_denominator_q} + 18'd4096;
 
     vector_step u_step (
         .clk      (clk),
