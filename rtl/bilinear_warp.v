@@ -490,9 +490,16 @@ module bilinear_warp (
             wire         extract_high = arrive_2[m] & arrive_high_2[m];
             wire         extract = extract_high | head_extract;
             wire [1:0]   extract_slot = extract_high ? arrive_slot_2[m*2 +: 2] : queue_slot[head];
-            // the word offset travels with the queue entry and the read, so that the shifter selects
-            // come from registers without a slot lookup
-            wire [7:0]   extract_offset = extract_high ? arrive_offset_2[m*8 +: 8] : queue_offset[head];
+            // The word offset travels with the queue entry and the read. It is taken a cycle ahead, from the
+            // read then in its first stage or the entry that will head the queue, so that the shifter
+            // selects leave a register.
+            wire [1:0]   head_after = pop ? head + 2'd1 : head;
+            wire         head_written = b_move & used & ((head_after == tail) | (fill & (head_after == tail + 2'd1)));
+            reg  [7:0]   extract_offset;
+
+            always @(posedge wclk)
+                extract_offset <= (arrive_1[m] & arrive_high_1[m]) ? arrive_offset_1[m*8 +: 8]
+                                  : head_written ? b_offset : queue_offset[head_after];
             wire [511:0] window = {read_data[m*256 +: 256], cache[m*256 +: 256]};
             wire [345:0] shift_128 = extract_offset[7] ? window[473:128] : window[345:0];
             wire [217:0] shift_64 = extract_offset[6] ? shift_128[281:64] : shift_128[217:0];
