@@ -76,6 +76,8 @@ sign-off holds off in the functional mode. The records of the runs that decided 
 * ``slice_pitch.rst``: slice columns 5.40 um apart remove the placed design's global route overflow
 * ``coverage_first.rst``: coverage of both benches, 97.65% to 98.51% of branches, and the mutant
   check still stopped by the command's netlist
+* ``timing_grt.rst``: store read, scheduler starts, select and warp paths from the global route of
+  673d1ff, timed per unit with an ideal clock
 
 ``floorplan.png`` shows the slice stage of the fourth netlist, with the slice columns beside the
 two walls, and ``placement.png`` its legalized placement.
