@@ -394,8 +394,17 @@ module bilinear_warp (
             wire         load_request = head_read & (~read_request[m] | grant);
             wire         pop = load_request | head_extract;
             wire [1:0]   tail = queue_tail;
+            wire         queue_clk;
 
-            always @(posedge wclk) begin
+            // each macro's queue and read registers have their own gate on the stripe's enable
+            clock_gate u_queue_gate (
+                .clk         (clk),
+                .enable      (warp_enable),
+                .test_enable (scan_enable),
+                .gated_clk   (queue_clk)
+            );
+
+            always @(posedge queue_clk) begin
                 if (clear) begin
                     queue_count <= 3'd0;
                     queue_head <= 2'd0;
@@ -412,7 +421,7 @@ module bilinear_warp (
                 end
             end
 
-            always @(posedge wclk) begin
+            always @(posedge queue_clk) begin
                 if (b_move & used) begin
                     predicted_tag <= high ? low_addr + 8'd1 : low_addr;
                     if (fill) begin
@@ -434,7 +443,7 @@ module bilinear_warp (
             end
 
             // one read in the request register at a time, granted in order
-            always @(posedge wclk) begin
+            always @(posedge queue_clk) begin
                 if (clear)
                     read_request[m] <= 1'b0;
                 else if (load_request)
@@ -443,7 +452,7 @@ module bilinear_warp (
                     read_request[m] <= 1'b0;
             end
 
-            always @(posedge wclk) begin
+            always @(posedge queue_clk) begin
                 if (load_request) begin
                     request_addr[m*8 +: 8] <= queue_addr[head];
                     pending_high <= (head_kind == 2'd1);
@@ -452,7 +461,7 @@ module bilinear_warp (
                 end
             end
 
-            always @(posedge wclk) begin
+            always @(posedge queue_clk) begin
                 if (clear) begin
                     arrive_1[m] <= 1'b0;
                     arrive_2[m] <= 1'b0;
@@ -462,7 +471,7 @@ module bilinear_warp (
                 end
             end
 
-            always @(posedge wclk) begin
+            always @(posedge queue_clk) begin
                 arrive_high_1[m] <= pending_high;
                 arrive_high_2[m] <= arrive_high_1[m];
                 arrive_slot_1[m*2 +: 2] <= pending_slot;
@@ -517,7 +526,7 @@ module bilinear_warp (
                 assign span_bits[(n*2 + m)*90 +: 90] = value;
             end
 
-            always @(posedge wclk) begin
+            always @(posedge queue_clk) begin
                 if (clear)
                     ready <= {SLOTS{1'b0}};
                 else

@@ -36,10 +36,15 @@ module guided_filter (
     output wire [9:0]    vector_hold
 );
 
-    // clocks: cclk runs through the stripe and pclk steps the arithmetic, so
-    // a stall freezes it without hold multiplexers
+    // clocks: cclk runs through the stripe and the pipeline clocks step the
+    // arithmetic, so a stall freezes it without hold multiplexers
     wire         cclk;
-    wire         pclk;
+    wire         window_clk;
+    wire         column_clk;
+    wire         right_clk;
+    wire         centre_clk;
+    wire         left_clk;
+    wire         box_clk;
     reg          running;
     wire         finished;
     wire         advance;
@@ -61,11 +66,51 @@ module guided_filter (
         .gated_clk   (cclk)
     );
 
-    clock_gate u_pipe_gate (
+    // the pipeline is split over one gate per stage group and four per lane,
+    // all on the same enable, so that each gate has a shallow tree among its
+    // own registers
+    wire         pipe_enable = advance | stripe_start | rst;
+
+    clock_gate u_window_gate (
         .clk         (clk),
-        .enable      (advance | stripe_start | rst),
+        .enable      (pipe_enable),
         .test_enable (scan_enable),
-        .gated_clk   (pclk)
+        .gated_clk   (window_clk)
+    );
+
+    clock_gate u_column_gate (
+        .clk         (clk),
+        .enable      (pipe_enable),
+        .test_enable (scan_enable),
+        .gated_clk   (column_clk)
+    );
+
+    clock_gate u_right_gate (
+        .clk         (clk),
+        .enable      (pipe_enable),
+        .test_enable (scan_enable),
+        .gated_clk   (right_clk)
+    );
+
+    clock_gate u_centre_gate (
+        .clk         (clk),
+        .enable      (pipe_enable),
+        .test_enable (scan_enable),
+        .gated_clk   (centre_clk)
+    );
+
+    clock_gate u_left_gate (
+        .clk         (clk),
+        .enable      (pipe_enable),
+        .test_enable (scan_enable),
+        .gated_clk   (left_clk)
+    );
+
+    clock_gate u_box_gate (
+        .clk         (clk),
+        .enable      (pipe_enable),
+        .test_enable (scan_enable),
+        .gated_clk   (box_clk)
     );
 
     wire         clear = rst | stripe_start;
@@ -619,6 +664,7 @@ module guided_filter (
     // two pixels of each stream's row per step
     reg  [12:0]  front_row;
     reg  [6:0]   front_pair;
+    reg          front_start;
     wire [99:0]  color_raw;
     wire [99:0]  guide_raw;
 
@@ -661,19 +707,22 @@ module guided_filter (
     wire         color_ready = ~color_switch | (&(color_next_valid | front_idle));
     wire         guide_ready = ~guide_switch | ((&(guide_next_valid | front_idle[3:0])) &
                                                (guide_direct_valid | front_idle[4]));
-    wire         front_ready = ~front_done & color_ready & guide_ready & ((front_pair != 7'd0) | conf_ready);
+    wire         front_ready = ~front_done & color_ready & guide_ready & (~front_start | conf_ready);
 
     // a line start that is not ready lets bubbles through, a stall inside a
-    // line freezes the pipeline so that its columns stay adjacent
-    assign advance = running & out_room & (front_ready | (front_pair == 7'd0));
+    // line freezes the pipeline so that its columns stay adjacent. The line
+    // start is a flag of its own to keep the pair compare off the gate enables.
+    assign advance = running & out_room & (front_ready | front_start);
     assign take = advance & front_ready;
 
     always @(posedge cclk) begin
         if (clear) begin
             front_row <= 13'd0;
             front_pair <= 7'd0;
+            front_start <= 1'b1;
         end else if (take) begin
             front_pair <= front_pair + 1'b1;
+            front_start <= (front_pair == 7'd127);
             if (front_pair == 7'd127)
                 front_row <= front_row + 1'b1;
         end
@@ -830,14 +879,14 @@ module guided_filter (
     reg  [99:0]  s0_guide;
     reg  [99:0]  s0_color;
 
-    always @(posedge pclk) begin
+    always @(posedge window_clk) begin
         if (clear)
             s0_valid <= 1'b0;
         else
             s0_valid <= take;
     end
 
-    always @(posedge pclk) begin
+    always @(posedge window_clk) begin
         s0_pair <= front_pair;
         s0_guide <= window_rows(guide_raw, front_odd, front_copy, front_first, front_last);
         s0_color <= window_rows(color_raw, front_odd, front_copy, front_first, front_last);
@@ -920,34 +969,51 @@ module guided_filter (
     wire [143:0] n_column = ~n_column_n;
     wire [143:0] l_column = ~l_column_n;
 
-    always @(posedge pclk) begin
-        if (clear) begin
+    always @(posedge column_clk) begin
+        if (clear)
             c_valid <= 1'b0;
-            n_valid <= 1'b0;
-            m_valid <= 1'b0;
-        end else begin
+        else
             c_valid <= s0_valid;
+    end
+
+    always @(posedge right_clk) begin
+        if (clear)
+            n_valid <= 1'b0;
+        else
             n_valid <= c_valid;
+    end
+
+    always @(posedge centre_clk) begin
+        if (clear)
+            m_valid <= 1'b0;
+        else
             m_valid <= n_valid;
-        end
     end
 
     // plain delay stages alternate in polarity, because the library's flip-flop has only an inverted
     // output and a stage that copied the one before would cost an inverter per bit
-    always @(posedge pclk) begin
+    always @(posedge column_clk) begin
         c_pair <= s0_pair;
         c_narrow <= column_narrow;
         c_wide <= column_wide;
+    end
+
+    always @(posedge right_clk) begin
         c_center_n <= ~{s0_color[59:40], s0_guide[59:40]};
         n_pair <= c_pair;
         n_column_n <= ~{c_wide[160:138] + c_wide[183:161], c_wide[114:92] + c_wide[137:115], c_narrow[51:26],
                         c_wide[68:46] + c_wide[91:69], c_wide[22:0] + c_wide[45:23], c_narrow[25:0]};
         n_center <= ~c_center_n;
+    end
+
+    always @(posedge centre_clk) begin
         m_pair <= n_pair;
         m_column <= ~n_column_n;
         m_center_n <= ~n_center;
-        l_column_n <= ~m_column;
     end
+
+    always @(posedge left_clk)
+        l_column_n <= ~m_column;
 
     // edge flags, one copy per outer column and field, so that none drives more
     // than 26 selects. The blocks are kept because synthesis merges equal
@@ -960,10 +1026,10 @@ module guided_filter (
             reg first_q;
             reg last_q;
 
-            (* keep *) always @(posedge pclk)
+            (* keep *) always @(posedge centre_clk)
                 first_q <= (n_pair == 7'd0);
 
-            (* keep *) always @(posedge pclk)
+            (* keep *) always @(posedge centre_clk)
                 last_q <= (n_pair == 7'd127);
 
             assign m_first[k] = first_q;
@@ -1016,18 +1082,20 @@ module guided_filter (
     reg  [159:0] b_box;
     reg  [39:0]  b_center;
 
-    always @(posedge pclk) begin
+    always @(posedge left_clk) begin
         if (clear)
             b_valid <= 1'b0;
         else
             b_valid <= m_valid;
     end
 
-    always @(posedge pclk) begin
+    always @(posedge left_clk) begin
         b_pair <= m_pair;
-        b_box <= box;
         b_center <= ~m_center_n;
     end
+
+    always @(posedge box_clk)
+        b_box <= box;
 
     // gain, estimate and confidence blend, one lane per pixel
     localparam DEPTH = 11;
@@ -1035,14 +1103,14 @@ module guided_filter (
     reg  [DEPTH-1:0]   lane_valid;
     reg  [DEPTH-2:0]   lane_block_end;
 
-    always @(posedge pclk) begin
+    always @(posedge box_clk) begin
         if (clear)
             lane_valid <= {DEPTH{1'b0}};
         else
             lane_valid <= {lane_valid[DEPTH-2:0], b_valid};
     end
 
-    always @(posedge pclk)
+    always @(posedge box_clk)
         lane_block_end <= {lane_block_end[DEPTH-3:0], b_pair[1:0] == 2'd3};
 
     // the block's confidence joins its last pair on the way into the blend
@@ -1060,6 +1128,38 @@ module guided_filter (
             wire [24:0]  box_cross = b_box[k*80 + 55 +: 25];
             wire [9:0]   center = b_center[k*10 +: 10];
             wire [9:0]   pixel = b_center[20 + k*10 +: 10];
+            wire         moment_clk;
+            wire         log_clk;
+            wire         gain_clk;
+            wire         blend_clk;
+
+            clock_gate u_moment_gate (
+                .clk         (clk),
+                .enable      (pipe_enable),
+                .test_enable (scan_enable),
+                .gated_clk   (moment_clk)
+            );
+
+            clock_gate u_log_gate (
+                .clk         (clk),
+                .enable      (pipe_enable),
+                .test_enable (scan_enable),
+                .gated_clk   (log_clk)
+            );
+
+            clock_gate u_gain_gate (
+                .clk         (clk),
+                .enable      (pipe_enable),
+                .test_enable (scan_enable),
+                .gated_clk   (gain_clk)
+            );
+
+            clock_gate u_blend_gate (
+                .clk         (clk),
+                .enable      (pipe_enable),
+                .test_enable (scan_enable),
+                .gated_clk   (blend_clk)
+            );
 
             // cov - 1 = 25 SIp - SI Sp - 1 in 29 bits (|cov| < 2^28). SI Sp is
             // taken in radix-4 Booth digits of Sp, each row carrying the sign of
@@ -1134,7 +1234,7 @@ module guided_filter (
             reg  [14:0]  l2_color_n;
             reg  [9:0]   l2_pixel_n;
 
-            always @(posedge pclk) begin
+            always @(posedge moment_clk) begin
                 l2_cov_sum <= cov_reduced[28:0];
                 l2_cov_carry <= cov_reduced[68:40];
                 l2_var_sum <= var_reduced[27:0];
@@ -1155,7 +1255,7 @@ module guided_filter (
             reg  [14:0]  l3_color;
             reg  [9:0]   l3_pixel;
 
-            always @(posedge pclk) begin
+            always @(posedge moment_clk) begin
                 l3_cov <= cov_up[28] ? cov_down[27:0] : cov_up[27:0];
                 l3_negative <= cov_up[28];
                 l3_var <= l2_var_sum + l2_var_carry;
@@ -1173,7 +1273,7 @@ module guided_filter (
                 .WIDTH    (28),
                 .INT_BITS (5)
             ) u_log_cov (
-                .clk      (pclk),
+                .clk      (log_clk),
                 .in_value (l3_cov),
                 .out_log  (log_cov),
                 .out_zero (cov_zero)
@@ -1183,7 +1283,7 @@ module guided_filter (
                 .WIDTH    (28),
                 .INT_BITS (5)
             ) u_log_var (
-                .clk      (pclk),
+                .clk      (log_clk),
                 .in_value (l3_var),
                 .out_log  (log_var),
                 .out_zero (var_zero)
@@ -1198,7 +1298,7 @@ module guided_filter (
             reg  [14:0]  l5_color;
             reg  [9:0]   l5_pixel;
 
-            always @(posedge pclk) begin
+            always @(posedge log_clk) begin
                 l4_detail <= ~l3_detail_n;
                 l4_negative <= l3_negative;
                 l4_color_n <= ~l3_color;
@@ -1218,7 +1318,7 @@ module guided_filter (
             reg  [14:0]  l6_color_n;
             reg  [9:0]   l6_pixel_n;
 
-            always @(posedge pclk) begin
+            always @(posedge log_clk) begin
                 l6_zero <= cov_zero | var_zero;
                 l6_detail <= ~l5_detail_n;
                 l6_negative <= l5_negative;
@@ -1233,7 +1333,7 @@ module guided_filter (
                 .Q         (8),
                 .OUT_WIDTH (10)
             ) u_gain (
-                .clk       (pclk),
+                .clk       (gain_clk),
                 .in_log    (log_ratio),
                 .out_value (gain)
             );
@@ -1249,7 +1349,7 @@ module guided_filter (
             reg  [14:0]  l8_color_n;
             reg  [9:0]   l8_pixel_n;
 
-            always @(posedge pclk) begin
+            always @(posedge gain_clk) begin
                 l7_zero <= l6_zero;
                 l7_negative <= l6_negative;
                 l7_detail_n <= ~l6_detail;
@@ -1290,7 +1390,7 @@ module guided_filter (
             reg  [26:0]  l9_sum;
             reg  [9:0]   l9_pixel_n;
 
-            always @(posedge pclk) begin
+            always @(posedge blend_clk) begin
                 l9_partial_sum <= estimate_reduced[26:0];
                 l9_partial_carry <= estimate_reduced[66:40];
                 l9_partial_pixel <= ~l8_pixel_n;
@@ -1312,7 +1412,7 @@ module guided_filter (
             reg  [9:0]   l10_estimate;
             reg  [9:0]   l10_pixel;
 
-            always @(posedge pclk) begin
+            always @(posedge blend_clk) begin
                 l10_negative <= l9_sum[26];
                 l10_over <= scaled[35] | (l9_sum[25:23] != 3'd0);
                 l10_estimate <= scaled[34:25];
@@ -1326,7 +1426,7 @@ module guided_filter (
             reg  [7:0]   l11_conf;
             reg  [9:0]   l11_pixel_n;
 
-            always @(posedge pclk) begin
+            always @(posedge blend_clk) begin
                 l11_difference <= difference;
                 l11_conf <= conf;
                 l11_pixel_n <= ~l10_pixel;
@@ -1364,14 +1464,14 @@ module guided_filter (
             out_valid <= advance & lane_valid[DEPTH-1];
     end
 
-    always @(posedge pclk)
+    always @(posedge box_clk)
         out_pixels <= lane_out;
 
     // the stripe is finished when its last pair has left
     reg  [12:0]  out_line;
     reg  [6:0]   out_pair;
 
-    always @(posedge pclk) begin
+    always @(posedge box_clk) begin
         if (clear) begin
             out_line <= 13'd0;
             out_pair <= 7'd0;

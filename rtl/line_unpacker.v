@@ -17,7 +17,7 @@ module line_unpacker #(
 );
 
     // lanes step through the same word boundaries, so one position serves them all
-    reg  [LANES*WORD-1:0] current;
+    wire [LANES*WORD-1:0] current;
     reg  [2:0]        offset;
     reg  [POS-1:0]    left;
 
@@ -72,27 +72,37 @@ module line_unpacker #(
         end
     end
 
-    wire              step_clk;
+    // one gate per lane keeps each gate among its own word registers. The
+    // position registers go with lane 0.
+    wire [LANES-1:0]  step_clk;
 
-    clock_gate u_step_gate (
-        .clk         (clk),
-        .enable      (advance | clear | rst),
-        .test_enable (scan_enable),
-        .gated_clk   (step_clk)
-    );
+    genvar g;
 
-    // the word in use shifts down one step per advance, so its field stays at
-    // the offset of the first whole step in that word
-    always @(posedge step_clk) begin
-        for (n = 0; n < LANES; n = n + 1) begin
-            if (switch)
-                current[n*WORD +: WORD] <= next_word[n*WORD +: WORD];
-            else
-                current[n*WORD +: WORD] <= current[n*WORD +: WORD] >> STEP;
+    generate
+        for (g = 0; g < LANES; g = g + 1) begin : g_lane
+            clock_gate u_step_gate (
+                .clk         (clk),
+                .enable      (advance | clear | rst),
+                .test_enable (scan_enable),
+                .gated_clk   (step_clk[g])
+            );
+
+            reg  [WORD-1:0] word_q;
+
+            // the word in use shifts down one step per advance, so its field stays at
+            // the offset of the first whole step in that word
+            always @(posedge step_clk[g]) begin
+                if (switch)
+                    word_q <= next_word[g*WORD +: WORD];
+                else
+                    word_q <= word_q >> STEP;
+            end
+
+            assign current[g*WORD +: WORD] = word_q;
         end
-    end
+    endgenerate
 
-    always @(posedge step_clk) begin
+    always @(posedge step_clk[0]) begin
         if (rst | clear) begin
             offset <= 3'd5;
             left <= {POS{1'b0}};
