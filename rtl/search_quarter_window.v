@@ -107,36 +107,52 @@ module search_quarter_window (
     // a bank that rotates without a word (the last round) takes an entry it never reads again
     wire [163:0]  entry = {next, fresh, head[99:30]};
 
+    // one gate per window row and one per pair of reference rows, all on the bank's rotate, so that no
+    // gate drives more than 164 registers
     generate
         for (b = 0; b < 2; b = b + 1) begin : bank
-            wire          row_clk;
-            wire          ref_clk;
-            reg  [1967:0] row_q;
-            reg  [639:0]  ref_q;
-            wire [79:0]   ref_in = ref_load[b] ? ref_row : ref_q[79:0];
+            wire [1967:0] row_all;
+            wire [639:0]  ref_all;
+            wire [1967:0] row_next = {entry, row_all[1967:164]};
+            wire [79:0]   ref_in = ref_load[b] ? ref_row : ref_all[79:0];
+            wire [639:0]  ref_next = {ref_in, ref_all[639:80]};
 
-            clock_gate u_row_gate (
-                .clk         (clk),
-                .enable      (rotate[b] | rst),
-                .test_enable (scan_enable),
-                .gated_clk   (row_clk)
-            );
+            assign bank_rows[b] = row_all;
+            assign bank_refs[b] = ref_all;
 
-            always @(posedge row_clk)
-                row_q <= {entry, row_q[1967:164]};
+            for (i = 0; i < 12; i = i + 1) begin : row
+                wire          row_clk;
+                reg  [163:0]  row_q;
 
-            clock_gate u_ref_gate (
-                .clk         (clk),
-                .enable      (ref_rotate[b] | rst),
-                .test_enable (scan_enable),
-                .gated_clk   (ref_clk)
-            );
+                clock_gate u_gate (
+                    .clk         (clk),
+                    .enable      (rotate[b] | rst),
+                    .test_enable (scan_enable),
+                    .gated_clk   (row_clk)
+                );
 
-            always @(posedge ref_clk)
-                ref_q <= {ref_in, ref_q[639:80]};
+                always @(posedge row_clk)
+                    row_q <= row_next[164*i +: 164];
 
-            assign bank_rows[b] = row_q;
-            assign bank_refs[b] = ref_q;
+                assign row_all[164*i +: 164] = row_q;
+            end
+
+            for (i = 0; i < 4; i = i + 1) begin : reference
+                wire          ref_clk;
+                reg  [159:0]  ref_q;
+
+                clock_gate u_gate (
+                    .clk         (clk),
+                    .enable      (ref_rotate[b] | rst),
+                    .test_enable (scan_enable),
+                    .gated_clk   (ref_clk)
+                );
+
+                always @(posedge ref_clk)
+                    ref_q <= ref_next[160*i +: 160];
+
+                assign ref_all[160*i +: 160] = ref_q;
+            end
         end
     endgenerate
 

@@ -210,36 +210,48 @@ module search_window #(
             ref_in = ref_in | ({80{group_ref_ring[s]}} & ref_rows[80*s +: 80]);
     end
 
-    wire group_clk;
-
-    clock_gate u_group_gate (
-        .clk         (clk),
-        .enable      (group_load | rst),
-        .test_enable (scan_enable),
-        .gated_clk   (group_clk)
-    );
+    // one gate per broadcast row and one for the reference row, all on group_load, because the rows sit
+    // in different slice columns
+    wire group_enable = group_load | rst;
+    wire ref_clk;
 
     generate
         for (k = 0; k < 5; k = k + 1) begin : group
+            wire row_clk;
+
+            clock_gate u_row_gate (
+                .clk         (clk),
+                .enable      (group_enable),
+                .test_enable (scan_enable),
+                .gated_clk   (row_clk)
+            );
+
             if (k < 3) begin : wide
                 reg  [119:0] group_row_q;
-                always @(posedge group_clk)
+                always @(posedge row_clk)
                     group_row_q <= group_in[k];
                 assign group_rows[120*k +: 120] = group_row_q;
             end else begin : narrow
                 reg  [99:0] group_row_q;
-                always @(posedge group_clk)
+                always @(posedge row_clk)
                     group_row_q <= group_in[k][99:0];
                 assign group_rows[360+100*(k-3) +: 100] = group_row_q;
             end
         end
     endgenerate
 
+    clock_gate u_ref_gate (
+        .clk         (clk),
+        .enable      (group_enable),
+        .test_enable (scan_enable),
+        .gated_clk   (ref_clk)
+    );
+
     reg  [79:0]  group_ref_q;
     reg          quarter_mode_q;
     reg          refine_mode_q;
 
-    always @(posedge group_clk) begin
+    always @(posedge ref_clk) begin
         group_ref_q <= ref_in;
         quarter_mode_q <= group_quarter[0] | group_quarter[1];
         refine_mode_q <= !(group_quarter[0] | group_quarter[1]);
@@ -249,9 +261,7 @@ module search_window #(
 
     // the engines hold their own copies of the mode registers, so the mode outputs carry the value that
     // the registers take at the next edge
-    wire mode_load = group_load | rst;
-
-    assign quarter_mode = mode_load ? (group_quarter[0] | group_quarter[1]) : quarter_mode_q;
-    assign refine_mode = mode_load ? !(group_quarter[0] | group_quarter[1]) : refine_mode_q;
+    assign quarter_mode = group_enable ? (group_quarter[0] | group_quarter[1]) : quarter_mode_q;
+    assign refine_mode = group_enable ? !(group_quarter[0] | group_quarter[1]) : refine_mode_q;
 
 endmodule
