@@ -521,6 +521,28 @@ doubly gated branch with delay buffers. The line packer takes a second,
 ungated clock for its gates and the enable of its own clock's gate (1
 where that clock is not gated).
 
+A gate drives at most about 256 registers. A larger group on one enable is
+split into several gates with that enable, each over a group of registers
+that is placed together, so that each gate sits among its registers and
+needs only a shallow subtree. The gate's clock pin then leads its registers
+by that subtree alone, and its enable loses less of the cycle to clock skew.
+The split groups are:
+
+=============================== ============================== ==========
+registers                       gates                          largest
+=============================== ============================== ==========
+filter pipeline                 six stage groups, four per     249
+                                lane
+filter unpackers                one per lane                   262
+warp control                    one, and one per macro queue   147
+quarter-window rows             one per row of each bank       164
+quarter-window references       one per two rows of each bank  160
+broadcast rows                  one per row, one for the       120
+                                reference row
+=============================== ============================== ==========
+
+The block has 536 clock gates.
+
 Scan replaces every flip-flop except the stages of the two reset
 synchronizers. There are 16 chains on ``core_clk`` and one on ``apb_clk``;
 no chain crosses a domain and none ends on a synchronizer's first stage.
