@@ -43,6 +43,8 @@ RTL path fixes, 186,254 cells           repair                  -268      -4,608
 7319bfa                                 route (stopped)         n/a       n/a         n/a        926       51 after iteration 12     53,454
 7319bfa, placed, global route alone     placement, legalized    -1,592    -6,654,786  n/a        73        n/a                       n/a
 7319bfa, slice pitch 5.40 um            placement, legalized    -1,653    -5,955,863  n/a        0         n/a                       n/a
+clock gates split, 180,742 cells        placement, legalized    -1,582    -6,408,657  n/a        n/a       n/a                       n/a
+clock gates split                       detailed placement      -235      -406,391    n/a        n/a       n/a                       49,079
 ======================================  ======================  ========  ==========  =========  ========  ========================  ==========
 
 The repair rows time the scan enable as a free input, so their TNS includes the scan paths that
@@ -75,6 +77,8 @@ sign-off holds off in the functional mode. The records of the runs that decided 
 * ``slice_pitch.rst``: slice columns 5.40 um apart remove the placed design's global route overflow
 * ``coverage_first.rst``: coverage of both benches, 97.65% to 98.51% of branches, and the mutant
   check still stopped by the command's netlist
+* ``clock_gates.rst``: clock gates of at most about 256 registers, and a trial tree of 268 to
+  591 ps
 
 ``floorplan.png`` shows the slice stage of the fourth netlist, with the slice columns beside the
 two walls, and ``placement.png`` its legalized placement.

@@ -81,10 +81,12 @@ full size.
   are each several times their planned size.
 * Clock tree. The warp's nested clock gates set the deepest branch, and the
   tree builder matched every other register to it with 167 delay buffers.
-  No register sits behind two gates any more; a trial tree on this RTL's
-  placement gives 304 to 702 ps and 134 delay buffers, the deepest branch
-  now being the guided filter's pipeline gate over 2,850 registers
-  (`runs/tree_second.rst`).
+  No register sits behind two gates any more, and no gate drives more than
+  about 256 registers. A trial tree on this RTL's detailed placement gives
+  268 to 591 ps and 132 delay buffers, but the gate clock pins still lead
+  the registers that launch their enables by 170 to 250 ps, and the vector
+  store's row gates now have the worst enable paths, at -439 ps
+  (`runs/tree_second.rst`, `runs/clock_gates.rst`).
 * Setup timing. After placement and repair the search window, the scheduler's
   row starts, the warp's shifter and the vector store read miss by up to about
   240 ps (`runs/timing_rtl.rst`); at global route the guided filter's first
