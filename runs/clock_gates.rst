@@ -46,8 +46,8 @@ window ``u_group_gate`` (642)              one per row (5), one for  120, 100, 8
 The counts are the clock pins on each gate's output in ``6_place.odb`` of this change and of
 the scratch copy of the main line's ``8_dplace.odb``. The block now has 536 gates, and the
 largest drives 276 registers (the ingress packers' load gates, which were left as they are).
-The pipeline groups hold eight registers more than the single gate did, because synthesis no
-longer merges equal registers that now sit on different clocks.
+The pipeline groups hold eight registers more than the single gate did. Synthesis merges equal
+registers only on one clock, which is the likely cause, but the registers were not identified.
 
 The filter's line start (``front_pair == 0``) is a register of its own, set by the clear and by
 the take of the line's last pair, which takes the 7-bit compare off the pipeline enable without
