@@ -20,6 +20,29 @@ puts "non-default rules removed from $relaxed nets"
 
 # the overflow left after these iterations is judged from the congestion report before detailed routing
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file build/flow/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_clock_skew
+source flow/scripts/stage_report.tcl
+
+# repair with the routed lengths. Placement estimates missed the detours, and the first pass at this
+# stage had 7,395 slew misses where the hold stage had 11
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file build/flow/grt_repair_congestion.rpt
+estimate_parasitics -global_routing
+source flow/scripts/stage_report.tcl
+
+# setup on the worst fiftieth of the failing endpoints, then hold where the repairs took it
+repair_timing -setup -repair_tns 2 -max_passes 2
+source flow/scripts/hold_fix.tcl
+unset_dont_use {HB*xp67_ASAP7_75t_L}
+fix_hold 10 2 -global_routing
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file build/flow/grt_repair_congestion.rpt
+check_placement -verbose
+global_connect
 write_db build/flow/11_grt.odb
 
 # the kit has no antenna rules and no diode cell, so this is a check only

@@ -17,7 +17,7 @@ proc hold_slacks {corner margin} {
     return $slacks
 }
 
-proc fix_hold {margin rounds} {
+proc fix_hold {margin rounds {parasitics -placement}} {
     global endpoint_pins
     # HB4xp67 at light load: 50 ps at SS and 28 ps at FF, up to 65 ps at SS with its fanout
     set cell HB4xp67_ASAP7_75t_L
@@ -60,7 +60,7 @@ proc fix_hold {margin rounds} {
         }
         puts "hold round $round: [llength $pins] pins below $margin ps, [expr {[llength $plan] / 2}] given delay cells, $blocked held back by setup, $inserted cells in all"
         if {![llength $plan]} break
-        estimate_parasitics -placement
+        estimate_parasitics $parasitics
     }
     return $inserted
 }
