@@ -374,8 +374,8 @@ module vector_store #(
         last_e <= last_d;
     end
 
-    // Warp and filter read port. The request comes from across the die, so it is registered here with
-    // its entry already decoded, and the entry is read in the next cycle.
+    // warp and filter read port: the request comes from across the die, so it is registered here with
+    // its entry already decoded, and the entry is read in the next cycle
     reg  [32*ROWS-1:0] entry_hot;
     reg                read_valid;
     reg  [24:0]        read_entry;
