@@ -112,6 +112,8 @@ module search_core (
     wire [4:0]    result_vy;
     wire [4:0]    result_slot;
     wire          result_room;
+    wire [3:0]    result_quarter_row;
+    wire [3:0]    result_half_row;
     wire [9:0]    room_limit;
     wire [3:0]    child_word;
     wire [5:0]    child_rotate;
@@ -409,6 +411,8 @@ module search_core (
         .result_vy         (result_vy),
         .result_slot       (result_slot),
         .result_room       (result_room),
+        .result_quarter_row (result_quarter_row),
+        .result_half_row   (result_half_row),
         .shared_half        (shared_half),
         .shared_bx          (shared_bx),
         .shared_by          (shared_by),
@@ -463,16 +467,12 @@ module search_core (
         .stripe_start        (stripe_start),
         .cfg_height32        (cfg_height32),
         .cfg_conf_penalty    (cfg_conf_penalty),
-        .quarter_write       (result_valid && result_kind == 2'd2),
-        .quarter_direction   (result_direction),
-        .quarter_slot        (result_by[0]),
+        .quarter_write_row   (result_quarter_row),
         .quarter_vector      ({result_vy[2:0], result_vx[5:0]}),
         .quarter_read_slot   (quarter_read_slot),
         .quarter_read_next   (quarter_read_next),
         .quarter_read_vector (quarter_read_vector),
-        .half_write          (result_valid && result_kind == 2'd1),
-        .half_direction      (result_direction),
-        .half_slot           (result_by[0]),
+        .half_write_row      (result_half_row),
         .half_vector         ({result_vy[3:0], result_vx[6:0]}),
         .half_read_slot      (half_read_slot),
         .half_read_next      (half_read_next),

@@ -26,6 +26,8 @@ module vector_select (
     output reg  [4:0]    result_vy,
     output reg  [4:0]    result_slot,
     output reg           result_room,
+    output reg  [3:0]    result_quarter_row,
+    output reg  [3:0]    result_half_row,
     input  wire          shared_half,
     input  wire [4:0]    shared_bx,
     input  wire [9:0]    shared_by,
@@ -73,6 +75,7 @@ module vector_select (
 );
 
     localparam KIND_FULL    = 2'd0;
+    localparam KIND_HALF    = 2'd1;
     localparam KIND_QUARTER = 2'd2;
 
     integer e;
@@ -356,6 +359,18 @@ module vector_select (
             result_valid <= 1'b0;
         else
             result_valid <= valid_b;
+    end
+
+    // outer-level results by store row ({slot, direction}), decoded here so that the store's row gates
+    // take a flop
+    always @(posedge clk) begin
+        if (rst) begin
+            result_quarter_row <= 4'd0;
+            result_half_row <= 4'd0;
+        end else begin
+            result_quarter_row <= {4{valid_b && kind_b == KIND_QUARTER}} & (4'd1 << {by_b[0], direction_b});
+            result_half_row <= {4{valid_b && kind_b == KIND_HALF}} & (4'd1 << {by_b[0], direction_b});
+        end
     end
 
     // window of the first inner child, so that its first fetch leaves in the next cycle; in the other cycles

@@ -8,17 +8,13 @@ module vector_store #(
     input  wire [7:0]   cfg_height32,
     input  wire [7:0]   cfg_conf_penalty,
 
-    input  wire         quarter_write,
-    input  wire         quarter_direction,
-    input  wire         quarter_slot,
+    input  wire [3:0]   quarter_write_row,
     input  wire [8:0]   quarter_vector,
     input  wire         quarter_read_slot,
     input  wire         quarter_read_next,
     output wire [17:0]  quarter_read_vector,
 
-    input  wire         half_write,
-    input  wire         half_direction,
-    input  wire         half_slot,
+    input  wire [3:0]   half_write_row,
     input  wire [10:0]  half_vector,
     input  wire         half_read_slot,
     input  wire         half_read_next,
@@ -52,14 +48,29 @@ module vector_store #(
     wire [8:0]  quarter_head [0:3];
     wire [10:0] half_head [0:3];
 
+    // A read shifts its rows one cycle late, so that every row gate takes flops alone. No start follows
+    // a start directly, and a slot is written again only after its next row has been searched, so no
+    // read sees the old head and no write meets the late shift.
+    reg  [1:0]  quarter_shift;
+    reg  [1:0]  half_shift;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            quarter_shift <= 2'd0;
+            half_shift <= 2'd0;
+        end else begin
+            quarter_shift <= {quarter_read_next & quarter_read_slot, quarter_read_next & ~quarter_read_slot};
+            half_shift <= {half_read_next & half_read_slot, half_read_next & ~half_read_slot};
+        end
+    end
+
     generate
         for (k = 0; k < 4; k = k + 1) begin : quarter_row
             wire        shift_clk;
             reg  [71:0] vector_q;
             clock_gate u_gate (
                 .clk         (clk),
-                .enable      ((quarter_write && {quarter_slot, quarter_direction} == k)
-                              || (quarter_read_next && quarter_read_slot == k / 2) || rst),
+                .enable      (quarter_write_row[k] | quarter_shift[k/2] | rst),
                 .test_enable (scan_enable),
                 .gated_clk   (shift_clk)
             );
@@ -72,8 +83,7 @@ module vector_store #(
             reg  [175:0] vector_q;
             clock_gate u_gate (
                 .clk         (clk),
-                .enable      ((half_write && {half_slot, half_direction} == k)
-                              || (half_read_next && half_read_slot == k / 2) || rst),
+                .enable      (half_write_row[k] | half_shift[k/2] | rst),
                 .test_enable (scan_enable),
                 .gated_clk   (shift_clk)
             );

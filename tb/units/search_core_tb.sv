@@ -313,6 +313,16 @@ module search_core_tb;
         end
     end
 
+    // the store shifts a read row one cycle late: no write of that row and no start may come in that cycle
+    always @(posedge clk) begin
+        if (!rst && ((dut.u_store.quarter_write_row & {{2{dut.u_store.quarter_shift[1]}}, {2{dut.u_store.quarter_shift[0]}}}) != 4'd0
+                     || (dut.u_store.half_write_row & {{2{dut.u_store.half_shift[1]}}, {2{dut.u_store.half_shift[0]}}}) != 4'd0))
+            fail($sformatf("cycle %0d: a store row is written in the cycle of its late read shift", cycle));
+        if (!rst && (dut.u_store.quarter_shift != 2'd0 || dut.u_store.half_shift != 2'd0)
+            && (dut.u_scheduler.half_start || dut.u_scheduler.full_start))
+            fail($sformatf("cycle %0d: an outer start reads the store in the cycle of a late read shift", cycle));
+    end
+
     // every confidence that the port returns must have been written by the store
     bit conf_written [0:MAXH/8-1][0:31];
     always @(posedge clk) begin
