@@ -762,27 +762,41 @@ module search_scheduler #(
         end
     end
 
+    // The outer registers load on a start, which is decided late in its cycle, so their gate opens in
+    // every cycle without an outer job and the start picks the load at the data pins instead.
+    reg  outer_open_q;
     wire outer_clk;
+
+    always @(posedge clk) begin
+        if (rst || stripe_start)
+            outer_open_q <= 1'b1;
+        else
+            outer_open_q <= !(half_start || full_start)
+                            && !(outer_valid_q[0] && !(source_valid && source == 3'd4))
+                            && !(outer_valid_q[1] && !(source_valid && source == 3'd5));
+    end
 
     clock_gate u_outer_gate (
         .clk         (clk),
-        .enable      (half_start | full_start | rst),
+        .enable      (outer_open_q | rst),
         .test_enable (scan_enable),
         .gated_clk   (outer_clk)
     );
 
     always @(posedge outer_clk) begin
-        outer_slot_q <= half_start ? half_row_slot_q : full_row_slot_q;
-        for (d = 0; d < 2; d = d + 1) begin
-            outer_half_q[d] <= half_start;
-            outer_bx_q[d] <= half_start ? {1'b0, half_col_q} : full_col_q;
-            outer_by_q[d] <= half_start ? {1'b0, half_row_q} : full_row_q;
-            if (half_start) begin
-                outer_px_q[d] <= {quarter_read_vector[9*d+5], quarter_read_vector[9*d +: 6], 1'b0};
-                outer_py_q[d] <= {quarter_read_vector[9*d+8], quarter_read_vector[9*d+6 +: 3], 1'b0};
-            end else begin
-                outer_px_q[d] <= {half_read_vector[11*d+6], half_read_vector[11*d +: 7]} << 1;
-                outer_py_q[d] <= {half_read_vector[11*d+10], half_read_vector[11*d+7 +: 4]} << 1;
+        if (half_start || full_start || rst) begin
+            outer_slot_q <= half_start ? half_row_slot_q : full_row_slot_q;
+            for (d = 0; d < 2; d = d + 1) begin
+                outer_half_q[d] <= half_start;
+                outer_bx_q[d] <= half_start ? {1'b0, half_col_q} : full_col_q;
+                outer_by_q[d] <= half_start ? {1'b0, half_row_q} : full_row_q;
+                if (half_start) begin
+                    outer_px_q[d] <= {quarter_read_vector[9*d+5], quarter_read_vector[9*d +: 6], 1'b0};
+                    outer_py_q[d] <= {quarter_read_vector[9*d+8], quarter_read_vector[9*d+6 +: 3], 1'b0};
+                end else begin
+                    outer_px_q[d] <= {half_read_vector[11*d+6], half_read_vector[11*d +: 7]} << 1;
+                    outer_py_q[d] <= {half_read_vector[11*d+10], half_read_vector[11*d+7 +: 4]} << 1;
+                end
             end
         end
     end

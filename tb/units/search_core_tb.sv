@@ -323,6 +323,11 @@ module search_core_tb;
             fail($sformatf("cycle %0d: an outer start reads the store in the cycle of a late read shift", cycle));
     end
 
+    // the outer gate's flop opens it exactly while no outer job waits
+    always @(posedge clk)
+        if (!rst && dut.u_scheduler.outer_open_q != (!dut.u_scheduler.outer_valid_q[0] && !dut.u_scheduler.outer_valid_q[1]))
+            fail($sformatf("cycle %0d: outer gate flop differs from the outer jobs", cycle));
+
     // every confidence that the port returns must have been written by the store
     bit conf_written [0:MAXH/8-1][0:31];
     always @(posedge clk) begin
