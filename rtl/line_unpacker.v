@@ -72,8 +72,9 @@ module line_unpacker #(
         end
     end
 
-    // one gate per lane keeps each gate among its own word registers. The
-    // position registers go with lane 0.
+    // One gate per lane keeps each gate among its own word registers. The gates open on a step alone,
+    // because the clear comes late from the stream inputs. The word registers are reloaded at the first
+    // step after a clear, so they skip it, and the position registers take the clear on the free clock.
     wire [LANES-1:0]  step_clk;
 
     genvar g;
@@ -82,7 +83,7 @@ module line_unpacker #(
         for (g = 0; g < LANES; g = g + 1) begin : g_lane
             clock_gate u_step_gate (
                 .clk         (clk),
-                .enable      (advance | clear | rst),
+                .enable      (advance | rst),
                 .test_enable (scan_enable),
                 .gated_clk   (step_clk[g])
             );
@@ -102,12 +103,12 @@ module line_unpacker #(
         end
     endgenerate
 
-    always @(posedge step_clk[0]) begin
+    always @(posedge clk) begin
         if (rst | clear) begin
             offset <= 3'd5;
             left <= {POS{1'b0}};
             switch_q <= 1'b1;
-        end else begin
+        end else if (advance) begin
             if (switch) begin
                 offset <= 3'd5 - carried;
                 left <= reload;

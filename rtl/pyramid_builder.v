@@ -265,18 +265,25 @@ module pyramid_builder (
             // stage b: quarter pairs from the completed half pixels
             wire         b_enter = c_valid & c_phase[0];
             reg          b_valid;
+            reg          b_push;
+            reg          b_step_q;
             reg  [9:0]   b_pixel;
-            reg          b_odd;
             reg  [6:0]   b_beat;
             reg          b_phase;
             reg  [9:0]   b_left;
             wire         b_clk;
 
+            // the odd pixel and the odd-line step of stage b as flops, for the gate enables
             always @(posedge clk) begin
-                if (rst | clear)
+                if (rst | clear) begin
                     b_valid <= 1'b0;
-                else
+                    b_push <= 1'b0;
+                    b_step_q <= 1'b0;
+                end else begin
                     b_valid <= b_enter;
+                    b_push <= b_enter & c_beat[0];
+                    b_step_q <= b_enter & c_beat[0] & c_phase[1];
+                end
             end
 
             clock_gate u_b_gate (
@@ -288,7 +295,6 @@ module pyramid_builder (
 
             always @(posedge b_clk) begin
                 b_pixel <= half_pixel;
-                b_odd <= c_beat[0];
                 b_beat <= c_beat;
                 b_phase <= c_phase[1];
                 if (~c_beat[0])
@@ -297,7 +303,6 @@ module pyramid_builder (
 
             wire [10:0]  quad_sum = {1'b0, b_left} + {1'b0, b_pixel} + 11'd1;
             wire [9:0]   quarter_partial;
-            wire         b_push = b_valid & b_odd;
             wire         quarter_switch;
             reg  [63:0]  quarter_next;
             reg          quarter_next_valid;
@@ -313,7 +318,7 @@ module pyramid_builder (
                 .rst         (rst),
                 .scan_enable (scan_enable),
                 .clear       (clear),
-                .advance     (b_push & b_phase),
+                .advance     (b_step_q),
                 .next_word   (quarter_next),
                 .switch      (quarter_switch),
                 .data        (quarter_partial)
@@ -430,7 +435,7 @@ module pyramid_builder (
                     end
                     if (quarter_arrive[1])
                         quarter_next_valid <= 1'b1;
-                    else if (b_push & b_phase & quarter_switch)
+                    else if (b_step_q & quarter_switch)
                         quarter_next_valid <= 1'b0;
                 end
             end
