@@ -1404,9 +1404,10 @@ module search_scheduler #(
         for (gb = 0; gb < 2; gb = gb + 1) begin : block
             wire block_clk;
 
+            // the gate opens on the bank alone, and the late quarter start picks the load at the data pins
             clock_gate u_block_gate (
                 .clk         (clk),
-                .enable      ((quarter_start && start_bank == gb) | rst),
+                .enable      ((start_bank == gb) | rst),
                 .test_enable (scan_enable),
                 .gated_clk   (block_clk)
             );
@@ -1419,13 +1420,15 @@ module search_scheduler #(
             reg  [3:0] bottom_q;
 
             always @(posedge block_clk) begin
-                bx_q <= quarter_col_q;
-                by_q <= quarter_row_q;
-                slot_q <= quarter_row_slot_q;
-                window_base_q <= (quarter_row_q == 8'd0 || quarter_row_above) ? 8'd0
-                                 : {quarter_above, 3'b000} + {2'b00, quarter_above, 1'b0};
-                top_q <= quarter_row_above ? 4'd10 : (quarter_row_q == 8'd0) ? 4'd2 : 4'd0;
-                bottom_q <= (quarter_row_q == quarter_rows - 8'd1) ? 4'd9 : 4'd15;
+                if (quarter_start || rst) begin
+                    bx_q <= quarter_col_q;
+                    by_q <= quarter_row_q;
+                    slot_q <= quarter_row_slot_q;
+                    window_base_q <= (quarter_row_q == 8'd0 || quarter_row_above) ? 8'd0
+                                     : {quarter_above, 3'b000} + {2'b00, quarter_above, 1'b0};
+                    top_q <= quarter_row_above ? 4'd10 : (quarter_row_q == 8'd0) ? 4'd2 : 4'd0;
+                    bottom_q <= (quarter_row_q == quarter_rows - 8'd1) ? 4'd9 : 4'd15;
+                end
             end
 
             assign block_bx_q[gb] = bx_q;
@@ -1528,17 +1531,104 @@ module search_scheduler #(
                                       && set_round_q[d] == 4'd10;
     end
 
-    // loads of the current round; the decided round takes over right after the last load
-    reg          refine_data;
+    // loads of the current round; the decided round takes over right after the last load. The load is
+    // a flop set from the round fields and ring counts of the next cycle, because it opens the gates of
+    // the broadcast rows and the quarter windows.
+    reg          load_q;
+    reg  [3:0]   entry_window_next [0:1][0:1];
+    reg  [3:0]   entry_refs_next [0:1][0:1];
+    reg          load_valid_next;
+    reg          load_quarter_next;
+    reg          load_direction_next;
+    reg          load_entry_next;
+    reg  [3:0]   load_step_next;
+    reg          load_next;
+
+    always @* begin
+        for (d = 0; d < 2; d = d + 1) begin
+            for (e = 0; e < 2; e = e + 1) begin
+                entry_window_next[d][e] = entry_window_q[d][e];
+                entry_refs_next[d][e] = entry_refs_q[d][e];
+                if (commit[d] && commit_slot[d] == e[0]) begin
+                    entry_window_next[d][e] = 4'd0;
+                    entry_refs_next[d][e] = 4'd0;
+                end
+                if (window_arrive[d] && window_arrive_entry[d] == e[0])
+                    entry_window_next[d][e] = entry_window_q[d][e] + 4'd1;
+                if (refs_arrive[d] && refs_arrive_entry[d] == e[0])
+                    entry_refs_next[d][e] = entry_refs_q[d][e] + 4'd1;
+            end
+        end
+        if (begin_next) begin
+            load_valid_next = 1'b1;
+            load_quarter_next = next_kind_q == KIND_QUARTER;
+            load_direction_next = next_direction_q;
+            load_entry_next = begin_entry;
+            load_step_next = 4'd0;
+        end else begin
+            load_valid_next = current_valid_q && !(load && load_step == 4'd7);
+            load_quarter_next = current_kind_q == KIND_QUARTER;
+            load_direction_next = current_direction_q;
+            load_entry_next = current_entry_q;
+            load_step_next = current_loads_q + {3'd0, load};
+        end
+        load_next = load_valid_next
+                    && (load_quarter_next
+                        || (entry_window_next[load_direction_next][load_entry_next] > load_step_next
+                            && entry_refs_next[load_direction_next][load_entry_next] > load_step_next));
+    end
+
+    // the round's last load and the next round's begin, also as flops for the gates that they open; the
+    // quarter loads by direction and bank go into the window rotates
+    reg          begin_q;
+    reg          round_end_q;
+    reg          next_valid_next;
+    reg  [1:0]   next_wait_next;
+    reg  [3:0]   load_index_next;
+    reg          load_bank_next [0:1];
+    reg  [3:0]   quarter_load_next;
+
+    always @* begin
+        next_valid_next = next_valid_q;
+        next_wait_next = next_wait_q;
+        if (decide) begin
+            next_valid_next = 1'b1;
+            next_wait_next = (decide_kind == KIND_QUARTER) ? 2'd2 : 2'd0;
+        end else if (begin_next) begin
+            next_valid_next = 1'b0;
+        end else if (next_valid_q && next_wait_q != 2'd0) begin
+            next_wait_next = next_wait_q - 2'd1;
+        end
+        load_index_next = current_index_q;
+        if (begin_next)
+            load_index_next = (next_kind_q == KIND_QUARTER) ? next_index_q : 4'd0;
+        for (d = 0; d < 2; d = d + 1) begin
+            load_bank_next[d] = active_bank_q[d];
+            if (set_state_q[d] == SET_FREE && fill_state_q[d] == SET_FILLED)
+                load_bank_next[d] = fill_bank_q;
+            for (n = 0; n < 2; n = n + 1)
+                quarter_load_next[2*d+n] = load_next && load_quarter_next && load_direction_next == d[0]
+                                           && load_bank_next[d] == n[0];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst || stripe_start) begin
+            load_q <= 1'b0;
+            begin_q <= 1'b0;
+            round_end_q <= 1'b0;
+        end else begin
+            load_q <= load_next;
+            begin_q <= next_valid_next && next_wait_next == 2'd0
+                       && (!load_valid_next || (load_next && load_step_next == 4'd7));
+            round_end_q <= load_next && load_step_next == 4'd7;
+        end
+    end
 
     always @* begin
         load_step = current_loads_q;
-        refine_data = 1'b1;
-        if (current_kind_q != KIND_QUARTER)
-            refine_data = entry_window_q[current_direction_q][current_entry_q] > current_loads_q
-                          && entry_refs_q[current_direction_q][current_entry_q] > current_loads_q;
-        load = current_valid_q && refine_data;
-        begin_next = next_valid_q && next_wait_q == 2'd0 && (!current_valid_q || (load && load_step == 4'd7));
+        load = load_q;
+        begin_next = begin_q;
         begin_entry = refine_entry[next_direction_q];
         for (d = 0; d < 2; d = d + 1)
             round_pop[d] = load && current_kind_q != KIND_QUARTER && current_direction_q == d[0];
@@ -1704,7 +1794,7 @@ module search_scheduler #(
 
     clock_gate u_round_gate (
         .clk         (clk),
-        .enable      ((load && load_step == 4'd7) | rst),
+        .enable      (round_end_q | rst),
         .test_enable (scan_enable),
         .gated_clk   (round_clk)
     );
@@ -2081,7 +2171,8 @@ module search_scheduler #(
     reg  [W-1:0] window_tail_next [0:1];
     reg  [R-1:0] ref_tail_next [0:1];
     reg          fill_bank_next;
-    reg  [3:0]   wrap_rotate_q;
+    reg  [3:0]   level_rotate_q;
+    reg  [3:0]   level_ref_rotate_q;
 
     always @* begin
         extract_level_next = 4'd0;
@@ -2222,7 +2313,8 @@ module search_scheduler #(
             window_write <= {(2*W){1'b0}};
             ref_write <= {(2*R){1'b0}};
             level_ref_load <= 4'd0;
-            wrap_rotate_q <= 4'd0;
+            level_rotate_q <= 4'd0;
+            level_ref_rotate_q <= 4'd0;
             level_shift <= 12'd0;
             level_reuse <= 2'd0;
             level_pick <= 18'd0;
@@ -2248,7 +2340,8 @@ module search_scheduler #(
             window_write <= window_write_next;
             ref_write <= ref_write_next;
             level_ref_load <= level_ref_load_next;
-            wrap_rotate_q <= wrap_rotate_next;
+            level_rotate_q <= wrap_rotate_next | (quarter_load_next & {4{load_index_next == 4'd10}});
+            level_ref_rotate_q <= level_ref_load_next | quarter_load_next;
             level_shift <= level_shift_next;
             level_reuse <= level_reuse_next;
             level_pick <= level_pick_next;
@@ -2301,12 +2394,8 @@ module search_scheduler #(
         for (d = 0; d < 2; d = d + 1) begin
             level_read_bank[d] = active_bank_q[d];
             for (n = 0; n < 2; n = n + 1) begin
-                level_rotate[2*d+n] = wrap_rotate_q[2*d+n]
-                                      || (load && current_kind_q == KIND_QUARTER && current_direction_q == d[0]
-                                          && current_index_q == 4'd10 && active_bank_q[d] == n[0]);
-                level_ref_rotate[2*d+n] = level_ref_load[2*d+n]
-                                          || (load && current_kind_q == KIND_QUARTER && current_direction_q == d[0]
-                                              && active_bank_q[d] == n[0]);
+                level_rotate[2*d+n] = level_rotate_q[2*d+n];
+                level_ref_rotate[2*d+n] = level_ref_rotate_q[2*d+n];
             end
         end
     end

@@ -328,6 +328,34 @@ module search_core_tb;
         if (!rst && dut.u_scheduler.outer_open_q != (!dut.u_scheduler.outer_valid_q[0] && !dut.u_scheduler.outer_valid_q[1]))
             fail($sformatf("cycle %0d: outer gate flop differs from the outer jobs", cycle));
 
+    // the load flops must equal the round's load as decided from this cycle's counts
+    logic [3:0] wrap_rotate_seen;
+    always @(posedge clk)
+        wrap_rotate_seen <= (rst || dut.u_scheduler.stripe_start) ? 4'd0 : dut.u_scheduler.wrap_rotate_next;
+
+    always @(posedge clk) begin
+        automatic bit direction = dut.u_scheduler.current_direction_q;
+        automatic bit entry = dut.u_scheduler.current_entry_q;
+        automatic bit refine_data = dut.u_scheduler.current_kind_q == 2'd2
+            || (dut.u_scheduler.entry_window_q[direction][entry] > dut.u_scheduler.current_loads_q
+                && dut.u_scheduler.entry_refs_q[direction][entry] > dut.u_scheduler.current_loads_q);
+        automatic bit load = dut.u_scheduler.current_valid_q && refine_data;
+        automatic bit round_end = load && dut.u_scheduler.current_loads_q == 4'd7;
+        automatic bit quarter = load && dut.u_scheduler.current_kind_q == 2'd2;
+        automatic bit [3:0] quarter_load;
+        for (int k = 0; k < 4; k++)
+            quarter_load[k] = quarter && direction == k / 2 && dut.u_scheduler.active_bank_q[k / 2] == k % 2;
+        if (!rst && dut.u_scheduler.load_q != load)
+            fail($sformatf("cycle %0d: load flop differs from the round's load", cycle));
+        if (!rst && (dut.u_scheduler.round_end_q != round_end
+                     || dut.u_scheduler.begin_q != (dut.u_scheduler.next_valid_q && dut.u_scheduler.next_wait_q == 2'd0
+                                                    && (!dut.u_scheduler.current_valid_q || round_end))
+                     || dut.u_scheduler.level_ref_rotate_q != (dut.u_scheduler.level_ref_load | quarter_load)
+                     || dut.u_scheduler.level_rotate_q
+                        != (wrap_rotate_seen | (quarter_load & {4{dut.u_scheduler.current_index_q == 4'd10}}))))
+            fail($sformatf("cycle %0d: a round flop differs from the round's state", cycle));
+    end
+
     // every confidence that the port returns must have been written by the store
     bit conf_written [0:MAXH/8-1][0:31];
     always @(posedge clk) begin
