@@ -30,7 +30,7 @@ module guided_filter (
 
     output reg           out_valid,
     output reg  [19:0]   out_pixels,
-    input  wire          out_room,
+    input  wire [1:0]    out_room_next,
 
     output wire [12:0]   hold,
     output wire [9:0]    vector_hold
@@ -59,9 +59,11 @@ module guided_filter (
             running <= 1'b0;
     end
 
+    wire         stripe_enable = running | stripe_start | rst;
+
     clock_gate u_stripe_gate (
         .clk         (clk),
-        .enable      (running | stripe_start | rst),
+        .enable      (stripe_enable),
         .test_enable (scan_enable),
         .gated_clk   (cclk)
     );
@@ -392,31 +394,41 @@ module guided_filter (
     end
 
     // words land in the read data register two cycles after the grant
+    wire [4:0]   color_valid_after = clear ? 5'd0 : (color_next_valid & ~{5{color_consume}}) |
+                                                    ({4'd0, color_arrive_2[0]} << color_stream_2[2:0]) |
+                                                    ({4'd0, color_arrive_2[1]} << color_stream_2[5:3]);
+
     always @(posedge cclk) begin
         if (clear) begin
             color_arrive_1 <= 2'd0;
             color_arrive_2 <= 2'd0;
-            color_next_valid <= 5'd0;
         end else begin
             color_arrive_1 <= color_granted;
             color_arrive_2 <= color_arrive_1;
-            color_next_valid <= (color_next_valid & ~{5{color_consume}}) |
-                                ({4'd0, color_arrive_2[0]} << color_stream_2[2:0]) |
-                                ({4'd0, color_arrive_2[1]} << color_stream_2[5:3]);
         end
+        color_next_valid <= color_valid_after;
+    end
+
+    // arriving word per stream, decoded a stage early for the word gates
+    reg  [4:0]   color_land;
+    integer      j;
+
+    always @(posedge cclk) begin
+        for (j = 0; j < 5; j = j + 1)
+            color_land[j] <= ~clear & ((color_arrive_1[0] & (j != 2) & (j != 3) & (color_stream_1[2:0] == j))
+                                       | (color_arrive_1[1] & (j != 0) & (j != 1) & (color_stream_1[5:3] == j)));
     end
 
     genvar k;
 
     generate
         for (k = 0; k < 5; k = k + 1) begin : g_color_next
-            wire from_even = (k != 2) & (k != 3) & color_arrive_2[0] & (color_stream_2[2:0] == k);
             wire from_odd = (k != 0) & (k != 1) & color_arrive_2[1] & (color_stream_2[5:3] == k);
             wire next_clk;
 
             clock_gate u_next_gate (
                 .clk         (clk),
-                .enable      (from_even | from_odd | rst),
+                .enable      (color_land[k] | rst),
                 .test_enable (scan_enable),
                 .gated_clk   (next_clk)
             );
@@ -592,20 +604,22 @@ module guided_filter (
     wire         direct_even = guide_arrive_2[0] & (guide_stream_2[2:0] == 3'd4);
     wire         direct_odd = guide_arrive_2[1] & (guide_stream_2[5:3] == 3'd4);
 
+    wire [3:0]   guide_valid_after = clear ? 4'd0 :
+                                     (guide_next_valid & ~{4{guide_consume}}) |
+                                     ({3'd0, guide_arrive_2[0] & ~guide_stream_2[2]} << guide_stream_2[1:0]) |
+                                     ({3'd0, guide_arrive_2[1] & ~guide_stream_2[5]} << guide_stream_2[4:3]);
+    wire         guide_direct_after = ~clear & ((guide_direct_valid & ~guide_consume) | direct_even | direct_odd);
+
     always @(posedge cclk) begin
         if (clear) begin
             guide_arrive_1 <= 2'd0;
             guide_arrive_2 <= 2'd0;
-            guide_next_valid <= 4'd0;
-            guide_direct_valid <= 1'b0;
         end else begin
             guide_arrive_1 <= guide_read;
             guide_arrive_2 <= guide_arrive_1;
-            guide_next_valid <= (guide_next_valid & ~{4{guide_consume}}) |
-                                ({3'd0, guide_arrive_2[0] & ~guide_stream_2[2]} << guide_stream_2[1:0]) |
-                                ({3'd0, guide_arrive_2[1] & ~guide_stream_2[5]} << guide_stream_2[4:3]);
-            guide_direct_valid <= (guide_direct_valid & ~guide_consume) | direct_even | direct_odd;
         end
+        guide_next_valid <= guide_valid_after;
+        guide_direct_valid <= guide_direct_after;
     end
 
     always @(posedge cclk) begin
@@ -615,15 +629,21 @@ module guided_filter (
             guide_direct_odd <= 1'b1;
     end
 
+    reg  [3:0]   guide_land;
+
+    always @(posedge cclk) begin
+        for (j = 0; j < 4; j = j + 1)
+            guide_land[j] <= ~clear & ((j < 2) ? guide_arrive_1[0] & (guide_stream_1[2:0] == j)
+                                               : guide_arrive_1[1] & (guide_stream_1[5:3] == j));
+    end
+
     generate
         for (k = 0; k < 4; k = k + 1) begin : g_guide_next
-            wire arrive = (k < 2) ? guide_arrive_2[0] & (guide_stream_2[2:0] == k) :
-                                    guide_arrive_2[1] & (guide_stream_2[5:3] == k);
             wire next_clk;
 
             clock_gate u_next_gate (
                 .clk         (clk),
-                .enable      (arrive | rst),
+                .enable      (guide_land[k] | rst),
                 .test_enable (scan_enable),
                 .gated_clk   (next_clk)
             );
@@ -667,6 +687,8 @@ module guided_filter (
     reg          front_start;
     wire [99:0]  color_raw;
     wire [99:0]  guide_raw;
+    wire         color_switch_next;
+    wire         guide_switch_next;
 
     line_unpacker #(
         .WORD      (256),
@@ -683,6 +705,7 @@ module guided_filter (
         .advance     (take),
         .next_word   (color_next),
         .switch      (color_switch),
+        .switch_next (color_switch_next),
         .data        (color_raw)
     );
 
@@ -701,31 +724,25 @@ module guided_filter (
         .advance     (take),
         .next_word   ({guide_direct_odd ? guide_data[255:128] : guide_data[127:0], guide_next}),
         .switch      (guide_switch),
+        .switch_next (guide_switch_next),
         .data        (guide_raw)
     );
 
-    wire         color_ready = ~color_switch | (&(color_next_valid | front_idle));
-    wire         guide_ready = ~guide_switch | ((&(guide_next_valid | front_idle[3:0])) &
-                                               (guide_direct_valid | front_idle[4]));
-    wire         front_ready = ~front_done & color_ready & guide_ready & (~front_start | conf_ready);
 
     // a line start that is not ready lets bubbles through, a stall inside a
-    // line freezes the pipeline so that its columns stay adjacent. The line
-    // start is a flag of its own to keep the pair compare off the gate enables.
-    assign advance = running & out_room & (front_ready | front_start);
-    assign take = advance & front_ready;
+    // line freezes the pipeline so that its columns stay adjacent
+    wire         front_start_after = clear | (take ? (front_pair == 7'd127) : front_start);
 
     always @(posedge cclk) begin
         if (clear) begin
             front_row <= 13'd0;
             front_pair <= 7'd0;
-            front_start <= 1'b1;
         end else if (take) begin
             front_pair <= front_pair + 1'b1;
-            front_start <= (front_pair == 7'd127);
             if (front_pair == 7'd127)
                 front_row <= front_row + 1'b1;
         end
+        front_start <= front_start_after;
     end
 
     // vector count, taken once it has held for 8 cycles, because the store raises it as it starts
@@ -770,23 +787,25 @@ module guided_filter (
         after_conf <= confidences_final(rows_late, front_row_after[12:3], height32);
     end
 
+    wire [4:0]   front_idle_after = clear ? 5'b00101 : front_line_end ? idle_streams(after_copy, ~front_odd) : front_idle;
+    wire         front_done_after = ~clear & (front_line_end ? after_done : front_done);
+    wire         conf_ready_after = front_line_end ? after_conf : confidences_final(rows_late, front_row[12:3], height32);
+
     always @(posedge clk) begin
         if (clear) begin
             front_copy <= 5'b00011;
-            front_idle <= 5'b00101;
             front_first <= 1'b1;
             front_last <= 1'b0;
             front_odd <= 1'b0;
-            front_done <= 1'b0;
         end else if (front_line_end) begin
             front_copy <= after_copy;
-            front_idle <= idle_streams(after_copy, ~front_odd);
             front_first <= 1'b0;
             front_last <= after_last;
             front_odd <= ~front_odd;
-            front_done <= after_done;
         end
-        conf_ready <= front_line_end ? after_conf : confidences_final(rows_late, front_row[12:3], height32);
+        front_idle <= front_idle_after;
+        front_done <= front_done_after;
+        conf_ready <= conf_ready_after;
     end
 
     // streams to window rows, then rows that repeat at the stripe edges
@@ -853,6 +872,16 @@ module guided_filter (
         end
     end
 
+    // entry of the arriving confidence, decoded a cycle early for the entry gates
+    reg  [7:0]   conf_land;
+
+    always @(posedge cclk) begin
+        if (clear)
+            conf_land <= 8'd0;
+        else
+            conf_land <= {7'd0, conf_asked} << (conf_write + {2'd0, conf_arrive});
+    end
+
     generate
         for (k = 0; k < 8; k = k + 1) begin : g_conf
             wire         entry_clk;
@@ -860,7 +889,7 @@ module guided_filter (
 
             clock_gate u_entry_gate (
                 .clk         (clk),
-                .enable      ((conf_arrive & (conf_write == k)) | rst),
+                .enable      (conf_land[k] | rst),
                 .test_enable (scan_enable),
                 .gated_clk   (entry_clk)
             );
@@ -1487,5 +1516,37 @@ module guided_filter (
     end
 
     assign finished = (out_line == height) & ~out_valid;
+
+    // Step of the next cycle, decided from the next values of the flags that it reads, so that the
+    // pipeline and unpacker gates open on flops. The egress gives its room for the next cycle with and
+    // without a push, because its count follows fused_tready.
+    wire         running_after = ~rst & (stripe_start | (running & ~finished));
+    wire         out_valid_after = stripe_enable ? ~clear & advance & lane_valid[DEPTH-1] : out_valid;
+    wire         room_after = out_valid_after ? out_room_next[1] : out_room_next[0];
+    wire         front_start_next = stripe_enable ? front_start_after : front_start;
+    wire [4:0]   color_valid_next = stripe_enable ? color_valid_after : color_next_valid;
+    wire [3:0]   guide_valid_next = stripe_enable ? guide_valid_after : guide_next_valid;
+    wire         guide_direct_next = stripe_enable ? guide_direct_after : guide_direct_valid;
+    wire         color_ready_next = ~color_switch_next | (&(color_valid_next | front_idle_after));
+    wire         guide_ready_next = ~guide_switch_next | ((&(guide_valid_next | front_idle_after[3:0])) &
+                                                          (guide_direct_next | front_idle_after[4]));
+    wire         front_ready_next = ~front_done_after & color_ready_next & guide_ready_next &
+                                    (~front_start_next | conf_ready_after);
+    wire         advance_next = running_after & room_after & (front_ready_next | front_start_next);
+    reg          advance_q;
+    reg          take_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            advance_q <= 1'b0;
+            take_q <= 1'b0;
+        end else begin
+            advance_q <= advance_next;
+            take_q <= advance_next & front_ready_next;
+        end
+    end
+
+    assign advance = advance_q;
+    assign take = take_q;
 
 endmodule

@@ -13,6 +13,7 @@ module line_unpacker #(
     input  wire                    advance,
     input  wire [LANES*WORD-1:0]   next_word,
     output wire                    switch,
+    output wire                    switch_next,
     output reg  [LANES*STEP-1:0]   data
 );
 
@@ -34,6 +35,9 @@ module line_unpacker #(
     localparam [POS-1:0] RELOAD = SPAN[POS-1:0];
 
     wire [POS-1:0]    reload = left + RELOAD;
+
+    assign switch_next = (rst | clear) ? 1'b1 : ~advance ? switch_q : switch_q ? (reload < STEP) : (remaining < STEP);
+
     reg  [STEP-1:0]   field;
     reg  [STEP-1:0]   head;
     reg  [STEP-1:0]   keep;
@@ -107,17 +111,15 @@ module line_unpacker #(
         if (rst | clear) begin
             offset <= 3'd5;
             left <= {POS{1'b0}};
-            switch_q <= 1'b1;
         end else if (advance) begin
             if (switch) begin
                 offset <= 3'd5 - carried;
                 left <= reload;
-                switch_q <= (reload < STEP);
             end else begin
                 left <= remaining;
-                switch_q <= (remaining < STEP);
             end
         end
+        switch_q <= switch_next;
     end
 
 endmodule

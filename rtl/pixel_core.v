@@ -335,7 +335,7 @@ module pixel_core (
     wire [17:0]   filter_progress;
     wire          filter_valid;
     wire [19:0]   filter_pixels;
-    wire          egress_room;
+    wire [1:0]    egress_room;
 
     bilinear_warp u_warp (
         .clk             (clk),
@@ -392,7 +392,7 @@ module pixel_core (
         .filter_progress     (filter_progress),
         .out_valid           (filter_valid),
         .out_pixels          (filter_pixels),
-        .out_room            (egress_room),
+        .out_room_next       (egress_room),
         .hold                (filter_hold),
         .vector_hold         (vec_hold)
     );
@@ -405,7 +405,7 @@ module pixel_core (
         .height32     (cfg_height32),
         .in_valid     (filter_valid),
         .in_pixels    (filter_pixels),
-        .room         (egress_room),
+        .room_next    (egress_room),
         .tdata        (fused_tdata),
         .tvalid       (fused_tvalid),
         .tready       (fused_tready),

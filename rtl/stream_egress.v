@@ -7,7 +7,7 @@ module stream_egress (
 
     input  wire          in_valid,
     input  wire [19:0]   in_pixels,
-    output wire          room,
+    output wire [1:0]    room_next,
 
     output reg  [31:0]   tdata,
     output reg           tvalid,
@@ -37,8 +37,11 @@ module stream_egress (
     wire         last_line = (line == final_line);
     wire [19:0]  head = queue[read_slot*20 +: 20];
 
-    // a push lands one cycle after the filter steps, so keep one slot spare
-    assign room = ({1'b0, count} + {3'd0, in_valid}) <= 4'd2;
+    // A push lands one cycle after the filter steps, so one slot is kept spare. The room is given for
+    // the next cycle, without (0) and with (1) a push in it, so that the filter can register its step.
+    wire [2:0]   count_next = rst ? 3'd0 : count + {2'd0, in_valid} - {2'd0, load};
+
+    assign room_next = {count_next <= 3'd1, count_next <= 3'd2};
 
     genvar n;
 
@@ -72,7 +75,7 @@ module stream_egress (
                 write_slot <= write_slot + 1'b1;
             if (load)
                 read_slot <= read_slot + 1'b1;
-            count <= count + {2'd0, in_valid} - {2'd0, load};
+            count <= count_next;
         end
     end
 

@@ -258,6 +258,37 @@ module pixel_core_tb;
         end
     end
 
+    // the filter's step and arrival flops must equal what this cycle's flags and egress room decide
+    always @(posedge clk) begin
+        automatic logic color_ready = !dut.u_filter.color_switch
+                                      || (&(dut.u_filter.color_next_valid | dut.u_filter.front_idle));
+        automatic logic guide_ready = !dut.u_filter.guide_switch
+                                      || ((&(dut.u_filter.guide_next_valid | dut.u_filter.front_idle[3:0]))
+                                          && (dut.u_filter.guide_direct_valid || dut.u_filter.front_idle[4]));
+        automatic logic front_ready = !dut.u_filter.front_done && color_ready && guide_ready
+                                      && (!dut.u_filter.front_start || dut.u_filter.conf_ready);
+        automatic logic room = ({1'b0, dut.u_egress.count} + {3'd0, dut.u_egress.in_valid}) <= 4'd2;
+        automatic logic advance = dut.u_filter.running && room && (front_ready || dut.u_filter.front_start);
+        automatic logic [4:0] color_land;
+        automatic logic [3:0] guide_land;
+        automatic logic [7:0] conf_land = {7'd0, dut.u_filter.conf_arrive} << dut.u_filter.conf_write;
+        for (int k = 0; k < 5; k++)
+            color_land[k] = (dut.u_filter.color_arrive_2[0] && k != 2 && k != 3 && dut.u_filter.color_stream_2[2:0] == k)
+                            || (dut.u_filter.color_arrive_2[1] && k > 1 && dut.u_filter.color_stream_2[5:3] == k);
+        for (int k = 0; k < 4; k++)
+            guide_land[k] = (k < 2) ? dut.u_filter.guide_arrive_2[0] && dut.u_filter.guide_stream_2[2:0] == k
+                                    : dut.u_filter.guide_arrive_2[1] && dut.u_filter.guide_stream_2[5:3] == k;
+        if (!rst && (dut.u_filter.advance !== advance || dut.u_filter.take !== (advance && front_ready))) begin
+            $display("ERROR filter step flops differ from the step at cycle %0d", cycle);
+            errors++;
+        end
+        if (!rst && (dut.u_filter.color_land !== color_land || dut.u_filter.guide_land !== guide_land
+                     || dut.u_filter.conf_land !== conf_land)) begin
+            $display("ERROR filter arrival flops differ from the arrivals at cycle %0d", cycle);
+            errors++;
+        end
+    end
+
     // a held beat must not change
     logic [33:0] held;
     logic        waiting;
