@@ -251,6 +251,7 @@ module search_core (
         .result_vy           (result_vy),
         .result_slot         (result_slot),
         .result_room         (result_room),
+        .result_quarter_row  (result_quarter_row),
         .child_word          (child_word),
         .child_rotate        (child_rotate),
         .child_two           (child_two),

@@ -90,6 +90,7 @@ module search_scheduler #(
     input  wire [4:0]    result_vy,
     input  wire [4:0]    result_slot,
     input  wire          result_room,
+    input  wire [3:0]    result_quarter_row,
     input  wire [3:0]    child_word,
     input  wire [5:0]    child_rotate,
     input  wire          child_two,
@@ -933,7 +934,7 @@ module search_scheduler #(
 
             clock_gate u_half_gate (
                 .clk         (clk),
-                .enable      ((result_quarter && result_direction == g) | rst),
+                .enable      (result_quarter_row[g] | result_quarter_row[g+2] | rst),
                 .test_enable (scan_enable),
                 .gated_clk   (half_clk)
             );
