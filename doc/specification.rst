@@ -547,6 +547,66 @@ broadcast rows                  one per row, one for the       120
 
 The block has 536 clock gates.
 
+Gate enables leave flip-flops, with at most one gate after them (an OR with
+the reset, or an AND-OR of two flip-flops and the reset), except the few
+listed at the end of this section. Once the clock tree
+is built, a gate's clock pin leads the registers that launch its enable by
+170 to 250 ps, so each logic level in front of an enable costs setup in full,
+while the same logic in front of a data pin has the whole cycle. A condition
+that settles late in its cycle is therefore moved to a data pin in one of
+three ways. It is computed one cycle ahead from the next values of the
+registers that it reads and registered, or the gate opens on a wider
+condition held in a flip-flop and the late condition selects the load at the
+data pins, or the load moves one cycle later where nothing reads the
+registers in that cycle. Every register then changes in exactly the cycles it
+would with the combinational enable, except the vector store's outer rows.
+
+=============================== ============================== =================
+gates                           enable flip-flops              formed
+=============================== ============================== =================
+vector store outer rows         written row, one-hot per level one cycle ahead
+                                (``result_quarter_row``,       in the select;
+                                ``result_half_row``); read row the read shifts
+                                (``quarter_shift``,            one cycle late
+                                ``half_shift``)
+scheduler outer jobs            ``outer_open_q`` (no outer job wider, the start
+                                waits)                         selects the load
+scheduler quarter blocks        ``fill_bank_q`` (the starting  wider, the start
+                                bank)                          selects the load
+scheduler rounds                ``begin_q``, ``round_end_q``   one cycle ahead
+scheduler half children         ``result_quarter_row``         one cycle ahead
+                                                               in the select
+broadcast rows                  ``load_q``                     one cycle ahead
+quarter-window rows, references ``level_rotate_q``,            one cycle ahead
+                                ``level_ref_rotate_q``
+pyramid unpackers, stage d      ``beat_valid`` and             one cycle ahead
+                                ``beat_phase``; ``b_step_q``,
+                                ``b_push``
+filter pipeline, unpackers      ``advance_q``, ``take_q``      one cycle ahead
+filter words, confidences       ``color_land``,                one cycle ahead
+                                ``guide_land``, ``conf_land``
+=============================== ============================== =================
+
+A read of a vector store outer row shifts the row one cycle after the start
+that reads its head. No outer start follows another directly, and a slot is
+written again only after its next block row has been searched, so no start
+reads a row and no result is written into it in the cycle of its late shift.
+The filter's step is decided from the next values of its front flags and of
+the egress room. The egress gives its room for the next cycle twice
+(``room_next``), for the cases without and with a pushed pair, because its
+count follows ``fused_tready``, and the filter picks one with its own next
+``out_valid``. The line unpackers' gates open on the step alone, and their
+position registers take the clear on the free clock. Their word registers
+skip the clear, because the first step after it reloads them and nothing
+reads them before.
+
+The enables that still have two to six levels are those of the scheduler's
+queue entries and pending full children (the commit of a job), the vector
+store's block entries and confidence stage, the select's hold registers, the
+warp's pipeline stages, span registers and caches, and the ingress and egress
+gates. The ingress and egress gates take ``tvalid`` and ``fused_tready``,
+which cannot be known a cycle ahead without a register on the stream.
+
 Scan replaces every flip-flop except the stages of the two reset
 synchronizers. There are 16 chains on ``core_clk`` and one on ``apb_clk``;
 no chain crosses a domain and none ends on a synchronizer's first stage.

@@ -82,6 +82,8 @@ sign-off holds off in the functional mode. The records of the runs that decided 
   673d1ff, timed per unit with an ideal clock
 * ``clock_gates.rst``: clock gates of at most about 256 registers, and a trial tree of 268 to
   591 ps
+* ``gate_enables.rst``: gate enables from flip-flops, from up to 15 logic levels to one, timed
+  per unit with an ideal clock
 
 ``floorplan.png`` shows the slice stage of the fourth netlist, with the slice columns beside the
 two walls, and ``placement.png`` its legalized placement.
