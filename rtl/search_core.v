@@ -155,6 +155,8 @@ module search_core (
     wire [7:0]    half_last_address;
 
     wire          full_write;
+    wire          full_write_next;
+    wire          cost_full;
     wire          full_direction;
     wire [4:0]    full_bx;
     wire [9:0]    full_by;
@@ -233,6 +235,7 @@ module search_core (
         .engine_sum_first    (engine_sum_first),
         .engine_sum_zero     (engine_sum_zero),
         .cost_valid          (cost_valid),
+        .cost_full           (cost_full),
         .round_kind          (round_kind),
         .round_direction     (round_direction),
         .round_bx            (round_bx),
@@ -394,6 +397,7 @@ module search_core (
         .cfg_conf_shift    (cfg_conf_shift),
         .cost              (cost),
         .cost_valid        (cost_valid),
+        .cost_full         (cost_full),
         .round_kind        (round_kind),
         .round_direction   (round_direction),
         .round_bx          (round_bx),
@@ -453,6 +457,7 @@ module search_core (
         .child_ref_two     (child_ref_two),
         .child_ref_address (child_ref_address),
         .full_write        (full_write),
+        .full_write_next   (full_write_next),
         .full_direction    (full_direction),
         .full_bx           (full_bx),
         .full_by           (full_by),
@@ -479,6 +484,7 @@ module search_core (
         .half_read_next      (half_read_next),
         .half_read_vector    (half_read_vector),
         .full_write          (full_write),
+        .full_write_next     (full_write_next),
         .full_direction      (full_direction),
         .full_bx             (full_bx),
         .full_by             (full_by),

@@ -71,6 +71,7 @@ module search_scheduler #(
     output reg           engine_sum_zero,
 
     output reg           cost_valid,
+    output reg           cost_full,
     output reg  [1:0]    round_kind,
     output reg           round_direction,
     output reg  [4:0]    round_bx,
@@ -1774,11 +1775,13 @@ module search_scheduler #(
             engine_sum_valid <= 1'b0;
             cost_delay_q <= 2'd0;
             cost_valid <= 1'b0;
+            cost_full <= 1'b0;
         end else begin
             engine_valid <= load;
             engine_sum_valid <= engine_valid;
             cost_delay_q <= {cost_delay_q[0], load && load_step == 4'd7};
             cost_valid <= cost_delay_q[1];
+            cost_full <= cost_delay_q[1] && (round_end_q ? current_kind_q : round_kind) == KIND_FULL;
         end
     end
 

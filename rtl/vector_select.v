@@ -7,6 +7,7 @@ module vector_select (
 
     input  wire [269:0]  cost,
     input  wire          cost_valid,
+    input  wire          cost_full,
     input  wire [1:0]    round_kind,
     input  wire          round_direction,
     input  wire [4:0]    round_bx,
@@ -68,6 +69,7 @@ module vector_select (
     output reg  [7:0]    child_ref_address,
 
     output reg           full_write,
+    output wire          full_write_next,
     output reg           full_direction,
     output reg  [4:0]    full_bx,
     output reg  [9:0]    full_by,
@@ -157,7 +159,7 @@ module vector_select (
     // all fifteen costs of a full-level round are kept for the parabola
     clock_gate u_hold_gate (
         .clk         (clk),
-        .enable      ((cost_valid && round_kind == KIND_FULL) | rst),
+        .enable      (cost_full | rst),
         .test_enable (scan_enable),
         .gated_clk   (hold_clk)
     );
@@ -664,12 +666,10 @@ module vector_select (
     end
 
     // finished full-level vector of one direction, with the cm curvature
-    always @(posedge clk) begin
-        if (rst)
-            full_write <= 1'b0;
-        else
-            full_write <= done_e;
-    end
+    assign full_write_next = ~rst & done_e;
+
+    always @(posedge clk)
+        full_write <= full_write_next;
 
     wire store_clk;
 

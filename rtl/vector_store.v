@@ -21,6 +21,7 @@ module vector_store #(
     output wire [21:0]  half_read_vector,
 
     input  wire         full_write,
+    input  wire         full_write_next,
     input  wire         full_direction,
     input  wire [4:0]   full_bx,
     input  wire [9:0]   full_by,
@@ -256,11 +257,24 @@ module vector_store #(
         end
     end
 
-    wire stage_clk;
+    // the stage's gate opens on a flop set from the next write and the stage's next state
+    wire        conf_running_after = conf_start | (conf_running & ~(advance & (conf_column == 5'd31)));
+    wire        conf_busy_after = conf_running_after
+                                  | (advance ? conf_running | valid_a | valid_b | valid_c | valid_d
+                                             : valid_a | valid_b | valid_c | valid_d | valid_e);
+    reg         stage_open;
+    wire        stage_clk;
+
+    always @(posedge clk) begin
+        if (rst || stripe_start)
+            stage_open <= 1'b0;
+        else
+            stage_open <= ~full_write_next & conf_busy_after;
+    end
 
     clock_gate u_stage_gate (
         .clk         (clk),
-        .enable      ((advance && conf_busy) || rst),
+        .enable      (stage_open | rst),
         .test_enable (scan_enable),
         .gated_clk   (stage_clk)
     );

@@ -356,6 +356,13 @@ module search_core_tb;
             fail($sformatf("cycle %0d: a round flop differs from the round's state", cycle));
     end
 
+    // the select's hold flop and the store's stage flop must equal the conditions of their cycle
+    always @(posedge clk) begin
+        if (!rst && (dut.u_scheduler.cost_full != (dut.u_scheduler.cost_valid && dut.u_scheduler.round_kind == 2'd0)
+                     || dut.u_store.stage_open != (!dut.u_store.full_write && dut.u_store.conf_busy)))
+            fail($sformatf("cycle %0d: a hold or stage gate flop differs from its condition", cycle));
+    end
+
     // every confidence that the port returns must have been written by the store
     bit conf_written [0:MAXH/8-1][0:31];
     always @(posedge clk) begin
