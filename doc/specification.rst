@@ -569,6 +569,8 @@ vector store outer rows         written row, one-hot per level one cycle ahead
                                 ``result_half_row``); read row the read shifts
                                 (``quarter_shift``,            one cycle late
                                 ``half_shift``)
+vector store confidence stage   ``stage_open``                 one cycle ahead
+vector select hold registers    ``cost_full`` (scheduler)      one cycle ahead
 scheduler outer jobs            ``outer_open_q`` (no outer job wider, the start
                                 waits)                         selects the load
 scheduler quarter blocks        ``fill_bank_q`` (the starting  wider, the start
@@ -601,11 +603,11 @@ skip the clear, because the first step after it reloads them and nothing
 reads them before.
 
 The enables that still have two to six levels are those of the scheduler's
-queue entries and pending full children (the commit of a job), the vector
-store's block entries and confidence stage, the select's hold registers, the
-warp's pipeline stages, span registers and caches, and the ingress and egress
-gates. The ingress and egress gates take ``tvalid`` and ``fused_tready``,
-which cannot be known a cycle ahead without a register on the stream.
+queue entries and pending full and later children (the commit of a job), the
+vector store's block entries, the warp's pipeline stages, span registers and
+caches, and the ingress and egress gates. The ingress and egress gates take
+``tvalid`` and ``fused_tready``, which cannot be known a cycle ahead without
+a register on the stream.
 
 Scan replaces every flip-flop except the stages of the two reset
 synchronizers. There are 16 chains on ``core_clk`` and one on ``apb_clk``;

@@ -29,12 +29,13 @@ Change
 ------
 
 The enables below now leave flip-flops with at most one gate after them, usually an OR with the
-reset. Three forms were used, and every register but the store's outer rows changes in exactly the cycles
-it did before:
+reset. Three forms were used, and every register but the store's outer rows changes in exactly the
+cycles it did before:
 
 * computed a cycle ahead: the condition is formed from the next values of the registers it reads
   and registered (scheduler load, round end, begin and window rotates, pyramid stage-b steps,
-  filter step and take, filter word and confidence arrivals, select's written rows);
+  filter step and take, filter word and confidence arrivals, select's written rows, store stage,
+  select hold);
 * wider gate condition: the gate opens on a flop that covers the late condition, and the late
   condition selects the load at the data pins (scheduler outer jobs, on ``outer_open_q``, and
   quarter blocks, on the starting bank);
@@ -52,13 +53,13 @@ measured. The line unpackers' gates no longer open for the clear. Their position
 on the free clock, and the word registers skip it, because the first step after a clear reloads
 them.
 
-The search unit bench compares every new scheduler flop with the decision taken from the cycle's
-own state and checks that no store row is written, and no outer start reads the store, in the
-cycle of a late shift. The pixel_core unit bench compares the filter's step, take and arrival flops
-with the decisions from the cycle's flags and the egress count. Each check failed on a planted
-fault (a shift held back seven cycles, an outer gate flop that ignores one direction, a window
-rotate decoded in round 9, a ring count that misses an arrival, the egress room without the push,
-a confidence entry one too far).
+The search unit bench compares every new scheduler, store and select flop with the decision taken
+from the cycle's own state and checks that no store row is written, and no outer start reads the
+store, in the cycle of a late shift. The pixel_core unit bench compares the filter's step, take and
+arrival flops with the decisions from the cycle's flags and the egress count. Each check failed on a
+planted fault (a shift held back seven cycles, a stage flop that ignores the next write, an outer
+gate flop that ignores one direction, a window rotate decoded in round 9, a ring count that misses
+an arrival, the egress room without the push, a confidence entry one too far).
 
 Results
 -------
@@ -73,6 +74,8 @@ gates                                  count   before       after       enable a
 vector store half rows                 4       15           1           write row, late shift, reset
 vector store quarter rows              4       15           1           write row, late shift, reset
 scheduler outer jobs                   1       13           1           ``outer_open_q``, reset
+vector store confidence stage          1       3            1           ``stage_open``, reset
+vector select hold registers           1       2            1           ``cost_full``, reset
 pyramid half unpacker                  2       5            1           beat valid and phase, reset
 pyramid quarter unpacker               2       5            1           ``b_step_q``, reset
 filter color and guide unpackers       10      5            1           ``take_q``, reset
@@ -100,19 +103,21 @@ Unit sizes (``scripts/unit_size.sh``, one thread) before and after:
 ======================================  ==============  ==============
 unit                                    before          after
 ======================================  ==============  ==============
-``vector_store``                        17,421          17,722
-``vector_select``                       8,110           7,862
-``search_scheduler``                    12,779          12,971
+``vector_store``                        17,421          17,356
+``vector_select``                       8,110           7,888
+``search_scheduler``                    12,779          12,984
 ``pyramid_builder``                     7,138           7,123
 ``guided_filter``                       44,761          44,701
 ``stream_egress``                       526             563
 ======================================  ==============  ==============
 
 The scheduler grew by the hold selects of the outer and quarter block registers (127 bits) and the
-next-value logic of the load, and has 8 more flip-flops (1,932). The same scheduler without the
-last change, which moves one input, came out at 13,373 cells, and the store and select changed by
-a few flops only, so differences of 300 to 400 cells are synthesis scatter of the kind noted in
-the record "RTL paths from the global route of 673d1ff". The filter has 19 more flip-flops (7,240) and 60 fewer cells.
+next-value logic of the load, and has 9 more flip-flops (1,933). An intermediate scheduler, without
+the last two changes, came out at 13,373 cells, and the store came out at 17,722 cells after its
+first change, so differences of 300 to 400 cells between runs are synthesis scatter of the kind
+noted in the record "RTL paths from the global route of 673d1ff". The filter has 19 more flip-flops
+(7,240) and 60 fewer cells. The store's worst register path, the penalty multiply of the confidence
+stage, came out at 729 ps against 674 ps on logic that this change does not touch.
 
 After every unit the top-level bench passed 13 of 14 runs, the workload run failing on rate as
 before (34.71 cycles per block, worst block 34.75, propagation 8 cycles), and the directed bench
@@ -134,8 +139,6 @@ scheduler queue entries                4       5 to 6  commit and its slot
 scheduler pending full children        2       4       result take or later take
 scheduler later children               2       2 to 3  parent result with a full child waiting
 vector store block entries             256     3       full write or confidence write, decoded
-vector store confidence stage          1       3       no full write and a busy stage
-vector select hold                     1       2       cost valid of a full round
 warp span and step gates               10      6       extraction and the guide write advance
 warp pipeline stages and slot info     6       4 to 5  the stage moves, chained from the queue
 warp caches, vector, packer load       4       2       macro arrival or response with the stripe
@@ -152,5 +155,5 @@ the commit, which depends on the select's result and the queue state in the same
 
 No placement, clock tree or timing with wires was run on this RTL, so the gain at the gates under
 a built tree is not measured, and neither whole-block synthesis, equivalence nor the mutant check
-was run. The quarter-window and broadcast gates take their enables from scheduler ports, so their
-single level holds once the window and scheduler are synthesized together, which was not timed.
+was run. The quarter-window and broadcast gates take flops that sit in the scheduler, so the wire from
+the scheduler to the window stays in front of their enables, and it was not timed.
