@@ -919,16 +919,19 @@ module search_scheduler #(
             wire take_result = result_parent && result_direction == g && pend_full_q[g] == 2'd0;
             wire take_later = source_valid && source[2:1] == 2'd0 && source_direction == g && !pend_full_q[g][0];
 
+            wire take_parent = result_parent && result_direction == g && pend_full_q[g] != 2'd0;
+
+            // the full and later gates open for any result or pick, and the late takes select the load
             clock_gate u_full_gate (
                 .clk         (clk),
-                .enable      (take_result | take_later | rst),
+                .enable      (result_valid | source_valid | rst),
                 .test_enable (scan_enable),
                 .gated_clk   (full_clk)
             );
 
             clock_gate u_later_gate (
                 .clk         (clk),
-                .enable      ((result_parent && result_direction == g && pend_full_q[g] != 2'd0) | rst),
+                .enable      (result_valid | rst),
                 .test_enable (scan_enable),
                 .gated_clk   (later_clk)
             );
@@ -957,19 +960,23 @@ module search_scheduler #(
             reg  [4:0] half_slot_q;
 
             always @(posedge full_clk) begin
-                full_bx_q <= take_later ? later_bx_q : {result_bx[3:0], 1'b0};
-                full_by_q <= take_later ? later_by_q : {result_by[8:0], 1'b1};
-                full_px_q <= take_later ? later_px_q : child_px;
-                full_py_q <= take_later ? later_py_q : child_py;
-                full_slot_q <= take_later ? later_slot_q : result_slot;
+                if (take_result || take_later || rst) begin
+                    full_bx_q <= take_later ? later_bx_q : {result_bx[3:0], 1'b0};
+                    full_by_q <= take_later ? later_by_q : {result_by[8:0], 1'b1};
+                    full_px_q <= take_later ? later_px_q : child_px;
+                    full_py_q <= take_later ? later_py_q : child_py;
+                    full_slot_q <= take_later ? later_slot_q : result_slot;
+                end
             end
 
             always @(posedge later_clk) begin
-                later_bx_q <= {result_bx[3:0], 1'b0};
-                later_by_q <= {result_by[8:0], 1'b1};
-                later_px_q <= child_px;
-                later_py_q <= child_py;
-                later_slot_q <= result_slot;
+                if (take_parent || rst) begin
+                    later_bx_q <= {result_bx[3:0], 1'b0};
+                    later_by_q <= {result_by[8:0], 1'b1};
+                    later_px_q <= child_px;
+                    later_py_q <= child_py;
+                    later_slot_q <= result_slot;
+                end
             end
 
             always @(posedge half_clk) begin
@@ -1038,14 +1045,16 @@ module search_scheduler #(
         for (k = 0; k < 4; k = k + 1) begin : entry
             wire        entry_clk;
             reg  [84:0] entry_q;
+            // a commit needs a result or a pick, so the gate opens on those and the commit selects the load
             clock_gate u_gate (
                 .clk         (clk),
-                .enable      ((commit[k/2] && commit_slot[k/2] == k % 2) | rst),
+                .enable      (result_valid | source_valid | rst),
                 .test_enable (scan_enable),
                 .gated_clk   (entry_clk)
             );
             always @(posedge entry_clk)
-                entry_q <= commit_data[k/2];
+                if ((commit[k/2] && commit_slot[k/2] == k % 2) || rst)
+                    entry_q <= commit_data[k/2];
             assign entry_half[k] = entry_q[84];
             assign entry_inner[k] = entry_q[83];
             assign entry_bx[k] = entry_q[82:78];

@@ -363,6 +363,16 @@ module search_core_tb;
             fail($sformatf("cycle %0d: a hold or stage gate flop differs from its condition", cycle));
     end
 
+    // the entry and pending gates open on a result or a pick, which every commit and take must have
+    always @(posedge clk) begin
+        if (!rst && !dut.u_scheduler.result_valid && !dut.u_scheduler.source_valid
+            && (dut.u_scheduler.commit[0] || dut.u_scheduler.commit[1]
+                || dut.u_scheduler.pending[0].take_result || dut.u_scheduler.pending[0].take_later
+                || dut.u_scheduler.pending[1].take_result || dut.u_scheduler.pending[1].take_later
+                || dut.u_scheduler.pending[0].take_parent || dut.u_scheduler.pending[1].take_parent))
+            fail($sformatf("cycle %0d: a commit or take without a result or a pick", cycle));
+    end
+
     // every confidence that the port returns must have been written by the store
     bit conf_written [0:MAXH/8-1][0:31];
     always @(posedge clk) begin
