@@ -578,6 +578,9 @@ scheduler quarter blocks        ``fill_bank_q`` (the starting  wider, the start
 scheduler rounds                ``begin_q``, ``round_end_q``   one cycle ahead
 scheduler half children         ``result_quarter_row``         one cycle ahead
                                                                in the select
+scheduler entries, children     ``result_valid``,              wider, the commit
+                                ``source_valid`` (a result or  or take selects
+                                a pick)                        the load
 broadcast rows                  ``load_q``                     one cycle ahead
 quarter-window rows, references ``level_rotate_q``,            one cycle ahead
                                 ``level_ref_rotate_q``
@@ -602,12 +605,11 @@ position registers take the clear on the free clock. Their word registers
 skip the clear, because the first step after it reloads them and nothing
 reads them before.
 
-The enables that still have two to six levels are those of the scheduler's
-queue entries and pending full and later children (the commit of a job), the
-vector store's block entries, the warp's pipeline stages, span registers and
-caches, and the ingress and egress gates. The ingress and egress gates take
-``tvalid`` and ``fused_tready``, which cannot be known a cycle ahead without
-a register on the stream.
+The enables that still have two to six levels are those of the vector
+store's block entries, the warp's pipeline stages, span registers and caches,
+and the ingress and egress gates. The ingress and egress gates take ``tvalid``
+and ``fused_tready``, which cannot be known a cycle ahead without a register
+on the stream.
 
 Scan replaces every flip-flop except the stages of the two reset
 synchronizers. There are 16 chains on ``core_clk`` and one on ``apb_clk``;

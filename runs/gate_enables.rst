@@ -37,8 +37,8 @@ cycles it did before:
   filter step and take, filter word and confidence arrivals, select's written rows, store stage,
   select hold);
 * wider gate condition: the gate opens on a flop that covers the late condition, and the late
-  condition selects the load at the data pins (scheduler outer jobs, on ``outer_open_q``, and
-  quarter blocks, on the starting bank);
+  condition selects the load at the data pins (scheduler outer jobs, on ``outer_open_q``, quarter
+  blocks, on the starting bank, and queue entries and pending children, on a result or a pick);
 * later load: the store shifts a read outer row one cycle after the start that reads its head.
   No outer start follows another directly and a slot is written again only after its next row has
   been searched, so nothing reads the old head and no write meets the late shift.
@@ -54,12 +54,14 @@ on the free clock, and the word registers skip it, because the first step after 
 them.
 
 The search unit bench compares every new scheduler, store and select flop with the decision taken
-from the cycle's own state and checks that no store row is written, and no outer start reads the
-store, in the cycle of a late shift. The pixel_core unit bench compares the filter's step, take and
-arrival flops with the decisions from the cycle's flags and the egress count. Each check failed on a
-planted fault (a shift held back seven cycles, a stage flop that ignores the next write, an outer
-gate flop that ignores one direction, a window rotate decoded in round 9, a ring count that misses
-an arrival, the egress room without the push, a confidence entry one too far).
+from the cycle's own state, checks that every commit and take comes with a result or a pick, and
+checks that no store row is written, and no outer start reads the store, in the cycle of a late
+shift. The pixel_core unit bench compares the filter's step, take and arrival flops with the
+decisions from the cycle's flags and the egress count. Each check failed on a planted fault (a
+shift held back seven cycles, a stage flop that ignores the next write, an outer gate flop that
+ignores one direction, a window rotate decoded in round 9, a ring count that misses an arrival, a
+commit on a pick that is not yet made, the egress room without the push, a confidence entry one
+too far).
 
 Results
 -------
@@ -90,6 +92,9 @@ scheduler round registers              1       10           1           ``round_
 scheduler round fields                 1       11           1           ``begin_q``, reset
 scheduler quarter blocks               2       9            1           ``fill_bank_q``, reset
 scheduler pending half children        2       2            1           written quarter row, reset
+scheduler queue entries                4       5 to 6       1           result or pick, reset
+scheduler pending full children        2       4            1           result or pick, reset
+scheduler later children               2       2 to 3       1           result, reset
 =====================================  ======  ===========  ==========  ==============================
 
 The arrival times at the enables fell accordingly (ideal clock, no wires): the outer gate from 587
@@ -105,17 +110,19 @@ unit                                    before          after
 ======================================  ==============  ==============
 ``vector_store``                        17,421          17,356
 ``vector_select``                       8,110           7,888
-``search_scheduler``                    12,779          12,984
+``search_scheduler``                    12,779          14,256
 ``pyramid_builder``                     7,138           7,123
 ``guided_filter``                       44,761          44,701
 ``stream_egress``                       526             563
 ======================================  ==============  ==============
 
-The scheduler grew by the hold selects of the outer and quarter block registers (127 bits) and the
-next-value logic of the load, and has 9 more flip-flops (1,933). An intermediate scheduler, without
-the last two changes, came out at 13,373 cells, and the store came out at 17,722 cells after its
-first change, so differences of 300 to 400 cells between runs are synthesis scatter of the kind
-noted in the record "RTL paths from the global route of 673d1ff". The filter has 19 more flip-flops
+The scheduler has 9 more flip-flops (1,933). It grew by the hold selects of the outer, quarter
+block, queue entry and pending child registers (127 and 406 bits) and the next-value logic of the
+load. Before the entry and pending gates changed it came out at 12,984 cells, and at 13,373 in an
+intermediate run, and the store came out at 17,722 cells after its first change, so differences of
+300 to 400 cells between runs are synthesis scatter of the kind noted in the record "RTL paths from
+the global route of 673d1ff". The entry and pending change added 1,272 cells for 406 selects,
+and the rest of that rise was not traced. The filter has 19 more flip-flops
 (7,240) and 60 fewer cells. The store's worst register path, the penalty multiply of the confidence
 stage, came out at 729 ps against 674 ps on logic that this change does not touch.
 
@@ -135,9 +142,6 @@ These enables still have more than one level:
 =====================================  ======  ======  ========================================
 gates                                  count   levels  enable
 =====================================  ======  ======  ========================================
-scheduler queue entries                4       5 to 6  commit and its slot
-scheduler pending full children        2       4       result take or later take
-scheduler later children               2       2 to 3  parent result with a full child waiting
 vector store block entries             256     3       full write or confidence write, decoded
 warp span and step gates               10      6       extraction and the guide write advance
 warp pipeline stages and slot info     6       4 to 5  the stage moves, chained from the queue
@@ -150,8 +154,9 @@ egress queue slots                     4       2       the pushed pair and its s
 The ingress and egress gates take ports whose value cannot be known a cycle ahead. Registering
 them would need an input register or a skid on the stream, which moves every beat by a cycle. The
 warp's stages form a valid and ready chain in which each move depends on the next stage's, so a
-registered move needs a skid register per stage. The scheduler's entry and pending gates take
-the commit, which depends on the select's result and the queue state in the same cycle.
+registered move needs a skid register per stage. The store's block entries decode the written
+row and column of either writer, and a registered decode needs the next values of the select's
+full-level write and of the confidence stage.
 
 No placement, clock tree or timing with wires was run on this RTL, so the gain at the gates under
 a built tree is not measured, and neither whole-block synthesis, equivalence nor the mutant check
