@@ -156,6 +156,9 @@ module search_core (
 
     wire          full_write;
     wire          full_write_next;
+    wire          full_direction_next;
+    wire [4:0]    full_bx_next;
+    wire [1:0]    full_row_next;
     wire          cost_full;
     wire          full_direction;
     wire [4:0]    full_bx;
@@ -458,6 +461,9 @@ module search_core (
         .child_ref_address (child_ref_address),
         .full_write        (full_write),
         .full_write_next   (full_write_next),
+        .full_direction_next (full_direction_next),
+        .full_bx_next      (full_bx_next),
+        .full_row_next     (full_row_next),
         .full_direction    (full_direction),
         .full_bx           (full_bx),
         .full_by           (full_by),
@@ -485,6 +491,9 @@ module search_core (
         .half_read_vector    (half_read_vector),
         .full_write          (full_write),
         .full_write_next     (full_write_next),
+        .full_direction_next (full_direction_next),
+        .full_bx_next        (full_bx_next),
+        .full_row_next       (full_row_next),
         .full_direction      (full_direction),
         .full_bx             (full_bx),
         .full_by             (full_by),

@@ -70,6 +70,9 @@ module vector_select (
 
     output reg           full_write,
     output wire          full_write_next,
+    output wire          full_direction_next,
+    output wire [4:0]    full_bx_next,
+    output wire [1:0]    full_row_next,
     output reg           full_direction,
     output reg  [4:0]    full_bx,
     output reg  [9:0]    full_by,
@@ -679,6 +682,10 @@ module vector_select (
         .test_enable (scan_enable),
         .gated_clk   (store_clk)
     );
+
+    assign full_direction_next = (done_e | rst) ? direction_e : full_direction;
+    assign full_bx_next = (done_e | rst) ? bx_e : full_bx;
+    assign full_row_next = (done_e | rst) ? by_e[1:0] : full_by[1:0];
 
     always @(posedge store_clk) begin
         full_direction <= direction_e;

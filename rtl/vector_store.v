@@ -22,6 +22,9 @@ module vector_store #(
 
     input  wire         full_write,
     input  wire         full_write_next,
+    input  wire         full_direction_next,
+    input  wire [4:0]   full_bx_next,
+    input  wire [1:0]   full_row_next,
     input  wire         full_direction,
     input  wire [4:0]   full_bx,
     input  wire [9:0]   full_by,
@@ -106,7 +109,6 @@ module vector_store #(
     wire [ROWS-1:0]       row_complete;
     wire                  count_step;
     wire                  conf_write;
-    wire [SLOT_BITS-1:0]  conf_write_slot;
     reg  [4:0]            conf_bx_e;
     reg  [9:0]            conf_qx_e;
     reg  [6:0]            conf_qy_e;
@@ -114,6 +116,14 @@ module vector_store #(
     wire [24:0]           entry_data = conf_write ? {conf_qx_e, conf_qy_e, conf_e} : full_entry;
 
     assign write_slot = full_by[SLOT_BITS-1:0];
+
+    // row and column selects of the next write, set further down, so that each entry gate takes an
+    // AND-OR of flops
+    reg  [ROWS-1:0]       cm_row_q;
+    reg  [ROWS-1:0]       mc_row_q;
+    reg  [ROWS-1:0]       conf_row_q;
+    reg  [31:0]           write_column_q;
+    reg  [31:0]           conf_column_q;
     assign count_slot = vec_rows_done[SLOT_BITS-1:0];
 
     generate
@@ -126,8 +136,7 @@ module vector_store #(
                 reg  [16:0] mc_q;
                 clock_gate u_gate (
                     .clk         (clk),
-                    .enable      ((full_write && !full_direction && write_slot == r && full_bx == c)
-                                  || (conf_write && conf_write_slot == r && conf_bx_e == c) || rst),
+                    .enable      ((cm_row_q[r] & write_column_q[c]) | (conf_row_q[r] & conf_column_q[c]) | rst),
                     .test_enable (scan_enable),
                     .gated_clk   (entry_clk)
                 );
@@ -135,7 +144,7 @@ module vector_store #(
                     entry_q <= entry_data;
                 clock_gate u_mc_gate (
                     .clk         (clk),
-                    .enable      ((full_write && full_direction && write_slot == r && full_bx == c) || rst),
+                    .enable      ((mc_row_q[r] & write_column_q[c]) | rst),
                     .test_enable (scan_enable),
                     .gated_clk   (mc_clk)
                 );
@@ -202,7 +211,6 @@ module vector_store #(
                                               : (vec_rows_done > conf_rows) && row_complete[conf_next_slot]);
 
     assign conf_write = valid_e && advance;
-    assign conf_write_slot = conf_slot;
 
     always @(posedge clk) begin
         if (rst || stripe_start) begin
@@ -396,6 +404,23 @@ module vector_store #(
         conf_qy_e <= qy_d;
         conf_e <= weighted[15:8];
         last_e <= last_d;
+    end
+
+    // entry selects of the next cycle: a searched vector from the select, or a confidence from stage e
+    wire                 conf_write_next = ~(rst | stripe_start) & ~full_write_next & (advance ? valid_d : valid_e);
+    wire [9:0]           conf_rows_next = (rst || stripe_start) ? 10'd0
+                                          : (advance && valid_e && last_e) ? conf_rows + 10'd1 : conf_rows;
+    wire [4:0]           conf_bx_next = (stage_open | rst) ? bx_d : conf_bx_e;
+    integer              w;
+
+    always @(posedge clk) begin
+        for (w = 0; w < ROWS; w = w + 1) begin
+            cm_row_q[w] <= full_write_next & ~full_direction_next & (full_row_next[SLOT_BITS-1:0] == w);
+            mc_row_q[w] <= full_write_next & full_direction_next & (full_row_next[SLOT_BITS-1:0] == w);
+            conf_row_q[w] <= conf_write_next & (conf_rows_next[SLOT_BITS-1:0] == w);
+        end
+        write_column_q <= 32'd1 << full_bx_next;
+        conf_column_q <= 32'd1 << conf_bx_next;
     end
 
     // warp and filter read port: the request comes from across the die, so it is registered here with

@@ -373,6 +373,20 @@ module search_core_tb;
             fail($sformatf("cycle %0d: a commit or take without a result or a pick", cycle));
     end
 
+    // the store's entry select flops must equal the decode of this cycle's writes
+    always @(posedge clk) begin
+        automatic logic [3:0] cm_row = 4'd0;
+        automatic logic [3:0] mc_row = 4'd0;
+        automatic logic [3:0] conf_row = 4'd0;
+        cm_row[dut.u_store.full_by[1:0]] = dut.u_store.full_write && !dut.u_store.full_direction;
+        mc_row[dut.u_store.full_by[1:0]] = dut.u_store.full_write && dut.u_store.full_direction;
+        conf_row[dut.u_store.conf_slot] = dut.u_store.conf_write;
+        if (!rst && (dut.u_store.cm_row_q != cm_row || dut.u_store.mc_row_q != mc_row || dut.u_store.conf_row_q != conf_row
+                     || (cm_row != 4'd0 || mc_row != 4'd0) && dut.u_store.write_column_q != 32'd1 << dut.u_store.full_bx
+                     || conf_row != 4'd0 && dut.u_store.conf_column_q != 32'd1 << dut.u_store.conf_bx_e))
+            fail($sformatf("cycle %0d: a store entry select flop differs from the write", cycle));
+    end
+
     // every confidence that the port returns must have been written by the store
     bit conf_written [0:MAXH/8-1][0:31];
     always @(posedge clk) begin
