@@ -548,8 +548,8 @@ broadcast rows                  one per row, one for the       120
 The block has 536 clock gates.
 
 Gate enables leave flip-flops, with at most one gate after them (an OR with
-the reset, or an AND-OR of two flip-flops and the reset), except the few
-listed at the end of this section. Once the clock tree
+the reset, or an AND-OR of flip-flops and the reset), except the few listed
+at the end of this section. Once the clock tree
 is built, a gate's clock pin leads the registers that launch its enable by
 170 to 250 ps, so each logic level in front of an enable costs setup in full,
 while the same logic in front of a data pin has the whole cycle. A condition
@@ -569,6 +569,11 @@ vector store outer rows         written row, one-hot per level one cycle ahead
                                 ``result_half_row``); read row the read shifts
                                 (``quarter_shift``,            one cycle late
                                 ``half_shift``)
+vector store block entries      rows and columns of the next   one cycle ahead
+                                write (``cm_row_q``,
+                                ``mc_row_q``, ``conf_row_q``,
+                                ``write_column_q``,
+                                ``conf_column_q``)
 vector store confidence stage   ``stage_open``                 one cycle ahead
 vector select hold registers    ``cost_full`` (scheduler)      one cycle ahead
 scheduler outer jobs            ``outer_open_q`` (no outer job wider, the start
@@ -605,11 +610,10 @@ position registers take the clear on the free clock. Their word registers
 skip the clear, because the first step after it reloads them and nothing
 reads them before.
 
-The enables that still have two to six levels are those of the vector
-store's block entries, the warp's pipeline stages, span registers and caches,
-and the ingress and egress gates. The ingress and egress gates take ``tvalid``
-and ``fused_tready``, which cannot be known a cycle ahead without a register
-on the stream.
+The enables that still have two to six levels are those of the warp's
+pipeline stages, span registers and caches, and of the ingress and egress
+gates. The ingress and egress gates take ``tvalid`` and ``fused_tready``,
+which cannot be known a cycle ahead without a register on the stream.
 
 Scan replaces every flip-flop except the stages of the two reset
 synchronizers. There are 16 chains on ``core_clk`` and one on ``apb_clk``;

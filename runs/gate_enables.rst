@@ -35,7 +35,7 @@ cycles it did before:
 * computed a cycle ahead: the condition is formed from the next values of the registers it reads
   and registered (scheduler load, round end, begin and window rotates, pyramid stage-b steps,
   filter step and take, filter word and confidence arrivals, select's written rows, store stage,
-  select hold);
+  store entry rows and columns, select hold);
 * wider gate condition: the gate opens on a flop that covers the late condition, and the late
   condition selects the load at the data pins (scheduler outer jobs, on ``outer_open_q``, quarter
   blocks, on the starting bank, and queue entries and pending children, on a result or a pick);
@@ -57,11 +57,11 @@ The search unit bench compares every new scheduler, store and select flop with t
 from the cycle's own state, checks that every commit and take comes with a result or a pick, and
 checks that no store row is written, and no outer start reads the store, in the cycle of a late
 shift. The pixel_core unit bench compares the filter's step, take and arrival flops with the
-decisions from the cycle's flags and the egress count. Each check failed on a planted fault (a
-shift held back seven cycles, a stage flop that ignores the next write, an outer gate flop that
-ignores one direction, a window rotate decoded in round 9, a ring count that misses an arrival, a
-commit on a pick that is not yet made, the egress room without the push, a confidence entry one
-too far).
+decisions from the cycle's flags and the egress count. Each check failed on a planted fault (a shift
+held back seven cycles, a confidence column taken while its stage stands, a stage flop that ignores
+the next write, an outer gate flop that ignores one direction, a window rotate decoded in round 9, a
+ring count that misses an arrival, a commit on a pick that is not yet made, the egress room without
+the push, a confidence entry one too far).
 
 Results
 -------
@@ -76,6 +76,9 @@ gates                                  count   before       after       enable a
 vector store half rows                 4       15           1           write row, late shift, reset
 vector store quarter rows              4       15           1           write row, late shift, reset
 scheduler outer jobs                   1       13           1           ``outer_open_q``, reset
+vector store block entries             128     3            2           row and column flops of both
+                                                                            writers, reset (one AND-OR)
+vector store block mc entries          128     3            1           row and column flops, reset
 vector store confidence stage          1       3            1           ``stage_open``, reset
 vector select hold registers           1       2            1           ``cost_full``, reset
 pyramid half unpacker                  2       5            1           beat valid and phase, reset
@@ -101,15 +104,16 @@ The arrival times at the enables fell accordingly (ideal clock, no wires): the o
 to 106 ps, the round fields from 512 to 159 ps, the filter pipeline from 300 to 185 ps, and the
 store's half rows from 493 ps at the scheduler's ``half_read_next`` (with two store levels after it)
 to 105 ps. The filter pipeline's enable is one OR of three flops, which synthesis maps as two OR2
-behind the buffers of its 14 gates.
+behind the buffers of its 14 gates, and the store entry's AND-OR of four flops and the reset is
+mapped as two cells.
 
 Unit sizes (``scripts/unit_size.sh``, one thread) before and after:
 
 ======================================  ==============  ==============
 unit                                    before          after
 ======================================  ==============  ==============
-``vector_store``                        17,421          17,356
-``vector_select``                       8,110           7,888
+``vector_store``                        17,421          17,710
+``vector_select``                       8,110           7,844
 ``search_scheduler``                    12,779          14,256
 ``pyramid_builder``                     7,138           7,123
 ``guided_filter``                       44,761          44,701
@@ -119,12 +123,13 @@ unit                                    before          after
 The scheduler has 9 more flip-flops (1,933). It grew by the hold selects of the outer, quarter
 block, queue entry and pending child registers (127 and 406 bits) and the next-value logic of the
 load. Before the entry and pending gates changed it came out at 12,984 cells, and at 13,373 in an
-intermediate run, and the store came out at 17,722 cells after its first change, so differences of
-300 to 400 cells between runs are synthesis scatter of the kind noted in the record "RTL paths from
-the global route of 673d1ff". The entry and pending change added 1,272 cells for 406 selects,
-and the rest of that rise was not traced. The filter has 19 more flip-flops
-(7,240) and 60 fewer cells. The store's worst register path, the penalty multiply of the confidence
-stage, came out at 729 ps against 674 ps on logic that this change does not touch.
+intermediate run, and the store came out between 17,356 and 17,722 cells over its changes, so
+differences of 300 to 400 cells between runs are synthesis scatter of the kind noted in the record
+"RTL paths from the global route of 673d1ff". The entry and pending change added 1,272 cells for
+406 selects, and the rest of that rise was not traced. The store has 81 more flip-flops (6,877),
+76 of them the entry selects, and the filter 19 more (7,240) with 60 fewer cells. The store's worst
+register path, the penalty multiply of the confidence stage, came out at 674 ps before and between
+729 and 787 ps after, on logic that this change does not touch.
 
 After every unit the top-level bench passed 13 of 14 runs, the workload run failing on rate as
 before (34.71 cycles per block, worst block 34.75, propagation 8 cycles), and the directed bench
@@ -142,7 +147,6 @@ These enables still have more than one level:
 =====================================  ======  ======  ========================================
 gates                                  count   levels  enable
 =====================================  ======  ======  ========================================
-vector store block entries             256     3       full write or confidence write, decoded
 warp span and step gates               10      6       extraction and the guide write advance
 warp pipeline stages and slot info     6       4 to 5  the stage moves, chained from the queue
 warp caches, vector, packer load       4       2       macro arrival or response with the stripe
@@ -154,11 +158,9 @@ egress queue slots                     4       2       the pushed pair and its s
 The ingress and egress gates take ports whose value cannot be known a cycle ahead. Registering
 them would need an input register or a skid on the stream, which moves every beat by a cycle. The
 warp's stages form a valid and ready chain in which each move depends on the next stage's, so a
-registered move needs a skid register per stage. The store's block entries decode the written
-row and column of either writer, and a registered decode needs the next values of the select's
-full-level write and of the confidence stage.
+registered move needs a skid register per stage.
 
-No placement, clock tree or timing with wires was run on this RTL, so the gain at the gates under
-a built tree is not measured, and neither whole-block synthesis, equivalence nor the mutant check
-was run. The quarter-window and broadcast gates take flops that sit in the scheduler, so the wire from
+No placement, clock tree or timing with wires was run on this RTL, so the gain at the gates under a
+built tree is not measured, and neither whole-block synthesis, equivalence nor the mutant check was
+run. The quarter-window and broadcast gates take flops that sit in the scheduler, so the wire from
 the scheduler to the window stays in front of their enables, and it was not timed.
