@@ -549,17 +549,17 @@ The block has 536 clock gates.
 
 Gate enables leave flip-flops, with at most one gate after them (an OR with
 the reset, or an AND-OR of flip-flops and the reset), except the few listed
-at the end of this section. Once the clock tree
-is built, a gate's clock pin leads the registers that launch its enable by
-170 to 250 ps, so each logic level in front of an enable costs setup in full,
-while the same logic in front of a data pin has the whole cycle. A condition
-that settles late in its cycle is therefore moved to a data pin in one of
-three ways. It is computed one cycle ahead from the next values of the
-registers that it reads and registered, or the gate opens on a wider
-condition held in a flip-flop and the late condition selects the load at the
-data pins, or the load moves one cycle later where nothing reads the
-registers in that cycle. Every register then changes in exactly the cycles it
-would with the combinational enable, except the vector store's outer rows.
+at the end of this section. Once the clock tree is built, a gate's clock pin
+leads the registers that launch its enable by 170 to 250 ps, so each logic
+level in front of an enable costs setup in full, while the same logic in
+front of a data pin has the whole cycle. A condition that settles late in
+its cycle is therefore moved to a data pin in one of three ways. It is
+computed one cycle ahead from the next values of the registers that it reads
+and registered, or the gate opens on a wider condition held in a flip-flop
+and the late condition selects the load at the data pins, or the load moves
+one cycle later where nothing reads the registers in that cycle. Every
+register then changes in exactly the cycles it would with the combinational
+enable, except the vector store's outer rows.
 
 =============================== ============================== =================
 gates                           enable flip-flops              formed
