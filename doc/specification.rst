@@ -559,7 +559,8 @@ and registered, or the gate opens on a wider condition held in a flip-flop
 and the late condition selects the load at the data pins, or the load moves
 one cycle later where nothing reads the registers in that cycle. Every
 register then changes in exactly the cycles it would with the combinational
-enable, except the vector store's outer rows.
+enable, except the vector store's outer rows and the line unpackers' word
+registers, which skip a clear.
 
 =============================== ============================== =================
 gates                           enable flip-flops              formed

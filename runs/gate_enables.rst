@@ -29,8 +29,8 @@ Change
 ------
 
 The enables below now leave flip-flops with at most one gate after them, usually an OR with the
-reset. Three forms were used, and every register but the store's outer rows changes in exactly the
-cycles it did before:
+reset. Three forms were used, and every register but the store's outer rows and the unpackers'
+word registers (which skip a clear) changes in exactly the cycles it did before:
 
 * computed a cycle ahead: the condition is formed from the next values of the registers it reads
   and registered (scheduler load, round end, begin and window rotates, pyramid stage-b steps,
