@@ -43,6 +43,12 @@ RTL path fixes, 186,254 cells           repair                  -268      -4,608
 7319bfa                                 route (stopped)         n/a       n/a         n/a        926       51 after iteration 12     53,454
 7319bfa, placed, global route alone     placement, legalized    -1,592    -6,654,786  n/a        73        n/a                       n/a
 7319bfa, slice pitch 5.40 um            placement, legalized    -1,653    -5,955,863  n/a        0         n/a                       n/a
+673d1ff netlist, 180,625 cells          repair                  -298      -3,996,072  n/a        n/a       n/a                       48,962
+673d1ff                                 detailed placement      -297      -424,282    n/a        n/a       n/a                       48,962
+673d1ff                                 clock tree              -315      -258,903    -159,449   n/a       n/a                       51,011
+673d1ff                                 hold                    -313      -259,455    -470       n/a       n/a                       52,378
+673d1ff                                 global route            -667      -619,236    -3,406     987       n/a                       52,378
+673d1ff                                 final (route, fill)     -800      -701,342    -4,323     987       0 after iteration 29      52,378
 clock gates split, 180,742 cells        placement, legalized    -1,582    -6,408,657  n/a        n/a       n/a                       n/a
 clock gates split                       detailed placement      -235      -406,391    n/a        n/a       n/a                       49,079
 ======================================  ======================  ========  ==========  =========  ========  ========================  ==========
@@ -75,6 +81,7 @@ sign-off holds off in the functional mode. The records of the runs that decided 
 * ``grt_congestion.rst``: the clock rule loop in global routing and the overflow left
 * ``route_first.rst``: the first detailed route
 * ``route_second.rst``: global route overflow in the slice region, and the second detailed route to 51 violations
+* ``route_third.rst``: the third pass from placement to the first whole sign-off run, routed with no violation
 * ``slice_pitch.rst``: slice columns 5.40 um apart remove the placed design's global route overflow
 * ``coverage_first.rst``: coverage of both benches, 97.65% to 98.51% of branches, and the mutant
   check still stopped by the command's netlist

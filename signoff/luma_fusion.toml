@@ -36,6 +36,21 @@ model = ["$FLOW_HOME/platforms/asap7/verilog/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["$FLOW_HOME/platforms/asap7/verilog/fakeram_256x64.v"]
 
+# bits that the interface leaves unused
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]",
+         "mono_tdata[26]", "mono_tdata[27]", "mono_tdata[28]", "mono_tdata[29]", "mono_tdata[30]", "mono_tdata[31]",
+         "color_tdata[26]", "color_tdata[27]", "color_tdata[28]", "color_tdata[29]", "color_tdata[30]", "color_tdata[31]"]
+reason = "the APB address is a word address with bits 1:0 ignored, no register has bits above 23, and input beats carry their pixels in bits 25:16 and 9:0 with bits 31:26 ignored (interface, sections Ports, Beat packing and Registers)"
+
+[[allow]]
+what = "constant_output"
+names = ["fused_tdata[10]", "fused_tdata[11]", "fused_tdata[12]", "fused_tdata[13]", "fused_tdata[14]", "fused_tdata[15]",
+         "fused_tdata[26]", "fused_tdata[27]", "fused_tdata[28]", "fused_tdata[29]", "fused_tdata[30]", "fused_tdata[31]",
+         "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "the output stream drives bits 15:10 and 31:26 of every beat as 0, and registers read 0 above bit 23 (interface, sections Beat packing and Registers)"
+
 [[inserted]]
 hold = { scan_enable = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
