@@ -6,101 +6,117 @@ image onto the color grid and transfers its detail into the color luma with
 a 5x5 guided filter weighted by the match confidence. It is one flat ASAP7
 block at 1.0 GHz with ten single-port SRAM macros on an L-shaped outline.
 
-![placed design](runs/placement.png)
+![routed design](runs/layout.png)
 
-The picture shows the legalized placement of run `flow_fourth` (an older
-netlist): the mono ring wall on the west edge, the color ring wall under the
-notch, the level and filter macros in the arm and the notch left empty.
+The picture shows the routed database of the third pass (netlist of commit
+673d1ff) without the supply mesh: the mono ring wall on the west edge, the
+color ring wall under the notch, the level and filter macros in the arm and
+the notch left empty.
 
 **Status: not signed off.** The RTL is complete and its output is bit-exact
 to the reference model in every run. The sustained workload misses the block
-rate (34.7 cycles per block against 32), the cell count is far above the plan,
-and setup misses at SS. The flow has stages through detailed routing, fill,
-GDS and the hand-off views. The second pass through them (netlist of commit
-7319bfa) reached detailed routing and was stopped there at 51 violations, so
-no routed database, GDS, view or whole sign-off run exists yet.
+rate (34.7 cycles per block against 32), the cell count is far above the
+plan, and setup misses at SS. The third pass of the flow (netlist of commit
+673d1ff) ran from placement through detailed routing; detailed routing ended
+with no violation, and fill, the final database, GDS, the hand-off views and
+the first whole sign-off run followed. The final database misses setup by
+800 ps at SS and the project's clock skew limit, and the sign-off run lists
+the misses in `signoff/pending`.
 
 ## Targets and results
 
-The RTL of this commit differs from the netlist that was placed and routed
-(commit 7319bfa) by the filter and warp area changes, the filter wait flag in
-the search, single-level clock gates and the 5.40 um slice pitch; the CI pipeline
-synthesizes and places this commit's RTL.
+The placed-and-routed figures come from the netlist of commit 673d1ff with
+the flow scripts of commit 5bdecb3 (`runs/route_third.rst`). The RTL of this
+commit differs from that netlist by the scheduler's round ranking, the split
+clock gates, the gate enables from flip-flops and the store, select and warp
+path changes (`runs/workload_rate3.rst`, `runs/clock_gates.rst`,
+`runs/gate_enables.rst`, `runs/timing_grt.rst`); the CI pipeline synthesizes
+and places this commit's RTL.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| standard cells (synthesis) | about 51,000; size check at most 153,000 | 180,625 (187,198 at commit 7319bfa) | CI pipeline on a clean clone of commit 673d1ff |
+| standard cells (synthesis) | about 51,000; size check at most 153,000 | 184,391 (180,625 at commit 673d1ff) | CI pipeline on a clean clone of this commit |
 | cycles per full-level block | at most 32 | 34.71 | bench `workload`, this commit |
 | vector propagation | at most 8 cycles | 8 | bench, every run |
 | SAD engines | 15 | 15 | bench `workload` |
 | bit-exact output | every run | bit-exact in every run; every top bench run but `workload` and 10 of 11 directed runs pass | bench, this commit |
+| bench simulation time | 40 s for all runs | 17.8 s of simulation as the sign-off command reports it (the bench check takes about 100 s with its builds) | bench, this commit |
 | coverage | 90% of lines and branches | 99.65% of lines and 98.51% of branches, from the coverage data of all runs; the check gives no figure while a run fails | commit 7550078 (`runs/coverage_first.rst`) |
-| setup slack at SS, placed | within about 5% of 1.0 ns | -1,592 ps before repair; -243 ps (TNS -286 ns) after repair and legalization | flow on commit 7319bfa |
-| setup slack at SS, global route | 0 | -841 ps (TNS -955 ns) | flow on commit 7319bfa (`runs/route_second.rst`) |
-| utilization over the L | 54% at start | 54.3% placed (cells and macros over the L); 47.6% of the L outside the macros at detailed placement (own check) | CI pipeline on a clean clone of commit 8edf062; flow on commit 7319bfa |
-| outline | about 196 x 344 um, NE quarter notched | 259.8 x 455.8 um (sized from the netlist) | flow on commit 7319bfa |
-| scan | 16 chains on `core_clk`, one on `apb_clk` | 41,364 flops in chains of 2,570 or 2,571 and 240, ordered by clock net; the shift simulation passes | flow on commit 7319bfa, placed |
+| setup slack at SS, placed | within about 5% of 1.0 ns | -297 ps (TNS -424 ns) after repair and legalization | flow, netlist of commit 673d1ff |
+| setup slack at SS, global route | 0 | -667 ps (TNS -619 ns), 7,395 slew misses | flow, netlist of commit 673d1ff |
+| detailed route | no violation | none after iteration 29 (3 h 22 min on 10 threads) | flow, netlist of commit 673d1ff |
+| setup and hold at the final database, flow's report | 0 | setup -800 ps (TNS -701 ns) at SS, hold TNS -4.3 ns, 8,674 slew misses, without the ECO stage | flow, netlist of commit 673d1ff |
+| utilization over the L | 54% at start | 54.3% placed (cells and macros over the L, CI pipeline on commit 8edf062); 47.0% of the free L at detailed placement and 52.2% routed (third pass) | own check |
+| outline | about 196 x 344 um, NE quarter notched | 259.8 x 455.8 um (sized from the netlist) | flow |
+| scan | 16 chains on `core_clk`, one on `apb_clk` | chains of 2,591 or 2,592 flops and 240 on the CI placement of this commit, ordered by clock net; the shift simulation passes through all 17 chains of the routed database (third pass) | floorplan check and own scan-shift check |
 | four-state reset check | no unknown control output | pass | this commit |
-| SLVT share | at most 32% of cells | 17.6% | hold stage, netlist of commit 7319bfa |
-| clock skew | project's limit 100 ps | 217.4 ps (insertion 544 to 762 ps at the registers) | hold stage, netlist of commit 7319bfa |
-| slice displacement | within 1 um on the routed database | 0.000 um after the hold stage; not routed | hold stage, netlist of commit 7319bfa |
-| global route overflow | 0 | 926, half of it in the slice columns of engines 5 to 9 | flow on commit 7319bfa |
-| detailed route | no violation | 51 after iteration 12; stopped | flow on commit 7319bfa |
-| static IR drop, DRC, LVS | per the limits | not run | none |
+| SLVT share | at most 32% of cells | 17.8% (routed database, third pass) | own check |
+| clock skew | project's limit 100 ps | 198.9 ps, registers 488 to 687 ps after the pin with extracted wires (routed database, third pass): fails | own check |
+| slice displacement | within 1 um on the routed database | 0.000 um for all 7,214 slice registers (routed database, third pass) | own check |
+| global route overflow | 0 | 987 (336 of the report's 584 units where the window, select and store meet) | flow, netlist of commit 673d1ff |
+| DRC | no class of error beyond a stock block's | 259 markers of V1.S.3 (via corner spacing) in the 240 windows the deck ran on | whole sign-off run, third pass |
+| equivalence, RTL match, placement, antenna | pass | pass | whole sign-off run, third pass |
+| netlist simulation | every bench run | every run but `workload` (the rate) on the synthesized and the final netlist, from three random starts and all ones | whole sign-off run, third pass |
+| timing, power, IR drop, LVS, grid, crossings | per the limits | see `signoff/pending` | whole sign-off run, third pass |
 
-## Second pass after placement
+## Third pass, placement to sign-off
 
-The stages after detailed placement ran on the netlist of commit 7319bfa at
-8 threads (detailed routing at 10). The figures are in `runs/runs.rst` and
-the records named below; the first pass, on an older netlist, is in
-`cts_tree.rst`, `hold_scripted.rst`, `grt_congestion.rst` and
-`route_first.rst`.
+The stages after placement ran on the netlist of commit 673d1ff at 8
+threads (detailed routing at 10), with the flow scripts of commit 5bdecb3.
+Each stage's figures are in `runs/runs.rst` and `runs/route_third.rst`.
 
-| stage | result | record |
-|---|---|---|
-| placement | scan chains ordered by clock net: 1,370 links between clock nets instead of 25,537 | `tree_second.rst` |
-| clock tree | `core_clk` reaches its registers 333 to 819 ps after the pin; 167 delay buffers match every register to the warp's doubly gated registers; setup -364 ps after repair | `tree_second.rst` |
-| hold | 14,853 delay cells (29,574 in the first pass); hold TNS -2.1 ns left, on SRAM inputs whose setup leaves no room | `tree_second.rst` |
-| global route | overflow 926; setup -841 ps, TNS -955 ns; 8,580 slew misses | `route_second.rst` |
-| detailed route | 104,597 violations after iteration 0, 2,430 after iteration 3, 51 after iteration 12; stopped with iterations taking 5 minutes | `route_second.rst` |
+| stage | result |
+|---|---|
+| detailed placement | setup -297 ps, TNS -424 ns; 48,962 um2 of cells |
+| clock tree | registers 307 to 688 ps after the pin; 125 delay buffers; setup -315 ps |
+| hold | 13,398 delay cells, 207,448 cells; hold TNS -0.47 ns left where setup leaves no room |
+| global route | overflow 987; setup -667 ps, TNS -619 ns; 7,395 slew misses |
+| detailed route | no violation after iteration 29, 3 h 22 min; 2.47 m of wire |
+| fill and final database | setup -800 ps, TNS -701 ns; hold TNS -4.3 ns; 8,674 slew misses (flow's own report, extracted) |
+| GDS and views | GDS, abstract LEF cut to the L, Liberty at SS and FF (one corner a session), netlist, SPEF, SDC of both modes |
+| sign-off | equivalence, the RTL match, placement, antenna and the design check pass; netlist simulation passes every run but the workload's rate; DRC finds 259 via corner spacing markers (V1.S.3); the rest in `signoff/pending` |
 
-Fill, the ECO stage, the final database, GDS, the views and the whole
-sign-off run follow detailed routing in `make signoff` and have not run at
-full size.
+The final database was written from the fill stage. The ECO stage (repair, setup on the worst 1% of endpoints, hold, and an incremental route of the changed nets) was started on the fill stage's database after it; its result is not part of these figures.
 
 ## What is open
 
-* Throughput. The workload run measures 34.7 cycles per block. The engines
-  load operands in 90% of the cycles, against the 97% that 32 cycles need,
-  because refinement rounds wait for their rows, above all at the half
-  level. The half ring also holds the input in every quarter row
+* Throughput. The workload run measures 34.7 cycles per block against 32.
+  Three attempts, each from traces, took it from 36.25 to 34.71; the engines
+  now load operands in 90% of the cycles against the 97% that 32 need. The
+  outer half phase is limited by the search queue: a direction's next outer
+  half job fetches its rows only after the round ahead of it starts. The
+  next step is an architecture change (a second first-row pair and queue
+  entry per direction, or one fetch for two neighbouring half blocks)
   (`runs/workload_rate.rst`, `runs/workload_rate2.rst`,
   `runs/workload_rate3.rst`).
-* Area. 180,625 cells against about 51,000 planned (187,198 before the
-  filter and warp area work, `runs/area_filter.rst`). The guided filter
-  (38,538), the search window (39,265), the scheduler and the vector store
-  are each several times their planned size.
-* Clock tree. The warp's nested clock gates set the deepest branch, and the
-  tree builder matched every other register to it with 167 delay buffers.
-  No register sits behind two gates any more, and no gate drives more than
-  about 256 registers. A trial tree on this RTL's detailed placement gives
-  268 to 591 ps and 132 delay buffers, but the gate clock pins still lead
-  the registers that launch their enables by 170 to 250 ps, and the vector
-  store's row gates now have the worst enable paths, at -439 ps
-  (`runs/tree_second.rst`, `runs/clock_gates.rst`).
-* Setup timing. After placement and repair the search window, the scheduler's
-  row starts, the warp's shifter and the vector store read miss by up to about
-  240 ps (`runs/timing_rtl.rst`); at global route the guided filter's first
-  stage and the quarter window's reference registers miss by up to 841 ps.
-* Routing. Global routing overflowed in the slice columns beside the window
-  and detailed routing did not finish (`runs/route_second.rst`). The slice
-  columns are now 5.40 um apart, which removes the overflow of the placed
-  design (`runs/slice_pitch.rst`); the stages after placement have not run
-  with it.
+* Area. 184,391 cells against about 51,000 planned and the size check's
+  153,000. The guided filter, the search window, the scheduler and the
+  vector store are each several times their planned size
+  (`runs/area_filter.rst`).
+* Clock tree. On the routed netlist the tree reaches the registers 307 to
+  688 ps after the pin; the large gates' clock pins led the registers that
+  launch their enables by up to 342 ps. This commit splits every gate above
+  about 256 registers and takes every gate enable but the warp's, the
+  ingress's and the egress's from flip-flops; a trial tree on the split RTL's
+  placement gave 268 to 591 ps. Neither change has been through the clock
+  tree stage yet (`runs/clock_gates.rst`, `runs/gate_enables.rst`).
+* Setup timing. At global route 5,582 endpoints missed, 3,999 of them in the
+  search window on the level word to extractor to row paths, whose logic
+  alone takes about 309 ps; fixing them needs an extraction cycle that moves
+  the scheduler's row timing. The global route stage had no repair, so 7,395
+  slews were left to detailed routing; it now repairs with the routed lengths
+  (`runs/route_third.rst`, `runs/timing_grt.rst`).
+* Routing. Global routing left 987 overflow where the window, select and
+  store meet; the placed design had none there, so the tree, repair and hold
+  cells fill it (`runs/route_third.rst`).
 * Mutants do not run (a fault of the sign-off command, see `signoff/pending`).
   The coverage check gives no figure while a run fails.
-* Fill, GDS, the ECO stage, the hand-off views and the whole sign-off run
-  have not been completed at full size.
+* Sign-off of the routed database: setup at SS misses by about 800 ps
+  before the ECO stage, the tree skew is 198.9 ps against 100 ps, and DRC
+  finds V1.S.3 via spacing markers (`signoff/pending`).
+* Global routing overflow is still started into detailed routing; the next
+  pass should start from this commit's RTL and scripts and judge it at global
+  route.
 
 Every miss stands in `signoff/pending` with its figure.
 
