@@ -64,12 +64,6 @@ from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, each into the sync_cell of its reset_sync, whose output alone drives the port gates and the reset tree"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "apb_rst_n"]
-modes = ["shift"]
-reason = "scan mode replaces the synchronizer outputs by the reset pins, which the tester drives"
-
 # settings and status cross in four-phase handshakes; the core asks for a settings copy by a level
 [[crossing]]
 scheme = "synchroniser"
