@@ -120,8 +120,7 @@ Sign-off
 --------
 
 The first whole run (``signoff run signoff/luma_fusion.toml --record``, 8 jobs) started on the final
-database and its GDS at the same time as the views. The checks that had reported when this record
-was written:
+database and its GDS at the same time as the views:
 
 ===========  ======  ========  =============================================================
 check        result  time (s)  figure or miss
@@ -130,8 +129,7 @@ lock         pass    0
 design       pass    78
 size         open    73        170,580 cells without buffers and ties, against 153,000
 structure    open    137       20 constant outputs and 22 unread inputs, all interface bits
-                               left unused; listed under ``[[allow]]`` since, and the check
-                               then passed on the same database
+                               left unused
 bench        open    145       ``workload`` at 35.55 cycles per block (RTL of 673d1ff)
 coverage     open    141       stops on the failing ``workload`` run
 mutants      open    236       the command's mutated netlist does not build
@@ -141,16 +139,40 @@ placement    pass    519
 gatesim      open    924       every run but ``workload`` on both netlists, all starts
 rtl          pass    2,005
 drc          open    2,242     259 V1.S.3 markers in 240 of 1,196 windows
+parasitics   pass    3,704
+electrical   open    3,704     8,664 slew (worst 0.99 ns) and 16 capacitance misses at SS
+slack        open    3,713     setup -800 ps SS, -407 ps TT, -189 ps FF; hold -39, -55 and
+                               -63 ps; shift hold -55 ps at SS from ``core_rst_n``
+corners      pass    3,713     one set of RC rules serves both corners
+lvs          pass    3,857     metal and vias traced to the pins; the kit has no LVS deck
+power        open    4,190     no activity: ``workload`` fails on the final netlist
+ir           open    4,190     as power
+crossings    open    4,271     the reset pins' entry for shift mode matched nothing
+exceptions   pass    6,377
+constrained  pass    6,379
+sdc          pass    6,379
+clocks       open    6,379     port registers up to 89.5 ps from their mean at SS (limit
+                               50); clock slew up to 265 ps at TT on 1,154 registers
+grid         pass    6,428
+macros       pass    7,128
 ===========  ======  ========  =============================================================
 
-The equivalence, RTL and placement checks passed, so their pending rows went. Timing, power, IR
-drop, LVS, grid, macros, crossings and the rest were still running; the timing check runs each
-mode at TT, SS and FF in turn, about 9 minutes a corner.
+With the unused interface bits listed under ``[[allow]]`` and the shift-mode reset entry removed,
+structure and crossings each passed when run alone on the same database (``--only structure`` and
+``--only crossings``). The routing check, which the command runs tile by tile, and the record had not reported when this
+record was written, about two hours after the run started.
+
+The worst setup path runs from the filter's ``vector_request`` across the die into the store's read
+select (-800 ps at SS), as at global route; the hold misses are scan shift paths between the store's
+block entries and the reset pin into its synchronizer in shift mode. Power and IR drop need the
+activity of the workload run on the final netlist, and that run fails on the rate.
 
 What went unchecked
 -------------------
 
 The ECO stage, started on the fill stage's database after the final database was written, had
-7,970 new, resized or moved cells and 16,952 nets to route again when this record was written; its
-database is not the one signed off here. The new global route repair (commit 5e1a7c9) and the RTL
-changes after commit 673d1ff have not been through the stages after placement.
+7,970 new, resized or moved cells and 16,952 nets to route again; its incremental global route had
+not ended after about 1 h 40 min and it was stopped, so no ECO database exists. An ECO of that size
+is a repair pass, not an ECO: the slew and setup repair belongs before detailed routing, where the
+global route stage now does it (commit 5e1a7c9). That change and the RTL changes after commit
+673d1ff have not been through the stages after placement.

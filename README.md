@@ -46,7 +46,7 @@ and places this commit's RTL.
 | setup slack at SS, global route | 0 | -667 ps (TNS -619 ns), 7,395 slew misses | flow, netlist of commit 673d1ff |
 | detailed route | no violation | none after iteration 29 (3 h 22 min on 10 threads) | flow, netlist of commit 673d1ff |
 | setup and hold at the final database, flow's report | 0 | setup -800 ps (TNS -701 ns) at SS, hold TNS -4.3 ns, 8,674 slew misses, without the ECO stage | flow, netlist of commit 673d1ff |
-| utilization over the L | 54% at start | 54.3% placed (cells and macros over the L, CI pipeline on commit 8edf062); 47.0% of the free L at detailed placement and 52.2% routed (third pass) | own check |
+| utilization over the L | 54% at start | 54.3% placed (cells and macros over the L, CI pipeline on this commit); 47.0% of the free L at detailed placement and 52.2% routed (third pass) | own check |
 | outline | about 196 x 344 um, NE quarter notched | 259.8 x 455.8 um (sized from the netlist) | flow |
 | scan | 16 chains on `core_clk`, one on `apb_clk` | chains of 2,591 or 2,592 flops and 240 on the CI placement of this commit, ordered by clock net; the shift simulation passes through all 17 chains of the routed database (third pass) | floorplan check and own scan-shift check |
 | four-state reset check | no unknown control output | pass | this commit |
@@ -54,10 +54,13 @@ and places this commit's RTL.
 | clock skew | project's limit 100 ps | 198.9 ps, registers 488 to 687 ps after the pin with extracted wires (routed database, third pass): fails | own check |
 | slice displacement | within 1 um on the routed database | 0.000 um for all 7,214 slice registers (routed database, third pass) | own check |
 | global route overflow | 0 | 987 (336 of the report's 584 units where the window, select and store meet) | flow, netlist of commit 673d1ff |
+| setup slack, sign-off | 0 in every mode and corner | -800 ps at SS (5,887 endpoints, TNS -706 ns), -407 ps at TT, -189 ps at FF | whole sign-off run, third pass |
+| hold slack, sign-off | 0 in every mode and corner | -39 ps at SS, -55 ps at TT, -63 ps at FF (scan inputs in the store); -55 ps in shift at SS from `core_rst_n` | whole sign-off run, third pass |
+| slew and capacitance | Liberty's and the SDC's limits | 8,664 slew and 16 capacitance misses at SS | whole sign-off run, third pass |
 | DRC | no class of error beyond a stock block's | 259 markers of V1.S.3 (via corner spacing) in the 240 windows the deck ran on | whole sign-off run, third pass |
-| equivalence, RTL match, placement, antenna | pass | pass | whole sign-off run, third pass |
+| LVS, equivalence, RTL match, structure, crossings, placement, antenna, corners, parasitics | pass | pass; structure and crossings after this commit's configuration fixes, each run again alone on the same database | whole sign-off run, third pass |
 | netlist simulation | every bench run | every run but `workload` (the rate) on the synthesized and the final netlist, from three random starts and all ones | whole sign-off run, third pass |
-| timing, power, IR drop, LVS, grid, crossings | per the limits | see `signoff/pending` | whole sign-off run, third pass |
+| power and IR drop | per the limits | no figure: the activity comes from the `workload` run on the final netlist, which fails on the rate | whole sign-off run, third pass |
 
 ## Third pass, placement to sign-off
 
@@ -74,9 +77,13 @@ Each stage's figures are in `runs/runs.rst` and `runs/route_third.rst`.
 | detailed route | no violation after iteration 29, 3 h 22 min; 2.47 m of wire |
 | fill and final database | setup -800 ps, TNS -701 ns; hold TNS -4.3 ns; 8,674 slew misses (flow's own report, extracted) |
 | GDS and views | GDS, abstract LEF cut to the L, Liberty at SS and FF (one corner a session), netlist, SPEF, SDC of both modes |
-| sign-off | equivalence, the RTL match, placement, antenna and the design check pass; netlist simulation passes every run but the workload's rate; DRC finds 259 via corner spacing markers (V1.S.3); the rest in `signoff/pending` |
+| sign-off | LVS, equivalence, RTL match, crossings, placement, antenna, corners and parasitics pass; setup -800 ps and hold -63 ps at the worst corners, 8,664 slew misses, 259 V1.S.3 DRC markers; power and IR drop give no figure while the workload run fails on the rate; the rest in `signoff/pending` |
 
-The final database was written from the fill stage. The ECO stage (repair, setup on the worst 1% of endpoints, hold, and an incremental route of the changed nets) was started on the fill stage's database after it; its result is not part of these figures.
+The final database was written from the fill stage. The ECO stage (repair, setup on the worst 1% of endpoints, hold, and an
+incremental route of the changed nets) was started on the fill stage's
+database after it, changed 7,970 cells and 16,952 nets, and was stopped in
+its incremental global route after about 1 h 40 min; the repair it attempted
+now runs in the global route stage, before detailed routing.
 
 ## What is open
 
