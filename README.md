@@ -118,9 +118,11 @@ now runs in the global route stage, before detailed routing.
   cells fill it (`runs/route_third.rst`).
 * Mutants do not run (a fault of the sign-off command, see `signoff/pending`).
   The coverage check gives no figure while a run fails.
-* Sign-off of the routed database: setup at SS misses by about 800 ps
-  before the ECO stage, the tree skew is 198.9 ps against 100 ps, and DRC
-  finds V1.S.3 via spacing markers (`signoff/pending`).
+* Sign-off of the routed database: setup misses by 800 ps at SS and hold by
+  63 ps at FF, 8,664 pins miss the slew limit, port registers lie up to
+  89.5 ps from their mean arrival, the tree skew is 198.9 ps against 100 ps,
+  and DRC finds V1.S.3 via spacing markers. Power and IR drop give no figure
+  while the workload run fails on the rate (`signoff/pending`).
 * Global routing overflow is still started into detailed routing; the next
   pass should start from this commit's RTL and scripts and judge it at global
   route.
