@@ -155,12 +155,17 @@ clocks       open    6,379     port registers up to 89.5 ps from their mean at S
                                50); clock slew up to 265 ps at TT on 1,154 registers
 grid         pass    6,428
 macros       pass    7,128
+routing      pass    7,667     no open, no short, the technology LEF's rules hold
+levels       n/a               no hardened block inside
+goals        error             no ``bench_block_cycles``: ``workload`` fails on the rate
+record       written           14 figures to ``runs/signoff.csv``
 ===========  ======  ========  =============================================================
 
 With the unused interface bits listed under ``[[allow]]`` and the shift-mode reset entry removed,
 structure and crossings each passed when run alone on the same database (``--only structure`` and
-``--only crossings``). The routing check, which the command runs tile by tile, and the record had not reported when this
-record was written, about two hours after the run started.
+``--only crossings``). The run took 2 h 8 min and ended with SIGNOFF FAIL, because the pending rows still described the
+second pass; the rows now describe this run. ``runs/signoff.csv`` holds the figures that this run
+recorded (``--record``), for the netlist of commit 673d1ff.
 
 The worst setup path runs from the filter's ``vector_request`` across the die into the store's read
 select (-800 ps at SS), as at global route; the hold misses are scan shift paths between the store's

@@ -58,7 +58,7 @@ and places this commit's RTL.
 | hold slack, sign-off | 0 in every mode and corner | -39 ps at SS, -55 ps at TT, -63 ps at FF (scan inputs in the store); -55 ps in shift at SS from `core_rst_n` | whole sign-off run, third pass |
 | slew and capacitance | Liberty's and the SDC's limits | 8,664 slew and 16 capacitance misses at SS | whole sign-off run, third pass |
 | DRC | no class of error beyond a stock block's | 259 markers of V1.S.3 (via corner spacing) in the 240 windows the deck ran on | whole sign-off run, third pass |
-| LVS, equivalence, RTL match, structure, crossings, placement, antenna, corners, parasitics | pass | pass; structure and crossings after this commit's configuration fixes, each run again alone on the same database | whole sign-off run, third pass |
+| LVS, equivalence, RTL match, structure, crossings, placement, routing, grid, macros, antenna, corners, parasitics, SDC, exceptions | pass | pass; structure and crossings after this commit's configuration fixes, each run again alone on the same database | whole sign-off run, third pass |
 | netlist simulation | every bench run | every run but `workload` (the rate) on the synthesized and the final netlist, from three random starts and all ones | whole sign-off run, third pass |
 | power and IR drop | per the limits | no figure: the activity comes from the `workload` run on the final netlist, which fails on the rate | whole sign-off run, third pass |
 
@@ -77,9 +77,12 @@ Each stage's figures are in `runs/runs.rst` and `runs/route_third.rst`.
 | detailed route | no violation after iteration 29, 3 h 22 min; 2.47 m of wire |
 | fill and final database | setup -800 ps, TNS -701 ns; hold TNS -4.3 ns; 8,674 slew misses (flow's own report, extracted) |
 | GDS and views | GDS, abstract LEF cut to the L, Liberty at SS and FF (one corner a session), netlist, SPEF, SDC of both modes |
-| sign-off | LVS, equivalence, RTL match, crossings, placement, antenna, corners and parasitics pass; setup -800 ps and hold -63 ps at the worst corners, 8,664 slew misses, 259 V1.S.3 DRC markers; power and IR drop give no figure while the workload run fails on the rate; the rest in `signoff/pending` |
+| sign-off | 2 h 8 min; LVS, equivalence, RTL match, crossings, placement, routing, grid, macros, antenna, corners and parasitics pass; setup -800 ps and hold -63 ps at the worst corners, 8,664 slew misses, 259 V1.S.3 DRC markers; power and IR drop give no figure while the workload run fails on the rate; the rest in `signoff/pending` |
 
-The final database was written from the fill stage. The ECO stage (repair, setup on the worst 1% of endpoints, hold, and an
+The whole run ended with SIGNOFF FAIL, as the pending list still described
+the second pass; the list now describes this run, and `runs/signoff.csv`
+holds the figures that it recorded. The final database was written from the
+fill stage. The ECO stage (repair, setup on the worst 1% of endpoints, hold, and an
 incremental route of the changed nets) was started on the fill stage's
 database after it, changed 7,970 cells and 16,952 nets, and was stopped in
 its incremental global route after about 1 h 40 min; the repair it attempted
