@@ -8,5 +8,9 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_enable]
 set_false_path -setup -from [get_ports scan_enable]
 
+# shift mode times the reset pins' hold against the tester clocks, which function cuts, so the flow keeps
+# that check and repairs it here
+unset_path_exceptions -hold -from [get_ports {core_rst_n apb_rst_n}]
+
 # flops, clock gates and the tree stay LVT
 set_dont_use {SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL}

@@ -6,6 +6,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
 source flow/scripts/stage_report.tcl
 
+# port registers into their window, then the port budgets again from their new mean
+source flow/scripts/port_balance.tcl
+source flow/scripts/clocked_sdc.tcl
+estimate_parasitics -placement
+source flow/scripts/stage_report.tcl
+
 # hold at both corners, 10 ps of margin
 source flow/scripts/hold_fix.tcl
 unset_dont_use {HB*xp67_ASAP7_75t_L}
