@@ -85,6 +85,8 @@ module vector_select (
 
     integer e;
     integer n;
+    integer m;
+    integer engine;
 
     // keys: cost with its sign bit flipped, then the engine, which is the candidate rank in (dx, dy) order;
     // the tree keeps lower engines on the left, so comparing costs with the left winning ties is enough
@@ -110,6 +112,9 @@ module vector_select (
     reg         le_13;
     reg         le_23;
     reg  [21:0] best_q [0:3];
+    reg  [9:0]  quad_pick [0:3];
+    reg  [9:0]  one_hot;
+    reg  [9:0]  best_pick_q [0:3];
     reg  [269:0] hold_q;
     reg         valid_a;
     reg  [1:0]  kind_a;
@@ -139,6 +144,15 @@ module vector_select (
             wins[3] = !le_03 & !le_13 & !le_23;
             quad[n] = (group[0] & {22{wins[0]}}) | (group[1] & {22{wins[1]}})
                     | (group[2] & {22{wins[2]}}) | (group[3] & {22{wins[3]}});
+            quad_pick[n] = 10'd0;
+            for (m = 0; m < 4; m = m + 1) begin
+                engine = (4 * n + m > 14) ? 14 : 4 * n + m;
+                if (round_kind == KIND_QUARTER)
+                    one_hot = {5'd1 << (engine % 5), 5'd1 << (engine / 5)};
+                else
+                    one_hot = {5'd1 << (engine % 3), 5'd1 << (engine / 3)};
+                quad_pick[n] = quad_pick[n] | (one_hot & {10{wins[m]}});
+            end
         end
     end
 
@@ -171,8 +185,10 @@ module vector_select (
         hold_q <= cost;
 
     always @(posedge stage_a_clk) begin
-        for (n = 0; n < 4; n = n + 1)
+        for (n = 0; n < 4; n = n + 1) begin
             best_q[n] <= quad[n];
+            best_pick_q[n] <= quad_pick[n];
+        end
         kind_a <= round_kind;
         direction_a <= round_direction;
         bx_a <= round_bx;
@@ -192,8 +208,11 @@ module vector_select (
     reg         keep_running;
     reg  [25:0] running_q [0:1];
     reg  [3:0]  winner_q;
-    reg  [3:0]  pick_rank_q;
-    reg         pick_quarter_q;
+    reg  [9:0]  left_pick;
+    reg  [9:0]  right_pick;
+    reg  [9:0]  round_pick;
+    reg  [9:0]  running_pick_q [0:1];
+    reg  [9:0]  pick_q;
     reg         child_quarter_q;
     reg  [17:0] centre_q;
     reg         valid_b;
@@ -248,6 +267,9 @@ module vector_select (
         left_best = (best_q[0][21:4] <= best_q[1][21:4]) ? best_q[0] : best_q[1];
         right_best = (best_q[2][21:4] <= best_q[3][21:4]) ? best_q[2] : best_q[3];
         round_best = (left_best[21:4] <= right_best[21:4]) ? left_best : right_best;
+        left_pick = (best_q[0][21:4] <= best_q[1][21:4]) ? best_pick_q[0] : best_pick_q[1];
+        right_pick = (best_q[2][21:4] <= best_q[3][21:4]) ? best_pick_q[2] : best_pick_q[3];
+        round_pick = (left_best[21:4] <= right_best[21:4]) ? left_pick : right_pick;
         running = running_q[direction_a][21:0];
         for (n = 0; n < 4; n = n + 1)
             beats[n] = running[21:4] <= best_q[n][21:4];
@@ -273,8 +295,10 @@ module vector_select (
     end
 
     always @(posedge clk) begin
-        if (valid_a && kind_a == KIND_QUARTER && !keep_running)
+        if (valid_a && kind_a == KIND_QUARTER && !keep_running) begin
             running_q[direction_a] <= {index_a, round_best};
+            running_pick_q[direction_a] <= round_pick;
+        end
     end
 
     wire stage_b_clk;
@@ -307,14 +331,12 @@ module vector_select (
         room_b <= {by_a[8:0], 1'b1} < room_limit;
     end
 
-    // Copies of the winner and its kind for the vector select and the child's level alone, so that the
-    // parabola's loads stay off the path to the scheduler's queue entries. The blocks are kept because
-    // synthesis merges equal registers.
-    (* keep *) always @(posedge stage_b_clk) begin
-        pick_rank_q <= (kind_a == KIND_QUARTER && keep_running) ? running_q[direction_a][3:0] : round_best[3:0];
-        pick_quarter_q <= kind_a == KIND_QUARTER;
-    end
+    // The winner's column and row offsets are carried one-hot from the first stage next to the keys, so
+    // that the vector select needs no decode
+    always @(posedge stage_b_clk)
+        pick_q <= (kind_a == KIND_QUARTER && keep_running) ? running_pick_q[direction_a] : round_pick;
 
+    // a copy of the kind for the child's level alone, kept because synthesis merges equal registers
     (* keep *) always @(posedge stage_b_clk)
         child_quarter_q <= kind_a == KIND_QUARTER;
 
@@ -340,17 +362,8 @@ module vector_select (
     end
 
     always @* begin
-        pick_x = 5'd0;
-        pick_y = 5'd0;
-        for (e = 0; e < 15; e = e + 1) begin
-            if (pick_quarter_q) begin
-                pick_x[e / 5] = pick_x[e / 5] | (pick_rank_q == e);
-                pick_y[e % 5] = pick_y[e % 5] | (pick_rank_q == e);
-            end else begin
-                pick_x[e / 3] = pick_x[e / 3] | (pick_rank_q == e);
-                pick_y[e % 3] = pick_y[e % 3] | (pick_rank_q == e);
-            end
-        end
+        pick_x = pick_q[4:0];
+        pick_y = pick_q[9:5];
         vector_x = 8'd0;
         vector_y = 5'd0;
         for (n = 0; n < 5; n = n + 1) begin
