@@ -604,9 +604,16 @@ written again only after its next block row has been searched, so no start
 reads a row and no result is written into it in the cycle of its late shift.
 The filter's step is decided from the next values of its front flags and of
 the egress room. The egress gives its room for the next cycle twice
-(``room_next``), for the cases without and with a pushed pair, because its
-count follows ``fused_tready``, and the filter picks one with its own next
-``out_valid``. The line unpackers' gates open on the step alone, and their
+(``room_next``), for the cases without and with a pushed pair, and the filter
+picks one with its own next ``out_valid``. The room is formed from the egress
+count as it was at the start of the cycle and the pair pushed in it, as if
+no beat left, so that ``fused_tready`` does not reach the filter's step. A
+step is allowed while the count, the pair pushed in this cycle and the pair
+pushed in the next cycle add up to at most 3. This is the limit of an exact
+count that is one beat higher, so the step is the same whenever a beat leaves
+and can be one pair earlier while the sink waits. A pair is pushed only when
+the count is at most 3, so the four queue slots always take it. The line
+unpackers' gates open on the step alone, and their
 position registers take the clear on the free clock. Their word registers
 skip the clear, because the first step after it reloads them and nothing
 reads them before.

@@ -37,11 +37,23 @@ module stream_egress (
     wire         last_line = (line == final_line);
     wire [19:0]  head = queue[read_slot*20 +: 20];
 
-    // A push lands one cycle after the filter steps, so one slot is kept spare. The room is given for
-    // the next cycle, without (0) and with (1) a push in it, so that the filter can register its step.
     wire [2:0]   count_next = rst ? 3'd0 : count + {2'd0, in_valid} - {2'd0, load};
 
-    assign room_next = {count_next <= 3'd1, count_next <= 3'd2};
+    // The room for the next cycle is given without (0) and with (1) a push in it, so that the filter can
+    // register its step. It is taken from flops and the filter's push alone, as if the head did not leave
+    // in this cycle, to keep tready off the filter's step. The limit is one beat higher than for an exact
+    // count, so the step is the same when the head leaves and can come a pair earlier when it stays. The count is
+    // then at most three in a cycle with a push, and the fourth slot takes the push.
+    reg  [2:0]   room_q;
+
+    always @(posedge clk) begin
+        if (rst)
+            room_q <= 3'b111;
+        else
+            room_q <= {count_next <= 3'd1, count_next <= 3'd2, count_next <= 3'd3};
+    end
+
+    assign room_next = in_valid ? room_q[2:1] : room_q[1:0];
 
     genvar n;
 

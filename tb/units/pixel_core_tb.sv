@@ -258,6 +258,18 @@ module pixel_core_tb;
         end
     end
 
+    // The egress gives its room as if its head stayed, so the step takes the previous cycle's head
+    // load as well. A push must find a free slot.
+    logic egress_load_q;
+
+    always @(posedge clk) begin
+        egress_load_q <= dut.u_egress.load;
+        if (!rst && dut.u_egress.in_valid && dut.u_egress.count > 3'd3) begin
+            $display("ERROR egress push into a full queue at cycle %0d", cycle);
+            errors++;
+        end
+    end
+
     // the filter's step and arrival flops must equal what this cycle's flags and egress room decide
     always @(posedge clk) begin
         automatic logic color_ready = !dut.u_filter.color_switch
@@ -267,7 +279,8 @@ module pixel_core_tb;
                                           && (dut.u_filter.guide_direct_valid || dut.u_filter.front_idle[4]));
         automatic logic front_ready = !dut.u_filter.front_done && color_ready && guide_ready
                                       && (!dut.u_filter.front_start || dut.u_filter.conf_ready);
-        automatic logic room = ({1'b0, dut.u_egress.count} + {3'd0, dut.u_egress.in_valid}) <= 4'd2;
+        automatic logic room = ({1'b0, dut.u_egress.count} + {3'd0, egress_load_q}
+                                + {3'd0, dut.u_egress.in_valid}) <= 4'd3;
         automatic logic advance = dut.u_filter.running && room && (front_ready || dut.u_filter.front_start);
         automatic logic [4:0] color_land;
         automatic logic [3:0] guide_land;
