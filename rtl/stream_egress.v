@@ -42,8 +42,8 @@ module stream_egress (
     // The room for the next cycle is given without (0) and with (1) a push in it, so that the filter can
     // register its step. It is taken from flops and the filter's push alone, as if the head did not leave
     // in this cycle, to keep tready off the filter's step. The limit is one beat higher than for an exact
-    // count, so the step is the same when the head leaves and can come a pair earlier when it stays. The count is
-    // then at most three in a cycle with a push, and the fourth slot takes the push.
+    // count, so the step is the same when the head leaves and can come a pair earlier when it stays. The
+    // count is then at most three in a cycle with a push, and the fourth slot takes the push.
     reg  [2:0]   room_q;
 
     always @(posedge clk) begin
