@@ -80,8 +80,20 @@ module bilinear_warp (
     reg  [4:0]   response_slot;
     wire         take_block;
 
-    wire [13:0]  rows_needed = ({1'b0, seq_line} + 14'd13 > {1'b0, height}) ? {1'b0, height} :
-                               {1'b0, seq_line} + 14'd13;
+    reg  [13:0]  rows_needed;
+
+    // The input lines that the line needs are registered. The line moves only with an issue, which sets
+    // the vector request and so holds off the next issue for a cycle, so the register is current
+    // whenever an issue can be taken. In the cycle after the clear nothing is ready.
+    always @(posedge wclk) begin
+        if (clear)
+            rows_needed <= 14'h3FFF;
+        else if ({1'b0, seq_line} + 14'd13 > {1'b0, height})
+            rows_needed <= {1'b0, height};
+        else
+            rows_needed <= {1'b0, seq_line} + 14'd13;
+    end
+
     wire         line_ready = ({1'b0, mono_lines} >= rows_needed) & (vector_rows > seq_line[12:3]);
     wire         issue = ~seq_done & ~vector_request & (ahead < 2'd3) &
                          ((seq_block != 5'd0) | line_ready);

@@ -258,6 +258,20 @@ module pixel_core_tb;
         end
     end
 
+    // the warp's registered line need must give the issue of the combinational one
+    always @(posedge clk) begin
+        automatic logic [13:0] need = ({1'b0, dut.u_warp.seq_line} + 14'd13 > {1'b0, dut.u_warp.height})
+                                      ? {1'b0, dut.u_warp.height} : {1'b0, dut.u_warp.seq_line} + 14'd13;
+        automatic logic ready = ({1'b0, dut.u_warp.mono_lines} >= need)
+                                && (dut.u_warp.vector_rows > dut.u_warp.seq_line[12:3]);
+        if (!rst && dut.u_warp.warp_enable && !dut.u_warp.clear && !dut.u_warp.seq_done
+            && !dut.u_warp.vector_request && dut.u_warp.ahead < 2'd3 && dut.u_warp.seq_block == 5'd0
+            && dut.u_warp.line_ready !== ready) begin
+            $display("ERROR warp line readiness differs from the line need at cycle %0d", cycle);
+            errors++;
+        end
+    end
+
     // The egress gives its room as if its head stayed, so the step takes the previous cycle's head
     // load as well. A push must find a free slot.
     logic egress_load_q;
