@@ -207,7 +207,6 @@ module vector_select (
     reg  [3:0]  beats;
     reg         keep_running;
     reg  [25:0] running_q [0:1];
-    reg  [3:0]  winner_q;
     reg  [9:0]  left_pick;
     reg  [9:0]  right_pick;
     reg  [9:0]  round_pick;
@@ -312,7 +311,6 @@ module vector_select (
 
     // the winner's cost is the centre of the parabola, which only full rounds use
     always @(posedge stage_b_clk) begin
-        winner_q <= (kind_a == KIND_QUARTER && keep_running) ? running_q[direction_a][3:0] : round_best[3:0];
         for (n = 0; n < 5; n = n + 1) begin
             if (kind_a != KIND_QUARTER || n > 2)
                 candidate_x_b[n] <= refine_x[n];
@@ -333,33 +331,24 @@ module vector_select (
 
     // The winner's column and row offsets are carried one-hot from the first stage next to the keys, so
     // that the vector select needs no decode
-    always @(posedge stage_b_clk)
+    (* keep *) always @(posedge stage_b_clk)
         pick_q <= (kind_a == KIND_QUARTER && keep_running) ? running_pick_q[direction_a] : round_pick;
 
-    // a copy of the kind for the child's level alone, kept because synthesis merges equal registers
+    // Copies of the kind for the child's level and of the offsets for the parabola, so that neither
+    // loads the vector select. They are kept because synthesis merges equal registers.
+    reg  [9:0]  parabola_pick_q;
+
     (* keep *) always @(posedge stage_b_clk)
         child_quarter_q <= kind_a == KIND_QUARTER;
 
-    // stage 3: offset and vector; a quarter winner's column offset is its group and its row offset its
-    // lane, a refinement winner's the other way round
-    reg  [3:0]  rank;
-    reg  [2:0]  group_of;
-    reg  [2:0]  lane_of;
+    (* keep *) always @(posedge stage_b_clk)
+        parabola_pick_q <= (kind_a == KIND_QUARTER && keep_running) ? running_pick_q[direction_a] : round_pick;
+
+    // stage 3: offset and vector
     reg  [4:0]  pick_x;
     reg  [4:0]  pick_y;
     reg  [7:0]  vector_x;
     reg  [4:0]  vector_y;
-
-    always @* begin
-        rank = winner_q;
-        if (kind_b == KIND_QUARTER) begin
-            group_of = (rank >= 4'd10) ? 3'd2 : (rank >= 4'd5) ? 3'd1 : 3'd0;
-            lane_of = rank[2:0] - 3'd5 * group_of;
-        end else begin
-            lane_of = (rank >= 4'd12) ? 3'd4 : (rank >= 4'd9) ? 3'd3 : (rank >= 4'd6) ? 3'd2 : (rank >= 4'd3) ? 3'd1 : 3'd0;
-            group_of = rank[2:0] - 3'd3 * lane_of;
-        end
-    end
 
     always @* begin
         pick_x = pick_q[4:0];
@@ -482,7 +471,10 @@ module vector_select (
     end
 
     // parabola neighbours of the full-level winner (engine 3a + b holds dx = a - 2, dy = b - 1); at the edge
-    // of the range a neighbour is not selected, and its axis is then left out
+    // of the range a neighbour is not selected, and its axis is then left out. The padded lanes give
+    // the neighbours of the edge lanes as zero.
+    wire [6:0]  lane_padded = {1'b0, parabola_pick_q[4:0], 1'b0};
+    wire [2:0]  group_pick = parabola_pick_q[7:5];
     reg  [14:0] pick_minus_x;
     reg  [14:0] pick_plus_x;
     reg  [4:0]  pick_lane;
@@ -493,11 +485,11 @@ module vector_select (
 
     always @* begin
         for (e = 0; e < 15; e = e + 1) begin
-            pick_minus_x[e] = (e % 3 == group_of) && (e / 3 + 1 == lane_of);
-            pick_plus_x[e] = (e % 3 == group_of) && (e / 3 == lane_of + 3'd1);
+            pick_minus_x[e] = group_pick[e % 3] & lane_padded[e / 3 + 2];
+            pick_plus_x[e] = group_pick[e % 3] & lane_padded[e / 3];
         end
         for (e = 0; e < 5; e = e + 1)
-            pick_lane[e] = (e == lane_of);
+            pick_lane[e] = lane_padded[e + 1];
         minus_x = 18'd0;
         plus_x = 18'd0;
         minus_y = 18'd0;
@@ -549,14 +541,14 @@ module vector_select (
     );
 
     always @(posedge parabola_clk) begin
-        edge_x_q <= (lane_of == 3'd0 || lane_of == 3'd4);
-        edge_y_q <= (group_of != 3'd1);
+        edge_x_q <= lane_padded[1] | lane_padded[5];
+        edge_y_q <= ~group_pick[1];
         num_x_q <= num_x;
         den_x_q <= den_x;
         num_y_q <= num_y;
         den_y_q <= den_y;
-        active_x_q <= !(lane_of == 3'd0 || lane_of == 3'd4) && num_x != 19'd0 && den_x != 19'd0;
-        active_y_q <= (group_of == 3'd1) && num_y != 19'd0 && den_y != 19'd0;
+        active_x_q <= !(lane_padded[1] | lane_padded[5]) && num_x != 19'd0 && den_x != 19'd0;
+        active_y_q <= group_pick[1] && num_y != 19'd0 && den_y != 19'd0;
         direction_c <= direction_b;
         bx_c <= bx_b;
         by_c <= by_b;
