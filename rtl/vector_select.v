@@ -582,14 +582,28 @@ module vector_select (
             magnitude_q <= num_y_q[18] ? 18'd0 - num_y_q[17:0] : num_y_q[17:0];
     end
 
-    always @* begin
-        if (full_c)
-            log_input = den_x_q[17:0];
-        else if (track[1])
-            log_input = den_y_q[17:0];
-        else
-            log_input = magnitude_q;
+    // one-hot input selects of the converter, decided a cycle ahead in flops of their own, kept apart from
+    // full_c and track
+    wire        full_next = valid_b && kind_b == KIND_FULL;
+    reg         log_den_x_q;
+    reg         log_den_y_q;
+    reg         log_magnitude_q;
+
+    (* keep *) always @(posedge clk) begin
+        if (rst) begin
+            log_den_x_q <= 1'b0;
+            log_den_y_q <= 1'b0;
+            log_magnitude_q <= 1'b1;
+        end else begin
+            log_den_x_q <= full_next;
+            log_den_y_q <= !full_next && track[0];
+            log_magnitude_q <= !full_next && !track[0];
+        end
     end
+
+    always @*
+        log_input = (den_x_q[17:0] & {18{log_den_x_q}}) | (den_y_q[17:0] & {18{log_den_y_q}})
+                  | (magnitude_q & {18{log_magnitude_q}});
 
     log2_converter #(.WIDTH(18), .INT_BITS(5)) u_log (
         .clk      (clk),
