@@ -31,6 +31,11 @@ the division of the rank by 3. Both copies are kept, because synthesis merged th
 ``winner_q`` into ``pick_rank_q`` and the separation that the code intended did not exist in the
 netlist. No cycle was added, so the propagation figure stays as it was.
 
+With these paths shortened, the deepest path of the select led from ``full_c`` through the
+converter's input select into the log2 converter (724 ps). The three inputs of the converter are
+now picked by one-hot flops that are decided a cycle ahead from the next values of ``full_c`` and
+``track``, with the priority of before.
+
 Two other forms were tried and dropped. Five geometry units, one per candidate vector, with a
 one-hot select behind them gave 823 ps and 11,930 cells, because the child's last line then fans
 out to five units (one AO21 with a fanout of 35 at 172 ps). A separate valid copy for the geometry
@@ -71,10 +76,11 @@ unit               path (ideal clock, ps)                        before    after
 vector_select      to ``child_address``                          890       638
 vector_select      to ``child_bottom``                           866       627
 vector_select      to ``child_two``                              856       601
-vector_select      running minimum ``running_q``                 790       691
-vector_select      parabola ``active_x_q``                       791       695
-vector_select      winner offsets (``pick_rank_q``, ``pick_q``)  748       670
-vector_select      worst register to register                    890       724
+vector_select      running minimum ``running_q``                 790       660
+vector_select      parabola ``active_x_q``                       791       657
+vector_select      winner offsets (``pick_rank_q``, ``pick_q``)  748       651
+vector_select      log2 converter ``base_q``                     724       669
+vector_select      worst register to register                    890       669
 bilinear_warp      to ``request_slot``                           545       434
 bilinear_warp      to the span registers (not changed)           529       441
 bilinear_warp      worst register to register                    545       481
@@ -82,15 +88,16 @@ stream_egress      ``fused_tready`` to ``room_next``             152       no pa
 stream_egress      registers to ``room_next``                    209       103
 =================  ============================================  ========  ========
 
-The select's worst path is now the log2 converter's input select (724 ps from ``full_c``), which
-was not changed. The select change went in two steps: the one-hot offsets alone gave 640 ps to
-``child_address``, 8,194 cells and 1,031 flip-flops, and the parabola's copy brought the cells
-back. The unit sizes (``scripts/unit_size.sh``, as run by ``unit_timing.sh``):
+The select's figures are those of the last of three steps. The one-hot offsets alone gave 640 ps
+to ``child_address``, 8,194 cells and 1,031 flip-flops. The parabola's copy brought the cells
+back to 7,843 (running minimum 691 ps, parabola 695 ps, worst 724 ps), and the converter's
+selects added 169 cells for two flip-flops, which is more than their logic and likely synthesis
+scatter. The select's paths now end between 638 and 669 ps. The unit sizes (``scripts/unit_size.sh``, as run by ``unit_timing.sh``):
 
 ==================  ====================  ====================
 unit                before (cells, FF)    after (cells, FF)
 ==================  ====================  ====================
-``vector_select``   7,844  975            7,843  1,016
+``vector_select``   7,844  975            8,012  1,018
 ``bilinear_warp``   12,685  2,292         12,817  2,306
 ``stream_egress``   563  142              539  145
 ==================  ====================  ====================
@@ -144,7 +151,7 @@ Not done and not checked
 
 No whole-block synthesis, placement, routing, equivalence or mutant check was run on this RTL, so
 the gain under wires and OCV is not known. The select's child path still contains the whole
-geometry unit (about 400 ps) behind the valid select, and the stage before it is at about 690 ps,
-so the two stages of the propagation path are now about even. The wire from the filter's
+geometry unit (about 400 ps) behind the valid select, and the minimum tree's second stage ends at
+about 660 ps, so the two stages of the propagation path are now about even. The wire from the filter's
 ``out_valid`` to the egress and back to ``advance_q`` was not timed. The pyramid's half packer
 path and the grant into the line counts were not changed.
