@@ -596,6 +596,9 @@ pyramid unpackers, stage d      ``beat_valid`` and             one cycle ahead
 filter pipeline, unpackers      ``advance_q``, ``take_q``      one cycle ahead
 filter words, confidences       ``color_land``,                one cycle ahead
                                 ``guide_land``, ``conf_land``
+egress data                     ``filled_q`` (a pair queued)   wider, the output
+                                                               load selects the
+                                                               data
 =============================== ============================== =================
 
 A read of a vector store outer row shifts the row one cycle after the start
@@ -619,9 +622,10 @@ skip the clear, because the first step after it reloads them and nothing
 reads them before.
 
 The enables that still have two to six levels are those of the warp's
-pipeline stages, span registers and caches, and of the ingress and egress
-gates. The ingress and egress gates take ``tvalid`` and ``fused_tready``,
-which cannot be known a cycle ahead without a register on the stream.
+pipeline stages, span registers and caches, of the egress queue slots, which
+decode the write slot, and of the ingress gates. The ingress gates take
+``tvalid``, which cannot be known a cycle ahead without a register on the
+stream. No gate enable depends on ``fused_tready``.
 
 Scan replaces every flip-flop except the stages of the two reset
 synchronizers. There are 16 chains on ``core_clk`` and one on ``apb_clk``;

@@ -109,17 +109,29 @@ module stream_egress (
         end
     end
 
+    // The data gate opens while the queue holds a pair, and the load picks the data at the register, so
+    // that fused_tready reaches no gate enable.
+    reg          filled_q;
     wire         data_clk;
+
+    always @(posedge clk) begin
+        if (rst)
+            filled_q <= 1'b0;
+        else
+            filled_q <= count_next != 3'd0;
+    end
 
     clock_gate u_data_gate (
         .clk         (clk),
-        .enable      (load | rst),
+        .enable      (filled_q | rst),
         .test_enable (scan_enable),
         .gated_clk   (data_clk)
     );
 
-    always @(posedge data_clk)
-        tdata <= {6'd0, head[19:10], 6'd0, head[9:0]};
+    always @(posedge data_clk) begin
+        if (load)
+            tdata <= {6'd0, head[19:10], 6'd0, head[9:0]};
+    end
 
     // the framing flags are seen at the port, so they leave reset defined
     always @(posedge clk) begin
