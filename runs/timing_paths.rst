@@ -67,6 +67,10 @@ takes the new rule in its step check (with the previous cycle's load) and report
 full queue. Both checks failed with the thresholds set one higher (5,873 full-queue pushes on
 ``workload`` with 60% of beats refused).
 
+The egress's own data gate opened on the output load, which takes ``fused_tready`` as well. It
+now opens while a pair is queued (``filled_q``, a flop set from the next count), and the load
+selects the data at ``tdata``, so no gate enable of the block depends on the port.
+
 Results
 -------
 
@@ -85,10 +89,12 @@ bilinear_warp      to ``request_slot``                           545       434
 bilinear_warp      to the span registers (not changed)           529       441
 bilinear_warp      worst register to register                    545       481
 stream_egress      ``fused_tready`` to ``room_next``             152       no path
-stream_egress      registers to ``room_next``                    209       103
+stream_egress      registers to ``room_next``                    209       99
+stream_egress      data gate enable                              153       65
 =================  ============================================  ========  ========
 
-The select's figures are those of the last of three steps. The one-hot offsets alone gave 640 ps
+The egress's figures are those after both of its steps (the room alone gave 539 cells and
+103 ps). The select's figures are those of the last of three steps. The one-hot offsets alone gave 640 ps
 to ``child_address``, 8,194 cells and 1,031 flip-flops. The parabola's copy brought the cells
 back to 7,843 (running minimum 691 ps, parabola 695 ps, worst 724 ps), and the converter's
 selects added 169 cells for two flip-flops, which is more than their logic and likely synthesis
@@ -99,7 +105,7 @@ unit                before (cells, FF)    after (cells, FF)
 ==================  ====================  ====================
 ``vector_select``   7,844  975            8,012  1,018
 ``bilinear_warp``   12,685  2,292         12,817  2,306
-``stream_egress``   563  142              539  145
+``stream_egress``   563  142              566  146
 ==================  ====================  ====================
 
 Measured and left as they are:
