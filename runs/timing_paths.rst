@@ -94,11 +94,12 @@ stream_egress      data gate enable                              153       65
 =================  ============================================  ========  ========
 
 The egress's figures are those after both of its steps (the room alone gave 539 cells and
-103 ps). The select's figures are those of the last of three steps. The one-hot offsets alone gave 640 ps
-to ``child_address``, 8,194 cells and 1,031 flip-flops. The parabola's copy brought the cells
-back to 7,843 (running minimum 691 ps, parabola 695 ps, worst 724 ps), and the converter's
-selects added 169 cells for two flip-flops, which is more than their logic and likely synthesis
-scatter. The select's paths now end between 638 and 669 ps. The unit sizes (``scripts/unit_size.sh``, as run by ``unit_timing.sh``):
+103 ps). The select's figures are those of the last of three steps. The one-hot offsets alone
+gave 640 ps to ``child_address``, 8,194 cells and 1,031 flip-flops. The parabola's copy brought
+the cells back to 7,843 (running minimum 691 ps, parabola 695 ps, worst 724 ps), and the
+converter's selects added 169 cells for two flip-flops, which is more than their logic and likely
+synthesis scatter. The select's paths now end between 638 and 669 ps. The unit sizes
+(``scripts/unit_size.sh``, as run by ``unit_timing.sh``):
 
 ==================  ====================  ====================
 unit                before (cells, FF)    after (cells, FF)
@@ -138,7 +139,9 @@ propagation and every level vector bit-exact.
 
 The pixel_core unit bench (Verilator on ``tb/units/pixel_core_tb.f``) passed every run. The seven
 cases give the cycles per line of before (167.48 on ``workload``). With refused output beats the
-order of the random draws changes with the design, so the figures move both ways:
+figures moved by less than 0.5% in both directions. The bench draws the refusals from the same
+random sequence as the input gaps and the stand-in's reads, whose draws follow the design's
+handshakes, so a step one cycle earlier changes every later draw:
 
 =====================================  ========  ========
 ``workload``, refused output beats     before    after
@@ -157,7 +160,8 @@ Not done and not checked
 
 No whole-block synthesis, placement, routing, equivalence or mutant check was run on this RTL, so
 the gain under wires and OCV is not known. The select's child path still contains the whole
-geometry unit (about 400 ps) behind the valid select, and the minimum tree's second stage ends at
-about 660 ps, so the two stages of the propagation path are now about even. The wire from the filter's
-``out_valid`` to the egress and back to ``advance_q`` was not timed. The pyramid's half packer
+geometry unit (about 400 ps) behind the valid select, and the minimum tree's second stage ends
+at about 660 ps, so the two stages of the propagation path are now about even. The wire from the
+filter's ``out_valid`` to the egress and back to ``advance_q`` was not timed. The backpressure
+runs were not repeated with other seeds. The pyramid's half packer
 path and the grant into the line counts were not changed.
