@@ -330,7 +330,7 @@ module vector_select (
     end
 
     // The winner's column and row offsets are carried one-hot from the first stage next to the keys, so
-    // that the vector select needs no decode
+    // that the vector select needs no decode.
     (* keep *) always @(posedge stage_b_clk)
         pick_q <= (kind_a == KIND_QUARTER && keep_running) ? running_pick_q[direction_a] : round_pick;
 
