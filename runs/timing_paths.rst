@@ -98,7 +98,12 @@ The egress's figures are those after both of its steps (the room alone gave 539 
 gave 640 ps to ``child_address``, 8,194 cells and 1,031 flip-flops. The parabola's copy brought
 the cells back to 7,843 (running minimum 691 ps, parabola 695 ps, worst 724 ps), and the
 converter's selects added 169 cells for two flip-flops, which is more than their logic and likely
-synthesis scatter. The select's paths now end between 638 and 669 ps. The unit sizes
+synthesis scatter. The select's paths now end between 638 and 669 ps. The scatter is large in
+this unit. Narrowing the parabola's copy from 10 to the 8 bits that it uses, with the same
+function and the same netlist bits, gave 7,751 cells with the running minimum at 743 ps and the
+parabola at 789 ps, and feeding that copy from the round's pick alone (full rounds never keep the
+running minimum) gave 718 ps into ``pick_q``. Both were left out, and differences below about
+100 ps on paths that a change does not touch should not be read as gains or losses. The unit sizes
 (``scripts/unit_size.sh``, as run by ``unit_timing.sh``):
 
 ==================  ====================  ====================
