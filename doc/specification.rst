@@ -596,6 +596,9 @@ pyramid unpackers, stage d      ``beat_valid`` and             one cycle ahead
 filter pipeline, unpackers      ``advance_q``, ``take_q``      one cycle ahead
 filter words, confidences       ``color_land``,                one cycle ahead
                                 ``guide_land``, ``conf_land``
+egress data                     ``filled_q`` (a pair queued)   wider, the output
+                                                               load selects the
+                                                               data
 =============================== ============================== =================
 
 A read of a vector store outer row shifts the row one cycle after the start
@@ -604,17 +607,25 @@ written again only after its next block row has been searched, so no start
 reads a row and no result is written into it in the cycle of its late shift.
 The filter's step is decided from the next values of its front flags and of
 the egress room. The egress gives its room for the next cycle twice
-(``room_next``), for the cases without and with a pushed pair, because its
-count follows ``fused_tready``, and the filter picks one with its own next
-``out_valid``. The line unpackers' gates open on the step alone, and their
+(``room_next``), for the cases without and with a pushed pair, and the filter
+picks one with its own next ``out_valid``. The room is formed from the egress
+count as it was at the start of the cycle and the pair pushed in it, as if
+no beat left, so that ``fused_tready`` does not reach the filter's step. A
+step is allowed while the count, the pair pushed in this cycle and the pair
+pushed in the next cycle add up to at most 3. This is the limit of an exact
+count that is one beat higher, so the step is the same whenever a beat leaves
+and can be one pair earlier while the sink waits. A pair is pushed only when
+the count is at most 3, so the four queue slots always take it. The line
+unpackers' gates open on the step alone, and their
 position registers take the clear on the free clock. Their word registers
 skip the clear, because the first step after it reloads them and nothing
 reads them before.
 
 The enables that still have two to six levels are those of the warp's
-pipeline stages, span registers and caches, and of the ingress and egress
-gates. The ingress and egress gates take ``tvalid`` and ``fused_tready``,
-which cannot be known a cycle ahead without a register on the stream.
+pipeline stages, span registers and caches, of the egress queue slots, which
+decode the write slot, and of the ingress gates. The ingress gates take
+``tvalid``, which cannot be known a cycle ahead without a register on the
+stream. No gate enable depends on ``fused_tready``.
 
 Scan replaces every flip-flop except the stages of the two reset
 synchronizers. There are 16 chains on ``core_clk`` and one on ``apb_clk``;

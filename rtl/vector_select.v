@@ -85,6 +85,8 @@ module vector_select (
 
     integer e;
     integer n;
+    integer m;
+    integer engine;
 
     // keys: cost with its sign bit flipped, then the engine, which is the candidate rank in (dx, dy) order;
     // the tree keeps lower engines on the left, so comparing costs with the left winning ties is enough
@@ -110,6 +112,9 @@ module vector_select (
     reg         le_13;
     reg         le_23;
     reg  [21:0] best_q [0:3];
+    reg  [9:0]  quad_pick [0:3];
+    reg  [9:0]  one_hot;
+    reg  [9:0]  best_pick_q [0:3];
     reg  [269:0] hold_q;
     reg         valid_a;
     reg  [1:0]  kind_a;
@@ -139,6 +144,15 @@ module vector_select (
             wins[3] = !le_03 & !le_13 & !le_23;
             quad[n] = (group[0] & {22{wins[0]}}) | (group[1] & {22{wins[1]}})
                     | (group[2] & {22{wins[2]}}) | (group[3] & {22{wins[3]}});
+            quad_pick[n] = 10'd0;
+            for (m = 0; m < 4; m = m + 1) begin
+                engine = (4 * n + m > 14) ? 14 : 4 * n + m;
+                if (round_kind == KIND_QUARTER)
+                    one_hot = {5'd1 << (engine % 5), 5'd1 << (engine / 5)};
+                else
+                    one_hot = {5'd1 << (engine % 3), 5'd1 << (engine / 3)};
+                quad_pick[n] = quad_pick[n] | (one_hot & {10{wins[m]}});
+            end
         end
     end
 
@@ -171,8 +185,10 @@ module vector_select (
         hold_q <= cost;
 
     always @(posedge stage_a_clk) begin
-        for (n = 0; n < 4; n = n + 1)
+        for (n = 0; n < 4; n = n + 1) begin
             best_q[n] <= quad[n];
+            best_pick_q[n] <= quad_pick[n];
+        end
         kind_a <= round_kind;
         direction_a <= round_direction;
         bx_a <= round_bx;
@@ -191,9 +207,11 @@ module vector_select (
     reg  [3:0]  beats;
     reg         keep_running;
     reg  [25:0] running_q [0:1];
-    reg  [3:0]  winner_q;
-    reg  [3:0]  pick_rank_q;
-    reg         pick_quarter_q;
+    reg  [9:0]  left_pick;
+    reg  [9:0]  right_pick;
+    reg  [9:0]  round_pick;
+    reg  [9:0]  running_pick_q [0:1];
+    reg  [9:0]  pick_q;
     reg         child_quarter_q;
     reg  [17:0] centre_q;
     reg         valid_b;
@@ -248,6 +266,9 @@ module vector_select (
         left_best = (best_q[0][21:4] <= best_q[1][21:4]) ? best_q[0] : best_q[1];
         right_best = (best_q[2][21:4] <= best_q[3][21:4]) ? best_q[2] : best_q[3];
         round_best = (left_best[21:4] <= right_best[21:4]) ? left_best : right_best;
+        left_pick = (best_q[0][21:4] <= best_q[1][21:4]) ? best_pick_q[0] : best_pick_q[1];
+        right_pick = (best_q[2][21:4] <= best_q[3][21:4]) ? best_pick_q[2] : best_pick_q[3];
+        round_pick = (left_best[21:4] <= right_best[21:4]) ? left_pick : right_pick;
         running = running_q[direction_a][21:0];
         for (n = 0; n < 4; n = n + 1)
             beats[n] = running[21:4] <= best_q[n][21:4];
@@ -273,8 +294,10 @@ module vector_select (
     end
 
     always @(posedge clk) begin
-        if (valid_a && kind_a == KIND_QUARTER && !keep_running)
+        if (valid_a && kind_a == KIND_QUARTER && !keep_running) begin
             running_q[direction_a] <= {index_a, round_best};
+            running_pick_q[direction_a] <= round_pick;
+        end
     end
 
     wire stage_b_clk;
@@ -288,7 +311,6 @@ module vector_select (
 
     // the winner's cost is the centre of the parabola, which only full rounds use
     always @(posedge stage_b_clk) begin
-        winner_q <= (kind_a == KIND_QUARTER && keep_running) ? running_q[direction_a][3:0] : round_best[3:0];
         for (n = 0; n < 5; n = n + 1) begin
             if (kind_a != KIND_QUARTER || n > 2)
                 candidate_x_b[n] <= refine_x[n];
@@ -307,50 +329,30 @@ module vector_select (
         room_b <= {by_a[8:0], 1'b1} < room_limit;
     end
 
-    // Copies of the winner and its kind for the vector select and the child's level alone, so that the
-    // parabola's loads stay off the path to the scheduler's queue entries. The blocks are kept because
-    // synthesis merges equal registers.
-    (* keep *) always @(posedge stage_b_clk) begin
-        pick_rank_q <= (kind_a == KIND_QUARTER && keep_running) ? running_q[direction_a][3:0] : round_best[3:0];
-        pick_quarter_q <= kind_a == KIND_QUARTER;
-    end
+    // The winner's column and row offsets are carried one-hot from the first stage next to the keys, so
+    // that the vector select needs no decode.
+    (* keep *) always @(posedge stage_b_clk)
+        pick_q <= (kind_a == KIND_QUARTER && keep_running) ? running_pick_q[direction_a] : round_pick;
+
+    // Copies of the kind for the child's level and of the offsets for the parabola, so that neither
+    // loads the vector select. They are kept because synthesis merges equal registers.
+    reg  [9:0]  parabola_pick_q;
 
     (* keep *) always @(posedge stage_b_clk)
         child_quarter_q <= kind_a == KIND_QUARTER;
 
-    // stage 3: offset and vector; a quarter winner's column offset is its group and its row offset its
-    // lane, a refinement winner's the other way round
-    reg  [3:0]  rank;
-    reg  [2:0]  group_of;
-    reg  [2:0]  lane_of;
+    (* keep *) always @(posedge stage_b_clk)
+        parabola_pick_q <= (kind_a == KIND_QUARTER && keep_running) ? running_pick_q[direction_a] : round_pick;
+
+    // stage 3: offset and vector
     reg  [4:0]  pick_x;
     reg  [4:0]  pick_y;
     reg  [7:0]  vector_x;
     reg  [4:0]  vector_y;
 
     always @* begin
-        rank = winner_q;
-        if (kind_b == KIND_QUARTER) begin
-            group_of = (rank >= 4'd10) ? 3'd2 : (rank >= 4'd5) ? 3'd1 : 3'd0;
-            lane_of = rank[2:0] - 3'd5 * group_of;
-        end else begin
-            lane_of = (rank >= 4'd12) ? 3'd4 : (rank >= 4'd9) ? 3'd3 : (rank >= 4'd6) ? 3'd2 : (rank >= 4'd3) ? 3'd1 : 3'd0;
-            group_of = rank[2:0] - 3'd3 * lane_of;
-        end
-    end
-
-    always @* begin
-        pick_x = 5'd0;
-        pick_y = 5'd0;
-        for (e = 0; e < 15; e = e + 1) begin
-            if (pick_quarter_q) begin
-                pick_x[e / 5] = pick_x[e / 5] | (pick_rank_q == e);
-                pick_y[e % 5] = pick_y[e % 5] | (pick_rank_q == e);
-            end else begin
-                pick_x[e / 3] = pick_x[e / 3] | (pick_rank_q == e);
-                pick_y[e % 3] = pick_y[e % 3] | (pick_rank_q == e);
-            end
-        end
+        pick_x = pick_q[4:0];
+        pick_y = pick_q[9:5];
         vector_x = 8'd0;
         vector_y = 5'd0;
         for (n = 0; n < 5; n = n + 1) begin
@@ -469,7 +471,10 @@ module vector_select (
     end
 
     // parabola neighbours of the full-level winner (engine 3a + b holds dx = a - 2, dy = b - 1); at the edge
-    // of the range a neighbour is not selected, and its axis is then left out
+    // of the range a neighbour is not selected, and its axis is then left out. The padded lanes give
+    // the neighbours of the edge lanes as zero.
+    wire [6:0]  lane_padded = {1'b0, parabola_pick_q[4:0], 1'b0};
+    wire [2:0]  group_pick = parabola_pick_q[7:5];
     reg  [14:0] pick_minus_x;
     reg  [14:0] pick_plus_x;
     reg  [4:0]  pick_lane;
@@ -480,11 +485,11 @@ module vector_select (
 
     always @* begin
         for (e = 0; e < 15; e = e + 1) begin
-            pick_minus_x[e] = (e % 3 == group_of) && (e / 3 + 1 == lane_of);
-            pick_plus_x[e] = (e % 3 == group_of) && (e / 3 == lane_of + 3'd1);
+            pick_minus_x[e] = group_pick[e % 3] & lane_padded[e / 3 + 2];
+            pick_plus_x[e] = group_pick[e % 3] & lane_padded[e / 3];
         end
         for (e = 0; e < 5; e = e + 1)
-            pick_lane[e] = (e == lane_of);
+            pick_lane[e] = lane_padded[e + 1];
         minus_x = 18'd0;
         plus_x = 18'd0;
         minus_y = 18'd0;
@@ -536,14 +541,14 @@ module vector_select (
     );
 
     always @(posedge parabola_clk) begin
-        edge_x_q <= (lane_of == 3'd0 || lane_of == 3'd4);
-        edge_y_q <= (group_of != 3'd1);
+        edge_x_q <= lane_padded[1] | lane_padded[5];
+        edge_y_q <= ~group_pick[1];
         num_x_q <= num_x;
         den_x_q <= den_x;
         num_y_q <= num_y;
         den_y_q <= den_y;
-        active_x_q <= !(lane_of == 3'd0 || lane_of == 3'd4) && num_x != 19'd0 && den_x != 19'd0;
-        active_y_q <= (group_of == 3'd1) && num_y != 19'd0 && den_y != 19'd0;
+        active_x_q <= !(lane_padded[1] | lane_padded[5]) && num_x != 19'd0 && den_x != 19'd0;
+        active_y_q <= group_pick[1] && num_y != 19'd0 && den_y != 19'd0;
         direction_c <= direction_b;
         bx_c <= bx_b;
         by_c <= by_b;
@@ -577,14 +582,28 @@ module vector_select (
             magnitude_q <= num_y_q[18] ? 18'd0 - num_y_q[17:0] : num_y_q[17:0];
     end
 
-    always @* begin
-        if (full_c)
-            log_input = den_x_q[17:0];
-        else if (track[1])
-            log_input = den_y_q[17:0];
-        else
-            log_input = magnitude_q;
+    // one-hot input selects of the converter, decided a cycle ahead in flops of their own, kept apart from
+    // full_c and track
+    wire        full_next = valid_b && kind_b == KIND_FULL;
+    reg         log_den_x_q;
+    reg         log_den_y_q;
+    reg         log_magnitude_q;
+
+    (* keep *) always @(posedge clk) begin
+        if (rst) begin
+            log_den_x_q <= 1'b0;
+            log_den_y_q <= 1'b0;
+            log_magnitude_q <= 1'b1;
+        end else begin
+            log_den_x_q <= full_next;
+            log_den_y_q <= !full_next && track[0];
+            log_magnitude_q <= !full_next && !track[0];
+        end
     end
+
+    always @*
+        log_input = (den_x_q[17:0] & {18{log_den_x_q}}) | (den_y_q[17:0] & {18{log_den_y_q}})
+                  | (magnitude_q & {18{log_magnitude_q}});
 
     log2_converter #(.WIDTH(18), .INT_BITS(5)) u_log (
         .clk      (clk),

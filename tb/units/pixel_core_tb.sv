@@ -258,6 +258,32 @@ module pixel_core_tb;
         end
     end
 
+    // the warp's registered line need must give the issue of the combinational one
+    always @(posedge clk) begin
+        automatic logic [13:0] need = ({1'b0, dut.u_warp.seq_line} + 14'd13 > {1'b0, dut.u_warp.height})
+                                      ? {1'b0, dut.u_warp.height} : {1'b0, dut.u_warp.seq_line} + 14'd13;
+        automatic logic ready = ({1'b0, dut.u_warp.mono_lines} >= need)
+                                && (dut.u_warp.vector_rows > dut.u_warp.seq_line[12:3]);
+        if (!rst && dut.u_warp.warp_enable && !dut.u_warp.clear && !dut.u_warp.seq_done
+            && !dut.u_warp.vector_request && dut.u_warp.ahead < 2'd3 && dut.u_warp.seq_block == 5'd0
+            && dut.u_warp.line_ready !== ready) begin
+            $display("ERROR warp line readiness differs from the line need at cycle %0d", cycle);
+            errors++;
+        end
+    end
+
+    // The egress gives its room as if its head stayed, so the step takes the previous cycle's head
+    // load as well. A push must find a free slot.
+    logic egress_load_q;
+
+    always @(posedge clk) begin
+        egress_load_q <= dut.u_egress.load;
+        if (!rst && dut.u_egress.in_valid && dut.u_egress.count > 3'd3) begin
+            $display("ERROR egress push into a full queue at cycle %0d", cycle);
+            errors++;
+        end
+    end
+
     // the filter's step and arrival flops must equal what this cycle's flags and egress room decide
     always @(posedge clk) begin
         automatic logic color_ready = !dut.u_filter.color_switch
@@ -267,7 +293,8 @@ module pixel_core_tb;
                                           && (dut.u_filter.guide_direct_valid || dut.u_filter.front_idle[4]));
         automatic logic front_ready = !dut.u_filter.front_done && color_ready && guide_ready
                                       && (!dut.u_filter.front_start || dut.u_filter.conf_ready);
-        automatic logic room = ({1'b0, dut.u_egress.count} + {3'd0, dut.u_egress.in_valid}) <= 4'd2;
+        automatic logic room = ({1'b0, dut.u_egress.count} + {3'd0, egress_load_q}
+                                + {3'd0, dut.u_egress.in_valid}) <= 4'd3;
         automatic logic advance = dut.u_filter.running && room && (front_ready || dut.u_filter.front_start);
         automatic logic [4:0] color_land;
         automatic logic [3:0] guide_land;
