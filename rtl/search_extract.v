@@ -22,10 +22,18 @@ module search_extract (
     wire [131:0] stage_4;
     wire [123:0] stage_2;
     wire [119:0] rotated;
-    reg  [115:0] assembly_q;
 
     reg  [6:0]   limit;
     reg  [29:0]  keep;
+    reg  [243:0] stage_32_q;
+    reg  [19:0]  edge_inverted_q;
+    reg  [4:0]   rotate_q;
+    reg  [29:0]  keep_q;
+    reg  [3:0]   left_count_q;
+    reg  [3:0]   right_first_q;
+    reg          capture_q;
+    reg  [115:0] assembly_q;
+
     reg  [11:0]  left;
     reg  [11:0]  right;
     reg  [11:0]  inner;
@@ -44,11 +52,38 @@ module search_extract (
         .result (stage_32)
     );
 
+    // nibbles below the word boundary that a merge keeps from the first word
+    always @* begin
+        limit = ((span == 2'd0) ? 7'd64 : (span == 2'd1) ? 7'd32 : 7'd16) - {1'b0, rotate};
+        for (b = 0; b < 30; b = b + 1)
+            keep[b] = merge && (b[6:0] < limit);
+    end
+
+    // The read word crosses to the window in a cycle of its own, so the first stage ends in a register
+    // and the later stages, the merge and the row write follow a cycle later. The edge pixels are held
+    // inverted, because the library's flip-flops have only an inverted output and the merge then takes
+    // them without inverters.
+    always @(posedge clk) begin
+        stage_32_q <= stage_32;
+        edge_inverted_q <= take_level ? ~{level_word[255:246], level_word[9:0]} : ~{full_word[255:246], full_word[9:0]};
+        rotate_q <= rotate[4:0];
+        keep_q <= keep;
+        left_count_q <= left_count;
+        right_first_q <= right_first;
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            capture_q <= 1'b0;
+        else
+            capture_q <= capture;
+    end
+
     search_shift #(.IN(61), .OUT(45), .STEP(16)) u_shift_16 (
-        .data   (stage_32),
+        .data   (stage_32_q),
         .other  (180'd0),
-        .stay   (!rotate[4]),
-        .shift  (rotate[4]),
+        .stay   (!rotate_q[4]),
+        .shift  (rotate_q[4]),
         .take   (1'b0),
         .result (stage_16)
     );
@@ -56,8 +91,8 @@ module search_extract (
     search_shift #(.IN(45), .OUT(37), .STEP(8)) u_shift_8 (
         .data   (stage_16),
         .other  (148'd0),
-        .stay   (!rotate[3]),
-        .shift  (rotate[3]),
+        .stay   (!rotate_q[3]),
+        .shift  (rotate_q[3]),
         .take   (1'b0),
         .result (stage_8)
     );
@@ -65,8 +100,8 @@ module search_extract (
     search_shift #(.IN(37), .OUT(33), .STEP(4)) u_shift_4 (
         .data   (stage_8),
         .other  (132'd0),
-        .stay   (!rotate[2]),
-        .shift  (rotate[2]),
+        .stay   (!rotate_q[2]),
+        .shift  (rotate_q[2]),
         .take   (1'b0),
         .result (stage_4)
     );
@@ -74,8 +109,8 @@ module search_extract (
     search_shift #(.IN(33), .OUT(31), .STEP(2)) u_shift_2 (
         .data   (stage_4),
         .other  (124'd0),
-        .stay   (!rotate[1]),
-        .shift  (rotate[1]),
+        .stay   (!rotate_q[1]),
+        .shift  (rotate_q[1]),
         .take   (1'b0),
         .result (stage_2)
     );
@@ -83,15 +118,15 @@ module search_extract (
     search_shift #(.IN(31), .OUT(30), .STEP(1)) u_shift_1 (
         .data   (stage_2),
         .other  (120'd0),
-        .stay   (!rotate[0]),
-        .shift  (rotate[0]),
+        .stay   (!rotate_q[0]),
+        .shift  (rotate_q[0]),
         .take   (1'b0),
         .result (rotated)
     );
 
     clock_gate u_hold_gate (
         .clk         (clk),
-        .enable      (capture | rst),
+        .enable      (capture_q | rst),
         .test_enable (scan_enable),
         .gated_clk   (hold_clk)
     );
@@ -104,14 +139,11 @@ module search_extract (
     // the second word fills the nibbles from the word boundary up; pixels outside the stripe repeat the
     // edge pixel
     always @* begin
-        limit = ((span == 2'd0) ? 7'd64 : (span == 2'd1) ? 7'd32 : 7'd16) - {1'b0, rotate};
-        for (b = 0; b < 30; b = b + 1) begin
-            keep[b] = merge && (b[6:0] < limit);
-            fresh[b] = !keep[b];
-        end
+        for (b = 0; b < 30; b = b + 1)
+            fresh[b] = !keep_q[b];
         for (p = 0; p < 12; p = p + 1) begin
-            left[p] = p[3:0] < left_count;
-            right[p] = p[3:0] >= right_first;
+            left[p] = p[3:0] < left_count_q;
+            right[p] = p[3:0] >= right_first_q;
             inner[p] = !left[p] && !right[p];
         end
     end
@@ -119,11 +151,11 @@ module search_extract (
     search_merge u_merge (
         .first_part  ({4'd0, assembly_q}),
         .second_part (rotated),
-        .keep        (keep),
+        .keep        (keep_q),
         .fresh       (fresh),
-        .first_pixel (take_level ? level_word[9:0] : full_word[9:0]),
-        .last_pixel  (take_level ? level_word[255:246] : full_word[255:246]),
-        .inner      (inner),
+        .first_pixel (~edge_inverted_q[9:0]),
+        .last_pixel  (~edge_inverted_q[19:10]),
+        .inner       (inner),
         .left        (left),
         .right       (right),
         .row         (row)

@@ -1122,7 +1122,7 @@ module search_scheduler #(
             stream_start[6+d] = quarter_start;
             stream_start_entry[6+d] = 1'b0;
 
-            // a row asked for now is written three cycles later, after the loads whose rows are already in
+            // a row asked for now is written four cycles later, after the loads whose rows are already in
             // both rings have taken their rows out
             certain_pops[d] = 4'd0;
             if (current_valid_q && current_kind_q != KIND_QUARTER && current_direction_q == d[0]) begin
@@ -1543,11 +1543,10 @@ module search_scheduler #(
     end
 
     // loads of the current round; the decided round takes over right after the last load. The load is
-    // a flop set from the round fields and ring counts of the next cycle, because it opens the gates of
-    // the broadcast rows and the quarter windows.
+    // a flop set from the round fields of the next cycle, because it opens the gates of the broadcast
+    // rows and the quarter windows. The entry counts take a row with the read data, a cycle before the
+    // extractor writes it, so the load looks at the counts of this cycle and not at the arrivals in it.
     reg          load_q;
-    reg  [3:0]   entry_window_next [0:1][0:1];
-    reg  [3:0]   entry_refs_next [0:1][0:1];
     reg          load_valid_next;
     reg          load_quarter_next;
     reg          load_direction_next;
@@ -1556,20 +1555,6 @@ module search_scheduler #(
     reg          load_next;
 
     always @* begin
-        for (d = 0; d < 2; d = d + 1) begin
-            for (e = 0; e < 2; e = e + 1) begin
-                entry_window_next[d][e] = entry_window_q[d][e];
-                entry_refs_next[d][e] = entry_refs_q[d][e];
-                if (commit[d] && commit_slot[d] == e[0]) begin
-                    entry_window_next[d][e] = 4'd0;
-                    entry_refs_next[d][e] = 4'd0;
-                end
-                if (window_arrive[d] && window_arrive_entry[d] == e[0])
-                    entry_window_next[d][e] = entry_window_q[d][e] + 4'd1;
-                if (refs_arrive[d] && refs_arrive_entry[d] == e[0])
-                    entry_refs_next[d][e] = entry_refs_q[d][e] + 4'd1;
-            end
-        end
         if (begin_next) begin
             load_valid_next = 1'b1;
             load_quarter_next = next_kind_q == KIND_QUARTER;
@@ -1585,8 +1570,8 @@ module search_scheduler #(
         end
         load_next = load_valid_next
                     && (load_quarter_next
-                        || (entry_window_next[load_direction_next][load_entry_next] > load_step_next
-                            && entry_refs_next[load_direction_next][load_entry_next] > load_step_next));
+                        || (entry_window_q[load_direction_next][load_entry_next] > load_step_next
+                            && entry_refs_q[load_direction_next][load_entry_next] > load_step_next));
     end
 
     // the round's last load and the next round's begin, also as flops for the gates that they open; the
@@ -2146,7 +2131,7 @@ module search_scheduler #(
         end
     end
 
-    // read-data controls, decoded from the stage-1 tags and registered. The job fields are read a cycle
+    // extractor controls, decoded from the stage-1 tags and registered. The job fields are read a cycle
     // early, which holds because an entry is written before its first request and kept until its round
     // has taken its rows, and a block's quarter references all arrive before the next block starts
     reg  [3:0]   extract_level_next;
@@ -2241,38 +2226,41 @@ module search_scheduler #(
                 extract_right_next[4*m +: 4] = ({4{early_source[0]}} & entry_right[2*early_image])
                                              | ({4{early_source[1]}} & entry_right[2*early_image+1])
                                              | ({4{!early_source[0] && !early_source[1]}} & 4'd12);
-                if (tag_complete_q[m][1]) begin
-                    case (early_kind)
-                        STREAM_FIRST: begin
-                            first_write_next[2*early_image+tag_row_q[m][1]] = 1'b1;
-                            first_even_next[early_image] = !m[0];
-                            first_odd_next[early_image] = m[0];
-                        end
-                        STREAM_WINDOW: begin
-                            window_arrive_next[early_image] = 1'b1;
-                            window_even_next[early_image] = !m[0];
-                            window_odd_next[early_image] = m[0];
-                        end
-                        STREAM_REF: begin
-                            refs_arrive_next[1-early_image] = 1'b1;
-                            ref_even_next[1-early_image] = !m[0];
-                            ref_odd_next[1-early_image] = m[0];
-                        end
-                        default: begin
-                            quarter_ref_arrive_next[1-early_image] = 1'b1;
-                            level_ref_even_next[1-early_image] = !m[0];
-                            level_ref_odd_next[1-early_image] = m[0];
-                        end
-                    endcase
-                end
+            end
+
+            // the extractor registers its word after the first stage, so rows are written a cycle
+            // after the controls above
+            if (tag_valid_q[m][2] && tag_complete_q[m][2]) begin
+                case (tag_kind_q[m][2])
+                    STREAM_FIRST: begin
+                        first_write_next[2*early_image+tag_row_q[m][2]] = 1'b1;
+                        first_even_next[early_image] = !m[0];
+                        first_odd_next[early_image] = m[0];
+                    end
+                    STREAM_WINDOW: begin
+                        window_arrive_next[early_image] = 1'b1;
+                        window_even_next[early_image] = !m[0];
+                        window_odd_next[early_image] = m[0];
+                    end
+                    STREAM_REF: begin
+                        refs_arrive_next[1-early_image] = 1'b1;
+                        ref_even_next[1-early_image] = !m[0];
+                        ref_odd_next[1-early_image] = m[0];
+                    end
+                    default: begin
+                        quarter_ref_arrive_next[1-early_image] = 1'b1;
+                        level_ref_even_next[1-early_image] = !m[0];
+                        level_ref_odd_next[1-early_image] = m[0];
+                    end
+                endcase
             end
         end
 
-        // ring tails and the filling bank as they will stand with the read data
+        // ring tails and the filling bank as they will stand with the extracted row
         fill_bank_next = quarter_start ? start_bank : fill_bank_q;
         for (d = 0; d < 2; d = d + 1) begin
-            window_tail_next[d] = window_arrive[d] ? {window_tail_q[d][W-2:0], window_tail_q[d][W-1]} : window_tail_q[d];
-            ref_tail_next[d] = refs_arrive[d] ? {ref_tail_q[d][R-2:0], ref_tail_q[d][R-1]} : ref_tail_q[d];
+            window_tail_next[d] = (|window_write[W*d +: W]) ? {window_tail_q[d][W-2:0], window_tail_q[d][W-1]} : window_tail_q[d];
+            ref_tail_next[d] = (|ref_write[R*d +: R]) ? {ref_tail_q[d][R-2:0], ref_tail_q[d][R-1]} : ref_tail_q[d];
         end
         window_write_next = {(2*W){1'b0}};
         ref_write_next = {(2*R){1'b0}};
@@ -2447,11 +2435,11 @@ module search_scheduler #(
                     - {3'd0, round_pop[d]};
                 window_count_q[d] <= window_count_q[d] + {3'd0, window_arrive[d]} - {3'd0, round_pop[d]};
                 refs_count_q[d] <= refs_count_q[d] + {3'd0, refs_arrive[d]} - {3'd0, round_pop[d]};
-                if (window_arrive[d])
+                if (|window_write[W*d +: W])
                     window_tail_q[d] <= {window_tail_q[d][W-2:0], window_tail_q[d][W-1]};
                 if (round_pop[d])
                     window_head_q[d] <= {window_head_q[d][W-2:0], window_head_q[d][W-1]};
-                if (refs_arrive[d])
+                if (|ref_write[R*d +: R])
                     ref_tail_q[d] <= {ref_tail_q[d][R-2:0], ref_tail_q[d][R-1]};
                 if (round_pop[d])
                     ref_head_q[d] <= {ref_head_q[d][R-2:0], ref_head_q[d][R-1]};
