@@ -116,6 +116,8 @@ module search_window #(
             assign window_in = ({120{window_even[d]}} & extract_row[2*d]) | ({120{window_odd[d]}} & extract_row[2*d+1]);
             assign ref_in = ({80{ref_even[d]}} & extract_row[2-2*d][79:0]) | ({80{ref_odd[d]}} & extract_row[3-2*d][79:0]);
 
+            // the rows are held inverted: the flip-flops have only an inverted output, and the broadcast
+            // selects then take it without inverters
             for (i = 0; i < 2; i = i + 1) begin : first
                 wire row_clk;
                 reg  [119:0] first_row_q;
@@ -126,8 +128,8 @@ module search_window #(
                     .gated_clk   (row_clk)
                 );
                 always @(posedge row_clk)
-                    first_row_q <= first_in;
-                assign first_rows[240*d+120*i +: 120] = first_row_q;
+                    first_row_q <= ~first_in;
+                assign first_rows[240*d+120*i +: 120] = ~first_row_q;
             end
 
             for (i = 0; i < WINDOW_DEPTH; i = i + 1) begin : window
@@ -140,8 +142,8 @@ module search_window #(
                     .gated_clk   (row_clk)
                 );
                 always @(posedge row_clk)
-                    window_row_q <= window_in;
-                assign window_rows[120*(WINDOW_DEPTH*d+i) +: 120] = window_row_q;
+                    window_row_q <= ~window_in;
+                assign window_rows[120*(WINDOW_DEPTH*d+i) +: 120] = ~window_row_q;
             end
 
             for (i = 0; i < REF_DEPTH; i = i + 1) begin : reference
@@ -154,8 +156,8 @@ module search_window #(
                     .gated_clk   (row_clk)
                 );
                 always @(posedge row_clk)
-                    ref_row_q <= ref_in;
-                assign ref_rows[80*(REF_DEPTH*d+i) +: 80] = ref_row_q;
+                    ref_row_q <= ~ref_in;
+                assign ref_rows[80*(REF_DEPTH*d+i) +: 80] = ~ref_row_q;
             end
         end
     endgenerate
