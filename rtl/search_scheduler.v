@@ -1123,7 +1123,9 @@ module search_scheduler #(
             stream_start_entry[6+d] = 1'b0;
 
             // a row asked for now is written four cycles later, after the loads whose rows are already in
-            // both rings have taken their rows out
+            // both rings have taken their rows out. A load therefore never reads a slot that is written in
+            // the same cycle with a row of a later load, and the window hands a row that arrives just in
+            // time for its load straight from the extractor
             certain_pops[d] = 4'd0;
             if (current_valid_q && current_kind_q != KIND_QUARTER && current_direction_q == d[0]) begin
                 if (window_count_q[d] >= 4'd3 && refs_count_q[d] >= 4'd3 && current_loads_q <= 4'd5)
@@ -1543,10 +1545,11 @@ module search_scheduler #(
     end
 
     // loads of the current round; the decided round takes over right after the last load. The load is
-    // a flop set from the round fields of the next cycle, because it opens the gates of the broadcast
-    // rows and the quarter windows. The entry counts take a row with the read data, a cycle before the
-    // extractor writes it, so the load looks at the counts of this cycle and not at the arrivals in it.
+    // a flop set from the round fields and ring counts of the next cycle, because it opens the gates of
+    // the broadcast rows and the quarter windows.
     reg          load_q;
+    reg  [3:0]   entry_window_next [0:1][0:1];
+    reg  [3:0]   entry_refs_next [0:1][0:1];
     reg          load_valid_next;
     reg          load_quarter_next;
     reg          load_direction_next;
@@ -1555,6 +1558,20 @@ module search_scheduler #(
     reg          load_next;
 
     always @* begin
+        for (d = 0; d < 2; d = d + 1) begin
+            for (e = 0; e < 2; e = e + 1) begin
+                entry_window_next[d][e] = entry_window_q[d][e];
+                entry_refs_next[d][e] = entry_refs_q[d][e];
+                if (commit[d] && commit_slot[d] == e[0]) begin
+                    entry_window_next[d][e] = 4'd0;
+                    entry_refs_next[d][e] = 4'd0;
+                end
+                if (window_arrive[d] && window_arrive_entry[d] == e[0])
+                    entry_window_next[d][e] = entry_window_q[d][e] + 4'd1;
+                if (refs_arrive[d] && refs_arrive_entry[d] == e[0])
+                    entry_refs_next[d][e] = entry_refs_q[d][e] + 4'd1;
+            end
+        end
         if (begin_next) begin
             load_valid_next = 1'b1;
             load_quarter_next = next_kind_q == KIND_QUARTER;
@@ -1570,8 +1587,8 @@ module search_scheduler #(
         end
         load_next = load_valid_next
                     && (load_quarter_next
-                        || (entry_window_q[load_direction_next][load_entry_next] > load_step_next
-                            && entry_refs_q[load_direction_next][load_entry_next] > load_step_next));
+                        || (entry_window_next[load_direction_next][load_entry_next] > load_step_next
+                            && entry_refs_next[load_direction_next][load_entry_next] > load_step_next));
     end
 
     // the round's last load and the next round's begin, also as flops for the gates that they open; the

@@ -105,6 +105,8 @@ module search_window #(
     wire [160*REF_DEPTH-1:0]     ref_rows;
     wire [999:0]                 level_rows;
     wire [159:0]                 level_ref_heads;
+    wire [239:0]                 window_arriving;
+    wire [159:0]                 ref_arriving;
 
     generate
         for (d = 0; d < 2; d = d + 1) begin : refine
@@ -115,6 +117,8 @@ module search_window #(
             assign first_in = ({120{first_even[d]}} & extract_row[2*d]) | ({120{first_odd[d]}} & extract_row[2*d+1]);
             assign window_in = ({120{window_even[d]}} & extract_row[2*d]) | ({120{window_odd[d]}} & extract_row[2*d+1]);
             assign ref_in = ({80{ref_even[d]}} & extract_row[2-2*d][79:0]) | ({80{ref_odd[d]}} & extract_row[3-2*d][79:0]);
+            assign window_arriving[120*d +: 120] = window_in;
+            assign ref_arriving[80*d +: 80] = ref_in;
 
             // the rows are held inverted: the flip-flops have only an inverted output, and the broadcast
             // selects then take it without inverters
@@ -191,13 +195,22 @@ module search_window #(
     endgenerate
 
     // broadcast rows: in a quarter round row k is window row r + k, in a refinement round rows 0 to 2 are
-    // window rows r to r + 2 and shift down by one row per load; one copy feeds all engines
+    // window rows r to r + 2 and shift down by one row per load; one copy feeds all engines. A load whose
+    // ring row is written in the same cycle takes the row from the extractor, because the scheduler
+    // counts a row with the read data, a cycle before the extractor writes it
     reg  [119:0] group_in [0:4];
     reg  [79:0]  ref_in;
+    reg  [1:0]   window_bypass;
+    reg  [1:0]   ref_bypass;
     integer      n;
     integer      s;
 
     always @* begin
+        for (n = 0; n < 2; n = n + 1) begin
+            window_bypass[n] = |(group_window[WINDOW_DEPTH*n +: WINDOW_DEPTH] & window_write[WINDOW_DEPTH*n +: WINDOW_DEPTH]);
+            ref_bypass[n] = |(group_ref_ring[REF_DEPTH*n +: REF_DEPTH] & ref_write[REF_DEPTH*n +: REF_DEPTH]);
+        end
+
         for (n = 0; n < 5; n = n + 1)
             group_in[n] = ({120{group_quarter[0]}} & {20'd0, level_rows[100*n +: 100]})
                         | ({120{group_quarter[1]}} & {20'd0, level_rows[500+100*n +: 100]});
@@ -206,10 +219,13 @@ module search_window #(
                         | ({120{group_first[1]}} & first_rows[240+120*n +: 120])
                         | ({120{group_chain}} & group_rows[120*(n+1) +: 120]);
         for (s = 0; s < 2 * WINDOW_DEPTH; s = s + 1)
-            group_in[2] = group_in[2] | ({120{group_window[s]}} & window_rows[120*s +: 120]);
+            group_in[2] = group_in[2] | ({120{group_window[s] && !window_write[s]}} & window_rows[120*s +: 120]);
+        group_in[2] = group_in[2] | ({120{window_bypass[0]}} & window_arriving[119:0])
+                    | ({120{window_bypass[1]}} & window_arriving[239:120]);
         ref_in = ({80{group_quarter[0]}} & level_ref_heads[79:0]) | ({80{group_quarter[1]}} & level_ref_heads[159:80]);
         for (s = 0; s < 2 * REF_DEPTH; s = s + 1)
-            ref_in = ref_in | ({80{group_ref_ring[s]}} & ref_rows[80*s +: 80]);
+            ref_in = ref_in | ({80{group_ref_ring[s] && !ref_write[s]}} & ref_rows[80*s +: 80]);
+        ref_in = ref_in | ({80{ref_bypass[0]}} & ref_arriving[79:0]) | ({80{ref_bypass[1]}} & ref_arriving[159:80]);
     end
 
     // one gate per broadcast row and one for the reference row, all on group_load, because the rows sit

@@ -328,26 +328,17 @@ module search_core_tb;
         if (!rst && dut.u_scheduler.outer_open_q != (!dut.u_scheduler.outer_valid_q[0] && !dut.u_scheduler.outer_valid_q[1]))
             fail($sformatf("cycle %0d: outer gate flop differs from the outer jobs", cycle));
 
-    // the load flops must equal the round's load as decided from the counts of the cycle before, because a
-    // count takes a row one cycle before the extractor writes it
+    // the load flops must equal the round's load as decided from this cycle's counts
     logic [3:0] wrap_rotate_seen;
-    logic [3:0] window_count_seen [0:1][0:1];
-    logic [3:0] refs_count_seen [0:1][0:1];
-    always @(posedge clk) begin
+    always @(posedge clk)
         wrap_rotate_seen <= (rst || dut.u_scheduler.stripe_start) ? 4'd0 : dut.u_scheduler.wrap_rotate_next;
-        for (int d = 0; d < 2; d++)
-            for (int e = 0; e < 2; e++) begin
-                window_count_seen[d][e] <= dut.u_scheduler.entry_window_q[d][e];
-                refs_count_seen[d][e] <= dut.u_scheduler.entry_refs_q[d][e];
-            end
-    end
 
     always @(posedge clk) begin
         automatic bit direction = dut.u_scheduler.current_direction_q;
         automatic bit entry = dut.u_scheduler.current_entry_q;
         automatic bit refine_data = dut.u_scheduler.current_kind_q == 2'd2
-            || (window_count_seen[direction][entry] > dut.u_scheduler.current_loads_q
-                && refs_count_seen[direction][entry] > dut.u_scheduler.current_loads_q);
+            || (dut.u_scheduler.entry_window_q[direction][entry] > dut.u_scheduler.current_loads_q
+                && dut.u_scheduler.entry_refs_q[direction][entry] > dut.u_scheduler.current_loads_q);
         automatic bit load = dut.u_scheduler.current_valid_q && refine_data;
         automatic bit round_end = load && dut.u_scheduler.current_loads_q == 4'd7;
         automatic bit quarter = load && dut.u_scheduler.current_kind_q == 2'd2;
