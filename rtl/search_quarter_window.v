@@ -14,9 +14,8 @@ module search_quarter_window (
     input  wire [1:0]    ref_load,
     input  wire [1:0]    ref_rotate,
 
-    input  wire          read_bank,
-    output wire [499:0]  rows,
-    output wire [79:0]   ref_head
+    output wire [999:0]  rows,
+    output wire [159:0]  ref_heads
 );
 
     genvar b;
@@ -165,13 +164,14 @@ module search_quarter_window (
         end
     endgenerate
 
-    // taps of the searched bank
+    // taps of both banks; the broadcast select picks the searched one
     generate
-        for (k = 0; k < 5; k = k + 1) begin : tap
-            assign rows[100*k +: 100] = read_bank ? bank_rows[1][164*k +: 100] : bank_rows[0][164*k +: 100];
+        for (b = 0; b < 2; b = b + 1) begin : tap_bank
+            for (k = 0; k < 5; k = k + 1) begin : tap
+                assign rows[500*b+100*k +: 100] = bank_rows[b][164*k +: 100];
+            end
+            assign ref_heads[80*b +: 80] = bank_refs[b][79:0];
         end
     endgenerate
-
-    assign ref_head = read_bank ? bank_refs[1][79:0] : bank_refs[0][79:0];
 
 endmodule

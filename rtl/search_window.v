@@ -103,8 +103,8 @@ module search_window #(
     wire [479:0]                 first_rows;
     wire [240*WINDOW_DEPTH-1:0]  window_rows;
     wire [160*REF_DEPTH-1:0]     ref_rows;
-    wire [999:0]                 level_rows;
-    wire [159:0]                 level_ref_heads;
+    wire [1999:0]                level_rows;
+    wire [319:0]                 level_ref_heads;
     wire [239:0]                 window_arriving;
     wire [159:0]                 ref_arriving;
 
@@ -187,9 +187,8 @@ module search_window #(
                 .ref_row     (ref_in),
                 .ref_load    (level_ref_load[2*d +: 2]),
                 .ref_rotate  (level_ref_rotate[2*d +: 2]),
-                .read_bank   (level_read_bank[d]),
-                .rows        (level_rows[500*d +: 500]),
-                .ref_head    (level_ref_heads[80*d +: 80])
+                .rows        (level_rows[1000*d +: 1000]),
+                .ref_heads   (level_ref_heads[160*d +: 160])
             );
         end
     endgenerate
@@ -202,18 +201,23 @@ module search_window #(
     reg  [79:0]  ref_in;
     reg  [1:0]   window_bypass;
     reg  [1:0]   ref_bypass;
+    reg  [3:0]   tap_select;
     integer      n;
     integer      s;
 
     always @* begin
+        for (n = 0; n < 4; n = n + 1)
+            tap_select[n] = group_quarter[n/2] && level_read_bank[n/2] == n[0];
         for (n = 0; n < 2; n = n + 1) begin
             window_bypass[n] = |(group_window[WINDOW_DEPTH*n +: WINDOW_DEPTH] & window_write[WINDOW_DEPTH*n +: WINDOW_DEPTH]);
             ref_bypass[n] = |(group_ref_ring[REF_DEPTH*n +: REF_DEPTH] & ref_write[REF_DEPTH*n +: REF_DEPTH]);
         end
 
         for (n = 0; n < 5; n = n + 1)
-            group_in[n] = ({120{group_quarter[0]}} & {20'd0, level_rows[100*n +: 100]})
-                        | ({120{group_quarter[1]}} & {20'd0, level_rows[500+100*n +: 100]});
+            group_in[n] = ({120{tap_select[0]}} & {20'd0, level_rows[100*n +: 100]})
+                        | ({120{tap_select[1]}} & {20'd0, level_rows[500+100*n +: 100]})
+                        | ({120{tap_select[2]}} & {20'd0, level_rows[1000+100*n +: 100]})
+                        | ({120{tap_select[3]}} & {20'd0, level_rows[1500+100*n +: 100]});
         for (n = 0; n < 2; n = n + 1)
             group_in[n] = group_in[n] | ({120{group_first[0]}} & first_rows[120*n +: 120])
                         | ({120{group_first[1]}} & first_rows[240+120*n +: 120])
@@ -222,7 +226,8 @@ module search_window #(
             group_in[2] = group_in[2] | ({120{group_window[s] && !window_write[s]}} & window_rows[120*s +: 120]);
         group_in[2] = group_in[2] | ({120{window_bypass[0]}} & window_arriving[119:0])
                     | ({120{window_bypass[1]}} & window_arriving[239:120]);
-        ref_in = ({80{group_quarter[0]}} & level_ref_heads[79:0]) | ({80{group_quarter[1]}} & level_ref_heads[159:80]);
+        ref_in = ({80{tap_select[0]}} & level_ref_heads[79:0]) | ({80{tap_select[1]}} & level_ref_heads[159:80])
+               | ({80{tap_select[2]}} & level_ref_heads[239:160]) | ({80{tap_select[3]}} & level_ref_heads[319:240]);
         for (s = 0; s < 2 * REF_DEPTH; s = s + 1)
             ref_in = ref_in | ({80{group_ref_ring[s] && !ref_write[s]}} & ref_rows[80*s +: 80]);
         ref_in = ref_in | ({80{ref_bypass[0]}} & ref_arriving[79:0]) | ({80{ref_bypass[1]}} & ref_arriving[159:80]);
