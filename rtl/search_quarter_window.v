@@ -107,9 +107,10 @@ module search_quarter_window (
     wire [163:0]  entry = {next, fresh, head[99:30]};
 
     // one gate per window row and one per pair of reference rows, all on the bank's rotate, so that no
-    // gate drives more than 164 registers. Odd rows and the upper reference of each pair hold inverted
+    // gate drives more than 164 registers. Even rows and the lower reference of each pair hold inverted
     // pixels: the library's flip-flops have only an inverted output, and a ring of alternating polarity
-    // shifts from flop to flop without an inverter
+    // shifts from flop to flop without an inverter. The head row and reference are inverted ones, so
+    // the wrap and the broadcast select read them without an inverter too
     generate
         for (b = 0; b < 2; b = b + 1) begin : bank
             wire [1967:0] row_all;
@@ -132,7 +133,7 @@ module search_quarter_window (
                     .gated_clk   (row_clk)
                 );
 
-                if (i % 2 == 1) begin : inverted
+                if (i % 2 == 0) begin : inverted
                     always @(posedge row_clk)
                         row_q <= ~row_next[164*i +: 164];
 
@@ -157,9 +158,9 @@ module search_quarter_window (
                 );
 
                 always @(posedge ref_clk)
-                    ref_q <= {~ref_next[160*i+80 +: 80], ref_next[160*i +: 80]};
+                    ref_q <= {ref_next[160*i+80 +: 80], ~ref_next[160*i +: 80]};
 
-                assign ref_all[160*i +: 160] = {~ref_q[159:80], ref_q[79:0]};
+                assign ref_all[160*i +: 160] = {ref_q[159:80], ~ref_q[79:0]};
             end
         end
     endgenerate
