@@ -356,6 +356,17 @@ module search_core_tb;
             fail($sformatf("cycle %0d: a round flop differs from the round's state", cycle));
     end
 
+    // a load that takes its ring row from the extractor, in the cycle the row is written, must find no
+    // other written row in that ring, so the row written is the one that the load asks for
+    always @(posedge clk) begin
+        for (int d = 0; d < 2; d++) begin
+            if (!rst && dut.u_window.group_load
+                && (dut.u_window.window_bypass[d] && dut.u_scheduler.window_count_q[d] != 4'd1
+                    || dut.u_window.ref_bypass[d] && dut.u_scheduler.refs_count_q[d] != 4'd1))
+                fail($sformatf("cycle %0d: a load takes a row from the extractor past rows already in its ring", cycle));
+        end
+    end
+
     // the select's hold flop and the store's stage flop must equal the conditions of their cycle
     always @(posedge clk) begin
         if (!rst && (dut.u_scheduler.cost_full != (dut.u_scheduler.cost_valid && dut.u_scheduler.round_kind == 2'd0)
