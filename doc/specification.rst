@@ -348,6 +348,19 @@ An inner round that may start keeps its rank above the quarter rounds only
 when all its rows are in. Until then it ranks with the outer rounds, so a
 quarter round, whose rows are at hand, goes first while the rows arrive.
 
+Each full macro has an extractor that rotates a read word (or the half or
+quarter word of its image) to the row's first pixel and joins the two words
+of a row that straddles them. The extractor registers the word after its
+first rotation stage, because the level words come from across the die, and
+writes the row one cycle later, four cycles after the request. The scheduler
+counts a row when its word is in the read-data register, a cycle before the
+row is written. A load that takes a queue row in the cycle in which it is
+written takes it from the extractor instead, so rounds load as soon as they
+would if the row were written with the read data. A row asked for is written
+after the loads that are certain in the three cycles after the request, so
+the row written into a slot that a load reads in the same cycle is always
+the one that load asks for.
+
 The engine drains between stripes: a stripe's first beat is accepted only
 after the previous stripe's last fused beat has left. At a production height
 of 6144 lines the tail costs about one per cent of the stripe time, well
