@@ -17,29 +17,31 @@ module search_extract (
 
     wire         hold_clk;
     wire [243:0] stage_32;
-    wire [179:0] stage_16;
-    wire [147:0] stage_8;
-    wire [131:0] stage_4;
-    wire [123:0] stage_2;
+    reg  [147:0] stage_8;
+    reg  [123:0] stage_2;
     wire [119:0] rotated;
 
     reg  [6:0]   limit;
     reg  [29:0]  keep;
-    reg  [243:0] stage_32_q;
-    reg  [19:0]  edge_inverted_q;
-    reg  [4:0]   rotate_q;
-    reg  [29:0]  keep_q;
-    reg  [3:0]   left_count_q;
-    reg  [3:0]   right_first_q;
-    reg          capture_q;
-    reg  [115:0] assembly_q;
-
     reg  [11:0]  left;
     reg  [11:0]  right;
-    reg  [11:0]  inner;
-    reg  [29:0]  fresh;
+    reg  [243:0] stage_32_q;
+    reg  [19:0]  edge_inverted_q;
+    reg  [3:0]   coarse_q;
+    reg  [3:0]   fine_q;
+    reg          odd_q;
+    reg  [29:0]  keep_q;
+    reg  [11:0]  left_q;
+    reg  [11:0]  right_q;
+    reg          capture_q;
+    reg  [115:0] assembly_q;
+    wire [29:0]  fresh;
+    wire [11:0]  inner;
+
     integer      b;
     integer      p;
+    integer      n;
+    integer      k;
 
     // rotation right by a number of nibbles; a level word arrives repeated to 256 bits, so it needs no
     // rotation by 32 nibbles
@@ -52,11 +54,16 @@ module search_extract (
         .result (stage_32)
     );
 
-    // nibbles below the word boundary that a merge keeps from the first word
+    // nibbles below the word boundary that a merge keeps from the first word, and pixels left and right
+    // of the stripe
     always @* begin
         limit = ((span == 2'd0) ? 7'd64 : (span == 2'd1) ? 7'd32 : 7'd16) - {1'b0, rotate};
         for (b = 0; b < 30; b = b + 1)
             keep[b] = merge && (b[6:0] < limit);
+        for (p = 0; p < 12; p = p + 1) begin
+            left[p] = p[3:0] < left_count;
+            right[p] = p[3:0] >= right_first;
+        end
     end
 
     // The read word crosses to the window in a cycle of its own, so the first stage ends in a register
@@ -66,10 +73,12 @@ module search_extract (
     always @(posedge clk) begin
         stage_32_q <= stage_32;
         edge_inverted_q <= take_level ? ~{level_word[255:246], level_word[9:0]} : ~{full_word[255:246], full_word[9:0]};
-        rotate_q <= rotate[4:0];
+        coarse_q <= 4'b0001 << rotate[4:3];
+        fine_q <= 4'b0001 << rotate[2:1];
+        odd_q <= rotate[0];
         keep_q <= keep;
-        left_count_q <= left_count;
-        right_first_q <= right_first;
+        left_q <= left;
+        right_q <= right;
     end
 
     always @(posedge clk) begin
@@ -79,47 +88,25 @@ module search_extract (
             capture_q <= capture;
     end
 
-    search_shift #(.IN(61), .OUT(45), .STEP(16)) u_shift_16 (
-        .data   (stage_32_q),
-        .other  (180'd0),
-        .stay   (!rotate_q[4]),
-        .shift  (rotate_q[4]),
-        .take   (1'b0),
-        .result (stage_16)
-    );
-
-    search_shift #(.IN(45), .OUT(37), .STEP(8)) u_shift_8 (
-        .data   (stage_16),
-        .other  (148'd0),
-        .stay   (!rotate_q[3]),
-        .shift  (rotate_q[3]),
-        .take   (1'b0),
-        .result (stage_8)
-    );
-
-    search_shift #(.IN(37), .OUT(33), .STEP(4)) u_shift_4 (
-        .data   (stage_8),
-        .other  (132'd0),
-        .stay   (!rotate_q[2]),
-        .shift  (rotate_q[2]),
-        .take   (1'b0),
-        .result (stage_4)
-    );
-
-    search_shift #(.IN(33), .OUT(31), .STEP(2)) u_shift_2 (
-        .data   (stage_4),
-        .other  (124'd0),
-        .stay   (!rotate_q[1]),
-        .shift  (rotate_q[1]),
-        .take   (1'b0),
-        .result (stage_2)
-    );
+    // two radix-4 stages, by 0, 8, 16 or 24 and by 0, 2, 4 or 6 nibbles, on selects decoded a cycle ahead
+    always @* begin
+        for (n = 0; n < 37; n = n + 1) begin
+            stage_8[4*n +: 4] = 4'd0;
+            for (k = 0; k < 4; k = k + 1)
+                stage_8[4*n +: 4] = stage_8[4*n +: 4] | ({4{coarse_q[k]}} & stage_32_q[4*(n+8*k) +: 4]);
+        end
+        for (n = 0; n < 31; n = n + 1) begin
+            stage_2[4*n +: 4] = 4'd0;
+            for (k = 0; k < 4; k = k + 1)
+                stage_2[4*n +: 4] = stage_2[4*n +: 4] | ({4{fine_q[k]}} & stage_8[4*(n+2*k) +: 4]);
+        end
+    end
 
     search_shift #(.IN(31), .OUT(30), .STEP(1)) u_shift_1 (
         .data   (stage_2),
         .other  (120'd0),
-        .stay   (!rotate_q[0]),
-        .shift  (rotate_q[0]),
+        .stay   (!odd_q),
+        .shift  (odd_q),
         .take   (1'b0),
         .result (rotated)
     );
@@ -138,15 +125,8 @@ module search_extract (
 
     // the second word fills the nibbles from the word boundary up; pixels outside the stripe repeat the
     // edge pixel
-    always @* begin
-        for (b = 0; b < 30; b = b + 1)
-            fresh[b] = !keep_q[b];
-        for (p = 0; p < 12; p = p + 1) begin
-            left[p] = p[3:0] < left_count_q;
-            right[p] = p[3:0] >= right_first_q;
-            inner[p] = !left[p] && !right[p];
-        end
-    end
+    assign fresh = ~keep_q;
+    assign inner = ~left_q & ~right_q;
 
     search_merge u_merge (
         .first_part  ({4'd0, assembly_q}),
@@ -156,8 +136,8 @@ module search_extract (
         .first_pixel (~edge_inverted_q[9:0]),
         .last_pixel  (~edge_inverted_q[19:10]),
         .inner       (inner),
-        .left        (left),
-        .right       (right),
+        .left        (left_q),
+        .right       (right_q),
         .row         (row)
     );
 
