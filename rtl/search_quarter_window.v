@@ -33,12 +33,14 @@ module search_quarter_window (
     wire [63:0]   next = reuse ? kept : word;
     wire [127:0]  joined = {next, kept};
     wire [91:0]   aligned_32;
-    wire [59:0]   aligned_16;
-    wire [43:0]   aligned_8;
-    wire [35:0]   aligned_4;
-    wire [31:0]   aligned_2;
+    wire [3:0]    coarse = 4'b0001 << shift[4:3];
+    wire [3:0]    fine = 4'b0001 << shift[2:1];
+    reg  [43:0]   aligned_8;
+    reg  [31:0]   aligned_2;
     wire [29:0]   segment;
     wire [29:0]   fresh;
+    integer       n;
+    integer       j;
 
     search_shift #(.IN(64), .OUT(46), .STEP(32), .UNIT(2)) u_align_32 (
         .data   (joined),
@@ -49,41 +51,19 @@ module search_quarter_window (
         .result (aligned_32)
     );
 
-    search_shift #(.IN(46), .OUT(30), .STEP(16), .UNIT(2)) u_align_16 (
-        .data   (aligned_32),
-        .other  (60'd0),
-        .stay   (!shift[4]),
-        .shift  (shift[4]),
-        .take   (1'b0),
-        .result (aligned_16)
-    );
-
-    search_shift #(.IN(30), .OUT(22), .STEP(8), .UNIT(2)) u_align_8 (
-        .data   (aligned_16),
-        .other  (44'd0),
-        .stay   (!shift[3]),
-        .shift  (shift[3]),
-        .take   (1'b0),
-        .result (aligned_8)
-    );
-
-    search_shift #(.IN(22), .OUT(18), .STEP(4), .UNIT(2)) u_align_4 (
-        .data   (aligned_8),
-        .other  (36'd0),
-        .stay   (!shift[2]),
-        .shift  (shift[2]),
-        .take   (1'b0),
-        .result (aligned_4)
-    );
-
-    search_shift #(.IN(18), .OUT(16), .STEP(2), .UNIT(2)) u_align_2 (
-        .data   (aligned_4),
-        .other  (32'd0),
-        .stay   (!shift[1]),
-        .shift  (shift[1]),
-        .take   (1'b0),
-        .result (aligned_2)
-    );
+    // two radix-4 stages, by 0, 8, 16 or 24 and by 0, 2, 4 or 6 pixel pairs
+    always @* begin
+        for (n = 0; n < 22; n = n + 1) begin
+            aligned_8[2*n +: 2] = 2'd0;
+            for (j = 0; j < 4; j = j + 1)
+                aligned_8[2*n +: 2] = aligned_8[2*n +: 2] | ({2{coarse[j]}} & aligned_32[2*(n+8*j) +: 2]);
+        end
+        for (n = 0; n < 16; n = n + 1) begin
+            aligned_2[2*n +: 2] = 2'd0;
+            for (j = 0; j < 4; j = j + 1)
+                aligned_2[2*n +: 2] = aligned_2[2*n +: 2] | ({2{fine[j]}} & aligned_8[2*(n+2*j) +: 2]);
+        end
+    end
 
     search_shift #(.IN(16), .OUT(15), .STEP(1), .UNIT(2)) u_align_1 (
         .data   (aligned_2),
