@@ -70,25 +70,31 @@ without an inverter. The quarter windows also hand out the taps of both banks, a
 select picks one of four direction and bank terms, which removes the bank multiplexers (580 bits per
 quarter window).
 
-=========================================  ========  ========  ========  ========  ========  ========
-``scripts/unit_size.sh search_window``     0ffffcc   f0d22d9   5719424   77bb8eb   1d169fb   a361a3a
-``REF_DEPTH=8``
-=========================================  ========  ========  ========  ========  ========  ========
-cells                                      53,491    54,851    41,454    42,456    41,485    40,699
-flip-flops                                 15,218    16,450    16,450    16,450    16,450    16,450
-own logic                                  39,483    39,483    26,398    27,400    26,421    25,635
-inverters in the own logic                 14,452    n/a       1,380     n/a       2,013     1,204
-each extractor                             3,502     3,842     3,764     3,764     3,766     3,766
-=========================================  ========  ========  ========  ========  ========  ========
+After the polarity change, the four radix-2 stages of the extractor's second cycle became two
+radix-4 stages whose one-hot selects are decoded in the first cycle and registered with the word,
+together with the stripe edge masks, and the quarter windows' alignment took the same form.
 
-The own logic is everything but the extractors: the quarter windows, the refinement rows, the
-broadcast rows and their selects. The steps are the extraction register (f0d22d9), the ring polarity
-and inverted refinement rows (5719424), the bypass (77bb8eb), the bank select (1d169fb) and the
-inverted head rows (a361a3a).
+The figures are from ``scripts/unit_size.sh search_window REF_DEPTH=8`` on each commit. The own logic
+is everything but the four extractors: the quarter windows, the refinement rows, the broadcast rows
+and their selects. The inverters are those of the own logic, and the extractor column gives one copy.
+
+=======  ==========================================  ======  ==========  =========  ==========  =========
+commit   change                                      cells   flip-flops  own logic  inverters   extractor
+=======  ==========================================  ======  ==========  =========  ==========  =========
+0ffffcc  base                                        53,491  15,218      39,483     14,452      3,502
+f0d22d9  extraction register                         54,851  16,450      39,483     n/a         3,842
+5719424  ring polarity, inverted refinement rows     41,454  16,450      26,398     1,380       3,764
+77bb8eb  bypass                                      42,456  16,450      27,400     n/a         3,764
+1d169fb  bank select in the broadcast select         41,485  16,450      26,421     2,013       3,766
+a361a3a  inverted head rows                          40,699  16,450      25,635     1,204       3,766
+303314d  extractor radix-4 stages                    39,403  16,530      25,635     n/a         3,442
+0c09763  alignment radix-4 stages                    39,237  16,530      25,545     1,204       3,423
+=======  ==========================================  ======  ==========  =========  ==========  =========
+
 ``scripts/unit_size.sh search_quarter_window`` gives 13,025 cells on 0ffffcc, 8,144 on 5719424 and
 8,359 on a361a3a, where its ports carry the taps of both banks and so keep 400 inverters that the
-window folds into its select. Of the 1,232 new flip-flops of the extractors, 976 hold the rotated
-word, 80 the edge pixels and 176 the controls of the second cycle. The scheduler
+window folds into its select. Of the 1,312 new flip-flops of the extractors, 976 hold the rotated
+word, 80 the edge pixels and 256 the controls of the second cycle. The scheduler
 (``scripts/unit_size.sh search_scheduler WINDOW_DEPTH=8 REF_DEPTH=8 STORE_ROWS=4``) went from 14,256
 cells and 1,933 flip-flops to 14,063 and 1,937.
 
@@ -100,24 +106,25 @@ REF_DEPTH=8``, taken with OpenSTA from the read-data ports (zero input delay) an
 the named registers. They leave out every wire:
 
 =================================================  ========  ========
-path (ps)                                          0ffffcc   a361a3a
+path (ps)                                          0ffffcc   0c09763
 =================================================  ========  ========
 half word to a row register                        384       n/a
 quarter word through an extractor to a row         384       n/a
 full word to a row register                        321       n/a
 read word to the extractor's register              n/a       86 to 94
-extractor's word register to a row register        n/a       410
-extractor's control register to a broadcast row    n/a       471
-quarter word through the wrap to quarter row 11    231       241
-worst register to register                         302       471
+extractor's word register to a row register        n/a       370
+extractor's select register to a broadcast row     n/a       412
+quarter word through the wrap to quarter row 11    231       239
+worst register to register                         302       412
 =================================================  ========  ========
 
 The read words now end in a register after 86 to 94 ps of logic, where before they reached the row
 registers after 321 to 384 ps with the crossing in the same cycle. The second cycle is local to the
-window and deeper than before (410 ps from the word register, 471 ps from the rotate register,
-whose bits drive 120 to 180 multiplexers each), and the bypass adds the extractor's row to the
-broadcast select. Placement, routing and timing with wires were not run on this RTL, so the gain
-under wires is not known.
+window and deeper than the worst path before (370 ps from the word register and 412 ps from the
+select registers of the first radix-4 stage, each of which drives 148 multiplexer inputs), and the
+bypass adds the extractor's row to the broadcast select. On a361a3a, with radix-2 stages, the same
+paths took 410 and 471 ps. Placement, routing and timing with wires were not run on this RTL, so the
+gain under wires is not known.
 
 Function and what was not done
 ------------------------------
@@ -126,13 +133,14 @@ After every step the search unit benches and the four-state reset check passed, 
 bench (``signoff run signoff/luma_fusion.toml --only lock,design,bench``) passed 13 of 14 runs, the
 workload failing on rate with the figures of the table above, and from 77bb8eb on with those of
 0ffffcc (34.71 cycles per block, worst case 34.75, propagation at most 8 cycles). The long cases of
-the search unit bench (``tb/units/run_search.sh long``) were run on the last commit only and passed
-with the cycle counts of 0ffffcc (73,821, 74,069 and 73,755 cycles). In f0d22d9 the unit bench checked the load flop against
-the counts of the cycle before, because the load waited for the written row there. 77bb8eb restored
-the original check. Coverage, mutants, equivalence and whole-block synthesis were not run.
+the search unit bench (``tb/units/run_search.sh long``) were run on 13017b6 and 0c09763 and passed
+with the cycle counts of 0ffffcc (73,821, 74,069 and 73,755 cycles). In f0d22d9 the unit bench
+checked the load flop against the counts of the cycle before, because the load waited for the
+written row there. 77bb8eb restored the original check. Coverage, mutants, equivalence and
+whole-block synthesis were not run.
 
 The wrap of the quarter windows still takes the quarter word from the level buffer's read register
-through six alignment stages into row 11 in one cycle (241 ps of logic with the crossing). The wraps
+through the alignment stages into row 11 in one cycle (239 ps of logic with the crossing). The wraps
 rotate the searched bank in step with the loads of its round, so a register there would need the
 quarter rounds to start a cycle later, which was not tried.
 
