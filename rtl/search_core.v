@@ -47,6 +47,7 @@ module search_core (
     localparam REF_DEPTH    = 8;
     localparam STORE_ROWS   = 4;
 
+    wire [3:0]    extract_valid;
     wire [3:0]    extract_level;
     wire [23:0]   extract_rotate;
     wire [7:0]    extract_span;
@@ -199,6 +200,7 @@ module search_core (
         .rd_half_addr        (rd_half_addr),
         .rd_quarter_valid    (rd_quarter_valid),
         .rd_quarter_addr     (rd_quarter_addr),
+        .extract_valid       (extract_valid),
         .extract_level       (extract_level),
         .extract_rotate      (extract_rotate),
         .extract_span        (extract_span),
@@ -317,6 +319,7 @@ module search_core (
         .rd_full_data     (rd_full_data),
         .rd_half_data     (rd_half_data),
         .rd_quarter_data  (rd_quarter_data),
+        .extract_valid    (extract_valid),
         .extract_level    (extract_level),
         .extract_rotate   (extract_rotate),
         .extract_span     (extract_span),

@@ -5,6 +5,7 @@ module search_extract (
     input  wire         scan_enable,
     input  wire [255:0] full_word,
     input  wire [255:0] level_word,
+    input  wire         load,
     input  wire         take_level,
     input  wire [5:0]   rotate,
     input  wire [1:0]   span,
@@ -15,6 +16,7 @@ module search_extract (
     output wire [119:0] row
 );
 
+    wire         stage_clk;
     wire         hold_clk;
     wire [243:0] stage_32;
     reg  [147:0] stage_8;
@@ -70,7 +72,14 @@ module search_extract (
     // and the later stages, the merge and the row write follow a cycle later. The edge pixels are held
     // inverted, because the library's flip-flops have only an inverted output and the merge then takes
     // them without inverters.
-    always @(posedge clk) begin
+    clock_gate u_stage_gate (
+        .clk         (clk),
+        .enable      (load | rst),
+        .test_enable (scan_enable),
+        .gated_clk   (stage_clk)
+    );
+
+    always @(posedge stage_clk) begin
         stage_32_q <= stage_32;
         edge_inverted_q <= take_level ? ~{level_word[255:246], level_word[9:0]} : ~{full_word[255:246], full_word[9:0]};
         coarse_q <= 4'b0001 << rotate[4:3];

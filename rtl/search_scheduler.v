@@ -28,6 +28,7 @@ module search_scheduler #(
     output reg  [1:0]    rd_quarter_valid,
     output reg  [15:0]   rd_quarter_addr,
 
+    output reg  [3:0]    extract_valid,
     output reg  [3:0]    extract_level,
     output reg  [23:0]   extract_rotate,
     output reg  [7:0]    extract_span,
@@ -2151,6 +2152,7 @@ module search_scheduler #(
     // extractor controls, decoded from the stage-1 tags and registered. The job fields are read a cycle
     // early, which holds because an entry is written before its first request and kept until its round
     // has taken its rows, and a block's quarter references all arrive before the next block starts
+    reg  [3:0]   extract_valid_next;
     reg  [3:0]   extract_level_next;
     reg  [23:0]  extract_rotate_next;
     reg  [7:0]   extract_span_next;
@@ -2190,6 +2192,7 @@ module search_scheduler #(
     reg  [3:0]   level_ref_rotate_q;
 
     always @* begin
+        extract_valid_next = 4'd0;
         extract_level_next = 4'd0;
         extract_rotate_next = 24'd0;
         extract_span_next = 8'd0;
@@ -2221,6 +2224,7 @@ module search_scheduler #(
                             early_kind[1] == 1'b0 && early_entry,
                             early_kind[1] == 1'b0 && !early_entry};
             if (tag_valid_q[m][1]) begin
+                extract_valid_next[m] = 1'b1;
                 extract_level_next[m] = tag_level_q[m][1];
                 extract_capture_next[m] = tag_capture_q[m][1];
                 extract_merge_next[m] = tag_merge_q[m][1];
@@ -2310,6 +2314,7 @@ module search_scheduler #(
 
     always @(posedge clk) begin
         if (rst || stripe_start) begin
+            extract_valid <= 4'd0;
             extract_level <= 4'd0;
             extract_rotate <= 24'd0;
             extract_span <= 8'd0;
@@ -2337,6 +2342,7 @@ module search_scheduler #(
             level_reuse <= 2'd0;
             level_pick <= 18'd0;
         end else begin
+            extract_valid <= extract_valid_next;
             extract_level <= extract_level_next;
             extract_rotate <= extract_rotate_next;
             extract_span <= extract_span_next;

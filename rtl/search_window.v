@@ -13,6 +13,7 @@ module search_window #(
     input  wire [255:0]                rd_half_data,
     input  wire [127:0]                rd_quarter_data,
 
+    input  wire [3:0]                  extract_valid,
     input  wire [3:0]                  extract_level,
     input  wire [23:0]                 extract_rotate,
     input  wire [7:0]                  extract_span,
@@ -86,6 +87,7 @@ module search_window #(
                 .scan_enable (scan_enable),
                 .full_word   (rd_full_data[256*e +: 256]),
                 .level_word  (level_word[e/2]),
+                .load        (extract_valid[e]),
                 .take_level  (extract_level[e]),
                 .rotate      (extract_rotate[6*e +: 6]),
                 .span        (extract_span[2*e +: 2]),
