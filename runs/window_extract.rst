@@ -72,7 +72,10 @@ quarter window).
 
 After the polarity change, the four radix-2 stages of the extractor's second cycle became two
 radix-4 stages whose one-hot selects are decoded in the first cycle and registered with the word,
-together with the stripe edge masks, and the quarter windows' alignment took the same form.
+together with the stripe edge masks, and the quarter windows' alignment took the same form. Last,
+the extraction register went behind a clock gate of its own, which opens when the extractor's word
+is in the read-data register. Its enable is a new scheduler output that equals the stage-2 tag
+valid, so synthesis merges the two registers.
 
 The figures are from ``scripts/unit_size.sh search_window REF_DEPTH=8`` on each commit. The own logic
 is everything but the four extractors: the quarter windows, the refinement rows, the broadcast rows
@@ -89,6 +92,7 @@ f0d22d9  extraction register                         54,851  16,450      39,483 
 a361a3a  inverted head rows                          40,699  16,450      25,635     1,204       3,766
 303314d  extractor radix-4 stages                    39,403  16,530      25,635     n/a         3,442
 0c09763  alignment radix-4 stages                    39,237  16,530      25,545     1,204       3,423
+dbb51ce  extraction register behind a clock gate     39,249  16,530      25,545     n/a         3,426
 =======  ==========================================  ======  ==========  =========  ==========  =========
 
 ``scripts/unit_size.sh search_quarter_window`` gives 13,025 cells on 0ffffcc, 8,144 on 5719424 and
@@ -96,7 +100,8 @@ a361a3a  inverted head rows                          40,699  16,450      25,635 
 window folds into its select. Of the 1,312 new flip-flops of the extractors, 976 hold the rotated
 word, 80 the edge pixels and 256 the controls of the second cycle. The scheduler
 (``scripts/unit_size.sh search_scheduler WINDOW_DEPTH=8 REF_DEPTH=8 STORE_ROWS=4``) went from 14,256
-cells and 1,933 flip-flops to 14,063 and 1,937.
+cells and 1,933 flip-flops to 14,063 and 1,937 on 0c09763, and 14,279 and 1,937 on dbb51ce (the
+unit varies by about 200 cells between runs with changes of a few flip-flops).
 
 Timing
 ------
