@@ -100,8 +100,8 @@ dbb51ce  extraction register behind a clock gate     39,249  16,530      25,545 
 window folds into its select. Of the 1,312 new flip-flops of the extractors, 976 hold the rotated
 word, 80 the edge pixels and 256 the controls of the second cycle. The scheduler
 (``scripts/unit_size.sh search_scheduler WINDOW_DEPTH=8 REF_DEPTH=8 STORE_ROWS=4``) went from 14,256
-cells and 1,933 flip-flops to 14,063 and 1,937 on 0c09763, and 14,279 and 1,937 on dbb51ce (the
-unit varies by about 200 cells between runs with changes of a few flip-flops).
+cells and 1,933 flip-flops to 14,063 and 1,937 on 0c09763, and to 14,279 and 1,937 on dbb51ce. The
+new output adds no flip-flop after the merge, and the 216 cells between the two were not traced.
 
 Timing
 ------
