@@ -138,9 +138,9 @@ After every step the search unit benches and the four-state reset check passed, 
 bench (``signoff run signoff/luma_fusion.toml --only lock,design,bench``) passed 13 of 14 runs, the
 workload failing on rate with the figures of the table above, and from 77bb8eb on with those of
 0ffffcc (34.71 cycles per block, worst case 34.75, propagation at most 8 cycles). The long cases of
-the search unit bench (``tb/units/run_search.sh long``) were run on 13017b6, 0c09763 and dbb51ce and passed
-with the cycle counts of 0ffffcc (73,821, 74,069 and 73,755 cycles). In f0d22d9 the unit bench
-checked the load flop against the counts of the cycle before, because the load waited for the
+the search unit bench (``tb/units/run_search.sh long``) were run on 13017b6, 0c09763 and dbb51ce and
+passed with the cycle counts of 0ffffcc (73,821, 74,069 and 73,755 cycles). In f0d22d9 the unit
+bench checked the load flop against the counts of the cycle before, because the load waited for the
 written row there. 77bb8eb restored the original check. Coverage, mutants, equivalence and
 whole-block synthesis were not run.
 
