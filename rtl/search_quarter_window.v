@@ -14,9 +14,8 @@ module search_quarter_window (
     input  wire [1:0]    ref_load,
     input  wire [1:0]    ref_rotate,
 
-    input  wire          read_bank,
-    output wire [499:0]  rows,
-    output wire [79:0]   ref_head
+    output wire [999:0]  rows,
+    output wire [159:0]  ref_heads
 );
 
     genvar b;
@@ -34,12 +33,14 @@ module search_quarter_window (
     wire [63:0]   next = reuse ? kept : word;
     wire [127:0]  joined = {next, kept};
     wire [91:0]   aligned_32;
-    wire [59:0]   aligned_16;
-    wire [43:0]   aligned_8;
-    wire [35:0]   aligned_4;
-    wire [31:0]   aligned_2;
+    wire [3:0]    coarse = 4'b0001 << shift[4:3];
+    wire [3:0]    fine = 4'b0001 << shift[2:1];
+    reg  [43:0]   aligned_8;
+    reg  [31:0]   aligned_2;
     wire [29:0]   segment;
     wire [29:0]   fresh;
+    integer       n;
+    integer       j;
 
     search_shift #(.IN(64), .OUT(46), .STEP(32), .UNIT(2)) u_align_32 (
         .data   (joined),
@@ -50,41 +51,19 @@ module search_quarter_window (
         .result (aligned_32)
     );
 
-    search_shift #(.IN(46), .OUT(30), .STEP(16), .UNIT(2)) u_align_16 (
-        .data   (aligned_32),
-        .other  (60'd0),
-        .stay   (!shift[4]),
-        .shift  (shift[4]),
-        .take   (1'b0),
-        .result (aligned_16)
-    );
-
-    search_shift #(.IN(30), .OUT(22), .STEP(8), .UNIT(2)) u_align_8 (
-        .data   (aligned_16),
-        .other  (44'd0),
-        .stay   (!shift[3]),
-        .shift  (shift[3]),
-        .take   (1'b0),
-        .result (aligned_8)
-    );
-
-    search_shift #(.IN(22), .OUT(18), .STEP(4), .UNIT(2)) u_align_4 (
-        .data   (aligned_8),
-        .other  (36'd0),
-        .stay   (!shift[2]),
-        .shift  (shift[2]),
-        .take   (1'b0),
-        .result (aligned_4)
-    );
-
-    search_shift #(.IN(18), .OUT(16), .STEP(2), .UNIT(2)) u_align_2 (
-        .data   (aligned_4),
-        .other  (32'd0),
-        .stay   (!shift[1]),
-        .shift  (shift[1]),
-        .take   (1'b0),
-        .result (aligned_2)
-    );
+    // two radix-4 stages, by 0, 8, 16 or 24 and by 0, 2, 4 or 6 pixel pairs
+    always @* begin
+        for (n = 0; n < 22; n = n + 1) begin
+            aligned_8[2*n +: 2] = 2'd0;
+            for (j = 0; j < 4; j = j + 1)
+                aligned_8[2*n +: 2] = aligned_8[2*n +: 2] | ({2{coarse[j]}} & aligned_32[2*(n+8*j) +: 2]);
+        end
+        for (n = 0; n < 16; n = n + 1) begin
+            aligned_2[2*n +: 2] = 2'd0;
+            for (j = 0; j < 4; j = j + 1)
+                aligned_2[2*n +: 2] = aligned_2[2*n +: 2] | ({2{fine[j]}} & aligned_8[2*(n+2*j) +: 2]);
+        end
+    end
 
     search_shift #(.IN(16), .OUT(15), .STEP(1), .UNIT(2)) u_align_1 (
         .data   (aligned_2),
@@ -108,7 +87,10 @@ module search_quarter_window (
     wire [163:0]  entry = {next, fresh, head[99:30]};
 
     // one gate per window row and one per pair of reference rows, all on the bank's rotate, so that no
-    // gate drives more than 164 registers
+    // gate drives more than 164 registers. Even rows and the lower reference of each pair hold inverted
+    // pixels: the library's flip-flops have only an inverted output, and a ring of alternating polarity
+    // shifts from flop to flop without an inverter. The head row and reference are inverted ones, so
+    // the wrap and the broadcast select read them without an inverter too
     generate
         for (b = 0; b < 2; b = b + 1) begin : bank
             wire [1967:0] row_all;
@@ -131,10 +113,17 @@ module search_quarter_window (
                     .gated_clk   (row_clk)
                 );
 
-                always @(posedge row_clk)
-                    row_q <= row_next[164*i +: 164];
+                if (i % 2 == 0) begin : inverted
+                    always @(posedge row_clk)
+                        row_q <= ~row_next[164*i +: 164];
 
-                assign row_all[164*i +: 164] = row_q;
+                    assign row_all[164*i +: 164] = ~row_q;
+                end else begin : direct
+                    always @(posedge row_clk)
+                        row_q <= row_next[164*i +: 164];
+
+                    assign row_all[164*i +: 164] = row_q;
+                end
             end
 
             for (i = 0; i < 4; i = i + 1) begin : reference
@@ -149,20 +138,21 @@ module search_quarter_window (
                 );
 
                 always @(posedge ref_clk)
-                    ref_q <= ref_next[160*i +: 160];
+                    ref_q <= {ref_next[160*i+80 +: 80], ~ref_next[160*i +: 80]};
 
-                assign ref_all[160*i +: 160] = ref_q;
+                assign ref_all[160*i +: 160] = {ref_q[159:80], ~ref_q[79:0]};
             end
         end
     endgenerate
 
-    // taps of the searched bank
+    // taps of both banks; the broadcast select picks the searched one
     generate
-        for (k = 0; k < 5; k = k + 1) begin : tap
-            assign rows[100*k +: 100] = read_bank ? bank_rows[1][164*k +: 100] : bank_rows[0][164*k +: 100];
+        for (b = 0; b < 2; b = b + 1) begin : tap_bank
+            for (k = 0; k < 5; k = k + 1) begin : tap
+                assign rows[500*b+100*k +: 100] = bank_rows[b][164*k +: 100];
+            end
+            assign ref_heads[80*b +: 80] = bank_refs[b][79:0];
         end
     endgenerate
-
-    assign ref_head = read_bank ? bank_refs[1][79:0] : bank_refs[0][79:0];
 
 endmodule

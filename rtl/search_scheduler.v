@@ -28,6 +28,7 @@ module search_scheduler #(
     output reg  [1:0]    rd_quarter_valid,
     output reg  [15:0]   rd_quarter_addr,
 
+    output reg  [3:0]    extract_valid,
     output reg  [3:0]    extract_level,
     output reg  [23:0]   extract_rotate,
     output reg  [7:0]    extract_span,
@@ -1122,8 +1123,10 @@ module search_scheduler #(
             stream_start[6+d] = quarter_start;
             stream_start_entry[6+d] = 1'b0;
 
-            // a row asked for now is written three cycles later, after the loads whose rows are already in
-            // both rings have taken their rows out
+            // a row asked for now is written four cycles later, after the loads whose rows are already in
+            // both rings have taken their rows out. A load therefore never reads a slot that is written in
+            // the same cycle with a row of a later load, and the window hands a row that arrives just in
+            // time for its load straight from the extractor
             certain_pops[d] = 4'd0;
             if (current_valid_q && current_kind_q != KIND_QUARTER && current_direction_q == d[0]) begin
                 if (window_count_q[d] >= 4'd3 && refs_count_q[d] >= 4'd3 && current_loads_q <= 4'd5)
@@ -2146,9 +2149,10 @@ module search_scheduler #(
         end
     end
 
-    // read-data controls, decoded from the stage-1 tags and registered. The job fields are read a cycle
+    // extractor controls, decoded from the stage-1 tags and registered. The job fields are read a cycle
     // early, which holds because an entry is written before its first request and kept until its round
     // has taken its rows, and a block's quarter references all arrive before the next block starts
+    reg  [3:0]   extract_valid_next;
     reg  [3:0]   extract_level_next;
     reg  [23:0]  extract_rotate_next;
     reg  [7:0]   extract_span_next;
@@ -2188,6 +2192,7 @@ module search_scheduler #(
     reg  [3:0]   level_ref_rotate_q;
 
     always @* begin
+        extract_valid_next = 4'd0;
         extract_level_next = 4'd0;
         extract_rotate_next = 24'd0;
         extract_span_next = 8'd0;
@@ -2219,6 +2224,7 @@ module search_scheduler #(
                             early_kind[1] == 1'b0 && early_entry,
                             early_kind[1] == 1'b0 && !early_entry};
             if (tag_valid_q[m][1]) begin
+                extract_valid_next[m] = 1'b1;
                 extract_level_next[m] = tag_level_q[m][1];
                 extract_capture_next[m] = tag_capture_q[m][1];
                 extract_merge_next[m] = tag_merge_q[m][1];
@@ -2241,38 +2247,41 @@ module search_scheduler #(
                 extract_right_next[4*m +: 4] = ({4{early_source[0]}} & entry_right[2*early_image])
                                              | ({4{early_source[1]}} & entry_right[2*early_image+1])
                                              | ({4{!early_source[0] && !early_source[1]}} & 4'd12);
-                if (tag_complete_q[m][1]) begin
-                    case (early_kind)
-                        STREAM_FIRST: begin
-                            first_write_next[2*early_image+tag_row_q[m][1]] = 1'b1;
-                            first_even_next[early_image] = !m[0];
-                            first_odd_next[early_image] = m[0];
-                        end
-                        STREAM_WINDOW: begin
-                            window_arrive_next[early_image] = 1'b1;
-                            window_even_next[early_image] = !m[0];
-                            window_odd_next[early_image] = m[0];
-                        end
-                        STREAM_REF: begin
-                            refs_arrive_next[1-early_image] = 1'b1;
-                            ref_even_next[1-early_image] = !m[0];
-                            ref_odd_next[1-early_image] = m[0];
-                        end
-                        default: begin
-                            quarter_ref_arrive_next[1-early_image] = 1'b1;
-                            level_ref_even_next[1-early_image] = !m[0];
-                            level_ref_odd_next[1-early_image] = m[0];
-                        end
-                    endcase
-                end
+            end
+
+            // the extractor registers its word after the first stage, so rows are written a cycle
+            // after the controls above
+            if (tag_valid_q[m][2] && tag_complete_q[m][2]) begin
+                case (tag_kind_q[m][2])
+                    STREAM_FIRST: begin
+                        first_write_next[2*early_image+tag_row_q[m][2]] = 1'b1;
+                        first_even_next[early_image] = !m[0];
+                        first_odd_next[early_image] = m[0];
+                    end
+                    STREAM_WINDOW: begin
+                        window_arrive_next[early_image] = 1'b1;
+                        window_even_next[early_image] = !m[0];
+                        window_odd_next[early_image] = m[0];
+                    end
+                    STREAM_REF: begin
+                        refs_arrive_next[1-early_image] = 1'b1;
+                        ref_even_next[1-early_image] = !m[0];
+                        ref_odd_next[1-early_image] = m[0];
+                    end
+                    default: begin
+                        quarter_ref_arrive_next[1-early_image] = 1'b1;
+                        level_ref_even_next[1-early_image] = !m[0];
+                        level_ref_odd_next[1-early_image] = m[0];
+                    end
+                endcase
             end
         end
 
-        // ring tails and the filling bank as they will stand with the read data
+        // ring tails and the filling bank as they will stand with the extracted row
         fill_bank_next = quarter_start ? start_bank : fill_bank_q;
         for (d = 0; d < 2; d = d + 1) begin
-            window_tail_next[d] = window_arrive[d] ? {window_tail_q[d][W-2:0], window_tail_q[d][W-1]} : window_tail_q[d];
-            ref_tail_next[d] = refs_arrive[d] ? {ref_tail_q[d][R-2:0], ref_tail_q[d][R-1]} : ref_tail_q[d];
+            window_tail_next[d] = (|window_write[W*d +: W]) ? {window_tail_q[d][W-2:0], window_tail_q[d][W-1]} : window_tail_q[d];
+            ref_tail_next[d] = (|ref_write[R*d +: R]) ? {ref_tail_q[d][R-2:0], ref_tail_q[d][R-1]} : ref_tail_q[d];
         end
         window_write_next = {(2*W){1'b0}};
         ref_write_next = {(2*R){1'b0}};
@@ -2305,6 +2314,7 @@ module search_scheduler #(
 
     always @(posedge clk) begin
         if (rst || stripe_start) begin
+            extract_valid <= 4'd0;
             extract_level <= 4'd0;
             extract_rotate <= 24'd0;
             extract_span <= 8'd0;
@@ -2332,6 +2342,7 @@ module search_scheduler #(
             level_reuse <= 2'd0;
             level_pick <= 18'd0;
         end else begin
+            extract_valid <= extract_valid_next;
             extract_level <= extract_level_next;
             extract_rotate <= extract_rotate_next;
             extract_span <= extract_span_next;
@@ -2447,11 +2458,11 @@ module search_scheduler #(
                     - {3'd0, round_pop[d]};
                 window_count_q[d] <= window_count_q[d] + {3'd0, window_arrive[d]} - {3'd0, round_pop[d]};
                 refs_count_q[d] <= refs_count_q[d] + {3'd0, refs_arrive[d]} - {3'd0, round_pop[d]};
-                if (window_arrive[d])
+                if (|window_write[W*d +: W])
                     window_tail_q[d] <= {window_tail_q[d][W-2:0], window_tail_q[d][W-1]};
                 if (round_pop[d])
                     window_head_q[d] <= {window_head_q[d][W-2:0], window_head_q[d][W-1]};
-                if (refs_arrive[d])
+                if (|ref_write[R*d +: R])
                     ref_tail_q[d] <= {ref_tail_q[d][R-2:0], ref_tail_q[d][R-1]};
                 if (round_pop[d])
                     ref_head_q[d] <= {ref_head_q[d][R-2:0], ref_head_q[d][R-1]};

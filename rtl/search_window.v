@@ -13,6 +13,7 @@ module search_window #(
     input  wire [255:0]                rd_half_data,
     input  wire [127:0]                rd_quarter_data,
 
+    input  wire [3:0]                  extract_valid,
     input  wire [3:0]                  extract_level,
     input  wire [23:0]                 extract_rotate,
     input  wire [7:0]                  extract_span,
@@ -86,6 +87,7 @@ module search_window #(
                 .scan_enable (scan_enable),
                 .full_word   (rd_full_data[256*e +: 256]),
                 .level_word  (level_word[e/2]),
+                .load        (extract_valid[e]),
                 .take_level  (extract_level[e]),
                 .rotate      (extract_rotate[6*e +: 6]),
                 .span        (extract_span[2*e +: 2]),
@@ -103,8 +105,10 @@ module search_window #(
     wire [479:0]                 first_rows;
     wire [240*WINDOW_DEPTH-1:0]  window_rows;
     wire [160*REF_DEPTH-1:0]     ref_rows;
-    wire [999:0]                 level_rows;
-    wire [159:0]                 level_ref_heads;
+    wire [1999:0]                level_rows;
+    wire [319:0]                 level_ref_heads;
+    wire [239:0]                 window_arriving;
+    wire [159:0]                 ref_arriving;
 
     generate
         for (d = 0; d < 2; d = d + 1) begin : refine
@@ -115,7 +119,11 @@ module search_window #(
             assign first_in = ({120{first_even[d]}} & extract_row[2*d]) | ({120{first_odd[d]}} & extract_row[2*d+1]);
             assign window_in = ({120{window_even[d]}} & extract_row[2*d]) | ({120{window_odd[d]}} & extract_row[2*d+1]);
             assign ref_in = ({80{ref_even[d]}} & extract_row[2-2*d][79:0]) | ({80{ref_odd[d]}} & extract_row[3-2*d][79:0]);
+            assign window_arriving[120*d +: 120] = window_in;
+            assign ref_arriving[80*d +: 80] = ref_in;
 
+            // the rows are held inverted: the flip-flops have only an inverted output, and the broadcast
+            // selects then take it without inverters
             for (i = 0; i < 2; i = i + 1) begin : first
                 wire row_clk;
                 reg  [119:0] first_row_q;
@@ -126,8 +134,8 @@ module search_window #(
                     .gated_clk   (row_clk)
                 );
                 always @(posedge row_clk)
-                    first_row_q <= first_in;
-                assign first_rows[240*d+120*i +: 120] = first_row_q;
+                    first_row_q <= ~first_in;
+                assign first_rows[240*d+120*i +: 120] = ~first_row_q;
             end
 
             for (i = 0; i < WINDOW_DEPTH; i = i + 1) begin : window
@@ -140,8 +148,8 @@ module search_window #(
                     .gated_clk   (row_clk)
                 );
                 always @(posedge row_clk)
-                    window_row_q <= window_in;
-                assign window_rows[120*(WINDOW_DEPTH*d+i) +: 120] = window_row_q;
+                    window_row_q <= ~window_in;
+                assign window_rows[120*(WINDOW_DEPTH*d+i) +: 120] = ~window_row_q;
             end
 
             for (i = 0; i < REF_DEPTH; i = i + 1) begin : reference
@@ -154,8 +162,8 @@ module search_window #(
                     .gated_clk   (row_clk)
                 );
                 always @(posedge row_clk)
-                    ref_row_q <= ref_in;
-                assign ref_rows[80*(REF_DEPTH*d+i) +: 80] = ref_row_q;
+                    ref_row_q <= ~ref_in;
+                assign ref_rows[80*(REF_DEPTH*d+i) +: 80] = ~ref_row_q;
             end
         end
     endgenerate
@@ -181,33 +189,50 @@ module search_window #(
                 .ref_row     (ref_in),
                 .ref_load    (level_ref_load[2*d +: 2]),
                 .ref_rotate  (level_ref_rotate[2*d +: 2]),
-                .read_bank   (level_read_bank[d]),
-                .rows        (level_rows[500*d +: 500]),
-                .ref_head    (level_ref_heads[80*d +: 80])
+                .rows        (level_rows[1000*d +: 1000]),
+                .ref_heads   (level_ref_heads[160*d +: 160])
             );
         end
     endgenerate
 
     // broadcast rows: in a quarter round row k is window row r + k, in a refinement round rows 0 to 2 are
-    // window rows r to r + 2 and shift down by one row per load; one copy feeds all engines
+    // window rows r to r + 2 and shift down by one row per load; one copy feeds all engines. A load whose
+    // ring row is written in the same cycle takes the row from the extractor, because the scheduler
+    // counts a row with the read data, a cycle before the extractor writes it
     reg  [119:0] group_in [0:4];
     reg  [79:0]  ref_in;
+    reg  [1:0]   window_bypass;
+    reg  [1:0]   ref_bypass;
+    reg  [3:0]   tap_select;
     integer      n;
     integer      s;
 
     always @* begin
+        for (n = 0; n < 4; n = n + 1)
+            tap_select[n] = group_quarter[n/2] && level_read_bank[n/2] == n[0];
+        for (n = 0; n < 2; n = n + 1) begin
+            window_bypass[n] = |(group_window[WINDOW_DEPTH*n +: WINDOW_DEPTH] & window_write[WINDOW_DEPTH*n +: WINDOW_DEPTH]);
+            ref_bypass[n] = |(group_ref_ring[REF_DEPTH*n +: REF_DEPTH] & ref_write[REF_DEPTH*n +: REF_DEPTH]);
+        end
+
         for (n = 0; n < 5; n = n + 1)
-            group_in[n] = ({120{group_quarter[0]}} & {20'd0, level_rows[100*n +: 100]})
-                        | ({120{group_quarter[1]}} & {20'd0, level_rows[500+100*n +: 100]});
+            group_in[n] = ({120{tap_select[0]}} & {20'd0, level_rows[100*n +: 100]})
+                        | ({120{tap_select[1]}} & {20'd0, level_rows[500+100*n +: 100]})
+                        | ({120{tap_select[2]}} & {20'd0, level_rows[1000+100*n +: 100]})
+                        | ({120{tap_select[3]}} & {20'd0, level_rows[1500+100*n +: 100]});
         for (n = 0; n < 2; n = n + 1)
             group_in[n] = group_in[n] | ({120{group_first[0]}} & first_rows[120*n +: 120])
                         | ({120{group_first[1]}} & first_rows[240+120*n +: 120])
                         | ({120{group_chain}} & group_rows[120*(n+1) +: 120]);
         for (s = 0; s < 2 * WINDOW_DEPTH; s = s + 1)
-            group_in[2] = group_in[2] | ({120{group_window[s]}} & window_rows[120*s +: 120]);
-        ref_in = ({80{group_quarter[0]}} & level_ref_heads[79:0]) | ({80{group_quarter[1]}} & level_ref_heads[159:80]);
+            group_in[2] = group_in[2] | ({120{group_window[s] && !window_write[s]}} & window_rows[120*s +: 120]);
+        group_in[2] = group_in[2] | ({120{window_bypass[0]}} & window_arriving[119:0])
+                    | ({120{window_bypass[1]}} & window_arriving[239:120]);
+        ref_in = ({80{tap_select[0]}} & level_ref_heads[79:0]) | ({80{tap_select[1]}} & level_ref_heads[159:80])
+               | ({80{tap_select[2]}} & level_ref_heads[239:160]) | ({80{tap_select[3]}} & level_ref_heads[319:240]);
         for (s = 0; s < 2 * REF_DEPTH; s = s + 1)
-            ref_in = ref_in | ({80{group_ref_ring[s]}} & ref_rows[80*s +: 80]);
+            ref_in = ref_in | ({80{group_ref_ring[s] && !ref_write[s]}} & ref_rows[80*s +: 80]);
+        ref_in = ref_in | ({80{ref_bypass[0]}} & ref_arriving[79:0]) | ({80{ref_bypass[1]}} & ref_arriving[159:80]);
     end
 
     // one gate per broadcast row and one for the reference row, all on group_load, because the rows sit
