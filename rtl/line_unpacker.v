@@ -31,6 +31,10 @@ module line_unpacker #(
 
     assign switch = switch_q;
 
+    // the complement of the switch has its own flop, because the mapper builds a select from two cells
+    // per bit unless both of its polarities come from flops
+    reg               shift_q;
+
     localparam integer   SPAN = WORD - STEP;
     localparam [POS-1:0] RELOAD = SPAN[POS-1:0];
 
@@ -96,12 +100,8 @@ module line_unpacker #(
 
             // the word in use shifts down one step per advance, so its field stays at
             // the offset of the first whole step in that word
-            always @(posedge step_clk[g]) begin
-                if (switch)
-                    word_q <= next_word[g*WORD +: WORD];
-                else
-                    word_q <= word_q >> STEP;
-            end
+            always @(posedge step_clk[g])
+                word_q <= (next_word[g*WORD +: WORD] & {WORD{switch_q}}) | ((word_q >> STEP) & {WORD{shift_q}});
 
             assign current[g*WORD +: WORD] = word_q;
         end
@@ -120,6 +120,7 @@ module line_unpacker #(
             end
         end
         switch_q <= switch_next;
+        shift_q <= ~switch_next;
     end
 
 endmodule
