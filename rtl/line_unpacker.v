@@ -19,7 +19,6 @@ module line_unpacker #(
 
     // lanes step through the same word boundaries, so one position serves them all
     wire [LANES*WORD-1:0] current;
-    reg  [2:0]        offset;
     reg  [POS-1:0]    left;
 
     wire [POS-1:0]    remaining = left - STEP;
@@ -42,41 +41,55 @@ module line_unpacker #(
 
     assign switch_next = (rst | clear) ? 1'b1 : ~advance ? switch_q : switch_q ? (reload < STEP) : (remaining < STEP);
 
-    reg  [STEP-1:0]   field;
-    reg  [STEP-1:0]   head;
-    reg  [STEP-1:0]   keep;
+    wire [POS-1:0]    left_next = (rst | clear) ? {POS{1'b0}} : ~advance ? left : switch_q ? reload : remaining;
+    wire [2:0]        carried_next = left_next[GRAIN_LOG+2:GRAIN_LOG];
+
+    // One-hot field selects, registered with the position. A step takes the field at grain offset 1 to 5
+    // of the word in use. A switch keeps the grains left in that word and fills the rest of the field
+    // from the head of the next word.
+    reg  [4:0]        offset_hot;
+    reg  [4:0]        head_hot;
+    reg  [4:0]        keep_group;
+    integer           k;
+
+    always @(posedge clk) begin
+        if (rst | clear)
+            offset_hot <= 5'b10000;
+        else if (advance & switch_q)
+            offset_hot <= 5'b10000 >> carried;
+        for (k = 0; k < 5; k = k + 1) begin
+            head_hot[k] <= switch_next & (carried_next == k);
+            keep_group[k] <= ~switch_next | (carried_next > k);
+        end
+    end
+
+    wire [24:0]       field_select;
+
+    genvar f;
+
+    generate
+        for (f = 0; f < 25; f = f + 1) begin : g_select
+            assign field_select[f] = offset_hot[f % 5] & keep_group[f / 5];
+        end
+    endgenerate
+
+    reg               value;
     integer           n;
+    integer           i;
+    integer           o;
+    integer           c;
 
     always @* begin
-        case (carried)
-            3'd1: keep = {{STEP-GRAIN{1'b0}}, {GRAIN{1'b1}}};
-            3'd2: keep = {{STEP-2*GRAIN{1'b0}}, {2*GRAIN{1'b1}}};
-            3'd3: keep = {{STEP-3*GRAIN{1'b0}}, {3*GRAIN{1'b1}}};
-            3'd4: keep = {{STEP-4*GRAIN{1'b0}}, {4*GRAIN{1'b1}}};
-            default: keep = {STEP{1'b0}};
-        endcase
-
         for (n = 0; n < LANES; n = n + 1) begin
-            case (offset)
-                3'd1: field = current[n*WORD + GRAIN +: STEP];
-                3'd2: field = current[n*WORD + 2*GRAIN +: STEP];
-                3'd3: field = current[n*WORD + 3*GRAIN +: STEP];
-                3'd4: field = current[n*WORD + 4*GRAIN +: STEP];
-                default: field = current[n*WORD + 5*GRAIN +: STEP];
-            endcase
-
-            case (carried)
-                3'd1: head = {next_word[n*WORD +: STEP-GRAIN], {GRAIN{1'b0}}};
-                3'd2: head = {next_word[n*WORD +: STEP-2*GRAIN], {2*GRAIN{1'b0}}};
-                3'd3: head = {next_word[n*WORD +: STEP-3*GRAIN], {3*GRAIN{1'b0}}};
-                3'd4: head = {next_word[n*WORD +: STEP-4*GRAIN], {4*GRAIN{1'b0}}};
-                default: head = next_word[n*WORD +: STEP];
-            endcase
-
-            if (switch)
-                data[n*STEP +: STEP] = (field & keep) | head;
-            else
-                data[n*STEP +: STEP] = field;
+            for (i = 0; i < STEP; i = i + 1) begin
+                value = 1'b0;
+                for (o = 0; o < 5; o = o + 1)
+                    value = value | (field_select[(i / GRAIN) * 5 + o] & current[n*WORD + GRAIN*(o + 1) + i]);
+                for (c = 0; c < 5; c = c + 1)
+                    if (c <= i / GRAIN)
+                        value = value | (head_hot[c] & next_word[n*WORD + i - GRAIN*c]);
+                data[n*STEP + i] = value;
+            end
         end
     end
 
@@ -108,17 +121,7 @@ module line_unpacker #(
     endgenerate
 
     always @(posedge clk) begin
-        if (rst | clear) begin
-            offset <= 3'd5;
-            left <= {POS{1'b0}};
-        end else if (advance) begin
-            if (switch) begin
-                offset <= 3'd5 - carried;
-                left <= reload;
-            end else begin
-                left <= remaining;
-            end
-        end
+        left <= left_next;
         switch_q <= switch_next;
         shift_q <= ~switch_next;
     end
