@@ -409,21 +409,25 @@ module guided_filter (
         color_next_valid <= color_valid_after;
     end
 
-    // arriving word per stream, decoded a stage early for the word gates
+    // arriving word per stream, decoded a stage early for the word gates, and the macro of stream 4,
+    // which is read last, in both polarities so that its word select is one cell per bit
     reg  [4:0]   color_land;
+    reg          color_last_even;
+    reg          color_last_odd;
     integer      j;
 
     always @(posedge cclk) begin
         for (j = 0; j < 5; j = j + 1)
             color_land[j] <= ~clear & ((color_arrive_1[0] & (j != 2) & (j != 3) & (color_stream_1[2:0] == j))
                                        | (color_arrive_1[1] & (j != 0) & (j != 1) & (color_stream_1[5:3] == j)));
+        color_last_even <= color_arrive_1[0] & (color_stream_1[2:0] == 3'd4);
+        color_last_odd <= color_arrive_1[1] & (color_stream_1[5:3] == 3'd4);
     end
 
     genvar k;
 
     generate
         for (k = 0; k < 5; k = k + 1) begin : g_color_next
-            wire from_odd = (k != 0) & (k != 1) & color_arrive_2[1] & (color_stream_2[5:3] == k);
             wire next_clk;
 
             clock_gate u_next_gate (
@@ -441,7 +445,8 @@ module guided_filter (
                     color_next[k*256 +: 256] <= read_data[511:256];
             end else begin : g_either
                 always @(posedge next_clk)
-                    color_next[k*256 +: 256] <= from_odd ? read_data[511:256] : read_data[255:0];
+                    color_next[k*256 +: 256] <= (read_data[511:256] & {256{color_last_odd}}) |
+                                                (read_data[255:0] & {256{color_last_even}});
             end
         end
     endgenerate
@@ -458,6 +463,7 @@ module guided_filter (
     reg  [3:0]   guide_next_valid;
     reg          guide_direct_valid;
     reg          guide_direct_odd;
+    reg          guide_direct_even;
     reg  [511:0] guide_next;
     reg  [1:0]   guide_read;
     reg  [15:0]  guide_read_addr;
@@ -622,12 +628,20 @@ module guided_filter (
         guide_direct_valid <= guide_direct_after;
     end
 
+    // the macro of the direct word in both polarities, so that its select is one cell per bit
     always @(posedge cclk) begin
-        if (direct_even)
+        if (direct_even) begin
             guide_direct_odd <= 1'b0;
-        if (direct_odd)
+            guide_direct_even <= 1'b1;
+        end
+        if (direct_odd) begin
             guide_direct_odd <= 1'b1;
+            guide_direct_even <= 1'b0;
+        end
     end
+
+    wire [127:0] guide_direct = (guide_data[255:128] & {128{guide_direct_odd}}) |
+                                (guide_data[127:0] & {128{guide_direct_even}});
 
     reg  [3:0]   guide_land;
 
@@ -722,7 +736,7 @@ module guided_filter (
         .scan_enable (scan_enable),
         .clear       (stripe_start),
         .advance     (take),
-        .next_word   ({guide_direct_odd ? guide_data[255:128] : guide_data[127:0], guide_next}),
+        .next_word   ({guide_direct, guide_next}),
         .switch      (guide_switch),
         .switch_next (guide_switch_next),
         .data        (guide_raw)
