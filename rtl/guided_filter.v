@@ -1062,16 +1062,20 @@ module guided_filter (
     always @(posedge left_clk)
         l_column_n <= ~m_column;
 
-    // edge flags, one copy per outer column and field, so that none drives more
-    // than 26 selects. The blocks are kept because synthesis merges equal
-    // registers.
+    // edge flags in both polarities, one copy per outer column and field, so that none drives more
+    // than 26 selects and each select bit is one cell. The blocks are kept because synthesis merges
+    // equal registers.
     wire [5:0]   m_first;
     wire [5:0]   m_last;
+    wire [5:0]   m_inner_left;
+    wire [5:0]   m_inner_right;
 
     generate
         for (k = 0; k < 6; k = k + 1) begin : g_edge
             reg first_q;
             reg last_q;
+            reg inner_left_q;
+            reg inner_right_q;
 
             (* keep *) always @(posedge centre_clk)
                 first_q <= (n_pair == 7'd0);
@@ -1079,25 +1083,36 @@ module guided_filter (
             (* keep *) always @(posedge centre_clk)
                 last_q <= (n_pair == 7'd127);
 
+            (* keep *) always @(posedge centre_clk)
+                inner_left_q <= (n_pair != 7'd0);
+
+            (* keep *) always @(posedge centre_clk)
+                inner_right_q <= (n_pair != 7'd127);
+
             assign m_first[k] = first_q;
             assign m_last[k] = last_q;
+            assign m_inner_left[k] = inner_left_q;
+            assign m_inner_right[k] = inner_right_q;
         end
     endgenerate
 
+    function [71:0] edge_select;
+        input [71:0] edge_column;
+        input [71:0] column;
+        input [2:0]  at_edge;
+        input [2:0]  interior;
+        begin
+            edge_select = (edge_column & {{23{at_edge[2]}}, {23{at_edge[1]}}, {26{at_edge[0]}}}) |
+                          (column & {{23{interior[2]}}, {23{interior[1]}}, {26{interior[0]}}});
+        end
+    endfunction
+
     // five-column box sums of both pixels; columns beyond the stripe edge
     // repeat the edge column
-    wire [71:0]  left_0 = {m_first[2] ? m_column[71:49] : l_column[71:49],
-                           m_first[1] ? m_column[48:26] : l_column[48:26],
-                           m_first[0] ? m_column[25:0] : l_column[25:0]};
-    wire [71:0]  left_1 = {m_first[5] ? m_column[71:49] : l_column[143:121],
-                           m_first[4] ? m_column[48:26] : l_column[120:98],
-                           m_first[3] ? m_column[25:0] : l_column[97:72]};
-    wire [71:0]  right_0 = {m_last[2] ? m_column[143:121] : n_column[71:49],
-                            m_last[1] ? m_column[120:98] : n_column[48:26],
-                            m_last[0] ? m_column[97:72] : n_column[25:0]};
-    wire [71:0]  right_1 = {m_last[5] ? m_column[143:121] : n_column[143:121],
-                            m_last[4] ? m_column[120:98] : n_column[120:98],
-                            m_last[3] ? m_column[97:72] : n_column[97:72]};
+    wire [71:0]  left_0 = edge_select(m_column[71:0], l_column[71:0], m_first[2:0], m_inner_left[2:0]);
+    wire [71:0]  left_1 = edge_select(m_column[71:0], l_column[143:72], m_first[5:3], m_inner_left[5:3]);
+    wire [71:0]  right_0 = edge_select(m_column[143:72], n_column[71:0], m_last[2:0], m_inner_right[2:0]);
+    wire [71:0]  right_1 = edge_select(m_column[143:72], n_column[143:72], m_last[5:3], m_inner_right[5:3]);
 
     // the four columns both pixels share, then the fifth of each
     reg  [159:0] box;
