@@ -785,9 +785,6 @@ module guided_filter (
     // are prepared while this one runs and taken over as it ends
     wire         front_line_end = take & (front_pair == 7'd127);
     wire [12:0]  front_row_after = front_row + 1'b1;
-    reg  [4:0]   front_copy;
-    reg          front_first;
-    reg          front_last;
     reg          front_odd;
     reg  [4:0]   after_copy;
     reg          after_last;
@@ -806,49 +803,71 @@ module guided_filter (
     wire         conf_ready_after = front_line_end ? after_conf : confidences_final(rows_late, front_row[12:3], height32);
 
     always @(posedge clk) begin
-        if (clear) begin
-            front_copy <= 5'b00011;
-            front_first <= 1'b1;
-            front_last <= 1'b0;
+        if (clear)
             front_odd <= 1'b0;
-        end else if (front_line_end) begin
-            front_copy <= after_copy;
-            front_first <= 1'b0;
-            front_last <= after_last;
+        else if (front_line_end)
             front_odd <= ~front_odd;
-        end
         front_idle <= front_idle_after;
         front_done <= front_done_after;
         conf_ready <= conf_ready_after;
     end
 
-    // streams to window rows, then rows that repeat at the stripe edges
+    // Streams to window slots. The column sums do not depend on the order of the rows, so only the
+    // centre row (slot 2) keeps its place, and a row that repeats at a stripe edge takes the slot of
+    // the stream that fetched nothing. The picks are one-hot per slot and registered with the line
+    // flags, so that each slot bit is one cell:
+    //   slot 0: stream 0, or 1 on line 0
+    //   slot 1: stream 2, or 1 on line 0, or 0 on line 1
+    //   slot 2: stream 1 on even lines, 3 on odd ones
+    //   slot 3: stream 3 on even lines, 1 on odd ones, swapped on the last line
+    //   slot 4: stream 4, or the stream of slot 3 on the line before the last, or of slot 2 on the last
+    function [11:0] window_picks;
+        input [4:0]  copy;
+        input        last;
+        input        odd;
+        reg          top;
+        reg          second;
+        reg          swap;
+        begin
+            top = copy[1];
+            second = copy[0] & ~copy[1];
+            swap = odd ^ last;
+            window_picks[1:0] = {top, ~top};
+            window_picks[4:2] = {top, second, ~top & ~second};
+            window_picks[6:5] = {odd, ~odd};
+            window_picks[8:7] = {~swap, swap};
+            window_picks[11:9] = {copy[4] & ~swap, copy[4] & swap, ~copy[4]};
+        end
+    endfunction
+
+    reg  [11:0]  window_pick;
+
+    always @(posedge clk) begin
+        if (clear)
+            window_pick <= window_picks(5'b00011, 1'b0, 1'b0);
+        else if (front_line_end)
+            window_pick <= window_picks(after_copy, after_last, ~front_odd);
+    end
+
     function [99:0] window_rows;
         input [99:0] raw;
-        input        odd;
-        input [4:0]  copy;
-        input        first;
-        input        last;
-        reg   [19:0] row_0;
-        reg   [19:0] row_1;
-        reg   [19:0] row_2;
-        reg   [19:0] row_3;
-        reg   [19:0] row_4;
+        input [11:0] pick;
+        reg   [19:0] stream_0;
+        reg   [19:0] stream_1;
+        reg   [19:0] stream_2;
+        reg   [19:0] stream_3;
+        reg   [19:0] stream_4;
         begin
-            row_0 = odd ? raw[59:40] : raw[19:0];
-            row_1 = odd ? raw[19:0] : raw[59:40];
-            row_2 = odd ? raw[79:60] : raw[39:20];
-            row_3 = odd ? raw[39:20] : raw[79:60];
-            row_4 = raw[99:80];
-            if (copy[0])
-                row_0 = first ? row_2 : row_1;
-            if (copy[1])
-                row_1 = row_2;
-            if (copy[4])
-                row_4 = last ? row_2 : row_3;
-            if (copy[3])
-                row_3 = row_2;
-            window_rows = {row_4, row_3, row_2, row_1, row_0};
+            stream_0 = raw[19:0];
+            stream_1 = raw[39:20];
+            stream_2 = raw[59:40];
+            stream_3 = raw[79:60];
+            stream_4 = raw[99:80];
+            window_rows[19:0] = (stream_0 & {20{pick[0]}}) | (stream_1 & {20{pick[1]}});
+            window_rows[39:20] = (stream_2 & {20{pick[2]}}) | (stream_0 & {20{pick[3]}}) | (stream_1 & {20{pick[4]}});
+            window_rows[59:40] = (stream_1 & {20{pick[5]}}) | (stream_3 & {20{pick[6]}});
+            window_rows[79:60] = (stream_1 & {20{pick[7]}}) | (stream_3 & {20{pick[8]}});
+            window_rows[99:80] = (stream_4 & {20{pick[9]}}) | (stream_1 & {20{pick[10]}}) | (stream_3 & {20{pick[11]}});
         end
     endfunction
 
@@ -935,8 +954,8 @@ module guided_filter (
 
     always @(posedge window_clk) begin
         s0_pair <= front_pair;
-        s0_guide <= window_rows(guide_raw, front_odd, front_copy, front_first, front_last);
-        s0_color <= window_rows(color_raw, front_odd, front_copy, front_first, front_last);
+        s0_guide <= window_rows(guide_raw, window_pick);
+        s0_color <= window_rows(color_raw, window_pick);
     end
 
     // column sums over the five rows: guide, color, guide squared, guide times
