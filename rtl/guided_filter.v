@@ -1078,15 +1078,12 @@ module guided_filter (
         m_center_n <= ~n_center;
     end
 
-    always @(posedge left_clk)
-        l_column_n <= ~m_column;
-
     // edge flags in both polarities, one copy per outer column and field, so that none drives more
-    // than 26 selects and each select bit is one cell. The blocks are kept because synthesis merges
-    // equal registers.
-    wire [5:0]   m_first;
+    // than 26 selects and each select bit is one cell. The first-pair flags lead by a stage, for the
+    // left pair's load. The blocks are kept because synthesis merges equal registers.
+    wire [5:0]   n_first;
+    wire [5:0]   n_inner_left;
     wire [5:0]   m_last;
-    wire [5:0]   m_inner_left;
     wire [5:0]   m_inner_right;
 
     generate
@@ -1096,21 +1093,21 @@ module guided_filter (
             reg inner_left_q;
             reg inner_right_q;
 
-            (* keep *) always @(posedge centre_clk)
-                first_q <= (n_pair == 7'd0);
+            (* keep *) always @(posedge right_clk)
+                first_q <= (c_pair == 7'd0);
 
             (* keep *) always @(posedge centre_clk)
                 last_q <= (n_pair == 7'd127);
 
-            (* keep *) always @(posedge centre_clk)
-                inner_left_q <= (n_pair != 7'd0);
+            (* keep *) always @(posedge right_clk)
+                inner_left_q <= (c_pair != 7'd0);
 
             (* keep *) always @(posedge centre_clk)
                 inner_right_q <= (n_pair != 7'd127);
 
-            assign m_first[k] = first_q;
+            assign n_first[k] = first_q;
             assign m_last[k] = last_q;
-            assign m_inner_left[k] = inner_left_q;
+            assign n_inner_left[k] = inner_left_q;
             assign m_inner_right[k] = inner_right_q;
         end
     endgenerate
@@ -1126,10 +1123,15 @@ module guided_filter (
         end
     endfunction
 
-    // five-column box sums of both pixels; columns beyond the stripe edge
-    // repeat the edge column
-    wire [71:0]  left_0 = edge_select(m_column[71:0], l_column[71:0], m_first[2:0], m_inner_left[2:0]);
-    wire [71:0]  left_1 = edge_select(m_column[71:0], l_column[143:72], m_first[5:3], m_inner_left[5:3]);
+    // Five-column box sums of both pixels. Columns beyond the stripe edge repeat the edge column. The
+    // left pair takes the first column of a line as it loads, so that only the right side of the box
+    // sums has a select, because the edge flags into the box sums were among the long paths.
+    always @(posedge left_clk)
+        l_column_n <= ~{edge_select(n_column[71:0], m_column[143:72], n_first[5:3], n_inner_left[5:3]),
+                        edge_select(n_column[71:0], m_column[71:0], n_first[2:0], n_inner_left[2:0])};
+
+    wire [71:0]  left_0 = l_column[71:0];
+    wire [71:0]  left_1 = l_column[143:72];
     wire [71:0]  right_0 = edge_select(m_column[143:72], n_column[71:0], m_last[2:0], m_inner_right[2:0]);
     wire [71:0]  right_1 = edge_select(m_column[143:72], n_column[143:72], m_last[5:3], m_inner_right[5:3]);
 
