@@ -163,6 +163,11 @@ Line words. Each color stream holds a whole word ahead (256 bits) and the word i
 because a word arrives whole and the ring serves the search first. A later fetch would stall the
 filter on refused reads.
 
+Kept grains. Since a shifted word holds zeros above its remainder, the unpacker's five kept-grain
+selects matter only at a switch that carries no grain over. One flag would do for the five, about
+25 cells in each of the six unpackers of the filter and the pyramid, but the data would then rest
+on that property of the word registers. It was left as it is.
+
 Not done
 --------
 
