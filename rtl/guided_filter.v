@@ -409,21 +409,25 @@ module guided_filter (
         color_next_valid <= color_valid_after;
     end
 
-    // arriving word per stream, decoded a stage early for the word gates
+    // arriving word per stream, decoded a stage early for the word gates, and the macro of stream 4,
+    // which is read last, in both polarities so that its word select is one cell per bit
     reg  [4:0]   color_land;
+    reg          color_last_even;
+    reg          color_last_odd;
     integer      j;
 
     always @(posedge cclk) begin
         for (j = 0; j < 5; j = j + 1)
             color_land[j] <= ~clear & ((color_arrive_1[0] & (j != 2) & (j != 3) & (color_stream_1[2:0] == j))
                                        | (color_arrive_1[1] & (j != 0) & (j != 1) & (color_stream_1[5:3] == j)));
+        color_last_even <= color_arrive_1[0] & (color_stream_1[2:0] == 3'd4);
+        color_last_odd <= color_arrive_1[1] & (color_stream_1[5:3] == 3'd4);
     end
 
     genvar k;
 
     generate
         for (k = 0; k < 5; k = k + 1) begin : g_color_next
-            wire from_odd = (k != 0) & (k != 1) & color_arrive_2[1] & (color_stream_2[5:3] == k);
             wire next_clk;
 
             clock_gate u_next_gate (
@@ -441,7 +445,8 @@ module guided_filter (
                     color_next[k*256 +: 256] <= read_data[511:256];
             end else begin : g_either
                 always @(posedge next_clk)
-                    color_next[k*256 +: 256] <= from_odd ? read_data[511:256] : read_data[255:0];
+                    color_next[k*256 +: 256] <= (read_data[511:256] & {256{color_last_odd}}) |
+                                                (read_data[255:0] & {256{color_last_even}});
             end
         end
     endgenerate
@@ -458,6 +463,7 @@ module guided_filter (
     reg  [3:0]   guide_next_valid;
     reg          guide_direct_valid;
     reg          guide_direct_odd;
+    reg          guide_direct_even;
     reg  [511:0] guide_next;
     reg  [1:0]   guide_read;
     reg  [15:0]  guide_read_addr;
@@ -622,12 +628,20 @@ module guided_filter (
         guide_direct_valid <= guide_direct_after;
     end
 
+    // the macro of the direct word in both polarities, so that its select is one cell per bit
     always @(posedge cclk) begin
-        if (direct_even)
+        if (direct_even) begin
             guide_direct_odd <= 1'b0;
-        if (direct_odd)
+            guide_direct_even <= 1'b1;
+        end
+        if (direct_odd) begin
             guide_direct_odd <= 1'b1;
+            guide_direct_even <= 1'b0;
+        end
     end
+
+    wire [127:0] guide_direct = (guide_data[255:128] & {128{guide_direct_odd}}) |
+                                (guide_data[127:0] & {128{guide_direct_even}});
 
     reg  [3:0]   guide_land;
 
@@ -722,7 +736,7 @@ module guided_filter (
         .scan_enable (scan_enable),
         .clear       (stripe_start),
         .advance     (take),
-        .next_word   ({guide_direct_odd ? guide_data[255:128] : guide_data[127:0], guide_next}),
+        .next_word   ({guide_direct, guide_next}),
         .switch      (guide_switch),
         .switch_next (guide_switch_next),
         .data        (guide_raw)
@@ -771,9 +785,6 @@ module guided_filter (
     // are prepared while this one runs and taken over as it ends
     wire         front_line_end = take & (front_pair == 7'd127);
     wire [12:0]  front_row_after = front_row + 1'b1;
-    reg  [4:0]   front_copy;
-    reg          front_first;
-    reg          front_last;
     reg          front_odd;
     reg  [4:0]   after_copy;
     reg          after_last;
@@ -792,49 +803,71 @@ module guided_filter (
     wire         conf_ready_after = front_line_end ? after_conf : confidences_final(rows_late, front_row[12:3], height32);
 
     always @(posedge clk) begin
-        if (clear) begin
-            front_copy <= 5'b00011;
-            front_first <= 1'b1;
-            front_last <= 1'b0;
+        if (clear)
             front_odd <= 1'b0;
-        end else if (front_line_end) begin
-            front_copy <= after_copy;
-            front_first <= 1'b0;
-            front_last <= after_last;
+        else if (front_line_end)
             front_odd <= ~front_odd;
-        end
         front_idle <= front_idle_after;
         front_done <= front_done_after;
         conf_ready <= conf_ready_after;
     end
 
-    // streams to window rows, then rows that repeat at the stripe edges
+    // Streams to window slots. The column sums do not depend on the order of the rows, so only the
+    // centre row (slot 2) keeps its place, and a row that repeats at a stripe edge takes the slot of
+    // the stream that fetched nothing. The picks are one-hot per slot and registered with the line
+    // flags, so that each slot bit is one cell:
+    //   slot 0: stream 0, or 1 on line 0
+    //   slot 1: stream 2, or 1 on line 0, or 0 on line 1
+    //   slot 2: stream 1 on even lines, 3 on odd ones
+    //   slot 3: stream 3 on even lines, 1 on odd ones, swapped on the last line
+    //   slot 4: stream 4, or the stream of slot 3 on the line before the last, or of slot 2 on the last
+    function [11:0] window_picks;
+        input [4:0]  copy;
+        input        last;
+        input        odd;
+        reg          top;
+        reg          second;
+        reg          swap;
+        begin
+            top = copy[1];
+            second = copy[0] & ~copy[1];
+            swap = odd ^ last;
+            window_picks[1:0] = {top, ~top};
+            window_picks[4:2] = {top, second, ~top & ~second};
+            window_picks[6:5] = {odd, ~odd};
+            window_picks[8:7] = {~swap, swap};
+            window_picks[11:9] = {copy[4] & ~swap, copy[4] & swap, ~copy[4]};
+        end
+    endfunction
+
+    reg  [11:0]  window_pick;
+
+    always @(posedge clk) begin
+        if (clear)
+            window_pick <= window_picks(5'b00011, 1'b0, 1'b0);
+        else if (front_line_end)
+            window_pick <= window_picks(after_copy, after_last, ~front_odd);
+    end
+
     function [99:0] window_rows;
         input [99:0] raw;
-        input        odd;
-        input [4:0]  copy;
-        input        first;
-        input        last;
-        reg   [19:0] row_0;
-        reg   [19:0] row_1;
-        reg   [19:0] row_2;
-        reg   [19:0] row_3;
-        reg   [19:0] row_4;
+        input [11:0] pick;
+        reg   [19:0] stream_0;
+        reg   [19:0] stream_1;
+        reg   [19:0] stream_2;
+        reg   [19:0] stream_3;
+        reg   [19:0] stream_4;
         begin
-            row_0 = odd ? raw[59:40] : raw[19:0];
-            row_1 = odd ? raw[19:0] : raw[59:40];
-            row_2 = odd ? raw[79:60] : raw[39:20];
-            row_3 = odd ? raw[39:20] : raw[79:60];
-            row_4 = raw[99:80];
-            if (copy[0])
-                row_0 = first ? row_2 : row_1;
-            if (copy[1])
-                row_1 = row_2;
-            if (copy[4])
-                row_4 = last ? row_2 : row_3;
-            if (copy[3])
-                row_3 = row_2;
-            window_rows = {row_4, row_3, row_2, row_1, row_0};
+            stream_0 = raw[19:0];
+            stream_1 = raw[39:20];
+            stream_2 = raw[59:40];
+            stream_3 = raw[79:60];
+            stream_4 = raw[99:80];
+            window_rows[19:0] = (stream_0 & {20{pick[0]}}) | (stream_1 & {20{pick[1]}});
+            window_rows[39:20] = (stream_2 & {20{pick[2]}}) | (stream_0 & {20{pick[3]}}) | (stream_1 & {20{pick[4]}});
+            window_rows[59:40] = (stream_1 & {20{pick[5]}}) | (stream_3 & {20{pick[6]}});
+            window_rows[79:60] = (stream_1 & {20{pick[7]}}) | (stream_3 & {20{pick[8]}});
+            window_rows[99:80] = (stream_4 & {20{pick[9]}}) | (stream_1 & {20{pick[10]}}) | (stream_3 & {20{pick[11]}});
         end
     endfunction
 
@@ -921,8 +954,8 @@ module guided_filter (
 
     always @(posedge window_clk) begin
         s0_pair <= front_pair;
-        s0_guide <= window_rows(guide_raw, front_odd, front_copy, front_first, front_last);
-        s0_color <= window_rows(color_raw, front_odd, front_copy, front_first, front_last);
+        s0_guide <= window_rows(guide_raw, window_pick);
+        s0_color <= window_rows(color_raw, window_pick);
     end
 
     // column sums over the five rows: guide, color, guide squared, guide times
@@ -1045,45 +1078,62 @@ module guided_filter (
         m_center_n <= ~n_center;
     end
 
-    always @(posedge left_clk)
-        l_column_n <= ~m_column;
-
-    // edge flags, one copy per outer column and field, so that none drives more
-    // than 26 selects. The blocks are kept because synthesis merges equal
-    // registers.
-    wire [5:0]   m_first;
+    // edge flags in both polarities, one copy per outer column and field, so that none drives more
+    // than 26 selects and each select bit is one cell. The first-pair flags lead by a stage, for the
+    // left pair's load. The blocks are kept because synthesis merges equal registers.
+    wire [5:0]   n_first;
+    wire [5:0]   n_inner_left;
     wire [5:0]   m_last;
+    wire [5:0]   m_inner_right;
 
     generate
         for (k = 0; k < 6; k = k + 1) begin : g_edge
             reg first_q;
             reg last_q;
+            reg inner_left_q;
+            reg inner_right_q;
 
-            (* keep *) always @(posedge centre_clk)
-                first_q <= (n_pair == 7'd0);
+            (* keep *) always @(posedge right_clk)
+                first_q <= (c_pair == 7'd0);
 
             (* keep *) always @(posedge centre_clk)
                 last_q <= (n_pair == 7'd127);
 
-            assign m_first[k] = first_q;
+            (* keep *) always @(posedge right_clk)
+                inner_left_q <= (c_pair != 7'd0);
+
+            (* keep *) always @(posedge centre_clk)
+                inner_right_q <= (n_pair != 7'd127);
+
+            assign n_first[k] = first_q;
             assign m_last[k] = last_q;
+            assign n_inner_left[k] = inner_left_q;
+            assign m_inner_right[k] = inner_right_q;
         end
     endgenerate
 
-    // five-column box sums of both pixels; columns beyond the stripe edge
-    // repeat the edge column
-    wire [71:0]  left_0 = {m_first[2] ? m_column[71:49] : l_column[71:49],
-                           m_first[1] ? m_column[48:26] : l_column[48:26],
-                           m_first[0] ? m_column[25:0] : l_column[25:0]};
-    wire [71:0]  left_1 = {m_first[5] ? m_column[71:49] : l_column[143:121],
-                           m_first[4] ? m_column[48:26] : l_column[120:98],
-                           m_first[3] ? m_column[25:0] : l_column[97:72]};
-    wire [71:0]  right_0 = {m_last[2] ? m_column[143:121] : n_column[71:49],
-                            m_last[1] ? m_column[120:98] : n_column[48:26],
-                            m_last[0] ? m_column[97:72] : n_column[25:0]};
-    wire [71:0]  right_1 = {m_last[5] ? m_column[143:121] : n_column[143:121],
-                            m_last[4] ? m_column[120:98] : n_column[120:98],
-                            m_last[3] ? m_column[97:72] : n_column[97:72]};
+    function [71:0] edge_select;
+        input [71:0] edge_column;
+        input [71:0] column;
+        input [2:0]  at_edge;
+        input [2:0]  interior;
+        begin
+            edge_select = (edge_column & {{23{at_edge[2]}}, {23{at_edge[1]}}, {26{at_edge[0]}}}) |
+                          (column & {{23{interior[2]}}, {23{interior[1]}}, {26{interior[0]}}});
+        end
+    endfunction
+
+    // Five-column box sums of both pixels. Columns beyond the stripe edge repeat the edge column. The
+    // left pair takes the first column of a line as it loads, so that only the right side of the box
+    // sums has a select, because the edge flags into the box sums were among the long paths.
+    always @(posedge left_clk)
+        l_column_n <= ~{edge_select(n_column[71:0], m_column[143:72], n_first[5:3], n_inner_left[5:3]),
+                        edge_select(n_column[71:0], m_column[71:0], n_first[2:0], n_inner_left[2:0])};
+
+    wire [71:0]  left_0 = l_column[71:0];
+    wire [71:0]  left_1 = l_column[143:72];
+    wire [71:0]  right_0 = edge_select(m_column[143:72], n_column[71:0], m_last[2:0], m_inner_right[2:0]);
+    wire [71:0]  right_1 = edge_select(m_column[143:72], n_column[143:72], m_last[5:3], m_inner_right[5:3]);
 
     // the four columns both pixels share, then the fifth of each
     reg  [159:0] box;
