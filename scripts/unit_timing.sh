@@ -4,15 +4,23 @@
 # out every wire, so only their differences between two versions of a unit count.
 set -u -o pipefail
 
-unit=${1:?usage: scripts/unit_timing.sh UNIT [PARAMETER=VALUE ...]}
+unit=${1:?usage: scripts/unit_timing.sh UNIT [PARAMETER=VALUE ...] [+VARIABLE=VALUE ...]}
 project=$(cd "$(dirname "$0")/.." && pwd)
 
 [ -n "${UNIT_TIMING_NO_SYNTH:-}" ] || "$project/scripts/unit_size.sh" "$@" || exit 1
 
 tag=$unit
+variables=()
 for setting in "${@:2}"; do
+    if [ "${setting:0:1}" = "+" ]; then
+        variables+=("${setting:1}")
+        continue
+    fi
     tag=${tag}_${setting%%=*}${setting#*=}
 done
+if [ ${#variables[@]} -gt 0 ]; then
+    tag=${tag}_$(printf '%s\n' "${variables[@]}" | cksum | cut -d' ' -f1)
+fi
 work=$project/build/unit_size/$tag
 netlist=$work/netlist.v
 # the clk group holds the clock gate enables. The libraries are those that synthesis read, in its order
