@@ -175,10 +175,10 @@ current                                         100,435   15,836.2   164
 ==============================================  ========  =========  =======
 
 The engines, the window, the extractors and the converters carry ``keep_hierarchy`` in the RTL, so
-neither the larger keep size nor ``SYNTH_HIERARCHICAL=0`` flattens them. The latter flattens the select into ``search_core``,
-and the gain stays under 1%. The worst path of ``search_core`` with the current settings is the
-select's ``full_entry`` into the 128 store entries through one ``INVx1`` with no buffer
-(1,082 ps), because each kept module is mapped without the load at its ports. The placed flow
+neither the larger keep size nor ``SYNTH_HIERARCHICAL=0`` flattens them. The latter flattens the
+select into ``search_core``, and the gain stays under 1%. The worst path of ``search_core`` with the
+current settings is the select's ``full_entry`` into the 128 store entries through one ``INVx1``
+with no buffer (1,082 ps), because each kept module is mapped without the load at its ports. The placed flow
 buffers that net, so the ``search_core`` depths were not compared.
 
 The same module does not map to the same count in every run. ``search_extract``, with the same
