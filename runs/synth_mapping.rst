@@ -14,9 +14,9 @@ Method
 ------
 
 Every unit figure comes from one unit synthesized alone at the current commit, with the unit's
-parameters as its parent sets them, one thread a run and three runs side by side. A trial setting is given to
-``scripts/unit_size.sh`` or ``scripts/unit_timing.sh`` as ``+VARIABLE=VALUE``, which goes to the
-flow's make after the project's own settings and overrides them. For example::
+parameters as its parent sets them, one thread a run and three runs side by side. A trial setting is
+given to ``scripts/unit_size.sh`` or ``scripts/unit_timing.sh`` as ``+VARIABLE=VALUE``, which goes
+to the flow's make after the project's own settings and overrides them. For example::
 
     UNIT_SIZE_THREADS=1 scripts/unit_timing.sh guided_filter +ABC_AREA=1
     UNIT_SIZE_THREADS=1 scripts/unit_timing.sh search_window REF_DEPTH=8 "+SYNTH_ARGS="
@@ -69,9 +69,9 @@ The units are ``sad_engine`` with ``SHARED_OPERAND=0`` (twelve copies) and ``SHA
 (three), ``guided_filter`` with its converters and guide memory wrappers, ``vector_select``,
 ``bilinear_warp`` and ``search_window`` with ``REF_DEPTH=8``. With every setting the units keep
 their flip-flops (114, 106, 7,240, 975, 2,292 and 15,218), apart from generic ABC. Its early pass
-lets Yosys find registers with equal or constant inputs, and it removes 12 in the filter (among
-them ``color_start_left[0]``, ``guide_start_left[2]`` and six bits of ``c_wide``) and 5 in the
-select. Copies that the RTL keeps for fanout would go the same way.
+lets Yosys find registers with equal or constant inputs, and it removes 12 in the filter (among them
+``color_start_left[0]``, ``guide_start_left[2]`` and six bits of ``c_wide``) and 5 in the select.
+Copies that the RTL keeps for fanout would go the same way.
 
 Booth gives the same netlists as the current settings. The filter and the engines form their
 products by hand, and in hierarchical synthesis the flow runs the coarse stage once without
@@ -112,11 +112,11 @@ xp cells       130.0       120.6       5,343.7   849.7     1,411.6   6,888.6   4
 
 The filter takes 250 to 320 s of each set, the other units 13 to 51 s.
 
-The stock adder map saves 2,171 cells in the filter but adds about 190 to every engine. It costs
-160 to 620 ps of depth in five of the six units (the window's is unchanged), and 1,485 ps in the
+The stock adder map saves 2,171 cells in the filter but adds about 190 to every engine. It costs 160
+to 620 ps of depth in five of the six units (the window's is unchanged), and 1,485 ps in the
 scheduler (732 to 2,217 ps). The full and half adders that it places are fixed cells to ABC, so
-carries that pass through them stay ripple chains. The filter's worst path ends in eight
-``AO21x1`` in a row after a half adder::
+carries that pass through them stay ripple chains. The filter's worst path ends in eight ``AO21x1``
+in a row after a half adder::
 
     _64591_/CON (HAxp5_ASAP7_75t_L)                  767
     _60241_/Y (NAND2x1_ASAP7_75t_R)                  782
@@ -135,11 +135,11 @@ Whole block
 -----------
 
 The estimate takes each unit's count in the netlist of 673d1ff and scales it by the ratio that the
-unit alone gave between the setting and the current settings. ``search_scheduler``
+unit alone gave between the setting and the current settings. The units ``search_scheduler``
 (``WINDOW_DEPTH=8 REF_DEPTH=8 STORE_ROWS=4``) and ``vector_store`` (``ROWS=4``) stand for the logic
-that is flattened into ``search_core``. They and ``pyramid_builder`` and ``stream_ingress`` were run
-for the settings of the first three rows only. The top's own logic and the memory wrappers (5,208
-cells) are left unchanged.
+that is flattened into ``search_core``. They and ``pyramid_builder`` and ``stream_ingress`` were run for the settings
+of the first three rows only. The top's own logic and the memory wrappers (5,208 cells) are left
+unchanged.
 
 =============  ==============  ===========  ==========================================================
 setting        estimate        difference   units not measured
@@ -178,29 +178,30 @@ The engines, the window, the extractors and the converters carry ``keep_hierarch
 neither the larger keep size nor ``SYNTH_HIERARCHICAL=0`` flattens them. The latter flattens the
 select into ``search_core``, and the gain stays under 1%. The worst path of ``search_core`` with the
 current settings is the select's ``full_entry`` into the 128 store entries through one ``INVx1``
-with no buffer (1,082 ps), because each kept module is mapped without the load at its ports. The placed flow
-buffers that net, so the ``search_core`` depths were not compared.
+with no buffer (1,082 ps), because each kept module is mapped without the load at its ports. The
+placed flow buffers that net, so the ``search_core`` depths were not compared.
 
 The same module does not map to the same count in every run. ``search_extract``, with the same
-parameters and RTL, came out at 3,502 and 3,014 cells in the window alone (current and generic
-ABC) and at 3,043 and 3,390 in ``search_core``, and the engine with ``SHARED_OPERAND=0`` at 1,053
-alone and 1,168 in ``search_core`` with generic ABC. For a module of one to four thousand cells the
-spread is 11 to 15%, and because a module is mapped once for all its copies, the two engine
-modules' spread counts twelve and three times and the extractor's four times in the block. The large units have shown a few
-hundred cells (1 to 3%) between runs. The adder map's saving in the filter (5%), its cost in the
-engines (19%) and the area script's growth stand above that, and the other differences do not.
+parameters and RTL, came out at 3,502 and 3,014 cells in the window alone (current and generic ABC)
+and at 3,043 and 3,390 in ``search_core``, and the engine with ``SHARED_OPERAND=0`` at 1,053 alone
+and 1,168 in ``search_core`` with generic ABC. For a module of one to four thousand cells the spread
+is 11 to 15%, and because a module is mapped once for all its copies, the two engine modules' spread
+counts twelve and three times and the extractor's four times in the block. The large units have
+shown a few hundred cells (1 to 3%) between runs. The adder map's saving in the filter (5%), its
+cost in the engines (19%) and the area script's growth stand above that, and the other differences
+do not.
 
 Where the count is
 ------------------
 
-Of the 180,625 cells of 673d1ff, 41,403 are flip-flops, 10,023 buffers and 27,357 ``INVx1``. A
-count of the inverters in that netlist by what drives them and what they drive finds 12,016 between
-one register's output and another register's input, 9,456 of them in the search window. The
-library's flip-flop has only an inverted output, so a register that copies another costs an
-inverter unless it stores the inverted value, and the mapper cannot move a register's polarity.
-The filter's delay stages already alternate in polarity (record "Filter and warp area"). Doing the
-same in the window's row and reference moves is an RTL change that could remove up to about 9,000
-cells, but whether every path through the rotations allows it was not examined.
+Of the 180,625 cells of 673d1ff, 41,403 are flip-flops, 10,023 buffers and 27,357 ``INVx1``. A count
+of the inverters in that netlist by what drives them and what they drive finds 12,016 between one
+register's output and another register's input, 9,456 of them in the search window. The library's
+flip-flop has only an inverted output, so a register that copies another costs an inverter unless it
+stores the inverted value, and the mapper cannot move a register's polarity. The filter's delay
+stages already alternate in polarity (record "Filter and warp area"). Doing the same in the window's
+row and reference moves is an RTL change that could remove up to about 9,000 cells, but whether
+every path through the rotations allows it was not examined.
 
 Not done
 --------
