@@ -39,6 +39,7 @@ module line_packer #(
     localparam integer LAND_4 = landing(4);
 
     reg  [WIDTH-1:0]     shift;
+    wire [WIDTH-1:0]     shift_value;
     reg  [HEAD-1:0]      head;
     reg  [POS-1:0]       position;
     reg  [2:0]           head_code;
@@ -53,8 +54,23 @@ module line_packer #(
     wire                 complete = push & (filled >= WORD);
     wire [POS:0]         spill = filled - WORD;
 
+    // The shift stages alternate in polarity, the top one inverted, so that every stage loads the
+    // inverting output of the stage above it without an inverter.
+    function [WIDTH-1:0] stage_polarity;
+        input integer top;
+        integer b;
+        begin
+            for (b = 0; b < WIDTH; b = b + 1)
+                stage_polarity[b] = ((top - b) / STEP) % 2 == 0;
+        end
+    endfunction
+
+    localparam [WIDTH-1:0] INVERTED = stage_polarity(WIDTH - 1);
+
+    assign shift_value = shift ^ INVERTED;
+
     always @* begin
-        shifted = shift >> STEP;
+        shifted = shift_value >> STEP;
         case (head_code)
             3'd1: shifted[LAND_1 +: STEP] = data;
             3'd2: shifted[LAND_2 +: STEP] = data;
@@ -74,7 +90,7 @@ module line_packer #(
     );
 
     always @(posedge push_clk)
-        shift <= shifted;
+        shift <= shifted ^ INVERTED;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -103,7 +119,7 @@ module line_packer #(
 
     always @* begin
         for (b = 0; b < HEAD; b = b + 1)
-            low[b] = (b < word_code * GRAIN) ? head[b] : shift[b];
+            low[b] = (b < word_code * GRAIN) ? head[b] : shift_value[b];
     end
 
     clock_gate u_load_gate (
@@ -114,9 +130,9 @@ module line_packer #(
     );
 
     always @(posedge load_clk) begin
-        word <= {shift[WORD-1:HEAD], low};
+        word <= {shift_value[WORD-1:HEAD], low};
         word_index <= count;
-        head <= shift[WIDTH-1:WORD];
+        head <= shift_value[WIDTH-1:WORD];
     end
 
     always @(posedge clk) begin
