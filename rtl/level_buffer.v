@@ -13,7 +13,7 @@ module level_buffer (
 
     input  wire [1:0]    half_write_request,
     input  wire [15:0]   half_write_addr,
-    input  wire [255:0]  half_write_data,
+    input  wire [255:0]  half_write_data_inverted,
     output wire [1:0]    half_write_grant,
     input  wire [1:0]    half_read_request,
     input  wire [15:0]   half_read_addr,
@@ -21,7 +21,7 @@ module level_buffer (
 
     input  wire [1:0]    quarter_write_request,
     input  wire [15:0]   quarter_write_addr,
-    input  wire [127:0]  quarter_write_data,
+    input  wire [127:0]  quarter_write_data_inverted,
     output wire [1:0]    quarter_write_grant,
     input  wire [1:0]    quarter_read_request,
     input  wire [15:0]   quarter_read_addr,
@@ -39,14 +39,16 @@ module level_buffer (
     assign half_write_grant[0] = half_mono_write;
     assign half_read_grant[0] = half_mono_read;
 
-    sram_256x128 u_half_mono (
+    sram_256x128 #(
+        .INVERTED_WRITE (1)
+    ) u_half_mono (
         .clk         (clk),
         .rst         (rst),
         .scan_enable (scan_enable),
         .ce          (half_mono_search | half_mono_write | half_mono_read),
         .we          (half_mono_write),
         .addr        (half_mono_addr),
-        .write_data  (half_write_data[127:0]),
+        .write_data  (half_write_data_inverted[127:0]),
         .read_data   (half_data[127:0])
     );
 
@@ -61,14 +63,16 @@ module level_buffer (
     assign half_write_grant[1] = half_color_write;
     assign half_read_grant[1] = half_color_read;
 
-    sram_256x128 u_half_color (
+    sram_256x128 #(
+        .INVERTED_WRITE (1)
+    ) u_half_color (
         .clk         (clk),
         .rst         (rst),
         .scan_enable (scan_enable),
         .ce          (half_color_search | half_color_write | half_color_read),
         .we          (half_color_write),
         .addr        (half_color_addr),
-        .write_data  (half_write_data[255:128]),
+        .write_data  (half_write_data_inverted[255:128]),
         .read_data   (half_data[255:128])
     );
 
@@ -83,14 +87,16 @@ module level_buffer (
     assign quarter_write_grant[0] = quarter_mono_write;
     assign quarter_read_grant[0] = quarter_mono_read;
 
-    sram_256x64 u_quarter_mono (
+    sram_256x64 #(
+        .INVERTED_WRITE (1)
+    ) u_quarter_mono (
         .clk         (clk),
         .rst         (rst),
         .scan_enable (scan_enable),
         .ce          (quarter_mono_search | quarter_mono_write | quarter_mono_read),
         .we          (quarter_mono_write),
         .addr        (quarter_mono_addr),
-        .write_data  (quarter_write_data[63:0]),
+        .write_data  (quarter_write_data_inverted[63:0]),
         .read_data   (quarter_data[63:0])
     );
 
@@ -105,14 +111,16 @@ module level_buffer (
     assign quarter_write_grant[1] = quarter_color_write;
     assign quarter_read_grant[1] = quarter_color_read;
 
-    sram_256x64 u_quarter_color (
+    sram_256x64 #(
+        .INVERTED_WRITE (1)
+    ) u_quarter_color (
         .clk         (clk),
         .rst         (rst),
         .scan_enable (scan_enable),
         .ce          (quarter_color_search | quarter_color_write | quarter_color_read),
         .we          (quarter_color_write),
         .addr        (quarter_color_addr),
-        .write_data  (quarter_write_data[127:64]),
+        .write_data  (quarter_write_data_inverted[127:64]),
         .read_data   (quarter_data[127:64])
     );
 

@@ -11,12 +11,12 @@ module line_buffer (
     input  wire          mono_write_request,
     input  wire          mono_write_odd,
     input  wire [7:0]    mono_write_addr,
-    input  wire [255:0]  mono_write_data,
+    input  wire [255:0]  mono_write_data_inverted,
     output wire          mono_write_grant,
     input  wire          color_write_request,
     input  wire          color_write_odd,
     input  wire [7:0]    color_write_addr,
-    input  wire [255:0]  color_write_data,
+    input  wire [255:0]  color_write_data_inverted,
     output wire          color_write_grant,
 
     // 0 even, 1 odd
@@ -40,14 +40,16 @@ module line_buffer (
 
     assign warp_grant[0] = mono_even_read;
 
-    sram_256x256 u_mono_even (
+    sram_256x256 #(
+        .INVERTED_WRITE (1)
+    ) u_mono_even (
         .clk         (clk),
         .rst         (rst),
         .scan_enable (scan_enable),
         .ce          (mono_even_search | mono_even_write | mono_even_read),
         .we          (mono_even_write),
         .addr        (mono_even_addr),
-        .write_data  (mono_write_data),
+        .write_data  (mono_write_data_inverted),
         .read_data   (read_data[255:0])
     );
 
@@ -62,14 +64,16 @@ module line_buffer (
 
     assign warp_grant[1] = mono_odd_read;
 
-    sram_256x256 u_mono_odd (
+    sram_256x256 #(
+        .INVERTED_WRITE (1)
+    ) u_mono_odd (
         .clk         (clk),
         .rst         (rst),
         .scan_enable (scan_enable),
         .ce          (mono_odd_search | mono_odd_write | mono_odd_read),
         .we          (mono_odd_write),
         .addr        (mono_odd_addr),
-        .write_data  (mono_write_data),
+        .write_data  (mono_write_data_inverted),
         .read_data   (read_data[511:256])
     );
 
@@ -84,14 +88,16 @@ module line_buffer (
 
     assign filter_grant[0] = color_even_read;
 
-    sram_256x256 u_color_even (
+    sram_256x256 #(
+        .INVERTED_WRITE (1)
+    ) u_color_even (
         .clk         (clk),
         .rst         (rst),
         .scan_enable (scan_enable),
         .ce          (color_even_search | color_even_write | color_even_read),
         .we          (color_even_write),
         .addr        (color_even_addr),
-        .write_data  (color_write_data),
+        .write_data  (color_write_data_inverted),
         .read_data   (read_data[767:512])
     );
 
@@ -106,14 +112,16 @@ module line_buffer (
 
     assign filter_grant[1] = color_odd_read;
 
-    sram_256x256 u_color_odd (
+    sram_256x256 #(
+        .INVERTED_WRITE (1)
+    ) u_color_odd (
         .clk         (clk),
         .rst         (rst),
         .scan_enable (scan_enable),
         .ce          (color_odd_search | color_odd_write | color_odd_read),
         .we          (color_odd_write),
         .addr        (color_odd_addr),
-        .write_data  (color_write_data),
+        .write_data  (color_write_data_inverted),
         .read_data   (read_data[1023:768])
     );
 

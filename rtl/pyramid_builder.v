@@ -17,7 +17,7 @@ module pyramid_builder (
 
     output wire [1:0]    half_write_request,
     output wire [15:0]   half_write_addr,
-    output wire [255:0]  half_write_data,
+    output wire [255:0]  half_write_data_inverted,
     input  wire [1:0]    half_write_grant,
     output wire [1:0]    half_read_request,
     output wire [15:0]   half_read_addr,
@@ -26,7 +26,7 @@ module pyramid_builder (
 
     output wire [1:0]    quarter_write_request,
     output wire [15:0]   quarter_write_addr,
-    output wire [127:0]  quarter_write_data,
+    output wire [127:0]  quarter_write_data_inverted,
     input  wire [1:0]    quarter_write_grant,
     output wire [1:0]    quarter_read_request,
     output wire [15:0]   quarter_read_addr,
@@ -188,7 +188,7 @@ module pyramid_builder (
 
             assign half_write_request[img] = half_word_valid;
             assign half_write_addr[img*8 +: 8] = half_write_base + {4'd0, half_word_index};
-            assign half_write_data[img*128 +: 128] = half_word;
+            assign half_write_data_inverted[img*128 +: 128] = ~half_word;
 
             // read-back of the even line, one word ahead
             reg          half_fetch;
@@ -403,7 +403,7 @@ module pyramid_builder (
 
             assign quarter_write_request[img] = quarter_word_valid;
             assign quarter_write_addr[img*8 +: 8] = quarter_write_base + {4'd0, quarter_word_index};
-            assign quarter_write_data[img*64 +: 64] = quarter_word;
+            assign quarter_write_data_inverted[img*64 +: 64] = ~quarter_word;
 
             reg          quarter_fetch;
             reg  [7:0]   quarter_fetch_addr;

@@ -1,4 +1,6 @@
-module sram_256x64 (
+module sram_256x64 #(
+    parameter INVERTED_WRITE = 0
+) (
     input  wire            clk,
     input  wire            rst,
     input  wire            scan_enable,
@@ -6,12 +8,13 @@ module sram_256x64 (
     input  wire            we,
     input  wire [7:0]      addr,
     input  wire [63:0]     write_data,
-    output reg  [63:0]     read_data
+    output wire [63:0]     read_data
 );
 
     wire [63:0]      macro_data;
     wire             read_clk;
     reg              read_pending;
+    reg  [63:0]      read_word;
 
     fakeram_256x64 u_macro (
         .rd_out  (macro_data),
@@ -38,7 +41,11 @@ module sram_256x64 (
         .gated_clk   (read_clk)
     );
 
+    // With INVERTED_WRITE the writer sends the complement of its word and the macro keeps it, so the
+    // inverting output of the read register gives the true word without an inverter.
     always @(posedge read_clk)
-        read_data <= macro_data;
+        read_word <= macro_data;
+
+    assign read_data = INVERTED_WRITE ? ~read_word : read_word;
 
 endmodule

@@ -36,7 +36,7 @@ module stream_ingress (
     output wire          write_request,
     output reg           write_odd,
     output wire [7:0]    write_addr,
-    output wire [255:0]  write_data,
+    output wire [255:0]  write_data_inverted,
     input  wire          write_grant,
 
     output reg  [12:0]   lines_done,
@@ -222,6 +222,7 @@ module stream_ingress (
     wire         line_odd = (state != IDLE) & line[0];
     wire         word_close = take & (state != IDLE) & word_end(beat);
     wire [3:0]   word_index;
+    wire [255:0] write_word;
 
     line_packer #(
         .WORD       (256),
@@ -241,7 +242,7 @@ module stream_ingress (
         .data        (pixels),
         .taken       (write_grant),
         .word_valid  (write_request),
-        .word        (write_data),
+        .word        (write_word),
         .word_index  (word_index)
     );
 
@@ -262,6 +263,9 @@ module stream_ingress (
     end
 
     assign write_addr = write_base + {4'd0, word_index};
+
+    // the rings keep the complement of each word
+    assign write_data_inverted = ~write_word;
 
     // lines complete in the ring
     always @(posedge clk) begin

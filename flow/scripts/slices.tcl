@@ -8,15 +8,15 @@ set dbu [$block getDbUnitsPerMicron]
 # slice groups from each wall inwards: wall, the ring macro whose read-data pins set the rows (- for plain bit
 # order), register name pattern (regexp on the flat instance name)
 set slice_groups {
-    mono  u_mono_even   {^u_pixel_core/u_line_buffer/u_mono_even/read_data\[}
-    mono  u_mono_odd    {^u_pixel_core/u_line_buffer/u_mono_odd/read_data\[}
+    mono  u_mono_even   {^u_pixel_core/u_line_buffer/u_mono_even/read_word\[}
+    mono  u_mono_odd    {^u_pixel_core/u_line_buffer/u_mono_odd/read_word\[}
     mono  -             {^u_search_core/u_window/full_extract\[[01]\]\.u_extract/}
     mono  -             {^u_search_core/u_window/refine\[0\]\.(first|window)\[}
     mono  -             {^u_search_core/u_window/refine\[1\]\.reference\[}
     mono  -             {^u_search_core/u_window/group\[0\]\.}
     mono  -             {^u_search_core/engine\[[0-4]\]\.u_engine/}
-    color u_color_even  {^u_pixel_core/u_line_buffer/u_color_even/read_data\[}
-    color u_color_odd   {^u_pixel_core/u_line_buffer/u_color_odd/read_data\[}
+    color u_color_even  {^u_pixel_core/u_line_buffer/u_color_even/read_word\[}
+    color u_color_odd   {^u_pixel_core/u_line_buffer/u_color_odd/read_word\[}
     color -             {^u_search_core/u_window/full_extract\[[23]\]\.u_extract/}
     color -             {^u_search_core/u_window/refine\[1\]\.(first|window)\[}
     color -             {^u_search_core/u_window/refine\[0\]\.reference\[}
