@@ -33,9 +33,9 @@ module vector_store #(
     input  wire         vec_rd_en,
     input  wire [4:0]   vec_rd_bx,
     input  wire [9:0]   vec_rd_by,
-    output reg  [9:0]   vec_rd_qx,
-    output reg  [6:0]   vec_rd_qy,
-    output reg  [7:0]   vec_rd_conf,
+    output wire [9:0]   vec_rd_qx,
+    output wire [6:0]   vec_rd_qy,
+    output wire [7:0]   vec_rd_conf,
     output reg  [9:0]   vec_rows_done,
     input  wire [9:0]   vec_hold,
     output wire [9:0]   search_hold
@@ -51,6 +51,22 @@ module vector_store #(
     // column order and read once in column order from the head, so neither side needs a multiplexer
     wire [8:0]  quarter_head [0:3];
     wire [10:0] half_head [0:3];
+
+    // Queue entries alternate in polarity, the newest one true, so that every entry loads the inverting
+    // output of the entry behind it without an inverter.
+    function [175:0] entry_polarity;
+        input integer entries;
+        input integer width;
+        integer b;
+        begin
+            entry_polarity = 176'd0;
+            for (b = 0; b < entries * width; b = b + 1)
+                entry_polarity[b] = (entries - 1 - b / width) % 2 == 1;
+        end
+    endfunction
+
+    localparam [71:0]  QUARTER_INVERTED = entry_polarity(8, 9);
+    localparam [175:0] HALF_INVERTED = entry_polarity(16, 11);
 
     // A read shifts its rows one cycle late, so that every row gate takes flops alone. No start follows
     // a start directly, and a slot is written again only after its next row has been searched, so no
@@ -78,9 +94,10 @@ module vector_store #(
                 .test_enable (scan_enable),
                 .gated_clk   (shift_clk)
             );
+            wire [71:0] vector = vector_q ^ QUARTER_INVERTED;
             always @(posedge shift_clk)
-                vector_q <= {quarter_vector, vector_q[71:9]};
-            assign quarter_head[k] = vector_q[8:0];
+                vector_q <= {quarter_vector, vector[71:9]} ^ QUARTER_INVERTED;
+            assign quarter_head[k] = vector[8:0];
         end
         for (k = 0; k < 4; k = k + 1) begin : half_row
             wire         shift_clk;
@@ -91,9 +108,10 @@ module vector_store #(
                 .test_enable (scan_enable),
                 .gated_clk   (shift_clk)
             );
+            wire [175:0] vector = vector_q ^ HALF_INVERTED;
             always @(posedge shift_clk)
-                vector_q <= {half_vector, vector_q[175:11]};
-            assign half_head[k] = vector_q[10:0];
+                vector_q <= {half_vector, vector[175:11]} ^ HALF_INVERTED;
+            assign half_head[k] = vector[10:0];
         end
     endgenerate
 
@@ -109,9 +127,12 @@ module vector_store #(
     wire [ROWS-1:0]       row_complete;
     wire                  count_step;
     wire                  conf_write;
-    reg  [4:0]            conf_bx_e;
-    reg  [9:0]            conf_qx_e;
-    reg  [6:0]            conf_qy_e;
+    reg  [4:0]            conf_bx_e_inverted;
+    wire [4:0]            conf_bx_e = ~conf_bx_e_inverted;
+    reg  [9:0]            conf_qx_e_inverted;
+    wire [9:0]            conf_qx_e = ~conf_qx_e_inverted;
+    reg  [6:0]            conf_qy_e_inverted;
+    wire [6:0]            conf_qy_e = ~conf_qy_e_inverted;
     reg  [7:0]            conf_e;
     wire [24:0]           entry_data = conf_write ? {conf_qx_e, conf_qy_e, conf_e} : full_entry;
 
@@ -287,16 +308,22 @@ module vector_store #(
         .gated_clk   (stage_clk)
     );
 
-    reg  [4:0]  bx_a;
-    reg  [9:0]  qx_a;
-    reg  [6:0]  qy_a;
-    reg  [7:0]  curv_a;
+    // Stages a, c and e hold their copies inverted, so that each stage loads the inverting outputs of
+    // the one before it without inverters.
+    reg  [4:0]  bx_a_inverted;
+    wire [4:0]  bx_a = ~bx_a_inverted;
+    reg  [9:0]  qx_a_inverted;
+    wire [9:0]  qx_a = ~qx_a_inverted;
+    reg  [6:0]  qy_a_inverted;
+    wire [6:0]  qy_a = ~qy_a_inverted;
+    reg  [7:0]  curv_a_inverted;
+    wire [7:0]  curv_a = ~curv_a_inverted;
 
     always @(posedge stage_clk) begin
-        bx_a <= conf_column;
-        qx_a <= conf_entry[24:15];
-        qy_a <= conf_entry[14:8];
-        curv_a <= conf_entry[7:0];
+        bx_a_inverted <= ~conf_column;
+        qx_a_inverted <= ~conf_entry[24:15];
+        qy_a_inverted <= ~conf_entry[14:8];
+        curv_a_inverted <= ~conf_entry[7:0];
         last_a <= (conf_column == 5'd31);
     end
 
@@ -349,18 +376,22 @@ module vector_store #(
     wire [9:0]  match_qx = match_entry[16:7];
     wire [6:0]  match_qy = match_entry[6:0];
 
-    reg  [4:0]  bx_c;
-    reg  [9:0]  qx_c;
-    reg  [6:0]  qy_c;
-    reg  [7:0]  curv_c;
+    reg  [4:0]  bx_c_inverted;
+    wire [4:0]  bx_c = ~bx_c_inverted;
+    reg  [9:0]  qx_c_inverted;
+    wire [9:0]  qx_c = ~qx_c_inverted;
+    reg  [6:0]  qy_c_inverted;
+    wire [6:0]  qy_c = ~qy_c_inverted;
+    reg  [7:0]  curv_c_inverted;
+    wire [7:0]  curv_c = ~curv_c_inverted;
     reg  [10:0] sum_x_c;
     reg  [7:0]  sum_y_c;
 
     always @(posedge stage_clk) begin
-        bx_c <= bx_b;
-        qx_c <= qx_b;
-        qy_c <= qy_b;
-        curv_c <= curv_b;
+        bx_c_inverted <= ~bx_b;
+        qx_c_inverted <= ~qx_b;
+        qy_c_inverted <= ~qy_b;
+        curv_c_inverted <= ~curv_b;
         last_c <= last_b;
         sum_x_c <= {qx_b[9], qx_b} + {match_qx[9], match_qx};
         sum_y_c <= {qy_b[6], qy_b} + {match_qy[6], match_qy};
@@ -399,9 +430,9 @@ module vector_store #(
     wire [15:0] weighted = curv_d * agree + 16'd128;
 
     always @(posedge stage_clk) begin
-        conf_bx_e <= bx_d;
-        conf_qx_e <= qx_d;
-        conf_qy_e <= qy_d;
+        conf_bx_e_inverted <= ~bx_d;
+        conf_qx_e_inverted <= ~qx_d;
+        conf_qy_e_inverted <= ~qy_d;
         conf_e <= weighted[15:8];
         last_e <= last_d;
     end
@@ -460,10 +491,14 @@ module vector_store #(
         .gated_clk   (read_clk)
     );
 
-    always @(posedge read_clk) begin
-        vec_rd_qx <= read_entry[24:15];
-        vec_rd_qy <= read_entry[14:8];
-        vec_rd_conf <= read_entry[7:0];
-    end
+    // the read entry is held inverted, so that the ports take the flops' own outputs
+    reg  [24:0] read_entry_inverted;
+
+    always @(posedge read_clk)
+        read_entry_inverted <= ~read_entry;
+
+    assign vec_rd_qx = ~read_entry_inverted[24:15];
+    assign vec_rd_qy = ~read_entry_inverted[14:8];
+    assign vec_rd_conf = ~read_entry_inverted[7:0];
 
 endmodule
