@@ -19,13 +19,13 @@ module vector_select (
     input  wire [3:0]    round_index,
 
     output reg           result_valid,
-    output reg  [1:0]    result_kind,
+    output wire [1:0]    result_kind,
     output reg           result_direction,
-    output reg  [4:0]    result_bx,
-    output reg  [9:0]    result_by,
-    output reg  [7:0]    result_vx,
-    output reg  [4:0]    result_vy,
-    output reg  [4:0]    result_slot,
+    output wire [4:0]    result_bx,
+    output wire [9:0]    result_by,
+    output wire [7:0]    result_vx,
+    output wire [4:0]    result_vy,
+    output wire [4:0]    result_slot,
     output reg           result_room,
     output reg  [3:0]    result_quarter_row,
     output reg  [3:0]    result_half_row,
@@ -54,19 +54,19 @@ module vector_select (
     input  wire [7:0]    full_last_address,
     input  wire [12:0]   half_last_line,
     input  wire [7:0]    half_last_address,
-    output reg  [3:0]    child_word,
-    output reg  [5:0]    child_rotate,
+    output wire [3:0]    child_word,
+    output wire [5:0]    child_rotate,
     output reg           child_two,
-    output reg  [3:0]    child_left,
-    output reg  [3:0]    child_right,
-    output reg  [7:0]    child_address,
+    output wire [3:0]    child_left,
+    output wire [3:0]    child_right,
+    output wire [7:0]    child_address,
     output reg           child_odd,
-    output reg  [3:0]    child_top,
-    output reg  [3:0]    child_bottom,
-    output reg  [3:0]    child_ref_word,
-    output reg  [5:0]    child_ref_rotate,
+    output wire [3:0]    child_top,
+    output wire [3:0]    child_bottom,
+    output wire [3:0]    child_ref_word,
+    output wire [5:0]    child_ref_rotate,
     output reg           child_ref_two,
-    output reg  [7:0]    child_ref_address,
+    output wire [7:0]    child_ref_address,
 
     output reg           full_write,
     output wire          full_write_next,
@@ -74,9 +74,9 @@ module vector_select (
     output wire [4:0]    full_bx_next,
     output wire [1:0]    full_row_next,
     output reg           full_direction,
-    output reg  [4:0]    full_bx,
-    output reg  [9:0]    full_by,
-    output reg  [24:0]   full_entry
+    output wire [4:0]    full_bx,
+    output wire [9:0]    full_by,
+    output wire [24:0]   full_entry
 );
 
     localparam KIND_FULL    = 2'd0;
@@ -437,6 +437,41 @@ module vector_select (
     assign shared_ref_two = first_ref_two;
     assign shared_ref_address = first_ref_address;
 
+    // the result registers are held inverted, so that each port takes its flop's own output
+    reg  [3:0]   child_word_inverted;
+    reg  [5:0]   child_rotate_inverted;
+    reg  [3:0]   child_left_inverted;
+    reg  [3:0]   child_right_inverted;
+    reg  [7:0]   child_address_inverted;
+    reg  [3:0]   child_top_inverted;
+    reg  [3:0]   child_bottom_inverted;
+    reg  [3:0]   child_ref_word_inverted;
+    reg  [5:0]   child_ref_rotate_inverted;
+    reg  [7:0]   child_ref_address_inverted;
+    reg  [1:0]   result_kind_inverted;
+    reg  [4:0]   result_bx_inverted;
+    reg  [9:0]   result_by_inverted;
+    reg  [7:0]   result_vx_inverted;
+    reg  [4:0]   result_vy_inverted;
+    reg  [4:0]   result_slot_inverted;
+
+    assign child_word = ~child_word_inverted;
+    assign child_rotate = ~child_rotate_inverted;
+    assign child_left = ~child_left_inverted;
+    assign child_right = ~child_right_inverted;
+    assign child_address = ~child_address_inverted;
+    assign child_top = ~child_top_inverted;
+    assign child_bottom = ~child_bottom_inverted;
+    assign child_ref_word = ~child_ref_word_inverted;
+    assign child_ref_rotate = ~child_ref_rotate_inverted;
+    assign child_ref_address = ~child_ref_address_inverted;
+    assign result_kind = ~result_kind_inverted;
+    assign result_bx = ~result_bx_inverted;
+    assign result_by = ~result_by_inverted;
+    assign result_vx = ~result_vx_inverted;
+    assign result_vy = ~result_vy_inverted;
+    assign result_slot = ~result_slot_inverted;
+
     wire stage_c_clk;
 
     clock_gate u_result_gate (
@@ -447,26 +482,26 @@ module vector_select (
     );
 
     always @(posedge stage_c_clk) begin
-        child_word <= first_word;
-        child_rotate <= first_rotate;
+        child_word_inverted <= ~first_word;
+        child_rotate_inverted <= ~first_rotate;
         child_two <= first_two;
-        child_left <= first_left;
-        child_right <= first_right;
-        child_address <= first_address;
+        child_left_inverted <= ~first_left;
+        child_right_inverted <= ~first_right;
+        child_address_inverted <= ~first_address;
         child_odd <= first_odd;
-        child_top <= first_top;
-        child_bottom <= first_bottom;
-        child_ref_word <= first_ref_word;
-        child_ref_rotate <= first_ref_rotate;
+        child_top_inverted <= ~first_top;
+        child_bottom_inverted <= ~first_bottom;
+        child_ref_word_inverted <= ~first_ref_word;
+        child_ref_rotate_inverted <= ~first_ref_rotate;
         child_ref_two <= first_ref_two;
-        child_ref_address <= first_ref_address;
-        result_kind <= kind_b;
+        child_ref_address_inverted <= ~first_ref_address;
+        result_kind_inverted <= ~kind_b;
         result_direction <= direction_b;
-        result_bx <= bx_b;
-        result_by <= by_b;
-        result_vx <= vector_x;
-        result_vy <= vector_y;
-        result_slot <= slot_b;
+        result_bx_inverted <= ~bx_b;
+        result_by_inverted <= ~by_b;
+        result_vx_inverted <= ~vector_x;
+        result_vy_inverted <= ~vector_y;
+        result_slot_inverted <= ~slot_b;
         result_room <= room_b;
     end
 
@@ -693,6 +728,14 @@ module vector_select (
     always @(posedge clk)
         full_write <= full_write_next;
 
+    reg  [4:0]   full_bx_inverted;
+    reg  [9:0]   full_by_inverted;
+    reg  [24:0]  full_entry_inverted;
+
+    assign full_bx = ~full_bx_inverted;
+    assign full_by = ~full_by_inverted;
+    assign full_entry = ~full_entry_inverted;
+
     wire store_clk;
 
     clock_gate u_store_gate (
@@ -708,9 +751,9 @@ module vector_select (
 
     always @(posedge store_clk) begin
         full_direction <= direction_e;
-        full_bx <= bx_e;
-        full_by <= by_e;
-        full_entry <= {qx_e, qy_e, curvature_e};
+        full_bx_inverted <= ~bx_e;
+        full_by_inverted <= ~by_e;
+        full_entry_inverted <= ~{qx_e, qy_e, curvature_e};
     end
 
 endmodule
