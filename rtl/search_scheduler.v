@@ -73,15 +73,15 @@ module search_scheduler #(
 
     output reg           cost_valid,
     output reg           cost_full,
-    output reg  [1:0]    round_kind,
+    output wire [1:0]    round_kind,
     output reg           round_direction,
-    output reg  [4:0]    round_bx,
-    output reg  [9:0]    round_by,
-    output reg  [4:0]    round_slot,
+    output wire [4:0]    round_bx,
+    output wire [9:0]    round_by,
+    output wire [4:0]    round_slot,
     output wire [9:0]    room_limit,
-    output reg  [7:0]    round_px,
-    output reg  [4:0]    round_py,
-    output reg  [3:0]    round_index,
+    output wire [7:0]    round_px,
+    output wire [4:0]    round_py,
+    output wire [3:0]    round_index,
 
     input  wire          result_valid,
     input  wire [1:0]    result_kind,
@@ -1806,6 +1806,23 @@ module search_scheduler #(
         engine_sum_zero <= engine_zero;
     end
 
+    // held inverted, so that the outputs take the flops' own outputs
+    reg  [1:0]   round_kind_inverted;
+    reg  [4:0]   round_bx_inverted;
+    reg  [9:0]   round_by_inverted;
+    reg  [4:0]   round_slot_inverted;
+    reg  [7:0]   round_px_inverted;
+    reg  [4:0]   round_py_inverted;
+    reg  [3:0]   round_index_inverted;
+
+    assign round_kind = ~round_kind_inverted;
+    assign round_bx = ~round_bx_inverted;
+    assign round_by = ~round_by_inverted;
+    assign round_slot = ~round_slot_inverted;
+    assign round_px = ~round_px_inverted;
+    assign round_py = ~round_py_inverted;
+    assign round_index = ~round_index_inverted;
+
     wire round_clk;
 
     clock_gate u_round_gate (
@@ -1816,14 +1833,14 @@ module search_scheduler #(
     );
 
     always @(posedge round_clk) begin
-        round_kind <= current_kind_q;
+        round_kind_inverted <= ~current_kind_q;
         round_direction <= current_direction_q;
-        round_bx <= current_bx_q;
-        round_by <= current_by_q;
-        round_slot <= current_slot_q;
-        round_px <= current_px_q;
-        round_py <= current_py_q;
-        round_index <= current_index_q;
+        round_bx_inverted <= ~current_bx_q;
+        round_by_inverted <= ~current_by_q;
+        round_slot_inverted <= ~current_slot_q;
+        round_px_inverted <= ~current_px_q;
+        round_py_inverted <= ~current_py_q;
+        round_index_inverted <= ~current_index_q;
     end
 
     // arbitration per image: a second word keeps its macro and extractor; then first rows, window rows of
