@@ -73,11 +73,25 @@ vector_select        result registers inverted                          8,012   
 search_scheduler     round registers inverted                           14,279  14,185  951         875
 ===================  =================================================  ======  ======  ==========  ==========
 
-The scheduler was synthesized with ``WINDOW_DEPTH=8 REF_DEPTH=8 STORE_ROWS=4``. Counted per instance
+The scheduler was synthesized with ``WINDOW_DEPTH=8 REF_DEPTH=8 STORE_ROWS=4``. The search core was
+also synthesized whole (``scripts/unit_size.sh search_core``) on 8fc6fca and on the last commit of
+this work. It went from 94,790 to 92,900 cells with 28,057 flip-flops in both. Its own logic (the
+scheduler, the store and the glue, with the window, the extractors, the engines and the select
+kept) went from 31,911 to 30,331 cells, with inverters behind 2,164 and then 1,054 of its 8,823
+flops, and the select's from 373 to 174. The pixel core, synthesized whole the same way
+(``scripts/unit_size.sh pixel_core``), went from 73,741 to 71,226 cells with 14,593 flip-flops in
+both, and the inverters behind its flops from 3,740 to 2,402. Counted per instance
 (two ingresses, four 256x256 wrappers, two 256x128 and two 256x64 level wrappers), the units lose
 about 4,350 cells. The whole block was not synthesized, so the effect on the sign-off count is an
 estimate. The cell counts of one unit vary by about 100 between versions that differ by a few
 registers, so the small steps are no more exact than that.
+
+The smaller wrappers change the hierarchy that synthesis keeps. The pixel core's netlist on 8fc6fca
+kept every ring wrapper as a module of its own. On the last commit the four 256x256 wrappers are
+flattened into ``line_buffer``, which is now kept, and the level wrappers are flattened into the
+pixel core, while the guide wrappers of the filter stay kept. The register and macro names keep
+their hierarchical paths (``u_pixel_core/u_line_buffer/u_mono_even/read_word[9]``), which the slice
+groups and the macro placement match, but neither stage was run on this netlist.
 
 Timing
 ------
@@ -127,11 +141,13 @@ passed 13 of 14 runs, the workload failing on rate as before (34.71 cycles per b
 store and select changes and after the scheduler change, gave the cycle counts of the window's
 record in every case (29,620 on ``aligned``, 73,485 on ``tall``, 20,968 on ``workload``, 12,064 on
 ``worstcase``). The four-state reset check (``scripts/reset_xcheck.sh``) passed at the same points.
+The long cases (``tb/units/run_search.sh long``) passed on the last commit with the window record's
+counts (73,821, 74,069 and 73,755 cycles).
+
 The pixel_core unit bench (Verilator on ``tb/units/pixel_core_tb.f``) passed all seven cases after
 the ring change with no mismatch and with the ring reads checked, at 155.90 cycles per line on
-``aligned`` and 167.48 on ``workload`` as before. The long search cases, coverage, mutants,
-equivalence, the scan shift simulation, whole-block synthesis and the slice and placement stages
-were not run on this RTL.
+``aligned`` and 167.48 on ``workload`` as before. Coverage, mutants, equivalence, the scan shift
+simulation, whole-block synthesis and the slice and placement stages were not run on this RTL.
 
 The packer's word register still has an inverter on each bit that reads a true shift stage (120 in
 each ingress, 180 in the pyramid, 60 in the warp). Loading the word from the shift register's next
