@@ -59,7 +59,8 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 proc find_macro {master pattern} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+        # a flattened wrapper keeps its path with escaped separators
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern [string map {\\ {}} [$inst getName]]]} {
             lappend found [$inst getName]
         }
     }

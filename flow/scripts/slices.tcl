@@ -39,7 +39,7 @@ set slots_per_column [expr {int($slice_height / 0.27)}]
 proc wall_geometry {pattern} {
     set boxes {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq "fakeram7_256x256" && [string match $pattern [$inst getName]]} {
+        if {[[$inst getMaster] getName] eq "fakeram7_256x256" && [string match $pattern [string map {\\ {}} [$inst getName]]]} {
             lappend boxes [$inst getBBox]
         }
     }
@@ -173,7 +173,7 @@ foreach {wall macro pattern} $slice_groups {
     if {$macro ne "-"} {
         set ram ""
         foreach inst [$block getInsts] {
-            if {[[$inst getMaster] isBlock] && [string match "*/$macro/*" [$inst getName]]} {
+            if {[[$inst getMaster] isBlock] && [string match "*/$macro/*" [string map {\\ {}} [$inst getName]]]} {
                 set ram $inst
             }
         }
