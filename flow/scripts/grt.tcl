@@ -24,21 +24,14 @@ estimate_parasitics -global_routing
 report_clock_skew
 source flow/scripts/stage_report.tcl
 
-# repair with the routed lengths. Placement estimates missed the detours, and the first pass at this
-# stage had 7,395 slew misses where the hold stage had 11
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file build/flow/grt_repair_congestion.rpt
-estimate_parasitics -global_routing
-source flow/scripts/stage_report.tcl
-
-# setup on the worst fiftieth of the failing endpoints, then hold where the repairs took it
-repair_timing -setup -repair_tns 2 -max_passes 2
+# hold where the routed lengths moved it, with an incremental route of the new cells. Repair of slew and
+# setup with the routed lengths (repair_design after global_route) had not finished its first pass over
+# 217,000 nets after 70 minutes, so slew is repaired with margins in the hold stage and setup is left to the
+# ECO stage on the routed database
 source flow/scripts/hold_fix.tcl
 unset_dont_use {HB*xp67_ASAP7_75t_L}
-fix_hold 10 2 -global_routing
 global_route -start_incremental
+fix_hold 10 2 -global_routing
 detailed_placement
 global_route -end_incremental -congestion_report_file build/flow/grt_repair_congestion.rpt
 check_placement -verbose

@@ -12,6 +12,12 @@ source flow/scripts/clocked_sdc.tcl
 estimate_parasitics -placement
 source flow/scripts/stage_report.tcl
 
+# slew and capacitance with margins for the routed lengths, which placement estimates miss (the third pass
+# had 11 slew misses here and 7,395 after global routing)
+repair_design -slew_margin 30 -cap_margin 20
+estimate_parasitics -placement
+source flow/scripts/stage_report.tcl
+
 # hold at both corners, 10 ps of margin
 source flow/scripts/hold_fix.tcl
 unset_dont_use {HB*xp67_ASAP7_75t_L}
