@@ -51,6 +51,10 @@ RTL path fixes, 186,254 cells           repair                  -268      -4,608
 673d1ff                                 final (route, fill)     -800      -701,342    -4,323     987       0 after iteration 29      52,378
 clock gates split, 180,742 cells        placement, legalized    -1,582    -6,408,657  n/a        n/a       n/a                       n/a
 clock gates split                       detailed placement      -235      -406,391    n/a        n/a       n/a                       49,079
+0ffffcc netlist, 184,391 cells          detailed placement      -240      -235,358    n/a        n/a       n/a                       49,627
+0ffffcc                                 clock tree              -176      -95,693     -144,186   n/a       n/a                       52,276
+0ffffcc, port balance                   hold                    -175      -100,625    -379       n/a       n/a                       53,810
+0ffffcc                                 global route (stopped)  -557      -845,084    -15,975    1,867     n/a                       53,810
 ======================================  ======================  ========  ==========  =========  ========  ========================  ==========
 
 The repair rows time the scan enable as a free input, so their TNS includes the scan paths that
@@ -91,6 +95,13 @@ sign-off holds off in the functional mode. The records of the runs that decided 
   591 ps
 * ``gate_enables.rst``: gate enables from flip-flops, from up to 15 logic levels to one, timed
   per unit with an ideal clock
+* ``workload_rate4.rst``: a second first-row pair per direction, 34.79 cycles per block, not kept
+* ``window_extract.rst``: the window's extraction register and stored polarity, 53,491 to 39,249 cells
+* ``timing_paths.rst``: the select's child address, the warp's issue bound and the egress room, per unit
+* ``area_filter_selects.rst``: the filter's selects in both polarities, 44,701 to 41,868 cells
+* ``synth_mapping.rst``: synthesis settings against the cell count, none kept
+* ``flop_inverters.rst``: register polarity outside the window, about 4,350 cells
+* ``grt_fourth.rst``: port registers balanced before hold, and the repair after global routing stopped
 
 ``floorplan.png`` shows the slice stage of the fourth netlist, with the slice columns beside the
 two walls, and ``placement.png`` its legalized placement.
