@@ -414,6 +414,7 @@ unit                                 contents
 ``luma_fusion``                      top: ports, reset synchronizers, port gates, reset trees, units
 ``pixel_core``                       groups the pixel path units below, pairs the stripe starts, reset leaves
 ``stream_ingress`` (x2)              AXI4-Stream slave, stripe start hold, line counting, word packing
+``stream_slice`` (x2)                two-entry register slice at each input port, inside ``stream_ingress``
 ``pyramid_builder``                  half and quarter averages of both images
 ``line_buffer``                      full-level rings and their arbitration
 ``level_buffer``                     half and quarter rings and their arbitration
@@ -476,16 +477,28 @@ The warp and filter publish the lowest block row they may still read.
 Settings. ``apb_regs`` presents the settings of the bank in use to the
 core-side units, stable from the stripe start to its end.
 
-Stripe starts. An idle ingress keeps ``tready`` low and looks at the beat on
-offer, which the source holds until it is taken. For a beat with ``tuser``
-it shows the stripe tag to ``pixel_core``, which compares the two tags in a
-cycle in which both inputs offer such a beat. Each ingress registers the
-outcome, and in the next cycle raises ``tready`` for that cycle alone to
+Input slices. Each ingress takes its stream through a register slice
+(``stream_slice``) of two entries. An entry samples ``tdata[25:0]``,
+``tvalid``, ``tlast`` and ``tuser`` in every cycle in which ``tready`` is
+high and the write pointer points at it, so every input port reaches only
+flip-flop inputs, without logic on the way. An entry written without
+``tvalid`` holds no beat and is dropped when it reaches the head. The slice
+keeps ``tready`` high while one entry is sure to be free in the next cycle
+even if the head waits, so it takes a beat every cycle while the ingress
+takes one, and it holds at most two beats. A beat taken at the port reaches
+the head in the next cycle, which adds one cycle of input latency. The
+ingress logic works on the head only.
+
+Stripe starts. An idle ingress keeps its own ready low and looks at the head
+beat, which stays until the ingress takes it. For a beat with ``tuser`` it
+shows the stripe tag to ``pixel_core``, which compares the two tags in a
+cycle in which both heads hold such a beat. Each ingress registers the
+outcome, and in the next cycle raises its ready for that cycle alone to
 take both beats as the first beats of a stripe, or only the beat of the
 input that is behind, which is then dropped. A stripe start therefore costs
 one cycle. A beat without ``tuser`` is dropped in the same way one cycle
 after it is seen, so an idle ingress drops at most one beat every two
-cycles. During a stripe the ingress decides ``tready`` one cycle ahead from
+cycles. During a stripe the ingress decides its ready one cycle ahead from
 the ring space, its word register and the pyramid, so it can take a beat
 every cycle. No port output follows an input of the same cycle, because
 ``mono_tready``, ``color_tready`` and ``fused_tvalid`` each come from one
@@ -641,9 +654,9 @@ reads them before.
 
 The enables that still have two to six levels are those of the warp's
 pipeline stages, span registers and caches, of the egress queue slots, which
-decode the write slot, and of the ingress gates. The ingress gates take
-``tvalid``, which cannot be known a cycle ahead without a register on the
-stream. No gate enable depends on ``fused_tready``.
+decode the write slot, and of the ingress gates. The ingress gates take the
+slice's head, so no gate enable depends on an input port. No gate enable
+depends on ``fused_tready``.
 
 Scan replaces every flip-flop except the stages of the two reset
 synchronizers. There are 16 chains on ``core_clk`` and one on ``apb_clk``;
