@@ -9,6 +9,7 @@
     "rtl/sram_256x64.v",
     "rtl/log2_converter.v",
     "rtl/antilog_converter.v",
+    "rtl/stream_slice.v",
     "rtl/stream_ingress.v",
     "rtl/line_packer.v",
     "rtl/line_unpacker.v",

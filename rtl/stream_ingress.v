@@ -58,17 +58,39 @@ module stream_ingress (
     reg          starting;
     reg          skipping;
 
-    // An idle input keeps tready low and looks at the beat on offer, which
-    // the source must hold until it is taken. The decision is registered and
-    // raises tready for one cycle to take or drop that beat, so tready has no
-    // path from the ports. A first beat waits until pixel_core pairs or drops it.
-    wire         seen = (state == IDLE) & tvalid & ~ready;
-    assign offer = seen & tuser;
-    assign tag = tdata[15:10];
-    assign tready = ready;
+    // Beats enter through a register slice, so that the ports reach
+    // flip-flops alone, and everything below works on the slice's head.
+    wire [25:0]  head_data;
+    wire         head_valid;
+    wire         head_last;
+    wire         head_user;
 
-    wire [19:0]  pixels = {tdata[25:16], tdata[9:0]};
-    wire         accept = tvalid & tready;
+    stream_slice u_slice (
+        .clk         (clk),
+        .rst         (rst),
+        .scan_enable (scan_enable),
+        .tdata       (tdata[25:0]),
+        .tvalid      (tvalid),
+        .tready      (tready),
+        .tlast       (tlast),
+        .tuser       (tuser),
+        .out_data    (head_data),
+        .out_valid   (head_valid),
+        .out_ready   (ready),
+        .out_last    (head_last),
+        .out_user    (head_user)
+    );
+
+    // An idle input keeps its ready low and looks at the head beat, which
+    // stays until it is taken. The decision is registered and raises ready
+    // for one cycle to take or drop that beat. A first beat waits until
+    // pixel_core pairs or drops it.
+    wire         seen = (state == IDLE) & head_valid & ~ready;
+    assign offer = seen & head_user;
+    assign tag = head_data[15:10];
+
+    wire [19:0]  pixels = {head_data[25:16], head_data[9:0]};
+    wire         accept = head_valid & ready;
     assign start = (state == IDLE) & accept & starting;
     wire         take = accept & ((state == ACTIVE) | start);
     wire         last_beat = (beat == 7'd127);
@@ -171,7 +193,7 @@ module stream_ingress (
             starting <= pair;
             skipping <= skip;
             case (state_next)
-                IDLE:    ready <= (seen & ~tuser) | pair | skip;
+                IDLE:    ready <= (seen & ~head_user) | pair | skip;
                 ACTIVE:  ready <= (state != ACTIVE) | (take ? ready_after : ready_same);
                 default: ready <= 1'b0;
             endcase
@@ -181,8 +203,8 @@ module stream_ingress (
     // framing checks
     wire         first = (line == 13'd0) & (beat == 7'd0);
     wire         idle_drop = (state == IDLE) & accept & ~starting & ~skipping;
-    wire         start_bad = start & tlast;
-    wire         active_bad = (state == ACTIVE) & accept & ((tuser != first) | (tlast != last_beat));
+    wire         start_bad = start & head_last;
+    wire         active_bad = (state == ACTIVE) & accept & ((head_user != first) | (head_last != last_beat));
     wire         start_drop = (state == IDLE) & accept & skipping;
 
     always @(posedge clk) begin

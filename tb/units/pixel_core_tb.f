@@ -6,6 +6,7 @@ tb/units/fakeram_256x128.v
 tb/units/fakeram_256x64.v
 tb/units/ICGx1_ASAP7_75t_L.v
 rtl/pixel_core.v
+rtl/stream_slice.v
 rtl/stream_ingress.v
 rtl/pyramid_builder.v
 rtl/line_buffer.v
