@@ -87,13 +87,13 @@ drops the rest of that stripe by the idle rule, until its next beat with
 have. Each input then takes the stripe's ``128 * H`` beats, the first of
 which carries ``tuser``.
 
-A core reset alone empties both slices. It can leave the inputs in
-different stripes, because the first beat of a stripe may have been taken at
-one port only. The stripe tags pair the inputs again after anything that
-leaves them in different stripes, such as a stripe that one input lost
-upstream or a reset. A source
-must therefore be able to offer the rest of one stream while the other is
-held. During a stripe, a ``tuser`` on any beat but the first, or a
+A core reset alone empties both slices. A stripe start that waits in a
+slice for the other input is lost with it, and that input then drops the
+rest of its stripe by the idle rule. A core reset can therefore leave the
+inputs in different stripes. The stripe tags pair the inputs again after
+anything that leaves them in different stripes, such as a stripe that one
+input lost upstream or a reset. A source must therefore be able to offer the
+rest of one stream while the other is held. During a stripe, a ``tuser`` on any beat but the first, or a
 ``tlast`` on any beat but the last of a line or its absence there, sets the
 input's framing error bit; the beat is still taken as counted.
 
