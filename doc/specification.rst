@@ -576,7 +576,7 @@ broadcast rows                  one per row, one for the       120
                                 reference row
 =============================== ============================== ==========
 
-The block has 540 clock gates.
+The block has 544 clock gates.
 
 Gate enables leave flip-flops, with at most one gate after them (an OR with
 the reset, or an AND-OR of flip-flops and the reset), except the few listed
