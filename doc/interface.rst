@@ -60,45 +60,43 @@ and ``STRIPE_HEIGHT``; ``tlast`` and ``tuser`` are checked against it.
 Stream behaviour
 ----------------
 
-Each input takes its beats through a register slice of two beats. Its
-``tready`` comes from a register and is high while the slice has room for
-the beat of the next cycle, also while the engine is idle and while no beat
-is offered. A beat taken at the port is seen by the engine one cycle later.
-While the engine takes a beat every cycle, so does the port. The rules
-below apply to the oldest beat in the slice (the head), which stays there
-until the engine takes or drops it.
+Every input port goes to a register slice of two beats, so the engine sees
+a beat on offer one cycle after it appears, and every ``tready`` comes from a
+register. The engine is idle after reset. An idle input keeps ``tready`` low,
+also while no beat is offered. It looks at the beat on offer first and then
+raises ``tready`` for exactly one cycle to take or drop that beat. The input
+relies on the source holding the beat until it is taken, as AXI4-Stream
+requires. In the idle state an input drops any beat without ``tuser`` and
+sets its framing error bit. Such a beat is dropped in the second cycle after
+it is first offered, so an idle input drops at most one beat every three
+cycles. An input that offers a beat with ``tuser`` is held (``tready`` low)
+until the other input offers one too. The tags are compared in the cycle
+after the first one in which both beats are on offer, and the outcome takes
+effect in the next. When the two stripe tags are equal, both
+beats are taken in the same cycle as the first beats of a stripe, and the
+bank of settings in use is fixed in that cycle. When they differ, the input
+that is behind (the other tag minus its own, modulo 64, is 1 to 32) drops
+its beat and sets the stripe tag error bit, and the other input stays held.
+The input that dropped its beat then drops the rest of that stripe by the
+idle rule, until its next beat with ``tuser``, so the two inputs meet again
+at the first stripe that both still have. Each input then takes the stripe's
+``128 * H`` beats, the first of which carries ``tuser``. During a stripe
+``tready`` is high while the slice has room for the beat of the next cycle
+and the stripe has a beat left beyond those already taken, so an input takes
+a beat every cycle while the engine does and never takes a beat of the next
+stripe. A beat taken at the port reaches the engine one cycle later.
 
-The engine is idle after reset. An idle input looks at the head first and
-then takes or drops it in the next cycle. In the idle state an input drops
-any beat without ``tuser`` and sets its framing error bit. Such a beat is
-dropped in the cycle after it reaches the head, so an idle input drops at
-most one beat every two cycles. An input whose head has ``tuser`` is held
-until the other input has such a head too. While it is held, its port takes
-at most the first beat of the stripe and the one after it and then keeps
-``tready`` low. The tags are compared in the first cycle in which both
-heads carry ``tuser``, and the outcome takes effect in the next. When the
-two stripe tags are equal, both heads are taken in the same cycle as the
-first beats of a stripe, and the bank of settings in use is fixed in that
-cycle. When they differ, the input that is behind (the other tag minus its
-own, modulo 64, is 1 to 32) drops its head and sets the stripe tag error
-bit, and the other input stays held. The input that dropped its beat then
-drops the rest of that stripe by the idle rule, until its next beat with
-``tuser``, so the two inputs meet again at the first stripe that both still
-have. Each input then takes the stripe's ``128 * H`` beats, the first of
-which carries ``tuser``.
-
-A core reset alone empties both slices. A stripe start that waits in a
-slice for the other input is lost with it, and that input then drops the
-rest of its stripe by the idle rule. A core reset can therefore leave the
-inputs in different stripes. The stripe tags pair the inputs again after
-anything that leaves them in different stripes, such as a stripe that one
-input lost upstream or a reset. A source must therefore be able to offer the
-rest of one stream while the other is held. During a stripe, a ``tuser`` on any beat but the first, or a
+Because both first beats are taken in one cycle, a core reset alone leaves
+both inputs inside the same stripe, and each drops the rest of it by the idle
+rule. The stripe tags pair the inputs again after anything that leaves them
+in different stripes, such as a stripe that one input lost upstream. A source
+must therefore be able to offer the rest of one stream while the other is
+held. During a stripe, a ``tuser`` on any beat but the first, or a
 ``tlast`` on any beat but the last of a line or its absence there, sets the
 input's framing error bit; the beat is still taken as counted.
 
 The two inputs are independent: either may stall, and each is held back
-(``tready`` low) while its rings are full and its slice holds two beats.
+(``tready`` low) while its rings are full, once its slice holds two beats.
 The engine never drops or alters an accepted beat of a stripe.
 
 The output gives ``128 * H`` beats per stripe, row by row. ``fused_tvalid``
@@ -198,8 +196,8 @@ change between clock edges.
 of ``core_clk`` after the pin falls (the synchronizer decides which), and the
 core logic enters reset no earlier than that edge. They stay low until the
 core logic has left reset, and rise no earlier than the fourth rising edge
-after the pin rises. The input ``tready`` then rises on the fifth or sixth
-rising edge after the pin rises, whether or not a beat is on offer. Beats taken before the handshakes fall belong to the
+after the pin rises. The input ``tready`` rises only once a beat is on offer
+(Stream behaviour). Beats taken before the handshakes fall belong to the
 stripe in progress, which is abandoned; the output beat that was offered is
 withdrawn. After the reset the inputs pair their stripes again by the stripe
 tags (Stream behaviour). The core banks

@@ -478,29 +478,35 @@ Settings. ``apb_regs`` presents the settings of the bank in use to the
 core-side units, stable from the stripe start to its end.
 
 Input slices. Each ingress takes its stream through a register slice
-(``stream_slice``) of two entries. An entry samples ``tdata[25:0]``,
-``tvalid``, ``tlast`` and ``tuser`` in every cycle in which ``tready`` is
-high and the write pointer points at it, so every input port reaches only
-flip-flop inputs, without logic on the way. An entry written without
-``tvalid`` holds no beat and is dropped when it reaches the head. The slice
-keeps ``tready`` high while one entry is sure to be free in the next cycle
-even if the head waits, so it takes a beat every cycle while the ingress
-takes one, and it holds at most two beats. A beat taken at the port reaches
-the head in the next cycle, which adds one cycle of input latency. The
-ingress logic works on the head only.
+(``stream_slice``) of two entries, so every input port reaches only
+flip-flop inputs, without logic on the way. An entry samples
+``tdata[25:0]``, ``tvalid``, ``tlast`` and ``tuser`` on its own clock gate.
+Outside a stripe the empty slice samples the ports in every cycle while
+``tready`` is low, and shows the beat on offer to the ingress as its head.
+The ingress raises ``tready`` for one cycle to take or drop that beat, and
+the sample of that cycle is discarded, because it holds the same beat.
+During a stripe the entry at the write pointer samples in every cycle with
+``tready`` high, and an entry written without ``tvalid`` holds no beat and
+is dropped at the head. ``tready`` then stays high while one entry is sure
+to be free in the next cycle even if the head waits, and while the stripe
+has a beat left beyond those in the slice and the one on the way, so the
+slice takes a beat every cycle while the ingress takes one and never takes a
+beat of the next stripe. A beat reaches the head one cycle after it is
+offered, which adds one cycle of input latency.
 
-Stripe starts. An idle ingress keeps its own ready low and looks at the head
-beat, which stays until the ingress takes it. For a beat with ``tuser`` it
+Stripe starts. An idle ingress keeps ``tready`` low and looks at the head,
+which the source holds until it is taken. For a beat with ``tuser`` it
 shows the stripe tag to ``pixel_core``, which compares the two tags in a
 cycle in which both heads hold such a beat. Each ingress registers the
-outcome, and in the next cycle raises its ready for that cycle alone to
+outcome, and in the next cycle raises ``tready`` for that cycle alone to
 take both beats as the first beats of a stripe, or only the beat of the
 input that is behind, which is then dropped. A stripe start therefore costs
-one cycle. A beat without ``tuser`` is dropped in the same way one cycle
-after it is seen, so an idle ingress drops at most one beat every two
-cycles. During a stripe the ingress decides its ready one cycle ahead from
-the ring space, its word register and the pyramid, so it can take a beat
-every cycle. No port output follows an input of the same cycle, because
+two cycles. A beat without ``tuser`` is dropped in the same way one cycle
+after it is seen, and the next beat reaches the head one cycle after that,
+so an idle ingress drops at most one beat every three cycles. During a
+stripe the ingress decides its ready for the head one cycle ahead from the
+ring space, its word register and the pyramid, so it can take a beat every
+cycle. No port output follows an input of the same cycle, because
 ``mono_tready``, ``color_tready`` and ``fused_tvalid`` each come from one
 register of their unit and pass only the port gate.
 

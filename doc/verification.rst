@@ -26,9 +26,8 @@ absent). ``apb_clk`` starts 1.37 ns later with a period of 5.002 ns, so its
 phase against ``core_clk`` moves by 2 ps per cycle and passes through a whole
 core period in about 2.5 us. Both reset pins are low from time 0 for 16
 ``apb_clk`` cycles. The APB reset is released first and the core reset on the
-next falling edge of ``core_clk``. With no beat on offer, both inputs must
-have ``tready`` high from the seventh to the sixteenth core cycle that follow,
-because their slices are empty. The scan inputs are held at 0.
+next falling edge of ``core_clk``. With no beat on offer, neither input may
+raise ``tready`` in the 16 core cycles that follow. The scan inputs are held at 0.
 
 Test data
 ---------
@@ -215,13 +214,12 @@ settings copy that the core requests after a core reset is given 80
 run                 case       traffic             checks beyond those above
 =================== ========== =================== =============================================
 ``pair_reset``      banks      full rate           mono offers stripe 5 alone for 300 cycles and
-                                                   takes one or two beats into its slice; a core
-                                                   reset falls 0.3 ns before an edge and loses
-                                                   them; after the release mono drops the rest
-                                                   of stripe 5 and color drops its stripe 5 for
-                                                   the tag; stripe 6 bit-exact with the set
-                                                   committed after the reset; ``STRIPES`` is 1;
-                                                   ``STATUS`` bits 8, 9 and 10 set
+                                                   through a core reset that falls 0.3 ns before
+                                                   an edge; no mono beat is taken until color
+                                                   offers stripe 5 after the release; stripes 5
+                                                   and 6 bit-exact, stripe 6 with the set
+                                                   committed during stripe 5; ``STATUS`` bits 8
+                                                   to 10 stay 0
 ``tag_reset``       banks      full rate           mono offers stripe 63 alone, then a core
                                                    reset; after the release mono resumes at beat
                                                    300 of stripe 63 and color offers stripe 63

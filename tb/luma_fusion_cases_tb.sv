@@ -753,12 +753,12 @@ module luma_fusion_cases_tb;
     core_release_edge = core_edges;
     core_rst_n = 1'b1;
     checks_on = 1'b1;
-    // an empty input slice raises tready by the sixth edge, with no beat on offer
+    // an idle input raises tready only for a beat on offer
     start = cycle;
     while (cycle - start < 16) begin
       @(negedge core_clk);
-      if (cycle - start >= 7 && !(mono_tready && color_tready)) begin
-        fail($sformatf("an input with an empty slice is not ready %0d cycles after reset", cycle - start));
+      if (mono_tready || color_tready) begin
+        fail("an input is ready after reset with no beat on offer");
         break;
       end
     end
@@ -780,7 +780,6 @@ module luma_fusion_cases_tb;
   // runs
 
   // mono offers a stripe start while color offers none; a core reset falls while mono waits
-  // the reset empties mono's slice, which holds the stripe start, so the stripe with tag 5 is lost on both inputs
   task automatic test_pair_reset();
     require_banks_case();
     sink_mode = SINK_HIGH;
@@ -788,7 +787,7 @@ module luma_fusion_cases_tb;
     queue_stripe(0, 0, 5);
     queue_stripe(0, 1, 6);
     core_cycles(300);
-    if (source_taken[0] == 0 || source_taken[0] > 2)
+    if (source_taken[0] != 0)
       fail($sformatf("mono took %0d beats of a stripe while color offered no stripe start", source_taken[0]));
 
     core_reset_fall(0.3);
@@ -797,15 +796,19 @@ module luma_fusion_cases_tb;
 
     // the settings copy that the core asks for after its reset arrives within 64 apb_clk cycles
     apb_cycles(COPY_LIMIT);
-    program_stripe(1);
+    if (source_taken[0] != 0)
+      fail($sformatf("mono took %0d beats after the core reset while color offered no stripe start", source_taken[0]));
+    expect_stripe(0);
     expect_stripe(1);
     queue_stripe(1, 0, 5);
     queue_stripe(1, 1, 6);
 
-    // mono drops the rest of tag 5 by the idle rule, and color drops tag 5 for the tag
-    finish_traffic(60000, "the stripe with tag 6 after the core reset");
-    expect_stripes(1, "STRIPES after the stripe with tag 6");
-    expect_status(STATUS_ERRORS, "STATUS after the stripe with tag 5 was lost across the core reset");
+    // the stripe with tag 6 takes the set committed while the stripe with tag 5 runs
+    wait_segment(0, 0, 1024, 20000, "mono in the stripe with tag 5");
+    program_stripe(1);
+    finish_traffic(40000, "two stripes after the core reset");
+    expect_stripes(2, "STRIPES after two stripes");
+    expect_status(32'h0, "STATUS error bits after stripes paired across the core reset");
   endtask
 
   // the core reset leaves mono in the middle of a stripe and color at its start
@@ -1091,8 +1094,7 @@ module luma_fusion_cases_tb;
       if (dropped[s] && (source_taken[s] != 128 || source_busy(s)))
         fail($sformatf("%s: %s took %0d of the 128 beats of its stripe without partner in %0d cycles", what, input_name,
                        source_taken[s], DROP_CYCLES));
-      // a held input keeps its stripe start in the slice and takes at most one beat more
-      if (held[s] && (source_taken[s] == 0 || source_taken[s] > 2 || !source_valid[s]))
+      if (held[s] && (source_taken[s] != 0 || !source_valid[s] || !source_user[s]))
         fail($sformatf("%s: %s took %0d beats instead of holding its stripe start", what, input_name, source_taken[s]));
     end
   endtask

@@ -686,12 +686,12 @@ module luma_fusion_tb;
     @(negedge core_clk);
     core_rst_n = 1'b1;
     checks_on = 1'b1;
-    // an empty input slice raises tready by the sixth edge, with no beat on offer
+    // an idle input raises tready only for a beat on offer
     start = cycle;
     while (cycle - start < 16) begin
       @(negedge core_clk);
-      if (cycle - start >= 7 && !(mono_tready && color_tready)) begin
-        fail($sformatf("an input with an empty slice is not ready %0d cycles after reset", cycle - start));
+      if (mono_tready || color_tready) begin
+        fail("an input is ready after reset with no beat on offer");
         break;
       end
     end
