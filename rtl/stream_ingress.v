@@ -64,27 +64,12 @@ module stream_ingress (
     wire         head_valid;
     wire         head_last;
     wire         head_user;
+    reg          ready_next;
 
-    stream_slice u_slice (
-        .clk         (clk),
-        .rst         (rst),
-        .scan_enable (scan_enable),
-        .tdata       (tdata[25:0]),
-        .tvalid      (tvalid),
-        .tready      (tready),
-        .tlast       (tlast),
-        .tuser       (tuser),
-        .out_data    (head_data),
-        .out_valid   (head_valid),
-        .out_ready   (ready),
-        .out_last    (head_last),
-        .out_user    (head_user)
-    );
-
-    // An idle input keeps its ready low and looks at the head beat, which
-    // stays until it is taken. The decision is registered and raises ready
-    // for one cycle to take or drop that beat. A first beat waits until
-    // pixel_core pairs or drops it.
+    // An idle input keeps tready low and looks at the beat on offer, which
+    // the slice shows and the source holds until it is taken. The decision is
+    // registered and raises tready for one cycle to take or drop that beat. A
+    // first beat waits until pixel_core pairs or drops it.
     wire         seen = (state == IDLE) & head_valid & ~ready;
     assign offer = seen & head_user;
     assign tag = head_data[15:10];
@@ -176,6 +161,38 @@ module stream_ingress (
     wire         ready_after = room(line_after, full_limit, half_limit, quarter_limit) &
                                ~(word_end(beat_after) & write_busy) & ~pyramid_stall[1];
 
+    always @* begin
+        case (state_next)
+            IDLE:    ready_next = (seen & ~head_user) | pair | skip;
+            ACTIVE:  ready_next = (state != ACTIVE) | (take ? ready_after : ready_same);
+            default: ready_next = 1'b0;
+        endcase
+    end
+
+    // beats of the stripe from the head on, up to 3
+    wire [6:0]   beat_negated = 7'd0 - beat;
+    wire [1:0]   left = ((line == last_line) & (beat >= 7'd125)) ? beat_negated[1:0] : 2'd3;
+
+    stream_slice u_slice (
+        .clk         (clk),
+        .rst         (rst),
+        .scan_enable (scan_enable),
+        .tdata       (tdata[25:0]),
+        .tvalid      (tvalid),
+        .tready      (tready),
+        .tlast       (tlast),
+        .tuser       (tuser),
+        .stripe      (state == ACTIVE),
+        .stripe_next (state_next == ACTIVE),
+        .take_next   (ready_next),
+        .left        (left),
+        .out_data    (head_data),
+        .out_valid   (head_valid),
+        .out_ready   (ready),
+        .out_last    (head_last),
+        .out_user    (head_user)
+    );
+
     always @(posedge clk) begin
         if (rst) begin
             state <= IDLE;
@@ -192,11 +209,7 @@ module stream_ingress (
             hold_full <= (hold_search < hold_local) ? hold_search : hold_local;
             starting <= pair;
             skipping <= skip;
-            case (state_next)
-                IDLE:    ready <= (seen & ~head_user) | pair | skip;
-                ACTIVE:  ready <= (state != ACTIVE) | (take ? ready_after : ready_same);
-                default: ready <= 1'b0;
-            endcase
+            ready <= ready_next;
         end
     end
 
