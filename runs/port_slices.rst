@@ -19,57 +19,63 @@ Change
 ------
 
 A register slice (``stream_slice``) now sits inside each ingress. It has two entries of 29 bits
-(``tdata[25:0]``, ``tvalid``, ``tlast``, ``tuser``), each on its own clock gate. The entry at the
-write pointer samples the ports in every cycle in which ``tready`` is high, so every input port
-drives only flip-flop D pins. An entry that was written without ``tvalid`` is dropped when it
-reaches the head. ``tready`` is a register. It stays high while the entries in use, plus the
-write of this cycle, less the head leaving in this cycle, come to at most one, so one entry is free
-for the next cycle even if the head waits. The slice takes a beat every cycle while the ingress
-takes one, and the ingress's handshake, packer and stripe start logic work on the head. The gate
-enables decode the write pointer and ``tready`` alone, and no input port reaches an enable.
+(``tdata[25:0]``, ``tvalid``, ``tlast``, ``tuser``), each on its own clock gate, and every input
+port drives only their D pins. The ingress's handshake, packer and stripe start logic work on the
+slice's head.
 
-The port behaviour changed, and the interface document was changed first, the benches after it:
+During a stripe the entry at the write pointer samples the ports in every cycle with ``tready``
+high, and an entry written without ``tvalid`` is dropped when it reaches the head. ``tready`` is a
+register. It stays high while one entry is sure to be free in the next cycle even if the head
+waits, and while the stripe has a beat left beyond those in the slice and the one on the way, so
+the slice takes a beat every cycle while the ingress does and stops at the stripe's last beat.
 
-* ``tready`` is high whenever the slice has room, also while the engine is idle and no beat is
-  offered. It rises on the fifth or sixth edge after ``core_rst_n`` rises. The start-up check of
-  both benches, which required ``tready`` to stay low with no beat on offer, now requires it high
-  from the seventh to the sixteenth cycle after the release. With the old check the top-level
-  bench failed every run (``an input is ready after reset with no beat on offer``).
-* A held input takes its stripe start and at most one more beat into its slice before ``tready``
-  falls. ``tag_half`` now expects one or two beats taken by the held input instead of none.
-* A core reset alone empties the slices, so a stripe start that waits there for the other input
-  is lost. ``pair_reset`` failed on this (``mono took 2 beats of a stripe while color offered no
-  stripe start``, then 199 beats dropped after the reset and a fused mismatch on stripe 0). It now
-  expects mono to drop the rest of stripe 5, color to drop its stripe 5 for the tag, stripe 6 to
-  be bit-exact with the set committed after the reset, ``STRIPES`` 1 and ``STATUS`` bits 8 to 10.
-  Before this change the held stripe start survived the reset and both stripes were output.
+Outside a stripe the empty slice samples the ports in every cycle with ``tready`` low, and shows
+the beat on offer as its head. The ingress decides as before and raises ``tready`` for one cycle
+to take or drop that beat, and the sample of that cycle is discarded. ``tready`` therefore keeps
+the rules of before: it stays low with no beat on offer, a held stripe start is not taken, and a
+core reset alone loses no beat that waits for its partner. What changed is one cycle of input
+latency, a stripe start that costs two cycles instead of one, and an idle input that drops at most
+one beat every three cycles instead of two. The interface document and the specification say so.
+The gate enables of the entries are decided one cycle ahead (``open``). A local assertion that
+compared ``open`` with the enable formed in the same cycle found no difference in any directed
+run after reset. It is not part of the repository.
 
-A beat taken at the port reaches the ingress one cycle later. The rate and the propagation figure
-are unchanged.
+A first form took beats whenever the slice had room, also while the ingress was idle. It met the
+port target in the same way, but the port behaviour changed: ``tready`` rose after reset with no
+beat on offer (the top-level bench failed every run on ``an input is ready after reset with no
+beat on offer``), a held input took its stripe start and one more beat, and a core reset alone
+lost that stripe start. ``pair_reset`` failed on the last point (``mono took 2 beats of a stripe
+while color offered no stripe start``, then 199 beats dropped after the reset and a fused
+mismatch). That form was replaced by the one above, and the benches are again those of before the
+slices.
 
 Results
 -------
 
 Unit figures come from ``scripts/unit_timing.sh stream_ingress`` (SS, ideal clock, no wires, zero
 delay at the unit's ports), the port figures from OpenSTA on the same netlist
-(``find_timing_paths -from`` each stream port), and the entry figure from
-``UNIT_TIMING_TO="*entry*/D"``.
+(``find_timing_paths -from`` each stream port), and the entry and gate figures from
+``UNIT_TIMING_TO="*entry*/D"`` and ``UNIT_TIMING_TO="*u_slot_gate/u_icg/ENA u_beat_gate/u_icg/ENA"``.
 
 =========================================================  ==============  ==============
 ``stream_ingress``                                         before          after
 =========================================================  ==============  ==============
-cells, flip-flops (``scripts/unit_size.sh``)               2,123  674      2,276  737
+cells, flip-flops (``scripts/unit_size.sh``)               2,123  674      2,317  740
 ``tvalid`` to a register                                   334 ps, ready   0 ps, entry D
 ``tuser`` to a register                                    255 ps, ready   0 ps, entry D
 ``tdata`` to a register                                    150 ps, packer  0 ps, entry D
 ``tlast`` to a register                                    99 ps           0 ps, entry D
 input port to output (``start``)                           104 ps          no path
-worst register to register                                 435 ps          394 ps
-worst gate enable (``u_beat_gate``)                        178 ps          199 ps
+worst register to register (ingress ``ready``)             435 ps          464 ps
+beat gate enable (``u_beat_gate``)                         178 ps          224 ps
+entry gate enables (``u_slot_gate``)                       none            134 ps
 =========================================================  ==============  ==============
 
 Every stream port drives two D pins, one per entry. The worst input-to-register path of the unit
-(320 ps, before 376 ps) starts at ``hold_half``, which comes from registers in ``pixel_core``.
+(379 ps, before 376 ps) starts at ``hold_quarter`` or ``hold_half``, which come from registers in
+``pixel_core``. The ingress's ready and beat gate now read the head through the entry select,
+which adds about 30 and 46 ps on those internal paths. The first form gave 2,276 cells and 737
+flip-flops.
 
 The bench figures before the change are those of the parent commit, from the same commands, except
 ``filter_rate``, which is taken from the previous records:
@@ -87,12 +93,12 @@ pixel_core ``tall``, cycles per line                              140.52      14
 ================================================================  ==========  ==========
 
 The top-level bench (``signoff run signoff/luma_fusion.toml --only lock,design,bench``) passed 13
-of 14 items, the ``workload`` run failing on rate as before. The directed bench was run through
-the coverage item (``--only lock,design,bench,coverage``) and built alone with the same Verilator
-command to run each test. Every directed run passed except ``filter_rate``, which fails at 139.66
-cycles per line as before. The pixel_core unit bench (Verilator on ``tb/units/pixel_core_tb.f``)
-passed all seven cases, with the cycles per line within 0.3% of before. The four-state reset
-check (``scripts/reset_xcheck.sh``) passed.
+of 14 items, the ``workload`` run failing on rate as before. The back-pressure run and each reset
+alone passed. The directed bench was run through the coverage item (``--only
+lock,design,bench,coverage``). Every directed run passed except ``filter_rate``, which fails at
+139.66 cycles per line as before. The pixel_core unit bench (Verilator on
+``tb/units/pixel_core_tb.f``) passed all seven cases, with the cycles per line within 0.3% of
+before. The four-state reset check (``scripts/reset_xcheck.sh``) passed.
 
 Egress
 ------
@@ -126,7 +132,5 @@ Not done
 --------
 
 The whole-block placement was not rerun, so the port slack at detailed placement after this change
-is not measured. Keeping a held stripe start through a core reset would need the slice to look at
-the port without taking the beat while the ingress is idle, and to stop at the last beat of a
-stripe, which was not tried. The scan shift simulation needs the whole-block scan netlist and was
-not run. The search unit benches were not run, because the search core did not change.
+is not measured. The scan shift simulation needs the whole-block scan netlist and was not run. The
+search unit benches were not run, because the search core did not change.
