@@ -60,17 +60,19 @@ and ``STRIPE_HEIGHT``; ``tlast`` and ``tuser`` are checked against it.
 Stream behaviour
 ----------------
 
-The engine is idle after reset. An idle input keeps ``tready`` low, also
-while no beat is offered. It looks at the beat on offer first and then
-raises ``tready`` for exactly one cycle to take or drop that beat, so every
-``tready`` comes from a register. The input relies on the source holding the
-beat until it is taken, as AXI4-Stream requires. In the idle state an input
-drops any beat without ``tuser`` and sets its framing error bit. Such a beat
-is dropped in the cycle after it is first offered, so an idle input drops at
-most one beat every two cycles. An input that offers a beat with ``tuser``
-is held (``tready`` low) until the other input offers one too. The tags are
-compared in the first cycle in which both beats are on offer, and the
-outcome takes effect in the next. When the two stripe tags are equal, both
+Every input port goes to a register slice of two beats, so the engine sees
+a beat on offer one cycle after it appears, and every ``tready`` comes from a
+register. The engine is idle after reset. An idle input keeps ``tready`` low,
+also while no beat is offered. It looks at the beat on offer first and then
+raises ``tready`` for exactly one cycle to take or drop that beat. The input
+relies on the source holding the beat until it is taken, as AXI4-Stream
+requires. In the idle state an input drops any beat without ``tuser`` and
+sets its framing error bit. Such a beat is dropped in the second cycle after
+it is first offered, so an idle input drops at most one beat every three
+cycles. An input that offers a beat with ``tuser`` is held (``tready`` low)
+until the other input offers one too. The tags are compared in the cycle
+after the first one in which both beats are on offer, and the outcome takes
+effect in the next. When the two stripe tags are equal, both
 beats are taken in the same cycle as the first beats of a stripe, and the
 bank of settings in use is fixed in that cycle. When they differ, the input
 that is behind (the other tag minus its own, modulo 64, is 1 to 32) drops
@@ -78,7 +80,11 @@ its beat and sets the stripe tag error bit, and the other input stays held.
 The input that dropped its beat then drops the rest of that stripe by the
 idle rule, until its next beat with ``tuser``, so the two inputs meet again
 at the first stripe that both still have. Each input then takes the stripe's
-``128 * H`` beats, the first of which carries ``tuser``.
+``128 * H`` beats, the first of which carries ``tuser``. During a stripe
+``tready`` is high while the slice has room for the beat of the next cycle
+and the stripe has a beat left beyond those already taken, so an input takes
+a beat every cycle while the engine does and never takes a beat of the next
+stripe. A beat taken at the port reaches the engine one cycle later.
 
 Because both first beats are taken in one cycle, a core reset alone leaves
 both inputs inside the same stripe, and each drops the rest of it by the idle
@@ -90,8 +96,8 @@ held. During a stripe, a ``tuser`` on any beat but the first, or a
 input's framing error bit; the beat is still taken as counted.
 
 The two inputs are independent: either may stall, and each is held back
-(``tready`` low) while its rings are full. The engine never drops or alters
-an accepted beat of a stripe.
+(``tready`` low) while its rings are full, once its slice holds two beats.
+The engine never drops or alters an accepted beat of a stripe.
 
 The output gives ``128 * H`` beats per stripe, row by row. ``fused_tvalid``
 stays high until the beat is taken, and ``fused_tdata``, ``tlast`` and

@@ -414,6 +414,7 @@ unit                                 contents
 ``luma_fusion``                      top: ports, reset synchronizers, port gates, reset trees, units
 ``pixel_core``                       groups the pixel path units below, pairs the stripe starts, reset leaves
 ``stream_ingress`` (x2)              AXI4-Stream slave, stripe start hold, line counting, word packing
+``stream_slice`` (x2)                two-entry register slice at each input port, inside ``stream_ingress``
 ``pyramid_builder``                  half and quarter averages of both images
 ``line_buffer``                      full-level rings and their arbitration
 ``level_buffer``                     half and quarter rings and their arbitration
@@ -476,18 +477,36 @@ The warp and filter publish the lowest block row they may still read.
 Settings. ``apb_regs`` presents the settings of the bank in use to the
 core-side units, stable from the stripe start to its end.
 
-Stripe starts. An idle ingress keeps ``tready`` low and looks at the beat on
-offer, which the source holds until it is taken. For a beat with ``tuser``
-it shows the stripe tag to ``pixel_core``, which compares the two tags in a
-cycle in which both inputs offer such a beat. Each ingress registers the
+Input slices. Each ingress takes its stream through a register slice
+(``stream_slice``) of two entries, so every input port reaches only
+flip-flop inputs, without logic on the way. An entry samples
+``tdata[25:0]``, ``tvalid``, ``tlast`` and ``tuser`` on its own clock gate.
+Outside a stripe the empty slice samples the ports in every cycle while
+``tready`` is low, and shows the beat on offer to the ingress as its head.
+The ingress raises ``tready`` for one cycle to take or drop that beat, and
+the sample of that cycle is discarded, because it holds the same beat.
+During a stripe the entry at the write pointer samples in every cycle with
+``tready`` high, and an entry written without ``tvalid`` holds no beat and
+is dropped at the head. ``tready`` then stays high while one entry is sure
+to be free in the next cycle even if the head waits, and while the stripe
+has a beat left beyond those in the slice and the one on the way, so the
+slice takes a beat every cycle while the ingress takes one and never takes a
+beat of the next stripe. A beat reaches the head one cycle after it is
+offered, which adds one cycle of input latency.
+
+Stripe starts. An idle ingress keeps ``tready`` low and looks at the head,
+which the source holds until it is taken. For a beat with ``tuser`` it
+shows the stripe tag to ``pixel_core``, which compares the two tags in a
+cycle in which both heads hold such a beat. Each ingress registers the
 outcome, and in the next cycle raises ``tready`` for that cycle alone to
 take both beats as the first beats of a stripe, or only the beat of the
 input that is behind, which is then dropped. A stripe start therefore costs
-one cycle. A beat without ``tuser`` is dropped in the same way one cycle
-after it is seen, so an idle ingress drops at most one beat every two
-cycles. During a stripe the ingress decides ``tready`` one cycle ahead from
-the ring space, its word register and the pyramid, so it can take a beat
-every cycle. No port output follows an input of the same cycle, because
+two cycles. A beat without ``tuser`` is dropped in the same way one cycle
+after it is seen, and the next beat reaches the head one cycle after that,
+so an idle ingress drops at most one beat every three cycles. During a
+stripe the ingress decides its ready for the head one cycle ahead from the
+ring space, its word register and the pyramid, so it can take a beat every
+cycle. No port output follows an input of the same cycle, because
 ``mono_tready``, ``color_tready`` and ``fused_tvalid`` each come from one
 register of their unit and pass only the port gate.
 
@@ -563,7 +582,7 @@ broadcast rows                  one per row, one for the       120
                                 reference row
 =============================== ============================== ==========
 
-The block has 540 clock gates.
+The block has 544 clock gates.
 
 Gate enables leave flip-flops, with at most one gate after them (an OR with
 the reset, or an AND-OR of flip-flops and the reset), except the few listed
@@ -641,9 +660,9 @@ reads them before.
 
 The enables that still have two to six levels are those of the warp's
 pipeline stages, span registers and caches, of the egress queue slots, which
-decode the write slot, and of the ingress gates. The ingress gates take
-``tvalid``, which cannot be known a cycle ahead without a register on the
-stream. No gate enable depends on ``fused_tready``.
+decode the write slot, and of the ingress gates. The ingress gates take the
+slice's head, so no gate enable depends on an input port. No gate enable
+depends on ``fused_tready``.
 
 Scan replaces every flip-flop except the stages of the two reset
 synchronizers. There are 16 chains on ``core_clk`` and one on ``apb_clk``;
