@@ -24,23 +24,13 @@ estimate_parasitics -global_routing
 report_clock_skew
 source flow/scripts/stage_report.tcl
 
-# hold where the routed lengths moved it, with an incremental route of the new cells. Repair of slew and
-# setup with the routed lengths (repair_design after global_route) had not finished its first pass over
-# 217,000 nets after 70 minutes, so slew is repaired with margins in the hold stage and setup is left to the
-# ECO stage on the routed database
-source flow/scripts/hold_fix.tcl
-unset_dont_use {HB*xp67_ASAP7_75t_L}
-global_route -start_incremental
-fix_hold 10 2 -global_routing
-detailed_placement
-global_route -end_incremental -congestion_report_file build/flow/grt_repair_congestion.rpt
+# no repair here. With global-route parasitics, repair_design had not finished one pass over 217,000 nets
+# after 70 minutes, and insert_buffer between -start_incremental and -end_incremental stopped with a
+# floating-point exception in the legalizer (dpl::Opendp::pointOffMacro). Slew is repaired with margins in
+# the hold stage, and setup and hold after routing are left to the ECO stage
 check_placement -verbose
 global_connect
 write_db build/flow/11_grt.odb
 
 # the kit has no antenna rules and no diode cell, so this is a check only
 check_antennas -report_file build/flow/grt_antennas.rpt
-
-estimate_parasitics -global_routing
-report_clock_skew
-source flow/scripts/stage_report.tcl
