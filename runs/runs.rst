@@ -55,6 +55,17 @@ clock gates split                       detailed placement      -235      -406,3
 0ffffcc                                 clock tree              -176      -95,693     -144,186   n/a       n/a                       52,276
 0ffffcc, port balance                   hold                    -175      -100,625    -379       n/a       n/a                       53,810
 0ffffcc                                 global route (stopped)  -557      -845,084    -15,975    1,867     n/a                       53,810
+1594d68 (A), 166,624 cells, M2 rails    detailed placement      -349      -73,376     n/a        n/a       n/a                       48,889
+1594d68 (A)                             clock tree              -434      -88,281     -185,354   n/a       n/a                       51,510
+1594d68 (A)                             hold                    -394      -91,600     -475       n/a       n/a                       53,476
+1594d68 (A)                             global route (stopped)  -829      -678,230    -20,983    3,206     n/a                       53,476
+6414fde (B), 161,688 cells, M2 rails    detailed placement      -326      -99,277     n/a        n/a       n/a                       48,833
+6414fde (B), slew margins               hold                    -295      -84,407     -758       n/a       n/a                       53,849
+6414fde (B)                             global route (stopped)  -742      -620,292    -67,404    15,511    n/a                       53,849
+70aab83 (C), 161,277 cells              detailed placement      -222      -108,510    n/a        n/a       n/a                       48,821
+70aab83 (C)                             clock tree              -271      -85,678     -191,071   n/a       n/a                       51,487
+70aab83 (C)                             hold                    -268      -73,163     -185       n/a       n/a                       53,729
+70aab83 (C)                             global route            -845      -660,063    -46,091    12,431    n/a                       53,729
 ======================================  ======================  ========  ==========  =========  ========  ========================  ==========
 
 The repair rows time the scan enable as a free input, so their TNS includes the scan paths that
@@ -102,6 +113,9 @@ sign-off holds off in the functional mode. The records of the runs that decided 
 * ``synth_mapping.rst``: synthesis settings against the cell count, none kept
 * ``flop_inverters.rst``: register polarity outside the window, about 4,350 cells
 * ``grt_fourth.rst``: port registers balanced before hold, and the repair after global routing stopped
+* ``port_slices.rst``: register slices at the stream inputs
+* ``grt_fifth.rst``: passes A to C at global route, the M2 rails against end-caps, the store at the
+  bottom of the arm
 
 ``floorplan.png`` shows the slice stage of the fourth netlist, with the slice columns beside the
 two walls, and ``placement.png`` its legalized placement.

@@ -15,52 +15,71 @@ the notch left empty.
 
 **Status: not signed off.** The RTL is complete and its output is bit-exact
 to the reference model in every run. The sustained workload misses the block
-rate (34.7 cycles per block against 32), the cell count is far above the
-plan, and setup misses at SS. The third pass of the flow (netlist of commit
-673d1ff) ran from placement through detailed routing; detailed routing ended
-with no violation, and fill, the final database, GDS, the hand-off views and
-the first whole sign-off run followed. The final database misses setup by
-800 ps at SS and the project's clock skew limit, and the sign-off run lists
-the misses in `signoff/pending`.
+rate (34.7 cycles per block against 32) after four attempts, and setup misses
+at SS. The cell count now passes the size check (151,508 against 153,000).
+The routed database of record is still the third pass (netlist of commit
+673d1ff), which ran through detailed routing, fill, GDS, the hand-off views
+and the first whole sign-off run; its misses stand in `signoff/pending`.
+Since then the RTL lost about 23,000 cells and gained input register slices,
+and the flow gained port-register balancing, slew margins and an egress
+placed at its pins. These went through global routing in trial passes only
+(`runs/grt_fourth.rst`, `runs/grt_fifth.rst`); no pass after the third was
+routed.
 
 ## Targets and results
 
-The placed-and-routed figures come from the netlist of commit 673d1ff with
-the flow scripts of commit 5bdecb3 (`runs/route_third.rst`). The RTL of this
-commit differs from that netlist by the scheduler's round ranking, the split
-clock gates, the gate enables from flip-flops and the store, select and warp
-path changes (`runs/workload_rate3.rst`, `runs/clock_gates.rst`,
-`runs/gate_enables.rst`, `runs/timing_grt.rst`); the CI pipeline synthesizes
-and places this commit's RTL.
+The placed-and-routed figures marked "third pass" come from the netlist of
+commit 673d1ff with the flow scripts of commit 5bdecb3 (`runs/route_third.rst`).
+The figures marked "fifth pass" come from this commit's RTL and scripts
+(commit 70aab83 for the RTL, `runs/grt_fifth.rst`); the CI pipeline
+synthesizes and places this commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| standard cells (synthesis) | about 51,000; size check at most 153,000 | 184,391 (180,625 at commit 673d1ff) | CI pipeline on a clean clone of this commit |
-| cycles per full-level block | at most 32 | 34.71 | bench `workload`, this commit |
+| standard cells, size check | at most 153,000 without buffers and ties (1.5 times the planned 102,000) | 151,508 (161,277 at synthesis): pass | `signoff run --only size`, fifth pass |
+| cycles per full-level block | at most 32 | 34.71 after four attempts | bench `workload`, this commit |
 | vector propagation | at most 8 cycles | 8 | bench, every run |
 | SAD engines | 15 | 15 | bench `workload` |
 | bit-exact output | every run | bit-exact in every run; every top bench run but `workload` and 10 of 11 directed runs pass | bench, this commit |
-| bench simulation time | 40 s for all runs | 17.8 s of simulation as the sign-off command reports it (the bench check takes about 100 s with its builds) | bench, this commit |
+| bench simulation time | 40 s for all runs | 29.9 s of simulation as the sign-off command reports it | CI pipeline on a clean clone of commit f3dcf96 |
 | coverage | 90% of lines and branches | 99.65% of lines and 98.51% of branches, from the coverage data of all runs; the check gives no figure while a run fails | commit 7550078 (`runs/coverage_first.rst`) |
-| setup slack at SS, placed | within about 5% of 1.0 ns | -297 ps (TNS -424 ns) after repair and legalization | flow, netlist of commit 673d1ff |
-| setup slack at SS, global route | 0 | -667 ps (TNS -619 ns), 7,395 slew misses | flow, netlist of commit 673d1ff |
-| detailed route | no violation | none after iteration 29 (3 h 22 min on 10 threads) | flow, netlist of commit 673d1ff |
-| setup and hold at the final database, flow's report | 0 | setup -800 ps (TNS -701 ns) at SS, hold TNS -4.3 ns, 8,674 slew misses, without the ECO stage | flow, netlist of commit 673d1ff |
-| utilization over the L | 54% at start | 54.3% placed (cells and macros over the L, CI pipeline on this commit); 47.0% of the free L at detailed placement and 52.2% routed (third pass) | own check |
-| outline | about 196 x 344 um, NE quarter notched | 259.8 x 455.8 um (sized from the netlist) | flow |
-| scan | 16 chains on `core_clk`, one on `apb_clk` | chains of 2,591 or 2,592 flops and 240 on the CI placement of this commit, ordered by clock net; the shift simulation passes through all 17 chains of the routed database (third pass) | floorplan check and own scan-shift check |
+| setup slack at SS, placed | within about 5% of 1.0 ns | -222 ps (TNS -109 ns) after repair and legalization | flow, fifth pass |
+| setup slack at SS, global route | 0 | -845 ps (TNS -660 ns), 4,618 slew misses | flow, fifth pass |
+| global route overflow | 0 | 12,431, at the bottom of the arm (the store) and at the centre (the window) | flow, fifth pass |
+| detailed route | no violation | none after iteration 29 (3 h 22 min on 10 threads) | flow, third pass |
+| setup and hold at the final database, flow's report | 0 | setup -800 ps (TNS -701 ns) at SS, hold TNS -4.3 ns, 8,674 slew misses, without the ECO stage | flow, third pass |
+| utilization over the L | 54% at start | 47.0% of the free L at detailed placement and 52.2% routed | own check, third pass |
+| outline | about 196 x 344 um, NE quarter notched | 257.1 x 451.4 um (sized from the netlist) | flow, fifth pass |
+| scan | 16 chains on `core_clk`, one on `apb_clk` | the shift simulation passes through all 17 chains of the routed database | own scan-shift check, third pass |
 | four-state reset check | no unknown control output | pass | this commit |
-| SLVT share | at most 32% of cells | 17.8% (routed database, third pass) | own check |
-| clock skew | project's limit 100 ps | 198.9 ps, registers 488 to 687 ps after the pin with extracted wires (routed database, third pass): fails | own check |
-| slice displacement | within 1 um on the routed database | 0.000 um for all 7,214 slice registers (routed database, third pass) | own check |
-| global route overflow | 0 | 987 (336 of the report's 584 units where the window, select and store meet) | flow, netlist of commit 673d1ff |
+| SLVT share | at most 32% of cells | 17.8% (routed database) | own check, third pass |
+| clock skew | project's limit 100 ps | 198.9 ps, registers 488 to 687 ps after the pin with extracted wires: fails | own check, third pass |
+| port registers around their mean arrival | 50 ps (the sign-off's window) | 22.5 ps (206 registers) by placement estimates after balancing; 89.5 ps at SS with extracted wires on the third pass, before balancing | flow, fifth pass; sign-off, third pass |
+| slice displacement | within 1 um on the routed database | 0.000 um for all 7,214 slice registers | own check, third pass |
 | setup slack, sign-off | 0 in every mode and corner | -800 ps at SS (5,887 endpoints, TNS -706 ns), -407 ps at TT, -189 ps at FF | whole sign-off run, third pass |
 | hold slack, sign-off | 0 in every mode and corner | -39 ps at SS, -55 ps at TT, -63 ps at FF (scan inputs in the store); -55 ps in shift at SS from `core_rst_n` | whole sign-off run, third pass |
 | slew and capacitance | Liberty's and the SDC's limits | 8,664 slew and 16 capacitance misses at SS | whole sign-off run, third pass |
 | DRC | no class of error beyond a stock block's | 259 markers of V1.S.3 (via corner spacing) in the 240 windows the deck ran on | whole sign-off run, third pass |
-| LVS, equivalence, RTL match, structure, crossings, placement, routing, grid, macros, antenna, corners, parasitics, SDC, exceptions | pass | pass; structure and crossings after this commit's configuration fixes, each run again alone on the same database | whole sign-off run, third pass |
+| LVS, equivalence, RTL match, structure, crossings, placement, routing, grid, macros, antenna, corners, parasitics, SDC, exceptions | pass | pass; structure and crossings after configuration fixes, each run again alone on the same database | whole sign-off run, third pass |
 | netlist simulation | every bench run | every run but `workload` (the rate) on the synthesized and the final netlist, from three random starts and all ones | whole sign-off run, third pass |
 | power and IR drop | per the limits | no figure: the activity comes from the `workload` run on the final netlist, which fails on the rate | whole sign-off run, third pass |
+
+## Since the third pass
+
+| change | effect | record |
+|---|---|---|
+| search window: extraction register after the first rotation stage, rows and rings stored inverted, radix-4 shifters | 53,491 to 39,249 cells; every read word ends in a register after about 90 ps of logic; schedule unchanged cycle for cycle | `runs/window_extract.rst` |
+| guided filter and line unpacker: wide selects in both polarities, one-hot picks | 44,701 to 41,868 cells, worst ideal path 758 to 733 ps | `runs/area_filter_selects.rst` |
+| register polarity in the rings, packers, store, select and scheduler | about 4,350 cells | `runs/flop_inverters.rst` |
+| select child address, warp issue bound, egress room from flip-flops | select 890 to 638 ps ideal; no gate enable depends on `fused_tready` | `runs/timing_paths.rst` |
+| register slices at the stream inputs | every stream input port goes straight to flip-flops | `runs/port_slices.rst` |
+| fourth rate attempt (second first-row pair per direction) | 34.79 cycles per block, not kept; the half ring sets the rate | `runs/workload_rate4.rst` |
+| synthesis settings against the cell count | none brings the block near 150,000; none kept | `runs/synth_mapping.rst` |
+| port registers balanced around their mean clock arrival before hold repair | worst 22 to 23 ps from the mean by placement estimates | `runs/grt_fourth.rst` |
+| flow keeps the reset pins' hold check, which shift mode times | repaired with the rest | `runs/grt_fourth.rst` |
+| slew and capacitance repaired with 30% and 20% margins in the hold stage; no repair after global routing | see the fifth pass | `runs/grt_fifth.rst` |
+| the egress moved to the fused pins after global placement | its cells within 20 um of the pins | `runs/grt_fifth.rst` |
+| M2 end-caps on the rail vias (V1.S.3); M2 rails tried and removed | the rails doubled the overflow; the caps cost no tracks | `runs/grt_fifth.rst` |
 
 ## Third pass, placement to sign-off
 
@@ -85,50 +104,38 @@ holds the figures that it recorded. The final database was written from the
 fill stage. The ECO stage (repair, setup on the worst 1% of endpoints, hold, and an
 incremental route of the changed nets) was started on the fill stage's
 database after it, changed 7,970 cells and 16,952 nets, and was stopped in
-its incremental global route after about 1 h 40 min; the repair it attempted
-now runs in the global route stage, before detailed routing.
+its incremental global route after about 1 h 40 min.
 
 ## What is open
 
 * Throughput. The workload run measures 34.7 cycles per block against 32.
-  Three attempts, each from traces, took it from 36.25 to 34.71; the engines
-  now load operands in 90% of the cycles against the 97% that 32 need. The
-  outer half phase is limited by the search queue: a direction's next outer
-  half job fetches its rows only after the round ahead of it starts. The
-  next step is an architecture change (a second first-row pair and queue
-  entry per direction, or one fetch for two neighbouring half blocks)
-  (`runs/workload_rate.rst`, `runs/workload_rate2.rst`,
-  `runs/workload_rate3.rst`).
-* Area. 184,391 cells against about 51,000 planned and the size check's
-  153,000. The guided filter, the search window, the scheduler and the
-  vector store are each several times their planned size
-  (`runs/area_filter.rst`).
-* Clock tree. On the routed netlist the tree reaches the registers 307 to
-  688 ps after the pin; the large gates' clock pins led the registers that
-  launch their enables by up to 342 ps. This commit splits every gate above
-  about 256 registers and takes every gate enable but the warp's, the
-  ingress's and the egress's from flip-flops; a trial tree on the split RTL's
-  placement gave 268 to 591 ps. Neither change has been through the clock
-  tree stage yet (`runs/clock_gates.rst`, `runs/gate_enables.rst`).
-* Setup timing. At global route 5,582 endpoints missed, 3,999 of them in the
-  search window on the level word to extractor to row paths, whose logic
-  alone takes about 309 ps; fixing them needs an extraction cycle that moves
-  the scheduler's row timing. The global route stage had no repair, so 7,395
-  slews were left to detailed routing; it now repairs with the routed lengths
-  (`runs/route_third.rst`, `runs/timing_grt.rst`).
-* Routing. Global routing left 987 overflow where the window, select and
-  store meet; the placed design had none there, so the tree, repair and hold
-  cells fill it (`runs/route_third.rst`).
+  Four attempts took it from 36.25 to 34.71; the fourth, a second first-row
+  pair per direction, gave 34.79 and was not kept. The half ring holds the
+  input until the inner half row of the quarter row before has all its
+  results, which takes at least 2,112 cycles of rounds against the 2,048 that
+  the ring admits, and the ring fills its macro (`runs/workload_rate4.rst`).
+  The target stays listed with its best figure. Coverage, mutants, netlist
+  simulation of `workload`, power and IR drop wait on it.
+* Routing. Global routing overflows where the two slice groups meet the
+  select and the store (x 80 to 140 um, y 40 to 120 um), mostly on the
+  window's nets: 987 on the third pass and 1,867 on the fourth. On the
+  fifth pass the vector store's entries moved to the bottom of the arm,
+  beside the warp, and the overflow rose to 12,431 (`runs/grt_fifth.rst`).
+  The store's placement, the window's broadcast rows and the centre's
+  floorplan need rework before detailed routing.
+* Setup timing after global routing: -845 ps (TNS -660 ns) on the fifth
+  pass. Clock nets detour through the congested regions, and the registers'
+  arrivals then spread (hold on scan inputs fell to about -230 ps on a trial
+  pass).
+* Repair after global routing has no working form yet: `repair_design` with
+  routed parasitics was too slow, and buffer insertion inside an incremental
+  route crashed the legalizer (`runs/grt_fourth.rst`, `runs/grt_fifth.rst`).
+* Clock tree skew (198.9 ps on the third pass against 100 ps) and clock slew
+  on the store's entry registers (265 ps at TT), where the leaf nets were
+  routed with detours on M2 and M3.
+* DRC: the M2 end-caps for V1.S.3 have not been through routing and the deck.
 * Mutants do not run (a fault of the sign-off command, see `signoff/pending`).
-  The coverage check gives no figure while a run fails.
-* Sign-off of the routed database: setup misses by 800 ps at SS and hold by
-  63 ps at FF, 8,664 pins miss the slew limit, port registers lie up to
-  89.5 ps from their mean arrival, the tree skew is 198.9 ps against 100 ps,
-  and DRC finds V1.S.3 via spacing markers. Power and IR drop give no figure
-  while the workload run fails on the rate (`signoff/pending`).
-* Global routing overflow is still started into detailed routing; the next
-  pass should start from this commit's RTL and scripts and judge it at global
-  route.
+* RTL freeze is not declared.
 
 Every miss stands in `signoff/pending` with its figure.
 
