@@ -84,11 +84,13 @@ B's overflow came at the bottom of the arm (y 240 to 260 um, x 0 to 130 um, 10,0
 report units), where every signal between the arm's units and the search band crosses; pass A had
 430 units there. Pass C kept it (4,985 of 11,439 units in y 240 to 260 um, x 0 to 60 um). Its
 congested edges there name the search core's flattened nets 33,570 times, and the clock nets and
-gate enables of the vector store's block entries about 7,900 times, so the store's entries were
-placed at the bottom of the arm, beside the warp that reads them, from pass B on. Pass B brought
-the store's register polarity change (``flop_inverters.rst``); how that moved the placement was
-not traced. The store's placement (a region beside the select, or padding) is the next step,
-ahead of detailed routing.
+gate enables of the vector store's block entries about 7,900 times. The store's named cells lie at
+the bottom of the arm beside the warp that reads them on both passes (median x 47.6, y 233.8 um on
+A and x 53.6, y 244.9 um on C, detailed placement), so the store was there before the overflow
+came. What raised the overflow there from pass B on (the register polarity work of
+``flop_inverters.rst`` and the slew margins came in together) was not traced. The store's
+placement (a region beside the select, or padding) and a pass with one of the two changes alone
+are the next steps, ahead of detailed routing.
 
 At C's detailed placement the stream and fused ports no longer appear among the failing paths
 (fused_tready had missed by 349 ps on A). The worst paths were the scheduler's quarter row into

@@ -45,7 +45,7 @@ synthesizes and places this commit.
 | coverage | 90% of lines and branches | 99.65% of lines and 98.51% of branches, from the coverage data of all runs; the check gives no figure while a run fails | commit 7550078 (`runs/coverage_first.rst`) |
 | setup slack at SS, placed | within about 5% of 1.0 ns | -222 ps (TNS -109 ns) after repair and legalization | flow, fifth pass |
 | setup slack at SS, global route | 0 | -845 ps (TNS -660 ns), 4,618 slew misses | flow, fifth pass |
-| global route overflow | 0 | 12,431, at the bottom of the arm (the store) and at the centre (the window) | flow, fifth pass |
+| global route overflow | 0 | 12,431, at the bottom of the arm and at the centre | flow, fifth pass |
 | detailed route | no violation | none after iteration 29 (3 h 22 min on 10 threads) | flow, third pass |
 | setup and hold at the final database, flow's report | 0 | setup -800 ps (TNS -701 ns) at SS, hold TNS -4.3 ns, 8,674 slew misses, without the ECO stage | flow, third pass |
 | utilization over the L | 54% at start | 47.0% of the free L at detailed placement and 52.2% routed | own check, third pass |
@@ -119,10 +119,11 @@ its incremental global route after about 1 h 40 min.
 * Routing. Global routing overflows where the two slice groups meet the
   select and the store (x 80 to 140 um, y 40 to 120 um), mostly on the
   window's nets: 987 on the third pass and 1,867 on the fourth. On the
-  fifth pass the vector store's entries moved to the bottom of the arm,
-  beside the warp, and the overflow rose to 12,431 (`runs/grt_fifth.rst`).
-  The store's placement, the window's broadcast rows and the centre's
-  floorplan need rework before detailed routing.
+  fifth pass the bottom of the arm, where the vector store's entries sit
+  beside the warp, overflowed as well, and the total rose to 12,431; the
+  cause was not traced (`runs/grt_fifth.rst`). The store's placement, the
+  window's broadcast rows and the centre's floorplan need rework before
+  detailed routing.
 * Setup timing after global routing: -845 ps (TNS -660 ns) on the fifth
   pass. Clock nets detour through the congested regions, and the registers'
   arrivals then spread (hold on scan inputs fell to about -230 ps on a trial
