@@ -114,7 +114,7 @@ sign-off holds off in the functional mode. The records of the runs that decided 
 * ``flop_inverters.rst``: register polarity outside the window, about 4,350 cells
 * ``grt_fourth.rst``: port registers balanced before hold, and the repair after global routing stopped
 * ``port_slices.rst``: register slices at the stream inputs
-* ``grt_fifth.rst``: passes A to C at global route, the M2 rails against end-caps, the store at the
+* ``grt_fifth.rst``: passes A to C at global route, the M2 rails against end-caps, the overflow at the
   bottom of the arm
 
 ``floorplan.png`` shows the slice stage of the fourth netlist, with the slice columns beside the
