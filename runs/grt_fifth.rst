@@ -87,7 +87,10 @@ congested edges there name the search core's flattened nets 33,570 times, and th
 gate enables of the vector store's block entries about 7,900 times. The store's named cells lie at
 the bottom of the arm beside the warp that reads them on both passes (median x 47.6, y 233.8 um on
 A and x 53.6, y 244.9 um on C, detailed placement), so the store was there before the overflow
-came. What raised the overflow there from pass B on (the register polarity work of
+came. The region held about the same cells on both passes after the hold stage (3,141 cells and
+2,070 um2 on A, 3,277 and 2,065 um2 on C, 1,511 and 1,527 of them the search core's flattened
+logic), so the added demand comes from nets that cross it. What raised the overflow there from
+pass B on (the register polarity work of
 ``flop_inverters.rst`` and the slew margins came in together) was not traced. The store's
 placement (a region beside the select, or padding) and a pass with one of the two changes alone
 are the next steps, ahead of detailed routing.
