@@ -89,7 +89,10 @@ the bottom of the arm beside the warp that reads them on both passes (median x 4
 A and x 53.6, y 244.9 um on C, detailed placement), so the store was there before the overflow
 came. The region held about the same cells on both passes after the hold stage (3,141 cells and
 2,070 um2 on A, 3,277 and 2,065 um2 on C, 1,511 and 1,527 of them the search core's flattened
-logic), so the added demand comes from nets that cross it. What raised the overflow there from
+logic), so the added demand comes from nets that cross it. The search-core nets named most often
+there belong to the store's read selection: the one-hot entry select registers (``entry_hot``) and
+the select nets behind them, each with 9 to 11 pins spread from y 188 to 274 um at x 16 to 50 um
+on C, so the store's read multiplexer spans the bottom of the arm. What raised the overflow there from
 pass B on (the register polarity work of
 ``flop_inverters.rst`` and the slew margins came in together) was not traced. The store's
 placement (a region beside the select, or padding) and a pass with one of the two changes alone
