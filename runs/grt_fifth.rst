@@ -92,11 +92,12 @@ came. The region held about the same cells on both passes after the hold stage (
 logic), so the added demand comes from nets that cross it. The search-core nets named most often
 there belong to the store's read selection: the one-hot entry select registers (``entry_hot``) and
 the select nets behind them, each with 9 to 11 pins spread from y 188 to 274 um at x 16 to 50 um
-on C, so the store's read multiplexer spans the bottom of the arm. What raised the overflow there from
-pass B on (the register polarity work of
-``flop_inverters.rst`` and the slew margins came in together) was not traced. The store's
-placement (a region beside the select, or padding) and a pass with one of the two changes alone
-are the next steps, ahead of detailed routing.
+on C, so the store's read multiplexer spans the bottom of the arm. A run from C's clock tree database
+with the hold stage's slew margins left out (pass D) gave 9,985 overflow, 3,977 of 9,249 report
+units in the same region, -1,228 ps (TNS -1,214 ns) and 10,084 slew misses. The margins add about
+a fifth of the overflow and take setup from -1,228 to -845 ps, but the region's overflow comes
+with the RTL of pass B (the register polarity work of ``flop_inverters.rst``); how was not traced. The store's
+placement (a region beside the select, or padding) is the next step, ahead of detailed routing.
 
 At C's detailed placement the stream and fused ports no longer appear among the failing paths
 (fused_tready had missed by 349 ps on A). The worst paths were the scheduler's quarter row into

@@ -66,6 +66,7 @@ clock gates split                       detailed placement      -235      -406,3
 70aab83 (C)                             clock tree              -271      -85,678     -191,071   n/a       n/a                       51,487
 70aab83 (C)                             hold                    -268      -73,163     -185       n/a       n/a                       53,729
 70aab83 (C)                             global route            -845      -660,063    -46,091    12,431    n/a                       53,729
+70aab83 (D), no slew margins            global route            -1,228    -1,214,186  n/a        9,985     n/a                       n/a
 ======================================  ======================  ========  ==========  =========  ========  ========================  ==========
 
 The repair rows time the scan enable as a free input, so their TNS includes the scan paths that
