@@ -208,6 +208,56 @@ foreach {wall macro pattern} $slice_groups {
         }
     }
 }
+# quarter window banks: each bank is a ring of twelve 164-bit rows that shift from flop to flop, fed by the
+# quarter ring macro in the arm at one end and tapped by the broadcast at the other. Left to the placer, the
+# rings were drawn out between the two like strings, over the whole band and the arm (pass P: a bank's rows
+# from y 7 to 433 um), with a clock tree of five levels under each row's gate and a hold delay cell on
+# almost every ring flop (6,884 of pass P's 15,297). Each bank is placed here as a block below the color
+# slices: one column per row, bits in order upwards, row 0 (the head and first tap) on the west side
+# towards the broadcast registers, the two banks of a direction one above the other
+set bank_pitch 2.7
+set bank_columns 12
+set bank_bits 164
+set bank_gap 3.24
+set bank_x [expr {140.0 + 2.16}]
+set bank_y [list 6.48 [expr {6.48 + $bank_bits * 0.27 + $bank_gap}]]
+set bank_registers [dict create]
+foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[regexp {^u_search_core/u_window/quarter\[([01])\]\.u_quarter/bank\[([01])\]\.row\[([0-9]+)\]\.row_q\[([0-9]+)\]} \
+            $name -> quarter bank row bit] && [string match SDFH* [[$inst getMaster] getName]]} {
+        dict lappend bank_registers "$quarter $bank" [list $row $bit $inst]
+    }
+}
+if {[dict size $bank_registers] != 4} {
+    error "quarter window banks: [dict size $bank_registers] found, 4 expected"
+}
+set core_y [[$block getCoreArea] yMin]
+set quarter_x [dict create]
+dict for {key entries} $bank_registers {
+    lassign $key quarter bank
+    if {[llength $entries] != $bank_columns * $bank_bits} {
+        error "quarter window bank $key has [llength $entries] ring flops, [expr {$bank_columns * $bank_bits}] expected"
+    }
+    set left [expr {round(($bank_x + $quarter * ($bank_columns * $bank_pitch + $bank_gap)) * $dbu)}]
+    set bottom [expr {$core_y + round([lindex $bank_y $bank] * $dbu)}]
+    set mid [expr {$bottom + $bank_bits * $row_height / 2}]
+    set x $left
+    for {set row 0} {$row < $bank_columns} {incr row} {
+        set width [[[lindex $entries 0 2] getMaster] getWidth]
+        set x [clear_column $x 1 $width $mid]
+        foreach entry $entries {
+            lassign $entry entry_row bit inst
+            if {$entry_row != $row} continue
+            place_slice_register $inst $x 1 [expr {$bottom + $bit * $row_height}]
+            incr placed
+        }
+        set x [expr {$x + round($bank_pitch * $dbu)}]
+    }
+    puts [format "quarter window bank %s: x %.2f to %.2f um, y %.2f to %.2f um" $key [ord::dbu_to_microns $left] \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $bottom] [ord::dbu_to_microns [expr {$bottom + $bank_bits * $row_height}]]]
+}
+
 puts "slice registers placed: $placed"
 foreach wall {mono color} {
     puts "$wall slice columns: [dict get $column $wall]"
