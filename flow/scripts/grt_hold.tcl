@@ -16,7 +16,10 @@ unset_dont_use {HB*xp67_ASAP7_75t_L}
 fix_hold 10 2 -global_routing
 
 global_route -start_incremental
+source flow/scripts/firm_overlaps.tcl
+set released [release_firm_overlaps]
 detailed_placement -max_displacement {130 130}
+refirm $released
 global_route -end_incremental -congestion_report_file build/flow/grt_congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_clock_skew

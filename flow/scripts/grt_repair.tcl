@@ -14,7 +14,10 @@ repair_design -verbose
 repair_timing -setup -repair_tns 10 -max_passes 5
 
 global_route -start_incremental
+source flow/scripts/firm_overlaps.tcl
+set released [release_firm_overlaps]
 detailed_placement -max_displacement {130 130}
+refirm $released
 global_route -end_incremental -congestion_report_file build/flow/grt_congestion_setup.rpt
 estimate_parasitics -global_routing
 source flow/scripts/stage_report.tcl
