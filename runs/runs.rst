@@ -115,6 +115,16 @@ d707c6c (P)                             hold                    -196      -28,50
 d707c6c (P), before repair              global route            -317      -77,514     -22,612    1,774     n/a                       54,638
 d707c6c (P), repair and hold cells      global route            -312      -13,784     -477       n/a       n/a                       55,276
 d707c6c (P), hold cells at 140 ps       global route (trial)    -213      -12,345     -1,048     n/a       n/a                       n/a
+d707c6c (P), short-branch hold cells    global route (trial)    -213      -12,464     -467       n/a       n/a                       n/a
+d707c6c (Q), quarter banks in blocks    detailed placement      -205      -51,248     n/a        n/a       n/a                       49,178
+d707c6c (Q)                             placed, early route     n/a       n/a         n/a        357       n/a                       49,178
+d707c6c (Q)                             clock tree              -111      -21,805     -151,037   n/a       n/a                       51,778
+d707c6c (Q)                             hold                    -102      -16,484     -38        n/a       n/a                       54,077
+d707c6c (Q), before repair              global route            -496      -138,856    -58,826    1,394     n/a                       54,077
+d707c6c (Q), after repair               global route            -98       -8,314      -59,243    n/a       n/a                       54,376
+d707c6c (Q), repair and hold cells      global route            -97       -9,319      -2,764     n/a       n/a                       54,927
+d707c6c (R), centre at 45%              stopped in placement    n/a       n/a         n/a        n/a       n/a                       n/a
+d707c6c (R), two boxes at 45%           stopped in placement    n/a       n/a         n/a        n/a       n/a                       n/a
 ======================================  ======================  ========  ==========  =========  ========  ========================  ==========
 
 The repair rows time the scan enable as a free input, so their TNS includes the scan paths that
@@ -201,8 +211,11 @@ sign-off holds off in the functional mode. The records of the runs that decided 
 * ``grt_ninth.rst``: pass L's detailed route stopped at 127,017 violations in its second
   iteration, the band's centre read from the global routes, the lower layers held back (not
   kept), and pass P through global routing
+* ``grt_tenth.rst``: the quarter window banks placed in blocks (pass Q, 1,394 overflow), hold
+  cells on a shared pin's short branch, a wider centre blockage at 45% (pass R, diverged in global
+  placement, not kept), slice registers sized over a tap cell, and pass Q's detailed route
 
 ``floorplan.png`` shows the slice stage of the fourth netlist, with the slice columns beside the
-two walls. ``placement.png`` shows pass L's hold-stage database as ``flow/scripts/placement_image.tcl``
+two walls. ``placement.png`` shows pass Q's hold-stage database as ``flow/scripts/placement_image.tcl``
 draws it: cell area per 2 um square from black (empty) through red (half full) to yellow and white,
 the SRAM macros in blue, the notch in grey and the vector store's cells in green.

@@ -34,9 +34,13 @@ pass's. This commit's RTL adds a fourth round of path changes on the search
 side and the filter's gate enable flops; as pass P it reached global
 routing with 1,774 overflow and -312 ps (TNS -13.8 ns) after the stage's
 repair and hold cells, -213 ps (TNS -12.3 ns) with this commit's hold
-script (`runs/grt_ninth.rst`). No pass after the third was
-routed: the band's centre, where the window's rows meet the logic of
-eleven engines, overflows in every pass.
+script (`runs/grt_ninth.rst`). Pass Q places the quarter window banks,
+which the placer had drawn out across the band and the arm, as blocks
+below the color slices: the same netlist reached global routing with 1,394
+overflow, nearly all of it at the band's centre where the broadcast selects
+meet the engines, and -97 ps (TNS -9.3 ns) after the stage's repair and
+hold cells (`runs/grt_tenth.rst`). Pass Q's detailed route was started from that database; its figures
+are in the same record.
 
 ## Targets and results
 
@@ -52,8 +56,11 @@ commit's placement stage equals (`runs/grt_eighth.rst`). Those marked "pass
 P" come from the RTL of commit d707c6c, which this commit's RTL equals, with
 the flow of commit 2f5740e; this commit's hold script differs from it in its
 setup allowance, and only the global route's hold session was run with it
-(`runs/grt_ninth.rst`). The CI pipeline synthesizes and places this
-commit.
+(`runs/grt_ninth.rst`). Those marked "pass Q" come from the same netlist
+placed and routed with the flow of this commit, except that its global
+route's hold session released the slice registers to the legalizer with a
+first version of the overlap script (`runs/grt_tenth.rst`). The CI pipeline
+synthesizes and places this commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -64,10 +71,10 @@ commit.
 | bit-exact output | every run | bit-exact in every run; every top bench run but `workload` and 10 of 11 directed runs pass | bench, this commit |
 | bench simulation time | 40 s for all runs | 15.8 s of simulation as the sign-off command reports it | CI pipeline on a clean clone of commit 50c3463 |
 | coverage | 90% of lines and branches | 99.65% of lines and 98.51% of branches, from the coverage data of all runs; the check gives no figure while a run fails | commit 7550078 (`runs/coverage_first.rst`) |
-| setup slack at SS, placed | within about 5% of 1.0 ns | -279 ps (TNS -50 ns) on pass P, this commit's RTL; -204 ps (TNS -51 ns) on pass L and -212 ps (TNS -31 ns) on pass J; -213 ps (TNS -102 ns) on pass F | flow, passes F, J, L and P |
-| setup slack at SS, global route | 0 | pass P: -317 ps (TNS -77.5 ns), 3,146 slew misses, before repair; -194 ps (TNS -11.7 ns) and 37 slew misses after the stage's slew and setup repair; -312 ps (TNS -13.8 ns), hold -30 ps at FF (TNS -0.48 ns) and 27 slew misses after its hold cells; with this commit's hold script (140 ps of setup room a cell) the hold session gives -213 ps (TNS -12.3 ns) and hold -54 ps at FF (TNS -1.05 ns). Pass L: -176 ps (TNS -17.5 ns) and hold TNS -0.17 ns after its hold cells | flow, passes L and P |
-| global route overflow | 0 | 1,774 on pass P and 1,328 on pass L, most of it at the band's centre on M2 (4,152 on pass J without the placement blockages) | flow, passes J, L and P |
-| detailed route | no violation | none after iteration 29 (3 h 22 min on 10 threads) on the third pass; pass L stopped in iteration 1 at 127,017 | flow, third pass and pass L |
+| setup slack at SS, placed | within about 5% of 1.0 ns | -205 ps (TNS -51 ns) on pass Q and -279 ps (TNS -50 ns) on pass P, this commit's RTL; -204 ps (TNS -51 ns) on pass L and -212 ps (TNS -31 ns) on pass J; -213 ps (TNS -102 ns) on pass F | flow, passes F, J, L, P and Q |
+| setup slack at SS, global route | 0 | pass Q: -496 ps (TNS -138.9 ns) and 2,382 slew misses before repair; -98 ps (TNS -8.3 ns) and 61 slew misses after the stage's repair; -97 ps (TNS -9.3 ns), hold -93 ps at FF (TNS -2.76 ns) and 63 slew misses after its hold cells. Pass P: -317 ps (TNS -77.5 ns), 3,146 slew misses, before repair; -194 ps (TNS -11.7 ns) and 37 slew misses after the stage's slew and setup repair; -312 ps (TNS -13.8 ns), hold -30 ps at FF (TNS -0.48 ns) and 27 slew misses after its hold cells; with this commit's hold script (140 ps of setup room a cell) the hold session gives -213 ps (TNS -12.3 ns) and hold -54 ps at FF (TNS -1.05 ns). Pass L: -176 ps (TNS -17.5 ns) and hold TNS -0.17 ns after its hold cells | flow, passes L, P and Q |
+| global route overflow | 0 | 1,394 on pass Q (357 on its placed database before the tree), 1,774 on pass P and 1,328 on pass L, most of it at the band's centre on M2 (4,152 on pass J without the placement blockages) | flow, passes J, L, P and Q |
+| detailed route | no violation | none after iteration 29 (3 h 22 min on 10 threads) on the third pass; pass L stopped in iteration 1 at 127,017; pass Q in `runs/grt_tenth.rst` | flow, third pass and passes L and Q |
 | setup and hold at the final database, flow's report | 0 | setup -800 ps (TNS -701 ns) at SS, hold TNS -4.3 ns, 8,674 slew misses, without the ECO stage | flow, third pass |
 | utilization over the L | 54% at start | 47.0% of the free L at detailed placement and 52.2% routed | own check, third pass |
 | outline | about 196 x 344 um, NE quarter notched | 257.9 x 452.5 um (sized from the netlist) | flow, pass F |
@@ -120,6 +127,10 @@ commit.
 | the filter's gate enables from flip-flops of their own | reset leaf and stripe start no longer reach a gate enable; the enable flops' inputs (17 to 18 cells across the filter) are now among the worst placed paths | `runs/timing_filter_paths.rst` |
 | lower layers' global-route capacity held back (M2 0.55 to M6 and M7 0.15) | a third of the M2 demand moved up, overflow 1,328 to 3,598 in the same two places; not kept | `runs/grt_ninth.rst` |
 | hold cells count 140 ps a cell against setup room, not 65 | pass P's global route hold session -312 to -213 ps setup, hold TNS -0.48 to -1.05 ns | `runs/grt_ninth.rst` |
+| quarter window banks placed as blocks below the color slices, one column per row | the arm's foot nearly clear; on pass P's netlist global route overflow 1,774 to 1,394 and setup after the stage's repair and hold cells -213 to -97 ps (pass Q); the rings still take a hold cell per flop | `runs/grt_tenth.rst` |
+| hold cells on a shared pin's short branch | pass P's global route hold session: pins held back by setup 154 and 109 to 24 and 2, hold TNS -1.05 to -0.47 ns | `runs/grt_tenth.rst` |
+| slice registers that a repair sized over a tap cell go back to the legalizer in the global route's sessions | the hold session's placement check passes again | `runs/grt_tenth.rst` |
+| centre blockage widened to the new hot spot at 45%, with the quarter blocks | global placement diverged (pass R); not kept | `runs/grt_tenth.rst` |
 
 ## Third pass, placement to sign-off
 
@@ -156,25 +167,38 @@ its incremental global route after about 1 h 40 min.
   the ring admits, and the ring fills its macro (`runs/workload_rate4.rst`).
   The target stays listed with its best figure. Coverage, mutants, netlist
   simulation of `workload`, power and IR drop wait on it.
-* Routing. Pass J (this RTL) overflowed by 4,152 at global routing: about
-  2,900 at the foot of the arm, vertical, where every route between the band
-  and the arm passes between the two half-level columns and the placer had
-  put the vector store and its read logic, and about 830 at the band's
-  centre, horizontal, on the window's rows and the engines. Partial
-  placement blockages (50% at the foot, 55% at the centre) took it to 1,328
-  on pass L, most of it at the band's centre on M2; the foot alone (pass K)
-  moved the store and its overflow to the blockage's upper edge (3,598)
-  (`runs/grt_eighth.rst`). Pass L's detailed route, started with that
-  overflow, had 255,368 violations after its first iteration (the third
-  pass 97,537) and 127,017 at 90% of its second, two hours in, with 45 of
-  the machine's 47 GB in use, and was stopped. The centre is short of
-  wiring, not of sites: 10,630 nets cross a 40 by 75 um box where the cells
-  fill 35 to 71% of the area, 4,900 of them the own nets of eleven engines
-  whose logic the placer draws towards the window's rows. Holding back the
-  lower layers in global routing moved a third of the M2 demand up but not
-  the hot spot (`runs/grt_ninth.rst`). The next step is to keep each
-  engine's logic beside its own slices, or to repeat the rows nearer the
-  engines, so that less wiring crosses the centre.
+* Routing. Pass J (this RTL) overflowed by 4,152 at global routing, at the
+  foot of the arm and the band's centre; partial placement blockages took it
+  to 1,328 on pass L (`runs/grt_eighth.rst`), whose detailed route was
+  stopped in its second iteration at 127,017 violations with 45 of the
+  machine's 47 GB in use (`runs/grt_ninth.rst`). The quarter window banks,
+  strung by the placer between their macros in the arm and the broadcast,
+  now sit in blocks below the color slices: pass Q overflows by 1,394, the
+  foot of the arm is nearly clear, and about 900 of the congestion report's
+  1,092 units lie at the band's centre (x 100 to 160 um, y 55 to 140 um),
+  where 4,913 of the window's own nets (the broadcast selects, which gather
+  the quarter taps, first rows, refinement windows and arriving rows into
+  the five broadcast rows) and 4,758 of the engines' cross
+  (`runs/grt_tenth.rst`). A wider centre blockage at 45% made the global
+  placer diverge with the blocks in place.
+  The next step is the broadcast's structure: the selects spread towards
+  their sources, or a copy of the broadcast registers beside each group of
+  five engines, which the size margin of 906 cells cannot take as it
+  stands.
+* Hold cells against setup. A pin whose setup slack has no room for its
+  hold cells now gets them on its short path's own branch; on pass Q the
+  global route's hold session still held back 202 and 41 pins, and its hold
+  TNS is -2.76 ns (worst -93 ps at FF, a scheduler register). The sign-off
+  hold target is not met by the flow's figures.
+* Hold cells. The hold stage's database holds 14,419 delay cells on pass J,
+  13,600 on pass L, 15,297 on pass P and 18,069 on pass Q, about 6,500 of
+  them on the quarter windows' row-to-row shifts. In pass Q's blocks each
+  row's tree below its gate is two buffers deep, but the rows' gates part at
+  the tree's leaves or above and the shift has only the flip-flop's 30 ps
+  clock-to-output, so a row-to-row path misses by about 1 ps before the
+  flow's 10 ps margin; the cells now sit between the block's columns. The
+  global route's hold session added 5,394 more on pass Q (2,593 on pass P);
+  where they went was not read.
 * Setup timing. On pass P the vector propagation path into the scheduler
   has left the worst groups. The worst placed paths are now the filter's
   new enable flops, which take the step logic across the filter (17 to 18
@@ -183,27 +207,13 @@ its incremental global route after about 1 h 40 min.
   three-column box sum brought the filter's worst path from 713 to 668 ps
   per unit but cost 475 cells, more than the size margin allowed at the time
   (`runs/timing_filter_paths.rst`). The placed target (about 5% of the
-  period) is not met (pass P -279 ps at detailed placement). The select's
+  period) is not met (pass Q -205 ps and pass P -279 ps at detailed
+  placement; on pass Q the worst group at the hold stage is the select's
+  `best_q` into its running minimum, -102 ps). The select's
   picked fields into the scheduler's queue entries (-191 ps at pass P's
   detailed placement) run through a select branch that the schedule never
   takes in the cycle of the pick, which the search unit bench checks; no
   timing exception has been written for it.
-* Hold cells against setup. After pass P's global route hold cells, the
-  ring entry row of a quarter window bank carries up to five delay cells
-  (477 ps at SS) on the same pin as its 21-cell load path, which then ends
-  at -312 ps; the hold script allowed 65 ps a cell when it checked setup
-  room, and on those loaded nets each cell took 83 to 139 ps. At 140 ps a
-  cell (kept) the session ends at -213 ps with hold TNS -1.05 ns: such pins
-  keep their hold miss, and need the delay on the short path's own branch.
-* Hold cells. The hold stage's database holds 14,419 delay cells on pass J,
-  13,600 on pass L and 15,297 on pass P (17,885 after pass P's global route
-  stage), about 6,800 of them on the window's row-to-row shifts, where each
-  row has its own clock gate
-  and the two branches differ by up to 55 ps at FF; after global routing a
-  window row's clock arrived up to 374 ps after its neighbour's on pass L.
-  The tree's balancing of the gated branches is the cause; it was not
-  changed (the tree builder's `-balance_levels` is obsolete and changes
-  nothing).
 * Clock latencies move between the tree and global routing: on pass F the
   window's extraction register was clocked 478 ps after its own gate at
   global routing, against at most 724 ps of register latency after the tree.
