@@ -128,6 +128,7 @@ d707c6c (Q)                             final (route, fill)     -524      -251,0
 d707c6c (Q), ECO stage                  ECO (stopped)           n/a       n/a         n/a        n/a       26,408 at 30% of iter. 0  n/a
 d707c6c (R), centre at 45%              stopped in placement    n/a       n/a         n/a        n/a       n/a                       n/a
 d707c6c (R), two boxes at 45%           stopped in placement    n/a       n/a         n/a        n/a       n/a                       n/a
+d707c6c (Q), whole sign-off             sign-off                -524      -251,049    -55,710    n/a       deck 0; 1 short (LVS)     54,077
 ======================================  ======================  ========  ==========  =========  ========  ========================  ==========
 
 The repair rows time the scan enable as a free input, so their TNS includes the scan paths that
@@ -221,6 +222,9 @@ sign-off holds off in the functional mode. The records of the runs that decided 
 * ``route_fourth.rst``: pass Q built again, routed from the global route before its sessions to one
   violation, its final database without and with the ECO stage, the west end's violations and the
   clock arrival by module
+* ``signoff_fourth.rst``: pass Q's whole sign-off run without the ECO stage, its netlists failing
+  gate-level simulation (the scheduler's arbitration as the Verilog frontend synthesizes it), and
+  the search core's nets and clock nets against their placement estimates
 
 ``floorplan.png`` shows the slice stage of the fourth netlist, with the slice columns beside the
 two walls. ``placement.png`` shows pass Q's hold-stage database as ``flow/scripts/placement_image.tcl``

@@ -14,27 +14,25 @@ the mono ring wall on the west edge, the color ring wall under the notch,
 the level and filter macros in the arm and the notch left empty.
 
 **Status: not signed off.** The RTL is complete and its output is bit-exact
-to the reference model in every run. The sustained workload misses the block
-rate (34.7 cycles per block against 32) after four attempts, and setup and
-hold miss at SS and FF; the cell count passes the size check with 906 cells
-to spare. Pass Q, this commit's RTL with the quarter window banks placed in
-blocks, is the first pass since the third to be routed: from the global
-route before its repair and hold sessions (1,394 overflow) the detailed
-route ended after 2 h with one violation, a short to VDD at the west end
-of the band, and the database read -524 ps of setup (TNS -251 ns) at SS,
--186 ps of hold at FF and 4,015 slew misses with extracted wires before the
-ECO stage (`runs/route_fourth.rst`). The ECO stage's first run on it
-stopped in its detailed route (DRT-1231, a pin without an access point on
-two untouched scan enable nets); a second run that routed them again in the
-same session, and a third that listed them for a new session, ran out of
-the machine's memory in the route's first iteration (46.7 GB, 26,408
-violations at 30% of it), so pass Q has no ECO database. No whole sign-off run, GDS
-or hand-off view was made of pass Q; the sign-off of record is still the
-third pass (netlist of commit 673d1ff), whose misses stand in
-`signoff/pending`. The passes between them, each a step of the RTL or the
-flow against the placed timing and the congestion at the band's centre, are
-recorded in `runs/grt_eighth.rst`, `runs/grt_ninth.rst` and
-`runs/grt_tenth.rst`.
+to the reference model in every RTL run, but the synthesized netlist is not:
+the whole sign-off run on pass Q found both of its netlists failing every
+gate-level run but `apb` (the mono input stops after 27 beats), while the
+RTL passes the same runs from random register starts. Swapping synthesized
+modules into the RTL bench places the fault in `search_core`, and the
+synthesis log's 2,944 logic loops run through the scheduler's arbitration
+arrays, which the RTL writes and reads again within one always block; with
+the slang frontend and the RTL's functions declared `automatic` the
+synthesis has no loop (`runs/signoff_fourth.rst`). No netlist from corrected
+synthesis has been placed yet, so no layout of this RTL can be handed off.
+The sustained workload misses the block rate (34.7 cycles per block against
+32) after four attempts. Pass Q, this commit's RTL with the quarter window
+banks placed in blocks, was routed from the global route before its repair
+and hold sessions to one violation (a short to VDD at the west end of the
+band) and signed off whole without the ECO stage: setup -524 ps at SS, hold
+-186 ps at FF, 4,012 slew misses, DRC clean in the windows the deck ran on,
+LVS and routing failing on the one short (`runs/route_fourth.rst`,
+`runs/signoff_fourth.rst`). The ECO stage has never completed (DRT-1231,
+then the machine's memory). `signoff/pending` now describes pass Q's run.
 
 ## Targets and results
 
@@ -80,13 +78,13 @@ synthesizes and places this commit.
 | clock skew | project's limit 100 ps | 316.3 ps on pass Q's routed database, registers 523 to 816 ps and the color line buffer's macro at 839 ps after the pin with extracted wires: fails (198.9 ps on the third pass) | own check, pass Q |
 | port registers around their mean arrival | 50 ps (the sign-off's window) | 35.7 ps (206 registers) by placement estimates after balancing; 89.5 ps at SS with extracted wires on the third pass, before balancing | flow, pass F; sign-off, third pass |
 | slice displacement | within 1 um on the routed database | 0.000 um for all 16,413 slice registers of pass Q's routed database | own check, pass Q |
-| setup slack, sign-off | 0 in every mode and corner | -800 ps at SS (5,887 endpoints, TNS -706 ns), -407 ps at TT, -189 ps at FF | whole sign-off run, third pass |
-| hold slack, sign-off | 0 in every mode and corner | -39 ps at SS, -55 ps at TT, -63 ps at FF (scan inputs in the store); -55 ps in shift at SS from `core_rst_n` | whole sign-off run, third pass |
-| slew and capacitance | Liberty's and the SDC's limits | 8,664 slew and 16 capacitance misses at SS | whole sign-off run, third pass |
-| DRC | no class of error beyond a stock block's | 259 markers of V1.S.3 (via corner spacing) in the 240 windows the deck ran on | whole sign-off run, third pass |
-| LVS, equivalence, RTL match, structure, crossings, placement, routing, grid, macros, antenna, corners, parasitics, SDC, exceptions | pass | pass; structure and crossings after configuration fixes, each run again alone on the same database | whole sign-off run, third pass |
-| netlist simulation | every bench run | every run but `workload` (the rate) on the synthesized and the final netlist, from three random starts and all ones | whole sign-off run, third pass |
-| power and IR drop | per the limits | no figure: the activity comes from the `workload` run on the final netlist, which fails on the rate | whole sign-off run, third pass |
+| setup slack, sign-off | 0 in every mode and corner | pass Q: -523.6 ps at SS (2,424 endpoints, TNS -251 ns), -126.4 ps at TT, met at FF. Third pass: -800 ps at SS, -407 ps at TT, -189 ps at FF | whole sign-off runs, pass Q (`runs/signoff_fourth.rst`) and third pass |
+| hold slack, sign-off | 0 in every mode and corner | pass Q: -152.6 ps at SS, -172.1 ps at TT, -186.4 ps at FF (1,691 endpoints, the store's block entries behind late clocks), the same in shift mode. Third pass: -63 ps at FF | whole sign-off runs, pass Q and third pass |
+| slew and capacitance | Liberty's and the SDC's limits | pass Q: 4,012 slew misses at SS (worst 1.26 ns), 7 capacitance misses; clock slew up to 581 ps at TT on 1,638 register clock pins. Third pass: 8,664 and 16 | whole sign-off runs, pass Q and third pass |
+| DRC | no class of error beyond a stock block's | pass Q: no judged marker in the 240 windows the deck ran on (the M2 end-caps removed V1.S.3). Third pass: 259 markers of V1.S.3 | whole sign-off runs, pass Q and third pass |
+| LVS, equivalence, RTL match, structure, crossings, placement, routing, grid, macros, antenna, corners, parasitics, SDC, exceptions | pass | pass Q: RTL match fails (774 registers differ, see netlist simulation); LVS and routing fail on the route's one short to VDD; the rest pass. Third pass: all pass | whole sign-off runs, pass Q and third pass |
+| netlist simulation | every bench run | pass Q: both netlists fail every run but `apb` from every start (the mono input stops after 27 beats; synthesis of the scheduler's arbitration, `runs/signoff_fourth.rst`). Third pass: every run but `workload` | whole sign-off runs, pass Q and third pass |
+| power and IR drop | per the limits | no figure: the activity comes from the `workload` run on the final netlist, which fails | whole sign-off runs, pass Q and third pass |
 
 ## Since the third pass
 
@@ -129,8 +127,9 @@ synthesizes and places this commit.
 | centre blockage widened to the new hot spot at 45%, with the quarter blocks | global placement diverged (pass R); not kept | `runs/grt_tenth.rst` |
 | the detailed route starts from the global route before its repair and hold sessions | pass Q routed to one violation in 2 h; from the database after the sessions the first iteration left 224,897 violations against 100,556 | `runs/route_fourth.rst` |
 | ECO stage: the global route stage's congestion settings, and the nets of the route's violations and of pins without access routed again, the latter in a new session | incremental global route under a minute on pass Q; the detailed route still stops (DRT-1231, memory) | `runs/route_fourth.rst` |
+| the final stage names its source (`FINAL_SOURCE`, default the ECO stage's database) | `make final gds views FINAL_SOURCE=build/flow/13_fill.odb` builds a pass without the ECO stage to its views | `runs/signoff_fourth.rst` |
 
-## Pass Q, placement to the routed database
+## Pass Q, placement to sign-off
 
 The RTL of commit d707c6c with this commit's flow, 8 threads a stage and 10
 for detailed routing (`runs/grt_tenth.rst`, `runs/route_fourth.rst`).
@@ -144,6 +143,8 @@ for detailed routing (`runs/grt_tenth.rst`, `runs/route_fourth.rst`).
 | detailed route | one short to VDD after iteration 30, 2 h 0 min; 2.79 m of wire |
 | fill and final database, without the ECO stage | setup -524 ps, TNS -251 ns; hold -186 ps at FF, TNS -60.1 ns; 4,015 slew misses (flow's own report, extracted) |
 | ECO stage | 7,054 new, resized or moved cells (5,228 hold cells) and 12,906 nets to route again; the first run stopped in the detailed route with DRT-1231; the second and third ran out of memory in the route's first iteration (26,408 violations at 30%, 46.7 GB); no ECO database |
+| final database, GDS and views from the fill stage | 28 min together |
+| whole sign-off | 2 h 0 min; SIGNOFF FAIL: RTL match, routing and LVS fail (the netlist fault and the one short); netlist simulation, slack, electrical, clocks, power and IR drop open (`runs/signoff_fourth.rst`) |
 
 ## Third pass, placement to sign-off
 
@@ -172,6 +173,21 @@ its incremental global route after about 1 h 40 min.
 
 ## What is open
 
+* Synthesis against the RTL. The synthesized netlist of this RTL fails
+  gate-level simulation where the RTL passes (`runs/signoff_fourth.rst`):
+  the flow's Verilog frontend gives the scheduler's arbitration logic loops
+  through `arb_grant`, `arb_used_full`, `arb_used_extract` and
+  `arb_level_take`, arrays that the RTL writes (some with a computed index)
+  and reads again in the same always block. `search_core` synthesized with
+  the slang frontend passes the bench in the RTL; with the slang frontend the
+  flow's synthesis first stopped on the filter's static functions (their
+  locals shared between calls) and passed once they were declared
+  `automatic` (166,204 cells against 161,840; the size check's count was not
+  taken). Rewrites of the arbitration block for the Verilog frontend either
+  kept the loops or did not get through Yosys's `proc` in 10 minutes. Every
+  layout since the third pass carries the faulty netlist; the fix needs a
+  new synthesis and a new pass, and the flow's scripts find registers by
+  names that the slang frontend writes differently in generate blocks.
 * Throughput. The workload run measures 34.7 cycles per block against 32.
   Four attempts took it from 36.25 to 34.71; the fourth, a second first-row
   pair per direction, gave 34.79 and was not kept. The half ring holds the
@@ -200,6 +216,14 @@ its incremental global route after about 1 h 40 min.
   access points (DRT-1231) and needed more than the machine's 47 GB on 10
   threads (`runs/route_fourth.rst`). Setup (-524 ps), hold (-186 ps at FF)
   and 4,015 slew misses on the routed database wait on it.
+* Routed timing against placed timing. On pass Q the long nets of the search
+  core carry two to three times their placement estimate of wire in the
+  global route and after extraction (the worst setup paths each cross one or
+  two of them), and the clock tree's latency rose from about 604 ps at the
+  tree stage to 840 ps extracted, with single tree nets of 150 ps and store
+  leaf nets that spread their registers over 185 ps (`runs/signoff_fourth.rst`).
+  Placed slack (-205 ps) therefore says little about routed slack (-524 ps
+  before any repair).
 * Hold cells against setup. A pin whose setup slack has no room for its
   hold cells now gets them on its short path's own branch; on pass Q the
   global route's hold session still held back 202 and 41 pins, and its hold
@@ -247,8 +271,9 @@ its incremental global route after about 1 h 40 min.
   between 580 and 660 ps after the pin; the vector store's registers at the
   west end spread from 594.5 to 815.5 ps, and its entry registers carry the
   worst hold miss (-186 ps at FF before the ECO stage).
-* DRC: the M2 end-caps for V1.S.3 have been through routing on pass Q but
-  not through the deck.
+* DRC: pass Q's GDS has no judged marker in the 240 of 1,196 windows the
+  deck ran on (the M2 end-caps removed V1.S.3); the other windows were not
+  run.
 * Mutants do not run (a fault of the sign-off command, see `signoff/pending`).
 * RTL freeze is not declared.
 
