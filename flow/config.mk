@@ -12,12 +12,18 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
-# hierarchical synthesis: modules that Yosys costs under 2,000 gate equivalents are flattened into their
-# parents, where their constant inputs fold away. The slash keeps flattened names as hierarchical paths,
-# so slice registers and engines keep their names
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 2000
+# flat synthesis; the slash keeps flattened names as hierarchical paths, so slice registers and engines
+# keep their names. With the slang frontend every instance is a module of its own, and hierarchical
+# synthesis kept a different set of them (the SRAM wrappers among them), which moved the flow's names
+export SYNTH_HIERARCHICAL = 0
 export SYNTH_HIER_SEPARATOR = /
+
+# The slang frontend reads the RTL. Yosys's own Verilog frontend synthesized the scheduler's arbitration
+# (arrays written and read again in one always block) with logic loops, and that netlist failed the
+# gate-level bench where the RTL passes (runs/signoff_fourth.rst); the sign-off command reads the RTL
+# with slang too. The unroll limit covers the window's and the filter's loops
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SLANG_ARGS = --unroll-limit 200000
 
 # the stock full and half adder map is slow at this size, so adders go through the generic mapping
 export ADDER_MAP_FILE =

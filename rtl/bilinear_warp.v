@@ -674,7 +674,7 @@ module bilinear_warp (
     end
 
     // (4 - w) a + w b with w in 0..3, as four quarters that each take a or b
-    function [11:0] tap;
+    function automatic [11:0] tap;
         input [9:0] left;
         input [9:0] right;
         input [1:0] weight;
@@ -685,7 +685,7 @@ module bilinear_warp (
     endfunction
 
     // the rounding constant joins the sum, and the largest total (16 * 1023 + 8) fits 14 bits
-    function [13:0] blend;
+    function automatic [13:0] blend;
         input [11:0] top;
         input [11:0] bottom;
         input [1:0]  weight;

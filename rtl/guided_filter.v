@@ -180,7 +180,7 @@ module guided_filter (
     //   y odd:  window rows 0 1 2 3 4 from streams 2 0 3 1 4
 
     // the vector count runs one row ahead of the confidences, except at the end of the stripe
-    function confidences_final;
+    function automatic confidences_final;
         input [9:0] rows_done;
         input [9:0] row;
         input [7:0] units;
@@ -190,7 +190,7 @@ module guided_filter (
     endfunction
 
     // window rows outside the stripe repeat a row inside it
-    function [4:0] copies;
+    function automatic [4:0] copies;
         input [12:0] line;
         input [12:0] last;
         begin
@@ -203,7 +203,7 @@ module guided_filter (
     endfunction
 
     // streams whose window row is a copy fetch nothing
-    function [4:0] idle_streams;
+    function automatic [4:0] idle_streams;
         input [4:0] copy;
         input       odd;
         begin
@@ -217,7 +217,7 @@ module guided_filter (
 
     // ring slot of each stream's row against the slot of line y:
     // {one up, one down} per stream
-    function [9:0] slot_steps;
+    function automatic [9:0] slot_steps;
         input odd;
         begin
             slot_steps[1:0] = {~odd, 1'b0};
@@ -228,7 +228,7 @@ module guided_filter (
         end
     endfunction
 
-    function [2:0] lowest;
+    function automatic [2:0] lowest;
         input [4:0] set;
         integer     i;
         begin
@@ -242,7 +242,7 @@ module guided_filter (
     // carry-save reduction of up to 20 rows of 40 bits to a sum and a carry
     // row; rows are taken three at a time in their given order, so callers list
     // rows of equal weight next to each other
-    function [79:0] reduce_rows;
+    function automatic [79:0] reduce_rows;
         input [799:0] rows;
         input integer count;
         reg   [799:0] current;
@@ -322,7 +322,7 @@ module guided_filter (
     wire [4:0]   color_up = (color_slot == 5'd0) ? 5'd23 : color_slot - 1'b1;
     wire [4:0]   color_down = (color_slot == 5'd23) ? 5'd0 : color_slot + 1'b1;
 
-    function [7:0] color_address;
+    function automatic [7:0] color_address;
         input [4:0]  slot;
         input [4:0]  up;
         input [4:0]  down;
@@ -575,7 +575,7 @@ module guided_filter (
     wire [2:0]   guide_up = (guide_slot == 3'd0) ? 3'd5 : guide_slot - 1'b1;
     wire [2:0]   guide_down = (guide_slot == 3'd5) ? 3'd0 : guide_slot + 1'b1;
 
-    function [7:0] guide_address;
+    function automatic [7:0] guide_address;
         input [2:0]  slot;
         input [2:0]  up;
         input [2:0]  down;
@@ -902,7 +902,7 @@ module guided_filter (
     //   slot 2: stream 1 on even lines, 3 on odd ones
     //   slot 3: stream 3 on even lines, 1 on odd ones, swapped on the last line
     //   slot 4: stream 4, or the stream of slot 3 on the line before the last, or of slot 2 on the last
-    function [11:0] window_picks;
+    function automatic [11:0] window_picks;
         input [4:0]  copy;
         input        last;
         input        odd;
@@ -930,7 +930,7 @@ module guided_filter (
             window_pick <= window_picks(after_copy, after_last, ~front_odd);
     end
 
-    function [99:0] window_rows;
+    function automatic [99:0] window_rows;
         input [99:0] raw;
         input [11:0] pick;
         reg   [19:0] stream_0;
@@ -1212,7 +1212,7 @@ module guided_filter (
         end
     endgenerate
 
-    function [71:0] edge_select;
+    function automatic [71:0] edge_select;
         input [71:0] edge_column;
         input [71:0] column;
         input [2:0]  at_edge;

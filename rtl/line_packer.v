@@ -25,7 +25,7 @@ module line_packer #(
 
     // each push lands where the last push of its word ends exactly at the
     // word's top, so a complete word needs only its head bits patched in
-    function integer landing;
+    function automatic integer landing;
         input integer head_code;
         begin
             landing = WORD - (((WORD - head_code * GRAIN - 1) % STEP) + 1);
@@ -56,7 +56,7 @@ module line_packer #(
 
     // The shift stages alternate in polarity, the top one inverted, so that every stage loads the
     // inverting output of the stage above it without an inverter.
-    function [WIDTH-1:0] stage_polarity;
+    function automatic [WIDTH-1:0] stage_polarity;
         input integer top;
         integer b;
         begin

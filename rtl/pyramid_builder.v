@@ -37,7 +37,7 @@ module pyramid_builder (
     output wire [21:0]   quarter_lines
 );
 
-    function half_end;
+    function automatic half_end;
         input [6:0] index;
         begin
             half_end = (index == 7'd12) | (index == 7'd25) | (index == 7'd38) | (index == 7'd51) |
@@ -46,7 +46,7 @@ module pyramid_builder (
         end
     endfunction
 
-    function half_switch_at;
+    function automatic half_switch_at;
         input [6:0] index;
         begin
             half_switch_at = (index == 7'd0) | (index == 7'd12) | (index == 7'd25) | (index == 7'd38) |
@@ -55,7 +55,7 @@ module pyramid_builder (
         end
     endfunction
 
-    function quarter_end;
+    function automatic quarter_end;
         input [6:0] index;
         begin
             quarter_end = (index == 7'd13) | (index == 7'd25) | (index == 7'd39) | (index == 7'd51) |
@@ -64,7 +64,7 @@ module pyramid_builder (
         end
     endfunction
 
-    function quarter_switch_at;
+    function automatic quarter_switch_at;
         input [6:0] index;
         begin
             quarter_switch_at = (index == 7'd1) | (index == 7'd13) | (index == 7'd25) | (index == 7'd39) |

@@ -102,7 +102,7 @@ module sad_engine #(
     // carry-save tree of the eight differences, with the running sum in the last level so that the start
     // value and the accumulator reach the final adder through one level only; each +1 sits in the free low
     // bit of a carry vector, the last one in the carry input of the final adder
-    function [35:0] compress;
+    function automatic [35:0] compress;
         input [17:0] a;
         input [17:0] b;
         input [17:0] c;

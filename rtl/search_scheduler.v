@@ -1575,7 +1575,7 @@ module search_scheduler #(
     reg  [7:0]   wrap_address [0:1];
 
     // word of the last of the three pixels that round k appends to a row of block column bx
-    function [3:0] wrap_word_of;
+    function automatic [3:0] wrap_word_of;
         input [2:0] bx;
         input [4:0] round;
         reg   [10:0] column;
@@ -1596,7 +1596,7 @@ module search_scheduler #(
 
     // the same round's word, the shift of the new pixels and their picks, held for the round or the
     // fill round; the new pixels start in the kept word unless a new word was read and holds them all
-    function [15:0] wrap_geometry;
+    function automatic [15:0] wrap_geometry;
         input [2:0] bx;
         input [4:0] round;
         input       reuse;

@@ -52,7 +52,7 @@ module search_stream #(
 
     // next line of a row in the ring: full lines come in pairs, one per macro; a row outside the stripe
     // keeps the line of its neighbour inside
-    function [8:0] advance;
+    function automatic [8:0] advance;
         input [7:0] base;
         input       odd;
         input       level_half;

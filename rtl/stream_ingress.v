@@ -151,7 +151,7 @@ module stream_ingress (
     assign next_beat = {beat_after, beat};
     assign next_phase = {line_after[1:0], line[1:0]};
 
-    function word_end;
+    function automatic word_end;
         input [6:0] index;
         begin
             word_end = (index == 7'd12) | (index == 7'd25) | (index == 7'd38) | (index == 7'd51) |
@@ -168,7 +168,7 @@ module stream_ingress (
     wire [12:0]  half_limit = {1'b0, hold_half} + 13'd25;
     wire [11:0]  quarter_limit = {1'b0, hold_quarter} + 12'd25;
 
-    function room;
+    function automatic room;
         input [12:0] index;
         input [13:0] full;
         input [12:0] half;

@@ -55,7 +55,7 @@ module vector_store #(
 
     // Queue entries alternate in polarity, the newest one true, so that every entry loads the inverting
     // output of the entry behind it without an inverter.
-    function [175:0] entry_polarity;
+    function automatic [175:0] entry_polarity;
         input integer entries;
         input integer width;
         integer b;

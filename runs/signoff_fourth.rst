@@ -105,6 +105,41 @@ which is the likely source of the ``rtl`` check's loops through ``cross_rows``. 
 function declared ``automatic`` the conflicting drivers were gone and the flow's synthesis
 passed that point; its result is in the next section.
 
+The slang frontend's netlist
+----------------------------
+
+With the functions declared ``automatic``, the flow's synthesis with the slang frontend ran to
+its end in about 6 minutes: 166,204 cells at synthesis against 161,840 from the Verilog
+frontend, no logic loop and no conflicting driver in its log. Both netlists were then flattened
+whole with Yosys (cells read as the Liberty views' functions, the clock gate from the bench's
+model) and run in the top-level bench with random register starts (``+verilator+rand+reset+2``,
+seed 1); the last column is the flat netlist of the paragraph below:
+
+==================  =========================================  ====================  ===================
+run                 Verilog frontend (pass Q)                  slang, hierarchical   slang, flat (flow)
+==================  =========================================  ====================  ===================
+``still``           fails (watchdog)                           passes                passes
+``core_reset``      fails (mono input stops after 27 beats)    passes                passes
+``banks``           not run                                    passes                passes
+``backpressure``    not run                                    passes                passes
+``apb_reset_two``   not run                                    passes                passes
+``worstcase``       not run                                    passes                passes
+==================  =========================================  ====================  ===================
+
+The first column repeats the sign-off command's gate-level result with this project's own
+harness, so the harness sees the fault; the last is the netlist that the flow now synthesizes
+(``flow/config.mk``). The sign-off command's own gate-level check has not yet run on it, and
+``workload`` (300 s on a netlist) was not run here.
+
+The flow then took the slang frontend (``flow/config.mk``). Its hierarchical synthesis keeps a
+module for every instance and kept a different set of them than before (the SRAM wrappers among
+them), so the flow's stages no longer found the macros by their names (the placement stage
+stopped on the arm's level macros). Synthesized flat, with the same slash separator, the names are
+as before: 160,217 cells at synthesis, 150,628 in the size check's count (at most 153,000; the
+hierarchical Verilog-frontend netlist of pass P counted 152,094), 43,933 registers, no logic loop,
+and the slice stage placed its 16,413 registers. That flat netlist is the one the flow now
+builds (the last column above).
+
 The ``rtl`` check's differing registers (the window's broadcast rows and reference, the
 scheduler's round geometry and plans, the filter's box sums) and its unmatched registers
 (mostly the quarter window rows, whose generate blocks the two readers name differently) were

@@ -8,31 +8,32 @@ block at 1.0 GHz with ten single-port SRAM macros on an L-shaped outline.
 
 ![routed design](runs/layout.png)
 
-The picture shows pass Q's routed database (RTL of commit d707c6c, which
-this commit's RTL equals) after the fill stage, without the supply mesh:
+The picture shows pass Q's routed database (RTL of commit d707c6c, synthesized
+with Yosys's Verilog frontend) after the fill stage, without the supply mesh:
 the mono ring wall on the west edge, the color ring wall under the notch,
 the level and filter macros in the arm and the notch left empty.
 
 **Status: not signed off.** The RTL is complete and its output is bit-exact
-to the reference model in every RTL run, but the synthesized netlist is not:
-the whole sign-off run on pass Q found both of its netlists failing every
-gate-level run but `apb` (the mono input stops after 27 beats), while the
-RTL passes the same runs from random register starts. Swapping synthesized
-modules into the RTL bench places the fault in `search_core`, and the
-synthesis log's 2,944 logic loops run through the scheduler's arbitration
-arrays, which the RTL writes and reads again within one always block; with
-the slang frontend and the RTL's functions declared `automatic` the
-synthesis has no loop (`runs/signoff_fourth.rst`). No netlist from corrected
-synthesis has been placed yet, so no layout of this RTL can be handed off.
-The sustained workload misses the block rate (34.7 cycles per block against
-32) after four attempts. Pass Q, this commit's RTL with the quarter window
-banks placed in blocks, was routed from the global route before its repair
-and hold sessions to one violation (a short to VDD at the west end of the
-band) and signed off whole without the ECO stage: setup -524 ps at SS, hold
--186 ps at FF, 4,012 slew misses, DRC clean in the windows the deck ran on,
-LVS and routing failing on the one short (`runs/route_fourth.rst`,
-`runs/signoff_fourth.rst`). The ECO stage has never completed (DRT-1231,
-then the machine's memory). `signoff/pending` now describes pass Q's run.
+to the reference model in every RTL run. The whole sign-off run on pass Q
+found its netlists failing every gate-level run but `apb` (the mono input
+stops after 27 beats) while the RTL passes the same runs from random register
+starts: Yosys's Verilog frontend synthesized the scheduler's arbitration, whose
+arrays are written and read again within one always block, with logic loops
+(`runs/signoff_fourth.rst`). The flow now synthesizes with the slang frontend,
+flat, with the RTL's functions declared `automatic`: that netlist has no loop,
+passes six gate-level runs from random starts in the project's own harness,
+and counts 150,628 cells in the size check (at most 153,000). Pass S, this
+commit's RTL and flow, is placed (-218 ps at SS after detailed placement);
+the stages after it have not yet been run on it, so the layouts behind the
+sign-off figures below (pass Q, the third pass) carry netlists of the old
+frontend. The sustained workload misses the block rate (34.7 cycles per
+block against 32) after four attempts. Pass Q was routed to one violation
+and signed off whole without the ECO stage: setup -524 ps at SS, hold -186 ps
+at FF, 4,012 slew misses, DRC clean in the windows the deck ran on, LVS and
+routing failing on the one short, the RTL match and netlist simulation
+failing on the netlist fault (`runs/route_fourth.rst`,
+`runs/signoff_fourth.rst`). The ECO stage has never completed. `signoff/pending`
+describes pass Q's run.
 
 ## Targets and results
 
@@ -45,27 +46,30 @@ through the tree, hold and global routing with the flow of commit cf0a559;
 those marked "pass L" from the same RTL synthesized at commit b138b29 with
 that commit's flow and the placement blockages of commit 6c2a6de, which this
 commit's placement stage equals (`runs/grt_eighth.rst`). Those marked "pass
-P" come from the RTL of commit d707c6c, which this commit's RTL equals, with
+P" come from the RTL of commit d707c6c (this commit's RTL differs from it only in declaring its functions `automatic`), with
 the flow of commit 2f5740e; this commit's hold script differs from it in its
 setup allowance, and only the global route's hold session was run with it
 (`runs/grt_ninth.rst`). Those marked "pass Q" come from the same netlist
-placed and routed with the flow of this commit, built again on a new
-machine with the same figures up to global routing (`runs/route_fourth.rst`);
+placed and routed with the stage scripts of this commit (synthesis aside:
+Yosys's Verilog frontend, hierarchical), built again on a new machine with
+the same figures up to global routing (`runs/route_fourth.rst`);
 the figures of its global route's repair and hold sessions come from the
 tenth pass, whose hold session released the slice registers to the
-legalizer with a first version of the overlap script (`runs/grt_tenth.rst`). The CI pipeline
-synthesizes and places this commit.
+legalizer with a first version of the overlap script (`runs/grt_tenth.rst`). Those
+marked "pass S" come from this commit's RTL and flow: the slang frontend and
+flat synthesis (`runs/signoff_fourth.rst`). The CI pipeline synthesizes and
+places this commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| standard cells, size check | at most 153,000 without buffers and ties (1.5 times the planned 102,000) | 152,094 (161,840 at synthesis): pass | `signoff run --only size` on the synthesis of pass P |
+| standard cells, size check | at most 153,000 without buffers and ties (1.5 times the planned 102,000) | pass S: 150,628 (160,217 at synthesis): pass. Pass P (Verilog frontend, hierarchical): 152,094 | `signoff run --only size` on the synthesis of passes S and P |
 | cycles per full-level block | at most 32 | 34.71 after four attempts | bench `workload`, this commit |
 | vector propagation | at most 8 cycles | 8 | bench, every run |
 | SAD engines | 15 | 15 | bench `workload` |
 | bit-exact output | every run | bit-exact in every run; every top bench run but `workload` and 10 of 11 directed runs pass | bench, this commit |
 | bench simulation time | 40 s for all runs | 15.8 s of simulation as the sign-off command reports it | CI pipeline on a clean clone of commit 50c3463 |
 | coverage | 90% of lines and branches | 99.65% of lines and 98.51% of branches, from the coverage data of all runs; the check gives no figure while a run fails | commit 7550078 (`runs/coverage_first.rst`) |
-| setup slack at SS, placed | within about 5% of 1.0 ns | -205 ps (TNS -51 ns) on pass Q and -279 ps (TNS -50 ns) on pass P, this commit's RTL; -204 ps (TNS -51 ns) on pass L and -212 ps (TNS -31 ns) on pass J; -213 ps (TNS -102 ns) on pass F | flow, passes F, J, L, P and Q |
+| setup slack at SS, placed | within about 5% of 1.0 ns | -218 ps (TNS -104 ns) on pass S, this commit; -205 ps (TNS -51 ns) on pass Q and -279 ps (TNS -50 ns) on pass P, the RTL of commit d707c6c; -204 ps (TNS -51 ns) on pass L and -212 ps (TNS -31 ns) on pass J; -213 ps (TNS -102 ns) on pass F | flow, passes F, J, L, P and Q |
 | setup slack at SS, global route | 0 | pass Q: -496 ps (TNS -138.9 ns) and 2,382 slew misses before repair; -98 ps (TNS -8.3 ns) and 61 slew misses after the stage's repair; -97 ps (TNS -9.3 ns), hold -93 ps at FF (TNS -2.76 ns) and 63 slew misses after its hold cells. Pass P: -317 ps (TNS -77.5 ns), 3,146 slew misses, before repair; -194 ps (TNS -11.7 ns) and 37 slew misses after the stage's slew and setup repair; -312 ps (TNS -13.8 ns), hold -30 ps at FF (TNS -0.48 ns) and 27 slew misses after its hold cells; with this commit's hold script (140 ps of setup room a cell) the hold session gives -213 ps (TNS -12.3 ns) and hold -54 ps at FF (TNS -1.05 ns). Pass L: -176 ps (TNS -17.5 ns) and hold TNS -0.17 ns after its hold cells | flow, passes L, P and Q |
 | global route overflow | 0 | 1,394 on pass Q (357 on its placed database before the tree), 1,774 on pass P and 1,328 on pass L, most of it at the band's centre on M2 (4,152 on pass J without the placement blockages) | flow, passes J, L, P and Q |
 | detailed route | no violation | pass Q: one short to VDD after iteration 30 (2 h on 10 threads), from the global route before the repair and hold sessions; from the global route after them stopped after iteration 0 at 224,897. Third pass: none after iteration 29 | flow, pass Q (`runs/route_fourth.rst`, `runs/grt_tenth.rst`) and third pass |
@@ -127,6 +131,7 @@ synthesizes and places this commit.
 | centre blockage widened to the new hot spot at 45%, with the quarter blocks | global placement diverged (pass R); not kept | `runs/grt_tenth.rst` |
 | the detailed route starts from the global route before its repair and hold sessions | pass Q routed to one violation in 2 h; from the database after the sessions the first iteration left 224,897 violations against 100,556 | `runs/route_fourth.rst` |
 | ECO stage: the global route stage's congestion settings, and the nets of the route's violations and of pins without access routed again, the latter in a new session | incremental global route under a minute on pass Q; the detailed route still stops (DRT-1231, memory) | `runs/route_fourth.rst` |
+| synthesis with the slang frontend, flat, and the RTL's functions declared `automatic` | the netlist passes the gate-level runs that pass Q's failed (six runs, own harness); 150,628 cells in the size check against 152,094; pass S placed at -218 ps | `runs/signoff_fourth.rst` |
 | the final stage names its source (`FINAL_SOURCE`, default the ECO stage's database) | `make final gds views FINAL_SOURCE=build/flow/13_fill.odb` builds a pass without the ECO stage to its views | `runs/signoff_fourth.rst` |
 
 ## Pass Q, placement to sign-off
@@ -173,21 +178,18 @@ its incremental global route after about 1 h 40 min.
 
 ## What is open
 
-* Synthesis against the RTL. The synthesized netlist of this RTL fails
-  gate-level simulation where the RTL passes (`runs/signoff_fourth.rst`):
-  the flow's Verilog frontend gives the scheduler's arbitration logic loops
-  through `arb_grant`, `arb_used_full`, `arb_used_extract` and
+* Synthesis against the RTL. Every layout since the third pass, pass Q's
+  included, carries a netlist that fails gate-level simulation where the RTL
+  passes: Yosys's Verilog frontend gave the scheduler's arbitration logic
+  loops through `arb_grant`, `arb_used_full`, `arb_used_extract` and
   `arb_level_take`, arrays that the RTL writes (some with a computed index)
-  and reads again in the same always block. `search_core` synthesized with
-  the slang frontend passes the bench in the RTL; with the slang frontend the
-  flow's synthesis first stopped on the filter's static functions (their
-  locals shared between calls) and passed once they were declared
-  `automatic` (166,204 cells against 161,840; the size check's count was not
-  taken). Rewrites of the arbitration block for the Verilog frontend either
-  kept the loops or did not get through Yosys's `proc` in 10 minutes. Every
-  layout since the third pass carries the faulty netlist; the fix needs a
-  new synthesis and a new pass, and the flow's scripts find registers by
-  names that the slang frontend writes differently in generate blocks.
+  and reads again in the same always block (`runs/signoff_fourth.rst`). The
+  flow now synthesizes with the slang frontend, flat, and the RTL declares
+  its functions `automatic` (static function locals gave the slang frontend
+  conflicting drivers in the filter). That netlist passes six gate-level
+  runs from random starts in the project's own harness; the sign-off
+  command's gate-level and RTL-match checks have not run on it, nor has any
+  stage after detailed placement (pass S).
 * Throughput. The workload run measures 34.7 cycles per block against 32.
   Four attempts took it from 36.25 to 34.71; the fourth, a second first-row
   pair per direction, gave 34.79 and was not kept. The half ring holds the
