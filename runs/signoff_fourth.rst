@@ -128,8 +128,12 @@ run                 Verilog frontend (pass Q)                  slang, hierarchic
 
 The first column repeats the sign-off command's gate-level result with this project's own
 harness, so the harness sees the fault; the last is the netlist that the flow now synthesizes
-(``flow/config.mk``). The sign-off command's own gate-level check has not yet run on it, and
-``workload`` (300 s on a netlist) was not run here.
+(``flow/config.mk``). The sign-off command's own gate-level check then ran on pass S's
+synthesized netlist (``signoff run --only gatesim``, 4 jobs): all ten runs from all three random
+starts and from all ones pass, but ``workload``, which misses the rate as the RTL does (34.71
+cycles per block), 36 of 40. The check's other half, the final netlist, would have read pass Q's
+final database, the only one built; it was stopped, so no verdict of the check as a whole
+exists.
 
 The flow then took the slang frontend (``flow/config.mk``). Its hierarchical synthesis keeps a
 module for every instance and kept a different set of them than before (the SRAM wrappers among

@@ -21,8 +21,9 @@ starts: Yosys's Verilog frontend synthesized the scheduler's arbitration, whose
 arrays are written and read again within one always block, with logic loops
 (`runs/signoff_fourth.rst`). The flow now synthesizes with the slang frontend,
 flat, with the RTL's functions declared `automatic`: that netlist has no loop,
-passes six gate-level runs from random starts in the project's own harness,
-and counts 150,628 cells in the size check (at most 153,000). Pass S, this
+passes the sign-off command's gate-level runs from every start but
+`workload`, which misses the rate as the RTL does, and counts 150,628 cells
+in the size check (at most 153,000). Pass S, this
 commit's RTL and flow, is placed (-218 ps at SS after detailed placement);
 the stages after it have not yet been run on it, so the layouts behind the
 sign-off figures below (pass Q, the third pass) carry netlists of the old
@@ -87,7 +88,7 @@ places this commit.
 | slew and capacitance | Liberty's and the SDC's limits | pass Q: 4,012 slew misses at SS (worst 1.26 ns), 7 capacitance misses; clock slew up to 581 ps at TT on 1,638 register clock pins. Third pass: 8,664 and 16 | whole sign-off runs, pass Q and third pass |
 | DRC | no class of error beyond a stock block's | pass Q: no judged marker in the 240 windows the deck ran on (the M2 end-caps removed V1.S.3). Third pass: 259 markers of V1.S.3 | whole sign-off runs, pass Q and third pass |
 | LVS, equivalence, RTL match, structure, crossings, placement, routing, grid, macros, antenna, corners, parasitics, SDC, exceptions | pass | pass Q: RTL match fails (774 registers differ, see netlist simulation); LVS and routing fail on the route's one short to VDD; the rest pass. Third pass: all pass | whole sign-off runs, pass Q and third pass |
-| netlist simulation | every bench run | pass Q: both netlists fail every run but `apb` from every start (the mono input stops after 27 beats; synthesis of the scheduler's arbitration, `runs/signoff_fourth.rst`). Third pass: every run but `workload` | whole sign-off runs, pass Q and third pass |
+| netlist simulation | every bench run | pass S's synthesized netlist: every run but `workload` (the rate) from all three random starts and all ones; its final netlist does not exist yet. Pass Q: both netlists fail every run but `apb` (synthesis of the scheduler's arbitration, `runs/signoff_fourth.rst`). Third pass: every run but `workload` | `signoff run --only gatesim` on pass S's synthesis; whole sign-off runs, pass Q and third pass |
 | power and IR drop | per the limits | no figure: the activity comes from the `workload` run on the final netlist, which fails | whole sign-off runs, pass Q and third pass |
 
 ## Since the third pass
@@ -131,7 +132,7 @@ places this commit.
 | centre blockage widened to the new hot spot at 45%, with the quarter blocks | global placement diverged (pass R); not kept | `runs/grt_tenth.rst` |
 | the detailed route starts from the global route before its repair and hold sessions | pass Q routed to one violation in 2 h; from the database after the sessions the first iteration left 224,897 violations against 100,556 | `runs/route_fourth.rst` |
 | ECO stage: the global route stage's congestion settings, and the nets of the route's violations and of pins without access routed again, the latter in a new session | incremental global route under a minute on pass Q; the detailed route still stops (DRT-1231, memory) | `runs/route_fourth.rst` |
-| synthesis with the slang frontend, flat, and the RTL's functions declared `automatic` | the netlist passes the gate-level runs that pass Q's failed (six runs, own harness); 150,628 cells in the size check against 152,094; pass S placed at -218 ps | `runs/signoff_fourth.rst` |
+| synthesis with the slang frontend, flat, and the RTL's functions declared `automatic` | the synthesized netlist passes the sign-off command's gate-level runs but `workload` (the rate), from every start, where pass Q's failed all but `apb`; 150,628 cells in the size check against 152,094; pass S placed at -218 ps | `runs/signoff_fourth.rst` |
 | the final stage names its source (`FINAL_SOURCE`, default the ECO stage's database) | `make final gds views FINAL_SOURCE=build/flow/13_fill.odb` builds a pass without the ECO stage to its views | `runs/signoff_fourth.rst` |
 
 ## Pass Q, placement to sign-off
@@ -186,10 +187,10 @@ its incremental global route after about 1 h 40 min.
   and reads again in the same always block (`runs/signoff_fourth.rst`). The
   flow now synthesizes with the slang frontend, flat, and the RTL declares
   its functions `automatic` (static function locals gave the slang frontend
-  conflicting drivers in the filter). That netlist passes six gate-level
-  runs from random starts in the project's own harness; the sign-off
-  command's gate-level and RTL-match checks have not run on it, nor has any
-  stage after detailed placement (pass S).
+  conflicting drivers in the filter). The sign-off command's gate-level runs
+  on that synthesized netlist pass from every start but `workload` (the
+  rate, as in the RTL); its RTL-match check has not run on it, and no
+  routed database of it exists yet (pass S).
 * Throughput. The workload run measures 34.7 cycles per block against 32.
   Four attempts took it from 36.25 to 34.71; the fourth, a second first-row
   pair per direction, gave 34.79 and was not kept. The half ring holds the
