@@ -130,6 +130,9 @@ d707c6c (R), centre at 45%              stopped in placement    n/a       n/a   
 d707c6c (R), two boxes at 45%           stopped in placement    n/a       n/a         n/a        n/a       n/a                       n/a
 d707c6c (Q), whole sign-off             sign-off                -524      -251,049    -55,710    n/a       deck 0; 1 short (LVS)     54,077
 slang, flat (S), 160,217 cells          detailed placement      -218      -104,384    n/a        n/a       n/a                       49,061
+slang, flat (S)                         clock tree              -233      -65,250     -185,169   n/a       n/a                       51,648
+slang, flat (S)                         hold                    -232      -58,588     -40        n/a       n/a                       54,258
+slang, flat (S), before repair          global route            -570      -269,346    -32,392    3,694     n/a                       54,258
 ======================================  ======================  ========  ==========  =========  ========  ========================  ==========
 
 The repair rows time the scan enable as a free input, so their TNS includes the scan paths that

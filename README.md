@@ -24,8 +24,9 @@ flat, with the RTL's functions declared `automatic`: that netlist has no loop,
 passes the sign-off command's gate-level runs from every start but
 `workload`, which misses the rate as the RTL does, and counts 150,628 cells
 in the size check (at most 153,000). Pass S, this
-commit's RTL and flow, is placed (-218 ps at SS after detailed placement);
-the stages after it have not yet been run on it, so the layouts behind the
+commit's RTL and flow, is placed (-218 ps at SS after detailed placement)
+and globally routed (overflow 3,694 against pass Q's 1,394, -570 ps before
+repair); it has not been routed in detail, so the layouts behind the
 sign-off figures below (pass Q, the third pass) carry netlists of the old
 frontend. The sustained workload misses the block rate (34.7 cycles per
 block against 32) after four attempts. Pass Q was routed to one violation
@@ -72,7 +73,7 @@ places this commit.
 | coverage | 90% of lines and branches | 99.65% of lines and 98.51% of branches, from the coverage data of all runs; the check gives no figure while a run fails | commit 7550078 (`runs/coverage_first.rst`) |
 | setup slack at SS, placed | within about 5% of 1.0 ns | -218 ps (TNS -104 ns) on pass S, this commit; -205 ps (TNS -51 ns) on pass Q and -279 ps (TNS -50 ns) on pass P, the RTL of commit d707c6c; -204 ps (TNS -51 ns) on pass L and -212 ps (TNS -31 ns) on pass J; -213 ps (TNS -102 ns) on pass F | flow, passes F, J, L, P and Q |
 | setup slack at SS, global route | 0 | pass Q: -496 ps (TNS -138.9 ns) and 2,382 slew misses before repair; -98 ps (TNS -8.3 ns) and 61 slew misses after the stage's repair; -97 ps (TNS -9.3 ns), hold -93 ps at FF (TNS -2.76 ns) and 63 slew misses after its hold cells. Pass P: -317 ps (TNS -77.5 ns), 3,146 slew misses, before repair; -194 ps (TNS -11.7 ns) and 37 slew misses after the stage's slew and setup repair; -312 ps (TNS -13.8 ns), hold -30 ps at FF (TNS -0.48 ns) and 27 slew misses after its hold cells; with this commit's hold script (140 ps of setup room a cell) the hold session gives -213 ps (TNS -12.3 ns) and hold -54 ps at FF (TNS -1.05 ns). Pass L: -176 ps (TNS -17.5 ns) and hold TNS -0.17 ns after its hold cells | flow, passes L, P and Q |
-| global route overflow | 0 | 1,394 on pass Q (357 on its placed database before the tree), 1,774 on pass P and 1,328 on pass L, most of it at the band's centre on M2 (4,152 on pass J without the placement blockages) | flow, passes J, L, P and Q |
+| global route overflow | 0 | 3,694 on pass S (M2 1,300; detailed route not run); 1,394 on pass Q (357 on its placed database before the tree), 1,774 on pass P and 1,328 on pass L, most of it at the band's centre on M2 (4,152 on pass J without the placement blockages) | flow, passes J, L, P and Q |
 | detailed route | no violation | pass Q: one short to VDD after iteration 30 (2 h on 10 threads), from the global route before the repair and hold sessions; from the global route after them stopped after iteration 0 at 224,897. Third pass: none after iteration 29 | flow, pass Q (`runs/route_fourth.rst`, `runs/grt_tenth.rst`) and third pass |
 | setup and hold at the final database, flow's report | 0 | pass Q without the ECO stage: setup -524 ps (TNS -251 ns) at SS, hold -186 ps at FF (TNS -60.1 ns), 4,015 slew and 8 capacitance misses. Third pass without the ECO stage: setup -800 ps (TNS -701 ns), hold TNS -4.3 ns | flow, pass Q and third pass |
 | utilization over the L | 54% at start | 47.4% of the free L at detailed placement and 54.9% routed on pass Q (47.0% and 52.2% on the third pass) | own check, pass Q |
@@ -134,6 +135,19 @@ places this commit.
 | ECO stage: the global route stage's congestion settings, and the nets of the route's violations and of pins without access routed again, the latter in a new session | incremental global route under a minute on pass Q; the detailed route still stops (DRT-1231, memory) | `runs/route_fourth.rst` |
 | synthesis with the slang frontend, flat, and the RTL's functions declared `automatic` | the synthesized netlist passes the sign-off command's gate-level runs but `workload` (the rate), from every start, where pass Q's failed all but `apb`; 150,628 cells in the size check against 152,094; pass S placed at -218 ps | `runs/signoff_fourth.rst` |
 | the final stage names its source (`FINAL_SOURCE`, default the ECO stage's database) | `make final gds views FINAL_SOURCE=build/flow/13_fill.odb` builds a pass without the ECO stage to its views | `runs/signoff_fourth.rst` |
+
+## Pass S, placement to global routing
+
+This commit's RTL and flow (slang frontend, flat synthesis), 8 threads a
+stage (`runs/runs.rst`, `runs/signoff_fourth.rst`).
+
+| stage | result |
+|---|---|
+| synthesis | 160,217 cells; 150,628 in the size check; gate-level runs pass but `workload` (the rate) |
+| detailed placement | setup -218 ps, TNS -104.4 ns; 49,061 um2 |
+| clock tree | setup -233 ps, TNS -65.3 ns; hold TNS -185.2 ns before the hold stage |
+| hold | setup -232 ps, TNS -58.6 ns; 19,762 delay cells; hold TNS -0.04 ns; 54,258 um2 |
+| global route, before its repair and hold sessions | overflow 3,694 (M2 1,300) against 1,394 on pass Q; setup -570 ps, TNS -269.3 ns; hold TNS -32.4 ns; 2,337 slew misses; 3.43 m of wire |
 
 ## Pass Q, placement to sign-off
 
