@@ -133,6 +133,10 @@ slang, flat (S), 160,217 cells          detailed placement      -218      -104,3
 slang, flat (S)                         clock tree              -233      -65,250     -185,169   n/a       n/a                       51,648
 slang, flat (S)                         hold                    -232      -58,588     -40        n/a       n/a                       54,258
 slang, flat (S), before repair          global route            -570      -269,346    -32,392    3,694     n/a                       54,258
+slang, flat (S), route before sessions  route                   n/a       n/a         n/a        3,694     1 after iteration 30      54,258
+slang, flat (S)                         final (route, fill)     -586      -443,631    -41,359    3,694     1 after iteration 30      54,258
+slang, flat (S), ECO beside sign-off    ECO (stopped)           n/a       n/a         n/a        n/a       memory in iteration 0     n/a
+slang, flat (S), whole sign-off         sign-off                -586      -443,600    -40,790    n/a       deck 0; 1 spacing         54,258
 ======================================  ======================  ========  ==========  =========  ========  ========================  ==========
 
 The repair rows time the scan enable as a free input, so their TNS includes the scan paths that
@@ -229,6 +233,10 @@ sign-off holds off in the functional mode. The records of the runs that decided 
 * ``signoff_fourth.rst``: pass Q's whole sign-off run without the ECO stage, its netlists failing
   gate-level simulation (the scheduler's arbitration as the Verilog frontend synthesizes it), and
   the search core's nets and clock nets against their placement estimates
+* ``signoff_fifth.rst``: pass S's detailed route to one violation, its final database, views and
+  whole sign-off run without the ECO stage (LVS and DRC pass, the netlists simulate as the RTL
+  does), the worst setup and hold paths, the RTL match by name, and the ECO stage stopped beside
+  the sign-off run
 
 ``floorplan.png`` shows the slice stage of the fourth netlist, with the slice columns beside the
 two walls. ``placement.png`` shows pass Q's hold-stage database as ``flow/scripts/placement_image.tcl``

@@ -8,34 +8,27 @@ block at 1.0 GHz with ten single-port SRAM macros on an L-shaped outline.
 
 ![routed design](runs/layout.png)
 
-The picture shows pass Q's routed database (RTL of commit d707c6c, synthesized
-with Yosys's Verilog frontend) after the fill stage, without the supply mesh:
-the mono ring wall on the west edge, the color ring wall under the notch,
-the level and filter macros in the arm and the notch left empty.
+The picture shows pass S's final database (this commit's RTL and flow, the
+fill stage's database without the ECO stage), drawn by
+`flow/scripts/layout_image.tcl` without the supply mesh, the notch left empty.
 
 **Status: not signed off.** The RTL is complete and its output is bit-exact
-to the reference model in every RTL run. The whole sign-off run on pass Q
-found its netlists failing every gate-level run but `apb` (the mono input
-stops after 27 beats) while the RTL passes the same runs from random register
-starts: Yosys's Verilog frontend synthesized the scheduler's arbitration, whose
-arrays are written and read again within one always block, with logic loops
-(`runs/signoff_fourth.rst`). The flow now synthesizes with the slang frontend,
-flat, with the RTL's functions declared `automatic`: that netlist has no loop,
-passes the sign-off command's gate-level runs from every start but
-`workload`, which misses the rate as the RTL does, and counts 150,628 cells
-in the size check (at most 153,000). Pass S, this
-commit's RTL and flow, is placed (-218 ps at SS after detailed placement)
-and globally routed (overflow 3,694 against pass Q's 1,394, -570 ps before
-repair); it has not been routed in detail, so the layouts behind the
-sign-off figures below (pass Q, the third pass) carry netlists of the old
-frontend. The sustained workload misses the block rate (34.7 cycles per
-block against 32) after four attempts. Pass Q was routed to one violation
-and signed off whole without the ECO stage: setup -524 ps at SS, hold -186 ps
-at FF, 4,012 slew misses, DRC clean in the windows the deck ran on, LVS and
-routing failing on the one short, the RTL match and netlist simulation
-failing on the netlist fault (`runs/route_fourth.rst`,
-`runs/signoff_fourth.rst`). The ECO stage has never completed. `signoff/pending`
-describes pass Q's run.
+to the reference model in every RTL run. The flow synthesizes with the slang
+frontend, flat, since Yosys's Verilog frontend gave the scheduler's
+arbitration logic loops and the netlists of every layout from the third pass
+to pass Q failed gate-level simulation (`runs/signoff_fourth.rst`). Pass S,
+this commit's RTL and flow, is routed to one spacing violation and signed off
+whole without the ECO stage (`runs/signoff_fifth.rst`): SIGNOFF FAIL. Its
+synthesized and final netlists pass every gate-level run but `workload` from
+every start; LVS, DRC, equivalence, crossings and the structural checks pass;
+setup is -586 ps at SS, hold -104 ps at SS and -101 ps at FF, with 3,998 slew
+misses, since the route starts from the global route before its repair and
+the ECO stage, which would repair the routed wires, stopped on memory beside
+the sign-off run; the RTL match stays open by name (590 RTL registers without
+a partner). The run ended SIGNOFF FAIL only because LVS passed under a pending
+row left from pass Q; that row is removed. The sustained workload misses the block rate (34.7 cycles per block
+against 32) after four attempts, so coverage, mutants, power and IR drop give
+no figure. `signoff/pending` describes pass S's run.
 
 ## Targets and results
 
@@ -59,7 +52,8 @@ the figures of its global route's repair and hold sessions come from the
 tenth pass, whose hold session released the slice registers to the
 legalizer with a first version of the overlap script (`runs/grt_tenth.rst`). Those
 marked "pass S" come from this commit's RTL and flow: the slang frontend and
-flat synthesis (`runs/signoff_fourth.rst`). The CI pipeline synthesizes and
+flat synthesis, routed and signed off whole without the ECO stage
+(`runs/signoff_fourth.rst`, `runs/signoff_fifth.rst`). The CI pipeline synthesizes and
 places this commit.
 
 | target | limit | measured | run |
@@ -73,24 +67,24 @@ places this commit.
 | coverage | 90% of lines and branches | 99.65% of lines and 98.51% of branches, from the coverage data of all runs; the check gives no figure while a run fails | commit 7550078 (`runs/coverage_first.rst`) |
 | setup slack at SS, placed | within about 5% of 1.0 ns | -218 ps (TNS -104 ns) on pass S, this commit; -205 ps (TNS -51 ns) on pass Q and -279 ps (TNS -50 ns) on pass P, the RTL of commit d707c6c; -204 ps (TNS -51 ns) on pass L and -212 ps (TNS -31 ns) on pass J; -213 ps (TNS -102 ns) on pass F | flow, passes F, J, L, P and Q |
 | setup slack at SS, global route | 0 | pass Q: -496 ps (TNS -138.9 ns) and 2,382 slew misses before repair; -98 ps (TNS -8.3 ns) and 61 slew misses after the stage's repair; -97 ps (TNS -9.3 ns), hold -93 ps at FF (TNS -2.76 ns) and 63 slew misses after its hold cells. Pass P: -317 ps (TNS -77.5 ns), 3,146 slew misses, before repair; -194 ps (TNS -11.7 ns) and 37 slew misses after the stage's slew and setup repair; -312 ps (TNS -13.8 ns), hold -30 ps at FF (TNS -0.48 ns) and 27 slew misses after its hold cells; with this commit's hold script (140 ps of setup room a cell) the hold session gives -213 ps (TNS -12.3 ns) and hold -54 ps at FF (TNS -1.05 ns). Pass L: -176 ps (TNS -17.5 ns) and hold TNS -0.17 ns after its hold cells | flow, passes L, P and Q |
-| global route overflow | 0 | 3,694 on pass S (M2 1,300; detailed route not run); 1,394 on pass Q (357 on its placed database before the tree), 1,774 on pass P and 1,328 on pass L, most of it at the band's centre on M2 (4,152 on pass J without the placement blockages) | flow, passes J, L, P and Q |
-| detailed route | no violation | pass Q: one short to VDD after iteration 30 (2 h on 10 threads), from the global route before the repair and hold sessions; from the global route after them stopped after iteration 0 at 224,897. Third pass: none after iteration 29 | flow, pass Q (`runs/route_fourth.rst`, `runs/grt_tenth.rst`) and third pass |
-| setup and hold at the final database, flow's report | 0 | pass Q without the ECO stage: setup -524 ps (TNS -251 ns) at SS, hold -186 ps at FF (TNS -60.1 ns), 4,015 slew and 8 capacitance misses. Third pass without the ECO stage: setup -800 ps (TNS -701 ns), hold TNS -4.3 ns | flow, pass Q and third pass |
-| utilization over the L | 54% at start | 47.4% of the free L at detailed placement and 54.9% routed on pass Q (47.0% and 52.2% on the third pass) | own check, pass Q |
-| outline | about 196 x 344 um, NE quarter notched | 257.9 x 452.5 um (sized from the netlist) | flow, pass F |
-| scan | 16 chains on `core_clk`, one on `apb_clk` | the shift simulation passes through all 17 chains of pass Q's routed database (core_clk chains of 2,739 and 2,740 flops, apb_clk 240) | own scan-shift check, pass Q |
+| global route overflow | 0 | 3,694 on pass S (M2 1,300; about 1,500 of the congestion report's 2,603 units at the band's centre and 740 over the bottom edge of the half mono level macro, where the store's clock root net crosses); 1,394 on pass Q (357 on its placed database before the tree), 1,774 on pass P and 1,328 on pass L, most of it at the band's centre on M2 (4,152 on pass J without the placement blockages) | flow, passes J, L, P, Q and S (`runs/signoff_fifth.rst`) |
+| detailed route | no violation | pass S: one metal spacing on M6 (the window's `net6141` against obstructions beside the half color level macro) after iteration 30, 2 h 23 min on 10 threads, from the global route before the repair and hold sessions. Pass Q: one short to VDD after iteration 30 (2 h); from the global route after the sessions it stopped after iteration 0 at 224,897. Third pass: none after iteration 29 | flow, passes S and Q (`runs/signoff_fifth.rst`, `runs/route_fourth.rst`, `runs/grt_tenth.rst`) and third pass |
+| setup and hold at the final database, flow's report | 0 | pass S without the ECO stage: setup -586 ps (TNS -443.6 ns) at SS, hold -104 ps at SS and -101 ps at FF (TNS -41.4 ns), 4,015 slew and 14 capacitance misses; its ECO stage's repair read -379 ps before its route, which stopped on memory beside the sign-off run. Pass Q without the ECO stage: setup -524 ps (TNS -251 ns), hold -186 ps at FF. Third pass: setup -800 ps (TNS -701 ns), hold TNS -4.3 ns | flow, passes S and Q and third pass |
+| utilization over the L | 54% at start | 47.6% of the free L at detailed placement and 55.6% routed on pass S (47.4% and 54.9% on pass Q) | own check, pass S |
+| outline | about 196 x 344 um, NE quarter notched | 257.4 x 451.4 um on pass S, sized from the netlist (257.9 x 452.5 um on pass F) | flow, passes F and S |
+| scan | 16 chains on `core_clk`, one on `apb_clk` | the shift simulation passes through all 17 chains of pass S's routed database (core_clk chains of 2,730 and 2,731 flops, apb_clk 240) | own scan-shift check, pass S |
 | four-state reset check | no unknown control output | pass | this commit |
-| SLVT share | at most 32% of cells | 16.1% of pass Q's routed database (17.8% on the third pass) | own check, pass Q |
-| clock skew | project's limit 100 ps | 316.3 ps on pass Q's routed database, registers 523 to 816 ps and the color line buffer's macro at 839 ps after the pin with extracted wires: fails (198.9 ps on the third pass) | own check, pass Q |
-| port registers around their mean arrival | 50 ps (the sign-off's window) | 35.7 ps (206 registers) by placement estimates after balancing; 89.5 ps at SS with extracted wires on the third pass, before balancing | flow, pass F; sign-off, third pass |
-| slice displacement | within 1 um on the routed database | 0.000 um for all 16,413 slice registers of pass Q's routed database | own check, pass Q |
-| setup slack, sign-off | 0 in every mode and corner | pass Q: -523.6 ps at SS (2,424 endpoints, TNS -251 ns), -126.4 ps at TT, met at FF. Third pass: -800 ps at SS, -407 ps at TT, -189 ps at FF | whole sign-off runs, pass Q (`runs/signoff_fourth.rst`) and third pass |
-| hold slack, sign-off | 0 in every mode and corner | pass Q: -152.6 ps at SS, -172.1 ps at TT, -186.4 ps at FF (1,691 endpoints, the store's block entries behind late clocks), the same in shift mode. Third pass: -63 ps at FF | whole sign-off runs, pass Q and third pass |
-| slew and capacitance | Liberty's and the SDC's limits | pass Q: 4,012 slew misses at SS (worst 1.26 ns), 7 capacitance misses; clock slew up to 581 ps at TT on 1,638 register clock pins. Third pass: 8,664 and 16 | whole sign-off runs, pass Q and third pass |
-| DRC | no class of error beyond a stock block's | pass Q: no judged marker in the 240 windows the deck ran on (the M2 end-caps removed V1.S.3). Third pass: 259 markers of V1.S.3 | whole sign-off runs, pass Q and third pass |
-| LVS, equivalence, RTL match, structure, crossings, placement, routing, grid, macros, antenna, corners, parasitics, SDC, exceptions | pass | pass Q: RTL match fails (774 registers differ, see netlist simulation); LVS and routing fail on the route's one short to VDD; the rest pass. Third pass: all pass | whole sign-off runs, pass Q and third pass |
-| netlist simulation | every bench run | pass S's synthesized netlist: every run but `workload` (the rate) from all three random starts and all ones; its final netlist does not exist yet. Pass Q: both netlists fail every run but `apb` (synthesis of the scheduler's arbitration, `runs/signoff_fourth.rst`). Third pass: every run but `workload` | `signoff run --only gatesim` on pass S's synthesis; whole sign-off runs, pass Q and third pass |
-| power and IR drop | per the limits | no figure: the activity comes from the `workload` run on the final netlist, which fails | whole sign-off runs, pass Q and third pass |
+| SLVT share | at most 32% of cells | 14.8% of pass S's routed database (16.1% on pass Q) | own check, pass S |
+| clock skew | project's limit 100 ps | 256.4 ps on pass S's routed database, registers 509.7 to 766.1 ps after the pin with extracted wires: fails (316.3 ps on pass Q, 198.9 ps on the third pass) | own check, pass S |
+| port registers around their mean arrival | 50 ps (the sign-off's window) | pass S: 139.8 ps at SS (56 of 199 registers beyond 50 ps), 103.3 ps at TT, 95.7 ps at FF; 35.7 ps by placement estimates after balancing on pass F | whole sign-off run, pass S; flow, pass F |
+| slice displacement | within 1 um on the routed database | 0.000 um for all 16,413 slice registers of pass S's routed database | own check, pass S |
+| setup slack, sign-off | 0 in every mode and corner | pass S: -586.2 ps at SS (4,092 endpoints, TNS -443.6 ns), -253.7 ps at TT, -96.3 ps at FF; output setup -75.2 ps at SS. Pass Q: -523.6 ps at SS, -126.4 ps at TT, met at FF. Third pass: -800 ps at SS | whole sign-off runs, passes S (`runs/signoff_fifth.rst`) and Q and third pass |
+| hold slack, sign-off | 0 in every mode and corner | pass S: -103.8 ps at SS (590 endpoints), -83.9 ps at TT, -101.0 ps at FF (1,929 endpoints, TNS -40.8 ns), the same in shift mode; worst a quarter window row shift behind an x1 clock gate on a long routed net. Pass Q: -186.4 ps at FF. Third pass: -63 ps at FF | whole sign-off runs, passes S and Q and third pass |
+| slew and capacitance | Liberty's and the SDC's limits | pass S: 3,998 slew misses at SS (worst 1.545 ns), 13 capacitance misses; clock slew up to 355 ps at TT on 1,821 register clock pins. Pass Q: 4,012 and 7, clock slew 581 ps. Third pass: 8,664 and 16 | whole sign-off runs, passes S and Q and third pass |
+| DRC | no class of error beyond a stock block's | pass S: no judged marker in the 240 of 1,196 windows the deck ran on. Pass Q: the same. Third pass: 259 markers of V1.S.3 | whole sign-off runs, passes S and Q and third pass |
+| LVS, equivalence, RTL match, structure, crossings, placement, routing, grid, macros, antenna, corners, parasitics, SDC, exceptions | pass | pass S: LVS passes; RTL match open (590 RTL registers without a partner by name, 4,881 registers whose next state differs or cannot be compared); routing open on the route's one metal spacing; the rest pass. Pass Q: RTL match, LVS and routing failed (the netlist fault and one short). Third pass: all pass | whole sign-off runs, passes S and Q and third pass |
+| netlist simulation | every bench run | pass S: the synthesized and the final netlist pass every run but `workload` (the rate) from all three random starts and all ones. Pass Q: both netlists fail every run but `apb` (synthesis of the scheduler's arbitration, `runs/signoff_fourth.rst`). Third pass: every run but `workload` | whole sign-off runs, passes S and Q and third pass |
+| power and IR drop | per the limits | no figure: the activity comes from the `workload` run on the final netlist, which fails on the rate | whole sign-off runs, passes S and Q and third pass |
 
 ## Since the third pass
 
@@ -136,10 +130,11 @@ places this commit.
 | synthesis with the slang frontend, flat, and the RTL's functions declared `automatic` | the synthesized netlist passes the sign-off command's gate-level runs but `workload` (the rate), from every start, where pass Q's failed all but `apb`; 150,628 cells in the size check against 152,094; pass S placed at -218 ps | `runs/signoff_fourth.rst` |
 | the final stage names its source (`FINAL_SOURCE`, default the ECO stage's database) | `make final gds views FINAL_SOURCE=build/flow/13_fill.odb` builds a pass without the ECO stage to its views | `runs/signoff_fourth.rst` |
 
-## Pass S, placement to global routing
+## Pass S, placement to sign-off
 
 This commit's RTL and flow (slang frontend, flat synthesis), 8 threads a
-stage (`runs/runs.rst`, `runs/signoff_fourth.rst`).
+stage and 10 for detailed routing (`runs/runs.rst`, `runs/signoff_fourth.rst`,
+`runs/signoff_fifth.rst`).
 
 | stage | result |
 |---|---|
@@ -148,6 +143,11 @@ stage (`runs/runs.rst`, `runs/signoff_fourth.rst`).
 | clock tree | setup -233 ps, TNS -65.3 ns; hold TNS -185.2 ns before the hold stage |
 | hold | setup -232 ps, TNS -58.6 ns; 19,762 delay cells; hold TNS -0.04 ns; 54,258 um2 |
 | global route, before its repair and hold sessions | overflow 3,694 (M2 1,300) against 1,394 on pass Q; setup -570 ps, TNS -269.3 ns; hold TNS -32.4 ns; 2,337 slew misses; 3.43 m of wire |
+| detailed route, from the global route before its sessions | one metal spacing on M6 after iteration 30 (89,555 after iteration 0, 1,157 after 3, 1 from 11 on); 2 h 23 min, 43.9 GB at peak; 2.96 m of wire |
+| fill and final database, without the ECO stage | setup -586 ps, TNS -443.6 ns; hold -104 ps at SS, -101 ps at FF, TNS -41.4 ns; 4,015 slew misses (flow's own report, extracted); 3 and 9 minutes, the GDS 8 more |
+| ECO stage, beside the sign-off run on 4 threads | repair -586 to -532 ps, setup pass to -379 ps, 5,114 hold cells; 7,369 cells and 14,216 nets to route again; stopped by a memory guard at 46.4 GB in the detailed route's first iteration; no ECO database |
+| views | abstract, netlist, parasitics, Liberty at SS and FF, SDC of both modes, 23 minutes beside the sign-off run |
+| whole sign-off | 2 h 3 min, SIGNOFF FAIL (LVS failed only on its stale pending row, which is removed); LVS, DRC, equivalence, crossings, macros and the structural checks pass; netlist simulation passes but `workload`; slack, electrical, clocks, RTL match, power and IR drop open (`runs/signoff_fifth.rst`) |
 
 ## Pass Q, placement to sign-off
 
@@ -193,18 +193,18 @@ its incremental global route after about 1 h 40 min.
 
 ## What is open
 
-* Synthesis against the RTL. Every layout since the third pass, pass Q's
-  included, carries a netlist that fails gate-level simulation where the RTL
-  passes: Yosys's Verilog frontend gave the scheduler's arbitration logic
-  loops through `arb_grant`, `arb_used_full`, `arb_used_extract` and
-  `arb_level_take`, arrays that the RTL writes (some with a computed index)
-  and reads again in the same always block (`runs/signoff_fourth.rst`). The
-  flow now synthesizes with the slang frontend, flat, and the RTL declares
-  its functions `automatic` (static function locals gave the slang frontend
-  conflicting drivers in the filter). The sign-off command's gate-level runs
-  on that synthesized netlist pass from every start but `workload` (the
-  rate, as in the RTL); its RTL-match check has not run on it, and no
-  routed database of it exists yet (pass S).
+* RTL match. The layouts from the third pass to pass Q carried a netlist
+  that failed gate-level simulation (Yosys's Verilog frontend gave the
+  scheduler's arbitration logic loops, `runs/signoff_fourth.rst`). Pass S,
+  synthesized with the slang frontend, flat, passes every gate-level run
+  that the RTL passes from every start, but the sign-off command's RTL match
+  pairs registers by name and leaves 590 of the RTL's registers and 294 of
+  the netlist's without a partner: entries of the scheduler's
+  two-dimensional register arrays among them, whose names the two read
+  differently (`tag_valid_q[0][0]` in the netlist against `tag_valid_q[0]`
+  in the check's list). 4,881 registers read as differing or not comparable
+  follow from them in part; they were not traced one by one
+  (`runs/signoff_fifth.rst`).
 * Throughput. The workload run measures 34.7 cycles per block against 32.
   Four attempts took it from 36.25 to 34.71; the fourth, a second first-row
   pair per direction, gave 34.79 and was not kept. The half ring holds the
@@ -213,7 +213,10 @@ its incremental global route after about 1 h 40 min.
   the ring admits, and the ring fills its macro (`runs/workload_rate4.rst`).
   The target stays listed with its best figure. Coverage, mutants, netlist
   simulation of `workload`, power and IR drop wait on it.
-* Routing. Pass Q routes: from 1,394 overflow at global routing (about 900
+* Routing. Pass S routes to one metal spacing violation on M6 beside the
+  half color level macro (the window's `net6141`) from 3,694 overflow at
+  global routing, in 2 h 23 min; the routing check stays open on it
+  (`runs/signoff_fifth.rst`). Pass Q routed: from 1,394 overflow at global routing (about 900
   of the congestion report's 1,092 units at the band's centre, x 100 to
   160 um, y 55 to 140 um, where the broadcast selects meet the engines) the
   detailed route ended after 2 h with one short to VDD at the west end of
@@ -228,11 +231,23 @@ its incremental global route after about 1 h 40 min.
   towards their sources, or copies of the broadcast registers beside groups
   of engines) is not changed; the size margin of 906 cells cannot take the
   copies as it stands.
-* ECO. The ECO stage has never completed. On pass Q it changed 7,054 cells
-  and sent 12,906 nets back to the router, which stopped on pins without
-  access points (DRT-1231) and needed more than the machine's 47 GB on 10
-  threads (`runs/route_fourth.rst`). Setup (-524 ps), hold (-186 ps at FF)
-  and 4,015 slew misses on the routed database wait on it.
+* ECO. The ECO stage has never completed. On pass S, beside the sign-off
+  run on 4 threads, its repair took the worst setup from -586 to -532 ps and
+  its setup pass to -379 ps, and it added 5,114 hold cells; 7,369 cells and
+  14,216 nets went back to the router, and a guard stopped it when the
+  machine's memory in use reached 46.4 GB in the route's first iteration
+  (the sign-off run held about 20 GB). On pass Q, alone on 10 threads, it
+  stopped on pins without access points (DRT-1231) and then on memory
+  (`runs/route_fourth.rst`). Setup (-586 ps), hold (-104 ps) and 3,998 slew
+  misses on pass S's routed database wait on it, and it must run with the
+  machine to itself.
+* Clock gates. The 550 clock gates keep the x1 drive that synthesis gives
+  them. On pass S's routed database the worst hold path (-104 ps at SS) is a
+  quarter window row shift whose capture row's gate drives 18.3 fF of routed
+  net at 233 ps of slew, 104 ps against 39 ps for the launch row's gate
+  (`runs/signoff_fifth.rst`); clock slew reaches 355 ps at TT on 1,821
+  register clock pins. Neither the tree builder nor the repairs size the
+  gates.
 * Routed timing against placed timing. On pass Q the long nets of the search
   core carry two to three times their placement estimate of wire in the
   global route and after extraction (the worst setup paths each cross one or
@@ -240,7 +255,7 @@ its incremental global route after about 1 h 40 min.
   tree stage to 840 ps extracted, with single tree nets of 150 ps and store
   leaf nets that spread their registers over 185 ps (`runs/signoff_fourth.rst`).
   Placed slack (-205 ps) therefore says little about routed slack (-524 ps
-  before any repair).
+  before any repair); on pass S it was -218 ps placed and -586 ps routed.
 * Hold cells against setup. A pin whose setup slack has no room for its
   hold cells now gets them on its short path's own branch; on pass Q the
   global route's hold session still held back 202 and 41 pins, and its hold
@@ -275,23 +290,23 @@ its incremental global route after about 1 h 40 min.
   global routing, against at most 724 ps of register latency after the tree.
   The placed worst paths vary by up to about 100 ps between passes of equal
   RTL (pass J -212 ps, K -241 ps, L -204 ps at detailed placement).
-* Repeatability. The synthesized netlist carries the checkout's path in some
-  generated names (Yosys writes the source file's path into function result
-  wires), so a checkout at another path gives a netlist that differs in those
-  names; the stages after it were not compared across paths.
-* Size. The size check passes with 906 cells to spare
-  (152,094 of 153,000 on pass P); an RTL change moves the mapping of
+* Repeatability. With the slang frontend the checkout's path appears only in
+  the synthesized netlist's `src` attributes, no longer in names (the
+  Verilog frontend wrote it into function result wires); the stages after
+  synthesis were not compared across checkout paths.
+* Size. The size check passes with 2,372 cells to spare on pass S
+  (150,628 of 153,000; 152,094 on pass P); an RTL change moves the mapping of
   untouched modules by up to about 900 cells (`runs/area_margin.rst`,
   `runs/timing_filter_paths.rst`).
-* Clock tree skew: 316.3 ps on pass Q's routed database against the
-  project's 100 ps (198.9 ps on the third pass). Most registers arrive
-  between 580 and 660 ps after the pin; the vector store's registers at the
-  west end spread from 594.5 to 815.5 ps, and its entry registers carry the
-  worst hold miss (-186 ps at FF before the ECO stage).
-* DRC: pass Q's GDS has no judged marker in the 240 of 1,196 windows the
-  deck ran on (the M2 end-caps removed V1.S.3); the other windows were not
-  run.
-* Mutants do not run (a fault of the sign-off command, see `signoff/pending`).
+* Clock tree skew: 256.4 ps on pass S's routed database against the
+  project's 100 ps, registers 509.7 to 766.1 ps after the pin with extracted
+  wires, the latest the first quarter window's reference rows (316.3 ps on
+  pass Q, 198.9 ps on the third pass).
+* DRC: pass S's GDS has no judged marker in the 240 of 1,196 windows the
+  deck ran on, as pass Q's; the other windows were not run.
+* Mutants give no figure: the sign-off command's run of `workload` without a
+  mutant fails on the rate. Its mutated netlist now builds, where on every
+  earlier RTL it stopped on a syntax error (`signoff/pending`).
 * RTL freeze is not declared.
 
 Every miss stands in `signoff/pending` with its figure.
