@@ -24,6 +24,20 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off the tree: [dict size $macro_clocks]"
 
+# clock gates at x5. Synthesis leaves the x1 gate of the wrapper, and neither the tree builder nor the
+# repairs size a gate: on pass S an x1 gate drove 18 fF at 233 ps of slew, 65 ps later than its
+# neighbour row's gate, and that skew set the worst hold path. The x5 gate has the same clock pin load
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set gates_sized 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
+        $inst swapMaster $gate_master
+        incr gates_sized
+    }
+}
+puts "clock gates sized to x5: $gates_sized"
+detailed_placement
+
 # the tree and its repair in LVT alone
 set_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL}
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
