@@ -24,6 +24,7 @@ export SYNTH_HIER_SEPARATOR = /
 # with slang too. The unroll limit covers the window's and the filter's loops
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SLANG_ARGS = --unroll-limit 200000
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/scripts/synth_memories.tcl
 
 # the stock full and half adder map is slow at this size, so adders go through the generic mapping
 export ADDER_MAP_FILE =
