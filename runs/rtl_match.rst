@@ -56,9 +56,26 @@ full proof. The 25 RTL registers without partner are the ingress slices' ``entry
 ``entry[15]``, which carry the ignored stream bits 31:26 and are removed by synthesis, and the search
 core's ``full_direction``; they fail nothing.
 
+Pass U's detailed placement
+---------------------------
+
+Pass U (``runs.rst``), the first pass built from the change, was checked again at detailed placement
+(``8_dplace.odb``, after scan insertion, the slice stage, placement and its repair): the check passes
+7 of 7 items in 1,879 s, with 44,454 of 44,480 registers' next states and all 1,774 macro inputs
+proved, the same 26 compare points on 64 random runs of 20,000 cycles, and no difference.
+
+The sign-off command's gate-level runs (``signoff run --only gatesim``, with the synthesized netlist
+and the detailed placement's netlist standing in for the final one) passed 18 of 20 items in 896 s:
+both netlists pass every run but ``workload`` from all three random starts and from all ones, and
+``workload`` fails on the rate (34.71 cycles per block), as on the RTL and on pass S.
+
+Pass U's global route, before its repair and hold sessions, read 4,466 overflow against pass T's
+3,672, setup -678 ps (TNS -197.9 ns) and hold TNS -35.5 ns; where the added overflow lies was not
+read.
+
 Not run
 -------
 
-The check was not run on a placed or routed database with the change, nor was the whole sign-off;
-the bench, the gate-level runs and the ``equiv`` check were not run on the new netlist. Pass U
-(``runs.rst``) is the first pass built from it.
+The check was not run on a routed database with the change, nor was the whole sign-off;
+the bench and the ``equiv`` check were not run on the new netlist, nor the gate-level runs on a
+routed netlist of it.

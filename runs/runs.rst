@@ -137,6 +137,15 @@ slang, flat (S), route before sessions  route                   n/a       n/a   
 slang, flat (S)                         final (route, fill)     -586      -443,631    -41,359    3,694     1 after iteration 30      54,258
 slang, flat (S), ECO beside sign-off    ECO (stopped)           n/a       n/a         n/a        n/a       memory in iteration 0     n/a
 slang, flat (S), whole sign-off         sign-off                -586      -443,600    -40,790    n/a       deck 0; 1 spacing         54,258
+x5 clock gates (T), 160,217 cells       detailed placement      -218      -104,384    n/a        n/a       n/a                       49,061
+x5 clock gates (T)                      clock tree              -170      -30,956     -164,078   n/a       n/a                       51,675
+x5 clock gates (T)                      hold                    -160      -27,487     -86        n/a       n/a                       54,098
+x5 clock gates (T), before repair       global route            -627      -211,493    -60,454    3,672     n/a                       54,098
+x5 clock gates (T), beside pass U       route (stopped)         n/a       n/a         n/a        3,672     26,678 at 30% of iter. 0  54,098
+arrays per entry (U), 159,686 cells     detailed placement      -190      -100,352    n/a        n/a       n/a                       48,936
+arrays per entry (U)                    clock tree              -160      -50,110     -143,571   n/a       n/a                       51,560
+arrays per entry (U)                    hold                    -160      -48,062     -84        n/a       n/a                       53,890
+arrays per entry (U), before repair     global route            -678      -197,888    -35,507    4,466     n/a                       53,890
 ======================================  ======================  ========  ==========  =========  ========  ========================  ==========
 
 The repair rows time the scan enable as a free input, so their TNS includes the scan paths that
@@ -237,6 +246,10 @@ sign-off holds off in the functional mode. The records of the runs that decided 
   whole sign-off run without the ECO stage (LVS and DRC pass, the netlists simulate as the RTL
   does), the worst setup and hold paths, the RTL match by name, and the ECO stage stopped beside
   the sign-off run
+* ``rtl_match.rst``: register arrays mapped to a register per entry before synthesis; the RTL match
+  passes on the synthesized netlist, its scan database and pass U's detailed placement
+* ``clock_gate_drive.rst``: pass T, the clock gates at x5 through the tree, hold and global route
+  stages, the register latencies at global route and its detailed route, stopped in iteration 0
 
 ``floorplan.png`` shows the slice stage of the fourth netlist, with the slice columns beside the
 two walls. ``placement.png`` shows pass Q's hold-stage database as ``flow/scripts/placement_image.tcl``

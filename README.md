@@ -8,11 +8,18 @@ block at 1.0 GHz with ten single-port SRAM macros on an L-shaped outline.
 
 ![routed design](runs/layout.png)
 
-The picture shows pass S's final database (this commit's RTL and flow, the
-fill stage's database without the ECO stage), drawn by
+The picture shows pass S's final database (this commit's RTL with the flow
+of commit b7ef01d, the fill stage's database without the ECO stage), drawn by
 `flow/scripts/layout_image.tcl` without the supply mesh, the notch left empty.
 
-**Status: not signed off.** The RTL is complete and its output is bit-exact
+**Status: not signed off.** This commit's flow adds two changes to pass S's
+(`runs/clock_gate_drive.rst`, `runs/rtl_match.rst`): the clock gates are
+sized to x5 before the tree (pass T), and every register array is mapped to
+a register per entry before synthesis, after which the sign-off command's
+RTL match passes on the synthesized netlist and on pass U's detailed
+placement. Pass U, this commit's RTL and flow, reaches the global route
+(overflow 4,466, setup -678 ps before repair); it was not routed, and neither pass was signed off. The
+account of pass S below stands. The RTL is complete and its output is bit-exact
 to the reference model in every RTL run. The flow synthesizes with the slang
 frontend, flat, since Yosys's Verilog frontend gave the scheduler's
 arbitration logic loops and the netlists of every layout from the third pass
@@ -51,10 +58,13 @@ the same figures up to global routing (`runs/route_fourth.rst`);
 the figures of its global route's repair and hold sessions come from the
 tenth pass, whose hold session released the slice registers to the
 legalizer with a first version of the overlap script (`runs/grt_tenth.rst`). Those
-marked "pass S" come from this commit's RTL and flow: the slang frontend and
-flat synthesis, routed and signed off whole without the ECO stage
-(`runs/signoff_fourth.rst`, `runs/signoff_fifth.rst`). The CI pipeline synthesizes and
-places this commit.
+marked "pass S" come from this commit's RTL and the flow of commit b7ef01d:
+the slang frontend and flat synthesis, routed and signed off whole without
+the ECO stage (`runs/signoff_fourth.rst`, `runs/signoff_fifth.rst`). Those
+marked "pass T" come from the same netlist with the clock gates at x5
+(commit 7dcb963, `runs/clock_gate_drive.rst`), and those marked "pass U"
+from this commit's RTL and flow (`runs/rtl_match.rst`). The CI pipeline
+synthesizes and places this commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -65,7 +75,7 @@ places this commit.
 | bit-exact output | every run | bit-exact in every run; every top bench run but `workload` and 10 of 11 directed runs pass | bench, this commit |
 | bench simulation time | 40 s for all runs | 15.8 s of simulation as the sign-off command reports it | CI pipeline on a clean clone of commit 50c3463 |
 | coverage | 90% of lines and branches | 99.65% of lines and 98.51% of branches, from the coverage data of all runs; the check gives no figure while a run fails | commit 7550078 (`runs/coverage_first.rst`) |
-| setup slack at SS, placed | within about 5% of 1.0 ns | -218 ps (TNS -104 ns) on pass S, this commit; -205 ps (TNS -51 ns) on pass Q and -279 ps (TNS -50 ns) on pass P, the RTL of commit d707c6c; -204 ps (TNS -51 ns) on pass L and -212 ps (TNS -31 ns) on pass J; -213 ps (TNS -102 ns) on pass F | flow, passes F, J, L, P and Q |
+| setup slack at SS, placed | within about 5% of 1.0 ns | -190 ps (TNS -100 ns) on pass U, this commit; -218 ps (TNS -104 ns) on pass S and pass T; -205 ps (TNS -51 ns) on pass Q and -279 ps (TNS -50 ns) on pass P, the RTL of commit d707c6c; -204 ps (TNS -51 ns) on pass L and -212 ps (TNS -31 ns) on pass J; -213 ps (TNS -102 ns) on pass F | flow, passes F, J, L, P, Q, S and U |
 | setup slack at SS, global route | 0 | pass Q: -496 ps (TNS -138.9 ns) and 2,382 slew misses before repair; -98 ps (TNS -8.3 ns) and 61 slew misses after the stage's repair; -97 ps (TNS -9.3 ns), hold -93 ps at FF (TNS -2.76 ns) and 63 slew misses after its hold cells. Pass P: -317 ps (TNS -77.5 ns), 3,146 slew misses, before repair; -194 ps (TNS -11.7 ns) and 37 slew misses after the stage's slew and setup repair; -312 ps (TNS -13.8 ns), hold -30 ps at FF (TNS -0.48 ns) and 27 slew misses after its hold cells; with this commit's hold script (140 ps of setup room a cell) the hold session gives -213 ps (TNS -12.3 ns) and hold -54 ps at FF (TNS -1.05 ns). Pass L: -176 ps (TNS -17.5 ns) and hold TNS -0.17 ns after its hold cells | flow, passes L, P and Q |
 | global route overflow | 0 | 3,694 on pass S (M2 1,300; about 1,500 of the congestion report's 2,603 units at the band's centre and 740 over the bottom edge of the half mono level macro, where the store's clock root net crosses); 1,394 on pass Q (357 on its placed database before the tree), 1,774 on pass P and 1,328 on pass L, most of it at the band's centre on M2 (4,152 on pass J without the placement blockages) | flow, passes J, L, P, Q and S (`runs/signoff_fifth.rst`) |
 | detailed route | no violation | pass S: one metal spacing on M6 (the window's `net6141` against obstructions beside the half color level macro) after iteration 30, 2 h 23 min on 10 threads, from the global route before the repair and hold sessions. Pass Q: one short to VDD after iteration 30 (2 h); from the global route after the sessions it stopped after iteration 0 at 224,897. Third pass: none after iteration 29 | flow, passes S and Q (`runs/signoff_fifth.rst`, `runs/route_fourth.rst`, `runs/grt_tenth.rst`) and third pass |
@@ -75,14 +85,14 @@ places this commit.
 | scan | 16 chains on `core_clk`, one on `apb_clk` | the shift simulation passes through all 17 chains of pass S's routed database (core_clk chains of 2,730 and 2,731 flops, apb_clk 240) | own scan-shift check, pass S |
 | four-state reset check | no unknown control output | pass | this commit |
 | SLVT share | at most 32% of cells | 14.8% of pass S's routed database (16.1% on pass Q) | own check, pass S |
-| clock skew | project's limit 100 ps | 256.4 ps on pass S's routed database, registers 509.7 to 766.1 ps after the pin with extracted wires: fails (316.3 ps on pass Q, 198.9 ps on the third pass) | own check, pass S |
+| clock skew | project's limit 100 ps | pass T's tree stage: 184.6 ps by placement estimates (registers 473.9 to 619.7 ps, SRAM clock pins to 658.5 ps). 256.4 ps on pass S's routed database, registers 509.7 to 766.1 ps after the pin with extracted wires: fails (316.3 ps on pass Q, 198.9 ps on the third pass) | own check, passes S and T |
 | port registers around their mean arrival | 50 ps (the sign-off's window) | pass S: 139.8 ps at SS (56 of 199 registers beyond 50 ps), 103.3 ps at TT, 95.7 ps at FF; 35.7 ps by placement estimates after balancing on pass F | whole sign-off run, pass S; flow, pass F |
 | slice displacement | within 1 um on the routed database | 0.000 um for all 16,413 slice registers of pass S's routed database | own check, pass S |
 | setup slack, sign-off | 0 in every mode and corner | pass S: -586.2 ps at SS (4,092 endpoints, TNS -443.6 ns), -253.7 ps at TT, -96.3 ps at FF; output setup -75.2 ps at SS. Pass Q: -523.6 ps at SS, -126.4 ps at TT, met at FF. Third pass: -800 ps at SS | whole sign-off runs, passes S (`runs/signoff_fifth.rst`) and Q and third pass |
 | hold slack, sign-off | 0 in every mode and corner | pass S: -103.8 ps at SS (590 endpoints), -83.9 ps at TT, -101.0 ps at FF (1,929 endpoints, TNS -40.8 ns), the same in shift mode; worst a quarter window row shift behind an x1 clock gate on a long routed net. Pass Q: -186.4 ps at FF. Third pass: -63 ps at FF | whole sign-off runs, passes S and Q and third pass |
 | slew and capacitance | Liberty's and the SDC's limits | pass S: 3,998 slew misses at SS (worst 1.545 ns), 13 capacitance misses; clock slew up to 355 ps at TT on 1,821 register clock pins. Pass Q: 4,012 and 7, clock slew 581 ps. Third pass: 8,664 and 16 | whole sign-off runs, passes S and Q and third pass |
 | DRC | no class of error beyond a stock block's | pass S: no judged marker in the 240 of 1,196 windows the deck ran on. Pass Q: the same. Third pass: 259 markers of V1.S.3 | whole sign-off runs, passes S and Q and third pass |
-| LVS, equivalence, RTL match, structure, crossings, placement, routing, grid, macros, antenna, corners, parasitics, SDC, exceptions | pass | pass S: LVS passes; RTL match open (590 RTL registers without a partner by name, 4,881 registers whose next state differs or cannot be compared); routing open on the route's one metal spacing; the rest pass. Pass Q: RTL match, LVS and routing failed (the netlist fault and one short). Third pass: all pass | whole sign-off runs, passes S and Q and third pass |
+| LVS, equivalence, RTL match, structure, crossings, placement, routing, grid, macros, antenna, corners, parasitics, SDC, exceptions | pass | pass U: the RTL match run alone passes 7 of 7 on the synthesized netlist and the detailed placement (`runs/rtl_match.rst`); no routed database of it. Pass S: LVS passes; RTL match open (590 RTL registers without a partner by name, 4,881 registers whose next state differs or cannot be compared); routing open on the route's one metal spacing; the rest pass. Pass Q: RTL match, LVS and routing failed (the netlist fault and one short). Third pass: all pass | whole sign-off runs, passes S and Q and third pass |
 | netlist simulation | every bench run | pass S: the synthesized and the final netlist pass every run but `workload` (the rate) from all three random starts and all ones. Pass Q: both netlists fail every run but `apb` (synthesis of the scheduler's arbitration, `runs/signoff_fourth.rst`). Third pass: every run but `workload` | whole sign-off runs, passes S and Q and third pass |
 | power and IR drop | per the limits | no figure: the activity comes from the `workload` run on the final netlist, which fails on the rate | whole sign-off runs, passes S and Q and third pass |
 
@@ -129,11 +139,28 @@ places this commit.
 | ECO stage: the global route stage's congestion settings, and the nets of the route's violations and of pins without access routed again, the latter in a new session | incremental global route under a minute on pass Q; the detailed route still stops (DRT-1231, memory) | `runs/route_fourth.rst` |
 | synthesis with the slang frontend, flat, and the RTL's functions declared `automatic` | the synthesized netlist passes the sign-off command's gate-level runs but `workload` (the rate), from every start, where pass Q's failed all but `apb`; 150,628 cells in the size check against 152,094; pass S placed at -218 ps | `runs/signoff_fourth.rst` |
 | the final stage names its source (`FINAL_SOURCE`, default the ECO stage's database) | `make final gds views FINAL_SOURCE=build/flow/13_fill.odb` builds a pass without the ECO stage to its views | `runs/signoff_fourth.rst` |
+| clock gates swapped from x1 to x5 before the tree | pass T: tree stage -233 to -170 ps (TNS -65.3 to -31.0 ns), hold stage -232 to -160 ps; at global route before repair -570 to -627 ps, TNS -269 to -212 ns | `runs/clock_gate_drive.rst` |
+| register arrays mapped to a register per entry before synthesis | RTL match from 4,946 registers differing or not compared to a pass on the synthesized netlist, its scan database and pass U's detailed placement; 160,217 to 159,686 cells | `runs/rtl_match.rst` |
+
+## Passes T and U, placement to global route
+
+Both were built from synthesis on a new machine, 8 threads a stage; pass T
+is pass S's netlist with x5 clock gates, pass U this commit's RTL and flow
+(`runs/runs.rst`, `runs/clock_gate_drive.rst`, `runs/rtl_match.rst`).
+
+| stage | pass T | pass U |
+|---|---|---|
+| synthesis | 160,217 cells | 159,686 cells; RTL match passes (run alone); gate-level runs pass but `workload` (the rate), with the detailed placement's netlist as the final one |
+| detailed placement | setup -218 ps, TNS -104.4 ns; 49,061 um2 | setup -190 ps, TNS -100.4 ns; 48,936 um2; RTL match passes (run alone) |
+| clock tree | 498 gates at x5, 144 delay buffers; setup -170 ps, TNS -31.0 ns; hold TNS -164.1 ns | 527 gates at x5, 129 delay buffers; setup -160 ps, TNS -50.1 ns; hold TNS -143.6 ns |
+| hold | setup -160 ps, TNS -27.5 ns; hold TNS -0.09 ns; 54,098 um2 | setup -160 ps, TNS -48.1 ns; hold TNS -0.08 ns; 53,890 um2 |
+| global route, before its repair and hold sessions | overflow 3,672; setup -627 ps, TNS -211.5 ns; hold TNS -60.5 ns | overflow 4,466; setup -678 ps, TNS -197.9 ns; hold TNS -35.5 ns; 3,094 slew misses |
+| detailed route | stopped in iteration 0 beside pass U (26,678 violations at 30%) | not started |
 
 ## Pass S, placement to sign-off
 
-This commit's RTL and flow (slang frontend, flat synthesis), 8 threads a
-stage and 10 for detailed routing (`runs/runs.rst`, `runs/signoff_fourth.rst`,
+This commit's RTL with the flow of commit b7ef01d (slang frontend, flat
+synthesis), 8 threads a stage and 10 for detailed routing (`runs/runs.rst`, `runs/signoff_fourth.rst`,
 `runs/signoff_fifth.rst`).
 
 | stage | result |
@@ -193,18 +220,17 @@ its incremental global route after about 1 h 40 min.
 
 ## What is open
 
-* RTL match. The layouts from the third pass to pass Q carried a netlist
-  that failed gate-level simulation (Yosys's Verilog frontend gave the
-  scheduler's arbitration logic loops, `runs/signoff_fourth.rst`). Pass S,
-  synthesized with the slang frontend, flat, passes every gate-level run
-  that the RTL passes from every start, but the sign-off command's RTL match
-  pairs registers by name and leaves 590 of the RTL's registers and 294 of
-  the netlist's without a partner: entries of the scheduler's
-  two-dimensional register arrays among them, whose names the two read
-  differently (`tag_valid_q[0][0]` in the netlist against `tag_valid_q[0]`
-  in the check's list). 4,881 registers read as differing or not comparable
-  follow from them in part; they were not traced one by one
-  (`runs/signoff_fifth.rst`).
+* RTL match. On pass S's routed database the sign-off command's RTL match
+  left 590 RTL and 294 netlist registers without a partner and 4,881
+  registers differing or not comparable (`runs/signoff_fifth.rst`). The
+  cause was synthesis: its memory passes widened two-entry register arrays
+  into one word named after entry 0, so the flip-flops carried the wrong
+  entry's names. This commit maps every array to a register per entry before
+  synthesis, and the check run alone passes 7 of 7 on pass U's synthesized
+  netlist and detailed placement (`runs/rtl_match.rst`). No routed database
+  of the new netlist exists, so the pending row stays, and the bench, the
+  gate-level runs and the equivalence check have not run on that netlist
+  in a whole sign-off.
 * Throughput. The workload run measures 34.7 cycles per block against 32.
   Four attempts took it from 36.25 to 34.71; the fourth, a second first-row
   pair per direction, gave 34.79 and was not kept. The half ring holds the
@@ -241,13 +267,23 @@ its incremental global route after about 1 h 40 min.
   (`runs/route_fourth.rst`). Setup (-586 ps), hold (-104 ps) and 3,998 slew
   misses on pass S's routed database wait on it, and it must run with the
   machine to itself.
-* Clock gates. The 550 clock gates keep the x1 drive that synthesis gives
-  them. On pass S's routed database the worst hold path (-104 ps at SS) is a
-  quarter window row shift whose capture row's gate drives 18.3 fF of routed
-  net at 233 ps of slew, 104 ps against 39 ps for the launch row's gate
-  (`runs/signoff_fifth.rst`); clock slew reaches 355 ps at TT on 1,821
-  register clock pins. Neither the tree builder nor the repairs size the
-  gates.
+* Clock gates. Up to pass S the clock gates kept the x1 drive that
+  synthesis gives them, and on pass S's routed database the worst hold path
+  (-104 ps at SS) was a quarter window row shift whose capture row's gate
+  drove 18.3 fF at 233 ps of slew (`runs/signoff_fifth.rst`); clock slew
+  reached 355 ps at TT on 1,821 register clock pins. The tree stage now
+  swaps every gate to x5 before the tree is built (`runs/clock_gate_drive.rst`):
+  the tree and hold stages gained 60 to 70 ps and half their setup TNS, but
+  pass T's global route read -627 ps against pass S's -570 ps before repair,
+  and its route was stopped in the first iteration, so the gates' effect on
+  routed hold, clock slew and skew is not measured.
+* Ungated register tree. At pass T's global route the 3,593 registers
+  outside any gate sit 587 to 819 ps after the pin against 479 to 741 ps for
+  the 40,100 behind gates; both medians are near 600 ps, and the late tail is
+  the ungated tree, which spans the whole L with branch buffers driving 41
+  to 44 fF at 106 ps each. The worst path at that stage runs from such a
+  register (`arm_stripe_start`, 836 ps) into a gated warp register (547 ps)
+  (`runs/clock_gate_drive.rst`).
 * Routed timing against placed timing. On pass Q the long nets of the search
   core carry two to three times their placement estimate of wire in the
   global route and after extraction (the worst setup paths each cross one or
