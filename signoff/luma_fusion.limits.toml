@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# about 51,000 cells as placed; the ceiling is twice that
-cells = 102000
+# about 51,000 standard cells as placed
+cells = 51000
 
 [limits]
 ir_drop_pct = 3
