@@ -123,13 +123,14 @@ module pixel_core (
 
     // Both tags are compared in the cycle in which both first beats are on
     // offer, and the ingresses take or drop the beats in the next cycle. A
-    // lag of 1 to 32 puts mono behind and 32 to 63 color, so at 32 both drop
-    // their first beat.
+    // lag of 1 to 32 puts mono behind and 33 to 63 color. At exactly 32 only
+    // mono drops its first beat, because if both dropped, tags offered 32
+    // apart on every stripe would never pair.
     wire          pairing = mono_offer & color_offer;
     wire [5:0]    tag_lag = color_tag - mono_tag;
     wire          stripe_pair = pairing & (tag_lag == 6'd0);
     wire          mono_skip = pairing & (tag_lag != 6'd0) & (tag_lag <= 6'd32);
-    wire          color_skip = pairing & (tag_lag >= 6'd32);
+    wire          color_skip = pairing & (tag_lag > 6'd32);
 
     assign tag_error = mono_tag_error | color_tag_error;
 
