@@ -388,8 +388,9 @@ module search_scheduler #(
     // the quarter pointer starts at row -1 (all ones), which with its inner children reads only quarter
     // lines 0 and 1 and half line 0; a quarter row starts on its own lines, the last round of each block
     // waits for the half lines of its inner children, and an inner half round for the full lines of its own
-    // inner children
-    wire        quarter_row_above = &quarter_row_q;
+    // inner children. Row -1 has a flag of its own, cleared as its last block starts, because after row 254
+    // of a stripe of 255 units the pointer is all ones again and then marks the end of the stripe.
+    reg          quarter_row_above;
 
     // line needs of the pointers, registered with them
     reg  [12:0] quarter_need;
@@ -917,6 +918,7 @@ module search_scheduler #(
         if (count_rst || stripe_start_q) begin
             quarter_col_q <= 3'd0;
             quarter_row_q <= 8'hFF;
+            quarter_row_above <= 1'b1;
             half_col_q <= 4'd0;
             half_row_q <= 9'd0;
             full_col_q <= 5'd0;
@@ -938,8 +940,9 @@ module search_scheduler #(
                 quarter_col_q <= quarter_col_q + 3'd1;
                 if (quarter_col_q == 3'd7) begin
                     quarter_row_q <= quarter_row_q + 8'd1;
-                    quarter_need <= {{2{quarter_row_q == 8'hFE}}, quarter_row_q + 8'd1, 3'd0} + 13'd10;
-                    quarter_need_less <= {{2{quarter_row_q == 8'hFE}}, quarter_row_q + 8'd1, 3'd0} + 13'd9;
+                    quarter_row_above <= 1'b0;
+                    quarter_need <= {2'd0, quarter_row_q + 8'd1, 3'd0} + 13'd10;
+                    quarter_need_less <= {2'd0, quarter_row_q + 8'd1, 3'd0} + 13'd9;
                     if (quarter_row_above) begin
                         quarter_eighth_q <= 5'd0;
                         quarter_row_slot_q <= 5'd8;
