@@ -3,6 +3,7 @@ module apb_regs (
     input  wire        core_rst,
     input  wire        apb_clk,
     input  wire        apb_rst,
+    input  wire        apb_pin_seen,
 
     input  wire        psel,
     input  wire        penable,
@@ -73,14 +74,10 @@ module apb_regs (
     reg         commit_request;
     reg         commit_waiting;
     reg         commit_flying;
-    reg         commit_made;
     wire        settings_idle;
-    wire        settings_needed;
     wire        commit_busy;
     wire        commit_write;
     wire        commit_send;
-    wire        resend;
-    wire        settings_send;
 
     // status copy
     wire                    status_capture;
@@ -94,9 +91,12 @@ module apb_regs (
     // core side
     wire                      settings_capture;
     wire [SETTINGS_WIDTH-1:0] settings_pending;
+    wire                      apb_rst_seen;
+    reg                       settings_clear;
     reg                       bank_ready;
-    reg                       settings_wanted;
     wire                      status_idle;
+    reg  [4:0]                status_hold;
+    wire                      status_load;
     reg  [STATUS_WIDTH-1:0]   status_word;
     reg                       mono_error_seen;
     reg                       color_error_seen;
@@ -166,8 +166,6 @@ module apb_regs (
     assign commit_busy = commit_request || commit_waiting || commit_flying;
     assign commit_write = write_select[COMMIT] && pwdata[0] && !commit_busy;
     assign commit_send = (commit_request || commit_waiting) && settings_idle;
-    assign resend = settings_needed && commit_made && settings_idle && !commit_request && !commit_waiting;
-    assign settings_send = commit_send || resend;
 
     always @(posedge apb_clk) begin
         if (commit_write)
@@ -186,33 +184,21 @@ module apb_regs (
         end
     end
 
-    // Until the first commit the core's reset values are the committed set,
-    // so a core that asks for it after its own reset is not sent one.
+    // The word in flight, held while the next commit is written. An APB
+    // reset drops the request at once, and the word changes again only with
+    // a commit after that reset, which lasts far longer than the few core
+    // cycles in which the core can still capture the word.
     always @(posedge apb_clk) begin
-        if (apb_rst)
-            commit_made <= 1'b0;
-        else if (commit_write)
-            commit_made <= 1'b1;
-    end
-
-    // the word in flight, held while the next commit is written
-    always @(posedge apb_clk) begin
-        if (settings_send)
+        if (commit_send)
             outgoing <= committed;
     end
-
-    sync_cell u_settings_needed_sync (
-        .clk (apb_clk),
-        .d   (settings_wanted),
-        .q   (settings_needed)
-    );
 
     handshake_crossing #(
         .WIDTH (SETTINGS_WIDTH)
     ) u_settings_crossing (
         .source_clk     (apb_clk),
         .source_rst     (apb_rst),
-        .source_send    (settings_send),
+        .source_send    (commit_send),
         .source_data    (outgoing),
         .source_idle    (settings_idle),
         .target_clk     (core_clk),
@@ -249,7 +235,7 @@ module apb_regs (
     ) u_status_crossing (
         .source_clk     (core_clk),
         .source_rst     (core_rst),
-        .source_send    (status_idle),
+        .source_send    (status_load),
         .source_data    (status_word),
         .source_idle    (status_idle),
         .target_clk     (apb_clk),
@@ -258,16 +244,25 @@ module apb_regs (
         .target_data    (status_copy)
     );
 
-    // core banks
+    // Core banks. A core reset alone keeps both banks. A core reset while the
+    // APB reset pin is low clears them to the reset values, and the clear
+    // holds until the APB logic has left its own reset, so that no copy sent
+    // before that reset is taken.
+    sync_cell u_apb_reset_sync (
+        .clk (core_clk),
+        .d   (apb_rst),
+        .q   (apb_rst_seen)
+    );
+
     always @(posedge core_clk) begin
-        if (core_rst)
-            settings_wanted <= 1'b1;
-        else if (settings_capture)
-            settings_wanted <= 1'b0;
+        if (core_rst && apb_pin_seen)
+            settings_clear <= 1'b1;
+        else if (!apb_pin_seen && !apb_rst_seen)
+            settings_clear <= 1'b0;
     end
 
     always @(posedge core_clk) begin
-        if (core_rst)
+        if (settings_clear)
             bank_ready <= 1'b0;
         else if (settings_capture)
             bank_ready <= 1'b1;
@@ -276,7 +271,7 @@ module apb_regs (
     end
 
     always @(posedge core_clk) begin
-        if (core_rst) begin
+        if (settings_clear) begin
             cfg_height32 <= HEIGHT_RESET;
             cfg_bias <= BIAS_RESET;
             cfg_conf_shift <= SHIFT_RESET;
@@ -313,13 +308,25 @@ module apb_regs (
             latency_count <= latency_count + 12'd1;
     end
 
+    // A core reset drops the status request at once, while the APB side can
+    // still capture the word for up to three apb_clk cycles. The word is
+    // therefore kept through the reset and for 31 core cycles after it.
+    always @(posedge core_clk) begin
+        if (core_rst)
+            status_hold <= 5'd31;
+        else if (status_hold != 5'd0)
+            status_hold <= status_hold - 5'd1;
+    end
+
+    assign status_load = status_idle && !core_rst && status_hold == 5'd0;
+
     // an error flag is cleared as it is loaded into a status word
     always @(posedge core_clk) begin
         if (core_rst) begin
             mono_error_seen <= 1'b0;
             color_error_seen <= 1'b0;
             tag_error_seen <= 1'b0;
-        end else if (status_idle) begin
+        end else if (status_load) begin
             mono_error_seen <= 1'b0;
             color_error_seen <= 1'b0;
             tag_error_seen <= 1'b0;
@@ -331,7 +338,7 @@ module apb_regs (
     end
 
     always @(posedge core_clk) begin
-        if (status_idle)
+        if (status_load)
             status_word <= {tag_error_seen || tag_error, stripes, latency_count, latency_max, color_error_seen || color_frame_error, mono_error_seen || mono_frame_error, stripe_busy};
     end
 

@@ -15,7 +15,9 @@ module handshake_crossing #(
 
     // source_data must come straight from flip-flops that load only with
     // source_send, which is raised only while source_idle is high, so the word
-    // is stable for as long as the request is high
+    // is stable for as long as the request is high. A source reset drops the
+    // request at once, and the target can still capture the word up to three
+    // target cycles later, so the source must not load a new word before then.
 
     reg  request;
     reg  acknowledge;

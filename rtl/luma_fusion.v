@@ -40,6 +40,7 @@ module luma_fusion (
 
     wire core_alive;
     wire apb_alive;
+    wire apb_pin_alive;
 
     reg core_reset_stage;
     reg regs_core_rst;
@@ -117,6 +118,14 @@ module luma_fusion (
         .rst_sync_n (apb_alive)
     );
 
+    // the APB pin as the core sees it, to tell both resets from a core reset alone
+    reset_sync u_apb_pin_sync (
+        .clk        (core_clk),
+        .rst_pin_n  (apb_rst_n),
+        .scan_mode  (scan_mode),
+        .rst_sync_n (apb_pin_alive)
+    );
+
     // Reset trees, one leaf register per unit. The leaves are kept so that
     // synthesis does not merge them back into one register. The pixel path
     // and the search path take the first stage and keep leaves of their own.
@@ -152,6 +161,7 @@ module luma_fusion (
         .core_rst          (regs_core_rst),
         .apb_clk           (apb_clk),
         .apb_rst           (regs_apb_rst),
+        .apb_pin_seen      (!apb_pin_alive),
         .psel              (apb_psel),
         .penable           (regs_penable),
         .pwrite            (apb_pwrite),

@@ -62,17 +62,17 @@ reason = "scan flip-flops and chains are inserted after synthesis, and the scan 
 scheme = "synchroniser"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
-reason = "outside reset pins, each into the sync_cell of its reset_sync, whose output alone drives the port gates and the reset tree"
+reason = "outside reset pins, each into the sync_cell of its reset_sync, whose output alone drives the port gates and the reset tree; apb_rst_n also into a reset_sync on core_clk, whose output only sets the core's settings clear while the core is in reset"
 
-# settings and status cross in four-phase handshakes; the core asks for a settings copy by a level
+# settings and status cross in four-phase handshakes; the core sees the APB logic's reset by a level
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs/u_settings_crossing/request", "u_apb_regs/u_settings_crossing/acknowledge",
         "u_apb_regs/u_status_crossing/request", "u_apb_regs/u_status_crossing/acknowledge",
-        "u_apb_regs/settings_wanted"]
-reason = "request and acknowledge of the two handshakes, and the core's request for the committed settings, each into a sync_cell"
+        "regs_apb_rst"]
+reason = "request and acknowledge of the two handshakes, and the APB reset leaf that ends the core's settings clear, each into a sync_cell"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs/outgoing", "u_apb_regs/status_word"]
-reason = "words held while their request is high, captured when the synchronized request arrives"
+reason = "each word loads only while its handshake is idle, so it holds while its request is high and is captured when the synchronized request arrives; a reset of the source drops the request, after which the target can capture for three of its cycles, and the word does not load again before then: the status word is held through a core reset and 31 core cycles after it, and the settings word loads only on a commit after the APB reset, which lasts at least 8 apb_clk cycles (interface, section Resets)"
