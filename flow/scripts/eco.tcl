@@ -65,6 +65,10 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
+# slice registers that a repair sized over a fixed or held cell go to the legalizer too
+source flow/scripts/firm_overlaps.tcl
+set released [release_firm_overlaps]
+
 # where a new cell finds no site among held neighbours, the neighbours are freed and legalized too
 set legal [expr {![catch {detailed_placement} message]}]
 foreach inst $held {
@@ -74,6 +78,8 @@ if {!$legal} {
     puts "legalization with the old cells held failed ($message); legalizing with them free"
     detailed_placement
 }
+refirm $released
+check_placement -verbose
 
 # wires of every net whose pins changed or moved go back to the router
 set moved {}
