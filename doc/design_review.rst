@@ -66,7 +66,8 @@ and the test or run that covers it.
        user's values while the APB side reads defaults.
      - serious
      - Four-phase request and acknowledge handshakes with an idle reset
-       state. The core requests the committed copy after its own reset, and
+       state. The core keeps its settings banks through its own reset and
+       returns them to the reset values only when both resets overlap, and
        the APB side requests status after its reset.
      - Testbench runs ``apb_reset_one``, ``apb_reset_two`` and
        ``core_reset``.

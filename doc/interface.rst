@@ -69,14 +69,16 @@ relies on the source holding the beat until it is taken, as AXI4-Stream
 requires. In the idle state an input drops any beat without ``tuser`` and
 sets its framing error bit. Such a beat is dropped in the second cycle after
 it is first offered, so an idle input drops at most one beat every three
-cycles. An input that offers a beat with ``tuser`` is held (``tready`` low)
+cycles. For a beat first offered before the input is idle, the cycle in which
+it is taken or dropped is free. An input that offers a beat with ``tuser`` is held (``tready`` low)
 until the other input offers one too. The tags are compared in the cycle
 after the first one in which both beats are on offer, and the outcome takes
 effect in the next. When the two stripe tags are equal, both
 beats are taken in the same cycle as the first beats of a stripe, and the
 bank of settings in use is fixed in that cycle. When they differ, the input
-that is behind (the other tag minus its own, modulo 64, is 1 to 32) drops
-its beat and sets the stripe tag error bit, and the other input stays held.
+that is behind drops its beat and sets the stripe tag error bit, and the
+other input stays held. Mono is behind when the color tag minus the mono tag,
+modulo 64, is 1 to 32, and color when it is 33 to 63.
 The input that dropped its beat then drops the rest of that stripe by the
 idle rule, until its next beat with ``tuser``, so the two inputs meet again
 at the first stripe that both still have. Each input then takes the stripe's
@@ -109,8 +111,9 @@ Registers
 
 All registers are 32 bits at word addresses on ``apb_clk``. Unused bits read
 0 and ignore writes. A read or write of an address not listed completes
-with ``apb_pslverr`` high and no effect. Settings are written to a shadow
-set and take effect only through ``COMMIT``.
+with ``apb_pslverr`` high and no effect. A write to a read-only register or
+field completes without ``apb_pslverr`` and has no effect. Settings are
+written to a shadow set and take effect only through ``COMMIT``.
 
 ======= ============= ======= ========== ====================================================================================================================================
 address name          access  reset      fields
@@ -140,14 +143,18 @@ bit   access meaning
 
 Bit 0, ``LATENCY`` and ``STRIPES`` show the last status copy that the core
 sent over the crossing. The core sends copies without pause, so a value read
-is at most 64 ``apb_clk`` cycles old. A framing error is carried by the next
-copy and sets its ``STATUS`` bit, which then holds until it is cleared.
+is at most 64 ``apb_clk`` cycles old. While the core is in reset, and until
+its first copy after it, they show the last copy from before the reset. A
+framing error is carried by the next copy and sets its ``STATUS`` bit, which
+then holds until it is cleared. An error noted in the last 64 ``apb_clk``
+cycles before a core reset may be lost with it.
 
 Every access completes in its first access-phase cycle (``apb_psel`` and
 ``apb_penable`` high), with no wait states. ``COMMIT`` reads 1 from the access
-after its write until the core has the copy. While the APB side is in reset,
-``apb_pready`` is low, and it rises at most 6 ``apb_clk`` cycles after
-``apb_rst_n`` rises.
+after its write until the core has the copy, at most 64 ``apb_clk`` cycles
+after the write, or after the core leaves reset where a core reset comes
+between. While the APB side is in reset, ``apb_pready`` is low, and it rises
+on the fifth or sixth rising edge of ``apb_clk`` after ``apb_rst_n`` rises.
 
 Settings banks
 --------------
@@ -195,19 +202,18 @@ change between clock edges.
 ``color_tready`` and ``fused_tvalid`` fall on the third or fourth rising edge
 of ``core_clk`` after the pin falls (the synchronizer decides which), and the
 core logic enters reset no earlier than that edge. They stay low until the
-core logic has left reset, and rise no earlier than the fourth rising edge
+core logic has left reset, and rise no earlier than the fifth rising edge
 after the pin rises. The input ``tready`` rises only once a beat is on offer
 (Stream behaviour). Beats taken before the handshakes fall belong to the
 stripe in progress, which is abandoned; the output beat that was offered is
 withdrawn. After the reset the inputs pair their stripes again by the stripe
-tags (Stream behaviour). The core banks
-are lost. The core then requests the committed settings from the APB side,
-which sends them again, so the next stripe uses the last committed values
-(the reset values when nothing was committed since the APB reset). Until
-that copy has arrived, within 64 ``apb_clk`` cycles of the core leaving
-reset, a stripe start uses the reset values. ``COMMIT`` and ``STATUS`` bit 1
-do not show this copy, and a ``COMMIT`` written meanwhile is sent after it.
-``STRIPES`` and ``LATENCY`` return to 0. The APB registers are unchanged.
+tags (Stream behaviour). The core keeps
+its settings banks, so the next stripe uses the last set that the core
+received, also when its first beats were on offer through the reset. A
+commit copy that arrives during the reset lands in the free bank, and
+``COMMIT`` reads 1 until the core has left reset and acknowledged it.
+``STRIPES`` and ``LATENCY`` return to 0 with the first status copy after
+the reset. The APB registers are unchanged.
 
 ``apb_rst_n`` alone. The APB side returns to its reset values (shadow set,
 error bits) and holds no committed set. ``apb_pready`` falls on the third or
@@ -219,15 +225,19 @@ reset, waits and completes once ``apb_pready`` rises, against the reset
 values. A
 write then takes effect, and a read of a setting returns its reset value. A
 ``COMMIT`` write held in this way commits the reset values, and no copy of
-the shadow from before the reset reaches the core. The core keeps its banks
-and any stripe continues unharmed. ``STATUS`` bit 0, ``LATENCY`` and
+the shadow from before the reset reaches the core. A ``COMMIT`` that
+completed before ``apb_pready`` fell either reaches the core whole or is
+lost. The core keeps its banks and any stripe continues unharmed. ``STATUS`` bit 0, ``LATENCY`` and
 ``STRIPES`` read 0 until the next status copy arrives. Reading a setting
 returns its reset value although the core still uses the last committed
-one, until the next ``COMMIT``. A core reset alone after this brings the
-reset values into use.
+one, until the next ``COMMIT``, also across a core reset alone.
 
-Both resets. The engine starts idle with the reset values committed.
-``COMMIT`` and ``STATUS`` read 0.
+Both resets. The engine starts idle with the reset values committed, and no
+copy that the APB logic sent before its reset is taken. ``COMMIT`` and
+``STATUS`` read 0. The two resets count as both when the pins are low
+together for at least 4 ``core_clk`` cycles, in either order. When the two
+lows are at least 4 ``core_clk`` cycles apart, each is a reset of its own
+domain alone. Between the two, either outcome can occur.
 
 A reset must be held for at least 8 cycles of its own clock. The APB side has
 left reset in the first cycle with ``apb_pready`` high, and an access whose
