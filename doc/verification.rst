@@ -13,9 +13,11 @@ line ``BENCH PASS`` or ``BENCH FAIL``.
 A second testbench, ``tb/luma_fusion_cases_tb.sv``, holds directed runs for
 stripe pairing, reset timing, status after an APB reset, commits during a
 drain or a core reset, a stripe taller than the cases and the line rate of the
-pixel path (Directed runs). It is built and judged the same way, and shares
-the clocks, test data, stimulus and checks below except where that section
-says otherwise. The sign-off command runs it as an extra bench, in its
+pixel path (Directed runs), and for the stripe tags at 32 apart, the end of
+the tallest stripe, the settings across resets and the block rate of three
+contents (Further directed runs). It is built and judged the same way, and
+shares the clocks, test data, stimulus and checks below except where those
+sections say otherwise. The sign-off command runs it as an extra bench, in its
 coverage and mutant checks but not in its bench check.
 
 Clocks and resets
@@ -206,7 +208,8 @@ simulated without delays). Reset pins change at a stated time before a rising
 edge of their own clock. A fused beat that waits on a stalled sink when
 ``core_rst_n`` falls must stay on offer, with its data, on the first three
 edges after the fall. The watchdog fails a run after 150,000 core cycles
-(200,000 in tall_stripe). The
+(200,000 in tall_stripe, and in the runs of Further directed runs as given
+there). The
 settings copy that the core requests after a core reset is given 80
 ``apb_clk`` cycles before a stripe starts.
 
@@ -259,14 +262,14 @@ run                 case       traffic             checks beyond those above
 ``filter_rate``     aligned    full rate, output   line rate of the pixel path (see Figures)
                                always ready
 ``tag_half``        banks      full rate           one-line stripes that the other input lost:
-                                                   tags 20 and 52 (32 apart) are both dropped
-                                                   within 400 cycles and set ``STATUS`` bits 8,
-                                                   9 and 10, and ``STATUS`` bit 0 stays 0; color
-                                                   at tag 63 against mono at 30 drops while mono
-                                                   is held (bits 9 and 10); mono at tag 8
-                                                   against color at 39 drops while color is held
-                                                   (bits 8 and 10); the stripes with tags 21, 30
-                                                   and 39 bit-exact; ``STRIPES`` is 3
+                                                   mono at tag 20 against color at 52 (32 apart)
+                                                   drops within 400 cycles while color is held
+                                                   (bits 8 and 10), and ``STATUS`` bit 0 stays
+                                                   0; color at tag 63 against mono at 30 drops
+                                                   while mono is held (bits 9 and 10); mono at
+                                                   tag 8 against color at 39 drops while color
+                                                   is held (bits 8 and 10); the stripes with
+                                                   tags 52, 30 and 39 bit-exact; ``STRIPES`` is 3
 ``status_reset``    banks      full rate           a stripe, then a beat without ``tuser`` on
                                                    each idle input (bits 8 and 9); in the next
                                                    stripe two APB resets, each with a read of
@@ -303,29 +306,123 @@ Rows 13 and later of the tall stripe cannot leave, because the confidences of
 row 13 wait for the vectors of row 14, whose search needs line 131 (Throughput
 and schedule in the specification).
 
+Further directed runs
+---------------------
+
+These runs check the stripe tag rule at exactly 32 apart, the end of the
+tallest stripe, the settings across a core reset and across both resets, and
+the block rate on three contents. The tallest stripe and the rate run take
+their input from a procedural scene, because their stripes are too tall to
+keep as files. The bench computes every pixel with the 32-bit integer
+formulas of ``model/gen_cases.py``, a hashed lattice noise in three octaves
+plus a fine noise, with mono at ``(x, y)`` and color at ``(x + dx, y + dy)``.
+The flat scene is 512 everywhere, and the noise scene draws every pixel of
+each image from the hash alone. The generator writes only the expected
+results.
+
+=================== ============================================================
+folder              contents
+=================== ============================================================
+``tallest``         ``scene.hex`` (seed, ``dx`` and ``dy`` of the scene),
+                    ``line_sums.hex`` (an FNV-1a sum over the 128 beats of each
+                    of the 8160 fused lines) and ``fused_tail.hex`` (the last 32
+                    fused lines)
+``banks_reset``     ``fused.hex``, the first 16 fused lines of the second stripe
+                    of ``banks`` at the reset values, under which it is 256
+                    lines high; the generator fails unless no line from 64 on
+                    can change them
+=================== ============================================================
+
+======================== ============ =================== ============================================
+run                      case         traffic             checks beyond those above
+======================== ============ =================== ============================================
+``tag_catch_up``         still        full rate           mono offers 34 whole stripes with tags 40
+                                                          to 9 (modulo 64), color 34 with tags 8 to
+                                                          41; color takes no beat until mono offers
+                                                          tag 8, and both take their first beats in
+                                                          one cycle; the stripes with tags 8 and 9
+                                                          bit-exact; ``STATUS`` bits 8 and 10;
+                                                          ``STRIPES`` is 2; watchdog 480,000 cycles
+``tallest_end``          tallest      full rate           ``STRIPE_HEIGHT`` 255 (8160 lines) of a
+                                                          textured scene with ``dx`` 7 and ``dy`` 1;
+                                                          every fused line matches its sum, and the
+                                                          last 32 lines match beat by beat;
+                                                          ``STRIPES`` is 1; watchdog 1,400,000 cycles
+``core_reset_drain``     banks        full rate           ten stripes of 32 lines queued on both
+                                                          inputs; while every other stripe leaves,
+                                                          with its inputs complete and the next first
+                                                          beats on offer, a core reset of 8 to 20
+                                                          cycles at five phases abandons it; each
+                                                          following stripe pairs at once and is
+                                                          bit-exact with the committed set; no error
+                                                          bit
+``both_resets``          banks,       full rate           eight times the second stripe's set is
+                         banks_reset                      committed, then both resets, the core pin
+                                                          first (low 20 core cycles) with the APB pin
+                                                          (low 8 ``apb_clk`` cycles) 0, 4, 8, 12 and
+                                                          16 core cycles later, or the APB pin first
+                                                          with the core pin about 2, 16 and 31 core
+                                                          cycles later; 80 ``apb_clk`` cycles on, the
+                                                          four settings, ``COMMIT`` and ``STATUS``
+                                                          read their reset values; the 64 lines of
+                                                          the second stripe, offered without a
+                                                          commit, give the 16 fused lines of
+                                                          ``banks_reset``, and a core reset ends the
+                                                          stripe
+``content_rate``         procedural   full rate, output   ``STRIPE_HEIGHT`` 16, the other settings at
+                                      always ready        reset, with a textured scene shifted by 20
+                                                          pixels, flat images and uniform noise; the
+                                                          output is checked for framing only; block
+                                                          rates (see Figures); watchdog 300,000
+                                                          cycles
+======================== ============ =================== ============================================
+
+The register crossings are tested in ``tb/units/apb_regs_tb.sv``, a bench of
+``apb_regs`` alone with the reset synchronizers, reset trees and APB port
+gate of the top level and two clocks that drift against each other. Besides
+the register map, commits, banks and status copies, it watches both handshake
+crossings. It notes the source word (``outgoing`` or ``status_word``) when
+``request`` rises and checks at every ``target_capture`` that the source
+still holds it. The source domain is reset at many phases of the handshake:
+26 core resets of 8 to 20 cycles during status copies and 20 APB resets of 8
+to 12 cycles just after a ``COMMIT``. The bench also checks that ``COMMIT``
+reads 0 at most 64 ``apb_clk`` cycles after its write, or after the end of a
+core reset that follows the write, and that ``STATUS`` bit 0, ``LATENCY``
+and ``STRIPES`` read the last copy from before a core reset until a copy
+requested after it has arrived. ``make crossing-check`` builds it with Icarus
+in ``build/crossing_check/`` and fails on a compile error, on any error and
+when the bench does not reach its verdict. It takes about a second.
+
 Figures
 -------
 
-================================ ============== =====================================================
-figure                           runs           meaning and bench limit
-================================ ============== =====================================================
-``block_cycles``                 workload       core cycles per full-level block, measured on the
-                                                output between the first beats of block rows H/32
-                                                and 3H/32 (rows 4 and 12 of the 128-line case);
-                                                fails above max(32, ceil(465 / engines))
-``sad_engines``                  workload       ``CAPABILITY[7:0]``; fails unless 15
-``propagation_cycles``           all with a     ``LATENCY[3:0]`` at the end of the run; fails above
-                                 stripe         8, or when ``LATENCY[19:8]`` counted no propagation
-``worst_block_cycles``           worstcase      block rate as for ``block_cycles``, reported only
-``steady_start_ns``,             workload       times of the two beats that bound the block-rate
-``steady_end_ns``                               measurement, for a power window
-``filter_line_cycles``           filter_rate    core cycles per fused line, from output line 32 to
-                                                the last line that starts before the inputs end;
-                                                fails above 129, the input's 128 with one per cent
-                                                for the ends of the window
-``filter_best_line_cycles``      filter_rate    fastest 16 consecutive fused lines of the stripe,
-                                                reported only
-================================ ============== =====================================================
+================================== ============== =====================================================
+figure                             runs           meaning and bench limit
+================================== ============== =====================================================
+``block_cycles``                   workload       core cycles per full-level block, measured on the
+                                                  output between the first beats of block rows H/32
+                                                  and 3H/32 (rows 4 and 12 of the 128-line case);
+                                                  fails above max(32, ceil(465 / engines))
+``sad_engines``                    workload       ``CAPABILITY[7:0]``; fails unless 15
+``propagation_cycles``             all with a     ``LATENCY[3:0]`` at the end of the run; fails above
+                                   stripe         8, or when ``LATENCY[19:8]`` counted no propagation
+``worst_block_cycles``             worstcase      block rate as for ``block_cycles``, reported only
+``steady_start_ns``,               workload       times of the two beats that bound the block-rate
+``steady_end_ns``                                 measurement, for a power window
+``filter_line_cycles``             filter_rate    core cycles per fused line, from output line 32 to
+                                                  the last line that starts before the inputs end;
+                                                  fails above 129, the input's 128 with one per cent
+                                                  for the ends of the window
+``filter_best_line_cycles``        filter_rate    fastest 16 consecutive fused lines of the stripe,
+                                                  reported only
+``textured_block_cycles``,         content_rate   core cycles per full-level block between the first
+``flat_block_cycles``,                            beats taken of mono lines 64 and 496 (1,728
+``noise_block_cycles``                            blocks); fails above 32
+``textured_stripe_block_cycles``,  content_rate   core cycles per block from the first input beat
+``flat_stripe_block_cycles``,                     to the last fused beat (2,048 blocks), which
+``noise_stripe_block_cycles``                     includes the fill and drain of the stripe;
+                                                  fails above 32
+================================== ============== =====================================================
 
 Not covered
 -----------
@@ -334,10 +431,10 @@ The bench cannot place two of the interface's meeting cases from the ports,
 so it does not test them: a commit that reaches the core in the cycle of a
 stripe start, and a ``STATUS`` write in the cycle of a new status copy. A
 ``COMMIT`` write while ``COMMIT`` reads 1 is tested only while the core is in
-reset (commit_held). The benches also leave out a stripe that starts after a
-core reset before the settings copy has arrived, the wrap of ``STRIPES`` and
-the saturation of the ``LATENCY`` count, and the end of a stripe taller than
-512 lines. The
+reset (commit_held). The top-level benches also leave out the wrap of
+``STRIPES`` and the saturation of the ``LATENCY`` count, which the unit bench
+of ``apb_regs`` covers, and the end of a stripe taller than 512 lines other
+than the tallest. The
 propagation figure is the design's own count in ``LATENCY``,
 because the bench cannot see the parent and child events. Scan is not
 simulated here. The scan shift check below covers the chains.

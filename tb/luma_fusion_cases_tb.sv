@@ -4,8 +4,9 @@ module luma_fusion_cases_tb;
 
   localparam int MAX_BEATS = 65536;
   localparam int MAX_STRIPES = 4;
-  localparam int MAX_SEGMENTS = 8;
+  localparam int MAX_SEGMENTS = 40;
   localparam int MAX_LINES = 256;
+  localparam int MAX_INPUT_LINES = 512;
   localparam int MAX_ERRORS = 5;
   localparam logic [31:0] EMPTY = 32'hffff_ffff;
 
@@ -22,6 +23,8 @@ module luma_fusion_cases_tb;
   localparam logic [31:0] RESET_STRIPE_HEIGHT = 32'h0000_0008;
   localparam logic [31:0] RESET_SEARCH = 32'h0000_0010;
   localparam logic [31:0] MASK_SEARCH = 32'h0000_00ff;
+  localparam logic [31:0] RESET_CONFIDENCE = 32'h0000_1004;
+  localparam logic [31:0] RESET_FILTER = 32'h0000_1900;
 
   localparam logic [31:0] STATUS_MONO_FRAMING = 32'h100;
   localparam logic [31:0] STATUS_COLOR_FRAMING = 32'h200;
@@ -40,6 +43,9 @@ module luma_fusion_cases_tb;
   localparam int DROP_CYCLES = 400;
   localparam logic [31:0] TALLEST = 32'h0000_00ff;
   localparam int TALL_LINES = 104;
+  localparam int TALLEST_LINES = 8160;
+  localparam int TALLEST_TAIL = 32;
+  localparam real BLOCK_CYCLES_LIMIT = 32.0;
 
   // clocks
   // each generator notes the time and number of its rising edge just before making it
@@ -252,6 +258,7 @@ module luma_fusion_cases_tb;
   int segment_first [2][MAX_SEGMENTS];
   int segment_end [2][MAX_SEGMENTS];
   logic [5:0] segment_tag [2][MAX_SEGMENTS];
+  int segment_scene [2][MAX_SEGMENTS];
   int segment_count [2];
   int segment_now [2];
 
@@ -266,6 +273,9 @@ module luma_fusion_cases_tb;
   longint source_taken [2];
   longint source_held [2];
   longint source_done_cycle [2];
+  longint input_line_cycle [MAX_INPUT_LINES];
+  longint source_start_cycle [2];
+  int source_start_segment [2];
   int gap_percent = 0;
   int gap_longest = 1;
   longint cycle = 0;
@@ -282,6 +292,8 @@ module luma_fusion_cases_tb;
       source_taken[s] = 0;
       source_held[s] = 0;
       source_done_cycle[s] = 0;
+      source_start_cycle[s] = -1;
+      source_start_segment[s] = -1;
       segment_count[s] = 0;
       segment_now[s] = 0;
     end
@@ -298,10 +310,80 @@ module luma_fusion_cases_tb;
   assign color_tuser = source_user[1];
   assign source_ready[1] = color_tready;
 
+  // procedural scenes, with the formulas of model/gen_cases.py
+  localparam int SCENE_TEXTURE = 0;
+  localparam int SCENE_FLAT = 1;
+  localparam int SCENE_NOISE = 2;
+  localparam int SCENE_NONE = -1;
+
+  int scene_seed = 1;
+  int scene_shift_x = 0;
+  int scene_shift_y = 0;
+
+  function automatic logic [31:0] mix(logic [31:0] value);
+    value = value ^ (value >> 16);
+    value = value * 32'h7feb_352d;
+    value = value ^ (value >> 15);
+    value = value * 32'h846c_a68b;
+    value = value ^ (value >> 16);
+    return value;
+  endfunction
+
+  function automatic int lattice(int x, int y, int seed);
+    logic [31:0] key;
+    key = {y[15:0], x[15:0]} ^ (32'(seed) * 32'h9e37_79b9);
+    return int'(mix(key) & 32'd1023) - 512;
+  endfunction
+
+  function automatic int layer(int x, int y, int shift, int seed);
+    int size;
+    int column;
+    int row;
+    int fraction_x;
+    int fraction_y;
+    int top;
+    int bottom;
+    size = 1 << shift;
+    column = x >>> shift;
+    row = y >>> shift;
+    fraction_x = x & (size - 1);
+    fraction_y = y & (size - 1);
+    top = lattice(column, row, seed) * (size - fraction_x) + lattice(column + 1, row, seed) * fraction_x;
+    bottom = lattice(column, row + 1, seed) * (size - fraction_x) + lattice(column + 1, row + 1, seed) * fraction_x;
+    return (top * (size - fraction_y) + bottom * fraction_y) >>> (2 * shift);
+  endfunction
+
+  function automatic int texture(int x, int y, int seed);
+    int value;
+    x = x + 64;
+    y = y + 64;
+    value = 512 + ((3 * layer(x, y, 5, seed)) >>> 2) + (layer(x, y, 3, seed + 1) >>> 1) + (layer(x, y, 1, seed + 2) >>> 2)
+          + (lattice(x, y, seed + 3) >>> 3);
+    return value < 0 ? 0 : value > 1023 ? 1023 : value;
+  endfunction
+
+  function automatic logic [9:0] scene_pixel(int scene, int s, int x, int y);
+    case (scene)
+      SCENE_TEXTURE: return 10'(s == 0 ? texture(x, y, scene_seed) : texture(x + scene_shift_x, y + scene_shift_y, scene_seed));
+      SCENE_FLAT: return 10'd512;
+      default: return 10'(lattice(x, y, scene_seed + s) + 512);
+    endcase
+  endfunction
+
   // the ignored bits (31:26 everywhere, 15:10 but on the first beat) carry random values
-  function automatic logic [31:0] input_word(int s, int stripe, int beat, logic [5:0] tag);
+  function automatic logic [31:0] input_word(int s, int segment, int beat, logic [5:0] tag);
     logic [31:0] word;
-    word = s == 0 ? mono_beats[stripe_base[stripe] + beat] : color_beats[stripe_base[stripe] + beat];
+    int stripe;
+    int scene;
+    stripe = segment_stripe[s][segment];
+    scene = segment_scene[s][segment];
+    if (scene != SCENE_NONE) begin
+      word = 32'h0;
+      word[9:0] = scene_pixel(scene, s, 2 * (beat % 128), beat / 128);
+      word[25:16] = scene_pixel(scene, s, 2 * (beat % 128) + 1, beat / 128);
+    end else begin
+      word = s == 0 ? mono_beats[stripe_base[stripe] + beat] : color_beats[stripe_base[stripe] + beat];
+    end
     word[31:26] = 6'($urandom);
     word[15:10] = beat == 0 ? tag : 6'($urandom);
     return word;
@@ -312,6 +394,12 @@ module luma_fusion_cases_tb;
       int beat;
       int now;
       if (source_valid[s] && source_ready[s]) begin
+        if (s == 0 && source_next[s] % 128 == 0 && source_next[s] / 128 < MAX_INPUT_LINES)
+          input_line_cycle[source_next[s] / 128] = cycle;
+        if (source_next[s] == 0) begin
+          source_start_cycle[s] = cycle;
+          source_start_segment[s] = segment_now[s];
+        end
         source_taken[s] = source_taken[s] + 1;
         source_next[s] = source_next[s] + 1;
         if (source_next[s] >= segment_end[s][segment_now[s]]) begin
@@ -337,7 +425,7 @@ module luma_fusion_cases_tb;
         now = segment_now[s];
         beat = source_next[s];
         source_valid[s] <= 1'b1;
-        source_data[s] <= input_word(s, segment_stripe[s][now], beat, segment_tag[s][now]);
+        source_data[s] <= input_word(s, now, beat, segment_tag[s][now]);
         source_user[s] <= beat == 0;
         source_last[s] <= beat % 128 == 127;
       end
@@ -353,6 +441,7 @@ module luma_fusion_cases_tb;
     segment_first[s][index] = first;
     segment_end[s][index] = stop;
     segment_tag[s][index] = 6'(tag);
+    segment_scene[s][index] = SCENE_NONE;
     if (segment_now[s] == index)
       source_next[s] = first;
     segment_count[s] = index + 1;
@@ -360,6 +449,11 @@ module luma_fusion_cases_tb;
 
   task automatic queue_stripe(int s, int stripe, int tag);
     queue_segment(s, stripe, 0, stripe_beats[stripe], tag);
+  endtask
+
+  task automatic queue_scene(int s, int scene, int lines, int tag);
+    queue_segment(s, 0, 0, 128 * lines, tag);
+    segment_scene[s][segment_count[s] - 1] = scene;
   endtask
 
   function automatic bit source_busy(int s);
@@ -389,9 +483,66 @@ module luma_fusion_cases_tb;
   localparam int SINK_LOW = 1;
   localparam int SINK_HIGH = 2;
 
+  // expected outputs other than a case stripe
+  localparam int OUTPUT_TALLEST = -1;
+  localparam int OUTPUT_UNCHECKED = -2;
+  localparam int OUTPUT_RESET_VALUES = -3;
+
+  int unchecked_lines = 32;
+  logic [31:0] tallest_sums [0:TALLEST_LINES - 1];
+  logic [31:0] tallest_tail [0:128 * TALLEST_TAIL - 1];
+  logic [31:0] reset_fused [0:128 * MAX_LINES - 1];
+  int reset_lines = 0;
+  logic [31:0] line_sum = 32'h0;
+  longint output_done_cycle = 0;
+
   task automatic expect_stripe(int stripe);
     expected_stripe[expected_tail % 64] = stripe;
     expected_tail = expected_tail + 1;
+  endtask
+
+  function automatic string stripe_label(int stripe);
+    case (stripe)
+      OUTPUT_TALLEST: return "of 8160 lines";
+      OUTPUT_UNCHECKED: return "of a procedural scene";
+      OUTPUT_RESET_VALUES: return "1 at the reset values";
+      default: return $sformatf("%0d", stripe);
+    endcase
+  endfunction
+
+  function automatic int expected_beats(int stripe);
+    case (stripe)
+      OUTPUT_TALLEST: return 128 * TALLEST_LINES;
+      OUTPUT_UNCHECKED: return 128 * unchecked_lines;
+      OUTPUT_RESET_VALUES: return 128 * 32 * RESET_STRIPE_HEIGHT;
+      default: return stripe_beats[stripe];
+    endcase
+  endfunction
+
+  // the tallest stripe is checked by a sum over each line and beat by beat in its last lines
+  function automatic logic [31:0] next_line_sum(logic [31:0] sum, logic [31:0] beat);
+    return (sum ^ beat) * 32'h0100_0193;
+  endfunction
+
+  task automatic expected_word(int stripe, int beat, output logic [31:0] want);
+    int line;
+    want = fused_tdata;
+    line = beat / 128;
+    if (stripe == OUTPUT_TALLEST) begin
+      if (beat % 128 == 0)
+        line_sum = 32'h811c_9dc5;
+      line_sum = next_line_sum(line_sum, fused_tdata);
+      if (line >= TALLEST_LINES - TALLEST_TAIL)
+        want = tallest_tail[beat - 128 * (TALLEST_LINES - TALLEST_TAIL)];
+      if (beat % 128 == 127 && line_sum != tallest_sums[line])
+        fail($sformatf("fused line %0d of the tallest stripe sums to %08h, expected %08h", line, line_sum,
+                       tallest_sums[line]));
+    end else if (stripe == OUTPUT_RESET_VALUES) begin
+      if (line < reset_lines)
+        want = reset_fused[beat];
+    end else if (stripe >= 0) begin
+      want = fused_beats[stripe_base[stripe] + beat];
+    end
   endtask
 
   function automatic bit output_pending();
@@ -400,7 +551,6 @@ module luma_fusion_cases_tb;
 
   task automatic check_fused_beat();
     int stripe;
-    int index;
     logic [31:0] want;
     logic want_last;
     logic want_user;
@@ -409,20 +559,20 @@ module luma_fusion_cases_tb;
       return;
     end
     stripe = expected_stripe[expected_head % 64];
-    index = stripe_base[stripe] + expected_beat;
-    want = fused_beats[index];
     want_last = expected_beat % 128 == 127;
     want_user = expected_beat == 0;
+    expected_word(stripe, expected_beat, want);
     if (fused_tdata != want || fused_tlast != want_last || fused_tuser != want_user)
-      fail($sformatf("fused mismatch, case %s stripe %0d line %0d beat %0d: got %08h last %0b user %0b, expected %08h last %0b user %0b",
-                     case_name, stripe, expected_beat / 128, expected_beat % 128, fused_tdata, fused_tlast, fused_tuser,
+      fail($sformatf("fused mismatch, case %s stripe %s line %0d beat %0d: got %08h last %0b user %0b, expected %08h last %0b user %0b",
+                     case_name, stripe_label(stripe), expected_beat / 128, expected_beat % 128, fused_tdata, fused_tlast, fused_tuser,
                      want, want_last, want_user));
     if (expected_beat % 128 == 0 && expected_beat / 128 < MAX_LINES)
       line_cycle[expected_beat / 128] = cycle;
     expected_beat = expected_beat + 1;
-    if (expected_beat == stripe_beats[stripe]) begin
+    if (expected_beat == expected_beats(stripe)) begin
       expected_beat = 0;
       expected_head = expected_head + 1;
+      output_done_cycle = cycle;
     end
   endtask
 
@@ -699,9 +849,9 @@ module luma_fusion_cases_tb;
     while (output_pending()) begin
       @(negedge core_clk);
       if (cycle - start > limit) begin
-        fail($sformatf("%s: time-out, %0d of %0d fused beats of stripe %0d arrived (line %0d) in %0d cycles",
-                       what, expected_beat, stripe_beats[expected_stripe[expected_head % 64]],
-                       expected_stripe[expected_head % 64], expected_beat / 128, limit));
+        fail($sformatf("%s: time-out, %0d of %0d fused beats of stripe %s arrived (line %0d) in %0d cycles",
+                       what, expected_beat, expected_beats(expected_stripe[expected_head % 64]),
+                       stripe_label(expected_stripe[expected_head % 64]), expected_beat / 128, limit));
         return;
       end
     end
@@ -1103,28 +1253,26 @@ module luma_fusion_cases_tb;
     return STATUS_TAG | (dropped[0] ? STATUS_MONO_FRAMING : 0) | (dropped[1] ? STATUS_COLOR_FRAMING : 0);
   endfunction
 
-  // stripe tags that differ by exactly 32 name both inputs as behind, and 31 or 33 only one of them
+  // tags exactly 32 apart leave mono behind, and tags 31 apart the input whose tag trails
   task automatic test_tag_half();
     logic [31:0] data;
     require_banks_case();
     sink_mode = SINK_HIGH;
     program_stripe(0);
 
-    // tags 20 and 52: both inputs drop their one-line stripe and meet at tag 21
+    // tags 20 on mono and 52 on color: mono counts as behind and drops, color is held
     queue_segment(0, 0, 0, 128, 20);
-    queue_segment(1, 0, 0, 128, 52);
-    expect_drops(2'b11, 2'b00, "tags 20 and 52");
+    queue_stripe(1, 0, 52);
+    expect_drops(2'b01, 2'b10, "tags 20 and 52");
     apb_read(ADDR_STATUS, data);
     if (data[0])
-      fail("STATUS bit 0 shows a stripe after both inputs dropped tags 20 and 52");
-    expect_status(status_for(2'b11), "STATUS after both inputs dropped tags 20 and 52");
+      fail("STATUS bit 0 shows a stripe after mono dropped tag 20");
+    expect_status(status_for(2'b01), "STATUS after mono dropped tag 20");
     clear_status();
-    for (int s = 0; s < 2; s++) begin
-      source_taken[s] = 0;
-      queue_stripe(s, 0, 21);
-    end
+    source_taken[0] = 0;
+    queue_stripe(0, 0, 52);
     expect_stripe(0);
-    finish_traffic(20000, "stripe 21 after tags 20 and 52");
+    finish_traffic(20000, "stripe 52 after mono dropped tag 20");
 
     // tags 30 on mono and 63 on color: color is behind by 31 and drops, mono is ahead by 33 and is held
     for (int s = 0; s < 2; s++)
@@ -1397,6 +1545,257 @@ module luma_fusion_cases_tb;
     expect_status(32'h0, "STATUS error bits after the aligned stripe");
   endtask
 
+  // tags exactly 32 apart: mono drops 32 whole stripes while color holds its first beat
+  task automatic test_tag_catch_up();
+    localparam int FIRST_TAG = 40;
+    localparam int APART = 32;
+    longint start;
+    load_case("still");
+    if (stripe_count != 1 || stripe_beats[0] != 128 * 32 || stripe_search[0] != RESET_SEARCH
+        || stripe_confidence[0] != RESET_CONFIDENCE || stripe_filter[0] != RESET_FILTER)
+      fatal("case still must be one stripe of 32 lines with the other settings at their reset values");
+    watchdog_limit = 480000;
+    sink_mode = SINK_HIGH;
+    program_stripe(0);
+    for (int k = 0; k < APART + 2; k++) begin
+      queue_stripe(0, 0, FIRST_TAG + k);
+      queue_stripe(1, 0, FIRST_TAG + APART + k);
+    end
+
+    // color is ahead by 32 down to 1 and is held
+    start = cycle;
+    while (source_taken[1] == 0 && cycle - start < 450000)
+      @(negedge core_clk);
+    if (source_taken[1] == 0)
+      fatal($sformatf("color took no beat in %0d cycles, mono at its stripe with tag %0d", cycle - start,
+                      (FIRST_TAG + segment_now[0]) % 64));
+    if (source_start_segment[0] != APART || source_start_cycle[0] != source_start_cycle[1]) begin
+      fatal($sformatf("color took its first beat (tag %0d) in cycle %0d while mono offered its stripe with tag %0d; mono took the first beat of tag %0d in cycle %0d",
+                      (FIRST_TAG + APART) % 64, source_start_cycle[1], (FIRST_TAG + segment_now[0]) % 64,
+                      (FIRST_TAG + source_start_segment[0]) % 64, source_start_cycle[0]));
+      return;
+    end
+    note($sformatf("mono dropped %0d stripes in %0d cycles and paired at tag %0d", APART, cycle - start,
+                   (FIRST_TAG + APART) % 64));
+
+    // the two stripes that both inputs have, and none of the later color stripes
+    segment_count[1] = 2;
+    expect_stripe(0);
+    expect_stripe(0);
+    finish_traffic(30000, "stripes paired after mono dropped 32");
+    expect_stripes(2, "STRIPES after the two paired stripes");
+    expect_status(STATUS_MONO_FRAMING | STATUS_TAG, "STATUS after mono dropped 32 stripes");
+  endtask
+
+  // one stripe of STRIPE_HEIGHT 255, whose last rows read the clamped rows below it
+  task automatic test_tallest_end();
+    logic [31:0] scene [0:3];
+    string folder;
+    folder = "tests/cases/tallest";
+    for (int i = 0; i < 4; i++)
+      scene[i] = EMPTY;
+    tallest_sums[TALLEST_LINES - 1] = EMPTY;
+    tallest_tail[128 * TALLEST_TAIL - 1] = EMPTY;
+    $readmemh({folder, "/scene.hex"}, scene);
+    $readmemh({folder, "/line_sums.hex"}, tallest_sums);
+    $readmemh({folder, "/fused_tail.hex"}, tallest_tail);
+    if (scene[2] == EMPTY || tallest_sums[TALLEST_LINES - 1] == EMPTY || tallest_tail[128 * TALLEST_TAIL - 1] == EMPTY)
+      fatal({"case tallest: scene.hex, line_sums.hex or fused_tail.hex is missing or short in ", folder});
+    scene_seed = scene[0];
+    scene_shift_x = scene[1];
+    scene_shift_y = scene[2];
+    case_name = "tallest";
+
+    watchdog_limit = 1400000;
+    sink_mode = SINK_HIGH;
+    write_settings(TALLEST, RESET_SEARCH, RESET_CONFIDENCE, RESET_FILTER);
+    commit();
+    queue_scene(0, SCENE_TEXTURE, TALLEST_LINES, 13);
+    queue_scene(1, SCENE_TEXTURE, TALLEST_LINES, 13);
+    expect_stripe(OUTPUT_TALLEST);
+    finish_traffic(1300000, "stripe of 8160 lines");
+    note($sformatf("the stripe of 8160 lines took %0d cycles from its first input beat to its last fused beat",
+                   output_done_cycle - source_start_cycle[0]));
+    expect_stripes(1, "STRIPES after the stripe of 8160 lines");
+    expect_status(32'h0, "STATUS error bits after the stripe of 8160 lines");
+  endtask
+
+  // core resets while a stripe drains and the next stripe's first beats wait on both inputs
+  task automatic test_core_reset_drain();
+    int lengths [5] = '{8, 11, 14, 17, 20};
+    real falls [5] = '{0.85, 0.3, 0.55, 0.1, 0.7};
+    real releases [5] = '{0.25, 0.3, 0.8, 0.6, 0.45};
+    longint start;
+    require_banks_case();
+    sink_mode = SINK_HIGH;
+    program_stripe(0);
+    for (int k = 0; k < 10; k++) begin
+      queue_stripe(0, 0, 24 + k);
+      queue_stripe(1, 0, 24 + k);
+    end
+
+    for (int k = 0; k < 5; k++) begin
+      expect_stripe(0);
+      start = cycle;
+      while ((segment_now[0] <= 2 * k || segment_now[1] <= 2 * k || expected_beat < 128 * (4 + 5 * k))
+             && output_pending() && cycle - start < 20000)
+        @(negedge core_clk);
+      if (!output_pending() || !source_valid[0] || !source_user[0] || !source_valid[1] || !source_user[1])
+        fatal($sformatf("stripe %0d must be leaving with both inputs complete and the next first beats on offer", 24 + 2 * k));
+      note($sformatf("core reset of %0d cycles at output line %0d of stripe %0d", lengths[k], expected_beat / 128, 24 + 2 * k));
+
+      // the draining stripe is abandoned
+      core_reset_fall(falls[k]);
+      core_edges_after_fall(5);
+      expected_head = expected_tail;
+      expected_beat = 0;
+      core_cycles(lengths[k] - 6);
+      core_reset_release(releases[k]);
+
+      // the held stripe pairs at once and keeps the committed 32-line set
+      expect_stripe(0);
+      wait_outputs(20000, $sformatf("stripe %0d after the core reset", 25 + 2 * k));
+    end
+    wait_inputs(1000, "inputs after the last stripe");
+    expect_stripes(1, "STRIPES after the stripe that followed the last core reset");
+    expect_status(32'h0, "STATUS error bits after the core resets");
+  endtask
+
+  // both reset pins low together, offset by a number of core cycles; a core reset alone lasts 20 core cycles and an APB reset 8 apb_clk cycles
+  task automatic both_resets(bit core_first, int offset);
+    if (core_first) begin
+      core_reset_fall(0.35);
+      fork
+        begin
+          core_cycles(19);
+          core_reset_release(0.35);
+        end
+        begin
+          #(offset * core_period);
+          apb_fall_edge = apb_edges;
+          apb_rst_n = 1'b0;
+          apb_falls = apb_falls + 1;
+          apb_cycles(8);
+          apb_reset_release(2.0);
+        end
+      join
+    end else begin
+      apb_reset_fall(1.1);
+      fork
+        begin
+          apb_cycles(8);
+          apb_reset_release(2.0);
+        end
+        begin
+          core_cycles(offset);
+          core_reset_fall(0.35);
+          core_cycles(19);
+          core_reset_release(0.35);
+        end
+      join
+    end
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] value, string what);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data != value)
+      fail($sformatf("%s reads %08h, expected %08h", what, data, value));
+  endtask
+
+  // a committed set is cleared by both resets together, in either order of the pins
+  task automatic test_both_resets();
+    int offsets [8] = '{0, 4, 8, 12, 16, 1, 15, 30};
+    int lines;
+    longint start;
+    require_banks_case();
+    if (stripe_beats[1] != 128 * 64 || stripe_height[1] == RESET_STRIPE_HEIGHT || (stripe_search[1] & MASK_SEARCH) == RESET_SEARCH
+        || stripe_confidence[1] == RESET_CONFIDENCE || stripe_filter[1] == RESET_FILTER)
+      fatal("case banks must hold a second stripe of 64 lines whose settings all differ from the reset values");
+    for (int i = 0; i < 128 * MAX_LINES; i++)
+      reset_fused[i] = EMPTY;
+    $readmemh("tests/cases/banks_reset/fused.hex", reset_fused);
+    reset_lines = 0;
+    while (reset_lines < MAX_LINES && reset_fused[128 * reset_lines + 127] != EMPTY)
+      reset_lines = reset_lines + 1;
+    if (reset_lines < 8)
+      fatal($sformatf("case banks_reset must hold at least 8 fused lines, found %0d", reset_lines));
+    sink_mode = SINK_HIGH;
+
+    for (int k = 0; k < 8; k++) begin
+      program_stripe(1);
+      if (k < 5)
+        note($sformatf("both resets, core pin first, APB pin %0d core cycles later", offsets[k]));
+      else
+        note($sformatf("both resets, APB pin first, core pin about %0d core cycles later", offsets[k] + 1));
+      both_resets(k < 5, offsets[k]);
+      apb_cycles(COPY_LIMIT);
+      expect_register(ADDR_STRIPE_HEIGHT, RESET_STRIPE_HEIGHT, "STRIPE_HEIGHT after both resets");
+      expect_register(ADDR_SEARCH, RESET_SEARCH, "SEARCH after both resets");
+      expect_register(ADDR_CONFIDENCE, RESET_CONFIDENCE, "CONFIDENCE after both resets");
+      expect_register(ADDR_FILTER, RESET_FILTER, "FILTER after both resets");
+      expect_register(ADDR_COMMIT, 32'h0, "COMMIT after both resets");
+      expect_register(ADDR_STATUS, 32'h0, "STATUS after both resets");
+
+      // without a commit the stripe is 256 lines, so its first lines leave and a core reset ends it
+      queue_stripe(0, 1, 16 + k);
+      queue_stripe(1, 1, 16 + k);
+      expect_stripe(OUTPUT_RESET_VALUES);
+      wait_inputs(20000, "64 lines of a stripe after both resets");
+      start = cycle;
+      while (expected_beat < 128 * reset_lines && cycle - start < 10000)
+        @(negedge core_clk);
+      lines = expected_beat / 128;
+      if (lines < reset_lines)
+        fail($sformatf("%0d fused lines left after both resets, expected at least %0d", lines, reset_lines));
+      core_reset_fall(0.5);
+      core_edges_after_fall(5);
+      expected_head = expected_tail;
+      expected_beat = 0;
+      core_cycles(RESET_CYCLES);
+      core_reset_release(0.5);
+      apb_cycles(COPY_LIMIT);
+    end
+    expect_status(32'h0, "STATUS error bits after the resets");
+  endtask
+
+  // block rate of three contents on stripes of 512 lines
+  task automatic test_content_rate();
+    string names [3] = '{"textured", "flat", "noise"};
+    int scenes [3] = '{SCENE_TEXTURE, SCENE_FLAT, SCENE_NOISE};
+    localparam int FIRST_LINE = 64;
+    localparam int LAST_LINE = 496;
+    real steady;
+    real whole;
+    string slow;
+    slow = "";
+    watchdog_limit = 300000;
+    sink_mode = SINK_HIGH;
+    write_settings(32'h10, RESET_SEARCH, RESET_CONFIDENCE, RESET_FILTER);
+    commit();
+    unchecked_lines = 512;
+    scene_seed = 5;
+    scene_shift_x = 20;
+    scene_shift_y = 0;
+    case_name = "content_rate";
+    for (int k = 0; k < 3; k++) begin
+      queue_scene(0, scenes[k], unchecked_lines, 44 + k);
+      queue_scene(1, scenes[k], unchecked_lines, 44 + k);
+      expect_stripe(OUTPUT_UNCHECKED);
+      finish_traffic(100000, {names[k], " stripe of 512 lines"});
+
+      // 32 blocks per 8 lines
+      steady = real'(input_line_cycle[LAST_LINE] - input_line_cycle[FIRST_LINE]) / real'(4 * (LAST_LINE - FIRST_LINE));
+      whole = real'(output_done_cycle - input_line_cycle[0]) / real'(4 * unchecked_lines);
+      $display("FIGURE %s_block_cycles %0.2f", names[k], steady);
+      $display("FIGURE %s_stripe_block_cycles %0.2f", names[k], whole);
+      if (steady > BLOCK_CYCLES_LIMIT || whole > BLOCK_CYCLES_LIMIT)
+        slow = $sformatf("%s %s %0.2f (steady) %0.2f (stripe)", slow, names[k], steady, whole);
+    end
+    if (slow != "")
+      fail($sformatf("cycles per block above %0.0f:%s", BLOCK_CYCLES_LIMIT, slow));
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
@@ -1424,6 +1823,16 @@ module luma_fusion_cases_tb;
       test_tall_stripe();
     else if (test_name == "commit_held")
       test_commit_held();
+    else if (test_name == "tag_catch_up")
+      test_tag_catch_up();
+    else if (test_name == "tallest_end")
+      test_tallest_end();
+    else if (test_name == "core_reset_drain")
+      test_core_reset_drain();
+    else if (test_name == "both_resets")
+      test_both_resets();
+    else if (test_name == "content_rate")
+      test_content_rate();
     else
       fail($sformatf("unknown test '%s'", test_name));
 
