@@ -1,8 +1,8 @@
 SHELL := /bin/bash
 SIGNOFF_THREADS ?= 8
 
-.PHONY: all ci bench mutants reset-xcheck signoff clean own-checks scan-shift vt-mix clock-skew utilization \
-    slice-displacement
+.PHONY: all ci bench mutants reset-xcheck crossing-check signoff clean own-checks scan-shift vt-mix clock-skew \
+    utilization slice-displacement
 
 all: gds views
 
@@ -18,6 +18,10 @@ mutants:
 
 reset-xcheck:
 	bash scripts/reset_xcheck.sh
+
+# unit bench of the register crossings, with resets of each source domain
+crossing-check:
+	bash scripts/crossing_check.sh
 
 # every landing
 ci: mutants reset-xcheck ci-flow early check-floorplan
@@ -57,4 +61,5 @@ slice-displacement:
 	@$(call OWN_CHECK,slice_displacement,$(ROUTED_DB))
 
 clean:
-	rm -rf build/flow build/signoff build/model build/views build/checks build/scan_shift build/clock_skew
+	rm -rf build/flow build/signoff build/model build/views build/checks build/scan_shift build/clock_skew \
+	    build/crossing_check

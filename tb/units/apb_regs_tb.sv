@@ -42,6 +42,12 @@ module apb_regs_tb;
         apb_rst <= apb_stage;
     end
 
+    // the port gate of the top level
+    reg  apb_port_open;
+
+    always @(posedge apb_clk)
+        apb_port_open <= apb_alive && !apb_stage;
+
     reg         psel = 1'b0;
     reg         penable = 1'b0;
     reg         pwrite = 1'b0;
@@ -50,7 +56,8 @@ module apb_regs_tb;
     wire [31:0] prdata;
     wire        regs_pready;
     wire        pslverr;
-    wire        pready = regs_pready && apb_alive;
+    wire        pready = regs_pready && apb_port_open;
+    wire        regs_penable = penable && apb_port_open;
 
     wire [7:0]  cfg_height32;
     wire [7:0]  cfg_bias;
@@ -65,6 +72,7 @@ module apb_regs_tb;
     reg         stripe_done = 1'b0;
     reg         mono_frame_error = 1'b0;
     reg         color_frame_error = 1'b0;
+    reg         tag_error = 1'b0;
     reg         prop_valid = 1'b0;
     reg  [3:0]  prop_cycles = 4'd0;
 
@@ -74,7 +82,7 @@ module apb_regs_tb;
         .apb_clk           (apb_clk),
         .apb_rst           (apb_rst),
         .psel              (psel),
-        .penable           (penable),
+        .penable           (regs_penable),
         .pwrite            (pwrite),
         .paddr             (paddr),
         .pwdata            (pwdata),
@@ -91,6 +99,7 @@ module apb_regs_tb;
         .stripe_done       (stripe_done),
         .mono_frame_error  (mono_frame_error),
         .color_frame_error (color_frame_error),
+        .tag_error         (tag_error),
         .prop_valid        (prop_valid),
         .prop_cycles       (prop_cycles)
     );
@@ -225,11 +234,170 @@ module apb_regs_tb;
             bias_seen <= 1'b1;
     end
 
-    // no apb transfer completes while the port is in reset
+    // Crossing monitor. Each word that a target captures must be the one that
+    // its source held when the request rose.
+    reg [51:0] settings_sent;
+    reg [35:0] status_sent;
+    reg        settings_request_before = 1'b0;
+    reg        status_request_before = 1'b0;
+    integer    settings_captures = 0;
+    integer    status_captures = 0;
+    reg        status_reset_over = 1'b1;
+    reg        status_request_clean = 1'b0;
+    reg        status_renewed = 1'b0;
+
+    // the sources are sampled just after their edge, because the target can capture within two of its own cycles
     always @(posedge apb_clk) begin
-        if (!apb_rst_n)
-            check(!pready, $sformatf("apb_pready low while apb_rst_n is low (alive %b, regs %b)", apb_alive, regs_pready));
+        #0.05;
+        if (dut.u_settings_crossing.request && !settings_request_before)
+            settings_sent = dut.outgoing;
+        settings_request_before = dut.u_settings_crossing.request;
     end
+
+    always @(posedge core_clk) begin
+        if (dut.u_settings_crossing.target_capture) begin
+            settings_captures = settings_captures + 1;
+            check(dut.outgoing === settings_sent,
+                  $sformatf("settings word captured as 0x%013x, sent as 0x%013x", dut.outgoing, settings_sent));
+        end
+    end
+
+    always @(posedge core_clk) begin
+        #0.05;
+        if (dut.u_status_crossing.request && !status_request_before) begin
+            status_sent = dut.status_word;
+            status_request_clean = status_reset_over;
+        end
+        status_request_before = dut.u_status_crossing.request;
+    end
+
+    always @(posedge apb_clk) begin
+        if (dut.u_status_crossing.target_capture) begin
+            status_captures = status_captures + 1;
+            status_renewed = status_renewed || status_request_clean;
+            check(dut.status_word === status_sent,
+                  $sformatf("status word captured as 0x%09x, sent as 0x%09x", dut.status_word, status_sent));
+        end
+    end
+
+    integer apb_edges = 0;
+
+    always @(posedge apb_clk)
+        apb_edges <= apb_edges + 1;
+
+    // apb_pready is low from the fifth edge after the pin falls
+    integer apb_low_edges = 0;
+
+    always @(posedge apb_clk) begin
+        if (apb_rst_n) begin
+            apb_low_edges <= 0;
+        end else begin
+            if (apb_low_edges >= 4)
+                check(!pready, $sformatf("apb_pready low while apb_rst_n is low (alive %b, open %b)", apb_alive, apb_port_open));
+            apb_low_edges <= apb_low_edges + 1;
+        end
+    end
+
+    // A read that returns 1 more than 64 apb_clk cycles after the given edge
+    // fails.
+    task automatic commit_done_after(input integer from_edge, input string what);
+        reg [31:0] value;
+        value = 32'd1;
+        while (value[0] && apb_edges - from_edge <= 100) begin
+            read_reg(COMMIT, value);
+            if (value[0] && apb_edges - from_edge > 64)
+                check(1'b0, $sformatf("%s: COMMIT reads 1 %0d apb_clk cycles on", what, apb_edges - from_edge));
+        end
+        check(!value[0], $sformatf("%s: COMMIT returns to 0", what));
+    endtask
+
+    // While the core is in reset and until the first status copy requested
+    // after it has arrived, STATUS bit 0, LATENCY and STRIPES read the last
+    // copy from before the reset, and from then on the new values.
+    reg        status_reading = 1'b0;
+    reg [31:0] status_before [0:2];
+    reg [31:0] status_after [0:2];
+
+    task automatic read_status_through_reset;
+        reg [11:0] address [0:2];
+        reg [31:0] value;
+        reg        renewed [0:2];
+        integer    k;
+        address[0] = STATUS;
+        address[1] = LATENCY;
+        address[2] = STRIPES;
+        for (k = 0; k < 3; k = k + 1)
+            renewed[k] = 1'b0;
+        k = 0;
+        while (status_reading) begin
+            apb_access(1'b0, address[k], 32'd0);
+            value = (k == 0) ? last_data & 32'd1 : last_data;
+            if (value === status_before[k] && !renewed[k]) begin
+            end else if (value === status_after[k] && status_renewed) begin
+                renewed[k] = 1'b1;
+            end else begin
+                check(1'b0, $sformatf("register 0x%03x reads 0x%08x %s the first copy after the core reset, expected 0x%08x",
+                                      address[k], value, status_renewed ? "after" : "before",
+                                      status_renewed ? status_after[k] : status_before[k]));
+            end
+            k = (k + 1) % 3;
+        end
+    endtask
+
+    // a status that a core reset changes, then the reset at a given phase of a status handshake
+    task automatic status_through_core_reset(input integer delay, input integer length, input real offset);
+        reg [31:0] value;
+        integer    k;
+        stripe_busy = 1'b1;
+        for (k = 0; k <= delay % 3; k = k + 1) begin
+            @(posedge core_clk);
+            #0.1;
+            stripe_done = 1'b1;
+            prop_valid = 1'b1;
+            prop_cycles = 4'd3 + k[3:0];
+            @(posedge core_clk);
+            #0.1;
+            stripe_done = 1'b0;
+            prop_valid = 1'b0;
+        end
+        apb_cycles(30);
+        read_reg(STATUS, value);
+        status_before[0] = value & 32'd1;
+        read_reg(LATENCY, status_before[1]);
+        read_reg(STRIPES, status_before[2]);
+        check(status_before[0] == 32'd1 && status_before[2] != 32'd0, "status before the core reset shows a stripe and a count");
+        status_after[0] = 32'd0;
+        status_after[1] = 32'd0;
+        status_after[2] = 32'd0;
+
+        @(posedge core_clk);
+        while (dut.u_status_crossing.request)
+            @(posedge core_clk);
+        while (!dut.u_status_crossing.request)
+            @(posedge core_clk);
+        repeat (delay) @(posedge core_clk);
+        #(offset);
+        status_reset_over = 1'b0;
+        status_request_clean = 1'b0;
+        status_renewed = 1'b0;
+        status_reading = 1'b1;
+        fork
+            read_status_through_reset;
+            begin
+                core_rst_n = 1'b0;
+                @(posedge core_rst);
+                stripe_busy = 1'b0;
+                repeat (length - 3) @(posedge core_clk);
+                #(0.9 - offset);
+                core_rst_n = 1'b1;
+                @(negedge core_rst);
+                status_reset_over = 1'b1;
+                apb_cycles(80);
+                status_reading = 1'b0;
+            end
+        join
+        check(status_renewed, "a status copy arrives after the core reset");
+    endtask
 
     reg [31:0] data;
     reg [51:0] first;
@@ -325,7 +493,6 @@ module apb_regs_tb;
         write_reg(COMMIT, 32'd1);
         write_reg(STRIPE_HEIGHT, 32'd6);
         expect_reg(COMMIT, 32'd1, "COMMIT in flight to a core in reset");
-        check(!dut.settings_idle && dut.commit_waiting, "the commit waits behind the copy sent again");
         write_reg(COMMIT, 32'd1);
         apb_cycles(10);
         core_rst_n = 1'b1;
@@ -392,8 +559,8 @@ module apb_regs_tb;
 
         // a clear that meets a copy setting the bit again
         mono_frame_error = 1'b1;
-        for (i = 0; i < 60 && coincidences == 0; i = i + 1) begin
-            apb_cycles(i % 7);
+        for (i = 0; i < 300 && coincidences == 0; i = i + 1) begin
+            apb_cycles(i % 11);
             write_reg(STATUS, 32'h00000100);
         end
         check(coincidences > 0, "a clear met a new status copy");
@@ -434,7 +601,7 @@ module apb_regs_tb;
         expect_reg(LATENCY, 32'h000fff07, "LATENCY count saturates at 4095");
         expect_reg(STRIPES, 32'd0, "STRIPES wraps");
 
-        // core reset alone: banks lost, committed copy sent again
+        // core reset alone: the banks are kept
         write_reg(FILTER, 32'h00000123);
         write_reg(COMMIT, 32'd1);
         wait_commit_done;
@@ -445,15 +612,11 @@ module apb_regs_tb;
         core_rst_n = 1'b0;
         core_cycles(4);
         #0.1;
-        check(cfg_now === RESET_SETTINGS, "core settings return to reset values in reset");
+        check(cfg_now === first, "core settings kept in a core reset");
         apb_cycles(8);
-        check(!dut.settings_idle, "the committed copy is on its way to the core in reset");
-        expect_reg(COMMIT, 32'd0, "COMMIT reads 0 while the copy is sent again");
+        expect_reg(COMMIT, 32'd0, "COMMIT reads 0 through a core reset");
         core_rst_n = 1'b1;
-        @(negedge core_clk);
-        while (dut.settings_wanted)
-            @(negedge core_clk);
-        check(dut.bank_ready, "the committed copy arrives after a core reset");
+        apb_cycles(20);
         pulse_start(first);
         apb_cycles(30);
         expect_reg(SEARCH, 32'd77, "APB registers keep their values over a core reset");
@@ -462,7 +625,7 @@ module apb_regs_tb;
         read_reg(STATUS, data);
         check(data[0] && !data[1], "STATUS after the core reset");
 
-        // a stripe that starts before the copy arrives uses the reset values
+        // a stripe in the first cycle after a core reset keeps the committed set
         core_rst_n = 1'b0;
         core_cycles(8);
         core_rst_n = 1'b1;
@@ -473,10 +636,7 @@ module apb_regs_tb;
         @(posedge core_clk);
         #0.1;
         start_pulse = 1'b0;
-        check(cfg_now === RESET_SETTINGS, "a stripe in the first cycle after a core reset uses the reset values");
-        @(negedge core_clk);
-        while (dut.settings_wanted)
-            @(negedge core_clk);
+        check(cfg_now === first, "a stripe in the first cycle after a core reset uses the committed set");
         pulse_start(first);
 
         // apb reset alone: defaults on the apb side, banks kept
@@ -508,17 +668,19 @@ module apb_regs_tb;
         check(data[0], "fresh status copy after the apb reset");
         stripe_busy = 1'b0;
 
-        // then a core reset alone brings the reset values, which the apb side now holds
+        // a core reset alone long after the apb reset still keeps the bank
         core_rst_n = 1'b0;
         core_cycles(8);
         core_rst_n = 1'b1;
         core_cycles(200);
-        check(!dut.bank_ready, "no copy is sent for reset values");
-        pulse_start(RESET_SETTINGS);
+        pulse_start(first);
 
         // Accesses held over an apb reset complete after it, against the reset
         // values. A COMMIT cut by the reset must never send the shadow that
-        // the reset clears (SEARCH 45 here).
+        // the reset clears (SEARCH 45 here). The pin falls two cycles before
+        // the setup phase, because apb_pready follows it through the
+        // synchronizer and the port gate and must be low in the access phase
+        // to hold it.
         write_reg(SEARCH, 32'd9);
         write_reg(COMMIT, 32'd1);
         wait_commit_done;
@@ -527,11 +689,13 @@ module apb_regs_tb;
         write_reg(SEARCH, 32'd45);
         watch_bias = 1'b1;
         fork
-            apb_access(1'b1, COMMIT, 32'd1);
+            begin
+                repeat (2) @(posedge apb_clk);
+                apb_access(1'b1, COMMIT, 32'd1);
+            end
             begin
                 @(posedge apb_clk);
-                @(posedge apb_clk);
-                #0.4;
+                #3.7;
                 apb_rst_n = 1'b0;
                 repeat (8) @(posedge apb_clk);
                 apb_rst_n = 1'b1;
@@ -542,7 +706,10 @@ module apb_regs_tb;
         pulse_start(RESET_SETTINGS);
         write_reg(SEARCH, 32'd45);
         fork
-            apb_access(1'b1, COMMIT, 32'd1);
+            begin
+                repeat (2) @(posedge apb_clk);
+                apb_access(1'b1, COMMIT, 32'd1);
+            end
             begin
                 @(posedge apb_clk);
                 #0.4;
@@ -556,7 +723,10 @@ module apb_regs_tb;
         check(!bias_seen, "no copy of the shadow cleared by the reset reached the core");
         watch_bias = 1'b0;
         fork
-            apb_access(1'b1, SEARCH, 32'd44);
+            begin
+                repeat (2) @(posedge apb_clk);
+                apb_access(1'b1, SEARCH, 32'd44);
+            end
             begin
                 @(posedge apb_clk);
                 #0.4;
@@ -568,11 +738,13 @@ module apb_regs_tb;
         expect_reg(SEARCH, 32'd44, "setting write held over the reset takes effect");
         write_reg(STRIPE_HEIGHT, 32'd5);
         fork
-            apb_access(1'b0, STRIPE_HEIGHT, 32'd0);
+            begin
+                repeat (2) @(posedge apb_clk);
+                apb_access(1'b0, STRIPE_HEIGHT, 32'd0);
+            end
             begin
                 @(posedge apb_clk);
-                @(posedge apb_clk);
-                #0.4;
+                #3.7;
                 apb_rst_n = 1'b0;
                 repeat (8) @(posedge apb_clk);
                 apb_rst_n = 1'b1;
@@ -580,7 +752,10 @@ module apb_regs_tb;
         join
         check(!last_error && last_data == 32'd8, "read held over the reset returns the reset value");
         fork
-            apb_access(1'b0, 12'h040, 32'd0);
+            begin
+                repeat (2) @(posedge apb_clk);
+                apb_access(1'b0, 12'h040, 32'd0);
+            end
             begin
                 @(posedge apb_clk);
                 #0.4;
@@ -624,6 +799,64 @@ module apb_regs_tb;
         core_rst_n = 1'b1;
         wait_commit_done;
         pulse_start(settings(8'd8, 8'd51, 4'd4, 8'h10, 24'h001900));
+
+        // COMMIT returns to 0 within 64 apb_clk cycles of its write
+        write_reg(STRIPE_HEIGHT, 32'd3);
+        write_reg(CONFIDENCE, 32'h00000503);
+        write_reg(FILTER, 32'h00002222);
+        for (i = 0; i < 6; i = i + 1) begin
+            write_reg(SEARCH, 32'd60 + i);
+            apb_cycles(i);
+            write_reg(COMMIT, 32'd1);
+            commit_done_after(apb_edges, "commit without a core reset");
+            pulse_start(settings(8'd3, 8'd60 + i[7:0], 4'd3, 8'h05, 24'h002222));
+        end
+
+        // and within 64 apb_clk cycles of the end of a core reset that follows the write
+        for (i = 0; i < 8; i = i + 1) begin
+            write_reg(SEARCH, 32'd70 + i);
+            write_reg(COMMIT, 32'd1);
+            repeat (2 * i) @(posedge core_clk);
+            #(0.1 + 0.1 * i);
+            core_rst_n = 1'b0;
+            repeat (8 + 2 * i) @(posedge core_clk);
+            #0.3;
+            core_rst_n = 1'b1;
+            commit_done_after(apb_edges, "commit across a core reset");
+            pulse_start(settings(8'd3, 8'd70 + i[7:0], 4'd3, 8'h05, 24'h002222));
+        end
+
+        // status copies through core resets of 8 to 20 cycles at many phases of the handshake
+        for (i = 0; i < 26; i = i + 1)
+            status_through_core_reset(i % 13, 8 + (i * 5) % 13, 0.05 + 0.03 * i);
+        stripe_busy = 1'b0;
+
+        // settings copies through apb resets of 8 to 12 cycles just after a COMMIT
+        for (i = 0; i < 20; i = i + 1) begin
+            write_reg(SEARCH, 32'd100 + i);
+            fork
+                apb_access(1'b1, COMMIT, 32'd1);
+                begin
+                    repeat (2 + i % 4) @(posedge apb_clk);
+                    #(0.2 + 0.23 * i);
+                    apb_rst_n = 1'b0;
+                    repeat (8 + i % 5) @(posedge apb_clk);
+                    #1.3;
+                    apb_rst_n = 1'b1;
+                end
+            join
+            while (!pready)
+                @(posedge apb_clk);
+            wait_commit_done;
+
+            // the first commit after the reset changes the word in flight
+            write_reg(SEARCH, 32'd140 + i);
+            write_reg(COMMIT, 32'd1);
+            wait_commit_done;
+            pulse_start(settings(8'd8, 8'd140 + i[7:0], 4'd4, 8'h10, 24'h001900));
+        end
+        check(settings_captures > 40 && status_captures > 400,
+              $sformatf("the monitor saw %0d settings and %0d status captures", settings_captures, status_captures));
 
         $display("apb_regs: %0d checks, %0d errors", checks, errors);
         if (errors == 0)
