@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 SIGNOFF_THREADS ?= 8
 
-.PHONY: all ci bench mutants reset-xcheck crossing-check signoff clean own-checks scan-shift vt-mix clock-skew \
+.PHONY: all ci bench mutants reset-xcheck crossing-check long-cases signoff clean own-checks scan-shift vt-mix clock-skew \
     utilization slice-displacement
 
 all: gds views
@@ -23,12 +23,16 @@ reset-xcheck:
 crossing-check:
 	bash scripts/crossing_check.sh
 
+# directed runs too long to repeat on netlists
+long-cases:
+	bash scripts/long_cases.sh tallest_end tag_catch_up
+
 # every landing
-ci: mutants reset-xcheck ci-flow early check-floorplan
-	@echo "ci: 5 passed, 0 failed"
+ci: mutants reset-xcheck crossing-check long-cases ci-flow early check-floorplan
+	@echo "ci: 7 passed, 0 failed"
 
 # the whole sign-off from a clean checkout, with the hand-off views
-signoff: gds views reset-xcheck
+signoff: gds views reset-xcheck crossing-check long-cases
 	signoff run signoff/luma_fusion.toml --out build/signoff/full -j $(SIGNOFF_THREADS); status=$$?; \
 	    $(MAKE) -k own-checks || status=1; exit $$status
 
@@ -62,4 +66,4 @@ slice-displacement:
 
 clean:
 	rm -rf build/flow build/signoff build/model build/views build/checks build/scan_shift build/clock_skew \
-	    build/crossing_check
+	    build/crossing_check build/long_cases

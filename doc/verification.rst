@@ -18,7 +18,11 @@ the tallest stripe, the settings across resets and the block rate of three
 contents (Further directed runs). It is built and judged the same way, and
 shares the clocks, test data, stimulus and checks below except where those
 sections say otherwise. The sign-off command runs it as an extra bench, in its
-coverage and mutant checks but not in its bench check.
+coverage and mutant checks but not in its bench check, except ``tallest_end``
+and ``tag_catch_up``, which take over a million and 415,000 cycles and would
+be repeated on every netlist. ``make long-cases`` (``scripts/long_cases.sh``)
+builds the same bench with Verilator on the RTL, with memory models that
+write whole words, and runs those two.
 
 Clocks and resets
 -----------------
@@ -209,9 +213,7 @@ edge of their own clock. A fused beat that waits on a stalled sink when
 ``core_rst_n`` falls must stay on offer, with its data, on the first three
 edges after the fall. The watchdog fails a run after 150,000 core cycles
 (200,000 in tall_stripe, and in the runs of Further directed runs as given
-there). The
-settings copy that the core requests after a core reset is given 80
-``apb_clk`` cycles before a stripe starts.
+there).
 
 =================== ========== =================== =============================================
 run                 case       traffic             checks beyond those above

@@ -22,8 +22,8 @@ top = "luma_fusion_cases_tb"
 files = ["tb/luma_fusion_cases_tb.sv"]
 plusargs = ["+test=pair_reset", "+test=tag_reset", "+test=tag_mismatch", "+test=core_edges", "+test=apb_edges",
             "+test=drain_commits", "+test=filter_rate", "+test=tag_half", "+test=status_reset",
-            "+test=tall_stripe", "+test=commit_held", "+test=tag_catch_up", "+test=tallest_end",
-            "+test=core_reset_drain", "+test=both_resets", "+test=content_rate"]
+            "+test=tall_stripe", "+test=commit_held", "+test=core_reset_drain", "+test=both_resets",
+            "+test=content_rate"]
 
 [[macro]]
 name = "fakeram7_256x256"

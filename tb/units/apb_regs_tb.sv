@@ -32,6 +32,11 @@ module apb_regs_tb;
     reset_sync u_core_sync (.clk(core_clk), .rst_pin_n(core_rst_n), .scan_mode(1'b0), .rst_sync_n(core_alive));
     reset_sync u_apb_sync (.clk(apb_clk), .rst_pin_n(apb_rst_n), .scan_mode(1'b0), .rst_sync_n(apb_alive));
 
+    // the APB pin as the core sees it
+    wire apb_pin_alive;
+
+    reset_sync u_apb_pin_sync (.clk(core_clk), .rst_pin_n(apb_rst_n), .scan_mode(1'b0), .rst_sync_n(apb_pin_alive));
+
     always @(posedge core_clk) begin
         core_stage <= !core_alive;
         core_rst <= core_stage;
@@ -81,6 +86,7 @@ module apb_regs_tb;
         .core_rst          (core_rst),
         .apb_clk           (apb_clk),
         .apb_rst           (apb_rst),
+        .apb_pin_seen      (!apb_pin_alive),
         .psel              (psel),
         .penable           (regs_penable),
         .pwrite            (pwrite),
