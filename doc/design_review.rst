@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started.
-Each finding below was worked through a concrete case. The table gives the
+The plan was reviewed against the requirements before design work started,
+and its later change to the settings across resets was reviewed in the same
+way (R18 to R22). Each finding below was worked through a concrete case. The table gives the
 failing case, its severity, the fix in the design (or the reason for none),
 and the test or run that covers it.
 
@@ -223,3 +224,60 @@ and the test or run that covers it.
      - Directed run ``drain_commits``: two commits while the last lines of
        a stripe leave, that stripe bit-exact to its end and the next one on
        the second commit.
+   * - R18
+     - Both resets cannot be told from single resets. Core pin low 0 to
+       8 ns with the APB pin falling at 4 ns (both) or at 12 ns (single):
+       the APB domain's own synchronizer output lands in overlapping
+       windows for the two cases, and too late to stop a stripe start or a
+       copy sent by the APB logic before it enters reset.
+     - serious
+     - A third synchronizer samples ``apb_rst_n`` on ``core_clk``. The
+       core sets a settings clear while it is in reset with that output
+       high, and holds it until the APB logic has left its reset, so no
+       copy sent before that reset is taken. Pins low together for 4 core
+       cycles are both resets, lows 4 cycles apart are single resets.
+     - Directed run ``both_resets`` (core pin first with the APB pin 0 to
+       16 cycles later, and the mirror order). A commit after the APB side
+       has left reset during a long core reset is not tested.
+   * - R19
+     - Status word through a core reset. The request falls with the reset
+       while the APB side may still capture the word for three of its
+       cycles, longer than a minimum core reset, and a word reloaded after
+       the reset can be captured half old and half new.
+     - moderate
+     - The word has no reset, loads only while the handshake is idle, and
+       is held through a core reset and for 31 core cycles after it. The
+       acknowledge synchronizer has no reset and follows the acknowledge.
+     - ``make crossing-check``: 26 core resets of 8 to 20 cycles during
+       status copies and 20 APB resets just after a ``COMMIT``, each
+       capture checked against the word sent.
+   * - R20
+     - Banks kept through a core reset against the rule that control
+       registers take the reset: a stripe after the reset on the older
+       bank, or a copy that lands during the reset lost with its ready
+       flag.
+     - moderate
+     - The specification lists the registers that only both resets clear
+       (bank in use, captured copy, ready flag) and says that a copy
+       captured during a core reset lands in the free bank.
+     - Directed run ``core_reset_drain``; ``make crossing-check`` (the
+       ``COMMIT`` bound across a core reset).
+   * - R21
+     - Wording against cases: a ``COMMIT`` held over an APB reset, status
+       after a long APB reset (older than 64 cycles), an error lost with a
+       core reset after an APB reset, and ``STATUS`` after both resets in
+       mid-traffic (the drains set framing errors).
+     - minor
+     - The interface states each outcome: the held commit carries the reset
+       values, the first copy after an APB reset can be as old as the reset,
+       an error not yet taken by the APB side may be lost, and ``STATUS``
+       reads 0 until a copy carries an error.
+     - Documentation. ``both_resets`` reads ``STATUS`` without traffic.
+   * - R22
+     - Tags that alias. With color 32 stripes behind mono, mono counts as
+       behind, drops 32 stripes and pairs stripes that lie 64 apart.
+     - minor
+     - None in the design, since 6-bit tags cannot tell the two. The
+       interface states that the inputs meet again while mono is behind by
+       1 to 32 stripes or color by 1 to 31.
+     - Directed runs ``tag_catch_up`` and ``tag_half``.

@@ -81,7 +81,9 @@ other input stays held. Mono is behind when the color tag minus the mono tag,
 modulo 64, is 1 to 32, and color when it is 33 to 63.
 The input that dropped its beat then drops the rest of that stripe by the
 idle rule, until its next beat with ``tuser``, so the two inputs meet again
-at the first stripe that both still have. Each input then takes the stripe's
+at the first stripe that both still have. This holds while mono is behind by
+1 to 32 stripes or color by 1 to 31. Beyond that the tags alias, and
+stripes that lie 64 apart can pair, with the stripe tag error bit set. Each input then takes the stripe's
 ``128 * H`` beats, the first of which carries ``tuser``. During a stripe
 ``tready`` is high while the slice has room for the beat of the next cycle
 and the stripe has a beat left beyond those already taken, so an input takes
@@ -147,7 +149,8 @@ is at most 64 ``apb_clk`` cycles old. While the core is in reset, and until
 its first copy after it, they show the last copy from before the reset. A
 framing error is carried by the next copy and sets its ``STATUS`` bit, which
 then holds until it is cleared. An error noted in the last 64 ``apb_clk``
-cycles before a core reset may be lost with it.
+cycles before a core reset, or not yet carried by a copy that the APB side
+has taken, may be lost with it.
 
 Every access completes in its first access-phase cycle (``apb_psel`` and
 ``apb_penable`` high), with no wait states. ``COMMIT`` reads 1 from the access
@@ -224,17 +227,22 @@ progress when ``apb_pready`` falls, or that starts while the port is in
 reset, waits and completes once ``apb_pready`` rises, against the reset
 values. A
 write then takes effect, and a read of a setting returns its reset value. A
-``COMMIT`` write held in this way commits the reset values, and no copy of
-the shadow from before the reset reaches the core. A ``COMMIT`` that
+``COMMIT`` write held in this way carries the reset values, not the shadow
+from before the reset. A ``COMMIT`` that
 completed before ``apb_pready`` fell either reaches the core whole or is
 lost. The core keeps its banks and any stripe continues unharmed. ``STATUS`` bit 0, ``LATENCY`` and
-``STRIPES`` read 0 until the next status copy arrives. Reading a setting
+``STRIPES`` read 0 until the next status copy arrives, and that first copy
+can be as old as the APB reset, since the core holds its word until the
+APB side answers. Reading a setting
 returns its reset value although the core still uses the last committed
 one, until the next ``COMMIT``, also across a core reset alone.
 
 Both resets. The engine starts idle with the reset values committed, and no
 copy that the APB logic sent before its reset is taken. ``COMMIT`` and
-``STATUS`` read 0. The two resets count as both when the pins are low
+``STATUS`` read 0 until a later copy carries an error, such as the framing
+errors that the inputs set while they drop the rest of an abandoned stripe.
+A ``COMMIT`` completed after the APB side has left reset is taken as usual,
+also while the core is still in reset. The two resets count as both when the pins are low
 together for at least 4 ``core_clk`` cycles, in either order. When the two
 lows are at least 4 ``core_clk`` cycles apart, each is a reset of its own
 domain alone. Between the two, either outcome can occur.

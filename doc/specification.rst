@@ -594,6 +594,34 @@ cycles of its own clock. The logic is in reset five or six edges after the
 pin falls, so this covers the synchronizer, the port gate, the two tree
 stages and the clock gates that open for the reset with margin.
 
+Settings and status cross between the domains in ``apb_regs`` by two
+four-phase handshakes (``handshake_crossing``): settings from ``apb_clk`` to
+``core_clk`` and status from ``core_clk`` to ``apb_clk``. Request and
+acknowledge each pass a ``sync_cell``, and the target captures the word in
+the cycle after its synchronized request rises, so it can still capture up
+to three of its own cycles after the request falls. Each word register has
+no reset and loads only while its handshake is idle, so it is stable while
+the request is high. A reset of the source drops the request at once, and
+the word then stays stable for longer than the target's three cycles: the
+status word does not load during a core reset or for 31 core cycles after
+it, and the settings word loads only on a commit, which comes only after
+the APB reset's 8 or more cycles. The acknowledge synchronizers have no
+reset and follow the acknowledge itself.
+
+A core reset alone leaves the settings banks alone: the bank in use
+(``cfg_*``), the captured copy and its ready flag keep their values, and a
+copy captured during the reset, while the acknowledge is held low, lands in
+the free bank. A third synchronizer samples ``apb_rst_n`` on ``core_clk``
+(``u_apb_pin_sync``). When its output and the core's reset leaf are high in
+the same cycle, the core sets its settings clear, which loads the reset
+values into the bank in use, clears the ready flag and drops any captured
+copy. The clear holds until both that synchronizer and a synchronized copy
+of the APB reset leaf are low, so every copy that the APB logic sent before
+its reset is dropped, and a commit made after the APB side has left reset
+is taken, also while the core is still in reset. Each synchronizer adds two
+or three edges, so pins low together for 4 or more core cycles set the
+clear, and lows 4 or more cycles apart never do.
+
 Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind the ``clock_gate``
 wrapper, with the test enable tied to ``scan_enable``. Every gate's enable
 includes its domain's reset. The egress data gate takes it one cycle late
