@@ -107,7 +107,10 @@ repair_timing -setup -repair_tns 2 -max_passes 2
 report_worst_slack -max
 report_tns -max
 
+source flow/scripts/firm_overlaps.tcl
+set released [release_firm_overlaps]
 detailed_placement
+refirm $released
 check_placement -verbose
 global_connect
 

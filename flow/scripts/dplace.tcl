@@ -7,7 +7,10 @@ read_sdc constraints/luma_fusion_func.sdc
 # the nearest row (pass N: five of the filter's wire buffers at x 153 um, y 260 um, past the
 # legalizer's default reach of 500 sites and 100 rows, about 27 um). The reach covers the notch;
 # cells that find a site within the default move exactly as before
+source flow/scripts/firm_overlaps.tcl
+set released [release_firm_overlaps]
 detailed_placement -max_displacement {130 130}
+refirm $released
 optimize_mirroring
 check_placement -verbose
 

@@ -24,7 +24,10 @@ unset_dont_use {HB*xp67_ASAP7_75t_L}
 fix_hold 10 3
 
 # as in the detailed placement stage, the legalizer's reach covers the notch
+source flow/scripts/firm_overlaps.tcl
+set released [release_firm_overlaps]
 detailed_placement -max_displacement {130 130}
+refirm $released
 check_placement -verbose
 global_connect
 
