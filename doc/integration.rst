@@ -43,7 +43,11 @@ below count from.
 held low for at least 8 cycles of their own clock, which must run during the
 reset because the block synchronizes the fall of each pin as well as its
 rise. Either may be asserted alone (the interface document gives the
-behaviour).
+behaviour). Both low together for at least 4 ``core_clk`` cycles return the
+settings to their reset values, so a chip reset must overlap the two. A
+core reset withdraws a fused beat that is on offer without a handshake,
+which AXI4-Stream does not allow, so the tone-mapping block must take the
+block's reset as the end of the stripe.
 
 Timing budgets at the ports
 ---------------------------

@@ -146,6 +146,11 @@ arrays per entry (U), 159,686 cells     detailed placement      -190      -100,3
 arrays per entry (U)                    clock tree              -160      -50,110     -143,571   n/a       n/a                       51,560
 arrays per entry (U)                    hold                    -160      -48,062     -84        n/a       n/a                       53,890
 arrays per entry (U), before repair     global route            -678      -197,888    -35,507    4,466     n/a                       53,890
+repairs (V), 158,530 cells              detailed placement      -281      -138,704    n/a        n/a       n/a                       48,833
+repairs (V), first tree stage           tree (stopped)          n/a       n/a         n/a        n/a       DPL-0033 (1 overlap)      n/a
+repairs (V)                             clock tree              -230      -76,343     -154,230   n/a       n/a                       51,465
+repairs (V)                             hold                    -230      -73,831     -68        n/a       n/a                       53,806
+repairs (V), before repair              global route            -667      -251,384    -28,310    3,318     n/a                       53,806
 ======================================  ======================  ========  ==========  =========  ========  ========================  ==========
 
 The repair rows time the scan enable as a free input, so their TNS includes the scan paths that
@@ -250,6 +255,11 @@ sign-off holds off in the functional mode. The records of the runs that decided 
   passes on the synthesized netlist, its scan database and pass U's detailed placement
 * ``clock_gate_drive.rst``: pass T, the clock gates at x5 through the tree, hold and global route
   stages, the register latencies at global route and its detailed route, stopped in iteration 0
+* ``pairing_reset_repairs.rst``: stripe pairing at a tag lag of 32, the end of a 255-unit stripe,
+  the settings across a core reset and across both resets, and the crossing words across a reset
+  of their source, each run failing before its repair and passing after it
+* ``pass_v.rst``: pass V, the repaired RTL to global route, the tree stage stopped by a slice
+  register over a tap cell, and the RTL match and gate-level runs on its detailed placement
 
 ``floorplan.png`` shows the slice stage of the fourth netlist, with the slice columns beside the
 two walls. ``placement.png`` shows pass Q's hold-stage database as ``flow/scripts/placement_image.tcl``

@@ -52,6 +52,12 @@ names = ["fused_tdata[10]", "fused_tdata[11]", "fused_tdata[12]", "fused_tdata[1
          "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
 reason = "the output stream drives bits 15:10 and 31:26 of every beat as 0, and registers read 0 above bit 23 (interface, sections Beat packing and Registers)"
 
+# the gain converters' exponent is the log's integer part sign-extended by four bits, so exponent_q[9:6]
+# load the same bit as exponent_q[5], and the top bits of shift_q, loaded from them, are equal as well
+[[retimed]]
+registers = ["u_pixel_core.u_filter.g_lane*.u_gain.exponent_q*", "u_pixel_core.u_filter.g_lane*.u_gain.shift_q*"]
+reason = "synthesis merges the sign-extension bits of each gain converter's exponent and shift registers into one flip-flop"
+
 [[inserted]]
 hold = { scan_enable = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
