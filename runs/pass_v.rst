@@ -2,8 +2,8 @@ Pass V: the repaired RTL to global route
 =========================================
 
 Pass V is the RTL of commit c45ee85 (stripe pairing, the tallest stripe, settings across resets and
-the crossings, ``runs/pairing_reset_repairs.rst``) taken from synthesis through the global route on a
-new machine, 8 threads a stage, with the flow of commit 1ca1565. It was not routed: a full pass
+the crossings, ``runs/pairing_reset_repairs.rst``) taken from synthesis into the detailed route on a
+new machine, 8 threads a stage, with the flow of commit 1ca1565. Its route was stopped before the end: a full pass
 (synthesis to global route about 1 h 45 min here, detailed route about 2 h 25 min, the ECO stage
 about an hour and the whole sign-off about two) does not fit in the working session that built it.
 
@@ -74,4 +74,12 @@ random runs (the ingress and pyramid write bases among them), as on pass U.
 The size check fails: 149,090 cells against the 76,500 that the requirement's 51,000 standard cells
 as placed allow (``signoff/pending``).
 
-Not run: the detailed route, the ECO stage, the final database and the whole sign-off.
+Detailed route
+--------------
+
+The route started from the global route before its repair and hold sessions, on 10 threads, as on
+pass S, and was stopped to land the work, after iteration 9 of 30, 2 h 20 min in (peak 42.9 GB):
+86,017 violations after iteration 0, 22,314 after 2, 2,065 after 3, 427 after 6 and 376 after 9. Pass S had 89,555 after iteration 0 and 1,157 after iteration 3, and 1 from iteration 11 on;
+this route leaves more after each early iteration and levels off near 380 by iteration 7. No routed database was written.
+
+Not run: the rest of the detailed route, the ECO stage, the final database and the whole sign-off.

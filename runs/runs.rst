@@ -151,6 +151,7 @@ repairs (V), first tree stage           tree (stopped)          n/a       n/a   
 repairs (V)                             clock tree              -230      -76,343     -154,230   n/a       n/a                       51,465
 repairs (V)                             hold                    -230      -73,831     -68        n/a       n/a                       53,806
 repairs (V), before repair              global route            -667      -251,384    -28,310    3,318     n/a                       53,806
+repairs (V), route before sessions      route (stopped)         n/a       n/a         n/a        3,318     376 after iteration 9     53,806
 ======================================  ======================  ========  ==========  =========  ========  ========================  ==========
 
 The repair rows time the scan enable as a free input, so their TNS includes the scan paths that

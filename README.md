@@ -25,7 +25,7 @@ benches that fails on the RTL before it and passes after it
 (`runs/pairing_reset_repairs.rst`). Every RTL run that compares the output
 is bit-exact to the reference model.
 
-Pass V, this commit's RTL and flow, reaches the global route (overflow 3,318, setup -667 ps before the stage's repair) (`runs/pass_v.rst`). The
+Pass V, this commit's RTL and flow, reaches the global route (overflow 3,318, setup -667 ps before the stage's repair), and its detailed route was stopped after iteration 9 with 376 violations (`runs/pass_v.rst`). The
 RTL match passes on its detailed placement, and its synthesized and placed
 netlists pass every gate-level run but `workload`. It has not been taken
 through the ECO stage or signed off. The last whole sign-off run is pass S
@@ -62,7 +62,7 @@ without the ECO stage (`runs/signoff_fifth.rst`). Older passes are in
 | setup slack at SS, placed | within about 5% of 1.0 ns | missed: -281 ps (TNS -138.7 ns) on pass V; -218 ps (TNS -104 ns) on pass S | flow |
 | setup slack at SS, global route | 0 | missed: -667 ps (TNS -251.4 ns) on pass V before the stage's repair; pass S -570 ps (TNS -269.3 ns) | flow |
 | global route overflow | 0 | missed: 3,318 on pass V; 3,694 on pass S | flow |
-| detailed route | no violation | pass S: one metal spacing on M6 after iteration 30 (2 h 23 min on 10 threads), from the global route before its repair and hold sessions. Pass V: not routed | flow |
+| detailed route | no violation | pass S: one metal spacing on M6 after iteration 30 (2 h 23 min on 10 threads), from the global route before its repair and hold sessions. Pass V: stopped after iteration 9 with 376 violations (86,017 violations after iteration 0, 22,314 after 2, 2,065 after 3, 427 after 6 and 376 after 9), no routed database | flow |
 | setup and hold at the final database, flow's report | 0 | pass S without the ECO stage: setup -586 ps (TNS -443.6 ns) at SS, hold -104 ps at SS and -101 ps at FF | flow, pass S |
 | utilization over the L | 54% at start | 47.6% of the free L at detailed placement and 55.6% routed on pass S | own check, pass S |
 | outline | about 196 x 344 um, NE quarter notched | 257.4 x 451.4 um, sized from the netlist | flow, passes S and V |
@@ -94,10 +94,12 @@ synthesis on 8 threads a stage (`runs/pass_v.rst`, `runs/runs.rst`).
 | clock tree | 544 gates at x5; setup -230 ps, TNS -76.3 ns; hold TNS -154.2 ns |
 | hold | 17,209 delay cells; setup -230 ps, TNS -73.8 ns; hold TNS -0.07 ns; 53,806 um2, 196,959 cells |
 | global route, before its repair and hold sessions | overflow 3,318 (M2 1,638, M4 784), most of it at the band's centre; setup -667 ps, TNS -251.4 ns; hold TNS -28.3 ns; 2,665 slew misses; 3.29 m of wire |
+| detailed route, from the global route before its sessions | stopped after iteration 9 of 30 with 376 violations, 2 h 20 min on 10 threads, 42.9 GB at peak; no routed database |
 
 ## What is open
 
-* Sign-off of this RTL. Pass V must be routed, taken through the ECO
+* Sign-off of this RTL. Pass V must be routed (its route was stopped after
+  iteration 9 with 376 violations, levelling off), taken through the ECO
   stage, and signed off whole; a full pass from synthesis takes longer
   than one working session on this machine (about 1 h 45 min to the global
   route, 2 h 25 min of detailed route, an hour of ECO and two of sign-off).
