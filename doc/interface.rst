@@ -117,19 +117,19 @@ with ``apb_pslverr`` high and no effect. A write to a read-only register or
 field completes without ``apb_pslverr`` and has no effect. Settings are
 written to a shadow set and take effect only through ``COMMIT``.
 
-======= ============= ======= ========== ====================================================================================================================================
+======= ============= ======= ========== =============================================================================================================================================
 address name          access  reset      fields
-======= ============= ======= ========== ====================================================================================================================================
+======= ============= ======= ========== =============================================================================================================================================
 0x000   CAPABILITY    RO      0x0030000F [7:0] SAD engines (15), [23:16] full-level ring lines (48)
-0x004   COMMIT        RW      0          [0] write 1 to copy the shadow set to the core, reads 1 until the core has it
+0x004   COMMIT        RW      0          [0] write 1 to copy the shadow set to the core (a write of 0 has no effect), reads 1 until the core has it
 0x008   STATUS        RO, W1C 0          see below
 0x00C   STRIPE_HEIGHT RW      0x8        [7:0] stripe height in units of 32 lines, 1 to 255 (0 reads back and acts as 1)
 0x010   SEARCH        RW      0x10       [7:0] bias added to every candidate cost but the predictor
 0x014   CONFIDENCE    RW      0x1004     [3:0] curvature shift, [15:8] agreement penalty per quarter pixel
 0x018   FILTER        RW      0x1900     [23:0] eps added to the scaled window variance ``25 SII - SI^2``
-0x01C   LATENCY       RO      0          [3:0] most cycles from a parent's final cost to its child's first fetch since reset, [19:8] propagations counted (saturates at 4095)
+0x01C   LATENCY       RO      0          [3:0] most cycles from a parent's final cost to its child's first fetch since the core reset, [19:8] propagations counted (saturates at 4095)
 0x020   STRIPES       RO      0          [15:0] stripes completed since the core reset (wraps)
-======= ============= ======= ========== ====================================================================================================================================
+======= ============= ======= ========== =============================================================================================================================================
 
 ``STATUS`` fields:
 
@@ -183,7 +183,7 @@ Where requests meet
   address per access). A write to a setting after ``COMMIT`` was written
   changes only the shadow, and the commit in flight carries the values that
   the shadow held when ``COMMIT`` was written.
-* A ``COMMIT`` write while ``COMMIT`` reads 1 is ignored.
+* A ``COMMIT`` write while ``COMMIT`` reads 1 is ignored, whatever its bit 0.
 * A commit that arrives at the core in the same cycle as a stripe start is
   taken by the following stripe.
 * A ``STATUS`` write-1-to-clear in the same cycle as a new status copy
