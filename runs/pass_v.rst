@@ -1,11 +1,13 @@
-Pass V: the repaired RTL to global route
-=========================================
+Pass V: the repaired RTL to detailed route
+==========================================
 
 Pass V is the RTL of commit c45ee85 (stripe pairing, the tallest stripe, settings across resets and
 the crossings, ``runs/pairing_reset_repairs.rst``) taken from synthesis into the detailed route on a
-new machine, 8 threads a stage, with the flow of commit 1ca1565. Its route was stopped before the end: a full pass
-(synthesis to global route about 1 h 45 min here, detailed route about 2 h 25 min, the ECO stage
-about an hour and the whole sign-off about two) does not fit in the working session that built it.
+new machine, 8 threads a stage, with the flow of commit 1ca1565, in two working sessions: the first
+built it to the global route and stopped its detailed route after iteration 9, the second ran the
+detailed route in full (below). A full pass (synthesis to global route about 1 h 45 min here, the
+detailed route 5 h 9 min, the ECO stage about an hour and the whole sign-off about two) does not
+fit in one working session.
 
 The tree stage stopped once
 ---------------------------
@@ -77,9 +79,74 @@ as placed allow (``signoff/pending``).
 Detailed route
 --------------
 
-The route started from the global route before its repair and hold sessions, on 10 threads, as on
-pass S, and was stopped to land the work, after iteration 9 of 30, 2 h 20 min in (peak 42.9 GB):
-86,017 violations after iteration 0, 22,314 after 2, 2,065 after 3, 427 after 6 and 376 after 9. Pass S had 89,555 after iteration 0 and 1,157 after iteration 3, and 1 from iteration 11 on;
-this route leaves more after each early iteration and levels off near 380 by iteration 7. No routed database was written.
+The route starts from the global route before its repair and hold sessions, on 10 threads, as on
+pass S. A first run was stopped to land the work after iteration 9 (376 violations). The stage was
+then run again from the same database and scripts at the same thread count; its progress lines
+gave the same counts as the first run's through iteration 9. It ran all 31 iterations (0 to 30) in 5 h 9 min, 10 minutes of it in
+pin access, at a peak of 43.1 GB. The counts below are the router's own after each iteration
+(DRT-0199); the first run's record quoted the progress line at the end of each iteration instead
+(86,017 at the end of iteration 0, 376 at the end of iteration 9).
 
-Not run: the rest of the detailed route, the ECO stage, the final database and the whole sign-off.
+=========  ==========================  ======================
+iteration  pass V, violations (time)   pass S, violations
+=========  ==========================  ======================
+0          108,610 (34 min)            89,555
+1          26,760 (39 min)             26,715
+2          23,363 (32 min)             24,504
+3          2,290 (18 min)              1,157
+4          943 (6 min)                 229
+9          376 (3 min)                 n/a
+13         199                         n/a
+16         173                         1 (from iteration 11)
+22 to 24   128                         1
+25         687                         1
+29         148                         1
+30         148 (21 min)                  1
+=========  ==========================  ======================
+
+From iteration 10 on each iteration took 2 to 20 minutes, with few threads busy at its end. Every
+violation left after iteration 24 lies in one spot of about 33 by 25 um at the band's centre
+(x 120 to 153 um, y 107 to 132 um, where the window's broadcast rows meet the engines and the
+global route overflowed): 47 shorts (34 on M2, 10 on M4), 36 metal spacings (34 on M3), 22
+end-of-line keep-outs and the rest cut spacings and rechecks. The nets named most are VSS (46), the
+scan enable leaves ``scan_enable_leaf_net_54`` and ``scan_enable_leaf_net_151`` (18 each) and nets of
+the window. The router could not clear them by rip-up and reroute alone; the ECO stage, which
+destroys and reroutes the nets it touches, or more room at the band's centre before the global
+route, are what is left to try.
+
+Fill and final database
+-----------------------
+
+``make fill`` (2 min 30 s) and ``make final FINAL_SOURCE=build/flow/13_fill.odb`` (7 min) on 12
+threads: the final database from the fill stage, without the ECO stage. The flow's report, with
+extracted wires at both corners: setup -784.5 ps at SS (TNS -316.3 ns), hold -154.0 ps at SS and
+-155.6 ps at FF (hold TNS -34.2 ns), 4,296 slew and 12 capacitance misses; 196,959 cells (LVT
+79,710, RVT 88,230, SLVT 29,019, 14.7%), 53,806 um2 of design area. The worst setup path has
+406.3 ps of setup skew: the filter's ``box_enable`` register at 729.4 ps of clock latency into its
+own gate ``u_box_gate`` at 336.9 ps, as on pass S (-586 ps there, 413.5 ps of skew). The worst hold
+endpoints are a vector store leaf's scan input at SS and the warp's ``p_bottom_2[7]`` at FF.
+
+``runs/layout.png`` shows this database (``make layout-image``).
+
+The first ``make gds`` stopped at once: it ran beside two other make commands, each of which rewrites
+the stages' input lists, and one removed ``synth.inputs.new`` before another moved it. Run again
+with only the own checks beside it, it wrote the GDS in about 3 minutes.
+
+Own checks on the final database (``make slice-displacement clock-skew vt-mix utilization
+CHECK_THREADS=2``): slice displacement passes, 0.270 um at most over the 16,413 slice registers (the
+register that the tree stage handed to the legalizer); clock skew fails, 263.2 ps of ``core_clk`` skew
+at SS against 100 ps (registers 495.3 to 758.5 ps after the pin; ``apb_clk`` 5.2 ps); SLVT is 14.7%
+of 196,959 cells; utilization is 47.4% of the free L at detailed placement and 55.1% on the final
+database. ``make scan-shift CHECK_THREADS=4`` passes: 17 chains shifted through, 15 of 2,731 bits
+and one of 2,732 on ``core_clk`` and 237 bits on ``apb_clk``.
+
+Parts of the sign-off, run by groups on the final database and GDS with ``signoff run --only``, each
+with its own ``--out`` (such a run is no sign-off): equiv passes (6 of 6 items), structure passes
+(7 of 7, the 20 listed constant outputs), crossings passes (5 of 5), placement passes (4 of 4), grid
+passes (7 of 7), antenna is N/A (the kit has no antenna rules), and size fails on its cell count
+(149,090 against 76,500, listed). The macros, routing and timing checks (corners, parasitics, slack,
+clocks, electrical, sdc, constrained, exceptions) had not ended when the work was landed, and were
+stopped with it; no figure of theirs is given here.
+
+Not run on this pass: the ECO stage, the hand-off views, the deck checks (DRC and LVS), the
+function checks on the final netlist (gatesim, power, ir, rtl) and a whole sign-off run.

@@ -152,6 +152,7 @@ repairs (V)                             clock tree              -230      -76,34
 repairs (V)                             hold                    -230      -73,831     -68        n/a       n/a                       53,806
 repairs (V), before repair              global route            -667      -251,384    -28,310    3,318     n/a                       53,806
 repairs (V), route before sessions      route (stopped)         n/a       n/a         n/a        3,318     376 after iteration 9     53,806
+repairs (V), route run again in full    route                   n/a       n/a         n/a        3,318     148 after iteration 30    53,806
 ======================================  ======================  ========  ==========  =========  ========  ========================  ==========
 
 The repair rows time the scan enable as a free input, so their TNS includes the scan paths that
@@ -259,7 +260,7 @@ sign-off holds off in the functional mode. The records of the runs that decided 
 * ``pairing_reset_repairs.rst``: stripe pairing at a tag lag of 32, the end of a 255-unit stripe,
   the settings across a core reset and across both resets, and the crossing words across a reset
   of their source, each run failing before its repair and passing after it
-* ``pass_v.rst``: pass V, the repaired RTL to global route, the tree stage stopped by a slice
+* ``pass_v.rst``: pass V, the repaired RTL to detailed route, the tree stage stopped by a slice
   register over a tap cell, and the RTL match and gate-level runs on its detailed placement
 
 ``floorplan.png`` shows the slice stage of the fourth netlist, with the slice columns beside the
