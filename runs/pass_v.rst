@@ -143,8 +143,8 @@ and one of 2,732 on ``core_clk`` and 237 bits on ``apb_clk``.
 Parts of the sign-off, run by groups on the final database and GDS with ``signoff run --only``, each
 with its own ``--out`` (such a run is no sign-off): equiv passes (6 of 6 items), structure passes
 (7 of 7, the 20 listed constant outputs), crossings passes (5 of 5), placement passes (4 of 4), grid
-passes (7 of 7), antenna is N/A (the kit has no antenna rules), and size fails on its cell count
-(149,090 against 76,500, listed). The macros, routing and timing checks (corners, parasitics, slack,
+passes (7 of 7), macros passes (15 of 15), antenna is N/A (the kit has no antenna rules), and size
+fails on its cell count (149,090 against 76,500, listed). The routing and timing checks (corners, parasitics, slack,
 clocks, electrical, sdc, constrained, exceptions) had not ended when the work was landed, and were
 stopped with it; no figure of theirs is given here.
 

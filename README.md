@@ -84,7 +84,7 @@ without the ECO stage (`runs/signoff_fifth.rst`). Older passes are in
 | hold slack, sign-off | 0 in every mode and corner | missed: -103.8 ps at SS, -101.0 ps at FF on pass S | whole sign-off, pass S |
 | slew and capacitance | Liberty's and the SDC's limits | missed: 3,998 slew and 13 capacitance misses at SS on pass S | whole sign-off, pass S |
 | DRC | no class of error beyond a stock block's | pass S: no judged marker in the 240 of 1,196 windows the deck ran on | whole sign-off, pass S |
-| LVS, equivalence, structure, crossings, placement, grid, macros, antenna, corners, parasitics, SDC, exceptions | pass | pass S: pass (whole sign-off). Pass V, by `signoff run --only` groups on its final database (no sign-off): equivalence, structure, crossings, placement and grid pass, antenna N/A; macros, routing, timing, DRC and LVS not finished or not run | whole sign-off, pass S; groups, pass V (`runs/pass_v.rst`) |
+| LVS, equivalence, structure, crossings, placement, grid, macros, antenna, corners, parasitics, SDC, exceptions | pass | pass S: pass (whole sign-off). Pass V, by `signoff run --only` groups on its final database (no sign-off): equivalence, structure, crossings, placement, grid and macros pass, antenna N/A; routing and timing not finished, DRC and LVS not run | whole sign-off, pass S; groups, pass V (`runs/pass_v.rst`) |
 | RTL match | pass | pass V: 7 of 7 on the detailed placement (run alone), with the gain converters' merged sign-extension registers listed as moved. Pass S: open (register arrays merged by synthesis, since mapped per entry) | `signoff run --only rtl`, pass V (`runs/pass_v.rst`); `runs/rtl_match.rst` |
 | routing check | pass | pass S: open on its one metal spacing | whole sign-off, pass S |
 | power and IR drop | per the limits | no figure: the activity comes from `workload` on the final netlist, which fails on the rate | whole sign-off, pass S |
