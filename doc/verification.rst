@@ -376,7 +376,8 @@ run                      case         traffic             checks beyond those ab
                                                           pixels, flat images and uniform noise; the
                                                           output is checked for framing only; block
                                                           rates (see Figures); watchdog 300,000
-                                                          cycles
+                                                          cycles; scene seed 5 unless
+                                                          ``+scene_seed`` gives another
 ======================== ============ =================== ============================================
 
 The register crossings are tested in ``tb/units/apb_regs_tb.sv``, a bench of

@@ -260,6 +260,8 @@ sign-off holds off in the functional mode. The records of the runs that decided 
 * ``pairing_reset_repairs.rst``: stripe pairing at a tag lag of 32, the end of a 255-unit stripe,
   the settings across a core reset and across both resets, and the crossing words across a reset
   of their source, each run failing before its repair and passing after it
+* ``content_rate_spread.rst``: the block rate on 32 scene seeds of each content, 37.65 to 38.50
+  cycles per block on uniform noise
 * ``pass_v.rst``: pass V, the repaired RTL to detailed route, the tree stage stopped by a slice
   register over a tap cell, and the RTL match and gate-level runs on its detailed placement
 

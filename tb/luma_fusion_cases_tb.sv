@@ -1775,6 +1775,7 @@ module luma_fusion_cases_tb;
     commit();
     unchecked_lines = 512;
     scene_seed = 5;
+    void'($value$plusargs("scene_seed=%d", scene_seed));
     scene_shift_x = 20;
     scene_shift_y = 0;
     case_name = "content_rate";

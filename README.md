@@ -43,7 +43,7 @@ size describe this commit, and the rtl row both.
 
 Closed on this commit: the design, bench (but the rate), four-state reset,
 crossing and long directed checks, which CI runs. Open: the block rate
-(38.11 cycles per block at worst against 32), the size (149,090 cells in the
+(about 38.5 cycles per block at worst against 32), the size (149,090 cells in the
 size check against 76,500), and every layout and sign-off target below that
 pass S missed; pass V's routed database has to be taken through the ECO
 stage and signed off.
@@ -59,7 +59,7 @@ without the ECO stage (`runs/signoff_fifth.rst`). Older passes are in
 | target | limit | measured | run |
 |---|---|---|---|
 | standard cells as placed | about 51,000 (the size check allows 76,500 synthesized cells without buffers and ties) | missed: 149,090 in the size check, 158,530 at synthesis, 196,959 placed after the hold stage; the outline grew from the planned 196 x 344 um to 257.4 x 451.4 um | `signoff run --only size` and the flow, pass V |
-| cycles per full-level block | at most 32 | missed: 38.11 at worst (uniform noise, 512-line stripe, between the first beats of mono lines 64 and 496); 35.19 on a textured scene shifted by 20 pixels and 34.98 on flat images; 37.65 to 40.30 over whole stripes with fill and drain; `workload` reads 34.71 on its 128-line case (block rows 4 to 12); four attempts (`runs/workload_rate4.rst`) | directed `content_rate` and bench `workload`, this commit |
+| cycles per full-level block | at most 32 | missed: about 38.5 at worst, on uniform noise (37.65 to 38.50 on 32 noise image pairs, 512-line stripe, between the first beats of mono lines 64 and 496; 39.90 to 40.67 over whole stripes with fill and drain); 35.04 to 35.62 on textured scenes shifted by 20 pixels and 34.98 on flat images (37.65 to 38.19 over whole stripes); `workload` reads 34.71 on its 128-line case (block rows 4 to 12); four attempts (`runs/workload_rate4.rst`) | directed `content_rate` (`runs/content_rate_spread.rst`) and bench `workload`, this commit |
 | vector propagation | at most 8 cycles | 8 | bench, every run, this commit |
 | SAD engines | 15 | 15 | bench `workload` |
 | bit-exact output | every run | every run of both benches is bit-exact; all pass but `workload`, `content_rate` and `filter_rate` (the rate) | bench, directed bench and long cases, this commit |
@@ -113,7 +113,7 @@ synthesis on 8 threads a stage (`runs/pass_v.rst`, `runs/runs.rst`).
   to the global route, 5 h 9 min of detailed route on pass V, an hour of
   ECO and two of sign-off).
 * Throughput. The block rate misses 32 cycles per block on every content
-  measured, 38.11 at worst on uniform noise. The half ring holds the input
+  measured, about 38.5 at worst on uniform noise. The half ring holds the input
   until the inner half row of the quarter row before has all its results,
   which takes at least 2,112 cycles of rounds against the 2,048 that the ring
   admits (`runs/workload_rate4.rst`). Coverage, mutants, power and IR drop
