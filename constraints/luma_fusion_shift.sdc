@@ -10,6 +10,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports scan_enable]
 # scan mode: the tester drives the resets past the synchronizers
 set_case_analysis 1 [get_ports scan_mode]
+# and holds both reset pins high through the shift. Without this the APB pin, timed against apb_clk, reached
+# the core's own sample of it and the settings clear as an apb_clk to core_clk crossing with the 2 ns port budget
+set_case_analysis 1 [get_ports {core_rst_n apb_rst_n}]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

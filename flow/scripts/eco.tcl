@@ -127,28 +127,7 @@ puts "ECO: [dict size $moved] new, resized or moved cells, $rerouted nets to rou
 
 global_route -end_incremental -congestion_iterations 10 -allow_congestion \
     -congestion_report_file build/flow/eco_congestion.rpt
-# The router can stop with DRT-1231 on a pin of an untouched net whose access a new neighbour took (pass Q:
-# two scan enable leaf nets). Those nets are listed, and the next run of the stage takes their wires off
-# too; the retry goes in a new session, since the failed router keeps its memory
-utl::teeStringBegin
-set failed [catch {detailed_route -droute_end_iter 30 -output_drc build/flow/eco_drc.rpt -verbose 1} message]
-set output [utl::teeStringEnd]
-if {$failed} {
-    set listed [open build/flow/eco_blocked.nets a]
-    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
-        set split [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-        if {$inst ne "NULL"} {
-            puts $listed [[[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet] getName]
-        }
-    }
-    close $listed
-    error "detailed route failed: $message"
-}
-check_antennas -report_file build/flow/eco_antennas.rpt
 
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement -verbose
-global_connect
-
-write_db build/flow/14_eco.odb
+# the detailed route runs in a session of its own from this database, without the timing data and the
+# parasitics of both corners: with them the router passed the machine's 47 GB in its first iteration
+write_db build/flow/14_eco_grt.odb
