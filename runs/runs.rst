@@ -153,6 +153,10 @@ repairs (V)                             hold                    -230      -73,83
 repairs (V), before repair              global route            -667      -251,384    -28,310    3,318     n/a                       53,806
 repairs (V), route before sessions      route (stopped)         n/a       n/a         n/a        3,318     376 after iteration 9     53,806
 repairs (V), route run again in full    route                   n/a       n/a         n/a        3,318     148 after iteration 30    53,806
+repairs (V)                             final (route, fill)     -785      -316,300    -34,230    3,318     148 after iteration 30    53,806
+repairs (V), ECO in one session         ECO (stopped)           n/a       n/a         n/a        n/a       memory in iteration 0     n/a
+repairs (V), whole sign-off             sign-off                -784      -316,300    -33,530    n/a       deck 23; 145 violations   53,806
+repairs (V), ECO route session          ECO (stopped)           n/a       n/a         n/a        n/a       32,843 at 30% of iter. 0  n/a
 ======================================  ======================  ========  ==========  =========  ========  ========================  ==========
 
 The repair rows time the scan enable as a free input, so their TNS includes the scan paths that
@@ -264,6 +268,9 @@ sign-off holds off in the functional mode. The records of the runs that decided 
   cycles per block on uniform noise
 * ``pass_v.rst``: pass V, the repaired RTL to detailed route, the tree stage stopped by a slice
   register over a tap cell, and the RTL match and gate-level runs on its detailed placement
+* ``signoff_sixth.rst``: pass V's whole sign-off run without the ECO stage (routing, DRC and LVS
+  fail at the band's centre), the ECO stage split in two sessions and stopped on memory in its
+  route, and the shift-mode reset paths
 
 ``floorplan.png`` shows the slice stage of the fourth netlist, with the slice columns beside the
 two walls. ``placement.png`` shows pass Q's hold-stage database as ``flow/scripts/placement_image.tcl``

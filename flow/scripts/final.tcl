@@ -1,6 +1,6 @@
 source flow/scripts/corners.tcl
-# the ECO stage's database; FINAL_SOURCE names another (the fill stage's) for a pass without the ECO
-set source build/flow/14_eco.odb
+# the fill stage's database; FINAL_SOURCE names the ECO stage's where that stage has run
+set source build/flow/13_fill.odb
 if {[info exists ::env(FINAL_SOURCE)]} {
     set source $::env(FINAL_SOURCE)
 }

@@ -8,9 +8,9 @@ block at 1.0 GHz with ten single-port SRAM macros on an L-shaped outline.
 
 ![routed design](runs/layout.png)
 
-The picture shows pass V's final database (the RTL and flow of this
-commit, the fill stage's database without the ECO stage, 148 route
-violations left), drawn by `flow/scripts/layout_image.tcl` without the
+The picture shows pass V's final database (the RTL of this commit, the
+fill stage's database without the ECO stage, 148 route violations left),
+the database of the last whole sign-off run, drawn by `flow/scripts/layout_image.tcl` without the
 supply mesh, the notch left empty.
 
 ## Status
@@ -25,36 +25,38 @@ benches that fails on the RTL before it and passes after it
 (`runs/pairing_reset_repairs.rst`). Every RTL run that compares the output
 is bit-exact to the reference model.
 
-Pass V, this commit's RTL and flow, reaches the global route (overflow
-3,318, setup -667 ps before the stage's repair). Its detailed route, run in
-full from that database, ended after its last iteration (30) with 148 violations, all of them in
-one spot of about 33 by 25 um at the band's centre. Its fill stage's
-database, taken as final without the ECO stage, reads setup -784.5 ps and
-hold -155.6 ps in the flow's report (`runs/pass_v.rst`). The RTL match
-passes on its detailed placement, and its synthesized and placed netlists
-pass every gate-level run but `workload`. It has not been taken through the
-ECO stage or signed off whole: the route alone took 5 h 9 min of one
-working session. The last
-whole sign-off run is pass S (RTL of commit 096757f,
-`runs/signoff_fifth.rst`): SIGNOFF FAIL. The rows of `signoff/pending` for
-gatesim, routing, power, ir, slack, clocks, electrical, goals and
-clock-skew describe that run; the rows for bench, coverage, mutants and
-size describe this commit, and the rtl row both.
+Pass V, this commit's RTL with the flow of commit 1ca1565, was built from
+synthesis to GDS and signed off whole on the fill stage's database,
+without the ECO stage (`runs/pass_v.rst`, `runs/signoff_sixth.rst`):
+SIGNOFF FAIL. Its detailed route ended after iteration 30 with 148
+violations in one spot at the band's centre, which the sign-off reads as
+145 routing violations, 23 DRC markers and 17 LVS shorts, one of them
+between VDD and VSS. Setup misses by 784.4 ps at SS and hold by 155.6 ps
+at FF. The ECO stage, which repairs the routed design and routes the
+changed nets again, ran its repairs (its legalization handed 63 slice
+registers to the legalizer), but its detailed route needs more memory than
+this machine has, in one session or in one of its own: the router works
+through the whole die in its first iteration. The rows of
+`signoff/pending` describe this run, except those for bench, coverage,
+mutants and size, which describe this commit.
 
 Closed on this commit: the design, bench (but the rate), four-state reset,
-crossing and long directed checks, which CI runs. Open: the block rate
-(about 38.5 cycles per block at worst against 32), the size (149,090 cells in the
-size check against 76,500), and every layout and sign-off target below that
-pass S missed; pass V's routed database has to be taken through the ECO
-stage and signed off.
+crossing and long directed checks, which CI runs, and on pass V the RTL
+match, equivalence, structure, crossings, placement, macros, grid,
+corners, parasitics and the constraint checks of the whole run. Open: the
+block rate (about 38.5 cycles per block at worst against 32), the size
+(149,090 cells in the size check against 76,500), the route at the band's
+centre with its DRC and LVS shorts, timing, clocks and slew, and the ECO
+stage.
 
 ## Targets and results
 
 "This commit" means the RTL and flow of this commit. Pass V is this
-commit's RTL and flow built from synthesis; pass S is the RTL of commit
-096757f with the flow of commit b7ef01d, routed and signed off whole
-without the ECO stage (`runs/signoff_fifth.rst`). Older passes are in
-`runs/runs.rst`.
+commit's RTL with the flow of commit 1ca1565 (this commit's flow up to the
+fill stage and the final database), built from synthesis and signed off
+whole without the ECO stage (`runs/signoff_sixth.rst`); pass S is the RTL
+of commit 096757f, signed off the same way (`runs/signoff_fifth.rst`).
+Older passes are in `runs/runs.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -65,7 +67,7 @@ without the ECO stage (`runs/signoff_fifth.rst`). Older passes are in
 | bit-exact output | every run | every run of both benches is bit-exact; all pass but `workload`, `content_rate` and `filter_rate` (the rate) | bench, directed bench and long cases, this commit |
 | bench simulation time | 40 s for all runs | missed: the directed bench alone takes about 64 s of Verilator time; `tallest_end` (100 s) and `tag_catch_up` (24 s) run outside the sign-off bench | `runs/pairing_reset_repairs.rst` |
 | coverage | 90% of lines and branches | no figure while a run fails; 99.65% of lines and 98.51% of branches from all runs' data on commit 7550078 | `runs/coverage_first.rst` |
-| netlist simulation | every bench run | pass V's synthesized netlist and its detailed placement's netlist pass every run but `workload` (the rate) from three random starts and all ones; the directed bench is not run on netlists. Pass S: the same on the synthesized and the final netlist | `signoff run --only gatesim`, pass V (`runs/pass_v.rst`); whole sign-off, pass S |
+| netlist simulation | every bench run | pass V's synthesized and final netlists pass every run but `workload` (the rate) from three random starts and all ones; the directed bench is not run on netlists | whole sign-off, pass V |
 | setup slack at SS, placed | within about 5% of 1.0 ns | missed: -281 ps (TNS -138.7 ns) on pass V; -218 ps (TNS -104 ns) on pass S | flow |
 | setup slack at SS, global route | 0 | missed: -667 ps (TNS -251.4 ns) on pass V before the stage's repair; pass S -570 ps (TNS -269.3 ns) | flow |
 | global route overflow | 0 | missed: 3,318 on pass V; 3,694 on pass S | flow |
@@ -78,21 +80,24 @@ without the ECO stage (`runs/signoff_fifth.rst`). Older passes are in
 | register crossings | the captured word is the one sent, also across a reset of its source | pass: 23,441 checks | `make crossing-check`, this commit |
 | SLVT share | at most 32% of cells | 14.7% of pass V's final database (14.8% on pass S) | own check, pass V |
 | clock skew | project's limit 100 ps | missed: 263.2 ps on pass V's final database (registers 495.3 to 758.5 ps after the pin, extracted, at SS); 256.4 ps on pass S | own check, pass V |
-| port registers around their mean arrival | 50 ps (the sign-off's window) | missed: 139.8 ps at SS on pass S (56 of 199 registers beyond 50 ps) | whole sign-off, pass S |
+| port registers around their mean arrival | 50 ps (the sign-off's window) | missed: 166.8 ps at SS (60 of 199 registers beyond 50 ps) | whole sign-off, pass V |
 | slice displacement | within 1 um on the routed database | 0.270 um at most (the register that the tree stage handed to the legalizer) for all 16,413 slice registers of pass V's final database; 0.000 um on pass S | own check, pass V |
-| setup slack, sign-off | 0 in every mode and corner | missed: -586.2 ps at SS, -253.7 ps at TT, -96.3 ps at FF on pass S | whole sign-off, pass S |
-| hold slack, sign-off | 0 in every mode and corner | missed: -103.8 ps at SS, -101.0 ps at FF on pass S | whole sign-off, pass S |
-| slew and capacitance | Liberty's and the SDC's limits | missed: 3,998 slew and 13 capacitance misses at SS on pass S | whole sign-off, pass S |
-| DRC | no class of error beyond a stock block's | pass S: no judged marker in the 240 of 1,196 windows the deck ran on | whole sign-off, pass S |
-| LVS, equivalence, structure, crossings, placement, grid, macros, antenna, corners, parasitics, SDC, exceptions | pass | pass S: pass (whole sign-off). Pass V, by `signoff run --only` groups on its final database (no sign-off): equivalence, structure, crossings, placement, grid and macros pass, antenna N/A; routing and timing not finished, DRC and LVS not run | whole sign-off, pass S; groups, pass V (`runs/pass_v.rst`) |
-| RTL match | pass | pass V: 7 of 7 on the detailed placement (run alone), with the gain converters' merged sign-extension registers listed as moved. Pass S: open (register arrays merged by synthesis, since mapped per entry) | `signoff run --only rtl`, pass V (`runs/pass_v.rst`); `runs/rtl_match.rst` |
-| routing check | pass | pass S: open on its one metal spacing | whole sign-off, pass S |
-| power and IR drop | per the limits | no figure: the activity comes from `workload` on the final netlist, which fails on the rate | whole sign-off, pass S |
+| setup slack, sign-off | 0 in every mode and corner | missed: -784.4 ps at SS (2,661 endpoints, TNS -316.3 ns), -351.9 ps at TT, -165.3 ps at FF in `func`; in `shift` two reset paths read -1,314.6 ps at SS before the shift constraints held the reset pins high, and after that change shift-mode setup passes at every corner, worst +752.5 ps at SS (`signoff run --only slack` on the same database) | whole sign-off, pass V |
+| hold slack, sign-off | 0 in every mode and corner | missed: -154.0 ps at SS, -149.7 ps at TT, -155.6 ps at FF (1,514 endpoints) | whole sign-off, pass V |
+| minimum pulse width | 0 | missed: -88.7 ps at SS on 12 clock pins of the warp's `p_fx` registers | whole sign-off, pass V |
+| slew and capacitance | Liberty's and the SDC's limits | missed: 4,263 slew and 11 capacitance misses at SS; clock slew up to 543.9 ps at TT on 1,872 clock pins against 60 ps | whole sign-off, pass V |
+| routing check | pass | missed: 145 violations, all at the band's centre (27 shorts) | whole sign-off, pass V |
+| DRC | no class of error beyond a stock block's | missed: 23 markers in 5 rules at the band's centre, in the 240 of 1,196 windows the deck ran on | whole sign-off, pass V |
+| LVS | pass | missed: 17 shorts at the band's centre, one of them VDD to VSS | whole sign-off, pass V |
+| equivalence, structure, crossings, placement, grid, macros, antenna, corners, parasitics, SDC, exceptions | pass | pass (antenna N/A: the kit has no antenna rules) | whole sign-off, pass V |
+| RTL match | pass | pass: 7 of 7 on pass V's final database, with the gain converters' merged sign-extension registers listed as moved | whole sign-off, pass V (`runs/rtl_match.rst`) |
+| power and IR drop | per the limits | no figure: the activity comes from `workload` on the final netlist, which fails on the rate | whole sign-off, pass V |
 
 ## Pass V
 
-Pass V is this commit's RTL with the flow of this commit, built from
-synthesis on 8 threads a stage (`runs/pass_v.rst`, `runs/runs.rst`).
+Pass V is this commit's RTL with the flow of commit 1ca1565, built from
+synthesis on 8 threads a stage (`runs/pass_v.rst`, `runs/signoff_sixth.rst`,
+`runs/runs.rst`).
 
 | stage | result |
 |---|---|
@@ -103,15 +108,22 @@ synthesis on 8 threads a stage (`runs/pass_v.rst`, `runs/runs.rst`).
 | global route, before its repair and hold sessions | overflow 3,318 (M2 1,638, M4 784), most of it at the band's centre; setup -667 ps, TNS -251.4 ns; hold TNS -28.3 ns; 2,665 slew misses; 3.29 m of wire |
 | detailed route, from the global route before its sessions | 148 violations after iteration 30 of 30, all in one spot at the band's centre; 5 h 9 min on 10 threads, 43.1 GB at peak; 2.84 m of wire, 2,958,756 vias; check_antennas finds nothing |
 | fill and final database, without the ECO stage | setup -784.5 ps (TNS -316.3 ns) at SS; hold -154.0 ps at SS, -155.6 ps at FF (hold TNS -34.2 ns); 4,296 slew and 12 capacitance misses; 14.7% SLVT; the worst setup path crosses 406.3 ps of clock skew (the filter's `box_enable` into its own clock gate) |
+| whole sign-off, on that database | SIGNOFF FAIL in 1 h 47 min on 11 cores: routing, DRC and LVS fail at the band's centre; slack, clocks and slew as above (`runs/signoff_sixth.rst`) |
+| ECO stage | repairs: 842 buffers, 4,295 hold cells, 63 slice registers legalized and made FIRM again, 12,482 nets to route again; its detailed route stopped on memory in its first iteration (49.0 GB in one session, 42.2 GB in a session of its own), so no ECO database exists |
 
 ## What is open
 
-* Sign-off of this RTL. Pass V's detailed route ends with 148 violations in one spot at the band's centre; it has to be
-  taken through the ECO stage, whose rerouting of the touched nets is the
-  next step for that spot, and signed off whole. A full pass from synthesis
-  takes longer than one working session on this machine (about 1 h 45 min
-  to the global route, 5 h 9 min of detailed route on pass V, an hour of
-  ECO and two of sign-off).
+* The route at the band's centre. Pass V's detailed route ends with 148
+  violations in one spot of about 33 by 25 um where the window's broadcast
+  rows meet the engines, and the sign-off's routing, DRC and LVS checks
+  fail there. More room at the band's centre before the global route, or
+  an ECO route of the touched nets alone, is what is left to try.
+* The ECO stage. Its repairs run (22 minutes), but its detailed route
+  needs more than this machine's 47 GB: the router works through the
+  whole die in its first iteration with the routed wires loaded
+  (`runs/signoff_sixth.rst`). No pass since Q has an ECO database, so no
+  repair has seen the routed wires: setup -784.4 ps, hold -155.6 ps and
+  4,263 slew misses stand on pass V's final database.
 * Throughput. The block rate misses 32 cycles per block on every content
   measured, about 38.5 at worst on uniform noise. The half ring holds the input
   until the inner half row of the quarter row before has all its results,
@@ -120,21 +132,19 @@ synthesis on 8 threads a stage (`runs/pass_v.rst`, `runs/runs.rst`).
   give no figure while it fails.
 * Size. The design is about three times the requirement's 51,000 standard
   cells, and the outline grew with it. No logic is removed for it.
-* Routed timing and the ECO stage. On pass S the route started from the
-  global route before its repair and hold sessions, and the ECO stage, which
-  must repair the routed wires, never completed: setup -586 ps, hold
-  -104 ps and 3,998 slew misses stand on its routed database
-  (`runs/signoff_fifth.rst`).
-* Clock tree. Skew of 263.2 ps on pass V's final database (256.4 ps on
-  pass S); the registers
+* Clock tree. Skew of 263.2 ps on pass V's final database; the registers
   outside any clock gate sit on one tree across the whole L and make the
   late tail of the latency (`runs/clock_gate_drive.rst`). Port registers
-  spread 139.8 ps around their mean arrival against 50 ps.
-* Global route overflow (3,694 on pass S, 3,318 on pass V), most
-  of it at the band's centre where the broadcast selects meet the engines.
+  spread 166.8 ps around their mean arrival against 50 ps, and clock slew
+  reaches 543.9 ps on the warp's `p_fx` registers.
+* Global route overflow (3,318 on pass V), most of it at the band's centre
+  where the broadcast selects meet the engines.
 * The benches take longer than the 40 seconds that the sign-off command
   asks of all runs together.
 * RTL freeze is not declared.
+* Parallel `make` invocations in one checkout race on the stages' input
+  lists (`build/flow/*.inputs.new`), so flow targets are run one `make` at
+  a time.
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -151,6 +161,7 @@ OpenROAD and Yosys, Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make crossing-check`, `make long-cases` | the unit bench of the register crossings, and the directed runs too long for the sign-off bench |
 | `make dplace` | the flow through detailed placement |
 | `make grt-repair` | the global route's repair and hold sessions, for the timing at global route; the route stage does not read them |
+| `make eco-repair`, `make eco` | the ECO stage's repair session on the fill stage's database, and its detailed route in a session of its own; run alone, since the route needs more memory than a full route. The final stage takes the fill stage's database unless `FINAL_SOURCE=build/flow/14_eco.odb` is given |
 | `make gds`, `make views` | the flow to the final database and GDS, and the hand-off views (abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode) |
 | `make signoff` | the flow to GDS with the views, the whole `signoff` run and the project's own checks |
 | `make placement-image` | the placement picture in `runs/` from the hold stage's database |
