@@ -25,6 +25,8 @@ What was run
   session: stopped in its first iteration at 42.2 GB, with 4.5 GB of the machine's memory left.
 * ``signoff run signoff/luma_fusion.toml --only sdc,constrained,exceptions,slack --out
   build/signoff/shift_sdc -j 12`` with the shift constraints changed (such a run is no sign-off).
+* ``openroad -threads 4 flow/scripts/eco_route.tcl`` beside it, with a guard that stopped it when
+  the machine had less than 5 GB left.
 
 The own checks of ``pass_v.rst`` (scan shift, slice displacement, clock skew, SLVT share,
 utilization) were run on this same final database and were not run again.
@@ -103,7 +105,8 @@ shift mode. Shift-mode setup passes at every corner, worst +752.5 ps at SS, +828
 +871.1 ps at FF, on the bounded reset and crossing paths (``regs_apb_rst`` into the APB reset
 synchronizer at SS); ``core_clk`` and ``apb_clk`` paths keep about 7.5 ns of their 10 ns shift
 period. The slack check then passes 24 of its 36 items against 21 in the whole run; the func-mode
-figures and the hold figures of both modes are unchanged.
+figures and the hold figures of both modes are unchanged. The sdc (23 of 23 items), constrained (19
+of 19) and exceptions (3 of 3) checks pass with the changed constraints. The run took 1 h 18 min.
 
 ECO stage
 ---------
@@ -150,7 +153,10 @@ The session's resident size had reached 42.2 GB at that point. Pass V's full rou
 and 26,465 at the same points of its first iteration, at 24 GB, and went on to 42.9 GB. The router
 works through the whole die in its first iteration with the routed wires of the untouched nets
 loaded as well, so the ECO's route needs more than a full route, and more than this machine's 47 GB.
-The stage was stopped there. The ECO stages of passes Q and S also stopped on memory in the first
+The stage was stopped there. A second run of the route session on 4 threads, beside the ``--only``
+run below, took 29 minutes of pin access and stood at 29.9 GB at 10% of its first iteration (30.8 GB
+on 8 threads); it was stopped at 36.7 GB with 4.5 GB of the machine's memory left. The router's
+memory does not follow its thread count. The ECO stages of passes Q and S also stopped on memory in the first
 iteration of their detailed route (``route_fourth.rst``, ``signoff_fifth.rst``). No ECO database
 exists for pass V. Whether the installed router can be held to the changed nets, leaving the routed
 nets alone in its first iterations, was not looked into. That, a smaller change set (repairs by
